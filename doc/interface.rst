@@ -1,0 +1,296 @@
+=============================
+kadina_cap ports and registers
+=============================
+
+.. contents::
+   :local:
+   :depth: 1
+
+1. Ports
+========
+
+Every input goes to a flop near its pin and every output comes from a
+flop, so no path runs combinationally from an input to an output. The
+ports are listed in the next table, with N = 0 to 5 the line.
+
+.. table::
+
+   ======================= ===== ====== ======= ==========================================
+   port                    dir   width  clock   function
+   ======================= ===== ====== ======= ==========================================
+   clk                     in    1             core clock, 133 MHz
+   rst_n                   in    1      async   core reset, active low
+   rxN_sample              in    14     clk     receive sample of line N
+   rxN_valid               in    1      clk     rxN_sample holds a sample this cycle
+   txN_sample              out   14     clk     transmit sample of line N
+   txN_valid               out   1      clk     txN_sample holds a sample this cycle
+   sym_valid               in    1      clk     symbol offered
+   sym_ready               out   1      clk     symbol FIFO accepts
+   sym_line                in    3      clk     line of the symbol
+   sym_data                in    6      clk     symbol codes {vI, vQ}
+   dec_valid               out   1      clk     decision offered
+   dec_ready               in    1      clk     framer accepts
+   dec_line                out   3      clk     line of the decision
+   dec_data                out   6      clk     decision codes {vI, vQ}
+   ring_clk                in    1             register ring clock, 25 MHz
+   ring_rst_n              in    1      async   ring reset, active low
+   ring_in_data            in    8      ring    ring byte in
+   ring_in_frame           in    1      ring    ring_in_data is a frame byte
+   ring_out_data           out   8      ring    ring byte out
+   ring_out_frame          out   1      ring    ring_out_data is a frame byte
+   scan_en                 in    1             scan shift enable, 0 in func
+   scan_mode               in    1             scan test mode, 0 in func
+   scan_in                 in    8             scan chain inputs
+   scan_out                out   8             scan chain outputs
+   ======================= ===== ====== ======= ==========================================
+
+The scan outputs are tied low in the RTL and are driven by the chains
+once scan is inserted. The symbol and decision codes are {vI, vQ}, vI in
+bits 5:3 and vQ in bits 2:0, each a 3-bit two's complement code v for the
+level 2v + 1.
+
+1.1 Port timing
+---------------
+
+The port budgets in func mode are given in the next table. Delays count
+from the mean clock arrival at the port registers. Every input is driven
+by an ``sg13g2_buf_4`` and every output drives 10 fF.
+
+.. table::
+
+   ========================= ========== ========== =====================
+   ports                     input max  output max source
+   ========================= ========== ========== =====================
+   rx*, tx*                  3.0 ns     3.0 ns     abutting neighbour
+   sym_*, dec_*              3.75 ns    3.75 ns    framer behind it
+   ring_in_*, ring_out_*     18 ns      18 ns      ring (ring_clk)
+   ========================= ========== ========== =====================
+
+Minimum delays are 0 ns. In shift mode both clocks run at 40 ns, scan_en
+is 1 and the scan ports are timed to clk.
+
+1.2 Pin placement
+-----------------
+
+Pins are placed by edge in the orders below, bits from bit 0 upward and
+each valid after its bus.
+
+.. table::
+
+   ====== =================================================================
+   edge   order
+   ====== =================================================================
+   south  west to east: rx0_sample, rx0_valid, tx0_sample, tx0_valid, line
+          1 likewise, line 2 likewise, clk, rst_n, lines 3 to 5 likewise,
+          sym_line, sym_data, sym_valid, sym_ready, dec_line, dec_data,
+          dec_valid, dec_ready
+   west   south to north: ring_clk, ring_rst_n, ring_in_data, ring_in_frame,
+          ring_out_data, ring_out_frame
+   east   south to north: scan_en, scan_mode, scan_in, scan_out
+   ====== =================================================================
+
+2. Sample ports
+===============
+
+A receive sample is taken at each rising edge of clk at which rxN_valid is
+high. Samples of a line that is not in service are ignored. Each line
+buffers up to four samples. A sample that arrives while its line's buffer
+holds four is dropped and sets the line's rx_overrun flag, even if a pass
+takes samples of that line at the same edge. A pass takes the two oldest
+samples, the older into tap 1 and the newer into tap 0.
+
+Each transmit sample is presented for one cycle with txN_valid high. The
+four samples of a symbol leave in phase order, evenly spaced by half the
+interval between the line's last two receive samples, the first as soon
+as it is computed after the pass that took the symbol. If the line's next
+pass starts before the four have left, the rest leave on consecutive
+cycles before the next symbol's samples. Unsent samples of a line that
+leaves service are discarded. Only the order and values of a line's
+transmit samples are specified, not their exact cycles.
+
+3. Symbol stream
+================
+
+A symbol is transferred at each rising edge of clk at which sym_valid and
+sym_ready are both high. sym_ready comes from a register and depends on no
+input in the same cycle. The symbol FIFO holds eight symbols and passes
+one per cycle to the next-symbol register of the symbol's line, with the
+outcome given in the next table.
+
+.. table::
+
+   ====================================== ====================================
+   case                                   outcome
+   ====================================== ====================================
+   line in service, register empty        stored
+   line in service, register full         dropped, line's sym_drop flag set
+   line not in service (or starting)      dropped, line's sym_drop flag set
+   sym_line 6 or 7                        dropped, no flag
+   stored at the edge at which a pass     the pass takes the old symbol and the
+   takes the register                     new one stays for the next pass
+   ====================================== ====================================
+
+The pass of symbol n takes the register and frees it. A pass that finds
+the register empty transmits the zero-level pair and sets the line's
+tx_underrun flag. The framer sends a line's next symbol after that line's
+decision, so each line can be exactly one symbol ahead. A second symbol
+ahead is dropped as shown, and the symbols of different lines may come in
+any order.
+
+4. Decision stream
+==================
+
+A decision is transferred at each rising edge of clk at which dec_valid
+and dec_ready are both high. dec_valid, dec_line and dec_data come from
+registers and hold while dec_valid is high and dec_ready low. Decisions
+leave in the order in which their passes ended. The decision FIFO holds
+eight decisions, and passes never wait for it. A decision that finds
+eight decisions held at the edge at which it is written is dropped and
+sets its line's dec_overflow flag, even if one leaves at that edge.
+
+5. Register ring
+================
+
+5.1 Frames
+----------
+
+The ring carries frames of five bytes, with ring_in_frame high on each
+byte and low for at least one cycle between frames. Bytes are sampled at
+the rising edge of ring_clk. The bytes are listed in the next table.
+
+.. table::
+
+   ===== ====================================================================
+   byte  contents
+   ===== ====================================================================
+   0     header: bits 7:6 operation (01 write, 10 read), bits 5:0 hop count
+   1     register address
+   2     data bits 15:8
+   3     data bits 7:0
+   4     status: 0 from the master, set by the node that answers
+   ===== ====================================================================
+
+The node receives a whole frame before it sends it on, one byte per cycle
+with ring_out_frame high. A frame with status 0 and hop count 0 is
+addressed to this node, which answers it. A frame with status 0 and a
+non-zero hop count leaves with the hop count less one. A frame with a
+non-zero status leaves unchanged. A frame of other than five bytes is
+discarded. The master keeps one frame on the ring at a time, and a frame
+that arrives while the node still holds one is discarded.
+
+The node answers by setting the status byte, and for a successful read,
+the data bytes, as listed in the next table. The answered frame leaves
+only after the access in the core has finished, so a frame that the master
+gets back has taken effect.
+
+.. table::
+
+   ======= =============================== ================================
+   status  meaning                         data bytes
+   ======= =============================== ================================
+   0x01    done                            read: register value; write: as sent
+   0x03    refused: unknown address,       read: 0; write: as sent, no effect
+           read-only register, operation
+           00 or 11, or a transmit
+           coefficient while a line is
+           enabled
+   0x05    not ready: core in reset        as sent, no effect
+   ======= =============================== ================================
+
+5.2 Register map
+----------------
+
+Registers are 16 bits wide and live in the core clock domain. They are
+listed in the next table, with l = 0 to 5 the line.
+
+.. table::
+
+   ============ ======== ====== ==============================================
+   address      name     access contents
+   ============ ======== ====== ==============================================
+   0x00 + l     CTRL(l)  rw     bit 0 enable, bit 1 CAP-64 (0 is CAP-16),
+                                bit 2 freeze
+   0x08 + l     EXP(l)   rw     bits 3:0 RX-I, 7:4 RX-Q, 11:8 EC, 15:12 DFE
+   0x10 + l     STAT(l)  r/w1c  bit 0 in service, bit 1 starting (read only);
+                                sticky flags, cleared by writing 1: bit 8
+                                dec_overflow, bit 9 tx_underrun, bit 10
+                                sym_drop, bit 11 rx_overrun
+   0x20 + i     TXI(i)   rw     hI[i], i = 0 to 23, Q2.14
+   0x38 + i     TXQ(i)   rw     hQ[i], i = 0 to 23, Q2.14
+   ============ ======== ====== ==============================================
+
+Unused bits read 0. All registers are 0 after a core reset. A write to a
+transmit coefficient is refused while any line is enabled, starting or in
+service, because the six lines are paced apart and have no common
+boundary. A flag that is set and cleared at the same edge stays set.
+
+Setting the enable bit of a line that is out of service starts its start
+pass, and STAT shows it starting and then in service. Clearing the enable
+bit takes the line out of service at its next pass boundary. CTRL and EXP
+take effect from the first pass of the line that starts after the write
+(a pass that starts at the same edge uses the old value).
+
+6. Resets
+=========
+
+Each reset acts on its own domain alone. The behaviour at the ports is
+given in the next table.
+
+.. table::
+
+   =================== =====================================================
+   while               behaviour
+   =================== =====================================================
+   rst_n low           sym_ready, dec_valid and every txN_valid are low;
+                       receive samples are ignored; the configuration,
+                       flags and FIFOs are cleared, so every line is out of
+                       service afterwards; the ring node answers frames
+                       addressed to it with status 0x05
+   ring_rst_n low      ring_out_frame and ring_out_data are low; ring_in is
+                       ignored and a frame held by the node is lost; the
+                       core keeps its configuration and traffic
+   =================== =====================================================
+
+After rst_n rises, the core's internal reset ends at the second rising
+edge of clk, and sym_ready is high from the third edge on. The first
+symbol offered while it is high is accepted. The ring node serves frames
+whose status byte arrives at least four rising edges of ring_clk after
+rst_n rises, and may answer earlier ones with status 0x05.
+
+After ring_rst_n rises, the node's internal reset ends at the second
+rising edge of ring_clk. A frame whose first byte is sampled at the third
+edge or later is taken.
+
+A bridge transfer cut by either reset is performed whole or not at all,
+and is never repeated: a write cut by a core reset is lost with the rest
+of the configuration, and a write cut by a ring reset is kept if it
+reached the core registers before the reset and dropped otherwise. Its
+frame is answered with status 0x05 (core reset) or lost (ring reset). No
+transfer is invented when either reset ends.
+
+7. Requests that meet
+=====================
+
+Where two requests can meet on one address or resource, the outcome is
+given in the next table.
+
+.. table::
+
+   ========================================== ==================================
+   requests                                   outcome
+   ========================================== ==================================
+   SRAM read and write on one word            never: a word is written four
+                                              cycles after its read and passes
+                                              of one line never overlap;
+                                              asserted in the lane
+   two lines ask for a pass at one edge       round robin after the line
+                                              granted last
+   start pass and ordinary pass ask together  the same round robin
+   symbol stored as the pass takes it         section 3
+   decision written with the FIFO full        section 4
+   sample arriving with the buffer full       section 2
+   ring write and a pass start at one edge    the pass uses the old value
+   flag set and cleared at one edge           set
+   transmit coefficient write in service      refused, status 0x03
+   ring frame during a core reset             status 0x05
+   ========================================== ==================================

@@ -1,0 +1,415 @@
+==========================================
+kadina_cap six-line CAP data pump
+==========================================
+
+.. contents::
+   :local:
+   :depth: 1
+
+1. Design
+=========
+
+kadina_cap is the receive and transmit signal processing of six symmetric
+carrierless AM/PM (CAP) lines of a DSL line card. Each line has adaptive
+in-phase and quadrature receive filters, an echo canceller over the
+transmitted symbols, decision feedback, a CAP-16 or CAP-64 slicer and a
+passband transmit shaper. The receiver structure follows the CAP
+transceiver of *Design Tools and Architectures for Dedicated DSP
+Processors*, section 5.1.3 (figure 21). Coefficients adapt by the relaxed
+lookahead LMS of section 5.5 of the same report (equation 47) with
+D1 = D2 = 1, a lookahead factor of 1 and no compensation filter.
+
+The block is hardened flat on IHP SG13G2 and runs at 133 MHz (7.518 ns)
+at the slow corner. The tap arithmetic is time-shared over ``LANES`` tap
+lanes, each owning one two-port 256x32 SRAM. ``LANES`` is 6, and the
+design is correct for any value from 4 to 8. The ports, registers and the
+ring are specified in :doc:`interface`. This document gives the function,
+the number formats, the schedule and the physical plan.
+
+2. Function
+===========
+
+2.1 Tap sections
+----------------
+
+Each line has six tap sections, 144 taps in all. They are numbered in the
+order of the next table, which is also the order in which a pass
+processes them.
+
+.. table::
+
+   ======= ======= ==== ============================= ====== ===============
+   section name    taps delay-line entry              rail   contributes
+   ======= ======= ==== ============================= ====== ===============
+   0       RXI     32   receive sample, T/2 spaced    I      +RXI to yI
+   1       RXQ     32   receive sample, T/2 spaced    Q      +RXQ to yQ
+   2       ECI     24   transmitted symbol pair       I      -ECI to yI
+   3       ECQ     24   transmitted symbol pair       Q      -ECQ to yQ
+   4       FBI     16   decided symbol pair           I      +FBI to yI
+   5       FBQ     16   decided symbol pair           Q      +FBQ to yQ
+   ======= ======= ==== ============================= ====== ===============
+
+Every section shifts by two entries per symbol, and the two new entries
+enter taps 0 and 1. Tap k of a section receives the old entry of tap k-2.
+
+* RXI and RXQ each keep their own copy of the receive delay line. For the
+  pass of symbol n, tap 0 takes receive sample 2n+1 and tap 1 takes
+  sample 2n, so tap k holds sample 2n+1-k.
+* In ECI and ECQ, tap k = 2d + c holds the transmitted pair of d symbols
+  back and multiplies its component c (0 is I, 1 is Q). Taps 0 and 1 take
+  the pair transmitted in the current symbol period.
+* In FBI and FBQ, tap k = 2d + c holds the decision of d + 1 symbols back
+  and multiplies its component c. Taps 0 and 1 take the line's decision
+  of the previous pass.
+
+The 2x2 cross-coupling between the rails is therefore modelled in both the
+echo canceller and the feedback.
+
+2.2 Number formats
+------------------
+
+All values are two's complement. The formats are listed in the next table.
+
+.. table::
+
+   ===================== ====== ============================================
+   quantity              bits   format
+   ===================== ====== ============================================
+   receive sample        14     integer, -8192 to 8191
+   transmit sample       14     integer, -8192 to 8191
+   coefficient           16     two integer bits (Q2.14), -2.0 to 2.0-2^-14
+   symbol level          4      odd values -7 to 7, or 0
+   multiplier operand    14     sample, or level x 1024
+   section sum           36     sum of coefficient x operand products
+   rail output y         14     sample units
+   error e               14     -8191 to 8191
+   ===================== ====== ============================================
+
+A symbol travels on the streams as a 3-bit code v for each rail, and its
+level is 2v + 1. Codes -4 to 3 give the levels -7 to 7. Inside the block a
+symbol pair is stored as two 4-bit levels, I in bits 7:4 and Q in bits
+3:0, so the zero level of an underrun or of a start pass can be stored,
+and a stored entry keeps its meaning across a constellation change. A
+level enters a multiplier as level x 1024, the level scale.
+
+Rounding is half up everywhere: a right shift by s of value p gives
+floor((p + 2^(s-1)) / 2^s). Saturation to b bits clips to
+[-2^(b-1), 2^(b-1) - 1], except for the error, which clips to plus or
+minus 8191.
+
+2.3 One pass
+------------
+
+A pass processes one symbol of one line through all six sections. For
+tap k of a section in the pass of symbol n, let c be the coefficient read
+from the tap's word, x_old the entry read from it and x_new the entry
+that the shift gives the tap (section 2.1). Then the pass
+
+1. adds c x x_new to the section sum (the coefficient as read, not the
+   updated one), and
+2. writes back the word {c_new, x_new}, where
+
+   c_new = sat16(c + sat16(round((e' x x_old) >> (S + exp)))).
+
+Here x_old and x_new stand for their operand values (the sample, or the
+level of component c times 1024), S = 8 is the alignment shift and exp is
+the line's exponent for the section's filter (RX-I for RXI, RX-Q for RXQ,
+EC for ECI and ECQ, DFE for FBI and FBQ), 0 to 15. The error e' is the
+line's error of the previous pass on the section's rail (eI for RXI, ECI
+and FBI; eQ for RXQ, ECQ and FBQ), negated for the echo canceller
+sections, whose estimate is subtracted. The product e' x x_old has 28
+bits. With freeze set, c_new = c and the entries still shift.
+
+The combiner forms the rail outputs from the 36-bit section sums and
+rounds and saturates once per rail:
+
+    yI = sat14(round((RXI - ECI + FBI) >> 14))
+
+    yQ = sat14(round((RXQ - ECQ + FBQ) >> 14))
+
+72 products of at most 2^13 x 2^15 each cannot overflow 36 bits.
+
+2.4 Slicer and error
+--------------------
+
+The slicer decides each rail on its own. With a = y >> 11 (arithmetic),
+the code is v = clip(a, -4, 3) for CAP-64 and v = clip(a, -2, 1) for
+CAP-16. The decided level is d = 2v + 1, so the thresholds lie at the
+multiples of 2048 and a value on a threshold decides upward. The error is
+
+    e = sat(d x 1024 - y), clipped to plus or minus 8191.
+
+The decision pair {dI, dQ} and the errors eI and eQ are kept per line
+until its next pass. The decision leaves on the decision stream as
+{vI, vQ}.
+
+2.5 Transmit shaper
+-------------------
+
+The transmit shaper is a polyphase pair of 24-tap filters at four samples
+per symbol. Its 48 coefficients hI[0..23] and hQ[0..23] are in Q2.14 and
+are shared by all lines. With a(n-m) the line's transmitted pair m symbols
+back, output phase p = 0..3 of symbol n is
+
+    acc = sum over m = 0..5 of (hI[4m+p] x aI(n-m) - hQ[4m+p] x aQ(n-m))
+
+    tx = sat14(round(acc >> 4))
+
+which is the level scale of 1024 applied to Q2.14 coefficients. The four
+samples of symbol n leave in phase order.
+
+The symbol transmitted in period n is the one that the pass of symbol n
+takes from the line's next-symbol register. The same pair enters taps 0
+and 1 of ECI and ECQ and the shaper's history. A line with an empty
+next-symbol register at that moment transmits the zero-level pair and
+sets its underrun flag.
+
+2.6 Start pass, service and freeze
+----------------------------------
+
+A line enters service when its enable bit is set. The sequencer first runs
+a start pass, which writes every word of the line in every lane with the
+start coefficient and a zero entry, clears the line's errors, decision,
+receive buffer, next-symbol register and transmit history, and takes no
+symbol. The start coefficients are 0 for every tap except these two:
+
+.. table::
+
+   ======= ===== ========================
+   section tap   start coefficient
+   ======= ===== ========================
+   RXI     16    0x4000 (1.0)
+   RXQ     17    0x4000 (1.0)
+   ======= ===== ========================
+
+The line is in service from the cycle after its start pass ends. Receive
+samples and symbols for a line that is not in service are not used.
+Clearing the enable bit takes the line out of service at its next pass
+boundary (at once if no pass of the line is running). SRAM contents are
+undefined at power-up and after reset, and no line is in service then.
+
+Constellation, freeze and exponents are sampled at the start of each pass,
+so a register write takes effect from the first pass of the line that
+starts after it.
+
+3. Schedule
+===========
+
+3.1 Lanes and slots
+-------------------
+
+Every section is split over all lanes in contiguous blocks of
+B = ceil(taps / LANES) taps. Lane j holds taps jB to jB + B - 1 of each
+section, of which those at or above the section's tap count are unused.
+A pass takes W slots, one per cycle:
+
+    W = sum over sections of ceil(taps / LANES)
+
+.. table::
+
+   ===== ==== ==== ==== ==== ==== ==== ===== ============== =============
+   LANES RX   RX   EC   EC   FB   FB   W     words (6 x W)  bound 144/L+8
+   ===== ==== ==== ==== ==== ==== ==== ===== ============== =============
+   4     8    8    6    6    4    4    36    216            44
+   6     6    6    4    4    3    3    26    156            32
+   8     4    4    3    3    2    2    18    108            26
+   ===== ==== ==== ==== ==== ==== ==== ===== ============== =============
+
+Within a section, slot s of lane j holds tap jB + B - 1 - s, so each lane
+reads its block in decreasing tap order. Line l's words in every lane are
+l x W to l x W + W - 1, and the slot number is the word offset, so six
+lines fit 256 words at every LANES from 4 to 8.
+
+3.2 Lane pipeline
+-----------------
+
+The sequencer sends one control word per slot into lane 0 (line, section,
+slot, start flag, freeze, valid per lane, error and exponent). Each lane
+registers it and passes it on, so lane j runs one cycle behind lane j-1.
+The next table gives the stages of one slot in one lane.
+
+.. table::
+
+   ===== ===================================================================
+   stage work
+   ===== ===================================================================
+   S0    control word registered in the lane, SRAM port A read issued
+   S1    SRAM access, read data captured in flops at the macro edge
+   S2    update multiply e' x x_old (14 x 14)
+   S3    shift by S + exp, round, saturate, add to c, saturate
+   S4    write-back of {c_new, x_new} on port B, MAC multiply c x x_new
+         (16 x 14)
+   S5    36-bit accumulate, a single-cycle loop
+   ===== ===================================================================
+
+A tap's x_new is the x_old of tap k - 2. In the same lane that entry is
+read two slots later. For the two lowest taps of a block it comes from the
+previous lane, which read it one cycle earlier in its own time and two
+slots later in the pass. Lane 0 takes the two new entries of each section
+from the control word.
+
+A word is written four cycles after its read. Passes of different lines
+use different words, and a line's next pass starts only after its
+previous pass has ended, so a read and a write never meet on one address.
+The lane asserts this.
+
+3.3 Partial-sum chain and latency
+---------------------------------
+
+Section sums travel the lane chain. Each hop is the previous lane's chain
+flop, the wire, one 36-bit add of the arriving sum and the lane's own
+section sum, and the lane's chain flop, so lane LANES-1 holds each section
+total one cycle after its last accumulate. The combiner takes it straight
+from that flop. The decision latency, from the last accumulate of a pass
+in lane LANES-1 to the registered decision and error, is three cycles
+(chain flop, rail sum with rounding, slicer with error), against a limit
+of four.
+
+3.4 Pass order and throughput
+-----------------------------
+
+A line asks for a pass when it is in service and has two receive samples
+buffered, or when it waits for its start pass. A line's next pass starts
+only after the decision and error of its previous pass are registered.
+Among the lines that ask, passes are granted round robin, starting after
+the line granted last, and a granted pass issues its W slots on
+consecutive cycles. Passes of different lines run back to back with no
+gap.
+
+With six lines in service and their input saturated, a line-symbol
+therefore takes W cycles, 26 at six lanes, against the limit of
+144 / LANES + 8 = 32. One line alone is limited by the interlock to a pass
+every W + LANES + 8 cycles or so, about 40 at six lanes. At 500 kbaud a
+symbol is 266 cycles, so six lines keep the lanes busy 156 cycles in 266,
+and two lines 52.
+
+4. Memories
+===========
+
+Lane j owns SRAM j, an ``RM_IHPSG13_2P_256x32_c2_bm_bist`` behind
+``cap_sram_2p``. Port A reads and port B writes, the BIST inputs are tied
+inactive and A_DLY and B_DLY are tied to 1. A word holds the coefficient
+in bits 31:16 and the entry in bits 13:0, and bits 15:14 are zero. A
+symbol pair uses entry bits 7:0.
+
+The read is the tightest path. Clock to read data is 5.25 to 5.45 ns at
+the slow corner, which leaves about 1.5 ns of the period for wire, setup
+and skew, so the capture flops sit within about 100 um of the macro's
+pins. Hold at the macro inputs is large (1.02 ns on B_DIN and 0.89 ns on
+the addresses at the slow corner), so about one delay cell is planned on
+each of the 50 or so inputs of a lane, about 300 cells in all. Figures
+that rest on the macro's typical-only view are estimates.
+
+5. Clocks, resets and test
+==========================
+
+5.1 Clocks
+----------
+
+The clocks are listed in the next table. They are asynchronous to each
+other.
+
+.. table::
+
+   ========== ========= ========= ================ ===================
+   clock      func      shift     uncertainty      enters
+   ========== ========= ========= ================ ===================
+   clk        7.518 ns  40 ns     0.225 / 0.05 ns  south edge, centre
+   ring_clk   40 ns     40 ns     1.0 / 0.05 ns    west edge
+   ========== ========= ========= ================ ===================
+
+The only crossings are the ring bridge (a request toggle from ring_clk and
+an acknowledge toggle back, each through ``cap_sync``, with held address
+and data qualified by them) and the reset status of each domain,
+synchronized into the other.
+
+5.2 Resets
+----------
+
+``rst_n`` resets the core and ``ring_rst_n`` the ring node. Both are
+active low, asserted asynchronously and released through ``cap_reset_sync``
+(two flops). Each acts on its own domain alone. The port behaviour during
+and after each reset is given in :doc:`interface`.
+
+5.3 Clock gating
+----------------
+
+Clock gates are ``sg13g2_slgcp_1`` behind ``cap_clock_gate``, with the
+test enable on ``scan_en``. At least 90% of the flops sit behind a gate.
+Lane stages are gated by their slot-valid bits, receive buffers by
+sample valid and line enable, the transmit shaper by its busy state and
+configuration registers by their write enables. An unscheduled lane's
+multiplier inputs are outputs of gated registers, so they hold still. With
+every line out of service only the clock trunk, the gates' clock pins and
+the ungated flops toggle.
+
+5.4 Scan
+--------
+
+Scan is full. Every flop is a scan flop, in seven chains in clk and one in
+ring_clk, stitched by location after the first global placement. The scan
+ports stand in the RTL with their outputs tied low and are listed as
+inserted. ``scan_mode`` bypasses both reset synchronizers so that
+``rst_n`` and ``ring_rst_n`` drive the resets directly.
+
+6. Floorplan
+============
+
+The outline is a 2:1 rectangle with the long edge south, fixed at RTL
+freeze from 53% utilization (standard cells plus macros over the core
+area). The planned core is about 2040 um by 1020 um, from an estimated
+0.52 mm2 of cells and 0.578 mm2 of SRAM.
+
+The regions follow the data flow, as listed in the next table.
+
+.. table::
+
+   ================= =======================================================
+   region            contents
+   ================= =======================================================
+   north 800 um      two columns of three tiers, flush with the west, north
+                     and east core edges; each tier is an SRAM (703 x 137
+                     um, pins facing south) with its lane's logic in a band
+                     about 130 um tall below it, extended toward the centre
+   lane order        west column lanes 0 to 2 from the bottom tier upward,
+                     east column lanes 3 to 5 from the top tier downward
+   centre            clock trunk from the south pin, lane-to-lane links
+   south band 200 um port registers under their pins, receive buffers and
+                     sequencer west and centre, transmit shaper centre,
+                     combiner and stream FIFOs east
+   west end, south   ring node and configuration, beside the ring pins
+   ================= =======================================================
+
+Signals use Metal1 to Metal5. The grid has Metal5 straps running east-west,
+crossing each SRAM's Metal4 supply pins, and TopMetal1 straps running
+north-south, which are the block's supply pins. TopMetal2 stays empty for
+the top level. The south pins carry every sample and symbol bus and the
+clock in the neighbour's order, the ring pins stand on the west edge and
+the scan pins on the east edge (:doc:`interface`).
+
+7. Budgets
+==========
+
+The slow-corner paths and their planned shares of the period are given in
+the next table.
+
+.. table::
+
+   =============================== ========================================
+   path                            plan
+   =============================== ========================================
+   SRAM read data to capture flop  about 1.5 ns after the macro
+   update multiply; shift and add  one stage each
+   MAC multiply; accumulate        multiply one stage, 36-bit add alone
+   port to flop, flop to port      about 4.2 ns after the 3.0 ns budget
+   gate enable to clock gate       local enable flop, under 100 um of wire
+   lane-to-lane links              registered at both ends
+   partial-sum hop                 chain flop, wire, 36-bit add, chain flop
+   =============================== ========================================
+
+The planned cell count is about 2,900 per lane, 2,600 for the transmit
+shaper, 2,500 for the combiner, 1,500 for the sequencer and buffers and
+1,500 for configuration and ring, about 25,500 after synthesis and 30,600
+placed at six lanes. Full load is six lines at 500 kbaud. Two-line power
+is the idle share plus a third of the rest, so the idle limit of 15% of
+full load binds, and the ungated share is held to about 12%.
