@@ -413,3 +413,76 @@ shaper, 2,500 for the combiner, 1,500 for the sequencer and buffers and
 placed at six lanes. Full load is six lines at 500 kbaud. Two-line power
 is the idle share plus a third of the rest, so the idle limit of 15% of
 full load binds, and the ungated share is held to about 12%.
+
+8. Units
+========
+
+The RTL has one module per file. The units are listed in the next table.
+
+.. table::
+
+   ================= ==========================================================
+   unit              contents
+   ================= ==========================================================
+   kadina_cap        top, input port registers (rxN_*, sym_*), reset
+                     synchronizers, instances, scan ports (scan_out tied low)
+   cap_lane          SRAM wrapper, read capture, update, MAC, write-back,
+                     chain links (LANES instances)
+   cap_sequencer     receive buffers, line service state, pass scheduling,
+                     control stream, start pass, interlock
+   cap_combiner      chain end, rail sums, rounding, slicer, error, per-line
+                     error and decision registers, decision FIFO and dec_*
+   cap_tx_shaper     symbol FIFO and sym_ready, next-symbol registers,
+                     symbol history, polyphase shaping, pacing, txN_*
+   cap_config        core-domain registers, flags, core side of the bridge
+   cap_ring_node     ring framing and forwarding, ring side of the bridge
+   cap_sram_2p       RM_IHPSG13_2P_256x32_c2_bm_bist, port A read, port B
+                     write, BIST tied off, A_DLY and B_DLY tied to 1
+   cap_clock_gate    sg13g2_slgcp_1 (GATE from enable, SCE from scan_en)
+   cap_sync          two-flop synchronizer, WIDTH bits, reset to 0
+   cap_reset_sync    two-flop reset synchronizer, bypassed by scan_mode
+   ================= ==========================================================
+
+The signals between the units are listed in the next table. Per-line
+vectors hold line l in bit l, or in bits [l*w +: w] for a w-bit field.
+Coefficient i of a shaper filter sits in bits [i*16 +: 16].
+
+.. table::
+
+   ======================= ==================== ==================================
+   signal                  from, to             meaning
+   ======================= ==================== ==================================
+   line_enable[5:0]        config, sequencer    CTRL enable bits
+   line_cap64[5:0]         config, sequencer    CTRL constellation bits
+   line_freeze[5:0]        config, sequencer    CTRL freeze bits
+   line_exponents[95:0]    config, sequencer    EXP registers, 16 bits a line
+   tx_coef_i/q[383:0]      config, shaper       hI and hQ
+   line_in_service[5:0]    sequencer, all       line in service
+   line_starting[5:0]      sequencer, config    start pass asked or running
+   pass_take               sequencer, shaper    pulse at the grant of a pass
+   pass_line[2:0]          sequencer, shaper    line of that pass
+   pass_start              sequencer, shaper    the pass is a start pass
+   pass_symbol[7:0]        shaper, sequencer    level pair taken by the pass
+                                                (0 when the register is empty),
+                                                valid in the cycle of pass_take
+   rx_strobe[5:0]          sequencer, shaper    receive sample accepted
+   sym_push, sym_line,     top, shaper          registered symbol transfer
+   sym_data
+   *_set[5:0]              units, config        one-cycle flag set pulses
+                                                (dec_overflow, tx_underrun,
+                                                sym_drop, rx_overrun)
+   req_toggle, req_write,  ring node, config    bridge request, held address and
+   req_address, req_wdata                       data qualified by the toggle
+   ack_toggle, ack_status, config, ring node    bridge answer (status 0 done,
+   ack_rdata                                    1 refused)
+   ring_in_reset           ring node, config    ring domain in reset (a flop)
+   core_in_reset           config, ring node    core domain in reset (a flop)
+   ======================= ==================== ==================================
+
+Each side synchronizes the other side's toggle and reset status with
+``cap_sync``. A side holds the bridge idle while the other is in reset, and
+reloads its last-seen toggle from the synchronized toggle of the other side
+when that reset ends, so no transfer is repeated or invented. A toggle
+change is acted on only once it has been seen in two consecutive cycles with
+the other side out of reset in both, because the two synchronizers of a
+reset-status and a toggle can resolve one cycle apart.
