@@ -215,6 +215,7 @@ listed in the next table, with l = 0 to 5 the line.
                                 sticky flags, cleared by writing 1: bit 8
                                 dec_overflow, bit 9 tx_underrun, bit 10
                                 sym_drop, bit 11 rx_overrun
+   0x18         INFO     r      bits 3:0 LANES, the number of tap lanes
    0x20 + i     TXI(i)   rw     hI[i], i = 0 to 23, Q2.14
    0x38 + i     TXQ(i)   rw     hQ[i], i = 0 to 23, Q2.14
    ============ ======== ====== ==============================================
