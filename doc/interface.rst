@@ -1,6 +1,6 @@
-=============================
+==============================
 kadina_cap ports and registers
-=============================
+==============================
 
 .. contents::
    :local:
@@ -18,7 +18,7 @@ ports are listed in the next table, with N = 0 to 5 the line.
    ======================= ===== ====== ======= ==========================================
    port                    dir   width  clock   function
    ======================= ===== ====== ======= ==========================================
-   clk                     in    1             core clock, 133 MHz
+   clk                     in    1      own     core clock, 133 MHz
    rst_n                   in    1      async   core reset, active low
    rxN_sample              in    14     clk     receive sample of line N
    rxN_valid               in    1      clk     rxN_sample holds a sample this cycle
@@ -32,16 +32,16 @@ ports are listed in the next table, with N = 0 to 5 the line.
    dec_ready               in    1      clk     framer accepts
    dec_line                out   3      clk     line of the decision
    dec_data                out   6      clk     decision codes {vI, vQ}
-   ring_clk                in    1             register ring clock, 25 MHz
+   ring_clk                in    1      own     register ring clock, 25 MHz
    ring_rst_n              in    1      async   ring reset, active low
    ring_in_data            in    8      ring    ring byte in
    ring_in_frame           in    1      ring    ring_in_data is a frame byte
    ring_out_data           out   8      ring    ring byte out
    ring_out_frame          out   1      ring    ring_out_data is a frame byte
-   scan_en                 in    1             scan shift enable, 0 in func
-   scan_mode               in    1             scan test mode, 0 in func
-   scan_in                 in    8             scan chain inputs
-   scan_out                out   8             scan chain outputs
+   scan_en                 in    1      clk     scan shift enable, 0 in func
+   scan_mode               in    1      static  scan test mode, 0 in func
+   scan_in                 in    8      clk     scan chain inputs
+   scan_out                out   8      clk     scan chain outputs
    ======================= ===== ====== ======= ==========================================
 
 The scan outputs are tied low in the RTL and are driven by the chains

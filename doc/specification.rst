@@ -23,7 +23,7 @@ The block is hardened flat on IHP SG13G2 and runs at 133 MHz (7.518 ns)
 at the slow corner. The tap arithmetic is time-shared over ``LANES`` tap
 lanes, each owning one two-port 256x32 SRAM. ``LANES`` is 6, and the
 design is correct for any value from 4 to 8. The ports, registers and the
-ring are specified in :doc:`interface`. This document gives the function,
+ring are specified in the port and register description (interface.rst). This document gives the function,
 the number formats, the schedule and the physical plan.
 
 2. Function
@@ -329,7 +329,7 @@ synchronized into the other.
 ``rst_n`` resets the core and ``ring_rst_n`` the ring node. Both are
 active low, asserted asynchronously and released through ``cap_reset_sync``
 (two flops). Each acts on its own domain alone. The port behaviour during
-and after each reset is given in :doc:`interface`.
+and after each reset is given in the port and register description (interface.rst).
 
 5.3 Clock gating
 ----------------
@@ -385,7 +385,7 @@ crossing each SRAM's Metal4 supply pins, and TopMetal1 straps running
 north-south, which are the block's supply pins. TopMetal2 stays empty for
 the top level. The south pins carry every sample and symbol bus and the
 clock in the neighbour's order, the ring pins stand on the west edge and
-the scan pins on the east edge (:doc:`interface`).
+the scan pins on the east edge (the port and register description (interface.rst)).
 
 7. Budgets
 ==========
@@ -468,7 +468,7 @@ Coefficient i of a shaper filter sits in bits [i*16 +: 16].
    rx_strobe[5:0]          sequencer, shaper    receive sample accepted
    sym_push, sym_line,     top, shaper          registered symbol transfer
    sym_data
-   *_set[5:0]              units, config        one-cycle flag set pulses
+   ``*_set[5:0]``          units, config        one-cycle flag set pulses
                                                 (dec_overflow, tx_underrun,
                                                 sym_drop, rx_overrun)
    req_toggle, req_write,  ring node, config    bridge request, held address and
