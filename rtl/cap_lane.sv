@@ -1,0 +1,775 @@
+// ============================================================================
+// cap_lane.sv  Tap lane: SRAM, LMS update and MAC
+// ============================================================================
+
+module cap_lane #(
+  parameter int LANES      = 6,
+  parameter int LANE_INDEX = 0
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+
+  input  logic               control_in_active,
+  input  logic [LANES-1:0]   control_in_lane_valid,
+  input  logic [2:0]         control_in_line,
+  input  logic [2:0]         control_in_section,
+  input  logic [2:0]         control_in_slot,
+  input  logic [7:0]         control_in_address,
+  input  logic               control_in_start,
+  input  logic               control_in_freeze,
+  input  logic [13:0]        control_in_error,
+  input  logic [3:0]         control_in_exponent,
+
+  output logic               control_out_active,
+  output logic [LANES-1:0]   control_out_lane_valid,
+  output logic [2:0]         control_out_line,
+  output logic [2:0]         control_out_section,
+  output logic [2:0]         control_out_slot,
+  output logic [7:0]         control_out_address,
+  output logic               control_out_start,
+  output logic               control_out_freeze,
+  output logic [13:0]        control_out_error,
+  output logic [3:0]         control_out_exponent,
+
+  input  logic [13:0]        link_in_entry0,
+  input  logic [13:0]        link_in_entry1,
+  output logic [13:0]        link_out_entry0,
+  output logic [13:0]        link_out_entry1,
+
+  input  logic [35:0]        chain_in,
+  output logic [35:0]        chain_out,
+  output logic               chain_out_valid,
+  output logic [2:0]         chain_out_line,
+  output logic [2:0]         chain_out_section,
+  output logic               chain_out_start,
+
+  output logic               pass_last_accumulate
+);
+
+  // ==========================================================================
+  // Block sizes
+  // ==========================================================================
+
+  localparam int BLOCK_RX = (32 + LANES - 1) / LANES;
+  localparam int BLOCK_EC = (24 + LANES - 1) / LANES;
+  localparam int BLOCK_FB = (16 + LANES - 1) / LANES;
+
+  // parity of the block's highest tap, the tap of slot 0
+  localparam logic PARITY_RX = 1'((((LANE_INDEX + 1) * BLOCK_RX) - 1) % 2);
+  localparam logic PARITY_EC = 1'((((LANE_INDEX + 1) * BLOCK_EC) - 1) % 2);
+  localparam logic PARITY_FB = 1'((((LANE_INDEX + 1) * BLOCK_FB) - 1) % 2);
+
+  // slots of the two taps that start at 1.0 (RXI tap 16, RXQ tap 17)
+  localparam int  CENTER_I_SLOT = ((LANE_INDEX + 1) * BLOCK_RX) - 1 - 16;
+  localparam int  CENTER_Q_SLOT = ((LANE_INDEX + 1) * BLOCK_RX) - 1 - 17;
+  localparam logic CENTER_I_HERE = (CENTER_I_SLOT >= 0) && (CENTER_I_SLOT < BLOCK_RX);
+  localparam logic CENTER_Q_HERE = (CENTER_Q_SLOT >= 0) && (CENTER_Q_SLOT < BLOCK_RX);
+
+  localparam logic [15:0] COEFFICIENT_ONE = 16'h4000;
+
+  // ==========================================================================
+  // S0: control word, read issue
+  // ==========================================================================
+
+  logic             s0_clk;
+  logic             s0_active;
+  logic [LANES-1:0] s0_lane_valid;
+  logic [2:0]       s0_line;
+  logic [2:0]       s0_section;
+  logic [2:0]       s0_slot;
+  logic [7:0]       s0_address;
+  logic             s0_start;
+  logic             s0_freeze;
+  logic [13:0]      s0_error;
+  logic [3:0]       s0_exponent;
+
+  cap_clock_gate u_s0_gate (
+    .clk         (clk),
+    .enable      (control_in_active),
+    .test_enable (scan_en),
+    .gated_clk   (s0_clk)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s0_active <= 1'b0;
+    end else begin
+      s0_active <= control_in_active;
+    end
+  end
+
+  always_ff @(posedge s0_clk) begin
+    s0_lane_valid <= control_in_lane_valid;
+    s0_line       <= control_in_line;
+    s0_section    <= control_in_section;
+    s0_slot       <= control_in_slot;
+    s0_address    <= control_in_address;
+    s0_start      <= control_in_start;
+    s0_freeze     <= control_in_freeze;
+    s0_error      <= control_in_error;
+    s0_exponent   <= control_in_exponent;
+  end
+
+  assign control_out_active     = s0_active;
+  assign control_out_lane_valid = s0_lane_valid;
+  assign control_out_line       = s0_line;
+  assign control_out_section    = s0_section;
+  assign control_out_slot       = s0_slot;
+  assign control_out_address    = s0_address;
+  assign control_out_start      = s0_start;
+  assign control_out_freeze     = s0_freeze;
+  assign control_out_error      = s0_error;
+  assign control_out_exponent   = s0_exponent;
+
+  // slot decode
+  logic       s0_valid;
+  logic [2:0] s0_block_last;
+  logic       s0_parity_base;
+  logic       s0_is_rx;
+  logic       s0_parity;
+  logic       s0_first;
+  logic       s0_second;
+  logic       s0_penultimate;
+  logic       s0_last;
+  logic       s0_center;
+  logic       s0_pass_end;
+
+  assign s0_valid = s0_active & s0_lane_valid[LANE_INDEX];
+
+  always_comb begin
+    case (s0_section)
+      3'd0, 3'd1: begin
+        s0_block_last  = 3'(BLOCK_RX - 1);
+        s0_parity_base = PARITY_RX;
+      end
+      3'd2, 3'd3: begin
+        s0_block_last  = 3'(BLOCK_EC - 1);
+        s0_parity_base = PARITY_EC;
+      end
+      default: begin
+        s0_block_last  = 3'(BLOCK_FB - 1);
+        s0_parity_base = PARITY_FB;
+      end
+    endcase
+  end
+
+  assign s0_is_rx       = (s0_section == 3'd0) | (s0_section == 3'd1);
+  assign s0_parity      = s0_parity_base ^ s0_slot[0];
+  assign s0_first       = (s0_slot == 3'd0);
+  assign s0_second      = (s0_slot == 3'd1);
+  assign s0_penultimate = (s0_slot == s0_block_last - 3'd1);
+  assign s0_last        = (s0_slot == s0_block_last);
+  assign s0_pass_end    = s0_last & (s0_section == 3'd5);
+  assign s0_center      = (CENTER_I_HERE & (s0_section == 3'd0) & (s0_slot == 3'(CENTER_I_SLOT)))
+                        | (CENTER_Q_HERE & (s0_section == 3'd1) & (s0_slot == 3'(CENTER_Q_SLOT)));
+
+  // ==========================================================================
+  // SRAM
+  // ==========================================================================
+
+  logic        read_enable;
+  logic [31:0] read_data;
+  logic        write_enable;
+  logic [7:0]  write_address;
+  logic [31:0] write_data;
+
+  assign read_enable = s0_valid & ~s0_start;
+
+  cap_sram_2p u_sram (
+    .clk           (clk),
+    .read_enable   (read_enable),
+    .read_address  (s0_address),
+    .read_data     (read_data),
+    .write_enable  (write_enable),
+    .write_address (write_address),
+    .write_data    (write_data)
+  );
+
+  // ==========================================================================
+  // S1: SRAM access
+  // ==========================================================================
+
+  logic        s1_flag_clk;
+  logic        s1_data_clk;
+  logic        s1_active;
+  logic        s1_valid;
+  logic        s1_start;
+  logic        s1_first;
+  logic        s1_second;
+  logic        s1_penultimate;
+  logic        s1_last;
+  logic        s1_pass_end;
+  logic [2:0]  s1_line;
+  logic [2:0]  s1_section;
+  logic [13:0] s1_error;
+  logic [3:0]  s1_exponent;
+  logic [7:0]  s1_address;
+  logic        s1_freeze;
+  logic        s1_center;
+  logic        s1_parity;
+  logic        s1_is_rx;
+
+  cap_clock_gate u_s1_flag_gate (
+    .clk         (clk),
+    .enable      (s0_active),
+    .test_enable (scan_en),
+    .gated_clk   (s1_flag_clk)
+  );
+
+  cap_clock_gate u_s1_data_gate (
+    .clk         (clk),
+    .enable      (s0_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s1_data_clk)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_active <= 1'b0;
+    end else begin
+      s1_active <= s0_active;
+    end
+  end
+
+  always_ff @(posedge s1_flag_clk) begin
+    s1_valid       <= s0_lane_valid[LANE_INDEX];
+    s1_start       <= s0_start;
+    s1_first       <= s0_first;
+    s1_second      <= s0_second;
+    s1_penultimate <= s0_penultimate;
+    s1_last        <= s0_last;
+    s1_pass_end    <= s0_pass_end;
+    s1_line        <= s0_line;
+    s1_section     <= s0_section;
+  end
+
+  always_ff @(posedge s1_data_clk) begin
+    s1_error    <= s0_error;
+    s1_exponent <= s0_exponent;
+    s1_address  <= s0_address;
+    s1_freeze   <= s0_freeze;
+    s1_center   <= s0_center;
+    s1_parity   <= s0_parity;
+    s1_is_rx    <= s0_is_rx;
+  end
+
+  // ==========================================================================
+  // S2: read capture, update multiply
+  // ==========================================================================
+
+  logic               s1_read;
+  logic               s1_live;
+  logic               s2_read_clk;
+  logic               s2_flag_clk;
+  logic               s2_data_clk;
+  logic [15:0]        s2_coefficient;
+  logic [13:0]        s2_entry;
+  logic               s2_active;
+  logic               s2_valid;
+  logic               s2_start;
+  logic               s2_first;
+  logic               s2_second;
+  logic               s2_penultimate;
+  logic               s2_last;
+  logic               s2_pass_end;
+  logic [2:0]         s2_line;
+  logic [2:0]         s2_section;
+  logic signed [13:0] s2_error;
+  logic [3:0]         s2_exponent;
+  logic [7:0]         s2_address;
+  logic               s2_freeze;
+  logic               s2_center;
+  logic               s2_parity;
+  logic               s2_is_rx;
+
+  assign s1_live = s1_active & s1_valid;
+  assign s1_read = s1_live & ~s1_start;
+
+  cap_clock_gate u_s2_read_gate (
+    .clk         (clk),
+    .enable      (s1_read),
+    .test_enable (scan_en),
+    .gated_clk   (s2_read_clk)
+  );
+
+  cap_clock_gate u_s2_flag_gate (
+    .clk         (clk),
+    .enable      (s1_active),
+    .test_enable (scan_en),
+    .gated_clk   (s2_flag_clk)
+  );
+
+  cap_clock_gate u_s2_data_gate (
+    .clk         (clk),
+    .enable      (s1_live),
+    .test_enable (scan_en),
+    .gated_clk   (s2_data_clk)
+  );
+
+  // Read data goes straight into these flops. The macro's clock to data
+  // leaves too little of the period for any logic in front of them.
+  always_ff @(posedge s2_read_clk) begin
+    s2_coefficient <= read_data[31:16];
+    s2_entry       <= read_data[13:0];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s2_active <= 1'b0;
+    end else begin
+      s2_active <= s1_active;
+    end
+  end
+
+  always_ff @(posedge s2_flag_clk) begin
+    s2_valid       <= s1_valid;
+    s2_start       <= s1_start;
+    s2_first       <= s1_first;
+    s2_second      <= s1_second;
+    s2_penultimate <= s1_penultimate;
+    s2_last        <= s1_last;
+    s2_pass_end    <= s1_pass_end;
+    s2_line        <= s1_line;
+    s2_section     <= s1_section;
+  end
+
+  always_ff @(posedge s2_data_clk) begin
+    s2_error    <= s1_error;
+    s2_exponent <= s1_exponent;
+    s2_address  <= s1_address;
+    s2_freeze   <= s1_freeze;
+    s2_center   <= s1_center;
+    s2_parity   <= s1_parity;
+    s2_is_rx    <= s1_is_rx;
+  end
+
+  // operand of the old entry
+  logic [3:0]         old_level;
+  logic signed [13:0] old_operand;
+  logic signed [27:0] update_product;
+
+  assign old_level      = s2_parity ? s2_entry[3:0] : s2_entry[7:4];
+  assign old_operand    = s2_is_rx ? s2_entry : {old_level, 10'b0};
+  assign update_product = 28'(s2_error) * 28'(old_operand);
+
+  // ==========================================================================
+  // Entry links
+  // ==========================================================================
+
+  // The lowest two taps of this lane take the entries that the previous
+  // lane read in slots 0 and 1 of the same section.
+  logic        s2_live;
+  logic        s2_read;
+  logic        link_out0_clk;
+  logic        link_out1_clk;
+  logic        link_in0_clk;
+  logic        link_in1_clk;
+  logic [13:0] received_entry0;
+  logic [13:0] received_entry1;
+
+  assign s2_live = s2_active & s2_valid;
+  assign s2_read = s2_live & ~s2_start;
+
+  cap_clock_gate u_link_out0_gate (
+    .clk         (clk),
+    .enable      (s2_read & s2_first),
+    .test_enable (scan_en),
+    .gated_clk   (link_out0_clk)
+  );
+
+  cap_clock_gate u_link_out1_gate (
+    .clk         (clk),
+    .enable      (s2_read & s2_second),
+    .test_enable (scan_en),
+    .gated_clk   (link_out1_clk)
+  );
+
+  cap_clock_gate u_link_in0_gate (
+    .clk         (clk),
+    .enable      (s2_active & ~s2_start & s2_first),
+    .test_enable (scan_en),
+    .gated_clk   (link_in0_clk)
+  );
+
+  cap_clock_gate u_link_in1_gate (
+    .clk         (clk),
+    .enable      (s2_active & ~s2_start & s2_second),
+    .test_enable (scan_en),
+    .gated_clk   (link_in1_clk)
+  );
+
+  always_ff @(posedge link_out0_clk) begin
+    link_out_entry0 <= s2_entry;
+  end
+
+  always_ff @(posedge link_out1_clk) begin
+    link_out_entry1 <= s2_entry;
+  end
+
+  always_ff @(posedge link_in0_clk) begin
+    received_entry0 <= link_in_entry0;
+  end
+
+  always_ff @(posedge link_in1_clk) begin
+    received_entry1 <= link_in_entry1;
+  end
+
+  // ==========================================================================
+  // S3: shift, round, saturate, coefficient update
+  // ==========================================================================
+
+  logic               s2_update;
+  logic               s3_product_clk;
+  logic               s3_flag_clk;
+  logic               s3_data_clk;
+  logic signed [20:0] s3_product;
+  logic               s3_active;
+  logic               s3_valid;
+  logic               s3_start;
+  logic               s3_first;
+  logic               s3_penultimate;
+  logic               s3_last;
+  logic               s3_pass_end;
+  logic [2:0]         s3_line;
+  logic [2:0]         s3_section;
+  logic signed [15:0] s3_coefficient;
+  logic [3:0]         s3_exponent;
+  logic [7:0]         s3_address;
+  logic               s3_freeze;
+  logic               s3_center;
+  logic               s3_parity;
+  logic               s3_is_rx;
+
+  assign s2_update = s2_read & ~s2_freeze;
+
+  cap_clock_gate u_s3_product_gate (
+    .clk         (clk),
+    .enable      (s2_update),
+    .test_enable (scan_en),
+    .gated_clk   (s3_product_clk)
+  );
+
+  cap_clock_gate u_s3_flag_gate (
+    .clk         (clk),
+    .enable      (s2_active),
+    .test_enable (scan_en),
+    .gated_clk   (s3_flag_clk)
+  );
+
+  cap_clock_gate u_s3_data_gate (
+    .clk         (clk),
+    .enable      (s2_live),
+    .test_enable (scan_en),
+    .gated_clk   (s3_data_clk)
+  );
+
+  always_ff @(posedge s3_product_clk) begin
+    s3_product <= 21'(update_product >>> 7);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s3_active <= 1'b0;
+    end else begin
+      s3_active <= s2_active;
+    end
+  end
+
+  always_ff @(posedge s3_flag_clk) begin
+    s3_valid       <= s2_valid;
+    s3_start       <= s2_start;
+    s3_first       <= s2_first;
+    s3_penultimate <= s2_penultimate;
+    s3_last        <= s2_last;
+    s3_pass_end    <= s2_pass_end;
+    s3_line        <= s2_line;
+    s3_section     <= s2_section;
+  end
+
+  always_ff @(posedge s3_data_clk) begin
+    s3_coefficient <= s2_coefficient;
+    s3_exponent    <= s2_exponent;
+    s3_address     <= s2_address;
+    s3_freeze      <= s2_freeze;
+    s3_center      <= s2_center;
+    s3_parity      <= s2_parity;
+    s3_is_rx       <= s2_is_rx;
+  end
+
+  // Rounding half up by a shift of 8 + exponent is done as a floor shift by
+  // 7 + exponent, then a floor shift by one more bit plus the bit shifted out.
+  // The low 7 product bits never reach the result, so they are not kept.
+  logic signed [20:0] update_scaled;
+  logic signed [20:0] update_rounded;
+  logic               update_overflow;
+  logic signed [15:0] update_step;
+  logic signed [16:0] coefficient_sum;
+  logic signed [15:0] coefficient_adapted;
+  logic [15:0]        coefficient_new;
+
+  assign update_scaled      = s3_product >>> s3_exponent;
+  assign update_rounded     = 21'($signed(update_scaled[20:1])) + 21'({20'h0, update_scaled[0]});
+  assign update_overflow    = (update_rounded[20:15] != {6{update_rounded[15]}});
+  assign update_step        = update_overflow ? {update_rounded[20], {15{~update_rounded[20]}}} : update_rounded[15:0];
+
+  assign coefficient_sum     = 17'(s3_coefficient) + 17'(update_step);
+  assign coefficient_adapted = (coefficient_sum[16] != coefficient_sum[15]) ? {coefficient_sum[16], {15{~coefficient_sum[16]}}} : coefficient_sum[15:0];
+
+  always_comb begin
+    if (s3_start) begin
+      coefficient_new = s3_center ? COEFFICIENT_ONE : 16'h0;
+    end else if (s3_freeze) begin
+      coefficient_new = s3_coefficient;
+    end else begin
+      coefficient_new = coefficient_adapted;
+    end
+  end
+
+  // ==========================================================================
+  // S4: write-back, MAC multiply
+  // ==========================================================================
+
+  logic               s3_live;
+  logic               s4_flag_clk;
+  logic               s4_data_clk;
+  logic               s4_active;
+  logic               s4_valid;
+  logic               s4_start;
+  logic               s4_first;
+  logic               s4_penultimate;
+  logic               s4_last;
+  logic               s4_pass_end;
+  logic [2:0]         s4_line;
+  logic [2:0]         s4_section;
+  logic [15:0]        s4_coefficient_new;
+  logic signed [15:0] s4_coefficient;
+  logic [7:0]         s4_address;
+  logic               s4_parity;
+  logic               s4_is_rx;
+
+  assign s3_live = s3_active & s3_valid;
+
+  cap_clock_gate u_s4_flag_gate (
+    .clk         (clk),
+    .enable      (s3_active),
+    .test_enable (scan_en),
+    .gated_clk   (s4_flag_clk)
+  );
+
+  cap_clock_gate u_s4_data_gate (
+    .clk         (clk),
+    .enable      (s3_live),
+    .test_enable (scan_en),
+    .gated_clk   (s4_data_clk)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s4_active <= 1'b0;
+    end else begin
+      s4_active <= s3_active;
+    end
+  end
+
+  always_ff @(posedge s4_flag_clk) begin
+    s4_valid       <= s3_valid;
+    s4_start       <= s3_start;
+    s4_first       <= s3_first;
+    s4_penultimate <= s3_penultimate;
+    s4_last        <= s3_last;
+    s4_pass_end    <= s3_pass_end;
+    s4_line        <= s3_line;
+    s4_section     <= s3_section;
+  end
+
+  always_ff @(posedge s4_data_clk) begin
+    s4_coefficient_new <= coefficient_new;
+    s4_coefficient     <= s3_coefficient;
+    s4_address         <= s3_address;
+    s4_parity          <= s3_parity;
+    s4_is_rx           <= s3_is_rx;
+  end
+
+  // The new entry of tap k is the old entry of tap k-2, which this lane
+  // captured two slots later, or the previous lane sent for the two lowest
+  // taps of the block.
+  logic [13:0] new_entry;
+
+  always_comb begin
+    if (s4_start) begin
+      new_entry = 14'h0;
+    end else if (s4_last) begin
+      new_entry = received_entry1;
+    end else if (s4_penultimate) begin
+      new_entry = received_entry0;
+    end else begin
+      new_entry = s2_entry;
+    end
+  end
+
+  assign write_enable  = s4_active & s4_valid;
+  assign write_address = s4_address;
+  assign write_data    = {s4_coefficient_new, 2'b00, new_entry};
+
+  // MAC with the coefficient as read
+  logic [3:0]         new_level;
+  logic signed [13:0] new_operand;
+  logic signed [29:0] mac_product;
+
+  assign new_level   = s4_parity ? new_entry[3:0] : new_entry[7:4];
+  assign new_operand = s4_is_rx ? new_entry : {new_level, 10'b0};
+  assign mac_product = 30'(s4_coefficient) * 30'(new_operand);
+
+  // ==========================================================================
+  // S5: accumulate
+  // ==========================================================================
+
+  logic               s4_mac;
+  logic               s5_product_clk;
+  logic               s5_flag_clk;
+  logic signed [29:0] s5_product;
+  logic               s5_active;
+  logic               s5_mac;
+  logic               s5_first;
+  logic               s5_last;
+  logic               s5_pass_end;
+  logic [2:0]         s5_line;
+  logic [2:0]         s5_section;
+  logic               s5_start;
+
+  assign s4_mac = s4_active & s4_valid & ~s4_start;
+
+  cap_clock_gate u_s5_product_gate (
+    .clk         (clk),
+    .enable      (s4_mac),
+    .test_enable (scan_en),
+    .gated_clk   (s5_product_clk)
+  );
+
+  cap_clock_gate u_s5_flag_gate (
+    .clk         (clk),
+    .enable      (s4_active),
+    .test_enable (scan_en),
+    .gated_clk   (s5_flag_clk)
+  );
+
+  always_ff @(posedge s5_product_clk) begin
+    s5_product <= mac_product;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s5_active <= 1'b0;
+    end else begin
+      s5_active <= s4_active;
+    end
+  end
+
+  always_ff @(posedge s5_flag_clk) begin
+    s5_mac      <= s4_valid & ~s4_start;
+    s5_first    <= s4_first;
+    s5_last     <= s4_last;
+    s5_pass_end <= s4_pass_end;
+    s5_line     <= s4_line;
+    s5_section  <= s4_section;
+    s5_start    <= s4_start;
+  end
+
+  // Slots of taps beyond the section's length add nothing, and the first
+  // slot of a section starts a new sum whether or not its tap exists.
+  logic               accumulator_clk;
+  logic signed [35:0] accumulator;
+  logic signed [35:0] accumulator_base;
+  logic signed [35:0] accumulator_addend;
+
+  cap_clock_gate u_accumulator_gate (
+    .clk         (clk),
+    .enable      (s5_active),
+    .test_enable (scan_en),
+    .gated_clk   (accumulator_clk)
+  );
+
+  assign accumulator_base   = s5_first ? 36'sh0 : accumulator;
+  assign accumulator_addend = s5_mac ? 36'(s5_product) : 36'sh0;
+
+  always_ff @(posedge accumulator_clk) begin
+    accumulator <= accumulator_base + accumulator_addend;
+  end
+
+  assign pass_last_accumulate = s5_active & s5_pass_end;
+
+  // ==========================================================================
+  // S6: partial-sum chain
+  // ==========================================================================
+
+  logic       s6_flag_clk;
+  logic       s6_active;
+  logic       s6_last;
+  logic [2:0] s6_line;
+  logic [2:0] s6_section;
+  logic       s6_start;
+  logic       s6_chain;
+  logic       chain_clk;
+
+  cap_clock_gate u_s6_flag_gate (
+    .clk         (clk),
+    .enable      (s5_active),
+    .test_enable (scan_en),
+    .gated_clk   (s6_flag_clk)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s6_active <= 1'b0;
+    end else begin
+      s6_active <= s5_active;
+    end
+  end
+
+  always_ff @(posedge s6_flag_clk) begin
+    s6_last    <= s5_last;
+    s6_line    <= s5_line;
+    s6_section <= s5_section;
+    s6_start   <= s5_start;
+  end
+
+  assign s6_chain = s6_active & s6_last;
+
+  cap_clock_gate u_chain_gate (
+    .clk         (clk),
+    .enable      (s6_chain),
+    .test_enable (scan_en),
+    .gated_clk   (chain_clk)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chain_out_valid <= 1'b0;
+    end else begin
+      chain_out_valid <= s6_chain;
+    end
+  end
+
+  always_ff @(posedge chain_clk) begin
+    chain_out         <= chain_in + accumulator;
+    chain_out_line    <= s6_line;
+    chain_out_section <= s6_section;
+    chain_out_start   <= s6_start;
+  end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  // A word is written four slots after its read and passes of one line
+  // never overlap, so the two ports never meet on one word.
+  sram_port_collision : assert property (
+    @(posedge clk) (read_enable && write_enable) |-> (s0_address != write_address)
+  );
+
+  logic unused_read_bits;
+
+  assign unused_read_bits = ^read_data[15:14];
+
+endmodule
