@@ -1,0 +1,86 @@
+# ============================================================================
+# tools.mk  Tool commands and the recipes that run them
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Commands
+# ----------------------------------------------------------------------------
+THREADS ?= 4
+PDK_ROOT ?= /opt/pdk
+KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM    := RM_IHPSG13_2P_256x32_c2_bm_bist
+
+SYNTH   := gatesyn
+PNR     := laypnr -exit -no_init -no_splash -threads $(THREADS)
+SIM     := poppy sim
+EQCHECK := eqcheck
+
+SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+SYNTH_DIR    := $(BUILD)/synth
+SYNTH_INPUTS := tools/synth.tcl $(RTL) $(SDC_FUNC) $(SDC_COMMON) /opt/signoff/sdc.tcl
+
+# The stamp is rewritten only when the tool, the file list or a file's content
+# changes, so a fresh checkout or a touched file does not start synthesis again.
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@{ $(SYNTH) --version; echo $(TOP) $(RTL); sha256sum $(SYNTH_INPUTS); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synthesis inputs changed"; fi
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	rm -rf $(SYNTH_DIR)/stages $@
+	$(SYNTH) tools/synth.tcl $(TOP) $(SYNTH_DIR) $(SDC_FUNC) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	cp $(SYNTH_DIR)/$(TOP).v $@
+	grep -h "FLOW-040\|MAP-\|SEQ-\|OUT-" $(SYNTH_DIR)/synth.log || true
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+# Each run of the testbench in the simulator, by the plusargs of design.json.
+SIM_DIR := $(BUILD)/sim
+
+sim: $(RTL) $(BENCH_FILES)
+	@mkdir -p $(SIM_DIR)
+	@set -e; index=0; while read -r words; do \
+	  index=$$((index + 1)); \
+	  echo "sim run $$index: $$words"; \
+	  $(SIM) $(RTL) $(BENCH_FILES) --top $(BENCH_TOP) --seed 1 $$words +period_ns=$(PERIOD_NS) \
+	    > $(SIM_DIR)/run$$index.log 2>&1 || { tail -20 $(SIM_DIR)/run$$index.log; exit 1; }; \
+	  tail -1 $(SIM_DIR)/run$$index.log | grep -qx "BENCH PASS" || { tail -20 $(SIM_DIR)/run$$index.log; exit 1; }; \
+	done < $(SIM_DIR)/plusargs.txt
+
+$(SIM_DIR)/plusargs.txt: design.json
+	@mkdir -p $(@D)
+	python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["plusargs"], sep="\n")' > $@
+
+sim: $(SIM_DIR)/plusargs.txt
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+# The checker refuses paths through symbolic links and inputs in its own
+# folder, so it runs in the real folder with the inputs one level down. The
+# scan outputs are taken off both sides, and scan_en is held at 0.
+EQ_DIR     := $(BUILD)/eqcheck
+EQ_NETLIST ?= $(SYNTH_NETLIST)
+
+eqcheck: $(EQ_NETLIST) $(SYNTH_NETLIST)
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+	  --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(RTL) > $(EQ_DIR)/ref.log 2>&1 \
+	  || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
+	python3 tools/strip_ports.py $(TOP) $(EQ_NETLIST) $(EQ_DIR)/in/net.v scan_out
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	sed -e 's|@TOP@|$(TOP)|g' -e 's|@KIT@|$(KIT)|g' -e 's|@SRAM@|$(SRAM)|g' -e 's|@THREADS@|$(THREADS)|g' \
+	  tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
+	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
+	  status=$$?; grep "Verdict" eqcheck.out || tail -5 eqcheck.out; exit $$status
+
+.PHONY: FORCE sim eqcheck
+FORCE:
