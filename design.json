@@ -32,7 +32,7 @@
   "model": "model/cap_model.py",
   "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": null, "sdc": ["constraints/kadina_cap.sdc"]},
+  "flow": {"config": null, "sdc": ["constraints/kadina_cap_func.sdc"]},
   "goal": {"figure": "bench_line_symbol_cycles", "claimed": null},
   "lineage": {"kind": "own", "documents": ["Design Tools and Architectures for Dedicated DSP Processors"]}
 }
