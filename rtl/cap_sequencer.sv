@@ -1,0 +1,505 @@
+// ============================================================================
+// cap_sequencer.sv  Receive buffers, line service and pass scheduling
+// ============================================================================
+
+module cap_sequencer #(
+  parameter int LANES = 6
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+
+  input  logic [5:0]        line_enable,
+  input  logic [5:0]        line_cap64,
+  input  logic [5:0]        line_freeze,
+  input  logic [95:0]       line_exponents,
+
+  input  logic [5:0]        rx_valid,
+  input  logic [83:0]       rx_sample,
+
+  input  logic [83:0]       line_error_i,
+  input  logic [83:0]       line_error_q,
+  input  logic [47:0]       line_decision,
+  input  logic              pass_done,
+  input  logic [2:0]        pass_done_line,
+
+  output logic              pass_take,
+  output logic [2:0]        pass_line,
+  output logic              pass_start,
+  input  logic [7:0]        pass_symbol,
+
+  output logic [5:0]        rx_strobe,
+  output logic [5:0]        rx_overrun_set,
+  output logic [5:0]        line_in_service,
+  output logic [5:0]        line_starting,
+  output logic [5:0]        pass_cap64,
+
+  output logic              control_active,
+  output logic [LANES-1:0]  control_lane_valid,
+  output logic [2:0]        control_line,
+  output logic [2:0]        control_section,
+  output logic [2:0]        control_slot,
+  output logic [7:0]        control_address,
+  output logic              control_start,
+  output logic              control_freeze,
+  output logic [13:0]       control_error,
+  output logic [3:0]        control_exponent,
+
+  output logic [13:0]       link_entry0,
+  output logic [13:0]       link_entry1
+);
+
+  // ==========================================================================
+  // Schedule constants
+  // ==========================================================================
+
+  localparam int LINES       = 6;
+  localparam int BLOCK_RX    = (32 + LANES - 1) / LANES;
+  localparam int BLOCK_EC    = (24 + LANES - 1) / LANES;
+  localparam int BLOCK_FB    = (16 + LANES - 1) / LANES;
+  localparam int PASS_SLOTS  = 2 * (BLOCK_RX + BLOCK_EC + BLOCK_FB);
+
+  // first slot of a lane's block in which the tap exists
+  function automatic logic [3:0] first_valid_slot(input int lane, input int block, input int taps);
+    int excess;
+    excess = ((lane + 1) * block) - taps;
+    if (excess < 0) begin
+      excess = 0;
+    end
+    first_valid_slot = 4'(excess);
+  endfunction
+
+  function automatic logic [7:0] line_base(input logic [2:0] line);
+    line_base = 8'(int'(line) * PASS_SLOTS);
+  endfunction
+
+  // ==========================================================================
+  // Line service state
+  // ==========================================================================
+
+  logic [5:0] starting;
+  logic [5:0] in_service;
+  logic [5:0] busy;
+  logic [5:0] done_line_hit;
+  logic [5:0] arbitration_hit;
+  logic       arbitrate;
+  logic       grant_found;
+  logic [2:0] grant_winner;
+
+  always_comb begin
+    for (int line = 0; line < LINES; line++) begin
+      done_line_hit[line]   = pass_done & (pass_done_line == 3'(line));
+      arbitration_hit[line] = arbitrate & grant_found & (grant_winner == 3'(line));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      starting   <= 6'h0;
+      in_service <= 6'h0;
+      busy       <= 6'h0;
+    end else begin
+      for (int line = 0; line < LINES; line++) begin
+        if (arbitration_hit[line]) begin
+          busy[line] <= 1'b1;
+        end else if (done_line_hit[line]) begin
+          busy[line] <= 1'b0;
+        end
+
+        if (starting[line]) begin
+          if (done_line_hit[line]) begin
+            starting[line]   <= 1'b0;
+            in_service[line] <= line_enable[line];
+          end else if (!busy[line] && !line_enable[line]) begin
+            starting[line] <= 1'b0;
+          end
+        end else if (in_service[line]) begin
+          if (!line_enable[line] && (done_line_hit[line] || !busy[line])) begin
+            in_service[line] <= 1'b0;
+          end
+        end else if (line_enable[line] && !busy[line]) begin
+          starting[line] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign line_in_service = in_service;
+  assign line_starting   = starting;
+
+  // ==========================================================================
+  // Receive buffers
+  // ==========================================================================
+
+  // Each line keeps its four newest samples oldest first. A pass takes
+  // entries 0 and 1, and entries 2 and 3 move down behind them.
+  logic [13:0] buffer_oldest [LINES];
+  logic [13:0] buffer_second [LINES];
+  logic [2:0]  buffer_count [LINES];
+  logic [5:0]  buffer_store;
+  logic [5:0]  buffer_pop;
+  logic [5:0]  buffer_clear;
+  logic [5:0]  buffer_clk;
+  logic        take;
+  logic [2:0]  take_line;
+  logic        take_start;
+
+  assign take       = pass_take;
+  assign take_line  = pass_line;
+  assign take_start = pass_start;
+
+  always_comb begin
+    for (int line = 0; line < LINES; line++) begin
+      buffer_store[line]   = rx_valid[line] & in_service[line] & (buffer_count[line] != 3'd4);
+      rx_overrun_set[line] = rx_valid[line] & in_service[line] & (buffer_count[line] == 3'd4);
+      buffer_pop[line]     = take & ~take_start & (take_line == 3'(line));
+      buffer_clear[line]   = take & take_start & (take_line == 3'(line));
+    end
+  end
+
+  for (genvar line = 0; line < LINES; line++) begin : g_buffer
+
+    logic [2:0]  write_index;
+    logic [13:0] sample;
+    logic [13:0] entry [4];
+
+    assign write_index = buffer_pop[line] ? (buffer_count[line] - 3'd2) : buffer_count[line];
+    assign sample      = rx_sample[line*14 +: 14];
+
+    cap_clock_gate u_buffer_gate (
+      .clk         (clk),
+      .enable      (buffer_store[line] | buffer_pop[line]),
+      .test_enable (scan_en),
+      .gated_clk   (buffer_clk[line])
+    );
+
+    always_ff @(posedge buffer_clk[line]) begin
+      for (int position = 0; position < 4; position++) begin
+        if (buffer_store[line] && (write_index == 3'(position))) begin
+          entry[position] <= sample;
+        end else if (buffer_pop[line] && (position < 2)) begin
+          entry[position] <= entry[position + 2];
+        end
+      end
+    end
+
+    assign buffer_oldest[line] = entry[0];
+    assign buffer_second[line] = entry[1];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        buffer_count[line] <= 3'd0;
+      end else if (buffer_clear[line]) begin
+        buffer_count[line] <= 3'd0;
+      end else begin
+        buffer_count[line] <= buffer_count[line] + {2'b00, buffer_store[line]} - {buffer_pop[line], 1'b0};
+      end
+    end
+
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_strobe <= 6'h0;
+    end else begin
+      rx_strobe <= buffer_store;
+    end
+  end
+
+  // ==========================================================================
+  // Arbitration
+  // ==========================================================================
+
+  // The winner is registered one slot ahead, so the pass registers load
+  // from a flop and passes of different lines follow with no gap. A line
+  // may ask again in the cycle in which its decision is written.
+  logic [5:0] request;
+  logic [2:0] last_grant;
+  logic       grant_valid;
+  logic [2:0] grant_line;
+  logic       grant_start;
+  logic       pass_active;
+  logic       slot_near_end;
+  logic       slot_last;
+  logic       load_pass;
+
+  always_comb begin
+    for (int line = 0; line < LINES; line++) begin
+      request[line] = line_enable[line]
+                    & (~busy[line] | done_line_hit[line])
+                    & ((starting[line] & ~done_line_hit[line]) | (in_service[line] & (buffer_count[line] >= 3'd2)));
+    end
+  end
+
+  always_comb begin
+    logic [2:0] candidate;
+    grant_found  = 1'b0;
+    grant_winner = last_grant;
+    for (int offset = 1; offset <= LINES; offset++) begin
+      candidate = (int'(last_grant) + offset >= LINES) ? 3'(int'(last_grant) + offset - LINES) : 3'(int'(last_grant) + offset);
+      if (!grant_found && request[candidate]) begin
+        grant_found  = 1'b1;
+        grant_winner = candidate;
+      end
+    end
+  end
+
+  assign arbitrate = ~grant_valid & (~pass_active | slot_near_end);
+  assign load_pass = grant_valid & (~pass_active | slot_last);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      grant_valid <= 1'b0;
+      grant_line  <= 3'd0;
+      grant_start <= 1'b0;
+      last_grant  <= 3'd5;
+    end else if (arbitrate && grant_found) begin
+      grant_valid <= 1'b1;
+      grant_line  <= grant_winner;
+      grant_start <= starting[grant_winner];
+      last_grant  <= grant_winner;
+    end else if (load_pass) begin
+      grant_valid <= 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Pass registers and slot counter
+  // ==========================================================================
+
+  logic        pass_clk;
+  logic [2:0]  pass_line_held;
+  logic        pass_start_held;
+  logic        pass_freeze;
+  logic [15:0] pass_exponents;
+  logic [13:0] pass_error_i;
+  logic [13:0] pass_error_q;
+  logic [2:0]  section;
+  logic [2:0]  slot;
+  logic [7:0]  address;
+  logic [2:0]  block_last;
+  logic        section_end;
+  logic        pass_first_slot;
+
+  cap_clock_gate u_pass_gate (
+    .clk         (clk),
+    .enable      (load_pass),
+    .test_enable (scan_en),
+    .gated_clk   (pass_clk)
+  );
+
+  always_ff @(posedge pass_clk) begin
+    pass_line_held  <= grant_line;
+    pass_start_held <= grant_start;
+    pass_freeze     <= line_freeze[grant_line];
+    pass_exponents  <= line_exponents[grant_line*16 +: 16];
+    pass_error_i    <= line_error_i[grant_line*14 +: 14];
+    pass_error_q    <= line_error_q[grant_line*14 +: 14];
+  end
+
+  // constellation as sampled at the pass start, read by the slicer
+  logic [5:0] cap64_clk;
+
+  for (genvar line = 0; line < LINES; line++) begin : g_cap64
+
+    cap_clock_gate u_cap64_gate (
+      .clk         (clk),
+      .enable      (load_pass & (grant_line == 3'(line))),
+      .test_enable (scan_en),
+      .gated_clk   (cap64_clk[line])
+    );
+
+    logic cap64;
+
+    always_ff @(posedge cap64_clk[line]) begin
+      cap64 <= line_cap64[line];
+    end
+
+    assign pass_cap64[line] = cap64;
+
+  end
+
+  always_comb begin
+    case (section)
+      3'd0, 3'd1: block_last = 3'(BLOCK_RX - 1);
+      3'd2, 3'd3: block_last = 3'(BLOCK_EC - 1);
+      default:    block_last = 3'(BLOCK_FB - 1);
+    endcase
+  end
+
+  assign section_end   = (slot == block_last);
+  assign slot_last     = pass_active & (section == 3'd5) & section_end;
+  assign slot_near_end = pass_active & (section == 3'd5) & ((slot + 3'd1) >= 3'(BLOCK_FB - 1));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_active <= 1'b0;
+      section     <= 3'd0;
+      slot        <= 3'd0;
+      address     <= 8'd0;
+    end else if (load_pass) begin
+      pass_active <= 1'b1;
+      section     <= 3'd0;
+      slot        <= 3'd0;
+      address     <= line_base(grant_line);
+    end else if (pass_active) begin
+      pass_active <= ~slot_last;
+      section     <= section_end ? section + 3'd1 : section;
+      slot        <= section_end ? 3'd0 : slot + 3'd1;
+      address     <= address + 8'd1;
+    end
+  end
+
+  // The pass takes its symbol and samples in its second slot, after the
+  // previous pass has sent its last new entries to lane 0.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_first_slot <= 1'b0;
+      pass_take       <= 1'b0;
+    end else begin
+      pass_first_slot <= load_pass;
+      pass_take       <= pass_first_slot;
+    end
+  end
+
+  assign pass_line  = pass_line_held;
+  assign pass_start = pass_start_held;
+
+  // ==========================================================================
+  // Control word to lane 0
+  // ==========================================================================
+
+  logic             control_clk;
+  logic [LANES-1:0] lane_valid;
+  logic [13:0]      rail_error;
+  logic [13:0]      section_error;
+  logic [3:0]       section_exponent;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      case (section)
+        3'd0, 3'd1: lane_valid[lane] = ({1'b0, slot} >= first_valid_slot(lane, BLOCK_RX, 32));
+        3'd2, 3'd3: lane_valid[lane] = ({1'b0, slot} >= first_valid_slot(lane, BLOCK_EC, 24));
+        default:    lane_valid[lane] = ({1'b0, slot} >= first_valid_slot(lane, BLOCK_FB, 16));
+      endcase
+    end
+  end
+
+  // The echo canceller's estimate is subtracted, so its update takes -e.
+  assign rail_error    = section[0] ? pass_error_q : pass_error_i;
+  assign section_error = (section[2:1] == 2'b01) ? (14'h0 - rail_error) : rail_error;
+
+  always_comb begin
+    case (section)
+      3'd0:       section_exponent = pass_exponents[3:0];
+      3'd1:       section_exponent = pass_exponents[7:4];
+      3'd2, 3'd3: section_exponent = pass_exponents[11:8];
+      default:    section_exponent = pass_exponents[15:12];
+    endcase
+  end
+
+  cap_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (pass_active),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      control_active <= 1'b0;
+    end else begin
+      control_active <= pass_active;
+    end
+  end
+
+  always_ff @(posedge control_clk) begin
+    control_lane_valid <= pass_start_held ? {LANES{1'b1}} : lane_valid;
+    control_line       <= pass_line_held;
+    control_section    <= section;
+    control_slot       <= slot;
+    control_address    <= address;
+    control_start      <= pass_start_held;
+    control_freeze     <= pass_freeze;
+    control_error      <= section_error;
+    control_exponent   <= section_exponent;
+  end
+
+  // ==========================================================================
+  // New entries for lane 0
+  // ==========================================================================
+
+  // Lane 0 receives its two new entries of a section three cycles after the
+  // section's first slot leaves the counter, the time at which any lane
+  // receives them from the lane before it.
+  logic        take_clk;
+  logic [13:0] taken_sample_old;
+  logic [13:0] taken_sample_new;
+  logic [7:0]  taken_symbol;
+  logic [7:0]  taken_decision;
+  logic [2:0]  entry_begin;
+  logic [1:0]  entry_kind [3];
+  logic        entry_clk;
+
+  cap_clock_gate u_take_gate (
+    .clk         (clk),
+    .enable      (pass_take & ~pass_start_held),
+    .test_enable (scan_en),
+    .gated_clk   (take_clk)
+  );
+
+  always_ff @(posedge take_clk) begin
+    taken_sample_old <= buffer_oldest[pass_line_held];
+    taken_sample_new <= buffer_second[pass_line_held];
+    taken_symbol     <= pass_symbol;
+    taken_decision   <= line_decision[pass_line_held*8 +: 8];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_begin <= 3'b000;
+    end else begin
+      entry_begin <= {entry_begin[1:0], pass_active & ~pass_start_held & (slot == 3'd0)};
+    end
+  end
+
+  logic kind_clk;
+
+  cap_clock_gate u_kind_gate (
+    .clk         (clk),
+    .enable      (pass_active | (|entry_begin)),
+    .test_enable (scan_en),
+    .gated_clk   (kind_clk)
+  );
+
+  always_ff @(posedge kind_clk) begin
+    entry_kind[0] <= section[2:1];
+    entry_kind[1] <= entry_kind[0];
+    entry_kind[2] <= entry_kind[1];
+  end
+
+  cap_clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (entry_begin[2]),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    case (entry_kind[2])
+      2'b00: begin
+        link_entry0 <= taken_sample_old;
+        link_entry1 <= taken_sample_new;
+      end
+      2'b01: begin
+        link_entry0 <= {6'h0, taken_symbol};
+        link_entry1 <= {6'h0, taken_symbol};
+      end
+      default: begin
+        link_entry0 <= {6'h0, taken_decision};
+        link_entry1 <= {6'h0, taken_decision};
+      end
+    endcase
+  end
+
+endmodule
