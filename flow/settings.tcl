@@ -1,0 +1,100 @@
+# ============================================================================
+# settings.tcl  Layout settings by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design and views
+# ----------------------------------------------------------------------------
+set design         kadina_cap
+set results        [expr {[info exists ::env(LAYOUT_DIR)]    ? $::env(LAYOUT_DIR)    : "build/kadina_cap"}]
+set netlist        [expr {[info exists ::env(SYNTH_NETLIST)] ? $::env(SYNTH_NETLIST) : "$results/synth.v"}]
+set sdc_func       [expr {[info exists ::env(SDC_FUNC)]      ? $::env(SDC_FUNC)      : "constraints/kadina_cap_func.sdc"}]
+set thread_count   4
+
+# The functional SDC then leaves scan_en and scan_mode free, so that the
+# shift paths and the bypassed resets are timed and repaired too.
+set ::test_pins_free 1
+
+set kit            $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set sram_master    RM_IHPSG13_2P_256x32_c2_bm_bist
+set lef_files [list \
+  $kit/sg13g2_stdcell/lef/sg13g2_tech.lef \
+  $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $kit/sg13g2_sram/lef/$sram_master.lef]
+set lib_files [list \
+  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $kit/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib]
+set rc_script      $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set site               CoreSite
+set core_utilization   53
+set die_aspect         2.0
+set core_margin_y      7.56
+
+set lanes              6
+set sram_orientation   R0
+set macro_halo_x       7.68
+set macro_halo_y       7.56
+set lane_band_height   130.0
+set lane_band_reach    150.0
+
+# ----------------------------------------------------------------------------
+# Tracks and layers
+# ----------------------------------------------------------------------------
+set track_layers       {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x      0.48
+set track_pitch_y      0.42
+set signal_layers      Metal2-Metal5
+set layer_adjustment   0.3
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+set pins_south {}
+foreach line {0 1 2} {
+  lappend pins_south rx${line}_sample rx${line}_valid tx${line}_sample tx${line}_valid
+}
+lappend pins_south clk rst_n
+foreach line {3 4 5} {
+  lappend pins_south rx${line}_sample rx${line}_valid tx${line}_sample tx${line}_valid
+}
+lappend pins_south sym_line sym_data sym_valid sym_ready dec_line dec_data dec_valid dec_ready
+set pins_west  {ring_clk ring_rst_n ring_in_data ring_in_frame ring_out_data ring_out_frame}
+set pins_east  {scan_en scan_mode scan_in scan_out}
+
+set pin_layer_vertical    Metal2
+set pin_layer_horizontal  Metal3
+set pin_corner_keepout    20.0
+set pin_side_pitch        6.0
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set rail_width          0.44
+set strap_m5_width      2.0
+set strap_m5_pitch      52.92
+set strap_m5_spacing    24.46
+set strap_m5_offset     12.23
+set strap_tm1_width     4.0
+set strap_tm1_pitch     60.0
+set strap_tm1_offset    20.0
+set sram_m5_width       2.0
+set sram_m5_pitch       20.0
+set sram_m5_offset      4.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_chains_core    7
+set scan_core_clock     clk
+set scan_ring_clock     ring_clk
+set scan_strip_height   15.12
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density       0.62
+set place_seed          1
