@@ -1,0 +1,101 @@
+# ============================================================================
+# detail_place.tcl  Port buffers, repair, legal placement and timing
+# ============================================================================
+
+source flow/settings.tcl
+source flow/common.tcl
+source flow/checks.tcl
+
+load_stage $results/5_stitch.odb
+
+set block [ord::get_db_block]
+
+set_routing_layers -signal $signal_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+estimate_parasitics -placement
+
+repair_tie_fanout
+buffer_ports
+repair_design
+
+# ============================================================================
+# Legal placement
+# ============================================================================
+
+adopt_band_cells $block
+detailed_placement
+global_connect
+
+set faults 0
+if {[catch {check_placement -verbose -report_file_name $results/reports/placement_faults.rpt} message]} {
+  puts "Error: placement check failed: $message"
+  incr faults
+}
+incr faults [check_supply_pins $block]
+if {$faults > 0} {
+  write_db $results/6_dplace_failed.odb
+  puts "Error: detailed placement checks failed"
+  exit 1
+}
+
+# ============================================================================
+# Results
+# ============================================================================
+
+write_db      $results/6_dplace.odb
+write_def     $results/placed.def
+write_verilog $results/placed.v
+
+# ============================================================================
+# Timing
+# ============================================================================
+
+# Repair saw scan_en and scan_mode free. The report is of the functional
+# mode, with both held at 0 as the SDC does without ::test_pins_free.
+set flow_worst [sta::worst_slack -max]
+set flow_total [sta::total_negative_slack -max]
+
+set ::test_pins_free 0
+read_sdc $sdc_func
+estimate_parasitics -placement
+
+set timing $results/reports/timing_func.rpt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+  -fields {slew capacitance fanout} -digits 3 > $timing
+report_checks -path_delay min -group_path_count 5 -digits 3 >> $timing
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
+
+set cells 0
+set macros 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    incr macros
+  } else {
+    incr cells
+  }
+}
+
+set summary [open $results/reports/dplace.rpt w]
+puts $summary [format "%-34s %10.3f ns" "func worst slack (setup)" [sta::worst_slack -max]]
+puts $summary [format "%-34s %10.3f ns" "func total negative slack" [sta::total_negative_slack -max]]
+puts $summary [format "%-34s %10.3f ns" "func worst slack (hold)" [sta::worst_slack -min]]
+puts $summary [format "%-34s %10.3f ns" "test pins free, worst slack" $flow_worst]
+puts $summary [format "%-34s %10.3f ns" "test pins free, total negative" $flow_total]
+puts $summary [format "%-34s %10d" "placed cells" $cells]
+puts $summary [format "%-34s %10d" "macros" $macros]
+close $summary
+report_design_area
+puts [read_file $results/reports/dplace.rpt]
+
+# ============================================================================
+# Congestion
+# ============================================================================
+
+# A global route on the placed cells, for its overflow figures only; the
+# database above is written without it.
+global_route -allow_congestion -congestion_report_file $results/reports/congestion.rpt
