@@ -139,7 +139,6 @@ module cap_sequencer #(
   logic [5:0]  buffer_store;
   logic [5:0]  buffer_pop;
   logic [5:0]  buffer_clear;
-  logic [5:0]  buffer_clk;
   logic        take;
   logic [2:0]  take_line;
   logic        take_start;
@@ -166,21 +165,34 @@ module cap_sequencer #(
     assign write_index = buffer_pop[line] ? (buffer_count[line] - 3'd2) : buffer_count[line];
     assign sample      = rx_sample[line*14 +: 14];
 
-    cap_clock_gate u_buffer_gate (
-      .clk         (clk),
-      .enable      (buffer_store[line] | buffer_pop[line]),
-      .test_enable (scan_en),
-      .gated_clk   (buffer_clk[line])
-    );
+    // A gate for each entry, so that entries need no hold path
+    for (genvar position = 0; position < 4; position++) begin : g_entry
 
-    always_ff @(posedge buffer_clk[line]) begin
-      for (int position = 0; position < 4; position++) begin
-        if (buffer_store[line] && (write_index == 3'(position))) begin
-          entry[position] <= sample;
-        end else if (buffer_pop[line] && (position < 2)) begin
-          entry[position] <= entry[position + 2];
+      logic        take_sample;
+      logic        entry_clk;
+      logic [13:0] value;
+
+      assign take_sample = buffer_store[line] & (write_index == 3'(position));
+
+      cap_clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (take_sample | (buffer_pop[line] & (position < 2))),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      if (position < 2) begin : g_shifted
+        always_ff @(posedge entry_clk) begin
+          value <= take_sample ? sample : entry[position + 2];
+        end
+      end else begin : g_filled
+        always_ff @(posedge entry_clk) begin
+          value <= sample;
         end
       end
+
+      assign entry[position] = value;
+
     end
 
     assign buffer_oldest[line] = entry[0];
