@@ -17,9 +17,6 @@ module cap_lane #(
   input  logic [2:0]         control_in_slot,
   input  logic [7:0]         control_in_address,
   input  logic               control_in_start,
-  input  logic               control_in_freeze,
-  input  logic [13:0]        control_in_error,
-  input  logic [3:0]         control_in_exponent,
 
   output logic               control_out_active,
   output logic [LANES-1:0]   control_out_lane_valid,
@@ -28,9 +25,13 @@ module cap_lane #(
   output logic [2:0]         control_out_slot,
   output logic [7:0]         control_out_address,
   output logic               control_out_start,
-  output logic               control_out_freeze,
-  output logic [13:0]        control_out_error,
-  output logic [3:0]         control_out_exponent,
+
+  input  logic [13:0]        update_in_error,
+  input  logic               update_in_freeze,
+  input  logic [3:0]         update_in_exponent,
+  output logic [13:0]        update_out_error,
+  output logic               update_out_freeze,
+  output logic [3:0]         update_out_exponent,
 
   input  logic [13:0]        link_in_entry0,
   input  logic [13:0]        link_in_entry1,
@@ -80,9 +81,6 @@ module cap_lane #(
   logic [2:0]       s0_slot;
   logic [7:0]       s0_address;
   logic             s0_start;
-  logic             s0_freeze;
-  logic [13:0]      s0_error;
-  logic [3:0]       s0_exponent;
 
   cap_clock_gate u_s0_gate (
     .clk         (clk),
@@ -106,9 +104,6 @@ module cap_lane #(
     s0_slot       <= control_in_slot;
     s0_address    <= control_in_address;
     s0_start      <= control_in_start;
-    s0_freeze     <= control_in_freeze;
-    s0_error      <= control_in_error;
-    s0_exponent   <= control_in_exponent;
   end
 
   assign control_out_active     = s0_active;
@@ -118,9 +113,6 @@ module cap_lane #(
   assign control_out_slot       = s0_slot;
   assign control_out_address    = s0_address;
   assign control_out_start      = s0_start;
-  assign control_out_freeze     = s0_freeze;
-  assign control_out_error      = s0_error;
-  assign control_out_exponent   = s0_exponent;
 
   // slot decode
   logic       s0_valid;
@@ -202,10 +194,7 @@ module cap_lane #(
   logic        s1_pass_end;
   logic [2:0]  s1_line;
   logic [2:0]  s1_section;
-  logic [13:0] s1_error;
-  logic [3:0]  s1_exponent;
   logic [7:0]  s1_address;
-  logic        s1_freeze;
   logic        s1_center;
   logic        s1_parity;
   logic        s1_is_rx;
@@ -245,10 +234,7 @@ module cap_lane #(
   end
 
   always_ff @(posedge s1_data_clk) begin
-    s1_error    <= s0_error;
-    s1_exponent <= s0_exponent;
     s1_address  <= s0_address;
-    s1_freeze   <= s0_freeze;
     s1_center   <= s0_center;
     s1_parity   <= s0_parity;
     s1_is_rx    <= s0_is_rx;
@@ -276,7 +262,6 @@ module cap_lane #(
   logic [2:0]         s2_line;
   logic [2:0]         s2_section;
   logic signed [13:0] s2_error;
-  logic [3:0]         s2_exponent;
   logic [7:0]         s2_address;
   logic               s2_freeze;
   logic               s2_center;
@@ -334,15 +319,20 @@ module cap_lane #(
     s2_section     <= s1_section;
   end
 
+  // The error and the freeze bit of a slot follow its control word by two
+  // cycles, so that each lane registers them once, in the stage that uses
+  // them, and passes them on from there.
   always_ff @(posedge s2_data_clk) begin
-    s2_error    <= s1_error;
-    s2_exponent <= s1_exponent;
+    s2_error    <= update_in_error;
+    s2_freeze   <= update_in_freeze;
     s2_address  <= s1_address;
-    s2_freeze   <= s1_freeze;
     s2_center   <= s1_center;
     s2_parity   <= s1_parity;
     s2_is_rx    <= s1_is_rx;
   end
+
+  assign update_out_error  = s2_error;
+  assign update_out_freeze = s2_freeze;
 
   // operand of the old entry
   logic [3:0]         old_level;
@@ -489,13 +479,16 @@ module cap_lane #(
 
   always_ff @(posedge s3_data_clk) begin
     s3_coefficient <= s2_coefficient;
-    s3_exponent    <= s2_exponent;
+    s3_exponent    <= update_in_exponent;
     s3_address     <= s2_address;
     s3_freeze      <= s2_freeze;
     s3_center      <= s2_center;
     s3_parity      <= s2_parity;
     s3_is_rx       <= s2_is_rx;
   end
+
+  // the exponent follows the control word by three cycles
+  assign update_out_exponent = s3_exponent;
 
   // Rounding half up by a shift of 8 + exponent is done as a floor shift by
   // 7 + exponent, then a floor shift by one more bit plus the bit shifted out.

@@ -41,9 +41,9 @@ module cap_sequencer #(
   output logic [2:0]        control_slot,
   output logic [7:0]        control_address,
   output logic              control_start,
-  output logic              control_freeze,
-  output logic [13:0]       control_error,
-  output logic [3:0]        control_exponent,
+  output logic [13:0]       update_error,
+  output logic              update_freeze,
+  output logic [3:0]        update_exponent,
 
   output logic [13:0]       link_entry0,
   output logic [13:0]       link_entry1
@@ -382,6 +382,9 @@ module cap_sequencer #(
   // ==========================================================================
 
   logic             control_clk;
+  logic [13:0]      issued_error;
+  logic             issued_freeze;
+  logic [3:0]       issued_exponent;
   logic [LANES-1:0] lane_valid;
   logic [13:0]      rail_error;
   logic [13:0]      section_error;
@@ -432,9 +435,70 @@ module cap_sequencer #(
     control_slot       <= slot;
     control_address    <= address;
     control_start      <= pass_start_held;
-    control_freeze     <= pass_freeze;
-    control_error      <= section_error;
-    control_exponent   <= section_exponent;
+    issued_error       <= section_error;
+    issued_freeze      <= pass_freeze;
+    issued_exponent    <= section_exponent;
+  end
+
+  // ==========================================================================
+  // Update fields to lane 0
+  // ==========================================================================
+
+  // The error and the freeze bit reach lane 0 two cycles after the control
+  // word and the exponent three cycles after it, when the slot is in the
+  // stage that uses them.
+  logic [1:0]  update_active;
+  logic        delay_clk;
+  logic        error_clk;
+  logic        exponent_clk;
+  logic [13:0] delayed_error;
+  logic        delayed_freeze;
+  logic [3:0]  delayed_exponent;
+  logic [3:0]  later_exponent;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_active <= 2'b00;
+    end else begin
+      update_active <= {update_active[0], control_active};
+    end
+  end
+
+  cap_clock_gate u_delay_gate (
+    .clk         (clk),
+    .enable      (control_active),
+    .test_enable (scan_en),
+    .gated_clk   (delay_clk)
+  );
+
+  cap_clock_gate u_error_gate (
+    .clk         (clk),
+    .enable      (update_active[0]),
+    .test_enable (scan_en),
+    .gated_clk   (error_clk)
+  );
+
+  cap_clock_gate u_exponent_gate (
+    .clk         (clk),
+    .enable      (update_active[1]),
+    .test_enable (scan_en),
+    .gated_clk   (exponent_clk)
+  );
+
+  always_ff @(posedge delay_clk) begin
+    delayed_error    <= issued_error;
+    delayed_freeze   <= issued_freeze;
+    delayed_exponent <= issued_exponent;
+  end
+
+  always_ff @(posedge error_clk) begin
+    update_error   <= delayed_error;
+    update_freeze  <= delayed_freeze;
+    later_exponent <= delayed_exponent;
+  end
+
+  always_ff @(posedge exponent_clk) begin
+    update_exponent <= later_exponent;
   end
 
   // ==========================================================================

@@ -237,9 +237,9 @@ module kadina_cap #(
   logic [2:0]       control_slot        [LANES+1];
   logic [7:0]       control_address     [LANES+1];
   logic             control_start       [LANES+1];
-  logic             control_freeze      [LANES+1];
-  logic [13:0]      control_error       [LANES+1];
-  logic [3:0]       control_exponent    [LANES+1];
+  logic [13:0]      update_error        [LANES+1];
+  logic             update_freeze       [LANES+1];
+  logic [3:0]       update_exponent     [LANES+1];
   logic [13:0]      link_entry0         [LANES+1];
   logic [13:0]      link_entry1         [LANES+1];
   logic [35:0]      chain_sum           [LANES+1];
@@ -289,9 +289,9 @@ module kadina_cap #(
     .control_slot       (control_slot[0]),
     .control_address    (control_address[0]),
     .control_start      (control_start[0]),
-    .control_freeze     (control_freeze[0]),
-    .control_error      (control_error[0]),
-    .control_exponent   (control_exponent[0]),
+    .update_error       (update_error[0]),
+    .update_freeze      (update_freeze[0]),
+    .update_exponent    (update_exponent[0]),
     .link_entry0        (link_entry0[0]),
     .link_entry1        (link_entry1[0])
   );
@@ -318,9 +318,7 @@ module kadina_cap #(
       .control_in_slot        (control_slot[lane]),
       .control_in_address     (control_address[lane]),
       .control_in_start       (control_start[lane]),
-      .control_in_freeze      (control_freeze[lane]),
-      .control_in_error       (control_error[lane]),
-      .control_in_exponent    (control_exponent[lane]),
+
       .control_out_active     (control_active[lane+1]),
       .control_out_lane_valid (control_lane_valid[lane+1]),
       .control_out_line       (control_line[lane+1]),
@@ -328,9 +326,12 @@ module kadina_cap #(
       .control_out_slot       (control_slot[lane+1]),
       .control_out_address    (control_address[lane+1]),
       .control_out_start      (control_start[lane+1]),
-      .control_out_freeze     (control_freeze[lane+1]),
-      .control_out_error      (control_error[lane+1]),
-      .control_out_exponent   (control_exponent[lane+1]),
+      .update_in_error        (update_error[lane]),
+      .update_in_freeze       (update_freeze[lane]),
+      .update_in_exponent     (update_exponent[lane]),
+      .update_out_error       (update_error[lane+1]),
+      .update_out_freeze      (update_freeze[lane+1]),
+      .update_out_exponent    (update_exponent[lane+1]),
       .link_in_entry0         (link_entry0[lane]),
       .link_in_entry1         (link_entry1[lane]),
       .link_out_entry0        (link_entry0[lane+1]),
