@@ -70,6 +70,22 @@ module cap_lane #(
   localparam logic [15:0] COEFFICIENT_ONE = 16'h4000;
 
   // ==========================================================================
+  // Operands
+  // ==========================================================================
+
+  // An entry enters a multiplier as the sample, or as the I or Q level of a
+  // symbol pair times 1024. The form is a one-hot select held in registers,
+  // so that a single level of logic stands before each multiplier.
+  localparam logic [2:0] FORM_SAMPLE  = 3'b001;
+  localparam logic [2:0] FORM_LEVEL_I = 3'b010;
+  localparam logic [2:0] FORM_LEVEL_Q = 3'b100;
+
+  function automatic logic [13:0] operand(input logic [13:0] entry, input logic [2:0] form);
+    operand[9:0]   = {10{form[0]}} & entry[9:0];
+    operand[13:10] = ({4{form[0]}} & entry[13:10]) | ({4{form[1]}} & entry[7:4]) | ({4{form[2]}} & entry[3:0]);
+  endfunction
+
+  // ==========================================================================
   // S0: control word, read issue
   // ==========================================================================
 
@@ -120,6 +136,7 @@ module cap_lane #(
   logic       s0_parity_base;
   logic       s0_is_rx;
   logic       s0_parity;
+  logic [2:0] s0_form;
   logic       s0_first;
   logic       s0_second;
   logic       s0_penultimate;
@@ -148,6 +165,7 @@ module cap_lane #(
 
   assign s0_is_rx       = (s0_section == 3'd0) | (s0_section == 3'd1);
   assign s0_parity      = s0_parity_base ^ s0_slot[0];
+  assign s0_form        = s0_is_rx ? FORM_SAMPLE : (s0_parity ? FORM_LEVEL_Q : FORM_LEVEL_I);
   assign s0_first       = (s0_slot == 3'd0);
   assign s0_second      = (s0_slot == 3'd1);
   assign s0_penultimate = (s0_slot == s0_block_last - 3'd1);
@@ -196,8 +214,7 @@ module cap_lane #(
   logic [2:0]  s1_section;
   logic [7:0]  s1_address;
   logic        s1_center;
-  logic        s1_parity;
-  logic        s1_is_rx;
+  logic [2:0]  s1_form;
 
   cap_clock_gate u_s1_flag_gate (
     .clk         (clk),
@@ -236,8 +253,7 @@ module cap_lane #(
   always_ff @(posedge s1_data_clk) begin
     s1_address  <= s0_address;
     s1_center   <= s0_center;
-    s1_parity   <= s0_parity;
-    s1_is_rx    <= s0_is_rx;
+    s1_form     <= s0_form;
   end
 
   // ==========================================================================
@@ -265,8 +281,7 @@ module cap_lane #(
   logic [7:0]         s2_address;
   logic               s2_freeze;
   logic               s2_center;
-  logic               s2_parity;
-  logic               s2_is_rx;
+  logic [2:0]         s2_form;
 
   assign s1_live = s1_active & s1_valid;
   assign s1_read = s1_live & ~s1_start;
@@ -327,20 +342,17 @@ module cap_lane #(
     s2_freeze   <= update_in_freeze;
     s2_address  <= s1_address;
     s2_center   <= s1_center;
-    s2_parity   <= s1_parity;
-    s2_is_rx    <= s1_is_rx;
+    s2_form     <= s1_form;
   end
 
   assign update_out_error  = s2_error;
   assign update_out_freeze = s2_freeze;
 
   // operand of the old entry
-  logic [3:0]         old_level;
   logic signed [13:0] old_operand;
   logic signed [27:0] update_product;
 
-  assign old_level      = s2_parity ? s2_entry[3:0] : s2_entry[7:4];
-  assign old_operand    = s2_is_rx ? s2_entry : {old_level, 10'b0};
+  assign old_operand    = operand(s2_entry, s2_form);
   assign update_product = 28'(s2_error) * 28'(old_operand);
 
   // ==========================================================================
@@ -428,8 +440,7 @@ module cap_lane #(
   logic [7:0]         s3_address;
   logic               s3_freeze;
   logic               s3_center;
-  logic               s3_parity;
-  logic               s3_is_rx;
+  logic [2:0]         s3_form;
 
   assign s2_update = s2_read & ~s2_freeze;
 
@@ -483,8 +494,7 @@ module cap_lane #(
     s3_address     <= s2_address;
     s3_freeze      <= s2_freeze;
     s3_center      <= s2_center;
-    s3_parity      <= s2_parity;
-    s3_is_rx       <= s2_is_rx;
+    s3_form        <= s2_form;
   end
 
   // the exponent follows the control word by three cycles
@@ -530,7 +540,6 @@ module cap_lane #(
   logic               s4_valid;
   logic               s4_start;
   logic               s4_first;
-  logic               s4_penultimate;
   logic               s4_last;
   logic               s4_pass_end;
   logic [2:0]         s4_line;
@@ -538,10 +547,18 @@ module cap_lane #(
   logic [15:0]        s4_coefficient_new;
   logic signed [15:0] s4_coefficient;
   logic [7:0]         s4_address;
-  logic               s4_parity;
-  logic               s4_is_rx;
+  logic [2:0]         s4_form;
+  logic [2:0]         s4_source;
 
   assign s3_live = s3_active & s3_valid;
+
+  // The new entry of tap k is the old entry of tap k-2, which this lane
+  // captures two slots later, or which the previous lane sent for the two
+  // lowest taps of the block. The source is chosen here, one stage ahead,
+  // and a start pass chooses none.
+  logic [2:0] s3_source;
+
+  assign s3_source = s3_start ? 3'b000 : {s3_last, s3_penultimate & ~s3_last, ~s3_penultimate & ~s3_last};
 
   cap_clock_gate u_s4_flag_gate (
     .clk         (clk),
@@ -569,7 +586,6 @@ module cap_lane #(
     s4_valid       <= s3_valid;
     s4_start       <= s3_start;
     s4_first       <= s3_first;
-    s4_penultimate <= s3_penultimate;
     s4_last        <= s3_last;
     s4_pass_end    <= s3_pass_end;
     s4_line        <= s3_line;
@@ -580,38 +596,25 @@ module cap_lane #(
     s4_coefficient_new <= coefficient_new;
     s4_coefficient     <= s3_coefficient;
     s4_address         <= s3_address;
-    s4_parity          <= s3_parity;
-    s4_is_rx           <= s3_is_rx;
+    s4_form            <= s3_form;
+    s4_source          <= s3_source;
   end
 
-  // The new entry of tap k is the old entry of tap k-2, which this lane
-  // captured two slots later, or the previous lane sent for the two lowest
-  // taps of the block.
   logic [13:0] new_entry;
 
-  always_comb begin
-    if (s4_start) begin
-      new_entry = 14'h0;
-    end else if (s4_last) begin
-      new_entry = received_entry1;
-    end else if (s4_penultimate) begin
-      new_entry = received_entry0;
-    end else begin
-      new_entry = s2_entry;
-    end
-  end
+  assign new_entry = ({14{s4_source[0]}} & s2_entry)
+                   | ({14{s4_source[1]}} & received_entry0)
+                   | ({14{s4_source[2]}} & received_entry1);
 
   assign write_enable  = s4_active & s4_valid;
   assign write_address = s4_address;
   assign write_data    = {s4_coefficient_new, 2'b00, new_entry};
 
   // MAC with the coefficient as read
-  logic [3:0]         new_level;
   logic signed [13:0] new_operand;
   logic signed [29:0] mac_product;
 
-  assign new_level   = s4_parity ? new_entry[3:0] : new_entry[7:4];
-  assign new_operand = s4_is_rx ? new_entry : {new_level, 10'b0};
+  assign new_operand = operand(new_entry, s4_form);
   assign mac_product = 30'(s4_coefficient) * 30'(new_operand);
 
   // ==========================================================================
