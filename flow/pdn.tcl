@@ -25,25 +25,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ============================================================================
 
-# Metal5 runs parallel to the rails, so each strap sits midway between two
-# rails at a pitch of 14 rows. A strap over a rail would block the stacked
-# vias from that rail up to TopMetal1.
-
 # TopMetal1 straps are the block's supply pins; TopMetal2 is left to the
-# level above.
+# level above. The rails reach TopMetal1 by stacked vias, kept to a few
+# columns so that the stacks close few vertical tracks on Metal2 and Metal4.
+# Metal5 straps run over the SRAMs only: one over the rows lies parallel to
+# a rail, and the grid builder then either lands it on the rail with a via
+# bar the length of the row, which closes every vertical track it crosses,
+# or reports the rails between straps as open.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with POWER
 
 add_pdn_stripe -grid core -layer Metal1    -width $rail_width -followpins
-add_pdn_stripe -grid core -layer Metal5    -width $strap_m5_width  -pitch $strap_m5_pitch  -offset $strap_m5_offset \
-  -spacing $strap_m5_spacing
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_tm1_width -pitch $strap_tm1_pitch -offset $strap_tm1_offset
 
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
-add_pdn_connect -grid core -layers {Metal5 TopMetal1}
-
-# Rails and Metal5 never overlap, so this adds no via. Without it the grid
-# builder reports every rail between two Metal5 straps as an open channel.
-add_pdn_connect -grid core -layers {Metal1 Metal5}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
 
 # ============================================================================
 # SRAM grids

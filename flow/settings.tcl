@@ -74,10 +74,7 @@ set pin_side_pitch        6.0
 # Power grid
 # ----------------------------------------------------------------------------
 set rail_width          0.44
-set strap_m5_width      2.0
-set strap_m5_pitch      52.92
-set strap_m5_spacing    24.46
-set strap_m5_offset     12.23
+set rail_via_columns    2
 set strap_tm1_width     4.0
 set strap_tm1_pitch     60.0
 set strap_tm1_offset    20.0
