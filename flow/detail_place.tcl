@@ -23,6 +23,18 @@ repair_tie_fanout
 buffer_ports
 repair_design
 
+# Design repair saw scan_en and scan_mode free. Setup repair and the report
+# work in the functional mode, with both held at 0 as the SDC does without
+# ::test_pins_free.
+set flow_worst [sta::worst_slack -max]
+set flow_total [sta::total_negative_slack -max]
+
+set ::test_pins_free 0
+read_sdc $sdc_func
+estimate_parasitics -placement
+
+repair_timing -setup
+
 # ============================================================================
 # Legal placement
 # ============================================================================
@@ -55,13 +67,6 @@ write_verilog $results/placed.v
 # Timing
 # ============================================================================
 
-# Repair saw scan_en and scan_mode free. The report is of the functional
-# mode, with both held at 0 as the SDC does without ::test_pins_free.
-set flow_worst [sta::worst_slack -max]
-set flow_total [sta::total_negative_slack -max]
-
-set ::test_pins_free 0
-read_sdc $sdc_func
 estimate_parasitics -placement
 
 set timing $results/reports/timing_func.rpt
@@ -86,6 +91,7 @@ puts $summary [format "%-34s %10.3f ns" "func total negative slack" [sta::total_
 puts $summary [format "%-34s %10.3f ns" "func worst slack (hold)" [sta::worst_slack -min]]
 puts $summary [format "%-34s %10.3f ns" "test pins free, worst slack" $flow_worst]
 puts $summary [format "%-34s %10.3f ns" "test pins free, total negative" $flow_total]
+puts $summary "(test pins free: after design repair, before setup repair)"
 puts $summary [format "%-34s %10d" "placed cells" $cells]
 puts $summary [format "%-34s %10d" "macros" $macros]
 close $summary
