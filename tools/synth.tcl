@@ -57,6 +57,10 @@ set_design_rules -same_polarity
 read_rtl -top $top {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
+# Aim 5% beyond the late derate of sign-off, which leaves room for what
+# placement and the clock tree lose against the estimate.
+set_timing_derate -late 1.10 -cell_delay
+
 # Clock gates are instantiated in the RTL, and one that is always open must
 # stay for the tree to stay balanced.
 set gates [get_cells -quiet -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
@@ -67,7 +71,7 @@ if {[llength $gates]} {
 # ----------------------------------------------------------------------------
 # Build
 # ----------------------------------------------------------------------------
-synthesize -stages $out/stages -removed $out/removed.txt
+synthesize -effort high -stages $out/stages -removed $out/removed.txt
 
 # ----------------------------------------------------------------------------
 # Results

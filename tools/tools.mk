@@ -69,7 +69,8 @@ sim: $(SIM_DIR)/plusargs.txt
 EQ_DIR     := $(BUILD)/eqcheck
 EQ_NETLIST ?= $(SYNTH_NETLIST)
 
-eqcheck: $(EQ_NETLIST) $(SYNTH_NETLIST)
+.SECONDEXPANSION:
+eqcheck: $$(EQ_NETLIST) $(SYNTH_NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
@@ -84,3 +85,18 @@ eqcheck: $(EQ_NETLIST) $(SYNTH_NETLIST)
 
 .PHONY: FORCE sim eqcheck
 FORCE:
+
+# ----------------------------------------------------------------------------
+# Tool check
+# ----------------------------------------------------------------------------
+# The tools come with the machine: a missing one stops the build at once.
+tools:
+	@for command in $(firstword $(SYNTH)) $(firstword $(PNR)) $(firstword $(SIM)) $(EQCHECK) signoff verilator; do \
+	  command -v $$command > /dev/null || { echo "$$command is not installed" >&2; exit 1; }; \
+	done
+	@$(SYNTH) --version | head -1
+	@$(firstword $(PNR)) --version | head -1
+	@$(firstword $(SIM)) --version | head -1
+	@$(EQCHECK) --version | head -1
+
+.PHONY: tools
