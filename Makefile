@@ -1,0 +1,83 @@
+# ============================================================================
+# Makefile  Synthesis, layout, checks and sign-off of kadina_cap
+# ============================================================================
+
+TOP        := kadina_cap
+BUILD      := build/$(TOP)
+CONFIG     := signoff/$(TOP).toml
+SDC_FUNC   := constraints/$(TOP)_func.sdc
+SDC_SHIFT  := constraints/$(TOP)_shift.sdc
+SDC_COMMON := constraints/$(TOP)_common.sdc
+
+SYNTH_NETLIST := $(BUILD)/synth.v
+LAYOUT_DIR    := $(BUILD)
+export SYNTH_NETLIST SDC_FUNC SDC_SHIFT LAYOUT_DIR
+
+design = $(shell python3 -c 'import json; v = json.load(open("design.json"))$(1); print(*(v if isinstance(v, list) else [v]))' 2>/dev/null)
+RTL         := $(call design,["files"])
+BENCH_TOP   := $(call design,["bench"]["top"])
+BENCH_FILES := $(call design,["bench"]["files"])
+PERIOD_NS   := $(call design,["clocks"][0]["period_ns"])
+
+# build/ is a link to a cache on the team's machines. A fresh clone has none,
+# so it gets a plain folder.
+$(shell [ -d build/ ] || { [ -L build ] && mkdir -p "$$(readlink build)"; } || mkdir -p build)
+
+.PHONY: all synth bench early signoff ci validate
+all: synth
+
+# Layout stages, and what the checks take from them
+include tools/tools.mk
+-include flow/stages.mk
+PLACED_DEF      ?= $(BUILD)/placed.def
+LAYOUT_NETLIST  ?= $(BUILD)/placed.v
+CI_LAYOUT       ?= place
+CI_LAYOUT_CHECK ?= check-layout
+EQ_NETLIST      := $(LAYOUT_NETLIST)
+.SECONDEXPANSION:
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+synth: $(SYNTH_NETLIST)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+validate:
+	signoff validate $(CONFIG)
+
+bench:
+	signoff run $(CONFIG) --only design,bench --out $(BUILD)/signoff_bench
+
+early: $$(PLACED_DEF)
+	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff_early
+
+signoff:
+	signoff run $(CONFIG) --out $(BUILD)/signoff
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+CI_STEPS := tools ci-signoff synth $(CI_LAYOUT) eqcheck early $(CI_LAYOUT_CHECK)
+
+ci-signoff: validate
+	signoff run $(CONFIG) --only lock,design,bench --out build/ci/signoff
+
+ci:
+	@passed=0; started=$$(date +%s); \
+	for step in $(CI_STEPS); do \
+	  begun=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); \
+	    echo "ci step $$step passed in $$(( $$(date +%s) - begun )) s"; \
+	  else \
+	    echo "ci step $$step failed after $$(( $$(date +%s) - begun )) s"; \
+	    echo "ci: $$passed passed, 1 failed"; \
+	    exit 1; \
+	  fi; \
+	done; \
+	echo "ci took $$(( $$(date +%s) - started )) s"; \
+	echo "ci: $$passed passed, 0 failed"
+
+.PHONY: ci-signoff
