@@ -245,40 +245,46 @@ module cap_tx_shaper (
   // Shaping datapath
   // ==========================================================================
 
-  function automatic logic signed [19:0] scale(input logic [15:0] coefficient,
-                                               input logic [3:0]  level);
-    logic signed [19:0] base;
-    logic signed [19:0] magnitude;
-    logic [2:0]         size;
-    base = 20'(signed'(coefficient));
-    size = level[3] ? 3'(-level) : level[2:0];
-    case (size)
-      3'd1:    magnitude = base;
-      3'd3:    magnitude = (base <<< 1) + base;
-      3'd5:    magnitude = (base <<< 2) + base;
-      3'd7:    magnitude = (base <<< 3) - base;
-      default: magnitude = '0;
-    endcase
-    return level[3] ? -magnitude : magnitude;
-  endfunction
-
+  // A level times a coefficient is one shifted and one plain coefficient
+  // (3 = 2 + 1, 5 = 4 + 1, 7 = 8 - 1), each row negated by inversion. The
+  // rows go straight into the step sum and the inversions' ones are counted
+  // into a row of their own, so no product has an adder of its own.
   logic [7:0]                 level_pair  [2];
   logic [15:0]                coef_i_word [2];
   logic [15:0]                coef_q_word [2];
+  logic signed [ACC_BITS-1:0] shifted_row [4];
+  logic signed [ACC_BITS-1:0] plain_row   [4];
+  logic [3:0]                 ones_count;
   logic signed [ACC_BITS-1:0] step_sum;
 
-  // Step s multiplies symbols 2s and 2s+1 back, both rails.
+  // Step s multiplies symbols 2s and 2s+1 back, both rails. The symbols of
+  // a step are selected one cycle ahead into level_pair, which keeps the
+  // window multiplexer out of the step sum.
+  logic [1:0] next_step;
+  logic [2:0] next_line;
+  logic [7:0] next_pair [2];
+
+  assign next_step = engine_free ? 2'd0 : engine_step + 2'd1;
+  assign next_line = engine_free ? pick_line : engine_line;
+
   always_comb begin
     for (int j = 0; j < 2; j++) begin
-      level_pair[j]  = 8'h00;
+      next_pair[j] = 8'h00;
+      for (int s = 0; s < STEPS; s++) begin
+        for (int l = 0; l < LINES; l++) begin
+          if (next_step == 2'(s) && next_line == 3'(l)) begin
+            next_pair[j] = window[l][2*s + j];
+          end
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < 2; j++) begin
       coef_i_word[j] = 16'h0000;
       coef_q_word[j] = 16'h0000;
       for (int s = 0; s < STEPS; s++) begin
-        for (int l = 0; l < LINES; l++) begin
-          if (engine_step == 2'(s) && engine_line == 3'(l)) begin
-            level_pair[j] = window[l][2*s + j];
-          end
-        end
         for (int p = 0; p < PHASES; p++) begin
           if (engine_step == 2'(s) && engine_phase == 2'(p)) begin
             coef_i_word[j] = tx_coef_i[(4*(2*s + j) + p)*16 +: 16];
@@ -290,11 +296,50 @@ module cap_tx_shaper (
   end
 
   always_comb begin
-    step_sum = (engine_step == 2'd0) ? '0 : accumulator;
-    for (int j = 0; j < 2; j++) begin
-      step_sum = step_sum + ACC_BITS'(scale(coef_i_word[j], level_pair[j][7:4]))
-                          - ACC_BITS'(scale(coef_q_word[j], level_pair[j][3:0]));
+    ones_count = '0;
+    for (int k = 0; k < 4; k++) begin
+      logic [15:0]                coefficient;
+      logic [3:0]                 level;
+      logic [2:0]                 size;
+      logic                       negative;
+      logic signed [ACC_BITS-1:0] base;
+      logic signed [ACC_BITS-1:0] shifted;
+      logic                       shifted_negate;
+      logic                       plain_negate;
+
+      // rows 0 and 1 are the I rail, rows 2 and 3 the subtracted Q rail
+      coefficient = (k < 2) ? coef_i_word[k % 2] : coef_q_word[k % 2];
+      level       = (k < 2) ? level_pair[k % 2][7:4] : level_pair[k % 2][3:0];
+      negative    = level[3] ^ (k >= 2);
+      size        = level[3] ? 3'(-level) : level[2:0];
+      base        = ACC_BITS'(signed'(coefficient));
+
+      case (size)
+        3'd3:    shifted = base <<< 1;
+        3'd5:    shifted = base <<< 2;
+        3'd7:    shifted = base <<< 3;
+        default: shifted = '0;
+      endcase
+
+      shifted_negate = negative & (size != 3'd1) & (size != 3'd0);
+      plain_negate   = (size != 3'd0) & (negative ^ (size == 3'd7));
+
+      shifted_row[k] = shifted_negate ? ~shifted : shifted;
+      if (size == 3'd0) begin
+        plain_row[k] = '0;
+      end else begin
+        plain_row[k] = plain_negate ? ~base : base;
+      end
+      ones_count = ones_count + 4'(shifted_negate) + 4'(plain_negate);
     end
+  end
+
+  always_comb begin
+    step_sum = (engine_step == 2'd0) ? '0 : accumulator;
+    for (int k = 0; k < 4; k++) begin
+      step_sum = step_sum + shifted_row[k] + plain_row[k];
+    end
+    step_sum = step_sum + ACC_BITS'(ones_count);
   end
 
   // ==========================================================================
@@ -318,6 +363,7 @@ module cap_tx_shaper (
       engine_line  <= '0;
       engine_phase <= '0;
       accumulator  <= '0;
+      level_pair   <= '{default: '0};
     end else begin
       if (engine_busy) begin
         accumulator <= step_sum;
@@ -332,6 +378,7 @@ module cap_tx_shaper (
       end else begin
         engine_step <= engine_step + 2'd1;
       end
+      level_pair <= next_pair;
     end
   end
 
