@@ -101,10 +101,10 @@ samples, the older into tap 1 and the newer into tap 0.
 
 Each transmit sample is presented for one cycle with txN_valid high. The
 four samples of a symbol leave in phase order, evenly spaced by half the
-interval between the line's last two receive samples, the first as soon
-as it is computed after the pass that took the symbol. If the line's next
-pass starts before the four have left, the rest leave on consecutive
-cycles before the next symbol's samples. Unsent samples of a line that
+interval between the line's last two receive samples (counted up to 1023
+cycles), the first a few cycles after the pass that took the symbol. If
+the line's next pass starts before the four have left, the rest leave at
+once, one every three cycles, before the next symbol's samples. Unsent samples of a line that
 leaves service are discarded. Only the order and values of a line's
 transmit samples are specified, not their exact cycles.
 
@@ -223,7 +223,8 @@ listed in the next table, with l = 0 to 5 the line.
 Unused bits read 0. All registers are 0 after a core reset. A write to a
 transmit coefficient is refused while any line is enabled, starting or in
 service, because the six lines are paced apart and have no common
-boundary. A flag that is set and cleared at the same edge stays set.
+boundary. A flag that is set and cleared at the same edge stays set. A
+write to STAT is answered done, and its read-only bits are ignored.
 
 Setting the enable bit of a line that is out of service starts its start
 pass, and STAT shows it starting and then in service. Clearing the enable
@@ -252,7 +253,9 @@ given in the next table.
                        core keeps its configuration and traffic
    =================== =====================================================
 
-After rst_n rises, the core's internal reset ends at the second rising
+rst_n must stay low for at least 100 ns (more than two ring_clk periods),
+so that the ring node sees every core reset. After rst_n rises, the core's
+internal reset ends at the second rising
 edge of clk, and sym_ready is high from the third edge on. The first
 symbol offered while it is high is accepted. The ring node serves frames
 whose status byte arrives at least four rising edges of ring_clk after

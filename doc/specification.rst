@@ -274,12 +274,14 @@ only after the decision and error of its previous pass are registered.
 Among the lines that ask, passes are granted round robin, starting after
 the line granted last, and a granted pass issues its W slots on
 consecutive cycles. Passes of different lines run back to back with no
-gap.
+gap. A start pass runs through the lanes like any other pass, clears the
+line's errors and decision where they would be registered and sends no
+decision.
 
 With six lines in service and their input saturated, a line-symbol
 therefore takes W cycles, 26 at six lanes, against the limit of
 144 / LANES + 8 = 32. One line alone is limited by the interlock to a pass
-every W + LANES + 8 cycles or so, about 40 at six lanes. At 500 kbaud a
+every W + LANES + 10 cycles, 42 at six lanes. At 500 kbaud a
 symbol is 266 cycles, so six lines keep the lanes busy 156 cycles in 266,
 and two lines 52.
 
