@@ -291,6 +291,8 @@ def run_session(session, tx_coefficients, line_class=Line):
     passes = len(session.samples) // 2
     if len(session.symbols) != passes:
         raise ValueError("one symbol slot per pass")
+    if any(not -8192 <= sample <= 8191 for sample in session.samples):
+        raise ValueError("receive sample out of the 14-bit range")
     config = LineConfig.from_registers(session.ctrl, session.exp)
     events = sorted(session.events)
     line = line_class(tx_coefficients)

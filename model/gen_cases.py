@@ -228,7 +228,7 @@ def slicer_probes(rng):
     line is frozen with its start coefficients (y equals the sample)."""
     points = []
     for threshold in range(-8192, 8192, 2048):
-        points += [threshold, threshold - 1, threshold + 1]
+        points += [value for value in (threshold, threshold - 1, threshold + 1) if -8192 <= value <= 8191]
     points += [8191, -8192, 0, -1]
     rng.shuffle(points)
     return points
@@ -906,6 +906,11 @@ def write_readme(out, summary, variants, evidence):
         lines += ["   * - %s" % name, "     - %d" % size, "     - %d" % passes,
                   "     - %d of %d: %s" % (len(detected), len(names), ", ".join(sorted(detected)) or "none")]
     lines += [
+        "",
+        "Note that the error never reaches its clip at plus or minus 8191. The slicer",
+        "picks the nearest level within the constellation, so the error is at most",
+        "1024 in magnitude on CAP-64 and 5120 on CAP-16, where y lies beyond the",
+        "outer level. The ``adapt`` run drives CAP-16 at full scale to reach 5120.",
         "",
         "The next table gives, for each session of the ``feedback`` run, how many of",
         "its last decisions equal the far-end symbols, with the model and with the",
