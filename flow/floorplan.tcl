@@ -67,9 +67,12 @@ set core_area [expr {($core_urx - $core_llx) * ($core_ury - $core_lly)}]
 # Tracks
 # ============================================================================
 
-make_tracks
+# The kit's own pitches miss the cells' pin grid on the lower layers
 foreach layer $track_layers {
   make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
+}
+foreach layer {TopMetal1 TopMetal2} {
+  make_tracks $layer
 }
 
 # ============================================================================
