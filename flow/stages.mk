@@ -15,6 +15,7 @@ export LAYOUT_DIR SYNTH_NETLIST SDC_FUNC
 PLACED_DEF     := $(LAYOUT_DIR)/placed.def
 LAYOUT_NETLIST := $(LAYOUT_DIR)/placed.v
 CI_LAYOUT       := place
+CI_LAYOUT_CHECK := check-layout check-layout-faults
 
 STAMPS  := $(LAYOUT_DIR)/stamps
 LOGS    := $(LAYOUT_DIR)/logs
@@ -100,5 +101,22 @@ dplace:    $(LAYOUT_DIR)/6_dplace.odb
 place:     dplace
 picture:   $(PICTURE)
 
-.PHONY: floorplan pdn scan gplace stitch dplace place picture layout-force
+# ----------------------------------------------------------------------------
+# Layout checks
+# ----------------------------------------------------------------------------
+FLOORPLAN_DEF := $(LAYOUT_DIR)/1_floorplan.def
+
+check-layout: $(PLACED_DEF) $(FLOORPLAN_DEF)
+	$(PYTHON) scripts/check_layout.py $(PLACED_DEF) --floorplan $(FLOORPLAN_DEF) --settings flow/settings.tcl
+
+# Every check is seen to fail: the layout checker on damaged copies of the
+# DEFs and settings, the placement checks on a damaged database.
+check-layout-faults: $(PLACED_DEF) $(FLOORPLAN_DEF) $(LAYOUT_DIR)/4_gplace.odb
+	$(PYTHON) tests/cases/layout/layout_faults.py --placed $(PLACED_DEF) --floorplan $(FLOORPLAN_DEF) \
+	  --settings flow/settings.tcl --work $(LAYOUT_DIR)/faults
+	@mkdir -p $(LOGS)
+	$(PNR) tests/cases/layout/placement_faults.tcl > $(LOGS)/placement_faults.log 2>&1; \
+	  status=$$?; grep "^PASS\|^FAIL\|passed,.*failed" $(LOGS)/placement_faults.log; exit $$status
+
+.PHONY: floorplan pdn scan gplace stitch dplace place picture check-layout check-layout-faults layout-force
 layout-force:
