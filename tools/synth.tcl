@@ -76,6 +76,9 @@ synthesize -effort high -stages $out/stages -removed $out/removed.txt
 # ----------------------------------------------------------------------------
 # Results
 # ----------------------------------------------------------------------------
+# Reports time paths at the derate of sign-off.
+set_timing_derate -late 1.05 -cell_delay
+
 write_netlist $out/$top.v
 write_register_record $out/registers.tsv
 report_results            > $out/results.txt
