@@ -194,10 +194,11 @@ proc lane_members {block prefixes} {
   return $owner
 }
 
-# Buffers and tie cells that repair puts inside a lane band join no group,
-# and legalization would push them out of the band, far from their loads.
-# Each one that lies in a band joins that band's group before legalizing.
-proc adopt_band_cells {block} {
+# Buffers, tie cells and rebuilt gates that repair puts inside a lane band
+# join no group, and legalization would push them out of the band. Each one
+# that lies in a band joins the group of most of the cells it is wired to,
+# or the band's own group if it is wired to none, before legalizing.
+proc adopt_band_cells {block {max_pins 24}} {
   set bands {}
   foreach region [$block getRegions] {
     set groups [$region getGroups]
@@ -209,6 +210,7 @@ proc adopt_band_cells {block} {
     }
   }
   set adopted 0
+  set moved 0
   foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced]} {
       continue
@@ -216,16 +218,45 @@ proc adopt_band_cells {block} {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set home NULL
     foreach band $bands {
       lassign $band x1 y1 x2 y2 group
       if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
-        $group addInst $inst
-        incr adopted
+        set home $group
         break
       }
     }
+    if {$home eq "NULL"} {
+      continue
+    }
+    set votes [dict create]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > $max_pins} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set group [[$other getInst] getGroup]
+        if {$group ne "NULL"} {
+          dict incr votes [$group getName]
+        }
+      }
+    }
+    set choice $home
+    set best 0
+    dict for {name count} $votes {
+      if {$count > $best} {
+        set best $count
+        set choice [$block findGroup $name]
+      }
+    }
+    $choice addInst $inst
+    incr adopted
+    if {$choice ne $home} {
+      incr moved
+    }
   }
-  puts "Lane bands took in $adopted new cells"
+  puts "Lane bands took in $adopted new cells, $moved of them for another band"
 }
 
 # ============================================================================

@@ -94,6 +94,24 @@ puts $summary [format "%-34s %10.3f ns" "test pins free, total negative" $flow_t
 puts $summary "(test pins free: after design repair, before setup repair)"
 puts $summary [format "%-34s %10d" "placed cells" $cells]
 puts $summary [format "%-34s %10d" "macros" $macros]
+
+# Band density
+set dbu [$block getDbUnitsPerMicron]
+foreach region [$block getRegions] {
+  set box [lindex [$region getBoundaries] 0]
+  set area 0.0
+  set members 0
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      set master [$inst getMaster]
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+      incr members
+    }
+  }
+  set band_area [expr {double([$box dx]) * [$box dy]}]
+  puts $summary [format "%-34s %10.1f %% (%d cells)" "density [$region getName]" \
+    [expr {100.0 * $area / $band_area}] $members]
+}
 close $summary
 report_design_area
 puts [read_file $results/reports/dplace.rpt]
