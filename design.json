@@ -26,7 +26,19 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=throughput",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=adapt",
+      "+test=feedback",
+      "+test=symbols",
+      "+test=txcoef",
+      "+test=backpressure",
+      "+test=one_line",
+      "+test=registers"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/cap_model.py",

@@ -1,0 +1,1699 @@
+// ============================================================================
+// kadina_cap_tb.sv  Top-level self-checking testbench
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module kadina_cap_tb;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  localparam int LINES        = 6;
+  localparam int MEMORY_WORDS = 32768;
+  localparam int QUEUE_SIZE   = 64;
+  localparam int RECORD_SIZE  = 4096;
+  localparam int ERROR_LIMIT  = 25;
+
+  localparam logic [7:0] OP_WRITE = 8'h40;
+  localparam logic [7:0] OP_READ  = 8'h80;
+
+  localparam logic [7:0] STATUS_DONE      = 8'h01;
+  localparam logic [7:0] STATUS_REFUSED   = 8'h03;
+  localparam logic [7:0] STATUS_NOT_READY = 8'h05;
+
+  localparam int CTRL = 8'h00;
+  localparam int EXP  = 8'h08;
+  localparam int STAT = 8'h10;
+  localparam int INFO = 8'h18;
+  localparam int TXI  = 8'h20;
+  localparam int TXQ  = 8'h38;
+
+  localparam logic [15:0] FLAG_DEC_OVERFLOW = 16'h0100;
+  localparam logic [15:0] FLAG_TX_UNDERRUN  = 16'h0200;
+  localparam logic [15:0] FLAG_SYM_DROP     = 16'h0400;
+  localparam logic [15:0] FLAG_RX_OVERRUN   = 16'h0800;
+  localparam logic [15:0] FLAGS             = 16'h0F00;
+
+  localparam int MODE_HOLD      = 0;
+  localparam int MODE_PACED     = 1;
+  localparam int MODE_SATURATED = 2;
+
+  // symbol slot word
+  localparam int SLOT_WITHHELD = 16'h0040;
+  localparam int SLOT_EXTRA    = 16'h0080;
+
+  // settle time after a symbol transfer before the pass that takes it may start
+  localparam int SYMBOL_SETTLE = 16;
+
+  // Inputs change this long after the clock edge, away from the edge at which
+  // the design samples them.
+  localparam real DRIVE_NS = 1.0;
+
+  // ==========================================================================
+  // Clocks, resets and ports
+  // ==========================================================================
+
+  real   period_ns;
+  string test;
+
+  logic clk;
+  logic ring_clk;
+  logic rst_n;
+  logic ring_rst_n;
+
+  logic [LINES-1:0][13:0] rx_sample;
+  logic [LINES-1:0]       rx_valid;
+  logic [LINES-1:0][13:0] tx_sample;
+  logic [LINES-1:0]       tx_valid;
+
+  logic       sym_valid;
+  logic       sym_ready;
+  logic [2:0] sym_line;
+  logic [5:0] sym_data;
+  logic       dec_valid;
+  logic       dec_ready;
+  logic [2:0] dec_line;
+  logic [5:0] dec_data;
+
+  logic [7:0] ring_in_data;
+  logic       ring_in_frame;
+  logic [7:0] ring_out_data;
+  logic       ring_out_frame;
+
+  logic       scan_en;
+  logic       scan_mode;
+  logic [7:0] scan_in;
+  logic [7:0] scan_out;
+
+  kadina_cap dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .rx0_sample     (rx_sample[0]),
+    .rx0_valid      (rx_valid[0]),
+    .tx0_sample     (tx_sample[0]),
+    .tx0_valid      (tx_valid[0]),
+    .rx1_sample     (rx_sample[1]),
+    .rx1_valid      (rx_valid[1]),
+    .tx1_sample     (tx_sample[1]),
+    .tx1_valid      (tx_valid[1]),
+    .rx2_sample     (rx_sample[2]),
+    .rx2_valid      (rx_valid[2]),
+    .tx2_sample     (tx_sample[2]),
+    .tx2_valid      (tx_valid[2]),
+    .rx3_sample     (rx_sample[3]),
+    .rx3_valid      (rx_valid[3]),
+    .tx3_sample     (tx_sample[3]),
+    .tx3_valid      (tx_valid[3]),
+    .rx4_sample     (rx_sample[4]),
+    .rx4_valid      (rx_valid[4]),
+    .tx4_sample     (tx_sample[4]),
+    .tx4_valid      (tx_valid[4]),
+    .rx5_sample     (rx_sample[5]),
+    .rx5_valid      (rx_valid[5]),
+    .tx5_sample     (tx_sample[5]),
+    .tx5_valid      (tx_valid[5]),
+    .sym_valid      (sym_valid),
+    .sym_ready      (sym_ready),
+    .sym_line       (sym_line),
+    .sym_data       (sym_data),
+    .dec_valid      (dec_valid),
+    .dec_ready      (dec_ready),
+    .dec_line       (dec_line),
+    .dec_data       (dec_data),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_data   (ring_in_data),
+    .ring_in_frame  (ring_in_frame),
+    .ring_out_data  (ring_out_data),
+    .ring_out_frame (ring_out_frame),
+    .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  initial begin
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 7.518;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // The ring clock starts at an odd offset so that its edges never line up
+  // with the core clock's.
+  initial begin
+    ring_clk = 1'b0;
+    #13.3;
+    forever #20.0 ring_clk = ~ring_clk;
+  end
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  logic [15:0] vec [MEMORY_WORDS];
+
+  int     errors;
+  int     decisions_checked;
+  int     samples_checked;
+  int     frames_checked;
+  longint cycle;
+  int     lanes;
+  int     slots;
+
+  int session_table;
+  int coefficient_table;
+  int script_count;
+  int script_table;
+
+  // per line
+  int     active      [LINES];
+  int     raw         [LINES];
+  int     junk        [LINES];
+  int     session     [LINES];
+  int     passes      [LINES];
+  int     rx_base     [LINES];
+  int     sym_base    [LINES];
+  int     dec_base    [LINES];
+  int     tx_base     [LINES];
+  int     event_base  [LINES];
+  int     event_count [LINES];
+  int     event_next  [LINES];
+  int     rx_sent     [LINES];
+  int     rx_limit    [LINES];
+  int     dec_seen    [LINES];
+  int     tx_seen     [LINES];
+  int     sym_pushed  [LINES];
+  int     outstanding [LINES];
+  longint settle      [LINES];
+  int     mode        [LINES];
+  int     period      [LINES];
+  int     gap         [LINES];
+  longint next_time   [LINES];
+  longint last_rx     [LINES];
+  int     raw_count   [LINES];
+  int     manual_rx   [LINES];
+  logic [15:0] extra_flags [LINES];
+
+  // symbol queue towards the port, and the staging area of burst mode
+  logic [2:0] queue_line [QUEUE_SIZE];
+  logic [5:0] queue_data [QUEUE_SIZE];
+  int         queue_head;
+  int         queue_tail;
+  logic [2:0] stage_line [QUEUE_SIZE];
+  logic [5:0] stage_data [QUEUE_SIZE];
+  int         stage_count;
+  int         burst_mode;
+  int         reversed_bursts;
+  int         manual_symbol;
+  int         burst_interval;
+  longint     next_burst;
+
+  // decision stream
+  int         ready_mode;        // 0 high, 1 low, 2 random
+  logic [31:0] ready_seed;
+  int         lossy;
+  int         lossy_count;
+  logic [2:0] lossy_line [64];
+  logic [5:0] lossy_data [64];
+  int         decision_total;
+  longint     decision_time [RECORD_SIZE];
+  int         decision_from [RECORD_SIZE];
+  logic       held_valid;
+  logic [2:0] held_line;
+  logic [5:0] held_data;
+  int         check_outputs_low;
+
+  // input values for the next cycle, applied shortly after the clock edge
+  logic [LINES-1:0][13:0] rx_sample_next;
+  logic [LINES-1:0]       rx_valid_next;
+  logic                   sym_valid_next;
+  logic [2:0]             sym_line_next;
+  logic [5:0]             sym_data_next;
+  logic                   dec_ready_next;
+
+  // ring
+  int         ring_lock;
+  int         answers;
+  logic [7:0] answer_bytes [8];
+  int         answer_length;
+  logic [7:0] collect [16];
+  int         collect_count;
+  int         transfers;
+
+  // ==========================================================================
+  // Reporting
+  // ==========================================================================
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= ERROR_LIMIT)
+      $display("BENCH ERROR at %0.1f ns (cycle %0d): %s", $realtime, cycle, message);
+  endfunction
+
+  task automatic finish_bench();
+    $display("checked %0d decisions, %0d transmit samples and %0d ring frames",
+             decisions_checked, samples_checked, frames_checked);
+    if (errors == 0 && decisions_checked + frames_checked > 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in run %s", errors, test);
+    end
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Vectors
+  // ==========================================================================
+
+  function automatic int word(input int address);
+    return int'(vec[address]);
+  endfunction
+
+  function automatic int header(input int index, input int field);
+    return word(session_table + 16 * index + field);
+  endfunction
+
+  function automatic logic [15:0] coefficient(input int set, input int index);
+    return vec[coefficient_table + 48 * set + index];
+  endfunction
+
+  task automatic load_vectors();
+    string path;
+    path = $sformatf("tests/cases/%0s.hex", test);
+    for (int address = 0; address < MEMORY_WORDS; address++) vec[address] = 16'h0000;
+    $readmemh(path, vec);
+    if (vec[0] !== 16'hCA90 || vec[1] !== 16'h0001) begin
+      fail($sformatf("%s is missing or not a vector file of this bench", path));
+      finish_bench();
+    end
+    session_table     = word(3);
+    coefficient_table = word(5);
+    script_count      = word(6);
+    script_table      = word(7);
+  endtask
+
+  // ==========================================================================
+  // Engine: samples, symbols and output checks, once a cycle
+  // ==========================================================================
+
+  function automatic bit event_pending(input int line, input int pass);
+    if (event_next[line] >= event_count[line]) return 1'b0;
+    return word(event_base[line] + 3 * event_next[line]) <= pass;
+  endfunction
+
+  function automatic bit sample_allowed(input int line);
+    int index;
+    int pass;
+    index = rx_sent[line];
+    pass  = index / 2;
+    if (active[line] == 0 || raw[line] != 0 || mode[line] == MODE_HOLD) return 1'b0;
+    if (index >= 2 * passes[line] || index > rx_limit[line]) return 1'b0;
+    if (index > 2 * dec_seen[line] + 3) return 1'b0;
+    if (cycle < last_rx[line] + gap[line]) return 1'b0;
+    if (mode[line] == MODE_PACED && cycle < next_time[line]) return 1'b0;
+    if (index % 2 == 1) begin
+      if (sym_pushed[line] <= pass || outstanding[line] != 0 || cycle < settle[line]) return 1'b0;
+      if (event_pending(line, pass)) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void queue_symbol(input int line, input logic [5:0] data);
+    if (burst_mode != 0 && line < LINES) begin
+      stage_line[stage_count] = 3'(line);
+      stage_data[stage_count] = data;
+      stage_count++;
+    end else begin
+      queue_line[queue_tail % QUEUE_SIZE] = 3'(line);
+      queue_data[queue_tail % QUEUE_SIZE] = data;
+      queue_tail++;
+    end
+    if (line < LINES) outstanding[line]++;
+  endfunction
+
+  // A burst goes out with the lines in the reverse order of their first
+  // symbol, so the line whose pass is due last is served first.
+  function automatic void release_burst();
+    int order [LINES];
+    int count;
+    count = 0;
+    for (int index = 0; index < stage_count; index++) begin
+      bit seen;
+      seen = 1'b0;
+      for (int other = 0; other < count; other++) if (order[other] == int'(stage_line[index])) seen = 1'b1;
+      if (!seen) begin
+        order[count] = int'(stage_line[index]);
+        count++;
+      end
+    end
+    if (count > 1) reversed_bursts++;
+    for (int position = count - 1; position >= 0; position--) begin
+      for (int index = 0; index < stage_count; index++) begin
+        if (int'(stage_line[index]) == order[position]) begin
+          queue_line[queue_tail % QUEUE_SIZE] = stage_line[index];
+          queue_data[queue_tail % QUEUE_SIZE] = stage_data[index];
+          queue_tail++;
+        end
+      end
+    end
+    stage_count = 0;
+  endfunction
+
+  function automatic void push_symbols(input int line);
+    while (active[line] != 0 && raw[line] == 0 && sym_pushed[line] < passes[line]) begin
+      int slot;
+      slot = word(sym_base[line] + sym_pushed[line]);
+      if ((slot & SLOT_WITHHELD) == 0 && sym_pushed[line] > dec_seen[line]) break;
+      if ((slot & SLOT_WITHHELD) == 0) queue_symbol(line, 6'(slot));
+      if ((slot & SLOT_EXTRA) != 0) queue_symbol(line, 6'(slot >> 8));
+      sym_pushed[line]++;
+    end
+  endfunction
+
+  function automatic void check_decision(input int line, input logic [5:0] data);
+    int index;
+    if (line >= LINES) begin
+      fail($sformatf("decision for line %0d", line));
+      return;
+    end
+    if (raw[line] != 0) begin
+      raw_count[line]++;
+      return;
+    end
+    index = dec_seen[line];
+    if (active[line] == 0) begin
+      fail($sformatf("decision %02h for line %0d, which has no session", data, line));
+      return;
+    end
+    if (index >= passes[line]) begin
+      fail($sformatf("line %0d session %0d: decision %02h after the last pass", line, session[line], data));
+      return;
+    end
+    if (data !== vec[dec_base[line] + index][5:0]) begin
+      fail($sformatf("line %0d session %0d pass %0d: decision %02h, model %02h", line, session[line], index,
+                     data, vec[dec_base[line] + index][5:0]));
+    end
+    decisions_checked++;
+    dec_seen[line]++;
+  endfunction
+
+  function automatic void check_sample(input int line, input logic [13:0] sample);
+    int index;
+    if (raw[line] != 0) return;
+    index = tx_seen[line];
+    if (active[line] == 0) begin
+      fail($sformatf("transmit sample %0d on line %0d, which has no session", $signed(sample), line));
+      return;
+    end
+    if (index >= 4 * passes[line]) begin
+      fail($sformatf("line %0d session %0d: transmit sample after the last symbol", line, session[line]));
+      return;
+    end
+    if (sample !== vec[tx_base[line] + index][13:0]) begin
+      fail($sformatf("line %0d session %0d symbol %0d phase %0d: transmit sample %0d, model %0d", line,
+                     session[line], index / 4, index % 4, $signed(sample),
+                     $signed(vec[tx_base[line] + index][13:0])));
+    end
+    samples_checked++;
+    tx_seen[line]++;
+  endfunction
+
+  function automatic logic [31:0] next_random(input logic [31:0] state);
+    logic [31:0] value;
+    value = state;
+    value = value ^ (value << 13);
+    value = value ^ (value >> 17);
+    value = value ^ (value << 5);
+    return value;
+  endfunction
+
+  always @(posedge clk) begin : engine
+    cycle <= cycle + 1;
+
+    // outputs while the core is in reset
+    if (check_outputs_low != 0) begin
+      if (sym_ready !== 1'b0) fail("sym_ready is not low in reset");
+      if (dec_valid !== 1'b0) fail("dec_valid is not low in reset");
+      if (tx_valid !== '0) fail($sformatf("tx_valid %b in reset", tx_valid));
+    end else if (rst_n === 1'b1 && cycle > 8) begin
+      if ($isunknown(sym_ready) || $isunknown(dec_valid) || $isunknown(tx_valid))
+        fail("a control output is unknown");
+    end
+
+    // decision stream
+    if (held_valid) begin
+      if (dec_valid !== 1'b1 || dec_line !== held_line || dec_data !== held_data)
+        fail($sformatf("decision %0d:%02h changed while dec_ready was low", held_line, held_data));
+    end
+    held_valid = dec_valid === 1'b1 && dec_ready === 1'b0;
+    held_line  = dec_line;
+    held_data  = dec_data;
+    if (dec_valid === 1'b1 && dec_ready === 1'b1) begin
+      if (decision_total < RECORD_SIZE) begin
+        decision_time[decision_total] = cycle;
+        decision_from[decision_total] = int'(dec_line);
+      end
+      decision_total++;
+      if (lossy != 0 && dec_line < LINES && raw[dec_line] == 0) begin
+        if (lossy_count < 64) begin
+          lossy_line[lossy_count] = dec_line;
+          lossy_data[lossy_count] = dec_data;
+        end
+        lossy_count++;
+      end else begin
+        check_decision(int'(dec_line), dec_data);
+      end
+    end
+    case (ready_mode)
+      0: dec_ready_next = 1'b1;
+      1: dec_ready_next = 1'b0;
+      default: begin
+        ready_seed = next_random(ready_seed);
+        dec_ready_next = ready_seed[7:0] < 8'd170;
+      end
+    endcase
+
+    // transmit samples
+    for (int line = 0; line < LINES; line++)
+      if (tx_valid[line] === 1'b1) check_sample(line, tx_sample[line]);
+
+    // symbol port
+    if (sym_valid === 1'b1 && sym_ready === 1'b1 && queue_head != queue_tail) begin
+      int line;
+      line = int'(queue_line[queue_head % QUEUE_SIZE]);
+      if (line < LINES && outstanding[line] > 0) begin
+        outstanding[line]--;
+        settle[line] = cycle + SYMBOL_SETTLE;
+      end
+      queue_head++;
+    end
+    for (int line = 0; line < LINES; line++) push_symbols(line);
+    if (burst_mode != 0 && cycle >= next_burst) begin
+      release_burst();
+      next_burst = cycle + burst_interval;
+    end
+    if (manual_symbol != 0) begin
+      // the sequence drives the symbol port itself
+    end else if (queue_head != queue_tail) begin
+      sym_valid_next = 1'b1;
+      sym_line_next  = queue_line[queue_head % QUEUE_SIZE];
+      sym_data_next  = queue_data[queue_head % QUEUE_SIZE];
+    end else begin
+      sym_valid_next = 1'b0;
+    end
+
+    // receive samples
+    for (int line = 0; line < LINES; line++) begin
+      if (manual_rx[line] != 0) begin
+        // the sequence drives this port itself
+      end else if (sample_allowed(line)) begin
+        rx_valid_next[line]  = 1'b1;
+        rx_sample_next[line] = vec[rx_base[line] + rx_sent[line]][13:0];
+        rx_sent[line]++;
+        last_rx[line] = cycle;
+        if (mode[line] == MODE_PACED) next_time[line] = next_time[line] + period[line];
+      end else if (junk[line] != 0) begin
+        ready_seed = next_random(ready_seed);
+        rx_valid_next[line]  = ready_seed[0];
+        rx_sample_next[line] = ready_seed[21:8];
+      end else begin
+        rx_valid_next[line] = 1'b0;
+      end
+    end
+  end
+
+  // Inputs change a little after the edge, never at it, so that no simulator
+  // can let the design sample a new value at the edge that produced it.
+  always @(posedge clk) begin : drive
+    #(DRIVE_NS);
+    rx_sample = rx_sample_next;
+    rx_valid  = rx_valid_next;
+    sym_valid = sym_valid_next;
+    sym_line  = sym_line_next;
+    sym_data  = sym_data_next;
+    dec_ready = dec_ready_next;
+  end
+
+  // ==========================================================================
+  // Ring master
+  // ==========================================================================
+
+  always @(posedge ring_clk) begin : ring_monitor
+    if (ring_rst_n === 1'b0) begin
+      if (ring_out_frame !== 1'b0 || ring_out_data !== 8'h00)
+        fail("ring output is not low in ring reset");
+      collect_count = 0;
+    end else if (ring_out_frame === 1'b1) begin
+      if (collect_count < 16) collect[collect_count] = ring_out_data;
+      collect_count++;
+    end else begin
+      if (ring_out_frame !== 1'b0 && ring_rst_n === 1'b1) fail("ring_out_frame is unknown");
+      if (collect_count != 0) begin
+        if (collect_count != 5) fail($sformatf("ring frame of %0d bytes from the node", collect_count));
+        for (int index = 0; index < 8; index++) answer_bytes[index] = index < collect_count ? collect[index] : 8'h00;
+        answer_length = collect_count;
+        answers++;
+        collect_count = 0;
+      end
+    end
+  end
+
+  task automatic ring_acquire();
+    while (ring_lock != 0) @(posedge ring_clk);
+    ring_lock = 1;
+  endtask
+
+  task automatic ring_release();
+    ring_lock = 0;
+  endtask
+
+  // Sends one frame of any length, byte 0 first.
+  task automatic ring_send(input logic [7:0] bytes [16], input int length);
+    for (int index = 0; index < length; index++) begin
+      @(posedge ring_clk);
+      #(DRIVE_NS);
+      ring_in_frame = 1'b1;
+      ring_in_data  = bytes[index];
+    end
+    @(posedge ring_clk);
+    #(DRIVE_NS);
+    ring_in_frame = 1'b0;
+    ring_in_data  = 8'h00;
+  endtask
+
+  task automatic ring_wait_answer(input int answered, input int limit, output bit got);
+    got = 1'b0;
+    for (int count = 0; count < limit; count++) begin
+      if (answers != answered) begin
+        got = 1'b1;
+        break;
+      end
+      @(posedge ring_clk);
+    end
+  endtask
+
+  task automatic ring_frame(input logic [7:0] head, input logic [7:0] address, input logic [15:0] data,
+                            input logic [7:0] status, input int length, output bit got,
+                            output logic [7:0] out_head, output logic [7:0] out_address,
+                            output logic [15:0] out_data, output logic [7:0] out_status);
+    logic [7:0] bytes [16];
+    int answered;
+    for (int index = 0; index < 16; index++) bytes[index] = 8'h00;
+    bytes[0] = head;
+    bytes[1] = address;
+    bytes[2] = data[15:8];
+    bytes[3] = data[7:0];
+    bytes[4] = status;
+    answered = answers;
+    ring_send(bytes, length);
+    ring_wait_answer(answered, 200, got);
+    if (got) begin
+      repeat (2) @(posedge ring_clk);
+      if (answers != answered + 1) fail($sformatf("%0d frames came back for one", answers - answered));
+    end
+    out_head    = answer_bytes[0];
+    out_address = answer_bytes[1];
+    out_data    = {answer_bytes[2], answer_bytes[3]};
+    out_status  = answer_bytes[4];
+    if (got && head[5:0] == 6'd0 && status == 8'h00 && out_status != STATUS_NOT_READY) transfers++;
+  endtask
+
+  task automatic ring_write(input int address, input logic [15:0] data, input logic [7:0] expected = STATUS_DONE);
+    bit got;
+    logic [7:0] head;
+    logic [7:0] back_address;
+    logic [15:0] back_data;
+    logic [7:0] status;
+    ring_acquire();
+    ring_frame(OP_WRITE, 8'(address), data, 8'h00, 5, got, head, back_address, back_data, status);
+    ring_release();
+    frames_checked++;
+    if (!got) begin
+      fail($sformatf("no answer to the write of %04h to %02h", data, address));
+    end else if (status !== expected || head !== OP_WRITE || back_address !== 8'(address) || back_data !== data) begin
+      fail($sformatf("write %02h=%04h answered %02h %02h %04h status %02h, expected status %02h", address, data,
+                     head, back_address, back_data, status, expected));
+    end
+  endtask
+
+  task automatic ring_read(input int address, output logic [15:0] data, input logic [7:0] expected = STATUS_DONE);
+    bit got;
+    logic [7:0] head;
+    logic [7:0] back_address;
+    logic [7:0] status;
+    ring_acquire();
+    ring_frame(OP_READ, 8'(address), 16'h0000, 8'h00, 5, got, head, back_address, data, status);
+    ring_release();
+    frames_checked++;
+    if (!got) begin
+      fail($sformatf("no answer to the read of %02h", address));
+      data = 16'hxxxx;
+    end else if (status !== expected || head !== OP_READ || back_address !== 8'(address)) begin
+      fail($sformatf("read %02h answered %02h %02h status %02h, expected status %02h", address, head,
+                     back_address, status, expected));
+    end
+  endtask
+
+  task automatic expect_register(input int address, input logic [15:0] expected, input logic [15:0] mask = 16'hFFFF);
+    logic [15:0] data;
+    ring_read(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("register %02h reads %04h, expected %04h (mask %04h)", address, data, expected, mask));
+  endtask
+
+  task automatic poll_register(input int address, input logic [15:0] expected, input logic [15:0] mask,
+                               input int limit = 40);
+    logic [15:0] data;
+    for (int count = 0; count < limit; count++) begin
+      ring_read(address, data);
+      if ((data & mask) === (expected & mask)) return;
+    end
+    fail($sformatf("register %02h stays at %04h, waiting for %04h (mask %04h)", address, data, expected, mask));
+  endtask
+
+  task automatic read_lanes();
+    logic [15:0] data;
+    int blocks [6];
+    ring_read(INFO, data);
+    lanes = int'(data[3:0]);
+    if (data[15:4] !== 12'h000 || lanes < 4 || lanes > 8)
+      fail($sformatf("INFO reads %04h, not a lane count from 4 to 8", data));
+    if (lanes < 4) lanes = 4;
+    blocks = '{32, 32, 24, 24, 16, 16};
+    slots = 0;
+    foreach (blocks[index]) slots += (blocks[index] + lanes - 1) / lanes;
+  endtask
+
+  // ==========================================================================
+  // Sessions
+  // ==========================================================================
+
+  task automatic load_coefficients(input int set);
+    for (int index = 0; index < 24; index++) ring_write(TXI + index, coefficient(set, index));
+    for (int index = 0; index < 24; index++) ring_write(TXQ + index, coefficient(set, 24 + index));
+  endtask
+
+  // Enables the line of a session, waits until it is in service and arms the
+  // engine in hold mode.
+  task automatic session_start(input int index);
+    int line;
+    line = header(index, 0);
+    ring_write(EXP + line, 16'(header(index, 3)));
+    ring_write(CTRL + line, 16'(header(index, 2) | 1));
+    poll_register(STAT + line, 16'h0001, 16'h0003);
+    @(negedge clk);
+    session[line]     = index;
+    passes[line]      = header(index, 1);
+    rx_base[line]     = header(index, 5);
+    sym_base[line]    = header(index, 6);
+    dec_base[line]    = header(index, 7);
+    tx_base[line]     = header(index, 8);
+    event_count[line] = header(index, 4);
+    event_base[line]  = header(index, 9);
+    event_next[line]  = 0;
+    rx_sent[line]     = 0;
+    rx_limit[line]    = 1 << 30;
+    dec_seen[line]    = 0;
+    tx_seen[line]     = 0;
+    sym_pushed[line]  = 0;
+    outstanding[line] = 0;
+    settle[line]      = 0;
+    mode[line]        = MODE_HOLD;
+    gap[line]         = 1;
+    last_rx[line]     = 0;
+    extra_flags[line] = 16'h0000;
+    raw[line]         = 0;
+    junk[line]        = 0;
+    active[line]      = 1;
+  endtask
+
+  task automatic set_paced(input int line, input int sample_period, input int phase);
+    @(negedge clk);
+    period[line]    = sample_period;
+    next_time[line] = cycle + phase;
+    mode[line]      = MODE_PACED;
+  endtask
+
+  task automatic set_saturated(input int line, input int spacing);
+    @(negedge clk);
+    gap[line]  = spacing;
+    mode[line] = MODE_SATURATED;
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_session_outputs(input int line, input int limit = 40000);
+    int waited;
+    waited = 0;
+    while ((dec_seen[line] < passes[line] || tx_seen[line] < 4 * passes[line]) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("line %0d session %0d stalls at %0d of %0d decisions and %0d of %0d transmit samples (%0d samples sent)",
+                     line, session[line], dec_seen[line], passes[line], tx_seen[line], 4 * passes[line], rx_sent[line]));
+      finish_bench();
+    end
+  endtask
+
+  // Waits for every output of the session, takes the line out of service and
+  // checks and clears its sticky flags.
+  task automatic session_finish(input int line);
+    logic [15:0] expected;
+    wait_session_outputs(line);
+    wait_cycles(40);
+    ring_write(CTRL + line, 16'h0000);
+    poll_register(STAT + line, 16'h0000, 16'h0003);
+    expected = 16'(header(session[line], 11)) | extra_flags[line];
+    expect_register(STAT + line, expected, 16'hFFFF);
+    ring_write(STAT + line, FLAGS);
+    expect_register(STAT + line, 16'h0000, 16'hFFFF);
+    @(negedge clk);
+    active[line] = 0;
+    mode[line]   = MODE_HOLD;
+  endtask
+
+  task automatic drop_session(input int line);
+    active[line] = 0;
+    mode[line]   = MODE_HOLD;
+  endtask
+
+  task automatic wait_decisions(input int line, input int count, input int limit = 40000);
+    int waited;
+    waited = 0;
+    while (dec_seen[line] < count && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("line %0d waits for decision %0d", line, count));
+      finish_bench();
+    end
+  endtask
+
+  // ==========================================================================
+  // Events: configuration writes from a given pass
+  // ==========================================================================
+
+  initial begin : event_server
+    forever begin
+      @(negedge clk);
+      for (int line = 0; line < LINES; line++) begin
+        if (active[line] != 0 && raw[line] == 0 && event_next[line] < event_count[line]) begin
+          int base;
+          base = event_base[line] + 3 * event_next[line];
+          if (word(base) <= dec_seen[line]) begin
+            ring_write(word(base + 1), vec[base + 2]);
+            event_next[line]++;
+          end
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Reset and start-up
+  // ==========================================================================
+
+  task automatic clear_state();
+    errors            = 0;
+    decisions_checked = 0;
+    samples_checked   = 0;
+    frames_checked    = 0;
+    cycle             = 0;
+    lanes             = 6;
+    slots             = 26;
+    queue_head        = 0;
+    queue_tail        = 0;
+    stage_count       = 0;
+    burst_mode        = 0;
+    reversed_bursts   = 0;
+    manual_symbol     = 0;
+    burst_interval    = 100;
+    next_burst        = 0;
+    ready_mode        = 0;
+    ready_seed        = 32'h1234_5679;
+    lossy             = 0;
+    lossy_count       = 0;
+    decision_total    = 0;
+    held_valid        = 1'b0;
+    held_line         = 3'd0;
+    held_data         = 6'd0;
+    check_outputs_low = 0;
+    ring_lock         = 0;
+    answers           = 0;
+    answer_length     = 0;
+    collect_count     = 0;
+    transfers         = 0;
+    for (int line = 0; line < LINES; line++) begin
+      active[line]      = 0;
+      raw[line]         = 0;
+      junk[line]        = 0;
+      session[line]     = 0;
+      passes[line]      = 0;
+      rx_base[line]     = 0;
+      sym_base[line]    = 0;
+      dec_base[line]    = 0;
+      tx_base[line]     = 0;
+      event_base[line]  = 0;
+      event_count[line] = 0;
+      event_next[line]  = 0;
+      rx_sent[line]     = 0;
+      rx_limit[line]    = 0;
+      dec_seen[line]    = 0;
+      tx_seen[line]     = 0;
+      sym_pushed[line]  = 0;
+      outstanding[line] = 0;
+      settle[line]      = 0;
+      mode[line]        = MODE_HOLD;
+      period[line]      = 133;
+      gap[line]         = 1;
+      next_time[line]   = 0;
+      last_rx[line]     = 0;
+      raw_count[line]   = 0;
+      manual_rx[line]   = 0;
+      extra_flags[line] = 16'h0000;
+    end
+    for (int index = 0; index < 8; index++) answer_bytes[index] = 8'h00;
+    for (int index = 0; index < 16; index++) collect[index] = 8'h00;
+  endtask
+
+  // Both resets fall after time 0, so that every simulator sees an edge on
+  // them.
+  task automatic startup();
+    rst_n         = 1'b1;
+    ring_rst_n    = 1'b1;
+    rx_sample      = '0;
+    rx_valid       = '0;
+    sym_valid      = 1'b0;
+    sym_line       = 3'd0;
+    sym_data       = 6'd0;
+    dec_ready      = 1'b1;
+    rx_sample_next = '0;
+    rx_valid_next  = '0;
+    sym_valid_next = 1'b0;
+    sym_line_next  = 3'd0;
+    sym_data_next  = 6'd0;
+    dec_ready_next = 1'b1;
+    ring_in_data  = 8'h00;
+    ring_in_frame = 1'b0;
+    scan_en       = 1'b0;
+    scan_mode     = 1'b0;
+    scan_in       = 8'h00;
+    #1.0;
+    rst_n      = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (4) @(posedge ring_clk);
+    #7.0 ring_rst_n = 1'b1;
+    repeat (3) @(posedge clk);
+    #2.0 rst_n = 1'b1;
+    repeat (6) @(posedge ring_clk);
+    read_lanes();
+  endtask
+
+  // ==========================================================================
+  // Run: workload
+  // ==========================================================================
+
+  task automatic run_workload();
+    real full_from;
+    real full_to;
+    real two_from;
+    real two_to;
+    real idle_from;
+    real idle_to;
+    load_coefficients(0);
+    for (int index = 0; index < LINES; index++) session_start(index);
+    for (int line = 0; line < LINES; line++) set_paced(line, 133, 10 + 22 * line);
+    wait_decisions(5, 2);
+    full_from = $realtime;
+    for (int line = 2; line < LINES; line++) wait_session_outputs(line);
+    full_to = $realtime;
+    for (int line = 2; line < LINES; line++) session_finish(line);
+    wait_cycles(100);
+    two_from = $realtime;
+    wait_decisions(0, passes[0]);
+    wait_decisions(1, passes[1]);
+    two_to = $realtime;
+    session_finish(0);
+    session_finish(1);
+    wait_cycles(100);
+    idle_from = $realtime;
+    wait_cycles(3000);
+    idle_to = $realtime;
+    $display("FIGURE full_from_ns %0.1f", full_from);
+    $display("FIGURE full_to_ns %0.1f", full_to);
+    $display("FIGURE two_from_ns %0.1f", two_from);
+    $display("FIGURE two_to_ns %0.1f", two_to);
+    $display("FIGURE idle_from_ns %0.1f", idle_from);
+    $display("FIGURE idle_to_ns %0.1f", idle_to);
+    if (two_to - two_from < 2000.0 * period_ns || full_to - full_from < 2000.0 * period_ns)
+      fail("a power window is shorter than 2000 cycles");
+  endtask
+
+  // ==========================================================================
+  // Run: throughput
+  // ==========================================================================
+
+  task automatic run_throughput();
+    int first;
+    int last;
+    real per_symbol;
+    $display("FIGURE lanes %0d", lanes);
+    load_coefficients(0);
+    for (int index = 0; index < LINES; index++) session_start(index);
+    for (int line = 0; line < LINES; line++) set_saturated(line, 2);
+    first = decision_total + 30;
+    last  = first + 150;
+    while (decision_total <= last) @(posedge clk);
+    per_symbol = real'(decision_time[last] - decision_time[first]) / real'(last - first);
+    $display("FIGURE line_symbol_cycles %0.2f", per_symbol);
+    $display("pass slots W = %0d at %0d lanes, bound %0.2f", slots, lanes, 144.0 / lanes + 8.0);
+    if (per_symbol > 144.0 / lanes + 8.0)
+      fail($sformatf("%0.2f cycles a line-symbol, over the bound of %0.2f", per_symbol, 144.0 / lanes + 8.0));
+    if (per_symbol < real'(slots) - 0.01 || per_symbol > real'(slots) + 0.01)
+      fail($sformatf("%0.2f cycles a line-symbol where back-to-back passes take %0d", per_symbol, slots));
+    for (int index = first + 1; index <= last; index++) begin
+      if (decision_from[index] != (decision_from[index - 1] + 1) % LINES)
+        fail($sformatf("decision %0d is from line %0d after line %0d: not round robin", index,
+                       decision_from[index], decision_from[index - 1]));
+    end
+    for (int line = 0; line < LINES; line++) session_finish(line);
+  endtask
+
+  // ==========================================================================
+  // Run: core reset
+  // ==========================================================================
+
+  // Makes the number of bridge transfers since the last ring reset odd, ending
+  // with the given write.
+  task automatic odd_transfers_ending(input int address, input logic [15:0] data);
+    logic [15:0] value;
+    if (transfers % 2 == 1) ring_read(INFO, value);
+    ring_write(address, data);
+    if (transfers % 2 != 1) fail("transfer count is not odd");
+  endtask
+
+  task automatic check_reset_release(input longint released);
+    // sym_ready stays low for the first three edges after rst_n rises
+    for (int edge_count = 1; edge_count <= 4; edge_count++) begin
+      @(posedge clk);
+      if (edge_count <= 3 && sym_ready !== 1'b0)
+        fail($sformatf("sym_ready is high answered the edge %0d after reset", edge_count));
+      if (edge_count == 4 && sym_ready !== 1'b1)
+        fail("sym_ready is not high after the third edge after reset");
+    end
+  endtask
+
+  task automatic run_core_reset();
+    logic [7:0] bytes [16];
+    logic [15:0] value;
+    int answered;
+    bit got;
+    logic [7:0] head;
+    logic [7:0] address;
+    logic [15:0] data;
+    logic [7:0] status;
+    longint released;
+
+    load_coefficients(0);
+    for (int index = 0; index < 4; index++) session_start(index);
+    for (int line = 0; line < 4; line++) set_paced(line, 60, 5 + 17 * line);
+    wait_decisions(3, 8);
+
+    // held write: line 5 enabled by the last of an odd number of transfers
+    ring_write(EXP + 5, 16'h4321);
+    odd_transfers_ending(CTRL + 5, 16'h0001);
+    poll_register(STAT + 5, 16'h0001, 16'h0003);
+
+    // reset in the middle of a write frame that would enable line 4
+    ring_acquire();
+    for (int index = 0; index < 16; index++) bytes[index] = 8'h00;
+    bytes[0] = OP_WRITE;
+    bytes[1] = 8'(CTRL + 4);
+    bytes[2] = 8'h00;
+    bytes[3] = 8'h01;
+    answered = answers;
+    fork
+      ring_send(bytes, 5);
+      begin
+        repeat (3) @(posedge ring_clk);
+        #11.0;
+        rst_n = 1'b0;
+        @(negedge clk);
+        for (int line = 0; line < LINES; line++) begin
+          if (line < 4 && dec_seen[line] < 4) fail($sformatf("line %0d had few decisions answered the reset", line));
+          drop_session(line);
+          junk[line] = 1;
+        end
+        queue_head = queue_tail;
+        check_outputs_low = 1;
+      end
+    join
+    ring_wait_answer(answered, 100, got);
+    {head, address, data, status} = {answer_bytes[0], answer_bytes[1], answer_bytes[2], answer_bytes[3], answer_bytes[4]};
+    frames_checked++;
+    if (!got || status !== STATUS_NOT_READY || head !== OP_WRITE || address !== 8'(CTRL + 4) || data !== 16'h0001)
+      fail($sformatf("write cut by the core reset answered %0d: %02h %02h %04h status %02h", got, head, address,
+                     data, status));
+    ring_release();
+
+    // frames while the core is in reset
+    ring_acquire();
+    ring_frame(OP_READ, 8'(CTRL + 0), 16'h0000, 8'h00, 5, got, head, address, data, status);
+    frames_checked++;
+    if (!got || status !== STATUS_NOT_READY || head !== OP_READ || data !== 16'h0000)
+      fail($sformatf("read in core reset answered %0d: %02h %04h status %02h", got, head, data, status));
+    ring_frame(OP_WRITE | 8'h01, 8'(CTRL + 2), 16'h0001, 8'h00, 5, got, head, address, data, status);
+    frames_checked++;
+    if (!got || status !== 8'h00 || head !== OP_WRITE || address !== 8'(CTRL + 2) || data !== 16'h0001)
+      fail($sformatf("frame for the next node in core reset left as %02h %02h %04h status %02h", head, address,
+                     data, status));
+    ring_release();
+
+    // a symbol offered through the reset, taken in the first ready cycle
+    @(negedge clk);
+    manual_symbol = 1;
+    @(posedge clk);
+    sym_valid_next = 1'b1;
+    sym_line_next  = 3'd0;
+    sym_data_next  = 6'h2A;
+    wait_cycles(20);
+
+    // release with a frame whose status byte lands on the fourth ring edge
+    ring_acquire();
+    bytes[0] = OP_WRITE;
+    bytes[1] = 8'(EXP + 2);
+    bytes[2] = 8'h24;
+    bytes[3] = 8'h68;
+    bytes[4] = 8'h00;
+    answered = answers;
+    fork
+      ring_send(bytes, 5);
+      begin
+        @(posedge ring_clk);
+        @(posedge ring_clk);
+        #10.0;
+        check_outputs_low = 0;
+        rst_n = 1'b1;
+        released = cycle;
+        check_reset_release(released);
+        sym_valid_next = 1'b0;
+        @(negedge clk);
+        manual_symbol = 0;
+      end
+    join
+    ring_wait_answer(answered, 100, got);
+    {head, address, data, status} = {answer_bytes[0], answer_bytes[1], answer_bytes[2], answer_bytes[3], answer_bytes[4]};
+    frames_checked++;
+    if (!got || status !== STATUS_DONE || address !== 8'(EXP + 2) || data !== 16'h2468)
+      fail($sformatf("frame right after the core reset answered %0d: %02h %02h %04h status %02h", got, head,
+                     address, data, status));
+    if (got) transfers++;
+    ring_release();
+    for (int line = 0; line < LINES; line++) junk[line] = 0;
+
+    // configuration cleared, nothing repeated
+    expect_register(EXP + 2, 16'h2468);
+    expect_register(STAT + 0, FLAG_SYM_DROP);
+    ring_write(STAT + 0, FLAGS);
+    for (int line = 0; line < LINES; line++) begin
+      expect_register(CTRL + line, 16'h0000);
+      expect_register(STAT + line, 16'h0000);
+      if (line != 2) expect_register(EXP + line, 16'h0000);
+    end
+    expect_register(TXI + 5, 16'h0000);
+    expect_register(TXQ + 11, 16'h0000);
+    wait_cycles(400);
+    expect_register(STAT + 4, 16'h0000);
+    expect_register(STAT + 5, 16'h0000);
+    ring_write(EXP + 2, 16'h0000);
+
+    // traffic again from a clean start
+    load_coefficients(0);
+    session_start(4);
+    session_start(5);
+    set_paced(0, 60, 5);
+    set_paced(1, 60, 31);
+    session_finish(0);
+    session_finish(1);
+
+    // second reset while the bridge carries a write, after an odd number of
+    // transfers that ends with line 3 enabled
+    odd_transfers_ending(CTRL + 3, 16'h0001);
+    poll_register(STAT + 3, 16'h0001, 16'h0003);
+    ring_acquire();
+    bytes[0] = OP_WRITE;
+    bytes[1] = 8'(EXP + 3);
+    bytes[2] = 8'h55;
+    bytes[3] = 8'h55;
+    bytes[4] = 8'h00;
+    answered = answers;
+    ring_send(bytes, 5);
+    #3.0;
+    rst_n = 1'b0;
+    ring_wait_answer(answered, 100, got);
+    status = answer_bytes[4];
+    frames_checked++;
+    if (!got || (status !== STATUS_DONE && status !== STATUS_NOT_READY))
+      fail($sformatf("write cut by the second core reset answered %0d with status %02h", got, status));
+    $display("write cut by the second core reset answered with status %02h", status);
+    ring_release();
+    wait_cycles(30);
+    #1.7;
+    rst_n = 1'b1;
+    wait_cycles(4);
+    repeat (5) @(posedge ring_clk);
+    wait_cycles(600);
+    for (int line = 0; line < LINES; line++) begin
+      expect_register(CTRL + line, 16'h0000);
+      expect_register(EXP + line, 16'h0000);
+      expect_register(STAT + line, 16'h0000);
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: ring reset
+  // ==========================================================================
+
+  task automatic ring_reset_pulse(input int cycles_low);
+    ring_rst_n = 1'b0;
+    repeat (cycles_low) @(posedge ring_clk);
+    #10.0;
+    ring_rst_n = 1'b1;
+    transfers = 0;
+  endtask
+
+  task automatic run_ring_reset();
+    logic [7:0] bytes [16];
+    logic [15:0] value;
+    logic [15:0] kept;
+    int answered;
+    bit got;
+
+    load_coefficients(0);
+    for (int index = 0; index < 4; index++) session_start(index);
+    for (int line = 0; line < 4; line++) set_paced(line, 60, 7 + 15 * line);
+    wait_decisions(3, 5);
+
+    // line 5's symbol drop flag set, cleared by the last of an odd number of
+    // transfers, and set again
+    queue_symbol(5, 6'h11);
+    wait_cycles(30);
+    expect_register(STAT + 5, FLAG_SYM_DROP);
+    odd_transfers_ending(STAT + 5, FLAG_SYM_DROP);
+    queue_symbol(5, 6'h12);
+    wait_cycles(30);
+
+    // ring reset in the middle of a write frame
+    ring_acquire();
+    for (int index = 0; index < 16; index++) bytes[index] = 8'h00;
+    bytes[0] = OP_WRITE;
+    bytes[1] = 8'(EXP + 4);
+    bytes[2] = 8'h11;
+    bytes[3] = 8'h11;
+    answered = answers;
+    fork
+      ring_send(bytes, 5);
+      begin
+        repeat (3) @(posedge ring_clk);
+        #5.0;
+        ring_rst_n = 1'b0;
+      end
+    join
+    // a frame sent while the node is in reset is ignored
+    bytes[1] = 8'(CTRL + 4);
+    bytes[2] = 8'h00;
+    bytes[3] = 8'h01;
+    ring_send(bytes, 5);
+    repeat (4) @(posedge ring_clk);
+    #10.0;
+    ring_rst_n = 1'b1;
+    transfers = 0;
+
+    // a frame whose first byte is sampled at the third edge after release
+    bytes[0] = OP_READ;
+    bytes[1] = 8'(STAT + 5);
+    bytes[2] = 8'h00;
+    bytes[3] = 8'h00;
+    @(posedge ring_clk);
+    ring_send(bytes, 5);
+    ring_wait_answer(answered, 100, got);
+    frames_checked++;
+    if (!got || answers != answered + 1)
+      fail($sformatf("%0d answers after the ring reset, expected the one to the first frame", answers - answered));
+    value = {answer_bytes[2], answer_bytes[3]};
+    if (answer_bytes[4] !== STATUS_DONE || answer_bytes[1] !== 8'(STAT + 5) || value !== FLAG_SYM_DROP)
+      fail($sformatf("first frame after the ring reset answered %02h %04h status %02h (a repeated flag clear reads 0000)",
+                     answer_bytes[1], value, answer_bytes[4]));
+    transfers++;
+    ring_release();
+    expect_register(EXP + 4, 16'h0000);
+    expect_register(CTRL + 4, 16'h0000);
+    expect_register(STAT + 4, 16'h0000);
+
+    // second ring reset once the node holds a whole write frame, after an odd
+    // number of transfers
+    if (transfers % 2 == 0) ring_read(INFO, value);
+    ring_acquire();
+    bytes[0] = OP_WRITE;
+    bytes[1] = 8'(EXP + 4);
+    bytes[2] = 8'h22;
+    bytes[3] = 8'h22;
+    answered = answers;
+    ring_send(bytes, 5);
+    #1.0;
+    ring_reset_pulse(6);
+    repeat (100) @(posedge ring_clk);
+    if (answers != answered) fail("a write frame cut by the ring reset was answered");
+    ring_release();
+    ring_read(EXP + 4, kept);
+    if (kept !== 16'h0000 && kept !== 16'h2222) fail($sformatf("EXP(4) reads %04h after the cut write", kept));
+    $display("write cut by the second ring reset was %0s", kept == 16'h2222 ? "kept" : "dropped");
+    wait_cycles(300);
+    expect_register(EXP + 4, kept);
+    expect_register(STAT + 5, FLAG_SYM_DROP);
+    ring_write(STAT + 5, FLAGS);
+    ring_write(EXP + 4, 16'h0000);
+    for (int line = 0; line < 4; line++) session_finish(line);
+  endtask
+
+  // ==========================================================================
+  // Runs: adapt, feedback, symbols
+  // ==========================================================================
+
+  task automatic run_sessions(input int first, input int count, input int sample_period);
+    for (int index = first; index < first + count; index++) session_start(index);
+    for (int index = first; index < first + count; index++) begin
+      int line;
+      line = header(index, 0);
+      if (sample_period == 0) set_saturated(line, 2);
+      else set_paced(line, sample_period, 10 + 2 * (sample_period / 6) * line);
+    end
+    for (int index = first; index < first + count; index++) session_finish(header(index, 0));
+  endtask
+
+  task automatic run_adapt();
+    load_coefficients(0);
+    run_sessions(0, 6, 0);
+  endtask
+
+  task automatic report_feedback(input int index);
+    int line;
+    int count;
+    int right;
+    int base;
+    line  = header(index, 0);
+    count = header(index, 12);
+    base  = header(index, 13);
+    right = 0;
+    for (int pass = passes[line] - count; pass < passes[line]; pass++)
+      if (vec[dec_base[line] + pass] == vec[base + pass - (passes[line] - count)]) right++;
+    $display("feedback pair %0d on line %0d: %0d of the last %0d decisions equal the far-end symbols",
+             header(index, 15), line, right, count);
+  endtask
+
+  task automatic run_feedback();
+    load_coefficients(0);
+    for (int batch = 0; batch < 2; batch++) begin
+      int first;
+      int count;
+      first = batch == 0 ? 0 : 6;
+      count = batch == 0 ? 6 : 2;
+      for (int index = first; index < first + count; index++) session_start(index);
+      for (int index = first; index < first + count; index++) set_saturated(header(index, 0), 2);
+      for (int index = first; index < first + count; index++) begin
+        wait_session_outputs(header(index, 0));
+        report_feedback(index);
+      end
+      for (int index = first; index < first + count; index++) session_finish(header(index, 0));
+    end
+  endtask
+
+  task automatic expect_flags_only(input int flagged_line, input logic [15:0] flag);
+    for (int line = 0; line < LINES; line++)
+      expect_register(STAT + line, line == flagged_line ? flag : 16'h0000);
+  endtask
+
+  task automatic run_symbols();
+    load_coefficients(0);
+
+    // symbols for lines out of service, and for lines 6 and 7
+    queue_symbol(5, 6'h3F);
+    queue_symbol(6, 6'h01);
+    queue_symbol(7, 6'h02);
+    wait_cycles(40);
+    expect_flags_only(5, FLAG_SYM_DROP);
+    ring_write(STAT + 5, FLAGS);
+
+    // six lines at their own phases, symbols in bursts against due order
+    for (int index = 0; index < LINES; index++) session_start(index);
+    burst_mode = 1;
+    next_burst = cycle + burst_interval;
+    for (int line = 0; line < LINES; line++) set_paced(line, 133, 10 + 44 * line);
+    wait_decisions(0, 12);
+    queue_symbol(7, 6'h15);
+    queue_symbol(6, 6'h2B);
+    for (int line = 0; line < LINES; line++) session_finish(line);
+    burst_mode = 0;
+    release_burst();
+    $display("%0d bursts sent the symbols of several lines against their due order", reversed_bursts);
+    if (reversed_bursts < 10) fail("too few bursts against due order");
+
+    // a line again after its start pass, with no symbol for its first pass
+    session_start(6);
+    set_paced(2, 60, 5);
+    session_finish(2);
+  endtask
+
+  // ==========================================================================
+  // Run: transmit coefficients
+  // ==========================================================================
+
+  task automatic run_txcoef();
+    logic [15:0] value;
+    load_coefficients(0);
+    session_start(0);
+    session_start(1);
+    set_paced(0, 60, 5);
+    set_paced(3, 60, 35);
+
+    // refused while lines are in service
+    wait_decisions(0, word(8));
+    ring_write(TXI + 3, 16'h1234, STATUS_REFUSED);
+    ring_write(TXQ + 10, 16'hFEDC, STATUS_REFUSED);
+    ring_write(TXI + 23, 16'h8000, STATUS_REFUSED);
+    expect_register(TXI + 3, coefficient(0, 3));
+    expect_register(TXQ + 10, coefficient(0, 34));
+    expect_register(TXI + 23, coefficient(0, 23));
+    session_finish(0);
+    session_finish(3);
+
+    // refused while a line is enabled but not yet in service
+    ring_write(CTRL + 2, 16'h0001);
+    ring_write(TXI + 0, 16'h7777, STATUS_REFUSED);
+    ring_write(CTRL + 2, 16'h0000);
+    poll_register(STAT + 2, 16'h0000, 16'h0003);
+    expect_register(TXI + 0, coefficient(0, 0));
+
+    // new set while every line is out of service
+    load_coefficients(1);
+    for (int index = 0; index < 24; index++) begin
+      expect_register(TXI + index, coefficient(1, index));
+      expect_register(TXQ + index, coefficient(1, 24 + index));
+    end
+    session_start(2);
+    session_start(3);
+    set_paced(1, 60, 5);
+    set_paced(4, 60, 35);
+    session_finish(1);
+    session_finish(4);
+  endtask
+
+  // ==========================================================================
+  // Run: back-pressure
+  // ==========================================================================
+
+  task automatic run_backpressure();
+    int episode;
+    int capacity;
+    int kept [LINES];
+    int dropped;
+    episode  = word(8);
+    capacity = word(9);
+    load_coefficients(0);
+    for (int index = 0; index < LINES; index++) session_start(index);
+    @(negedge clk);
+    ready_mode = 2;
+    for (int line = 0; line < LINES; line++) rx_limit[line] = 2 * episode - 1;
+    for (int line = 0; line < LINES; line++) set_saturated(line, 2);
+
+    // quiet at the episode's first pass, then two passes a line with dec_ready low
+    for (int line = 0; line < LINES; line++) wait_decisions(line, episode);
+    wait_cycles(200);
+    @(negedge clk);
+    ready_mode = 0;
+    wait_cycles(4);
+    @(negedge clk);
+    ready_mode  = 1;
+    lossy       = 1;
+    lossy_count = 0;
+    wait_cycles(2);
+    for (int line = 0; line < LINES; line++) rx_limit[line] = 2 * (episode + 2) - 1;
+    wait_cycles(400);
+    for (int line = 0; line < LINES; line++)
+      if (rx_sent[line] != 2 * (episode + 2)) fail($sformatf("line %0d sent %0d samples in the episode", line, rx_sent[line]));
+    wait_cycles(600);
+    @(negedge clk);
+    ready_mode = 0;
+    wait_cycles(60);
+
+    // kept decisions are the oldest, in order, with drops flagged
+    @(negedge clk);
+    lossy = 0;
+    if (lossy_count != capacity)
+      fail($sformatf("%0d decisions kept through the stall, expected the FIFO's %0d", lossy_count, capacity));
+    for (int line = 0; line < LINES; line++) kept[line] = 0;
+    for (int index = 0; index < lossy_count && index < 64; index++) begin
+      int line;
+      line = int'(lossy_line[index]);
+      if (line >= LINES || active[line] == 0) begin
+        fail($sformatf("kept decision from line %0d", line));
+      end else begin
+        if (lossy_data[index] !== vec[dec_base[line] + episode + kept[line]][5:0])
+          fail($sformatf("line %0d pass %0d: kept decision %02h, model %02h", line, episode + kept[line],
+                         lossy_data[index], vec[dec_base[line] + episode + kept[line]][5:0]));
+        decisions_checked++;
+        kept[line]++;
+      end
+    end
+    dropped = 0;
+    for (int line = 0; line < LINES; line++) begin
+      if (kept[line] > 2) fail($sformatf("line %0d: %0d decisions kept from two passes", line, kept[line]));
+      if (kept[line] < 2) extra_flags[line] = FLAG_DEC_OVERFLOW;
+      dropped += 2 - kept[line];
+      $display("line %0d: %0d of 2 decisions kept through the stall", line, kept[line]);
+      dec_seen[line] = episode + 2;
+    end
+    if (dropped != 2 * LINES - capacity) fail($sformatf("%0d decisions dropped", dropped));
+    for (int line = 0; line < LINES; line++) begin
+      logic [15:0] value;
+      ring_read(STAT + line, value);
+      if ((value & FLAG_DEC_OVERFLOW) !== extra_flags[line])
+        fail($sformatf("STAT(%0d) reads %04h after %0d decisions were dropped", line, value, 2 - kept[line]));
+    end
+
+    @(negedge clk);
+    ready_mode = 2;
+    for (int line = 0; line < LINES; line++) rx_limit[line] = 1 << 30;
+    for (int line = 0; line < LINES; line++) session_finish(line);
+  endtask
+
+  // ==========================================================================
+  // Run: one line
+  // ==========================================================================
+
+  task automatic run_one_line();
+    int fast_from;
+    int fast_to;
+    int first;
+    int count;
+    longint shortest;
+    longint longest;
+    fast_from = word(8);
+    fast_to   = word(9);
+    load_coefficients(0);
+    session_start(0);
+    set_paced(0, 133, 5);
+    wait_decisions(0, fast_from - 1);
+    set_saturated(0, 1);
+
+    // pass period with the interlock binding
+    wait_decisions(0, fast_from + 4);
+    first = decision_total;
+    wait_decisions(0, fast_to - 2);
+    count = decision_total - first;
+    shortest = 1 << 30;
+    longest  = 0;
+    for (int index = first + 1; index < first + count; index++) begin
+      longint interval;
+      interval = decision_time[index] - decision_time[index - 1];
+      if (interval < shortest) shortest = interval;
+      if (interval > longest) longest = interval;
+    end
+    $display("one line alone: %0d passes, %0d to %0d cycles apart (W = %0d, LANES = %0d)", count, shortest,
+             longest, slots, lanes);
+    $display("FIGURE one_line_pass_cycles %0d", longest);
+    if (count < 10) fail("too few passes measured in the fast phase");
+    if (shortest != slots + lanes + 10 || longest != slots + lanes + 10)
+      fail($sformatf("passes of one line %0d to %0d cycles apart, expected W + LANES + 10 = %0d", shortest, longest,
+                     slots + lanes + 10));
+    set_paced(0, 133, 5);
+    session_finish(0);
+  endtask
+
+  // ==========================================================================
+  // Run: registers
+  // ==========================================================================
+
+  task automatic run_script();
+    for (int row = 0; row < script_count; row++) begin
+      int base;
+      logic [7:0] head;
+      logic [7:0] address;
+      logic [15:0] data;
+      logic [7:0] status;
+      int length;
+      int expect_word;
+      bit got;
+      int tries;
+      logic [7:0] out_head;
+      logic [7:0] out_address;
+      logic [15:0] out_data;
+      logic [7:0] out_status;
+      logic [15:0] mask;
+      base        = script_table + 8 * row;
+      head        = vec[base][7:0];
+      address     = vec[base + 1][7:0];
+      data        = vec[base + 2];
+      status      = vec[base + 3][7:0];
+      length      = int'(vec[base + 3][15:8]);
+      expect_word = word(base + 4);
+      mask        = vec[base + 7];
+      tries       = (expect_word & 16'h4000) != 0 ? 40 : 1;
+      for (int attempt = 0; attempt < tries; attempt++) begin
+        bit match;
+        ring_acquire();
+        ring_frame(head, address, data, status, length, got, out_head, out_address, out_data, out_status);
+        ring_release();
+        frames_checked++;
+        if ((expect_word & 16'h8000) != 0) begin
+          repeat (40) @(posedge ring_clk);
+          if (got) fail($sformatf("script row %0d: frame of %0d bytes answered", row, length));
+          break;
+        end
+        if ((expect_word & 16'h2000) != 0) begin
+          match = got && out_status == STATUS_DONE && out_data[15:4] == 12'h000 && int'(out_data[3:0]) == lanes;
+        end else begin
+          match = got && out_head == 8'(expect_word) && out_status == vec[base + 5][7:0]
+                  && out_address == address && (out_data & mask) == (vec[base + 6] & mask);
+        end
+        if (match) break;
+        if (attempt == tries - 1)
+          fail($sformatf("script row %0d: frame %02h %02h %04h %02h (%0d bytes) answered %0d: %02h %02h %04h %02h, expected %02h %02h %04h %02h (mask %04h)",
+                         row, head, address, data, status, length, got, out_head, out_address, out_data,
+                         out_status, vec[base + 4][7:0], address, vec[base + 6], vec[base + 5][7:0], mask));
+      end
+    end
+  endtask
+
+  task automatic run_registers();
+    logic [15:0] value;
+    run_script();
+
+    // symbol drop flags and write-1-to-clear
+    queue_symbol(3, 6'h07);
+    queue_symbol(6, 6'h08);
+    queue_symbol(7, 6'h09);
+    wait_cycles(40);
+    expect_flags_only(3, FLAG_SYM_DROP);
+    ring_write(STAT + 3, 16'h0000);
+    expect_register(STAT + 3, FLAG_SYM_DROP);
+    ring_write(STAT + 3, FLAG_DEC_OVERFLOW | FLAG_TX_UNDERRUN | FLAG_RX_OVERRUN | 16'h00FF);
+    expect_register(STAT + 3, FLAG_SYM_DROP);
+    ring_write(STAT + 3, FLAG_SYM_DROP);
+    expect_register(STAT + 3, 16'h0000);
+
+    // samples offered while out of service are ignored
+    load_coefficients(0);
+    @(negedge clk);
+    junk[1] = 1;
+    wait_cycles(50);
+    @(negedge clk);
+    junk[1] = 0;
+    session_start(0);
+    set_paced(1, 60, 5);
+    wait_session_outputs(1);
+    expect_register(STAT + 1, 16'h0001 | FLAG_TX_UNDERRUN | FLAG_SYM_DROP);
+    ring_write(STAT + 1, FLAG_TX_UNDERRUN);
+    expect_register(STAT + 1, 16'h0001 | FLAG_SYM_DROP);
+    ring_write(STAT + 1, FLAG_SYM_DROP);
+    expect_register(STAT + 1, 16'h0001);
+    ring_write(CTRL + 1, 16'h0000);
+    poll_register(STAT + 1, 16'h0000, 16'h0003);
+    @(negedge clk);
+    drop_session(1);
+
+    // receive overrun on a line with no session
+    @(negedge clk);
+    raw[0]       = 1;
+    manual_rx[0] = 1;
+    ring_write(CTRL + 0, 16'h0001);
+    poll_register(STAT + 0, 16'h0001, 16'h0003);
+    for (int count = 0; count < 2; count++) begin
+      @(posedge clk);
+      rx_valid_next[0]  = 1'b1;
+      rx_sample_next[0] = 14'(100 * count);
+    end
+    @(posedge clk);
+    rx_valid_next[0] = 1'b0;
+    wait_cycles(12);
+    for (int count = 0; count < 6; count++) begin
+      @(posedge clk);
+      rx_valid_next[0]  = 1'b1;
+      rx_sample_next[0] = 14'(1000 + count);
+    end
+    @(posedge clk);
+    rx_valid_next[0] = 1'b0;
+    wait_cycles(300);
+    ring_read(STAT + 0, value);
+    if ((value & FLAG_RX_OVERRUN) == 0) fail($sformatf("STAT(0) reads %04h after eight samples in a burst", value));
+    if (raw_count[0] < 1) fail("no decision from the overrun line");
+    ring_write(CTRL + 0, 16'h0000);
+    poll_register(STAT + 0, 16'h0000, 16'h0003);
+    ring_write(STAT + 0, FLAGS);
+    expect_register(STAT + 0, 16'h0000);
+    @(negedge clk);
+    raw[0]       = 0;
+    manual_rx[0] = 0;
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin : watchdog
+    #4_000_000;
+    fail("watchdog: the run did not finish in 4 ms");
+    finish_bench();
+  end
+
+  initial begin : main
+    clear_state();
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    load_vectors();
+    startup();
+    $display("run %s, %0d lanes, W = %0d", test, lanes, slots);
+    case (test)
+      "workload":     run_workload();
+      "throughput":   run_throughput();
+      "core_reset":   run_core_reset();
+      "ring_reset":   run_ring_reset();
+      "adapt":        run_adapt();
+      "feedback":     run_feedback();
+      "symbols":      run_symbols();
+      "txcoef":       run_txcoef();
+      "backpressure": run_backpressure();
+      "one_line":     run_one_line();
+      "registers":    run_registers();
+      default:        fail($sformatf("unknown run %s", test));
+    endcase
+    wait_cycles(200);
+    finish_bench();
+  end
+
+endmodule
