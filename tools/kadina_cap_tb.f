@@ -1,0 +1,20 @@
+// ============================================================================
+// kadina_cap_tb.f  Simulator file list of the testbench
+// ============================================================================
+-nospecify
+rtl/cap_sync.sv
+rtl/cap_reset_sync.sv
+rtl/cap_clock_gate.sv
+rtl/cap_sram_2p.sv
+rtl/cap_lane.sv
+rtl/cap_sequencer.sv
+rtl/cap_combiner.sv
+rtl/cap_tx_shaper.sv
+rtl/cap_config.sv
+rtl/cap_ring_node.sv
+rtl/kadina_cap.sv
+$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
+$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+-v $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+-v $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+tb/kadina_cap_tb.sv
