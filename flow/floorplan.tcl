@@ -170,11 +170,8 @@ dict for {lane entry} $lane_bands {
 # Pins
 # ============================================================================
 
-set die_width_dbu  [microns_to_dbu $die_width $dbu]
-set die_height_dbu [microns_to_dbu $die_height $dbu]
-
-# South pins spread evenly over the edge; ring and scan pins sit on the west
-# and east edges below the SRAM columns, at a fixed pitch from the south.
+# South pins are spread evenly over the edge. Ring and scan pins sit on the
+# west and east edges below the SRAM columns, at a fixed pitch from the south.
 set south_bits [expand_ports $block $pins_south]
 set count [llength $south_bits]
 set span  [expr {$die_width - 2.0 * $pin_corner_keepout}]

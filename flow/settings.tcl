@@ -11,8 +11,8 @@ set netlist        [expr {[info exists ::env(SYNTH_NETLIST)] ? $::env(SYNTH_NETL
 set sdc_func       [expr {[info exists ::env(SDC_FUNC)]      ? $::env(SDC_FUNC)      : "constraints/kadina_cap_func.sdc"}]
 set thread_count   4
 
-# The functional SDC then leaves scan_en and scan_mode free, so that the
-# shift paths and the bypassed resets are timed and repaired too.
+# With this flag the functional SDC leaves scan_en and scan_mode free, so that
+# the shift paths and the bypassed resets are timed and repaired too.
 set ::test_pins_free 1
 
 set kit            $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
