@@ -1,0 +1,185 @@
+==================================
+kadina_cap floorplan and placement
+==================================
+
+.. contents::
+   :local:
+   :depth: 1
+
+1. Design
+=========
+
+kadina_cap is placed flat on IHP SG13G2 from the synthesized netlist, with
+the six lane SRAMs in two columns along the north of the block and the
+periphery in a band along the south edge. The layout stages are run by
+``make place`` (``flow/stages.mk``). Each stage reads the database of the
+stage before it and writes its own under ``build/kadina_cap/``, and a stage
+runs again only when the content of one of its inputs changes.
+
+The stages are listed in the next table.
+
+.. table::
+
+   ========= ========================= ===================================================
+   stage     script                    result
+   ========= ========================= ===================================================
+   floorplan ``flow/floorplan.tcl``    outline, tracks, SRAMs, halos, lane bands, pins
+   pdn       ``flow/pdn.tcl``          supply nets, core grid and SRAM grids
+   scan      ``flow/scan_insert.tcl``  every flop swapped for its scan twin
+   gplace    ``flow/global_place.tcl`` timing-driven global placement, stopping checks
+   stitch    ``flow/scan_stitch.tcl``  eight scan chains stitched by location
+   dplace    ``flow/detail_place.tcl`` port buffers, repair, legal placement, timing,
+                                       ``placed.def`` and ``placed.v``
+   picture   ``flow/picture.tcl``      ``runs/kadina_cap_placed.png`` from the DEF
+   ========= ========================= ===================================================
+
+The settings of every stage are in ``flow/settings.tcl``.
+
+2. Outline
+==========
+
+The core is sized from the netlist at the floorplan, so that standard-cell
+plus SRAM area over core area is 53% as ``initialize_floorplan`` counts it.
+The core height is the whole number of rows nearest to the square root of
+half the target area, and the width the whole number of sites that gives
+the target area. The die is then exactly 2:1 with its long edge south. Its
+margin is 7.56 um (two rows) north and south, and what is left in x is
+split between west and east.
+
+The figures of the current netlist are given in the next table. They move
+with each synthesis, and the floorplan report
+(``reports/floorplan.rpt``) has those of the last run.
+
+.. table::
+
+   ============================ ========================
+   figure                       value
+   ============================ ========================
+   die                          2033.64 x 1016.82 um
+   core                         2001.60 x 1001.70 um
+   core origin                  (15.84, 7.56) um
+   standard cells at floorplan  484,953 um2
+   SRAMs (six)                  577,600 um2
+   utilization at floorplan     53.00 %
+   utilization after scan swap  56.75 %
+   utilization after placement  59 %
+   ============================ ========================
+
+3. SRAMs
+========
+
+Each lane owns one ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (702.83 x 136.97 um).
+Its signal pins all lie on the bottom edge of its LEF, so the SRAMs are
+placed unturned (R0) and face south toward their lane's logic. The
+instances are found by master, and the lane index is the first number
+after ``lane`` in the hierarchical name.
+
+The west column holds lanes 0 to 2 from the bottom tier up, and the east
+column lanes 3 to 5 from the top tier down. The columns are flush with the
+west and east core edges and the top tier with the north edge. The tier
+pitch is the SRAM height, a south halo, a lane band of 130 um and a north
+halo, 136.97 + 7.56 + 130 + 7.56 = 282.09 um.
+
+The halo of every SRAM is 7.68 um in x and 7.56 um in y (16 sites, two
+rows). Rows are cut inside it.
+
+4. Lane bands
+=============
+
+The logic of each lane is fenced into a band 130 um tall directly under
+its SRAM, reaching 150 um past the SRAM toward the centre, so that the
+capture flops stay near the read-data pins and the lane-to-lane links
+meet in the centre. A lane's cells are those whose names carry its
+instance path, and the gates that feed only that lane's registers and
+SRAM. Other logic is kept out of the bands.
+
+Buffers and gates that repair adds inside a band join the band of the
+cells they are wired to before legalization, so they are not pushed out
+of the band, away from their loads.
+
+The bands and their densities after placement are given in the next table.
+
+.. table::
+
+   ===== ============== ======= =============
+   lane  band (um)      cells   density
+   ===== ============== ======= =============
+   0     852.8 x 130    3250    46.2 %
+   1     852.8 x 130    3503    48.3 %
+   2     852.8 x 130    3555    49.1 %
+   3     852.8 x 130    3554    48.8 %
+   4     852.8 x 130    3556    48.5 %
+   5     852.8 x 130    3507    49.0 %
+   ===== ============== ======= =============
+
+5. Pins and tracks
+==================
+
+Pins follow the edge orders of the port description (section 1.2 of
+``interface.rst``), bits from bit 0 upward. The south pins are spread
+evenly over the edge, 20 um clear of the corners, on Metal2. The ring pins
+on the west edge and the scan pins on the east edge start 20 um above the
+core's south edge at a pitch of 6 um, on Metal3, below the SRAM columns.
+
+Tracks on Metal1 to Metal5 have a pitch of 0.48 um in x and 0.42 um in y
+from the die origin, which matches the cells' pin grid. Signals are routed
+on Metal2 to Metal5 only.
+
+6. Power grid
+=============
+
+The grid is listed in the next table. TopMetal2 is left empty for the
+level above.
+
+.. table::
+
+   ========== =========== ========== ========== ===================================
+   layer      direction   width (um) pitch (um) purpose
+   ========== =========== ========== ========== ===================================
+   Metal1     east-west   0.44       3.78       rails
+   TopMetal1  north-south 4.0        60         block supply pins, VDD and VSS
+                                                alternating every 30 um
+   Metal5     east-west   2.0        20         over each SRAM, crossing its Metal4
+                                                supply pins
+   ========== =========== ========== ========== ===================================
+
+VDD!, VDDARRAY! and VSS! of the SRAMs connect to VDD and VSS. The stacked
+vias from the rails to TopMetal1 are two cuts wide, so that they close few
+vertical tracks on Metal2 and Metal4. Metal5 runs parallel to the rails,
+and a core Metal5 strap either lands on a rail, where the grid builder
+then draws a via bar the length of the row that closes every vertical
+track across it, or is refused. Metal5 straps are therefore kept to the
+SRAMs. Both nets pass ``check_power_grid``, and a first static analysis
+at the slow corner with default activity (17 mW) gave 0.20 % drop on VDD
+and 0.29 % on VSS, against the 3 % target.
+
+7. Scan
+=======
+
+After the floorplan, each flop is replaced by the scan flop of the same
+drive and reset (``sg13g2_dfrbpq_1`` by ``sg13g2_sdfrbpq_1``, and so on)
+under the same name, with SCE on ``scan_en``. After global placement the
+flops are cut by clock into chains: seven of equal length in ``clk`` and
+one in ``ring_clk`` (``scan_in[7]`` to ``scan_out[7]``). The ``clk`` flops
+are cut into seven slabs of equal count from west to east. Each chain
+climbs the west half of its slab in serpentine strips 15.12 um tall and
+comes back down the east half, so both its ends are near the south edge.
+Flops behind clock gates are included. A chain never ends on a flop whose
+data comes from the other clock or from a constant (the first stage of a
+synchronizer) or on a port register. The ties that held ``scan_out`` low
+are removed.
+
+8. Checks
+=========
+
+Global placement stops the flow on any SDC query that matches nothing, any
+unconstrained endpoint, a macro that is not fixed, off the 5 nm grid,
+outside the core or overlapping another, and any supply pin not on its
+supply net. Detailed placement stops on ``check_placement`` or
+``check_power_grid`` faults.
+
+``make check-layout`` holds the placed DEF and the settings to the targets
+of sections 2 to 7 with ``scripts/check_layout.py``.
+``make check-layout-faults`` runs the checker on twelve damaged copies of
+the DEFs and settings, and the placement checks on a damaged database, and
+each must be rejected.
