@@ -15,15 +15,10 @@ the last run is ``kadina_cap_placed.png``.
 2. Vertical congestion from the power grid
 ==========================================
 
-The first run overflowed global routing on most of the block, almost
-entirely in the vertical direction:
-
-.. code-block:: text
-
-   [WARNING GRT-9012] 3% of the die asks for more than detailed routing can
-   fill, up to 301% near (158.4, 705.6) um.
-
-The placed DEF showed the cause. The core grid had Metal5 straps, which
+The first run overflowed global routing on 3% of the die, up to 301% of
+capacity in the worst gcell (158, 706 um), and of the 10,443 overfull gcell
+edges in its congestion report all but 443 were vertical. The placed DEF
+showed the cause. The core grid had Metal5 straps, which
 run east-west like the Metal1 rails, and the grid builder had landed them
 on rails and joined the two with via arrays the length of a row:
 
