@@ -26,13 +26,13 @@ LAYOUT_COMMON := flow/settings.tcl flow/common.tcl $(SDC_FUNC) $(SDC_COMMON)
 # ----------------------------------------------------------------------------
 # Content stamps
 # ----------------------------------------------------------------------------
-# A stage's stamp holds the hashes of its inputs and is rewritten only when
-# one of them changes, so a stage reruns on new content, never on a new date.
-# The stamp waits for the outputs of the stage before it, whose content it
-# hashes too.
+# A stage's stamp holds the tool's version and the hashes of its inputs, and
+# is rewritten only when one of them changes, so a stage reruns on new
+# content, never on a new date. The stamp waits for the outputs of the stage
+# before it, whose content it hashes too.
 define layout_stamp
 	@mkdir -p $(@D)
-	@{ echo "$(PNR)"; sha256sum $(1); } > $@.new
+	@{ echo "$(PNR)"; $(firstword $(PNR)) -version 2>&1 | head -1; sha256sum $(1); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $(basename $@)) inputs changed"; fi
 endef
 
