@@ -170,6 +170,8 @@ class Scenario:
         self.script = []
         self.parameters = [0] * 8
         self.required = []
+        self.each = []
+        self.each_required = []
         self.notes = []
 
     def add(self, session):
@@ -269,6 +271,16 @@ def build_adapt(rng):
 
     # chaotic adaptation from uniform samples
     run.add(random_session(rng, 5, 30, True, exp_word(2, 5, 1, 4)))
+
+    # second batch: chaotic adaptation on every line, so that a slip in any
+    # line's registers or any tap reaches that line's decisions
+    for line in range(LINES):
+        exp = exp_word(*((line + field_index) % 4 for field_index in range(4)))
+        run.add(random_session(rng, line, 32, True, exp, scale=2500))
+    run.parameters[0] = 6       # sessions in the first batch
+    run.each = list(range(6, 12))
+    run.each_required = CORE_VARIANTS + ["update_truncates", "output_truncates", "fb_previous_enters_d1",
+                                         "ec_error_rail_swapped"]
 
     run.required = CORE_VARIANTS + ARITHMETIC_VARIANTS + [
         "exponents_rx_swapped", "exponents_ec_dfe_swapped",
@@ -794,18 +806,26 @@ def write_hex(path, words, run):
 # ============================================================================
 
 def strength(run, results, variants):
-    """Variants whose outputs differ from the model's on this run's sessions."""
+    """Variants whose outputs differ from the model's on this run's sessions,
+    and the required variants that some session listed in run.each misses."""
     detected = []
+    gaps = []
     cut = run.parameters[0] if run.name == "core_reset" else 0
     for name, (line_class, options) in variants.items():
+        caught = set()
         for index, session in enumerate(run.sessions):
             if index < cut:
                 continue
+            if caught and index not in run.each:
+                continue
             other = simulate(session, line_class, options)
             if other.decisions != results[index].decisions or other.transmit != results[index].transmit:
-                detected.append(name)
-                break
-    return detected
+                caught.add(index)
+        if caught:
+            detected.append(name)
+        if name in run.each_required:
+            gaps += ["%s in session %d" % (name, index) for index in run.each if index not in caught]
+    return detected, gaps
 
 
 def feedback_evidence(run, results, variants):
@@ -847,8 +867,8 @@ def main():
         run = BUILDERS[name](rng)
         words, results = encode(run, arguments.lanes)
         write_hex(out / ("%s.hex" % name), words, name)
-        detected = [] if arguments.quick else strength(run, results, variants)
-        missing = [variant for variant in run.required if variant not in detected]
+        detected, gaps = ([], []) if arguments.quick else strength(run, results, variants)
+        missing = [variant for variant in run.required if variant not in detected] + gaps
         summary.append((name, len(words), sum(len(session.symbols) for session in run.sessions), detected))
         print("%-13s %6d words %4d passes  %2d variants caught" % (name, len(words), summary[-1][2], len(detected)))
         if missing and not arguments.quick:
