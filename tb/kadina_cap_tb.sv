@@ -673,6 +673,21 @@ module kadina_cap_tb;
     fail($sformatf("register %02h stays at %04h, waiting for %04h (mask %04h)", address, data, expected, mask));
   endtask
 
+  // Once the enable write is answered, STAT shows the line starting and then
+  // in service, never both and never neither.
+  task automatic wait_in_service(input int line);
+    logic [15:0] data;
+    for (int count = 0; count < 40; count++) begin
+      ring_read(STAT + line, data);
+      if (data[1:0] === 2'b01) return;
+      if (data[1:0] !== 2'b10) begin
+        fail($sformatf("STAT(%0d) reads %04h after the line was enabled", line, data));
+        return;
+      end
+    end
+    fail($sformatf("line %0d does not come into service", line));
+  endtask
+
   task automatic read_lanes();
     logic [15:0] data;
     int blocks [6];
@@ -702,7 +717,7 @@ module kadina_cap_tb;
     line = header(index, 0);
     ring_write(EXP + line, 16'(header(index, 3)));
     ring_write(CTRL + line, 16'(header(index, 2) | 1));
-    poll_register(STAT + line, 16'h0001, 16'h0003);
+    wait_in_service(line);
     @(negedge clk);
     session[line]     = index;
     passes[line]      = header(index, 1);
@@ -1084,12 +1099,13 @@ module kadina_cap_tb;
     sym_data_next  = 6'h2A;
     wait_cycles(20);
 
-    // release with a frame whose status byte lands on the fourth ring edge
+    // release with a frame whose status byte lands on the fourth ring edge; a
+    // read, so that an answer given ahead of the access shows
     ring_acquire();
-    bytes[0] = OP_WRITE;
-    bytes[1] = 8'(EXP + 2);
-    bytes[2] = 8'h24;
-    bytes[3] = 8'h68;
+    bytes[0] = OP_READ;
+    bytes[1] = 8'(INFO);
+    bytes[2] = 8'h00;
+    bytes[3] = 8'h00;
     bytes[4] = 8'h00;
     answered = answers;
     fork
@@ -1110,12 +1126,13 @@ module kadina_cap_tb;
     ring_wait_answer(answered, 100, got);
     {head, address, data, status} = {answer_bytes[0], answer_bytes[1], answer_bytes[2], answer_bytes[3], answer_bytes[4]};
     frames_checked++;
-    if (!got || status !== STATUS_DONE || address !== 8'(EXP + 2) || data !== 16'h2468)
-      fail($sformatf("frame right after the core reset answered %0d: %02h %02h %04h status %02h", got, head,
+    if (!got || status !== STATUS_DONE || address !== 8'(INFO) || data !== 16'(lanes))
+      fail($sformatf("read of INFO right after the core reset answered %0d: %02h %02h %04h status %02h", got, head,
                      address, data, status));
     if (got) transfers++;
     ring_release();
     for (int line = 0; line < LINES; line++) junk[line] = 0;
+    ring_write(EXP + 2, 16'h2468);
 
     // configuration cleared, nothing repeated
     expect_register(EXP + 2, 16'h2468);
@@ -1168,6 +1185,7 @@ module kadina_cap_tb;
     rst_n = 1'b1;
     wait_cycles(4);
     repeat (5) @(posedge ring_clk);
+    expect_register(INFO, 16'(lanes));
     wait_cycles(600);
     for (int line = 0; line < LINES; line++) begin
       expect_register(CTRL + line, 16'h0000);
@@ -1271,6 +1289,7 @@ module kadina_cap_tb;
     repeat (100) @(posedge ring_clk);
     if (answers != answered) fail("a write frame cut by the ring reset was answered");
     ring_release();
+    expect_register(STAT + 5, FLAG_SYM_DROP);
     ring_read(EXP + 4, kept);
     if (kept !== 16'h0000 && kept !== 16'h2222) fail($sformatf("EXP(4) reads %04h after the cut write", kept));
     $display("write cut by the second ring reset was %0s", kept == 16'h2222 ? "kept" : "dropped");
@@ -1299,7 +1318,8 @@ module kadina_cap_tb;
 
   task automatic run_adapt();
     load_coefficients(0);
-    run_sessions(0, 6, 0);
+    run_sessions(0, word(8), 0);
+    run_sessions(word(8), word(2) - word(8), 0);
   endtask
 
   task automatic report_feedback(input int index);
@@ -1315,6 +1335,9 @@ module kadina_cap_tb;
       if (vec[dec_base[line] + pass] == vec[base + pass - (passes[line] - count)]) right++;
     $display("feedback pair %0d on line %0d: %0d of the last %0d decisions equal the far-end symbols",
              header(index, 15), line, right, count);
+    if (right != header(index, 14))
+      fail($sformatf("feedback pair %0d: %0d decisions equal the far-end symbols, model %0d", header(index, 15),
+                     right, header(index, 14)));
   endtask
 
   task automatic run_feedback();
