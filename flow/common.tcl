@@ -194,10 +194,12 @@ proc lane_members {block prefixes} {
   return $owner
 }
 
-# Buffers, tie cells and rebuilt gates that repair puts inside a lane band
-# join no group, and legalization would push them out of the band. Each one
-# that lies in a band joins the group of most of the cells it is wired to,
-# or the band's own group if it is wired to none, before legalizing.
+# Buffers, tie cells and rebuilt gates that repair adds join no group.
+# Legalization would push one that lies in a lane band, or over an SRAM or
+# its halo, out to the nearest free row, which can be hundreds of microns
+# from its loads. Such a cell joins the group of most of the grouped cells
+# and SRAMs it is wired to, and a cell in a band that is wired to none joins
+# that band. Cells in the free rows stay as they are.
 proc adopt_band_cells {block {max_pins 24}} {
   set bands {}
   foreach region [$block getRegions] {
@@ -209,8 +211,19 @@ proc adopt_band_cells {block {max_pins 24}} {
       lappend bands [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lindex $groups 0]]
     }
   }
+  set keepouts {}
+  foreach inst [$block getInsts] {
+    set halo [$inst getHalo]
+    if {![[$inst getMaster] isBlock] || $halo eq "NULL"} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend keepouts [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+      [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+  }
+
   set adopted 0
-  set moved 0
+  set stranded 0
   foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced]} {
       continue
@@ -226,9 +239,18 @@ proc adopt_band_cells {block {max_pins 24}} {
         break
       }
     }
-    if {$home eq "NULL"} {
+    set blocked 0
+    foreach keepout $keepouts {
+      lassign $keepout x1 y1 x2 y2
+      if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+        set blocked 1
+        break
+      }
+    }
+    if {$home eq "NULL" && !$blocked} {
       continue
     }
+
     set votes [dict create]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -236,9 +258,12 @@ proc adopt_band_cells {block {max_pins 24}} {
         continue
       }
       foreach other [$net getITerms] {
-        set group [[$other getInst] getGroup]
+        set other_inst [$other getInst]
+        set group [$other_inst getGroup]
         if {$group ne "NULL"} {
           dict incr votes [$group getName]
+        } elseif {[[$other_inst getMaster] isBlock] && [lane_match [$other_inst getName]] ne ""} {
+          dict incr votes "lane_band_[lindex [lane_match [$other_inst getName]] 0]"
         }
       }
     }
@@ -250,13 +275,16 @@ proc adopt_band_cells {block {max_pins 24}} {
         set choice [$block findGroup $name]
       }
     }
+    if {$choice eq "NULL"} {
+      continue
+    }
     $choice addInst $inst
     incr adopted
-    if {$choice ne $home} {
-      incr moved
+    if {$home eq "NULL"} {
+      incr stranded
     }
   }
-  puts "Lane bands took in $adopted new cells, $moved of them for another band"
+  puts "Lane bands took in $adopted new cells, $stranded of them from over an SRAM or its halo"
 }
 
 # ============================================================================
