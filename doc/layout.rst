@@ -93,9 +93,10 @@ meet in the centre. A lane's cells are those whose names carry its
 instance path, and the gates that feed only that lane's registers and
 SRAM. Other logic is kept out of the bands.
 
-Buffers and gates that repair adds inside a band join the band of the
-cells they are wired to before legalization, so they are not pushed out
-of the band, away from their loads.
+Buffers and gates that repair adds join no band. Before legalization,
+each one that lies in a band, or over an SRAM or its halo, joins the band
+of most of the cells and SRAMs it is wired to, so it is not pushed out to
+the nearest free row, away from its loads.
 
 The bands and their densities after placement are given in the next table.
 
@@ -105,11 +106,11 @@ The bands and their densities after placement are given in the next table.
    lane  band (um)      cells   density
    ===== ============== ======= =============
    0     852.8 x 130    3250    46.2 %
-   1     852.8 x 130    3503    48.3 %
-   2     852.8 x 130    3555    49.1 %
-   3     852.8 x 130    3554    48.8 %
-   4     852.8 x 130    3556    48.5 %
-   5     852.8 x 130    3507    49.0 %
+   1     852.8 x 130    3517    48.4 %
+   2     852.8 x 130    3557    49.1 %
+   3     852.8 x 130    3561    48.9 %
+   4     852.8 x 130    3584    48.8 %
+   5     852.8 x 130    3510    49.0 %
    ===== ============== ======= =============
 
 5. Pins and tracks

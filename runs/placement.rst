@@ -45,7 +45,12 @@ A later netlist then placed at -0.23 ns, on one lane's update multiply. A
 rebuilt inverter on ``g_lane[3].u_lane.s2_error[2]`` had been left inside
 lane 4's band, joined that band's group by its location and was legalized
 200 um from its loads (0.2 pF on an ``inv_1``). Repair cells now join the
-band of the cells they are wired to.
+band of the cells they are wired to. A buffer between an SRAM read-data pin
+and its capture flop had been left in the SRAM's halo, where there are no
+rows, and was legalized 400 um away, which loaded ``A_DOUT`` with 0.105 pF
+against its limit of 0.064 pF. Cells over an SRAM or its halo now join a
+band by their wiring too, and the largest legalization move fell from 687
+to 283 um.
 
 The figures of the runs are given in the next table.
 
@@ -59,10 +64,11 @@ The figures of the runs are given in the next table.
    with setup repair                      +0.40      0          not read
    later netlist, band by location        -0.23      -0.65      not read
    later netlist, band by wiring          +0.46      0          1 edge over by 1
+   same, halo cells joined by wiring      +0.65      0          1 edge over by 1
    ====================================== ========== ========== ===================
 
-The last run placed 33,874 cells at 59% utilization. The lane bands are 46
-to 49% full. A stage run from the floorplan to the placed DEF takes about
+The last run placed 33,874 cells at 59% utilization, with no slew,
+capacitance or fanout limit broken. The lane bands are 46 to 49% full. A stage run from the floorplan to the placed DEF takes about
 17 s on four threads (floorplan 1.3 s, grid 0.75 s, scan swap 0.75 s, global
 placement 6.6 s, stitching 1.6 s, detailed placement with repair and the
 congestion route 6.2 s).
