@@ -130,7 +130,7 @@ proc sram_instances {block master_name} {
   return $ordered
 }
 
-# Registers and macros bound the logic cones; the kit's names tell them
+# Registers and macros bound the logic cones, told apart by the kit's names
 proc is_sequential {master} {
   if {[$master isBlock]} {
     return 1

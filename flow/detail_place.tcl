@@ -120,6 +120,6 @@ puts [read_file $results/reports/dplace.rpt]
 # Congestion
 # ============================================================================
 
-# A global route on the placed cells, for its overflow figures only; the
-# database above is written without it.
+# The global route is taken for its overflow figures only. The database and
+# DEF above are written without it.
 global_route -allow_congestion -congestion_report_file $results/reports/congestion.rpt

@@ -25,8 +25,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ============================================================================
 
-# TopMetal1 straps are the block's supply pins; TopMetal2 is left to the
-# level above. The rails reach TopMetal1 by stacked vias, kept to a few
+# TopMetal1 straps are the block's supply pins, and TopMetal2 is left to
+# the level above. The rails reach TopMetal1 by stacked vias, kept to a few
 # columns so that the stacks close few vertical tracks on Metal2 and Metal4.
 # Metal5 straps run over the SRAMs only: one over the rows lies parallel to
 # a rail, and the grid builder then either lands it on the rail with a via
