@@ -79,8 +79,10 @@ foreach layer {TopMetal1 TopMetal2} {
 # SRAM columns
 # ============================================================================
 
-# West column holds lanes 0 to 2 from the bottom tier up, east column lanes
-# 3 to 5 from the top tier down. Tier 0 is the top one, flush with the core.
+# West column holds the first half of the lanes from the bottom tier up, the
+# east column the rest from the top tier down, so the chain ends next to the
+# combiner in the south-east. An odd lane count leaves the east column one
+# tier short. Tier 0 is the top one, flush with the core.
 set srams [sram_instances $block $sram_master]
 if {[llength $srams] != 2 * $lanes} {
   puts "Error: found [expr {[llength $srams] / 2}] instances of $sram_master, expected $lanes"
@@ -91,7 +93,7 @@ set sram_master_obj [[ord::get_db] findMaster $sram_master]
 set sram_width  [expr {double([$sram_master_obj getWidth]) / $dbu}]
 set sram_height [expr {double([$sram_master_obj getHeight]) / $dbu}]
 set tier_pitch  [expr {$sram_height + 2.0 * $macro_halo_y + $lane_band_height}]
-set tiers       [expr {$lanes / 2}]
+set tiers       [expr {($lanes + 1) / 2}]
 
 set lane_bands [dict create]
 foreach {lane name} $srams {

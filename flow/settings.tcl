@@ -34,7 +34,7 @@ set core_utilization   53
 set die_aspect         2.0
 set core_margin_y      7.56
 
-set lanes              6
+set lanes              5
 set sram_orientation   R0
 set macro_halo_x       7.68
 set macro_halo_y       7.56

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module cap_config #(
-  parameter int LANES = 6
+  parameter int LANES = 5
 ) (
   input  logic         clk,
   input  logic         rst_n,

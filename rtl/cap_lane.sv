@@ -3,7 +3,7 @@
 // ============================================================================
 
 module cap_lane #(
-  parameter int LANES      = 6,
+  parameter int LANES      = 5,
   parameter int LANE_INDEX = 0
 ) (
   input  logic               clk,

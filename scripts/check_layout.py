@@ -18,7 +18,7 @@ UTILIZATION_TOLERANCE_PCT = 0.5
 DIE_ASPECT = 2.0
 DIE_ASPECT_TOLERANCE = 0.001
 CORE_ASPECT_TOLERANCE = 0.01
-LANES = 6
+LANES = 5
 SRAM_MASTER = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 MIN_HALO_UM = 5.0
 TOP_SIGNAL_LAYER = "Metal5"
@@ -430,7 +430,7 @@ def check_macros(report, design, macros):
     if max(signal_y) > 1.0:
         faults.append("the SRAM LEF has signal pins away from its bottom edge")
 
-    tiers = LANES // 2
+    tiers = (LANES + 1) // 2
     boxes = []
     for lane, (name, component) in sorted(by_lane.items()):
         x, y = component["location"]
@@ -458,8 +458,9 @@ def check_macros(report, design, macros):
         if not y_of[lane] > y_of[lane + 1]:
             faults.append(f"east column: lane {lane + 1} is not below lane {lane}")
     for lane in range(tiers):
-        if y_of[lane] != y_of[LANES - 1 - lane]:
-            faults.append(f"lanes {lane} and {LANES - 1 - lane} are not on one tier")
+        partner = 2 * tiers - 1 - lane
+        if partner < LANES and y_of[lane] != y_of[partner]:
+            faults.append(f"lanes {lane} and {partner} are not on one tier")
     for index, first in enumerate(boxes):
         for second in boxes[index + 1:]:
             if first[1] < second[3] and second[1] < first[3] and first[2] < second[4] and second[2] < first[4]:
