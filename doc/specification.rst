@@ -21,7 +21,8 @@ D1 = D2 = 1, a lookahead factor of 1 and no compensation filter.
 
 The block is hardened flat on IHP SG13G2 and runs at 133 MHz (7.518 ns)
 at the slow corner. The tap arithmetic is time-shared over ``LANES`` tap
-lanes, each owning one two-port 256x32 SRAM. ``LANES`` is 6, and the
+lanes, each owning one two-port 256x32 SRAM. ``LANES`` is 5, the count
+that brings the placed design nearest the required 31,000 cells, and the
 design is correct for any value from 4 to 8. The ports, registers and the
 ring are specified in the port and register description (interface.rst). This document gives the function,
 the number formats, the schedule and the physical plan.
@@ -211,6 +212,7 @@ A pass takes W slots, one per cycle:
    LANES RX   RX   EC   EC   FB   FB   W     words (6 x W)  bound 144/L+8
    ===== ==== ==== ==== ==== ==== ==== ===== ============== =============
    4     8    8    6    6    4    4    36    216            44
+   5     7    7    5    5    4    4    32    192            36.8
    6     6    6    4    4    3    3    26    156            32
    8     4    4    3    3    2    2    18    108            26
    ===== ==== ==== ==== ==== ==== ==== ===== ============== =============
@@ -279,11 +281,11 @@ line's errors and decision where they would be registered and sends no
 decision.
 
 With six lines in service and their input saturated, a line-symbol
-therefore takes W cycles, 26 at six lanes, against the limit of
-144 / LANES + 8 = 32. One line alone is limited by the interlock to a pass
-every W + LANES + 10 cycles, 42 at six lanes. At 500 kbaud a
-symbol is 266 cycles, so six lines keep the lanes busy 156 cycles in 266,
-and two lines 52.
+therefore takes W cycles, 32 at five lanes, against the limit of
+144 / LANES + 8 = 36.8. One line alone is limited by the interlock to a
+pass every W + LANES + 10 cycles, 47 at five lanes. At 500 kbaud a symbol
+is 266 cycles, so six lines keep the lanes busy 192 cycles in 266, and two
+lines 64.
 
 4. Memories
 ===========
@@ -299,7 +301,7 @@ the slow corner, which leaves about 1.5 ns of the period for wire, setup
 and skew, so the capture flops sit within about 100 um of the macro's
 pins. Hold at the macro inputs is large (1.02 ns on B_DIN and 0.89 ns on
 the addresses at the slow corner), so about one delay cell is planned on
-each of the 50 or so inputs of a lane, about 300 cells in all. Figures
+each of the 50 or so inputs of a lane, about 250 cells in all. Figures
 that rest on the macro's typical-only view are estimates.
 
 5. Clocks, resets and test
@@ -359,8 +361,9 @@ inserted. ``scan_mode`` bypasses both reset synchronizers so that
 
 The outline is a 2:1 rectangle with the long edge south, fixed at RTL
 freeze from 53% utilization (standard cells plus macros over the core
-area). The planned core is about 2040 um by 1020 um, from an estimated
-0.52 mm2 of cells and 0.578 mm2 of SRAM.
+area). At five lanes the core is about 1866 um by 930 um, from about
+0.44 mm2 of cells at synthesis and 0.481 mm2 of SRAM. The floorplan and
+its derivation are described in layout.rst.
 
 The regions follow the data flow, as listed in the next table.
 
@@ -369,22 +372,26 @@ The regions follow the data flow, as listed in the next table.
    ================= =======================================================
    region            contents
    ================= =======================================================
-   north 800 um      two columns of three tiers, flush with the west, north
-                     and east core edges; each tier is an SRAM (703 x 137
-                     um, pins facing south) with its lane's logic in a band
-                     about 130 um tall below it, extended toward the centre
+   north 850 um      a west column of three tiers and an east column of
+                     two, flush with the west, north and east core edges;
+                     each tier is an SRAM (703 x 137 um, pins facing
+                     south) with its lane's logic in a band 130 um tall
+                     below it, extended toward the centre
    lane order        west column lanes 0 to 2 from the bottom tier upward,
-                     east column lanes 3 to 5 from the top tier downward
+                     east column lanes 3 and 4 from the top tier downward,
+                     so lane 4 ends the chain next to the combiner
    centre            clock trunk from the south pin, lane-to-lane links
-   south band 200 um port registers under their pins, receive buffers and
+   south band        port registers under their pins, receive buffers and
                      sequencer west and centre, transmit shaper centre,
-                     combiner and stream FIFOs east
+                     combiner and stream FIFOs east, below lane 4
    west end, south   ring node and configuration, beside the ring pins
    ================= =======================================================
 
-Signals use Metal1 to Metal5. The grid has Metal5 straps running east-west,
-crossing each SRAM's Metal4 supply pins, and TopMetal1 straps running
-north-south, which are the block's supply pins. TopMetal2 stays empty for
+Signals use Metal1 to Metal5. The grid has Metal5 straps running east-west
+over each SRAM, crossing its Metal4 supply pins, and TopMetal1 straps
+running north-south, which are the block's supply pins. Metal5 is kept off
+the cell rows, because straps there join the Metal1 rails by via bars
+that close the vertical tracks. TopMetal2 stays empty for
 the top level. The south pins carry every sample and symbol bus and the
 clock in the neighbour's order, the ring pins stand on the west edge and
 the scan pins on the east edge (the port and register description (interface.rst)).
@@ -409,10 +416,11 @@ the next table.
    partial-sum hop                 chain flop, wire, 36-bit add, chain flop
    =============================== ========================================
 
-The planned cell count is about 2,900 per lane, 2,600 for the transmit
-shaper, 2,500 for the combiner, 1,500 for the sequencer and buffers and
-1,500 for configuration and ring, about 25,500 after synthesis and 30,600
-placed at six lanes. Full load is six lines at 500 kbaud. Two-line power
+The cell counts of the first complete synthesis are about 3,100 per lane,
+4,200 for the transmit shaper, 1,400 for the combiner, 2,000 for the
+sequencer and buffers and 2,400 for configuration and ring. At five lanes
+that is 25,600 cells after synthesis and 31,137 placed (the lane-count
+trial in runs/). Full load is six lines at 500 kbaud. Two-line power
 is the idle share plus a third of the rest, so the idle limit of 15% of
 full load binds, and the ungated share is held to about 12%.
 
