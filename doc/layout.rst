@@ -10,7 +10,7 @@ kadina_cap floorplan and placement
 =========
 
 kadina_cap is placed flat on IHP SG13G2 from the synthesized netlist, with
-the six lane SRAMs in two columns along the north of the block and the
+the five lane SRAMs in two columns along the north of the block and the
 periphery in a band along the south edge. The layout stages are run by
 ``make place`` (``flow/stages.mk``). Each stage reads the database of the
 stage before it and writes its own under ``build/kadina_cap/``, and a stage
@@ -55,14 +55,14 @@ with each synthesis, and the floorplan report
    ============================ ========================
    figure                       value
    ============================ ========================
-   die                          2033.64 x 1016.82 um
-   core                         2001.60 x 1001.70 um
-   core origin                  (15.84, 7.56) um
-   standard cells at floorplan  484,953 um2
-   SRAMs (six)                  577,600 um2
+   die                          1890.00 x 945.00 um
+   core                         1865.76 x 929.88 um
+   core origin                  (12.00, 7.56) um
+   standard cells at floorplan  438,187 um2
+   SRAMs (five)                 481,333 um2
    utilization at floorplan     53.00 %
-   utilization after scan swap  56.75 %
-   utilization after placement  59 %
+   utilization after scan swap  57.02 %
+   utilization after placement  59.5 %
    ============================ ========================
 
 3. SRAMs
@@ -75,7 +75,9 @@ instances are found by master, and the lane index is the first number
 after ``lane`` in the hierarchical name.
 
 The west column holds lanes 0 to 2 from the bottom tier up, and the east
-column lanes 3 to 5 from the top tier down. The columns are flush with the
+column lanes 3 and 4 from the top tier down, so the chain ends next to the
+combiner and the south-east corner below lane 4 is left to the periphery.
+With an odd lane count the extra tier goes to the west column. The columns are flush with the
 west and east core edges and the top tier with the north edge. The tier
 pitch is the SRAM height, a south halo, a lane band of 130 um and a north
 halo, 136.97 + 7.56 + 130 + 7.56 = 282.09 um.
@@ -105,12 +107,11 @@ The bands and their densities after placement are given in the next table.
    ===== ============== ======= =============
    lane  band (um)      cells   density
    ===== ============== ======= =============
-   0     852.8 x 130    3250    46.2 %
-   1     852.8 x 130    3517    48.4 %
-   2     852.8 x 130    3557    49.1 %
-   3     852.8 x 130    3561    48.9 %
-   4     852.8 x 130    3584    48.8 %
-   5     852.8 x 130    3510    49.0 %
+   0     852.8 x 130    3293    46.8 %
+   1     852.8 x 130    3551    48.7 %
+   2     852.8 x 130    3598    48.8 %
+   3     852.8 x 130    3551    48.4 %
+   4     852.8 x 130    3619    49.7 %
    ===== ============== ======= =============
 
 5. Pins and tracks

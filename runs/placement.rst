@@ -65,10 +65,13 @@ The figures of the runs are given in the next table.
    later netlist, band by location        -0.23      -0.65      not read
    later netlist, band by wiring          +0.46      0          1 edge over by 1
    same, halo cells joined by wiring      +0.65      0          1 edge over by 1
+   five lanes (runs/lanes.rst)            +0.72      0          not read
    ====================================== ========== ========== ===================
 
-The last run placed 33,874 cells at 59% utilization, with no slew,
-capacitance or fanout limit broken. The lane bands are 46 to 49% full. A stage run from the floorplan to the placed DEF takes about
+The six-lane run placed 33,874 cells at 59% utilization, with no slew,
+capacitance or fanout limit broken, and the lane bands 46 to 49% full.
+The lane count was then set to five (``lanes.rst``), which placed 31,137
+cells at 59.5% with the bands 47 to 50% full. A stage run from the floorplan to the placed DEF takes about
 17 s on four threads (floorplan 1.3 s, grid 0.75 s, scan swap 0.75 s, global
 placement 6.6 s, stitching 1.6 s, detailed placement with repair and the
 congestion route 6.2 s).
