@@ -65,7 +65,7 @@ The figures of the runs are given in the next table.
    later netlist, band by location        -0.23      -0.65      not read
    later netlist, band by wiring          +0.46      0          1 edge over by 1
    same, halo cells joined by wiring      +0.65      0          1 edge over by 1
-   five lanes (runs/lanes.rst)            +0.72      0          not read
+   five lanes (runs/lanes.rst)            +0.72      0          20 edges over by 20
    ====================================== ========== ========== ===================
 
 The six-lane run placed 33,874 cells at 59% utilization, with no slew,
