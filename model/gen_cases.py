@@ -366,8 +366,12 @@ def build_one_line(rng):
     session = realistic(rng, 0, 50, False, exp_word(6, 6, 6, 7), default_channel(rng, False),
                         underruns=tuple(range(fast_from, fast_to)))
     run.add(session)
+    # the line taken out of service in mid-traffic, then started again
+    run.add(realistic(rng, 0, 40, True, exp_word(8, 8, 8, 9), default_channel(rng, True)))
+    run.add(realistic(rng, 0, 12, False, exp_word(6, 6, 6, 7), default_channel(rng, False)))
     run.parameters[0] = fast_from
     run.parameters[1] = fast_to
+    run.parameters[2] = 15      # decisions before the line is disabled
     run.required = CORE_VARIANTS
     return run
 
