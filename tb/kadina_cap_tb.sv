@@ -1557,6 +1557,28 @@ module kadina_cap_tb;
                      slots + lanes + 10));
     set_paced(0, 133, 5);
     session_finish(0);
+
+    // disabled in mid-traffic: its outputs stop after a prefix, and the
+    // samples that follow are ignored
+    session_start(1);
+    set_saturated(0, 3);
+    wait_decisions(0, word(10));
+    ring_write(CTRL + 0, 16'h0000);
+    poll_register(STAT + 0, 16'h0000, 16'h0003);
+    wait_cycles(300);
+    $display("line 0 left service after %0d of %0d passes", dec_seen[0], passes[0]);
+    @(negedge clk);
+    drop_session(0);
+    junk[0] = 1;
+    wait_cycles(60);
+    @(negedge clk);
+    junk[0] = 0;
+    ring_write(STAT + 0, FLAGS);
+    wait_cycles(100);
+    for (int line = 0; line < LINES; line++) expect_register(STAT + line, 16'h0000);
+    session_start(2);
+    set_paced(0, 60, 5);
+    session_finish(0);
   endtask
 
   // ==========================================================================
@@ -1616,7 +1638,35 @@ module kadina_cap_tb;
 
   task automatic run_registers();
     logic [15:0] value;
+    logic [7:0] first [16];
+    logic [7:0] second [16];
+    int answered;
+    bit got;
     run_script();
+
+    // a frame that arrives while the node holds one is discarded
+    for (int index = 0; index < 16; index++) begin
+      first[index]  = 8'h00;
+      second[index] = 8'h00;
+    end
+    first[0]  = OP_READ;
+    first[1]  = 8'(INFO);
+    second[0] = OP_WRITE;
+    second[1] = 8'(CTRL + 2);
+    second[3] = 8'h01;
+    ring_acquire();
+    answered = answers;
+    ring_send(first, 5);
+    ring_send(second, 5);
+    ring_wait_answer(answered, 100, got);
+    repeat (60) @(posedge ring_clk);
+    frames_checked++;
+    if (answers != answered + 1 || answer_bytes[1] !== 8'(INFO) || answer_bytes[4] !== STATUS_DONE)
+      fail($sformatf("%0d answers to two frames back to back, the last for %02h with status %02h", answers - answered,
+                     answer_bytes[1], answer_bytes[4]));
+    ring_release();
+    expect_register(CTRL + 2, 16'h0000);
+    expect_register(STAT + 2, 16'h0000);
 
     // symbol drop flags and write-1-to-clear
     queue_symbol(3, 6'h07);
