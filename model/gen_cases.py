@@ -195,7 +195,9 @@ def build_throughput(rng):
     for line in range(LINES):
         cap64 = line % 2 == 1
         exp = exp_word(9, 9, 9, 10) if cap64 else exp_word(7, 7, 7, 8)
-        run.add(realistic(rng, line, 40, cap64, exp, default_channel(rng, cap64)))
+        # line 5 ends early, so that it can be enabled and disabled again
+        # while the other five keep the lanes busy
+        run.add(realistic(rng, line, 40 if line == 5 else 52, cap64, exp, default_channel(rng, cap64)))
     run.required = CORE_VARIANTS
     return run
 

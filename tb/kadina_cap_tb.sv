@@ -997,7 +997,16 @@ module kadina_cap_tb;
         fail($sformatf("decision %0d is from line %0d after line %0d: not round robin", index,
                        decision_from[index], decision_from[index - 1]));
     end
-    for (int line = 0; line < LINES; line++) session_finish(line);
+
+    // line 5 enabled and at once disabled while the others keep the lanes
+    // busy, so the disable may meet its start pass still waiting
+    session_finish(5);
+    ring_write(CTRL + 5, 16'h0001);
+    ring_write(CTRL + 5, 16'h0000);
+    poll_register(STAT + 5, 16'h0000, 16'h0003);
+    wait_cycles(300);
+    expect_register(STAT + 5, 16'h0000);
+    for (int line = 0; line < LINES - 1; line++) session_finish(line);
   endtask
 
   // ==========================================================================
