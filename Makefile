@@ -48,13 +48,13 @@ validate:
 	signoff validate $(CONFIG)
 
 bench:
-	signoff run $(CONFIG) --only design,bench --out $(BUILD)/signoff_bench
+	signoff run $(CONFIG) -j $(THREADS) --only design,bench --out $(BUILD)/signoff_bench
 
 early: $$(PLACED_DEF)
-	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff_early
+	signoff run $(CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD)/signoff_early
 
 signoff:
-	signoff run $(CONFIG) --out $(BUILD)/signoff
+	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -62,7 +62,7 @@ signoff:
 CI_STEPS := tools ci-signoff synth $(CI_LAYOUT) eqcheck early $(CI_LAYOUT_CHECK)
 
 ci-signoff: validate
-	signoff run $(CONFIG) --only lock,design,bench --out build/ci/signoff
+	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/ci/signoff
 
 ci:
 	@passed=0; started=$$(date +%s); \
