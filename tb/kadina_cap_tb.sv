@@ -47,8 +47,6 @@ module kadina_cap_tb;
   // settle time after a symbol transfer before the pass that takes it may start
   localparam int SYMBOL_SETTLE = 16;
 
-  // Inputs change this long after the clock edge, away from the edge at which
-  // the design samples them.
   localparam real DRIVE_NS = 1.0;
 
   // ==========================================================================
@@ -224,6 +222,7 @@ module kadina_cap_tb;
   logic [2:0] held_line;
   logic [5:0] held_data;
   int         check_outputs_low;
+  int         judging;
 
   // input values for the next cycle, applied shortly after the clock edge
   logic [LINES-1:0][13:0] rx_sample_next;
@@ -433,7 +432,9 @@ module kadina_cap_tb;
     cycle <= cycle + 1;
 
     // outputs while the core is in reset
-    if (check_outputs_low != 0) begin
+    if (judging == 0) begin
+      // outputs are not judged before the first reset has acted
+    end else if (check_outputs_low != 0) begin
       if (sym_ready !== 1'b0) fail("sym_ready is not low in reset");
       if (dec_valid !== 1'b0) fail("dec_valid is not low in reset");
       if (tx_valid !== '0) fail($sformatf("tx_valid %b in reset", tx_valid));
@@ -447,10 +448,10 @@ module kadina_cap_tb;
       if (dec_valid !== 1'b1 || dec_line !== held_line || dec_data !== held_data)
         fail($sformatf("decision %0d:%02h changed while dec_ready was low", held_line, held_data));
     end
-    held_valid = dec_valid === 1'b1 && dec_ready === 1'b0;
+    held_valid = judging != 0 && dec_valid === 1'b1 && dec_ready === 1'b0;
     held_line  = dec_line;
     held_data  = dec_data;
-    if (dec_valid === 1'b1 && dec_ready === 1'b1) begin
+    if (judging != 0 && dec_valid === 1'b1 && dec_ready === 1'b1) begin
       if (decision_total < RECORD_SIZE) begin
         decision_time[decision_total] = cycle;
         decision_from[decision_total] = int'(dec_line);
@@ -477,7 +478,7 @@ module kadina_cap_tb;
 
     // transmit samples
     for (int line = 0; line < LINES; line++)
-      if (tx_valid[line] === 1'b1) check_sample(line, tx_sample[line]);
+      if (judging != 0 && tx_valid[line] === 1'b1) check_sample(line, tx_sample[line]);
 
     // symbol port
     if (sym_valid === 1'b1 && sym_ready === 1'b1 && queue_head != queue_tail) begin
@@ -541,7 +542,9 @@ module kadina_cap_tb;
   // ==========================================================================
 
   always @(posedge ring_clk) begin : ring_monitor
-    if (ring_rst_n === 1'b0) begin
+    if (judging == 0) begin
+      collect_count = 0;
+    end else if (ring_rst_n === 1'b0) begin
       if (ring_out_frame !== 1'b0 || ring_out_data !== 8'h00)
         fail("ring output is not low in ring reset");
       collect_count = 0;
@@ -859,6 +862,7 @@ module kadina_cap_tb;
     held_line         = 3'd0;
     held_data         = 6'd0;
     check_outputs_low = 0;
+    judging           = 0;
     ring_lock         = 0;
     answers           = 0;
     answer_length     = 0;
@@ -897,8 +901,10 @@ module kadina_cap_tb;
     for (int index = 0; index < 16; index++) collect[index] = 8'h00;
   endtask
 
-  // Both resets fall after time 0, so that every simulator sees an edge on
-  // them.
+  // The first reset falls while scan_mode passes it straight through the
+  // reset synchronizers, before any clock edge. From a random start the
+  // synchronized resets may begin low, and without a falling edge on them a
+  // flop behind a closed clock gate is never reset in simulation.
   task automatic startup();
     rst_n         = 1'b1;
     ring_rst_n    = 1'b1;
@@ -917,12 +923,15 @@ module kadina_cap_tb;
     ring_in_data  = 8'h00;
     ring_in_frame = 1'b0;
     scan_en       = 1'b0;
-    scan_mode     = 1'b0;
+    scan_mode     = 1'b1;
     scan_in       = 8'h00;
     #1.0;
     rst_n      = 1'b0;
     ring_rst_n = 1'b0;
+    #1.0;
+    scan_mode  = 1'b0;
     repeat (4) @(posedge ring_clk);
+    judging = 1;
     #7.0 ring_rst_n = 1'b1;
     repeat (3) @(posedge clk);
     #2.0 rst_n = 1'b1;
@@ -1022,7 +1031,7 @@ module kadina_cap_tb;
     if (transfers % 2 != 1) fail("transfer count is not odd");
   endtask
 
-  task automatic check_reset_release(input longint released);
+  task automatic check_reset_release();
     // sym_ready stays low for the first three edges after rst_n rises
     for (int edge_count = 1; edge_count <= 4; edge_count++) begin
       @(posedge clk);
@@ -1042,7 +1051,6 @@ module kadina_cap_tb;
     logic [7:0] address;
     logic [15:0] data;
     logic [7:0] status;
-    longint released;
 
     load_coefficients(0);
     for (int index = 0; index < 4; index++) session_start(index);
@@ -1125,8 +1133,7 @@ module kadina_cap_tb;
         #10.0;
         check_outputs_low = 0;
         rst_n = 1'b1;
-        released = cycle;
-        check_reset_release(released);
+        check_reset_release();
         sym_valid_next = 1'b0;
         @(negedge clk);
         manual_symbol = 0;
