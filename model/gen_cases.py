@@ -897,6 +897,7 @@ def main():
 def write_readme(out, summary, variants, evidence):
     names = sorted(variants)
     lines = [
+        "=================",
         "Testbench vectors",
         "=================",
         "",
@@ -905,6 +906,9 @@ def write_readme(out, summary, variants, evidence):
         "``python3 model/gen_cases.py`` from the repository root to write them again.",
         "The seeds are fixed, so the output is the same on every run.",
         "",
+        "1. Format",
+        "=========",
+        "",
         "Each ``RUN.hex`` holds 16-bit words for ``$readmemh``. The header gives the",
         "session table, the transmit coefficient sets, the ring script and eight run",
         "parameters. A session is one line from its start pass to its disable, with",
@@ -912,8 +916,8 @@ def write_readme(out, summary, variants, evidence):
         "transmit samples and sticky flags, and the configuration writes with the",
         "pass from which each applies.",
         "",
-        "Strength",
-        "--------",
+        "2. Strength",
+        "===========",
         "",
         "The generator runs every session again through faulty versions of the model",
         "and requires that the decisions or transmit samples change for the variants",
