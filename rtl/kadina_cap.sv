@@ -388,10 +388,13 @@ module kadina_cap #(
   // Checks
   // ==========================================================================
 
-  // The chain flop, the rail sum and the slicer take one cycle each after
-  // the last accumulate of a pass in the last lane, against a limit of four.
+  // The last accumulate of a pass is the final FBQ slot of the highest lane
+  // that holds an FBQ tap. At five lanes the last lane holds none, so the
+  // count starts one lane earlier and the chain costs one more hop.
+  localparam int LAST_TAP_LANE = 15 / ((16 + LANES - 1) / LANES);
+
   decision_latency : assert property (
-    @(posedge clk) $past(last_accumulate[LANES-1], 4) |-> (pass_done || $past(pass_done, 1) || $past(pass_done, 2) || $past(pass_done, 3))
+    @(posedge clk) $past(last_accumulate[LAST_TAP_LANE], 4) |-> (pass_done || $past(pass_done, 1) || $past(pass_done, 2) || $past(pass_done, 3))
   );
 
 endmodule
