@@ -245,10 +245,19 @@ The next table gives the stages of one slot in one lane.
    ===== ===================================================================
 
 A tap's x_new is the x_old of tap k - 2. In the same lane that entry is
-read two slots later. For the two lowest taps of a block it comes from the
-previous lane, which read it one cycle earlier in its own time and two
-slots later in the pass. Lane 0 takes the two new entries of each section
-from the control word.
+read two slots later. The two lowest taps of a block (slots B-2 and B-1)
+take the entries of the previous lane's two highest taps, which that lane
+read in its slots 0 and 1 of the same section. The link is registered at
+both ends and holds the two entries for B-1 cycles, until the previous
+lane reads the next section's first slot, which leaves no spare cycle at
+any B. Lane 0 takes the two new entries of each section from the control
+word.
+
+Every section sum starts afresh at the section's first slot, whether or not
+that slot holds a tap, and slots of taps beyond the section's length add
+nothing. A lane whose block holds no tap of a section (FBI and FBQ in lane 4
+at five lanes, where B = 4 and lanes 0 to 3 hold taps 0 to 15) therefore
+adds zero to that section's total.
 
 A word is written four cycles after its read. Passes of different lines
 use different words, and a line's next pass starts only after its
@@ -262,10 +271,15 @@ Section sums travel the lane chain. Each hop is the previous lane's chain
 flop, the wire, one 36-bit add of the arriving sum and the lane's own
 section sum, and the lane's chain flop, so lane LANES-1 holds each section
 total one cycle after its last accumulate. The combiner takes it straight
-from that flop. The decision latency, from the last accumulate of a pass
-in lane LANES-1 to the registered decision and error, is three cycles
-(chain flop, rail sum with rounding, slicer with error), against a limit
-of four.
+from that flop.
+
+The decision latency runs from the last accumulate of a pass, the final
+FBQ slot of the highest lane that holds an FBQ tap, to the registered
+decision and error. At six lanes that is lane 5, and the latency is three
+cycles (chain flop, rail sum with rounding, slicer with error). At five
+lanes lane 4 holds no FBQ tap, so the last accumulate is in lane 3 and the
+hop through lane 4 adds a cycle, which gives four cycles, exactly the
+limit. The RTL asserts the bound from that lane.
 
 3.4 Pass order and throughput
 -----------------------------
@@ -318,7 +332,7 @@ other.
    ========== ========= ========= ================ ===================
    clock      func      shift     uncertainty      enters
    ========== ========= ========= ================ ===================
-   clk        7.518 ns  40 ns     0.225 / 0.05 ns  south edge, centre
+   clk        7.518 ns  40 ns     0.225 / 0.05 ns  south, after line 2
    ring_clk   40 ns     40 ns     1.0 / 0.05 ns    west edge
    ========== ========= ========= ================ ===================
 
@@ -380,12 +394,19 @@ The regions follow the data flow, as listed in the next table.
    lane order        west column lanes 0 to 2 from the bottom tier upward,
                      east column lanes 3 and 4 from the top tier downward,
                      so lane 4 ends the chain next to the combiner
-   centre            clock trunk from the south pin, lane-to-lane links
+   centre            clock trunk from the south pin, lane-to-lane links,
+                     configuration registers, combiner
    south band        port registers under their pins, receive buffers and
-                     sequencer west and centre, transmit shaper centre,
-                     combiner and stream FIFOs east, below lane 4
-   west end, south   ring node and configuration, beside the ring pins
+                     sequencer; 91 um tall under the west column
+   south-east        the 373 um left below lane 4: transmit shaper and
+                     stream FIFOs
    ================= =======================================================
+
+Only the lane bands are fenced. The periphery is placed by the placer in
+the area the bands leave free, and the table gives where the five-lane
+placement put it (by the median flop of each unit). The ring node sits
+near the configuration in the centre, about 800 um from its pins on the
+west edge, which its 40 ns clock and 18 ns port budgets allow.
 
 Signals use Metal1 to Metal5. The grid has Metal5 straps running east-west
 over each SRAM, crossing its Metal4 supply pins, and TopMetal1 straps
