@@ -50,7 +50,7 @@ that covers it. Bench runs are named by their ``+test`` argument.
    * - R7
      - serious
      - an input register and a separate add at each hop put the decision 8 cycles after the last accumulate at six lanes
-     - each hop is chain flop, wire, 36-bit add and chain flop, and the combiner takes the last lane's chain flop directly (3 cycles)
+     - each hop is chain flop, wire, 36-bit add and chain flop, and the combiner takes the last lane's chain flop directly (3 cycles at six lanes, 4 at five, see L2)
      - latency assertion in the RTL, and placed timing of the hop
    * - R8
      - minor
@@ -65,25 +65,73 @@ that covers it. Bench runs are named by their ``+test`` argument.
    * - R10
      - minor
      - one line alone cannot reach 144/LANES + 8 cycles a pass because of the interlock
-     - the throughput figure is measured with six lines saturated, and the one-line period is stated separately
+     - the throughput figure is measured with six lines saturated, and the one-line period is stated separately (W + LANES + 10, 47 cycles at five lanes)
      - bench ``throughput`` and ``one_line``
    * - R11
      - minor
      - SRAM hold figures were the address values (B_DIN needs 1.02 ns at the slow corner and 0.40 ns at the fast one)
-     - about one delay cell per SRAM input, about 300 cells, counted in the estimate
+     - about one delay cell per SRAM input, about 300 cells at six lanes and 250 at five, counted in the estimate
      - hold at both corners in sign-off
    * - R12
      - minor
      - busy-cycle figures used the 32-cycle bound
-     - a pass is 26 slots at six lanes, so full load is 156 of 266 cycles and two lines 52, and the idle target binds
+     - a pass is 26 slots at six lanes (32 at five), so full load is 156 of 266 cycles (192 at five) and two lines 52 (64), and the idle target binds
      - the three power figures
    * - R13
      - minor
      - cell figures too low for a lane and for configuration with the ring
-     - about 3,500 placed cells a lane and 1,500 for configuration and ring
+     - about 3,500 placed cells a lane and 1,500 for configuration and ring; the first synthesis gave 3,100 a lane and 2,400, and the lane count was set from it (runs/lanes.rst)
      - cell count at first synthesis
    * - R14
      - minor
      - lane bands at 66% density under each SRAM against 35% overall, with empty side strips
      - SRAM columns flush with the west, north and east edges, and lane bands extended toward the centre (about 55%)
      - placement density and global-route congestion of the first placed run
+
+2. Lane count change
+====================
+
+The lane count was then set to five from the trial synthesis, which
+changed the schedule and the floorplan. The change was reviewed the same
+way, against the requirements, the plan and the documents of the design.
+The next table gives the faults shown and their outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - row
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - L1
+     - serious
+     - with B = 4 for FBI and FBQ, lanes 0 to 3 hold taps 0 to 15 and lane 4 none; if a lane's sum were gated by its slot-valid bits, lane 4 would add its ECQ sum (for example 0x4000 x 7168) into both FB totals
+     - every section sum starts afresh at the section's first slot whether or not it holds a tap (as the RTL does), and the specification now says so
+     - bench ``feedback`` and every bit-exact run at five lanes
+   * - L2
+     - minor
+     - the last accumulate of a pass is in lane 3 (FBQ tap 12), and the hop through lane 4 makes the decision latency 4 cycles, not 3; the assertion counted from lane 4's empty slot
+     - the specification states 4 cycles at five lanes, exactly the limit, and the assertion counts from the last lane that holds an FBQ tap
+     - the latency assertion in every bench run, which fails at a bound of 3 cycles
+   * - L3
+     - minor
+     - the entry links were described as read two slots later, where the previous lane reads those entries in its slots 0 and 1, B-2 slots earlier
+     - the specification gives the hold of B-1 cycles and the registers at both ends
+     - bit-exact bench runs at five lanes
+   * - L4
+     - minor
+     - the south band under the west column is 91 um tall, too small for the configuration and ring that the plan put there, and global routing of the placed design shows 20 edges over by 20 tracks
+     - the configuration and ring are left to the placer, which puts them in the centre; the overflow is to be located at the first global route
+     - global-route congestion of the first routed run (open)
+   * - L5
+     - minor
+     - 204 south pins at an even pitch put clk at 840 um of 1890, not at the centre of the edge
+     - the specification places clk after line 2 as the pin order gives; the trunk starts there
+     - pin check of ``make check-layout``; the clock tree (open)
+   * - L6
+     - minor
+     - this table still carried six-lane figures
+     - rows R7, R10 to R13 give both counts
+     - this document
