@@ -2,6 +2,9 @@
 kadina_cap design review
 ===========================
 
+1. Plan review
+==============
+
 The plan was reviewed before design work against the requirements alone,
 by working concrete cases through it. Each fault below was shown with a
 failing case, and the plan was fixed as stated before the RTL was written.
