@@ -157,6 +157,7 @@ module cap_combiner (
   logic [3:0] level_q;
   logic [13:0] error_i;
   logic [13:0] error_q;
+  logic [7:0]  cap64_padded;
 
   // a = y >>> 11, clipped to the constellation
   function automatic logic [2:0] slice(input logic [2:0] coarse, input logic wide);
@@ -183,7 +184,10 @@ module cap_combiner (
     end
   endfunction
 
-  assign cap64   = pass_cap64[output_line];
+  // padded copy for the three-bit line index
+  assign cap64_padded = {2'b00, pass_cap64};
+
+  assign cap64   = cap64_padded[output_line];
   assign code_i  = slice(output_i[13:11], cap64);
   assign code_q  = slice(output_q[13:11], cap64);
   assign level_i = {code_i, 1'b1};
@@ -233,6 +237,7 @@ module cap_combiner (
   // The newest entry is written to storage even when it goes straight to
   // the output register, so that storage clocks depend on registers alone.
   logic [8:0] stored [FIFO_STORED];
+  logic [8:0] stored_padded [8];
   logic [2:0] write_pointer;
   logic [2:0] read_pointer;
   logic [2:0] stored_count;
@@ -301,6 +306,15 @@ module cap_combiner (
     end
   end
 
+  // The read pointer wraps at 6, and the eighth entry of the padded copy
+  // reads as 0.
+  always_comb begin
+    stored_padded = '{default: '0};
+    for (int index = 0; index < FIFO_STORED; index++) begin
+      stored_padded[index] = stored[index];
+    end
+  end
+
   // output register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -312,7 +326,7 @@ module cap_combiner (
 
   always_ff @(posedge clk) begin
     if (output_from_storage) begin
-      {dec_line, dec_data} <= stored[read_pointer];
+      {dec_line, dec_data} <= stored_padded[read_pointer];
     end else if (output_bypass) begin
       {dec_line, dec_data} <= new_decision;
     end

@@ -226,6 +226,8 @@ module cap_sequencer #(
   // from a flop and passes of different lines follow with no gap. A line
   // may ask again in the cycle in which its decision is written.
   logic [5:0] request;
+  logic [7:0] request_padded;
+  logic [7:0] starting_padded;
   logic [2:0] last_grant;
   logic       grant_valid;
   logic [2:0] grant_line;
@@ -243,13 +245,18 @@ module cap_sequencer #(
     end
   end
 
+  // Reads by a three-bit line index use copies padded to eight entries with
+  // zeros, which gives indexes 6 and 7 a defined value.
+  assign request_padded  = {2'b00, request};
+  assign starting_padded = {2'b00, starting};
+
   always_comb begin
     logic [2:0] candidate;
     grant_found  = 1'b0;
     grant_winner = last_grant;
     for (int offset = 1; offset <= LINES; offset++) begin
       candidate = (int'(last_grant) + offset >= LINES) ? 3'(int'(last_grant) + offset - LINES) : 3'(int'(last_grant) + offset);
-      if (!grant_found && request[candidate]) begin
+      if (!grant_found && request_padded[candidate]) begin
         grant_found  = 1'b1;
         grant_winner = candidate;
       end
@@ -268,7 +275,7 @@ module cap_sequencer #(
     end else if (arbitrate && grant_found) begin
       grant_valid <= 1'b1;
       grant_line  <= grant_winner;
-      grant_start <= starting[grant_winner];
+      grant_start <= starting_padded[grant_winner];
       last_grant  <= grant_winner;
     end else if (load_pass) begin
       grant_valid <= 1'b0;
@@ -293,6 +300,17 @@ module cap_sequencer #(
   logic        section_end;
   logic        pass_first_slot;
 
+  // padded per-line fields
+  logic [7:0]   freeze_padded;
+  logic [127:0] exponents_padded;
+  logic [111:0] error_i_padded;
+  logic [111:0] error_q_padded;
+
+  assign freeze_padded    = {2'b00, line_freeze};
+  assign exponents_padded = {32'h0, line_exponents};
+  assign error_i_padded   = {28'h0, line_error_i};
+  assign error_q_padded   = {28'h0, line_error_q};
+
   cap_clock_gate u_pass_gate (
     .clk         (clk),
     .enable      (load_pass),
@@ -303,10 +321,10 @@ module cap_sequencer #(
   always_ff @(posedge pass_clk) begin
     pass_line_held  <= grant_line;
     pass_start_held <= grant_start;
-    pass_freeze     <= line_freeze[grant_line];
-    pass_exponents  <= line_exponents[grant_line*16 +: 16];
-    pass_error_i    <= line_error_i[grant_line*14 +: 14];
-    pass_error_q    <= line_error_q[grant_line*14 +: 14];
+    pass_freeze     <= freeze_padded[grant_line];
+    pass_exponents  <= exponents_padded[grant_line*16 +: 16];
+    pass_error_i    <= error_i_padded[grant_line*14 +: 14];
+    pass_error_q    <= error_q_padded[grant_line*14 +: 14];
   end
 
   // constellation as sampled at the pass start, read by the slicer
@@ -517,6 +535,22 @@ module cap_sequencer #(
   logic [1:0]  entry_kind [3];
   logic        entry_clk;
 
+  // padded buffers and decisions
+  logic [13:0] oldest_padded [8];
+  logic [13:0] second_padded [8];
+  logic [63:0] decision_padded;
+
+  always_comb begin
+    oldest_padded = '{default: '0};
+    second_padded = '{default: '0};
+    for (int line = 0; line < LINES; line++) begin
+      oldest_padded[line] = buffer_oldest[line];
+      second_padded[line] = buffer_second[line];
+    end
+  end
+
+  assign decision_padded = {16'h0, line_decision};
+
   cap_clock_gate u_take_gate (
     .clk         (clk),
     .enable      (pass_take & ~pass_start_held),
@@ -525,10 +559,10 @@ module cap_sequencer #(
   );
 
   always_ff @(posedge take_clk) begin
-    taken_sample_old <= buffer_oldest[pass_line_held];
-    taken_sample_new <= buffer_second[pass_line_held];
+    taken_sample_old <= oldest_padded[pass_line_held];
+    taken_sample_new <= second_padded[pass_line_held];
     taken_symbol     <= pass_symbol;
-    taken_decision   <= line_decision[pass_line_held*8 +: 8];
+    taken_decision   <= decision_padded[pass_line_held*8 +: 8];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

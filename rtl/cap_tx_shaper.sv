@@ -199,6 +199,12 @@ module cap_tx_shaper (
   logic [5:0] window_write;
   logic [5:0] kill;
 
+  // Reads by a three-bit line index use copies padded to eight entries with
+  // zeros, which gives indexes 6 and 7 a defined value.
+  logic [7:0] line_active_padded;
+  logic [7:0] kill_padded;
+  logic [2:0] samples_left_padded [8];
+
   assign engine_last = engine_busy & (engine_step == 2'(STEPS - 1));
   assign engine_free = ~engine_busy | engine_last;
 
@@ -215,6 +221,16 @@ module cap_tx_shaper (
       shift_ahead[l]  = flushing[l] & engine_last & (engine_line == 3'(l)) &
                         (samples_left[l] == 3'd0) & ~kill[l];
       window_write[l] = shift_pass[l] | shift_ahead[l] | starting[l];
+    end
+  end
+
+  assign line_active_padded = {2'b00, line_active};
+  assign kill_padded        = {2'b00, kill};
+
+  always_comb begin
+    samples_left_padded = '{default: '0};
+    for (int l = 0; l < LINES; l++) begin
+      samples_left_padded[l] = samples_left[l];
     end
   end
 
@@ -373,7 +389,7 @@ module cap_tx_shaper (
         engine_step <= '0;
         if (pick_any) begin
           engine_line  <= pick_line;
-          engine_phase <= 2'(3'd4 - samples_left[pick_line]);
+          engine_phase <= 2'(3'd4 - samples_left_padded[pick_line]);
         end
       end else begin
         engine_step <= engine_step + 2'd1;
@@ -395,7 +411,7 @@ module cap_tx_shaper (
       result_line  <= '0;
       tx_valid     <= '0;
     end else begin
-      result_valid <= engine_last & ~kill[engine_line];
+      result_valid <= engine_last & ~kill_padded[engine_line];
       result_line  <= engine_line;
       for (int l = 0; l < LINES; l++) begin
         tx_valid[l] <= result_valid & (result_line == 3'(l)) & line_in_service[l];
@@ -452,8 +468,8 @@ module cap_tx_shaper (
   logic ahead_set;
   logic ahead_clear;
 
-  assign ahead_set   = pass_take & ~pass_start & line_active[pass_line];
-  assign ahead_clear = ahead_valid & ((|shift_ahead) | kill[ahead_line]);
+  assign ahead_set   = pass_take & ~pass_start & line_active_padded[pass_line];
+  assign ahead_clear = ahead_valid & ((|shift_ahead) | kill_padded[ahead_line]);
 
   // Passes are at least W cycles apart and a flush takes at most five
   // samples of three steps, so the ahead register is free again before the
