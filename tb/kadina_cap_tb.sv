@@ -15,6 +15,11 @@ module kadina_cap_tb;
   localparam int QUEUE_SIZE   = 64;
   localparam int RECORD_SIZE  = 4096;
   localparam int ERROR_LIMIT  = 25;
+  localparam int RX_RECORD    = 256;
+
+  // transmit spacing: shortest receive interval judged, and the slack
+  localparam int SPACING_LEAST = 24;
+  localparam int SPACING_SLACK = 18;
 
   localparam logic [7:0] OP_WRITE = 8'h40;
   localparam logic [7:0] OP_READ  = 8'h80;
@@ -155,6 +160,8 @@ module kadina_cap_tb;
   int     errors;
   int     decisions_checked;
   int     samples_checked;
+  int     spans_judged;
+  int     paced_long;
   int     frames_checked;
   longint cycle;
   int     lanes;
@@ -193,6 +200,8 @@ module kadina_cap_tb;
   int     raw_count   [LINES];
   int     manual_rx   [LINES];
   logic [15:0] extra_flags [LINES];
+  longint rx_time      [LINES][RX_RECORD];
+  longint symbol_start [LINES];
 
   // symbol queue towards the port, and the staging area of burst mode
   logic [2:0] queue_line [QUEUE_SIZE];
@@ -252,8 +261,9 @@ module kadina_cap_tb;
   endfunction
 
   task automatic finish_bench();
-    $display("checked %0d decisions, %0d transmit samples and %0d ring frames",
-             decisions_checked, samples_checked, frames_checked);
+    if (paced_long != 0 && spans_judged == 0) fail("no transmit spacing was judged on a paced line");
+    $display("checked %0d decisions, %0d transmit samples, %0d transmit spans and %0d ring frames",
+             decisions_checked, samples_checked, spans_judged, frames_checked);
     if (errors == 0 && decisions_checked + frames_checked > 0) begin
       $display("BENCH PASS");
     end else begin
@@ -416,7 +426,38 @@ module kadina_cap_tb;
                      $signed(vec[tx_base[line] + index][13:0])));
     end
     samples_checked++;
+    check_spacing(line, index);
     tx_seen[line]++;
+  endfunction
+
+  // The four samples of a symbol leave half a receive interval apart. A span
+  // is judged only before the second sample of the line's next pass is sent,
+  // since that pass cannot start earlier, and only while the receive interval
+  // holds steady. The shaper computes a sample in three cycles and serves the
+  // six lines in turn, so a span may stray by SPACING_SLACK cycles either way.
+  function automatic void check_spacing(input int line, input int index);
+    int     symbol;
+    int     phase;
+    longint interval;
+    longint span;
+    symbol = index / 4;
+    phase  = index % 4;
+    if (phase == 0) begin
+      symbol_start[line] = cycle;
+      return;
+    end
+    if (2 * symbol + 3 >= RX_RECORD) return;
+    if (rx_sent[line] > 2 * symbol + 3 && rx_time[line][2 * symbol + 3] < cycle) return;
+    interval = rx_time[line][2 * symbol + 1] - rx_time[line][2 * symbol];
+    if (rx_sent[line] > 2 * symbol + 2 && rx_time[line][2 * symbol + 2] < cycle
+        && rx_time[line][2 * symbol + 2] - rx_time[line][2 * symbol + 1] != interval) return;
+    if (interval > 1023) interval = 1023;
+    if (interval < SPACING_LEAST) return;
+    span = cycle - symbol_start[line];
+    if (2 * span < phase * interval - 2 * SPACING_SLACK || 2 * span > phase * interval + 2 * SPACING_SLACK)
+      fail($sformatf("line %0d session %0d symbol %0d: phase %0d leaves %0d cycles after phase 0, receive interval %0d",
+                     line, session[line], symbol, phase, span, interval));
+    spans_judged++;
   endfunction
 
   function automatic logic [31:0] next_random(input logic [31:0] state);
@@ -512,6 +553,7 @@ module kadina_cap_tb;
       end else if (sample_allowed(line)) begin
         rx_valid_next[line]  = 1'b1;
         rx_sample_next[line] = vec[rx_base[line] + rx_sent[line]][13:0];
+        if (rx_sent[line] < RX_RECORD) rx_time[line][rx_sent[line]] = cycle;
         rx_sent[line]++;
         last_rx[line] = cycle;
         if (mode[line] == MODE_PACED) next_time[line] = next_time[line] + period[line];
@@ -751,6 +793,7 @@ module kadina_cap_tb;
     @(negedge clk);
     period[line]    = sample_period;
     next_time[line] = cycle + phase;
+    if (sample_period >= SPACING_LEAST) paced_long = 1;
     mode[line]      = MODE_PACED;
   endtask
 
@@ -841,6 +884,8 @@ module kadina_cap_tb;
     errors            = 0;
     decisions_checked = 0;
     samples_checked   = 0;
+    spans_judged      = 0;
+    paced_long        = 0;
     frames_checked    = 0;
     cycle             = 0;
     lanes             = 6;
