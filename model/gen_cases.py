@@ -424,6 +424,14 @@ def build_registers(rng, lanes=6):
         frame(OP_READ, TXI_BASE + index)
         frame(OP_READ, TXQ_BASE + index)
 
+    # the bank again from the top address down, so that a write that also
+    # lands on a coefficient above its own shows as well as one below it
+    bank = list(range(TXI_BASE, TXI_BASE + 24)) + list(range(TXQ_BASE, TXQ_BASE + 24))
+    for address in reversed(bank):
+        frame(OP_WRITE, address, (0x2B6D + 0x0515 * address) & 0xFFFF)
+    for address in bank:
+        frame(OP_READ, address)
+
     # refused accesses
     for address in (INFO, 0x06, 0x0F, 0x16, 0x1F, 0x50, 0xFF):
         frame(OP_WRITE, address, 0x5A5A)
