@@ -68,9 +68,8 @@ sim: $(SIM_DIR)/plusargs.txt
 # ----------------------------------------------------------------------------
 # The checker refuses paths through symbolic links and inputs in its own
 # folder, so it runs in the real folder with the inputs one level down. The
-# scan outputs are taken off both sides, and scan_en is held at 0. Where the
-# reference holds an x (a read past the end of a line array, say), the job
-# lets it take any value, as the reference's findings ask.
+# scan outputs are taken off both sides, and scan_en is held at 0. The netlist
+# must agree whatever an x of the reference holds.
 EQ_DIR     := $(BUILD)/eqcheck
 EQ_NETLIST ?= $(SYNTH_NETLIST)
 
@@ -83,10 +82,8 @@ eqcheck: $$(EQ_NETLIST) $(SYNTH_NETLIST)
 	  || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
 	python3 tools/strip_ports.py $(TOP) $(EQ_NETLIST) $(EQ_DIR)/in/net.v scan_out
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
-	golden_x=free; \
-	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/ref.findings; then golden_x=dont_care; fi; \
 	sed -e 's|@TOP@|$(TOP)|g' -e 's|@KIT@|$(KIT)|g' -e 's|@SRAM@|$(SRAM)|g' -e 's|@THREADS@|$(THREADS)|g' \
-	  -e "s|@GOLDEN_X@|$$golden_x|g" tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
+	  tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
 	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
 	  status=$$?; grep "Verdict" eqcheck.out || tail -5 eqcheck.out; exit $$status
 
