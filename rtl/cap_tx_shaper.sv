@@ -487,7 +487,6 @@ module cap_tx_shaper (
       ahead_line   <= '0;
       ahead_symbol <= '0;
     end else begin
-      assert (!(ahead_set && ahead_valid && !ahead_clear));
       ahead_valid <= ahead_set;
       if (ahead_set) begin
         ahead_line   <= pass_line;
@@ -495,6 +494,14 @@ module cap_tx_shaper (
       end
     end
   end
+
+  // Checked on the free clock. The synchronized reset can release before any
+  // reset has been applied, so unknown inputs skip the check as well.
+  ahead_free: assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+    !$isunknown({ahead_set, ahead_valid, ahead_clear}) |->
+      !(ahead_set && ahead_valid && !ahead_clear)
+  );
 
   // ==========================================================================
   // Per-line windows and pacing
