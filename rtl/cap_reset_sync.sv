@@ -24,7 +24,14 @@ module cap_reset_sync (
   end
 
   // Scan mode drives the reset straight from the port so that the
-  // tester controls every flop's reset directly.
-  assign rst_n_out = scan_mode ? rst_n_in : held;
+  // tester controls every flop's reset directly. The bypass is one kit mux
+  // cell, because a choice built of gates may glitch when scan_mode and the
+  // reset change together.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (held),
+    .A1 (rst_n_in),
+    .S  (scan_mode),
+    .X  (rst_n_out)
+  );
 
 endmodule
