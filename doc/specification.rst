@@ -83,7 +83,7 @@ All values are two's complement. The formats are listed in the next table.
    multiplier operand    14     sample, or level x 1024
    section sum           36     sum of coefficient x operand products
    rail output y         14     sample units
-   error e               14     -8191 to 8191
+   error e               14     -5120 to 5120
    ===================== ====== ============================================
 
 A symbol travels on the streams as a 3-bit code v for each rail, and its
@@ -95,8 +95,7 @@ level enters a multiplier as level x 1024, the level scale.
 
 Rounding is half up everywhere: a right shift by s of value p gives
 floor((p + 2^(s-1)) / 2^s). Saturation to b bits clips to
-[-2^(b-1), 2^(b-1) - 1], except for the error, which clips to plus or
-minus 8191.
+[-2^(b-1), 2^(b-1) - 1].
 
 2.3 One pass
 ------------
@@ -138,7 +137,11 @@ the code is v = clip(a, -4, 3) for CAP-64 and v = clip(a, -2, 1) for
 CAP-16. The decided level is d = 2v + 1, so the thresholds lie at the
 multiples of 2048 and a value on a threshold decides upward. The error is
 
-    e = sat(d x 1024 - y), clipped to plus or minus 8191.
+    e = d x 1024 - y
+
+The slicer keeps |e| within 1024 for CAP-64 and 5120 for CAP-16 (y at full
+scale against the outer level 3), so e fits 14 bits without saturation
+and its negation for the echo canceller always fits too.
 
 The decision pair {dI, dQ} and the errors eI and eQ are kept per line
 until its next pass. The decision leaves on the decision stream as

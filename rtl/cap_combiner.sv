@@ -172,16 +172,10 @@ module cap_combiner (
     end
   endfunction
 
+  // The slicer keeps |d x 1024 - y| within 5120 (CAP-16 at full scale), so
+  // the difference always fits 14 bits and needs no clip.
   function automatic logic [13:0] slicer_error(input logic [3:0] level, input logic [13:0] value);
-    logic [14:0] difference;
-    difference = {level[3], level, 10'h0} - {value[13], value};
-    if (!difference[14] && (difference[13] != 1'b0)) begin
-      slicer_error = 14'h1fff;
-    end else if (difference[14] && ((difference[13] != 1'b1) || (difference[12:0] == 13'h0))) begin
-      slicer_error = 14'h2001;
-    end else begin
-      slicer_error = difference[13:0];
-    end
+    slicer_error = {level, 10'h0} - value;
   endfunction
 
   // padded copy for the three-bit line index
