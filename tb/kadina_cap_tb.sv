@@ -1235,11 +1235,8 @@ module kadina_cap_tb;
     #3.0;
     rst_n = 1'b0;
     ring_wait_answer(answered, 100, got);
-    status = answer_bytes[4];
     frames_checked++;
-    if (!got || (status !== STATUS_DONE && status !== STATUS_NOT_READY))
-      fail($sformatf("write cut by the second core reset answered %0d with status %02h", got, status));
-    $display("write cut by the second core reset answered with status %02h", status);
+    check_not_ready(got, OP_WRITE, 8'(EXP + 3), 16'h5555, "write cut by the second core reset");
     ring_release();
     wait_cycles(30);
     #1.7;
@@ -1253,6 +1250,74 @@ module kadina_cap_tb;
       expect_register(EXP + line, 16'h0000);
       expect_register(STAT + line, 16'h0000);
     end
+
+    reset_races(96);
+  endtask
+
+  // An access that rst_n cuts before the core can take its request is never
+  // performed, so its frame must come back unchanged with status 0x05.
+  task automatic check_not_ready(input bit got, input logic [7:0] head, input logic [7:0] address,
+                                 input logic [15:0] data, input string what);
+    if (!got || answer_bytes[4] !== STATUS_NOT_READY || answer_bytes[0] !== head || answer_bytes[1] !== address
+        || {answer_bytes[2], answer_bytes[3]} !== data)
+      fail($sformatf("%s answered %0d: %02h %02h %02h%02h status %02h, expected status %02h", what, got,
+                     answer_bytes[0], answer_bytes[1], answer_bytes[2], answer_bytes[3], answer_bytes[4],
+                     STATUS_NOT_READY));
+  endtask
+
+  // Core resets that cut a read, swept over the phases of the two clocks.
+  // The reset stays low between rounds. Two rounds in three release it and
+  // serve one read first, so the core has acknowledged an odd number of
+  // transfers. The third releases it only while the read is on its way, so
+  // the read ends as the node sees the core come out of reset.
+  task automatic reset_races(input int rounds);
+    logic [7:0] bytes [16];
+    logic [15:0] value;
+    int answered;
+    bit got;
+    for (int index = 0; index < 16; index++) bytes[index] = 8'h00;
+    rst_n = 1'b0;
+    for (int round = 0; round < rounds; round++) begin
+      bit early;
+      early = round % 3 == 2;
+      wait_cycles(14 + round % 7);
+      #(1.0 + 0.47 * (round % 16));
+      if (!early) begin
+        check_outputs_low = 0;
+        rst_n = 1'b1;
+        repeat (3 + round % 2) @(posedge ring_clk);
+        ring_read(INFO, value);
+        if (value !== 16'(lanes)) fail($sformatf("INFO reads %04h after core reset %0d of the races", value, round));
+      end
+
+      ring_acquire();
+      bytes[0] = OP_READ;
+      bytes[1] = 8'(round % 4 < 2 ? INFO : CTRL + round % LINES);
+      answered = answers;
+      fork
+        ring_send(bytes, 5);
+        if (early) begin
+          repeat (1 + round / 3 % 5) @(posedge ring_clk);
+          #7.0;
+          check_outputs_low = 0;
+          rst_n = 1'b1;
+        end
+      join
+      if (round % 2 == 1) @(posedge ring_clk);
+      #3.0;
+      rst_n = 1'b0;
+      @(negedge clk);
+      check_outputs_low = 1;
+      ring_wait_answer(answered, 100, got);
+      frames_checked++;
+      check_not_ready(got, OP_READ, bytes[1], 16'h0000, $sformatf("read cut by core reset %0d of the races", round));
+      ring_release();
+    end
+    wait_cycles(20);
+    check_outputs_low = 0;
+    rst_n = 1'b1;
+    repeat (6) @(posedge ring_clk);
+    expect_register(INFO, 16'(lanes));
   endtask
 
   // ==========================================================================
