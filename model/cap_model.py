@@ -201,7 +201,10 @@ class Line:
         return clip(step, -4, 3) if cap64 else clip(step, -2, 1)
 
     def error(self, level, y):
-        return clip(level * LEVEL_SCALE - y, -8191, 8191)
+        # The slicer keeps the error within 5120, so it needs no clip.
+        error = level * LEVEL_SCALE - y
+        assert -5120 <= error <= 5120
+        return error
 
     # transmit shaper
     def shape(self):
