@@ -44,6 +44,7 @@ module kadina_cap_tb;
   localparam int MODE_HOLD      = 0;
   localparam int MODE_PACED     = 1;
   localparam int MODE_SATURATED = 2;
+  localparam int MODE_SURGE     = 3;
 
   // symbol slot word
   localparam int SLOT_WITHHELD = 16'h0040;
@@ -322,6 +323,7 @@ module kadina_cap_tb;
     if (index > 2 * dec_seen[line] + 3) return 1'b0;
     if (cycle < last_rx[line] + gap[line]) return 1'b0;
     if (mode[line] == MODE_PACED && cycle < next_time[line]) return 1'b0;
+    if (mode[line] == MODE_SURGE && index % 4 == 1 && cycle < last_rx[line] + period[line]) return 1'b0;
     if (index % 2 == 1) begin
       if (sym_pushed[line] <= pass || outstanding[line] != 0 || cycle < settle[line]) return 1'b0;
       if (event_pending(line, pass)) return 1'b0;
@@ -801,6 +803,17 @@ module kadina_cap_tb;
     @(negedge clk);
     gap[line]  = spacing;
     mode[line] = MODE_SATURATED;
+  endtask
+
+  // Saturated, except that every fourth sample waits a long pause. The pass
+  // after the pause spaces its samples by half of it, and the gap lets the
+  // first of them leave before the next sample shortens the spacing, so the
+  // next pass takes its symbol while the others are still due.
+  task automatic set_surging(input int line, input int pause);
+    @(negedge clk);
+    gap[line]    = 12;
+    period[line] = pause;
+    mode[line]   = MODE_SURGE;
   endtask
 
   task automatic wait_cycles(input int count);
@@ -1431,12 +1444,13 @@ module kadina_cap_tb;
   // Runs: adapt, feedback, symbols
   // ==========================================================================
 
-  task automatic run_sessions(input int first, input int count, input int sample_period);
+  task automatic run_sessions(input int first, input int count, input int sample_period, input int pause = 0);
     for (int index = first; index < first + count; index++) session_start(index);
     for (int index = first; index < first + count; index++) begin
       int line;
       line = header(index, 0);
-      if (sample_period == 0) set_saturated(line, 2);
+      if (pause != 0) set_surging(line, pause);
+      else if (sample_period == 0) set_saturated(line, 2);
       else set_paced(line, sample_period, 10 + 2 * (sample_period / 6) * line);
     end
     for (int index = first; index < first + count; index++) session_finish(header(index, 0));
@@ -1445,7 +1459,10 @@ module kadina_cap_tb;
   task automatic run_adapt();
     load_coefficients(0);
     run_sessions(0, word(8), 0);
-    run_sessions(word(8), word(2) - word(8), 0);
+
+    // The pause outlasts the six lines' queue for the lanes, so every line of
+    // the second batch flushes the samples of every other symbol.
+    run_sessions(word(8), word(2) - word(8), 0, 600);
   endtask
 
   task automatic report_feedback(input int index);
