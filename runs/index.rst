@@ -85,3 +85,6 @@ exists.
      - 20 edges by 20
      - none
      - 31,137
+
+The mutation check of the testbench, with its survivors and the reasons
+they are left, is recorded in mutants.rst.
