@@ -229,8 +229,9 @@ write to STAT is answered done, and its read-only bits are ignored.
 Setting the enable bit of a line that is out of service starts its start
 pass, and STAT shows it starting and then in service. Clearing the enable
 bit takes the line out of service at its next pass boundary. CTRL and EXP
-take effect from the first pass of the line that starts after the write
-(a pass that starts at the same edge uses the old value).
+take effect from the first pass of the line granted after the write. A
+grant is registered one cycle before the pass's first slot, and a pass
+granted at the same edge as the write uses the old value and runs.
 
 6. Resets
 =========
@@ -293,7 +294,7 @@ given in the next table.
    symbol stored as the pass takes it         section 3
    decision written with the FIFO full        section 4
    sample arriving with the buffer full       section 2
-   ring write and a pass start at one edge    the pass uses the old value
+   ring write and a pass grant at one edge    the pass uses the old value
    flag set and cleared at one edge           set
    transmit coefficient write in service      refused, status 0x03
    ring frame during a core reset             status 0x05
