@@ -74,7 +74,7 @@ EQ_DIR     := $(BUILD)/eqcheck
 EQ_NETLIST ?= $(SYNTH_NETLIST)
 
 .SECONDEXPANSION:
-eqcheck: $$(EQ_NETLIST) $(SYNTH_NETLIST)
+equiv: $$(EQ_NETLIST) $(SYNTH_NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
@@ -87,7 +87,7 @@ eqcheck: $$(EQ_NETLIST) $(SYNTH_NETLIST)
 	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
 	  status=$$?; grep "Verdict" eqcheck.out || tail -5 eqcheck.out; exit $$status
 
-.PHONY: FORCE sim eqcheck
+.PHONY: FORCE sim equiv
 FORCE:
 
 # ----------------------------------------------------------------------------
