@@ -59,7 +59,7 @@ signoff:
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-CI_STEPS := tools ci-signoff synth $(CI_LAYOUT) eqcheck early $(CI_LAYOUT_CHECK)
+CI_STEPS := tools ci-signoff synth $(CI_LAYOUT) equiv early $(CI_LAYOUT_CHECK)
 
 ci-signoff: validate
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/ci/signoff
