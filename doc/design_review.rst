@@ -126,8 +126,8 @@ The next table gives the faults shown and their outcome.
    * - L4
      - minor
      - the south band under the west column is 91 um tall, too small for the configuration and ring that the plan put there, and global routing of the placed design shows 20 edges over by 20 tracks
-     - the configuration and ring are left to the placer, which puts them in the centre; the overflow is to be located at the first global route
-     - global-route congestion of the first routed run (open)
+     - the configuration and ring are left to the placer, which puts them in the centre; after the RTL clean-up the estimate shows one edge over by one track, where the links from lane 1 to lane 2 pass beside the west SRAM column
+     - global-route congestion of the placed run (runs/placement.rst) and of the first routed run (open)
    * - L5
      - minor
      - 204 south pins at an even pitch put clk at 840 um of 1890, not at the centre of the edge

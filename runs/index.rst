@@ -85,6 +85,14 @@ exists.
      - 20 edges by 20
      - none
      - 31,137
+   * - five lanes, reads padded and one-cell reset bypass, c4b4b7a (placement.rst)
+     - dplace
+     - +0.62
+     - 0
+     - -0.69
+     - 1 edge by 1
+     - none
+     - 30,008
 
 The mutation check of the testbench, with its survivors and the reasons
 they are left, is recorded in mutants.rst.

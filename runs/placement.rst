@@ -71,7 +71,16 @@ The figures of the runs are given in the next table.
 The six-lane run placed 33,874 cells at 59% utilization, with no slew,
 capacitance or fanout limit broken, and the lane bands 46 to 49% full.
 The lane count was then set to five (``lanes.rst``), which placed 31,137
-cells at 59.5% with the bands 47 to 50% full. A stage run from the floorplan to the placed DEF takes about
+cells at 59.5% with the bands 47 to 50% full. After the RTL clean-up at
+c4b4b7a the same flow placed 30,008 cells at 59.2%, with +0.62 ns of
+setup slack and one gcell edge over by one track, at (684, 742) um, where
+the links from lane 1 to lane 2 pass beside the west SRAM column:
+
+.. code-block:: text
+
+   violation type: Horizontal congestion
+   comment: capacity:20 usage:21 congestion:1
+   bbox = (684.0000, 741.6000) - (691.2000, 748.8000) on Layer - A stage run from the floorplan to the placed DEF takes about
 17 s on four threads (floorplan 1.3 s, grid 0.75 s, scan swap 0.75 s, global
 placement 6.6 s, stitching 1.6 s, detailed placement with repair and the
 congestion route 6.2 s).
