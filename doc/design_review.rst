@@ -58,7 +58,7 @@ that covers it. Bench runs are named by their ``+test`` argument.
    * - R8
      - minor
      - -e overflowed at e = -8192
-     - e saturates to plus or minus 8191; the slicer later turned out to bound |e| to 5120, so the case cannot arise and the error needs no clip
+     - e saturates to plus or minus 8191; the slicer later turned out to bound the error to plus or minus 5120, so the case cannot arise and the error needs no clip
      - bench ``adapt`` (full-scale samples reach e = 5120 at CAP-16, large exponents)
    * - R9
      - minor

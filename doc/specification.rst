@@ -139,7 +139,7 @@ multiples of 2048 and a value on a threshold decides upward. The error is
 
     e = d x 1024 - y
 
-The slicer keeps |e| within 1024 for CAP-64 and 5120 for CAP-16 (y at full
+The slicer keeps e within plus or minus 1024 for CAP-64 and 5120 for CAP-16 (y at full
 scale against the outer level 3), so e fits 14 bits without saturation
 and its negation for the echo canceller always fits too.
 

@@ -80,7 +80,9 @@ the links from lane 1 to lane 2 pass beside the west SRAM column:
 
    violation type: Horizontal congestion
    comment: capacity:20 usage:21 congestion:1
-   bbox = (684.0000, 741.6000) - (691.2000, 748.8000) on Layer - A stage run from the floorplan to the placed DEF takes about
+   bbox = (684.0000, 741.6000) - (691.2000, 748.8000) on Layer -
+
+A stage run from the floorplan to the placed DEF takes about
 17 s on four threads (floorplan 1.3 s, grid 0.75 s, scan swap 0.75 s, global
 placement 6.6 s, stitching 1.6 s, detailed placement with repair and the
 congestion route 6.2 s).
