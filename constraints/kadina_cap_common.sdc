@@ -70,13 +70,12 @@ set_input_delay  {*}$ring_edge -min 0.0  [get_ports {scan_in[7]}]
 set_output_delay {*}$ring_edge -max 18.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$ring_edge -min 0.0  [get_ports {scan_out[7]}]
 
-# Test pins reach both domains. Both delays are added, so that reading the
-# file again after the tree keeps each clock's delay.
+# Test pins are static in both modes, so only the layout flow, which leaves
+# them free, times them. They count from clk alone, because a ring_clk delay
+# of 18 ns would meet the 7.518 ns crossing bound on every core flop.
 set test_inputs [get_ports {scan_en scan_mode}]
-set_input_delay  {*}$core_edge -max 3.75 $test_inputs -add_delay
-set_input_delay  {*}$core_edge -min 0.0  $test_inputs -add_delay
-set_input_delay  {*}$ring_edge -max 18.0 $test_inputs -add_delay
-set_input_delay  {*}$ring_edge -min 0.0  $test_inputs -add_delay
+set_input_delay  {*}$core_edge -max 3.75 $test_inputs
+set_input_delay  {*}$core_edge -min 0.0  $test_inputs
 
 # ----------------------------------------------------------------------------
 # Asynchronous resets
