@@ -81,6 +81,48 @@ proc load_stage {odb} {
   set_thread_count $thread_count
 }
 
+# Slow and fast corners together, for the repairs after the clock tree
+proc load_stage_corners {odb} {
+  global lef_files lib_files fast_lib_files sdc_func rc_script thread_count
+  foreach lef $lef_files {
+    read_lef $lef
+  }
+  define_corners slow fast
+  foreach lib $lib_files {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $fast_lib_files {
+    read_liberty -corner fast $lib
+  }
+  read_db $odb
+  set ::clock_tree_built 1
+  read_sdc_checked $sdc_func
+  source $rc_script
+  set_thread_count $thread_count
+}
+
+# Stage hooks: tool-specific steps live in tools/hooks and are optional
+proc stage_hook {name} {
+  set path tools/hooks/$name.tcl
+  if {[file exists $path]} {
+    uplevel #0 [list source $path]
+  }
+}
+
+# Worst slack of each corner and check, appended to a stage report
+proc report_corners {path} {
+  foreach corner {slow fast} {
+    foreach {check delay} {setup max hold min} {
+      set channel [open $path a]
+      puts $channel "$corner $check"
+      close $channel
+      report_checks -path_delay $delay -corner $corner -format slack_only -digits 3 >> $path
+    }
+  }
+  report_tns -max -digits 3 >> $path
+  report_tns -min -digits 3 >> $path
+}
+
 # ============================================================================
 # SRAMs by lane
 # ============================================================================
@@ -195,6 +237,24 @@ proc lane_members {block prefixes} {
 }
 
 # Buffers, tie cells and rebuilt gates that repair adds join no group.
+# The bands end with placement. Later repairs add buffers beside the SRAM
+# pins and inside the bands, which the legalizer refuses to cells outside
+# a band's group.
+proc release_bands {block} {
+  set released 0
+  foreach group [$block getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+      incr released
+    }
+    odb::dbGroup_destroy $group
+  }
+  foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+  }
+  puts "Lane bands released $released cells"
+}
+
 # Legalization would push one that lies in a lane band, or over an SRAM or
 # its halo, out to the nearest free row, which can be hundreds of microns
 # from its loads. Such a cell joins the group of most of the grouped cells

@@ -133,7 +133,8 @@ cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 # ============================================================================
 
 # Each lane's cells are held to the band under its SRAM, reaching toward the
-# centre. The placer keeps all other cells out of the bands as well.
+# centre. Other cells may enter a band, so that buffers added by repair stay
+# beside the SRAM pins they drive.
 set prefixes {}
 dict for {lane entry} $lane_bands {
   lappend prefixes [lane_prefix [lindex $entry 0]]
@@ -143,7 +144,7 @@ set owner [lane_members $block $prefixes]
 dict for {lane entry} $lane_bands {
   lassign $entry name side tier x y band
   set region [odb::dbRegion_create $block lane_band_$lane]
-  $region setRegionType EXCLUSIVE
+  $region setRegionType INCLUSIVE
   lassign $band x1 y1 x2 y2
   odb::dbBox_create $region \
     [microns_to_dbu $x1 $dbu] [microns_to_dbu $y1 $dbu] \

@@ -1,5 +1,5 @@
 # ============================================================================
-# picture.tcl  Picture of the placed design
+# picture.tcl  Picture of the routed design
 # ============================================================================
 
 source flow/settings.tcl
@@ -7,10 +7,12 @@ source flow/settings.tcl
 foreach lef $lef_files {
   read_lef $lef
 }
-read_def $results/placed.def
+read_def [expr {[info exists ::env(PICTURE_DEF)] ? $::env(PICTURE_DEF) : "$results/final.def"}]
 
-set picture [expr {[info exists ::env(PICTURE)] ? $::env(PICTURE) : "$results/reports/placed.png"}]
-save_image -width 1000 \
+# Supply straps and fill are left out, so that cells, SRAMs and signal
+# wiring show.
+set picture [expr {[info exists ::env(PICTURE)] ? $::env(PICTURE) : "$results/reports/layout.png"}]
+save_image -width 1200 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Misc/Regions true} \

@@ -24,7 +24,11 @@ set lef_files [list \
 set lib_files [list \
   $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $kit/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib]
+set fast_lib_files [list \
+  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $kit/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib]
 set rc_script      $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set rcx_rules      $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -95,3 +99,22 @@ set scan_strip_height   15.12
 # ----------------------------------------------------------------------------
 set place_density       0.62
 set place_seed          1
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+set clock_root_cell     sg13g2_buf_16
+set clock_buffer_cells  {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size  8
+set clock_cluster_span  60.0
+set clock_max_skew      0.15
+set hold_margin         0.1
+set setup_margin        0.05
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set route_adjustments   {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15}
+set route_threads       8
+set antenna_cell        sg13g2_antennanp
+set filler_cells        {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

@@ -13,13 +13,24 @@ PYTHON        ?= python3
 export LAYOUT_DIR SYNTH_NETLIST SDC_FUNC
 
 PLACED_DEF     := $(LAYOUT_DIR)/placed.def
+FINAL_DEF      := $(LAYOUT_DIR)/final.def
+FINAL_GDS      := $(LAYOUT_DIR)/final.gds
 LAYOUT_NETLIST := $(LAYOUT_DIR)/placed.v
+FINAL_NETLIST  := $(LAYOUT_DIR)/final.v
 CI_LAYOUT       := place
 CI_LAYOUT_CHECK := check-layout check-layout-faults
 
 STAMPS  := $(LAYOUT_DIR)/stamps
 LOGS    := $(LAYOUT_DIR)/logs
-PICTURE := runs/kadina_cap_placed.png
+PICTURE := runs/kadina_cap_layout.png
+
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+STDCELL_GDS    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+SRAM_GDS       := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(SRAM).gds
+GDS_MAP        := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+GDS_LEFS       := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
+                  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+                  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(SRAM).lef
 
 LAYOUT_COMMON := flow/settings.tcl flow/common.tcl $(SDC_FUNC) $(SDC_COMMON)
 
@@ -47,7 +58,12 @@ SCAN_INPUTS      := flow/scan_insert.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/2_pdn.od
 GPLACE_INPUTS    := flow/global_place.tcl flow/checks.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/3_scan.odb
 STITCH_INPUTS    := flow/scan_stitch.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/4_gplace.odb
 DPLACE_INPUTS    := flow/detail_place.tcl flow/checks.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/5_stitch.odb
-PICTURE_INPUTS   := flow/picture.tcl flow/settings.tcl $(PLACED_DEF)
+CTS_INPUTS       := flow/cts.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/6_dplace.odb
+GROUTE_INPUTS    := flow/global_route.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/7_cts.odb
+DROUTE_INPUTS    := flow/detail_route.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/8_groute.odb
+FINISH_INPUTS    := flow/finish.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/9_droute.odb
+GDS_INPUTS       := flow/stream_gds.py $(LAYOUT_DIR)/final.def
+PICTURE_INPUTS   := flow/picture.tcl flow/settings.tcl $(FINAL_DEF)
 
 $(STAMPS)/floorplan.sha256: $(FLOORPLAN_INPUTS) layout-force
 	$(call layout_stamp,$(FLOORPLAN_INPUTS))
@@ -61,6 +77,16 @@ $(STAMPS)/stitch.sha256: $(STITCH_INPUTS) layout-force
 	$(call layout_stamp,$(STITCH_INPUTS))
 $(STAMPS)/dplace.sha256: $(DPLACE_INPUTS) layout-force
 	$(call layout_stamp,$(DPLACE_INPUTS))
+$(STAMPS)/cts.sha256: $(CTS_INPUTS) layout-force
+	$(call layout_stamp,$(CTS_INPUTS))
+$(STAMPS)/groute.sha256: $(GROUTE_INPUTS) layout-force
+	$(call layout_stamp,$(GROUTE_INPUTS))
+$(STAMPS)/droute.sha256: $(DROUTE_INPUTS) layout-force
+	$(call layout_stamp,$(DROUTE_INPUTS))
+$(STAMPS)/finish.sha256: $(FINISH_INPUTS) layout-force
+	$(call layout_stamp,$(FINISH_INPUTS))
+$(STAMPS)/gds.sha256: $(GDS_INPUTS) layout-force
+	$(call layout_stamp,$(GDS_INPUTS))
 $(STAMPS)/picture.sha256: $(PICTURE_INPUTS) layout-force
 	$(call layout_stamp,$(PICTURE_INPUTS))
 
@@ -86,10 +112,34 @@ $(LAYOUT_DIR)/6_dplace.odb $(PLACED_DEF) $(LAYOUT_NETLIST) &: $(STAMPS)/dplace.s
 	$(call layout_run,flow/detail_place.tcl,dplace)
 	@cat $(LAYOUT_DIR)/reports/dplace.rpt
 
+$(LAYOUT_DIR)/7_cts.odb $(LAYOUT_DIR)/7_cts.def &: $(STAMPS)/cts.sha256
+	$(call layout_run,flow/cts.tcl,cts)
+	@cat $(LAYOUT_DIR)/reports/cts.rpt
+
+$(LAYOUT_DIR)/8_groute.odb: $(STAMPS)/groute.sha256
+	$(call layout_run,flow/global_route.tcl,groute)
+	@cat $(LAYOUT_DIR)/reports/groute.rpt
+
+$(LAYOUT_DIR)/9_droute.odb: $(STAMPS)/droute.sha256
+	$(call layout_run,flow/detail_route.tcl,droute)
+	@grep -c "violation type" $(LAYOUT_DIR)/reports/droute_drc.rpt 2>/dev/null || true
+
+FINAL_VIEWS := $(LAYOUT_DIR)/final.odb $(FINAL_DEF) $(FINAL_NETLIST) $(LAYOUT_DIR)/final.sdc $(LAYOUT_DIR)/final.spef
+$(FINAL_VIEWS) &: $(STAMPS)/finish.sha256
+	$(call layout_run,flow/finish.tcl,finish)
+
+# The GDS is merged by the open tool from the routed DEF and the kit's cells.
+$(FINAL_GDS): $(STAMPS)/gds.sha256
+	@mkdir -p $(LOGS)
+	$(KLAYOUT_PYTHON) flow/stream_gds.py $(FINAL_DEF) $@ --top $(TOP) --map $(GDS_MAP) \
+	  $(addprefix --lef ,$(GDS_LEFS)) --cells $(STDCELL_GDS) --cells $(SRAM_GDS) \
+	  > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
+	@tail -1 $(LOGS)/gds.log
+
 # The picture is drawn by the open tool from the DEF.
 $(PICTURE): $(STAMPS)/picture.sha256
 	@mkdir -p $(@D) $(LOGS)
-	QT_QPA_PLATFORM=offscreen PICTURE=$@ $(OPENROAD) -no_splash -exit flow/picture.tcl \
+	QT_QPA_PLATFORM=offscreen PICTURE=$@ PICTURE_DEF=$(FINAL_DEF) $(OPENROAD) -no_splash -exit flow/picture.tcl \
 	  > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
@@ -99,6 +149,12 @@ gplace:    $(LAYOUT_DIR)/4_gplace.odb
 stitch:    $(LAYOUT_DIR)/5_stitch.odb
 dplace:    $(LAYOUT_DIR)/6_dplace.odb
 place:     dplace
+cts:       $(LAYOUT_DIR)/7_cts.odb
+groute:    $(LAYOUT_DIR)/8_groute.odb
+droute:    $(LAYOUT_DIR)/9_droute.odb
+finish:    $(FINAL_DEF)
+gds:       $(FINAL_GDS)
+layout:    gds
 picture:   $(PICTURE)
 
 # ----------------------------------------------------------------------------
@@ -118,5 +174,5 @@ check-layout-faults: $(PLACED_DEF) $(FLOORPLAN_DEF) $(LAYOUT_DIR)/4_gplace.odb
 	$(PNR) tests/cases/layout/placement_faults.tcl > $(LOGS)/placement_faults.log 2>&1; \
 	  status=$$?; grep "^PASS\|^FAIL\|passed,.*failed" $(LOGS)/placement_faults.log; exit $$status
 
-.PHONY: floorplan pdn scan gplace stitch dplace place picture check-layout check-layout-faults layout-force
+.PHONY: floorplan pdn scan gplace stitch dplace place cts groute droute finish gds layout picture check-layout check-layout-faults layout-force
 layout-force:

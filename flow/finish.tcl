@@ -1,0 +1,44 @@
+# ============================================================================
+# finish.tcl  Extraction, final views and timing
+# ============================================================================
+
+source flow/settings.tcl
+source flow/common.tcl
+
+load_stage_corners $results/9_droute.odb
+
+set block [ord::get_db_block]
+
+# ============================================================================
+# Final views
+# ============================================================================
+
+# The DEF and database are written before extraction, which drops the
+# router's patches.
+write_db      $results/final.odb
+write_def     $results/final.def
+write_verilog $results/final.v
+write_sdc     $results/final.sdc
+
+# ============================================================================
+# Extraction and timing
+# ============================================================================
+
+# The SPEF is read back, so that both corners time on the same extracted
+# wires after the constraints are read again.
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $results/final.spef
+
+set ::test_pins_free 0
+read_sdc_checked $sdc_func
+read_spef $results/final.spef
+set summary $results/reports/final.rpt
+file delete $summary
+report_corners $summary
+report_clock_skew -digits 3 >> $summary
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $summary
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew capacitance fanout} -digits 3 > $results/reports/final_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 \
+  -digits 3 > $results/reports/final_hold.rpt
+puts [read_file $summary]
