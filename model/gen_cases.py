@@ -32,7 +32,7 @@ EXPECT_POLL = 1 << 14
 EXPECT_LANES = 1 << 13
 
 RUNS = ("workload", "throughput", "core_reset", "ring_reset", "adapt", "feedback", "symbols",
-        "txcoef", "backpressure", "one_line", "registers")
+        "txcoef", "backpressure", "one_line", "registers", "review")
 
 
 # ============================================================================
@@ -495,11 +495,50 @@ def build_registers(rng, lanes=6):
     return run
 
 
+def build_review(rng):
+    run = Scenario("review")
+    aligned = 24
+    restarts = 8
+    between = 5
+    stop = 8
+
+    # six lines paced in step; line 0 then makes two passes while decisions
+    # are held back, the second with no symbol, and ends there
+    for line in range(LINES):
+        cap64 = line in (0, 2, 3)
+        exp = exp_word(9, 9, 9, 10) if cap64 else exp_word(7, 7, 7, 8)
+        if line == 0:
+            keywords = dict(underruns=(aligned + 1,))
+            passes = aligned + 2
+        else:
+            keywords = {}
+            passes = aligned + 66
+        run.add(realistic(rng, line, passes, cap64, exp, default_channel(rng, cap64), **keywords))
+
+    # line 2 disabled and enabled again several times; every session starts
+    # from the start pass, and the bench cuts each one at the next restart
+    first = len(run.sessions)
+    for restart in range(restarts):
+        passes = stop + 1 if restart == restarts - 1 else between + 8
+        run.add(realistic(rng, 2, passes, True, exp_word(9, 9, 9, 10), default_channel(rng, True)))
+
+    run.parameters[0] = aligned     # passes of line 0 before its stall
+    run.parameters[1] = first       # session of the first restart
+    run.parameters[2] = restarts
+    run.parameters[3] = between     # passes between restarts
+    run.parameters[4] = stop        # pass of the last session whose samples stop half way
+    run.parameters[5] = symbol_from_codes(2, -3)    # line 0's two symbols after the stall
+    run.parameters[6] = symbol_from_codes(-1, 1)
+    run.parameters[7] = 133         # sample period in cycles
+    run.required = CORE_VARIANTS
+    return run
+
+
 BUILDERS = {
     "workload": build_workload, "throughput": build_throughput, "core_reset": build_core_reset,
     "ring_reset": build_ring_reset, "adapt": build_adapt, "feedback": build_feedback,
     "symbols": build_symbols, "txcoef": build_txcoef, "backpressure": build_backpressure,
-    "one_line": build_one_line, "registers": build_registers,
+    "one_line": build_one_line, "registers": build_registers, "review": build_review,
 }
 
 SEEDS = {name: 0x5EED + index * 101 for index, name in enumerate(RUNS)}
@@ -875,10 +914,13 @@ def main():
     variants = build_variants()
     summary = []
     evidence = []
+    review = None
     failed = False
     for name in RUNS:
         rng = random.Random(SEEDS[name])
         run = BUILDERS[name](rng)
+        if name == "review":
+            review = run
         words, results = encode(run, arguments.lanes)
         write_hex(out / ("%s.hex" % name), words, name)
         detected, gaps = ([], []) if arguments.quick else strength(run, results, variants)
@@ -899,10 +941,22 @@ def main():
     if failed:
         raise SystemExit("the vectors are too weak")
     if not arguments.quick:
-        write_readme(out, summary, variants, evidence)
+        write_readme(out, summary, variants, evidence, review)
 
 
-def write_readme(out, summary, variants, evidence):
+REVIEW_PARAMETERS = (
+    "passes of line 0 before its stall",
+    "session of the first restart of line 2",
+    "restarts of line 2",
+    "passes of line 2 between restarts",
+    "pass of the last session of line 2 whose samples stop half way",
+    "first symbol of line 0 after the stall",
+    "second symbol of line 0 after the stall",
+    "receive sample period in cycles",
+)
+
+
+def write_readme(out, summary, variants, evidence, review):
     names = sorted(variants)
     lines = [
         "=================",
@@ -965,6 +1019,48 @@ def write_readme(out, summary, variants, evidence):
     for line, delay, with_pair, without, reference in evidence:
         lines += ["   * - %d" % line, "     - %d" % delay, "     - %d of %d" % (with_pair, reference),
                   "     - %d of %d" % (without, reference)]
+    lines += [
+        "",
+        "3. Review run",
+        "=============",
+        "",
+        "The ``review`` run starts six sessions together and holds eight more of",
+        "line 2. The six lines get each receive sample in the same cycle until line",
+        "0 has made its passes before the stall. Line 0 then makes two passes while",
+        "the bench holds dec_ready low, the second without a symbol, and its session",
+        "ends there. The two symbols that the bench sends for line 0 after the stall",
+        "are never taken, and the second sets the line's sym_drop flag, which the",
+        "bench adds to the flags of the session.",
+        "",
+        "Line 2 is then disabled and enabled again by two ring writes in a row,",
+        "once for each later session of the line, and every such session starts",
+        "from a start pass in the model. The bench checks a session of line 2 only",
+        "as far as it ran before the next restart. The samples of the last session",
+        "stop after the first sample of one pass, so that pass never runs.",
+        "",
+        "The run parameters are listed in the next table, by their word in the",
+        "file.",
+        "",
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+        "   * - word",
+        "     - parameter",
+        "     - value",
+    ]
+    for index, (meaning, value) in enumerate(zip(REVIEW_PARAMETERS, review.parameters)):
+        shown = "0x%02x" % value if "symbol" in meaning else "%d" % value
+        lines += ["   * - %d" % (8 + index), "     - %s" % meaning, "     - %s" % shown]
+    lines += [
+        "",
+        "4. Fault scripts",
+        "================",
+        "",
+        "``reset_x_fault.sed`` removes the reset of the transmit shaper's sym_ready",
+        "flop. ``make reset-x-fault`` applies it to a copy of the RTL under",
+        "``build/bench/`` and passes only if the reset bench (``tb/reset_x_tb.sv``)",
+        "then finds an unknown control output.",
+    ]
     (out / "README.rst").write_text("\n".join(lines) + "\n")
 
 
