@@ -37,7 +37,8 @@
       "+test=txcoef",
       "+test=backpressure",
       "+test=one_line",
-      "+test=registers"
+      "+test=registers",
+      "+test=review"
     ]
   },
   "spec": "doc/specification.rst",

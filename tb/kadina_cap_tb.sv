@@ -55,6 +55,16 @@ module kadina_cap_tb;
 
   localparam real DRIVE_NS = 1.0;
 
+  // Restart timing. The disable frame starts RESTART_LEAD cycles before the
+  // next decision of the line is due, plus an offset. The write lands about
+  // ten cycles after the status byte, and a pass's decision leaves 45 cycles
+  // after its grant, so a decision 20 to 50 cycles after the status byte
+  // means that the write landed in that pass.
+  localparam int RESTART_LEAD        = 100;
+  localparam int RESTART_OFFSETS [8] = '{0, 12, 20, 28, 36, 44, 52, 64};
+  localparam int IN_FLIGHT_FROM      = 20;
+  localparam int IN_FLIGHT_TO        = 50;
+
   // ==========================================================================
   // Clocks, resets and ports
   // ==========================================================================
@@ -202,6 +212,7 @@ module kadina_cap_tb;
   int     manual_rx   [LINES];
   logic [15:0] extra_flags [LINES];
   longint rx_time      [LINES][RX_RECORD];
+  longint decided_at   [LINES][RX_RECORD];
   longint symbol_start [LINES];
 
   // symbol queue towards the port, and the staging area of burst mode
@@ -406,6 +417,7 @@ module kadina_cap_tb;
       fail($sformatf("line %0d session %0d pass %0d: decision %02h, model %02h", line, session[line], index,
                      data, vec[dec_base[line] + index][5:0]));
     end
+    if (index < RX_RECORD) decided_at[line][index] = cycle;
     decisions_checked++;
     dec_seen[line]++;
   endfunction
@@ -765,6 +777,12 @@ module kadina_cap_tb;
     ring_write(EXP + line, 16'(header(index, 3)));
     ring_write(CTRL + line, 16'(header(index, 2) | 1));
     wait_in_service(line);
+    session_begin(index);
+  endtask
+
+  task automatic session_begin(input int index);
+    int line;
+    line = header(index, 0);
     @(negedge clk);
     session[line]     = index;
     passes[line]      = header(index, 1);
@@ -1879,6 +1897,184 @@ module kadina_cap_tb;
   endtask
 
   // ==========================================================================
+  // Run: review
+  // ==========================================================================
+
+  // Six lines get every receive sample in the same cycle. Six passes take
+  // longer than a sample period, so the lines granted last start their pass
+  // after their next sample has arrived. A pass counts as such when its
+  // decision leaves more than W + LANES + 12 cycles after that sample, since
+  // a pass decides within W + LANES + 10 cycles of its grant.
+  task automatic review_aligned(input int count, input int sample_period);
+    int aligned;
+    int late;
+    @(negedge clk);
+    for (int line = 0; line < LINES; line++) begin
+      period[line]    = sample_period;
+      next_time[line] = cycle + 20;
+      mode[line]      = MODE_PACED;
+    end
+    paced_long = 1;
+    wait_decisions(0, count);
+    aligned = 0;
+    for (int index = 0; index < 2 * count; index++) begin
+      bit same;
+      same = 1'b1;
+      for (int line = 1; line < LINES; line++) if (rx_time[line][index] != rx_time[0][index]) same = 1'b0;
+      if (same) aligned++;
+    end
+    late = 0;
+    for (int line = 0; line < LINES; line++)
+      for (int pass = 0; pass < count - 1 && pass < dec_seen[line]; pass++)
+        if (decided_at[line][pass] - rx_time[line][2 * pass + 2] > slots + lanes + 12) late++;
+    $display("%0d of %0d samples reached all six lines in one cycle; %0d passes started after the next sample",
+             aligned, 2 * count, late);
+    if (aligned != 2 * count) fail("the receive samples of the six lines were not aligned");
+    if (late < count / 2) fail($sformatf("only %0d passes started after the next receive sample", late));
+  endtask
+
+  // Line 0 has just decided pass `pass` - 1. The framer holds dec_ready low
+  // while line 0 makes two more passes, the second without a symbol, then
+  // takes the decisions and sends two line 0 symbols back to back, then one
+  // each for lines 6 and 7, and only then the other lines' next symbols.
+  task automatic review_stalled_line(input int pass, input logic [5:0] first, input logic [5:0] second);
+    @(negedge clk);
+    ready_mode = 1;
+    while (rx_sent[0] < 2 * (pass + 2)) @(posedge clk);
+    wait_cycles(300);
+    @(negedge clk);
+    burst_mode = 1;
+    next_burst = cycle + 1_000_000;
+    ready_mode = 0;
+    wait_decisions(0, pass + 2);
+    @(negedge clk);
+    burst_mode = 0;
+    queue_symbol(0, first);
+    queue_symbol(0, second);
+    queue_symbol(6, 6'h2C);
+    queue_symbol(7, 6'h13);
+    release_burst();
+
+    // the second symbol ahead is dropped with the flag
+    extra_flags[0] = FLAG_SYM_DROP;
+    session_finish(0);
+
+    // and one for line 0 out of service
+    queue_symbol(0, first);
+    wait_cycles(40);
+    expect_register(STAT + 0, FLAG_SYM_DROP);
+    ring_write(STAT + 0, FLAGS);
+  endtask
+
+  // Line 2 is disabled and enabled again by two writes as close as the ring
+  // allows. The disable is aimed `offset` cycles into the pass that follows
+  // the line's next decision; its symbol is the last one sent.
+  task automatic review_restart(input int index, input int offset, input int sample_period,
+                                output bit in_flight);
+    int         line;
+    int         answered;
+    int         cut;
+    bit         got;
+    longint     previous;
+    longint     status_at;
+    logic [7:0] bytes [16];
+    line = header(index, 0);
+    wait_decisions(line, dec_seen[line] + 1);
+    previous = cycle;
+    @(negedge clk);
+    passes[line] = sym_pushed[line];
+    cut = passes[line];
+    for (int position = 0; position < 16; position++) bytes[position] = 8'h00;
+    bytes[0] = OP_WRITE;
+    bytes[1] = 8'(CTRL + line);
+
+    ring_acquire();
+    while (cycle < previous + 2 * sample_period - RESTART_LEAD + offset) @(posedge clk);
+    answered = answers;
+    ring_send(bytes, 5);
+    status_at = cycle;
+    ring_wait_answer(answered, 200, got);
+    if (!got || answer_bytes[4] !== STATUS_DONE) fail("the disable of the restart was not answered done");
+    mode[line] = MODE_HOLD;
+    bytes[3] = 8'(header(index, 2) | 1);
+    answered = answers;
+    ring_send(bytes, 5);
+    ring_wait_answer(answered, 200, got);
+    if (!got || answer_bytes[4] !== STATUS_DONE) fail("the enable of the restart was not answered done");
+    ring_release();
+    frames_checked += 2;
+    transfers += 2;
+
+    if (dec_seen[line] == cut) begin
+      longint after;
+      after     = decided_at[line][cut - 1] - status_at;
+      in_flight = after >= IN_FLIGHT_FROM && after <= IN_FLIGHT_TO;
+      $display("restart into session %0d: session %0d ran all %0d passes, the last decided %0d cycles after the disable%0s",
+               index, session[line], cut, after, in_flight ? ", which landed in that pass" : "");
+    end else begin
+      in_flight = 1'b0;
+      $display("restart into session %0d: session %0d ran %0d of %0d passes before the disable", index, session[line],
+               dec_seen[line], cut);
+    end
+    wait_in_service(line);
+    session_begin(index);
+    set_paced(line, sample_period, 10);
+  endtask
+
+  // Line 2's samples stop half way through a pass, so no pass of the line
+  // runs when the disable lands. The line must still leave service, after
+  // which a transmit coefficient write is taken.
+  task automatic review_last_disable(input int index, input int stop);
+    int line;
+    line = header(index, 0);
+    @(negedge clk);
+    rx_limit[line] = 2 * stop;
+    wait_decisions(line, stop);
+    while (tx_seen[line] < 4 * stop) @(posedge clk);
+    wait_cycles(300);
+    ring_write(CTRL + line, 16'h0000);
+    poll_register(STAT + line, 16'h0000, 16'h0003);
+    expect_register(STAT + line, 16'(header(index, 11)));
+    ring_write(STAT + line, FLAGS);
+    drop_session(line);
+    for (int other = 0; other < LINES; other++) expect_register(STAT + other, 16'h0000);
+    ring_write(TXI + 5, 16'h1234);
+    expect_register(TXI + 5, 16'h1234);
+    ring_write(TXI + 5, coefficient(0, 5));
+  endtask
+
+  task automatic run_review();
+    int aligned;
+    int first;
+    int restarts;
+    int between;
+    int sample_period;
+    int landed;
+    bit in_flight;
+    aligned       = word(8);
+    first         = word(9);
+    restarts      = word(10);
+    between       = word(11);
+    sample_period = word(15);
+    load_coefficients(0);
+    for (int index = 0; index < LINES; index++) session_start(index);
+
+    review_aligned(aligned, sample_period);
+    review_stalled_line(aligned, 6'(word(13)), 6'(word(14)));
+
+    landed = 0;
+    for (int restart = 0; restart < restarts; restart++) begin
+      wait_decisions(2, dec_seen[2] + between);
+      review_restart(first + restart, RESTART_OFFSETS[restart % $size(RESTART_OFFSETS)], sample_period, in_flight);
+      if (in_flight) landed++;
+    end
+    $display("%0d of %0d restarts landed while a pass of line 2 ran", landed, restarts);
+    if (landed < 2) fail("fewer than two restarts landed while a pass of line 2 ran");
+    for (int line = 1; line < LINES; line++) if (line != 2) session_finish(line);
+    review_last_disable(first + restarts - 1, word(12));
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -1906,6 +2102,7 @@ module kadina_cap_tb;
       "backpressure": run_backpressure();
       "one_line":     run_one_line();
       "registers":    run_registers();
+      "review":       run_review();
       default:        fail($sformatf("unknown run %s", test));
     endcase
     wait_cycles(200);
