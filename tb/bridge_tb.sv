@@ -499,11 +499,12 @@ module bridge_tb;
     ring_read(INFO, value);
     if (value !== 16'(LANES)) fail($sformatf("INFO reads %04h", value));
 
-    // ring reset alone after an odd number of writes
+    // ring reset alone after an odd number of writes, held for under one
+    // to three ring_clk cycles
     index = 0;
     for (int order = 0; order < 4; order++) begin
       for (int phase = 0; phase < 5; phase++) begin
-        ring_reset_trial(index, order[0], order[1], 0.5 + 1.5 * phase, 2 + (index % 4));
+        ring_reset_trial(index, order[0], order[1], 0.5 + 1.5 * phase, index % 4);
         index++;
       end
     end
