@@ -2,14 +2,14 @@
 # checks.mk  Unit, reset and latency benches outside sign-off
 # ============================================================================
 
-BENCH_DIR  := build/bench
-BENCH_RUN   = $(SIM) --threads $(THREADS) --seed 1 +period_ns=$(PERIOD_NS)
-FAULT_DIR  := $(BENCH_DIR)/reset_x_fault
-FAULT_SED  := tests/cases/reset_x_fault.sed
+BENCH_DIR       := build/bench
+BENCH_RUN        = $(SIM) --threads $(THREADS) --seed 1 +period_ns=$(PERIOD_NS)
+RESET_FAULT_DIR := $(BENCH_DIR)/reset_x_fault
+RESET_FAULT_SED := tests/cases/reset_x_fault.sed
 
 # A bench passes when its last line is BENCH PASS.
-passed = tail -1 $(1) | grep -qx "BENCH PASS"
-failed = tail -1 $(1) | grep -q "^BENCH FAIL"
+bench_passed = tail -1 $(1) | grep -qx "BENCH PASS"
+bench_failed = tail -1 $(1) | grep -q "^BENCH FAIL"
 
 .PHONY: bridge bridge-fault reset-x reset-x-fault latency latency-fault
 
@@ -20,7 +20,7 @@ bridge: $(RTL) tb/bridge_tb.sv
 	@mkdir -p $(BENCH_DIR)
 	$(BENCH_RUN) -f $(SIM_FILES) tb/bridge_tb.sv --top bridge_tb > $(BENCH_DIR)/bridge.log 2>&1; \
 	  grep -m 10 "BENCH ERROR" $(BENCH_DIR)/bridge.log; tail -2 $(BENCH_DIR)/bridge.log; \
-	  $(call passed,$(BENCH_DIR)/bridge.log)
+	  $(call bench_passed,$(BENCH_DIR)/bridge.log)
 
 # Each side blind to the other's reset must fail.
 bridge-fault: $(RTL) tb/bridge_tb.sv
@@ -29,7 +29,7 @@ bridge-fault: $(RTL) tb/bridge_tb.sv
 	  $(BENCH_RUN) -f $(SIM_FILES) tb/bridge_tb.sv --top bridge_tb +blind=$$side \
 	    > $(BENCH_DIR)/bridge_blind_$$side.log 2>&1; \
 	  grep -m 2 "BENCH ERROR" $(BENCH_DIR)/bridge_blind_$$side.log; \
-	  $(call failed,$(BENCH_DIR)/bridge_blind_$$side.log) \
+	  $(call bench_failed,$(BENCH_DIR)/bridge_blind_$$side.log) \
 	    || { echo "bridge-fault: a node blind to the $$side reset passed"; exit 1; }; \
 	done
 	@echo "bridge-fault: both blind bridges fail, as they must"
@@ -41,23 +41,23 @@ reset-x: $(RTL) tb/reset_x_tb.sv
 	@mkdir -p $(BENCH_DIR)
 	$(BENCH_RUN) -f $(SIM_FILES) tb/reset_x_tb.sv --top reset_x_tb > $(BENCH_DIR)/reset_x.log 2>&1; \
 	  grep -m 10 "BENCH ERROR" $(BENCH_DIR)/reset_x.log; tail -2 $(BENCH_DIR)/reset_x.log; \
-	  $(call passed,$(BENCH_DIR)/reset_x.log)
+	  $(call bench_passed,$(BENCH_DIR)/reset_x.log)
 
 # The same bench on a copy of the RTL that the fault script changes in
 # exactly one line. It passes only if the bench sees an unknown output.
-reset-x-fault: $(RTL) tb/reset_x_tb.sv $(FAULT_SED)
-	@rm -rf $(FAULT_DIR)
-	@mkdir -p $(FAULT_DIR)/rtl
-	@for file in $(RTL); do sed -f $(FAULT_SED) $$file > $(FAULT_DIR)/$$file; done
-	@changed=$$(for file in $(RTL); do diff $$file $(FAULT_DIR)/$$file; done | grep -c "^>"); \
+reset-x-fault: $(RTL) tb/reset_x_tb.sv $(RESET_FAULT_SED)
+	@rm -rf $(RESET_FAULT_DIR)
+	@mkdir -p $(RESET_FAULT_DIR)/rtl
+	@for file in $(RTL); do sed -f $(RESET_FAULT_SED) $$file > $(RESET_FAULT_DIR)/$$file; done
+	@changed=$$(for file in $(RTL); do diff $$file $(RESET_FAULT_DIR)/$$file; done | grep -c "^>"); \
 	  test "$$changed" -eq 1 || { echo "reset-x-fault: the fault script changed $$changed lines, not one"; exit 1; }
-	@sed 's|^rtl/|$(FAULT_DIR)/rtl/|' $(SIM_FILES) > $(FAULT_DIR)/files.f
-	@test $$(grep -c "^$(FAULT_DIR)/rtl/" $(FAULT_DIR)/files.f) -eq $(words $(RTL)) \
+	@sed 's|^rtl/|$(RESET_FAULT_DIR)/rtl/|' $(SIM_FILES) > $(RESET_FAULT_DIR)/files.f
+	@test $$(grep -c "^$(RESET_FAULT_DIR)/rtl/" $(RESET_FAULT_DIR)/files.f) -eq $(words $(RTL)) \
 	  || { echo "reset-x-fault: the file list does not name every faulty copy"; exit 1; }
-	$(BENCH_RUN) -f $(FAULT_DIR)/files.f tb/reset_x_tb.sv --top reset_x_tb > $(FAULT_DIR)/reset_x.log 2>&1; \
-	  grep -m 2 "BENCH ERROR" $(FAULT_DIR)/reset_x.log; tail -2 $(FAULT_DIR)/reset_x.log; \
-	  $(call failed,$(FAULT_DIR)/reset_x.log) \
-	    && grep -q "checked: .*, [1-9][0-9]* unknown after reset" $(FAULT_DIR)/reset_x.log \
+	$(BENCH_RUN) -f $(RESET_FAULT_DIR)/files.f tb/reset_x_tb.sv --top reset_x_tb > $(RESET_FAULT_DIR)/reset_x.log 2>&1; \
+	  grep -m 2 "BENCH ERROR" $(RESET_FAULT_DIR)/reset_x.log; tail -2 $(RESET_FAULT_DIR)/reset_x.log; \
+	  $(call bench_failed,$(RESET_FAULT_DIR)/reset_x.log) \
+	    && grep -q "checked: .*, [1-9][0-9]* unknown after reset" $(RESET_FAULT_DIR)/reset_x.log \
 	    || { echo "reset-x-fault: the bench missed the flop without reset"; exit 1; }
 	@echo "reset-x-fault: the flop without reset is caught, as it must be"
 
@@ -73,7 +73,7 @@ latency: $(RTL) tb/latency_tb.sv $(BENCH_FILES)
 	    > $(BENCH_DIR)/latency_$$run.log 2>&1; \
 	  grep -m 10 "BENCH ERROR" $(BENCH_DIR)/latency_$$run.log; \
 	  grep "^decision latency" $(BENCH_DIR)/latency_$$run.log; \
-	  $(call passed,$(BENCH_DIR)/latency_$$run.log) || { tail -1 $(BENCH_DIR)/latency_$$run.log; exit 1; }; \
+	  $(call bench_passed,$(BENCH_DIR)/latency_$$run.log) || { tail -1 $(BENCH_DIR)/latency_$$run.log; exit 1; }; \
 	done
 
 # A bound of 3 cycles must fail on the same workload.
