@@ -13,6 +13,12 @@ SRAM    := RM_IHPSG13_2P_256x32_c2_bm_bist
 SYNTH   := gatesyn
 PNR     := laypnr -exit -no_init -no_splash -threads $(THREADS)
 SIM     := poppy sim
+
+# Simulator command lines of the own checks; the caller fills in {top} and
+# {seed}. Netlists run with the cells' timing blocks left out.
+SIM_CHECK   := $(SIM) --threads $(THREADS) --top {top} --seed {seed}
+SIM_NETLIST := $(SIM_CHECK) -nospecify
+sim_check    = $(subst {seed},1,$(subst {top},$(1),$(SIM_CHECK)))
 EQCHECK := eqcheck
 
 SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
