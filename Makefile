@@ -29,6 +29,10 @@ all: synth
 # Layout stages, and what the checks take from them
 include tools/tools.mk
 -include flow/stages.mk
+
+# Own checks outside sign-off
+include tb/checks.mk scripts/checks.mk
+-include scripts/power.mk
 PLACED_DEF      ?= $(BUILD)/placed.def
 LAYOUT_NETLIST  ?= $(BUILD)/placed.v
 CI_LAYOUT       ?= place

@@ -22,7 +22,7 @@ DFT_PYTHON       = $(or $(PYTHON),$(error PYTHON is not set, flow/stages.mk sets
 DFT_OPENROAD     = $(or $(OPENROAD),$(error OPENROAD is not set, flow/stages.mk sets it))
 
 SCAN_SHIFT = $(DFT_PYTHON) scripts/scan_shift.py --liberty $(SLOW_LIBS) \
-  --cell-models $(DFT_CELL_MODELS) --models $(DFT_SIM_MODELS) --simulator "$(SIM) --threads $(THREADS)"
+  --cell-models $(DFT_CELL_MODELS) --models $(DFT_SIM_MODELS) --simulator "$(SIM_NETLIST)"
 GATING_SHARE = $(DFT_PYTHON) scripts/gating_share.py --liberty $(SLOW_LIBS)
 CLOCK_TREE = scripts/clock_tree.sh --tool "$(DFT_OPENROAD)" --sdc $(SDC_FUNC) --rc $(DFT_RC_SCRIPT) \
   --threads $(THREADS) --lef $(DFT_LEFS) --lib $(SLOW_LIBS)

@@ -194,7 +194,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--cell-models", required=True, help="the kit's standard-cell Verilog")
     parser.add_argument("--models", nargs="*", default=[], help="primitives and macro models")
-    parser.add_argument("--simulator", required=True, help="simulator command")
+    parser.add_argument("--simulator", required=True, help="simulator command, with {top} and {seed} to fill in")
     parser.add_argument("--build", required=True)
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
@@ -270,11 +270,11 @@ def main():
     delayed_cell_models(arguments.cell_models, models)
     dut_include(netlist, chains, lengths, inversions, os.path.join(arguments.build, "scan_shift_dut.svh"))
     testbench = os.path.join(os.path.dirname(os.path.abspath(__file__)), "scan_shift_tb.sv")
-    command = shlex.split(arguments.simulator) + ["-nospecify", "-I", arguments.build]
+    command = shlex.split(arguments.simulator.format(top="scan_shift_tb", seed=arguments.seed))
+    command += ["-I", arguments.build]
     for model in [models] + arguments.models:
         command += ["-v", model]
-    command += [arguments.netlist, testbench, "--top", "scan_shift_tb", "--seed", str(arguments.seed),
-                f"+seed={arguments.seed}"]
+    command += [arguments.netlist, testbench, f"+seed={arguments.seed}"]
     log_path = os.path.join(arguments.build, "scan_shift.log")
     with open(log_path, "w") as log:
         log.write(" ".join(shlex.quote(word) for word in command) + "\n")

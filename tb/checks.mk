@@ -3,7 +3,7 @@
 # ============================================================================
 
 BENCH_DIR       := build/bench
-BENCH_RUN        = $(SIM) --threads $(THREADS) --seed 1 +period_ns=$(PERIOD_NS)
+bench_run        = $(call sim_check,$(1)) +period_ns=$(PERIOD_NS)
 RESET_FAULT_DIR := $(BENCH_DIR)/reset_x_fault
 RESET_FAULT_SED := tests/cases/reset_x_fault.sed
 
@@ -18,7 +18,7 @@ bench_failed = tail -1 $(1) | grep -q "^BENCH FAIL"
 # ----------------------------------------------------------------------------
 bridge: $(RTL) tb/bridge_tb.sv
 	@mkdir -p $(BENCH_DIR)
-	$(BENCH_RUN) -f $(SIM_FILES) tb/bridge_tb.sv --top bridge_tb > $(BENCH_DIR)/bridge.log 2>&1; \
+	$(call bench_run,bridge_tb) -f $(SIM_FILES) tb/bridge_tb.sv > $(BENCH_DIR)/bridge.log 2>&1; \
 	  grep -m 10 "BENCH ERROR" $(BENCH_DIR)/bridge.log; tail -2 $(BENCH_DIR)/bridge.log; \
 	  $(call bench_passed,$(BENCH_DIR)/bridge.log)
 
@@ -26,7 +26,7 @@ bridge: $(RTL) tb/bridge_tb.sv
 bridge-fault: $(RTL) tb/bridge_tb.sv
 	@mkdir -p $(BENCH_DIR)
 	@for side in ring core; do \
-	  $(BENCH_RUN) -f $(SIM_FILES) tb/bridge_tb.sv --top bridge_tb +blind=$$side \
+	  $(call bench_run,bridge_tb) -f $(SIM_FILES) tb/bridge_tb.sv +blind=$$side \
 	    > $(BENCH_DIR)/bridge_blind_$$side.log 2>&1; \
 	  grep -m 2 "BENCH ERROR" $(BENCH_DIR)/bridge_blind_$$side.log; \
 	  $(call bench_failed,$(BENCH_DIR)/bridge_blind_$$side.log) \
@@ -39,7 +39,7 @@ bridge-fault: $(RTL) tb/bridge_tb.sv
 # ----------------------------------------------------------------------------
 reset-x: $(RTL) tb/reset_x_tb.sv
 	@mkdir -p $(BENCH_DIR)
-	$(BENCH_RUN) -f $(SIM_FILES) tb/reset_x_tb.sv --top reset_x_tb > $(BENCH_DIR)/reset_x.log 2>&1; \
+	$(call bench_run,reset_x_tb) -f $(SIM_FILES) tb/reset_x_tb.sv > $(BENCH_DIR)/reset_x.log 2>&1; \
 	  grep -m 10 "BENCH ERROR" $(BENCH_DIR)/reset_x.log; tail -2 $(BENCH_DIR)/reset_x.log; \
 	  $(call bench_passed,$(BENCH_DIR)/reset_x.log)
 
@@ -54,7 +54,7 @@ reset-x-fault: $(RTL) tb/reset_x_tb.sv $(RESET_FAULT_SED)
 	@sed 's|^rtl/|$(RESET_FAULT_DIR)/rtl/|' $(SIM_FILES) > $(RESET_FAULT_DIR)/files.f
 	@test $$(grep -c "^$(RESET_FAULT_DIR)/rtl/" $(RESET_FAULT_DIR)/files.f) -eq $(words $(RTL)) \
 	  || { echo "reset-x-fault: the file list does not name every faulty copy"; exit 1; }
-	$(BENCH_RUN) -f $(RESET_FAULT_DIR)/files.f tb/reset_x_tb.sv --top reset_x_tb > $(RESET_FAULT_DIR)/reset_x.log 2>&1; \
+	$(call bench_run,reset_x_tb) -f $(RESET_FAULT_DIR)/files.f tb/reset_x_tb.sv > $(RESET_FAULT_DIR)/reset_x.log 2>&1; \
 	  grep -m 2 "BENCH ERROR" $(RESET_FAULT_DIR)/reset_x.log; tail -2 $(RESET_FAULT_DIR)/reset_x.log; \
 	  $(call bench_failed,$(RESET_FAULT_DIR)/reset_x.log) \
 	    && grep -q "checked: .*, [1-9][0-9]* unknown after reset" $(RESET_FAULT_DIR)/reset_x.log \
@@ -69,7 +69,7 @@ LATENCY_RUNS := workload throughput
 latency: $(RTL) tb/latency_tb.sv $(BENCH_FILES)
 	@mkdir -p $(BENCH_DIR)
 	@for run in $(LATENCY_RUNS); do \
-	  $(BENCH_RUN) -f $(SIM_FILES) tb/latency_tb.sv --top latency_tb +test=$$run +bound=4 \
+	  $(call bench_run,latency_tb) -f $(SIM_FILES) tb/latency_tb.sv +test=$$run +bound=4 \
 	    > $(BENCH_DIR)/latency_$$run.log 2>&1; \
 	  grep -m 10 "BENCH ERROR" $(BENCH_DIR)/latency_$$run.log; \
 	  grep "^decision latency" $(BENCH_DIR)/latency_$$run.log; \
@@ -79,7 +79,7 @@ latency: $(RTL) tb/latency_tb.sv $(BENCH_FILES)
 # A bound of 3 cycles must fail on the same workload.
 latency-fault: $(RTL) tb/latency_tb.sv $(BENCH_FILES)
 	@mkdir -p $(BENCH_DIR)
-	$(BENCH_RUN) -f $(SIM_FILES) tb/latency_tb.sv --top latency_tb +test=throughput +bound=3 \
+	$(call bench_run,latency_tb) -f $(SIM_FILES) tb/latency_tb.sv +test=throughput +bound=3 \
 	  > $(BENCH_DIR)/latency_bound3.log 2>&1; \
 	  tail -1 $(BENCH_DIR)/latency_bound3.log; \
 	  tail -1 $(BENCH_DIR)/latency_bound3.log | grep -q "^BENCH FAIL: decision latency of" \
