@@ -5,7 +5,7 @@
 source flow/settings.tcl
 source flow/common.tcl
 
-load_stage_corners $results/9_droute.odb
+load_stage_corners $results/10_eco.odb
 
 set block [ord::get_db_block]
 

@@ -61,7 +61,8 @@ DPLACE_INPUTS    := flow/detail_place.tcl flow/checks.tcl $(LAYOUT_COMMON) $(LAY
 CTS_INPUTS       := flow/cts.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/6_dplace.odb
 GROUTE_INPUTS    := flow/global_route.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/7_cts.odb
 DROUTE_INPUTS    := flow/detail_route.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/8_groute.odb
-FINISH_INPUTS    := flow/finish.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/9_droute.odb
+ECO_INPUTS       := flow/eco.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/9_droute.odb
+FINISH_INPUTS    := flow/finish.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/10_eco.odb
 GDS_INPUTS       := flow/stream_gds.py $(LAYOUT_DIR)/final.def
 PICTURE_INPUTS   := flow/picture.tcl flow/settings.tcl $(FINAL_DEF)
 
@@ -83,6 +84,8 @@ $(STAMPS)/groute.sha256: $(GROUTE_INPUTS) layout-force
 	$(call layout_stamp,$(GROUTE_INPUTS))
 $(STAMPS)/droute.sha256: $(DROUTE_INPUTS) layout-force
 	$(call layout_stamp,$(DROUTE_INPUTS))
+$(STAMPS)/eco.sha256: $(ECO_INPUTS) layout-force
+	$(call layout_stamp,$(ECO_INPUTS))
 $(STAMPS)/finish.sha256: $(FINISH_INPUTS) layout-force
 	$(call layout_stamp,$(FINISH_INPUTS))
 $(STAMPS)/gds.sha256: $(GDS_INPUTS) layout-force
@@ -124,6 +127,9 @@ $(LAYOUT_DIR)/9_droute.odb: $(STAMPS)/droute.sha256
 	$(call layout_run,flow/detail_route.tcl,droute)
 	@grep -c "violation type" $(LAYOUT_DIR)/reports/droute_drc.rpt 2>/dev/null || true
 
+$(LAYOUT_DIR)/10_eco.odb: $(STAMPS)/eco.sha256
+	$(call layout_run,flow/eco.tcl,eco)
+
 FINAL_VIEWS := $(LAYOUT_DIR)/final.odb $(FINAL_DEF) $(FINAL_NETLIST) $(LAYOUT_DIR)/final.sdc $(LAYOUT_DIR)/final.spef
 $(FINAL_VIEWS) &: $(STAMPS)/finish.sha256
 	$(call layout_run,flow/finish.tcl,finish)
@@ -152,6 +158,7 @@ place:     dplace
 cts:       $(LAYOUT_DIR)/7_cts.odb
 groute:    $(LAYOUT_DIR)/8_groute.odb
 droute:    $(LAYOUT_DIR)/9_droute.odb
+eco:       $(LAYOUT_DIR)/10_eco.odb
 finish:    $(FINAL_DEF)
 gds:       $(FINAL_GDS)
 layout:    gds
@@ -174,5 +181,5 @@ check-layout-faults: $(PLACED_DEF) $(FLOORPLAN_DEF) $(LAYOUT_DIR)/4_gplace.odb
 	$(PNR) tests/cases/layout/placement_faults.tcl > $(LOGS)/placement_faults.log 2>&1; \
 	  status=$$?; grep "^PASS\|^FAIL\|passed,.*failed" $(LOGS)/placement_faults.log; exit $$status
 
-.PHONY: floorplan pdn scan gplace stitch dplace place cts groute droute finish gds layout picture check-layout check-layout-faults layout-force
+.PHONY: floorplan pdn scan gplace stitch dplace place cts groute droute eco finish gds layout picture check-layout check-layout-faults layout-force
 layout-force:
