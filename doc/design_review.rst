@@ -138,3 +138,26 @@ The next table gives the faults shown and their outcome.
      - this table still carried six-lane figures
      - rows R7, R10 to R13 give both counts
      - this document
+
+3. Second plan review
+=====================
+
+Five more cases were raised against the plan just before the RTL freeze,
+and each was worked through the RTL as it stands. The next table gives the
+case, its severity, the outcome and the run that covers it. A case that the
+design already handles is listed with the mechanism that handles it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - row
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - minor
+     - a ring reset clears the request toggle of an idle node that holds 1, and the core sees the toggle change before the reset status and performs a request whose address and data are changing
+     - no change for the toggle, which the core takes only when seen in two consecutive cycles with the ring out of reset, and which resolves at most one cycle apart from the reset status because one reset clears both. The held fields could still change, because the node went on shifting upstream bytes into its frame buffer in reset, and a core whose request synchronizer resolves one cycle late takes the request up to 45 ns after it was sent (a write to EXP(3) landed in CTRL(3) in simulation). The node now takes no byte while in reset
+     - unit bench ``bridge``

@@ -519,4 +519,12 @@ reloads its last-seen toggle from the synchronized toggle of the other side
 when that reset ends, so no transfer is repeated or invented. A toggle
 change is acted on only once it has been seen in two consecutive cycles with
 the other side out of reset in both, because the two synchronizers of a
-reset-status and a toggle can resolve one cycle apart.
+reset-status and a toggle can resolve one cycle apart. A side's toggle and its
+reset-status flop are cleared by the same reset, so a toggle cleared by a
+reset reaches the other side at most one cycle ahead of the reset status
+and is never acted on.
+
+The held address and data have no reset, and the ring node takes no ring
+byte while it is in reset. They therefore stay unchanged for a core that
+takes a request in the first cycles of a ring reset, before it sees the
+reset.

@@ -114,9 +114,12 @@ module cap_ring_node (
   logic        receive_shift;
   logic        frame_end;
 
+  // The reset is read as data so that no byte is shifted in while the node
+  // is in reset. The core can still be taking the held request in the first
+  // cycles of a ring reset, before it sees the reset.
   always_comb begin
     receive_shift = 1'b0;
-    if (ring_in_frame) begin
+    if (ring_in_frame && rst_n) begin
       if (receive_count == 3'd0) begin
         receive_shift = state == NODE_IDLE;
       end else begin
