@@ -161,3 +161,8 @@ design already handles is listed with the mechanism that handles it.
      - a ring reset clears the request toggle of an idle node that holds 1, and the core sees the toggle change before the reset status and performs a request whose address and data are changing
      - no change for the toggle, which the core takes only when seen in two consecutive cycles with the ring out of reset, and which resolves at most one cycle apart from the reset status because one reset clears both. The held fields could still change, because the node went on shifting upstream bytes into its frame buffer in reset, and a core whose request synchronizer resolves one cycle late takes the request up to 45 ns after it was sent (a write to EXP(3) landed in CTRL(3) in simulation). The node now takes no byte while in reset
      - unit bench ``bridge``
+   * - S2
+     - minor
+     - rst_n low for two clk cycles gives a core reset of about 30 ns, which the ring node's synchronizer at 40 ns can miss, so the node waits for an acknowledge that never comes
+     - no change, already handled by core_in_reset, which stays high six clk edges after the internal reset and so lasts at least 52.6 ns against the 42 ns that the synchronizer needs (every frame was answered in simulation). Short pulses showed another fault, a request sent as the reset begins being performed after it while answered 0x05, which the existing 100 ns minimum of rst_n rules out. The specification derives both figures, and the port description now gives the right reason for the minimum
+     - unit bench ``bridge``

@@ -254,13 +254,15 @@ given in the next table.
                        core keeps its configuration and traffic
    =================== =====================================================
 
-rst_n must stay low for at least 100 ns (more than two ring_clk periods),
-so that the ring node sees every core reset. After rst_n rises, the core's
-internal reset ends at the second rising
-edge of clk, and sym_ready is high from the third edge on. The first
-symbol offered while it is high is accepted. The ring node serves frames
-whose status byte arrives at least four rising edges of ring_clk after
-rst_n rises, and may answer earlier ones with status 0x05.
+rst_n must stay low for at least 100 ns. The ring node sees every core
+reset, however short, and answers a transfer it is waiting on with status
+0x05. A pulse shorter than about 60 ns can let a request that the node sends
+as the reset begins be performed after the reset (specification, section
+5.2). After rst_n rises, the core's internal reset ends at the second rising
+edge of clk, and sym_ready is high from the third edge on. The first symbol
+offered while it is high is accepted. The ring node serves frames whose
+status byte arrives at least four rising edges of ring_clk after rst_n
+rises, and may answer earlier ones with status 0x05.
 
 After ring_rst_n rises, the node's internal reset ends at the second
 rising edge of ring_clk. A frame whose first byte is sampled at the third

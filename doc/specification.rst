@@ -352,6 +352,30 @@ active low, asserted asynchronously and released through ``cap_reset_sync``
 (two flops). Each acts on its own domain alone. The port behaviour during
 and after each reset is given in the port and register description (interface.rst).
 
+Each domain tells the other that it is in reset through a flop that the
+reset sets at once (core_in_reset and ring_in_reset). core_in_reset is
+cleared six clk edges after the core's internal reset ends (SETTLE_EDGES in
+``cap_config``). The shortest core_in_reset comes from an rst_n pulse that
+ends just before a clk edge, and it lasts seven clk periods (52.6 ns). The
+ring node's two-flop synchronizer is sure to catch a pulse that spans one
+ring_clk period, the flop's setup and hold (under 0.9 ns at the slow
+corner) and the 1.0 ns clock uncertainty, about 42 ns in all. With about
+10 ns of margin the node sees every core reset, however short, and answers
+a transfer it is waiting on with status 0x05, so the bridge never stalls.
+
+The 100 ns minimum of rst_n has another cause. The node can still send a
+request in the two ring_clk periods (80 ns) before its synchronizer shows a
+core reset, and that toggle takes up to four more clk periods (30 ns) to
+reach the core. The core drops the request only if it is still in reset
+then, so core_in_reset must last about 112 ns, which an rst_n pulse of
+about 60 ns gives. After a shorter pulse such a request can be performed
+although its frame is answered 0x05, which simulation shows for pulses of
+one and two clk periods. At 100 ns the margin is about 40 ns. SETTLE_EDGES
+cannot be raised to cover short pulses, because from 8 edges on the node
+could answer 0x05 to a frame whose status byte arrives at the fourth
+ring_clk edge after rst_n rises, which the port description requires it to
+serve.
+
 5.3 Clock gating
 ----------------
 
