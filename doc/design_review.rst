@@ -166,3 +166,8 @@ design already handles is listed with the mechanism that handles it.
      - rst_n low for two clk cycles gives a core reset of about 30 ns, which the ring node's synchronizer at 40 ns can miss, so the node waits for an acknowledge that never comes
      - no change, already handled by core_in_reset, which stays high six clk edges after the internal reset and so lasts at least 52.6 ns against the 42 ns that the synchronizer needs (every frame was answered in simulation). Short pulses showed another fault, a request sent as the reset begins being performed after it while answered 0x05, which the existing 100 ns minimum of rst_n rules out. The specification derives both figures, and the port description now gives the right reason for the minimum
      - unit bench ``bridge``
+   * - S3
+     - none
+     - a symbol for a line taken out of service waits at the head of the symbol FIFO on that line's full next-symbol register and stops the symbols of every other line
+     - no change, already handled by the FIFO, which passes its head on in every cycle and drops a symbol that cannot be stored (sym_drop flag, and no flag for lines 6 and 7), so the head never waits. A symbol left in the register of a line that leaves service is cleared by its next start pass, which the specification now states
+     - bench run ``review``

@@ -187,7 +187,10 @@ symbol. The start coefficients are 0 for every tap except these two:
    ======= ===== ========================
 
 The line is in service from the cycle after its start pass ends. Receive
-samples and symbols for a line that is not in service are not used.
+samples and symbols for a line that is not in service are not used. A
+symbol left in the next-symbol register when the line leaves service is
+never transmitted. It stays there until the line's next start pass clears
+it, and sets no flag.
 Clearing the enable bit takes the line out of service at its next pass
 boundary (at once if no pass of the line is running). SRAM contents are
 undefined at power-up and after reset, and no line is in service then.
