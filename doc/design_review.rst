@@ -171,3 +171,8 @@ design already handles is listed with the mechanism that handles it.
      - a symbol for a line taken out of service waits at the head of the symbol FIFO on that line's full next-symbol register and stops the symbols of every other line
      - no change, already handled by the FIFO, which passes its head on in every cycle and drops a symbol that cannot be stored (sym_drop flag, and no flag for lines 6 and 7), so the head never waits. A symbol left in the register of a line that leaves service is cleared by its next start pass, which the specification now states
      - bench run ``review``
+   * - S4
+     - none
+     - all six lines complete a receive pair in one cycle, so the line granted last starts its pass after its next receive sample, and if a transmit symbol began at a receive sample that line would store symbol n+1 where an idle line stores n, slipping the echo history
+     - no change, already handled by the pass, which takes symbol n from the next-symbol register and gives the same pair to ECI and ECQ taps 0 and 1 and to the shaper, so nothing is taken at a receive sample. The specification now states which sample asks for the pass and the longest wait, 5W + 3 cycles (163 at five lanes, 149 seen in the ``throughput`` run), by which the transmit start moves
+     - bench run ``review``

@@ -168,6 +168,15 @@ and 1 of ECI and ECQ and the shaper's history. A line with an empty
 next-symbol register at that moment transmits the zero-level pair and
 sets its underrun flag.
 
+The pass of symbol n is asked for when the second sample of receive pair n
+(sample 2n+1) is buffered, and it takes the symbol in its second slot. No
+receive sample takes a symbol or starts one, so the echo canceller and the
+shaper hold the same pair whatever the pass waits for the lanes. The
+transmit samples of symbol n follow the pass, and their start moves with
+that wait. From asking to taking its symbol, a line waits 3 cycles when the
+lanes are free and at most 5W + 3 cycles (163 at five lanes) with six lines
+in service, when the other five lines are granted first.
+
 2.6 Start pass, service and freeze
 ----------------------------------
 
