@@ -176,3 +176,8 @@ design already handles is listed with the mechanism that handles it.
      - all six lines complete a receive pair in one cycle, so the line granted last starts its pass after its next receive sample, and if a transmit symbol began at a receive sample that line would store symbol n+1 where an idle line stores n, slipping the echo history
      - no change, already handled by the pass, which takes symbol n from the next-symbol register and gives the same pair to ECI and ECQ taps 0 and 1 and to the shaper, so nothing is taken at a receive sample. The specification now states which sample asks for the pass and the longest wait, 5W + 3 cycles (163 at five lanes, 149 seen in the ``throughput`` run), by which the transmit start moves
      - bench run ``review``
+   * - S5
+     - minor
+     - software writes the enable bit of a line 0 and then 1, both writes land while one pass of the line is in flight, the sequencer never sees the bit low at a pass boundary, no start pass runs and the diverged coefficients stay. A line whose samples have stopped must still leave service
+     - answered ring writes reach the core at least 15 ring_clk periods apart (592 ns, 78 cycles), longer than a pass of the line (47 cycles from grant to decision). A ring reset that cuts the frame of the first write lets the next one follow 8 periods later (about 42 cycles), and in simulation the line then stayed in service with no start pass. A CTRL write with the enable bit 0 now sends a stop pulse to the sequencer, which holds it as a pending stop, grants the line no pass and takes it out of service as soon as no pass of it is in flight, and an assertion checks this. A line with no pass in flight already left at once
+     - bench run ``review``

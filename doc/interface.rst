@@ -227,11 +227,15 @@ boundary. A flag that is set and cleared at the same edge stays set. A
 write to STAT is answered done, and its read-only bits are ignored.
 
 Setting the enable bit of a line that is out of service starts its start
-pass, and STAT shows it starting and then in service. Clearing the enable
-bit takes the line out of service at its next pass boundary. CTRL and EXP
-take effect from the first pass of the line granted after the write. A
-grant is registered one cycle before the pass's first slot, and a pass
-granted at the same edge as the write uses the old value and runs.
+pass, and STAT shows it starting and then in service. A write that clears
+the enable bit of a line that is starting or in service takes it out of
+service as soon as no pass of the line is in flight, whether or not more
+samples arrive, and a start pass that is running then completes without
+the line entering service. A later write that sets the enable bit runs a
+new start pass, however soon it follows. CTRL and EXP take effect from the
+first pass of the line granted after the write. A grant is registered one
+cycle before the pass's first slot, and a pass granted at the same edge as
+the write uses the old value and runs.
 
 6. Resets
 =========

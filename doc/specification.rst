@@ -199,10 +199,17 @@ The line is in service from the cycle after its start pass ends. Receive
 samples and symbols for a line that is not in service are not used. A
 symbol left in the next-symbol register when the line leaves service is
 never transmitted. It stays there until the line's next start pass clears
-it, and sets no flag.
-Clearing the enable bit takes the line out of service at its next pass
-boundary (at once if no pass of the line is running). SRAM contents are
-undefined at power-up and after reset, and no line is in service then.
+it, and sets no flag. SRAM contents are undefined at power-up and after
+reset, and no line is in service then.
+
+A CTRL write with the enable bit 0 to a line that is starting or in
+service records a pending stop for the line. The line leaves service as
+soon as no pass of the line is in flight, at the end of the running pass
+or at once, whether or not more receive samples arrive. A start pass that
+has not been granted is cancelled, and one that has completes without the
+line entering service. The line is granted no pass while the stop is
+pending. A later write with the enable bit 1 runs a new start pass, however
+soon it follows.
 
 Constellation, freeze and exponents are sampled at the start of each pass,
 so a register write takes effect from the first pass of the line that
@@ -523,6 +530,8 @@ Coefficient i of a shaper filter sits in bits [i*16 +: 16].
    signal                  from, to             meaning
    ======================= ==================== ==================================
    line_enable[5:0]        config, sequencer    CTRL enable bits
+   line_stop[5:0]          config, sequencer    CTRL write with enable bit 0,
+                                                a one-cycle pulse
    line_cap64[5:0]         config, sequencer    CTRL constellation bits
    line_freeze[5:0]        config, sequencer    CTRL freeze bits
    line_exponents[95:0]    config, sequencer    EXP registers, 16 bits a line

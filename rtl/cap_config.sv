@@ -20,6 +20,7 @@ module cap_config #(
   output logic         core_in_reset,
 
   output logic [5:0]   line_enable,
+  output logic [5:0]   line_stop,
   output logic [5:0]   line_cap64,
   output logic [5:0]   line_freeze,
   output logic [95:0]  line_exponents,
@@ -224,6 +225,9 @@ module cap_config #(
         exp_bits <= req_wdata;
       end
     end
+
+    // stop pulse of a CTRL write with the enable bit 0
+    assign line_stop[l] = write_go & ctrl_hit & (line_index == 3'(l)) & ~req_wdata[0];
 
     assign ctrl[l]                    = ctrl_bits;
     assign exponent[l]                = exp_bits;

@@ -10,6 +10,7 @@ module cap_sequencer #(
   input  logic              scan_en,
 
   input  logic [5:0]        line_enable,
+  input  logic [5:0]        line_stop,
   input  logic [5:0]        line_cap64,
   input  logic [5:0]        line_freeze,
   input  logic [95:0]       line_exponents,
@@ -80,6 +81,8 @@ module cap_sequencer #(
   logic [5:0] starting;
   logic [5:0] in_service;
   logic [5:0] busy;
+  logic [5:0] stop_pending;
+  logic [5:0] stopping;
   logic [5:0] done_line_hit;
   logic [5:0] arbitration_hit;
   logic       arbitrate;
@@ -93,11 +96,16 @@ module cap_sequencer #(
     end
   end
 
+  // A stop is kept until the line is out of service, because the enable
+  // bit can be set again while a pass of the line is still in flight.
+  assign stopping = stop_pending | ~line_enable;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      starting   <= 6'h0;
-      in_service <= 6'h0;
-      busy       <= 6'h0;
+      starting     <= 6'h0;
+      in_service   <= 6'h0;
+      busy         <= 6'h0;
+      stop_pending <= 6'h0;
     end else begin
       for (int line = 0; line < LINES; line++) begin
         if (arbitration_hit[line]) begin
@@ -106,15 +114,21 @@ module cap_sequencer #(
           busy[line] <= 1'b0;
         end
 
+        if (line_stop[line]) begin
+          stop_pending[line] <= 1'b1;
+        end else if (!starting[line] && !in_service[line]) begin
+          stop_pending[line] <= 1'b0;
+        end
+
         if (starting[line]) begin
           if (done_line_hit[line]) begin
             starting[line]   <= 1'b0;
-            in_service[line] <= line_enable[line];
-          end else if (!busy[line] && !line_enable[line]) begin
+            in_service[line] <= ~stopping[line] & ~line_stop[line];
+          end else if (!busy[line] && stopping[line]) begin
             starting[line] <= 1'b0;
           end
         end else if (in_service[line]) begin
-          if (!line_enable[line] && (done_line_hit[line] || !busy[line])) begin
+          if (stopping[line] && (done_line_hit[line] || !busy[line])) begin
             in_service[line] <= 1'b0;
           end
         end else if (line_enable[line] && !busy[line]) begin
@@ -122,6 +136,15 @@ module cap_sequencer #(
         end
       end
     end
+  end
+
+  // stop rule
+  for (genvar line = 0; line < LINES; line++) begin : g_stop_check
+    stop_honoured: assert property (
+      @(posedge clk) disable iff (rst_n !== 1'b1)
+      stop_pending[line] && !busy[line] && (starting[line] || in_service[line]) |=>
+        !starting[line] && !in_service[line]
+    );
   end
 
   assign line_in_service = in_service;
@@ -239,7 +262,7 @@ module cap_sequencer #(
 
   always_comb begin
     for (int line = 0; line < LINES; line++) begin
-      request[line] = line_enable[line]
+      request[line] = line_enable[line] & ~stop_pending[line]
                     & (~busy[line] | done_line_hit[line])
                     & ((starting[line] & ~done_line_hit[line]) | (in_service[line] & (buffer_count[line] >= 3'd2)));
     end

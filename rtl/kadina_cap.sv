@@ -117,6 +117,7 @@ module kadina_cap #(
   logic [15:0]  ack_rdata;
   logic         core_in_reset;
   logic [5:0]   line_enable;
+  logic [5:0]   line_stop;
   logic [5:0]   line_cap64;
   logic [5:0]   line_freeze;
   logic [95:0]  line_exponents;
@@ -164,6 +165,7 @@ module kadina_cap #(
     .ack_rdata        (ack_rdata),
     .core_in_reset    (core_in_reset),
     .line_enable      (line_enable),
+    .line_stop        (line_stop),
     .line_cap64       (line_cap64),
     .line_freeze      (line_freeze),
     .line_exponents   (line_exponents),
@@ -263,6 +265,7 @@ module kadina_cap #(
     .rst_n              (core_rst_n),
     .scan_en            (scan_en),
     .line_enable        (line_enable),
+    .line_stop          (line_stop),
     .line_cap64         (line_cap64),
     .line_freeze        (line_freeze),
     .line_exponents     (line_exponents),
