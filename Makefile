@@ -23,7 +23,7 @@ PERIOD_NS   := $(call design,["clocks"][0]["period_ns"])
 # so it gets a plain folder.
 $(shell [ -d build/ ] || { [ -L build ] && mkdir -p "$$(readlink build)"; } || mkdir -p build)
 
-.PHONY: all synth bench early signoff ci validate
+.PHONY: all synth bench early signoff signoff-layout feed-points ci validate
 all: synth
 
 # Layout stages, and what the checks take from them
@@ -35,9 +35,9 @@ include tb/checks.mk scripts/checks.mk
 -include scripts/power.mk
 PLACED_DEF      ?= $(BUILD)/placed.def
 LAYOUT_NETLIST  ?= $(BUILD)/placed.v
-CI_LAYOUT       ?= place
+CI_LAYOUT       ?= layout
 CI_LAYOUT_CHECK ?= check-layout
-EQ_NETLIST      := $(LAYOUT_NETLIST)
+EQ_NETLIST      := $(or $(FINAL_NETLIST),$(LAYOUT_NETLIST))
 .SECONDEXPANSION:
 
 # ----------------------------------------------------------------------------
@@ -57,16 +57,33 @@ bench:
 early: $$(PLACED_DEF)
 	signoff run $(CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD)/signoff_early
 
-signoff:
+signoff: $$(FINAL_GDS) $$(FINAL_DEF) $(SYNTH_NETLIST)
 	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff
+
+# The layout and timing checks of the routed design, without the decks
+LAYOUT_CHECKS := size,equiv,structure,crossings,placement,macros,grid,routing,antenna,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
+
+signoff-layout: $$(FINAL_DEF) $(SYNTH_NETLIST)
+	signoff run $(CONFIG) -j $(THREADS) --only $(LAYOUT_CHECKS) --out $(BUILD)/signoff_layout
+
+# IR-drop feed points where the assumed TopMetal2 straps of the level above
+# cross the block's TopMetal1 straps (doc/integration.rst)
+TM2_PITCH  := 100
+TM2_OFFSET := 40
+
+feed-points: $$(FINAL_DEF)
+	python3 scripts/feed_points.py $(FINAL_DEF) signoff/$(TOP).power.toml --pitch $(TM2_PITCH) --offset $(TM2_OFFSET)
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-CI_STEPS := tools ci-signoff synth $(CI_LAYOUT) equiv early $(CI_LAYOUT_CHECK)
+CI_STEPS := tools ci-signoff synth $(CI_LAYOUT) equiv early $(CI_LAYOUT_CHECK) \
+            bridge bridge-fault reset-x reset-x-fault latency latency-fault \
+            scan-shift scan-shift-fault gating-share gating-share-fault clock-tree clock-tree-fault \
+            signoff-layout
 
 ci-signoff: validate
-	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/ci/signoff
+	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/ci/signoff
 
 ci:
 	@passed=0; started=$$(date +%s); \

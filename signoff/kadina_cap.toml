@@ -2,12 +2,16 @@
 # kadina_cap.toml  Sign-off configuration of kadina_cap
 # ============================================================================
 
-include = "signoff/kadina_cap.limits.toml"
+include = ["signoff/kadina_cap.limits.toml", "signoff/kadina_cap.power.toml"]
 design  = "design.json"
 
+[vars]
+layout = "build/kadina_cap"
+
 [files]
-synth = "build/kadina_cap/synth.v"
-def   = "build/kadina_cap/placed.def"
+synth = "$layout/synth.v"
+def   = "$layout/final.def"
+gds   = "$layout/final.gds"
 
 # The layout is built on the kit's current views (rev 0.1.4), whose via rules
 # and TopMetal1 pitch the flow's older copy lacks.
@@ -73,6 +77,17 @@ input_ns  = [0.0, 3.75]
 [[timing.port]]
 name      = "scan_out*"
 output_ns = [0.0, 3.75]
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# Full load: six lines in service, from the workload run's own window. The
+# feed points stand in signoff/kadina_cap.power.toml.
+[power]
+mode     = "func"
+workload = "test=workload"
+from_ns  = "full_from_ns"
+to_ns    = "full_to_ns"
 
 # ----------------------------------------------------------------------------
 # Macros
