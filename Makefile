@@ -23,7 +23,7 @@ PERIOD_NS   := $(call design,["clocks"][0]["period_ns"])
 # so it gets a plain folder.
 $(shell [ -d build/ ] || { [ -L build ] && mkdir -p "$$(readlink build)"; } || mkdir -p build)
 
-.PHONY: all synth bench early signoff signoff-layout feed-points ci validate
+.PHONY: all synth bench early signoff signoff-layout feed-points check-feed-points ci validate
 all: synth
 
 # Layout stages, and what the checks take from them
@@ -74,13 +74,18 @@ TM2_OFFSET := 40
 feed-points: $$(FINAL_DEF)
 	python3 scripts/feed_points.py $(FINAL_DEF) signoff/$(TOP).power.toml --pitch $(TM2_PITCH) --offset $(TM2_OFFSET)
 
+# The committed feed points must be those of the layout that make builds.
+check-feed-points: $$(FINAL_DEF)
+	python3 scripts/feed_points.py $(FINAL_DEF) $(BUILD)/power.toml --pitch $(TM2_PITCH) --offset $(TM2_OFFSET)
+	cmp $(BUILD)/power.toml signoff/$(TOP).power.toml || { echo "signoff/$(TOP).power.toml is stale: make feed-points"; exit 1; }
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 CI_STEPS := tools ci-signoff synth $(CI_LAYOUT) equiv early $(CI_LAYOUT_CHECK) \
             bridge bridge-fault reset-x reset-x-fault latency latency-fault \
             scan-shift scan-shift-fault gating-share gating-share-fault clock-tree clock-tree-fault \
-            signoff-layout
+            check-feed-points signoff-layout
 
 ci-signoff: validate
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/ci/signoff

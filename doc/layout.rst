@@ -1,6 +1,6 @@
-==================================
-kadina_cap floorplan and placement
-==================================
+=================
+kadina_cap layout
+=================
 
 .. contents::
    :local:
@@ -9,12 +9,13 @@ kadina_cap floorplan and placement
 1. Design
 =========
 
-kadina_cap is placed flat on IHP SG13G2 from the synthesized netlist, with
-the five lane SRAMs in two columns along the north of the block and the
-periphery in a band along the south edge. The layout stages are run by
-``make place`` (``flow/stages.mk``). Each stage reads the database of the
-stage before it and writes its own under ``build/kadina_cap/``, and a stage
-runs again only when the content of one of its inputs changes.
+kadina_cap is placed and routed flat on IHP SG13G2 from the synthesized
+netlist, with the five lane SRAMs in two columns along the north of the
+block and the periphery in a band along the south edge. The layout stages
+are run by ``make layout`` (``flow/stages.mk``). Each stage reads the
+database of the stage before it and writes its own under
+``build/kadina_cap/``, and a stage runs again only when the content of one
+of its inputs changes.
 
 The stages are listed in the next table.
 
@@ -30,7 +31,15 @@ The stages are listed in the next table.
    stitch    ``flow/scan_stitch.tcl``  eight scan chains stitched by location
    dplace    ``flow/detail_place.tcl`` port buffers, repair, legal placement, timing,
                                        ``placed.def`` and ``placed.v``
-   picture   ``flow/picture.tcl``      ``runs/kadina_cap_placed.png`` from the DEF
+   cts       ``flow/cts.tcl``          clock trees, post-tree setup and hold repair
+   groute    ``flow/global_route.tcl`` global route, repair at both corners, antennas,
+                                       filler cells
+   droute    ``flow/detail_route.tcl`` detailed routing on Metal1 to Metal5
+   eco       ``flow/eco.tcl``          timing ECO on the routed database, run on a miss
+   finish    ``flow/finish.tcl``       ``final.def``, ``final.v``, ``final.sdc``,
+                                       extraction to ``final.spef``, timing
+   gds       ``flow/stream_gds.py``    ``final.gds``, the DEF merged with the kit's cells
+   picture   ``flow/picture.tcl``      ``runs/kadina_cap_layout.png`` from the DEF
    ========= ========================= ===================================================
 
 The settings of every stage are in ``flow/settings.tcl``.
@@ -93,12 +102,19 @@ its SRAM, reaching 150 um past the SRAM toward the centre, so that the
 capture flops stay near the read-data pins and the lane-to-lane links
 meet in the centre. A lane's cells are those whose names carry its
 instance path, and the gates that feed only that lane's registers and
-SRAM. Other logic is kept out of the bands.
+SRAM. The bands are inclusive, so the placer may put other logic into
+them where it has room.
 
-Buffers and gates that repair adds join no band. Before legalization,
-each one that lies in a band, or over an SRAM or its halo, joins the band
-of most of the cells and SRAMs it is wired to, so it is not pushed out to
-the nearest free row, away from its loads.
+Buffers and gates that repair adds during placement join no band. Before
+legalization, each one that lies in a band, or over an SRAM or its halo,
+joins the band of most of the cells and SRAMs it is wired to, so it is
+not pushed out to the nearest free row, away from its loads.
+
+The bands are released at the start of the clock-tree stage. The
+legalizer keeps every cell outside a band's group out of the band, so
+with the bands in place the hold and slew buffers of the SRAM data pins
+landed up to 700 um from their pins, and the clock tree spread 474 mm of
+wire over gated branches. Without them the tree has 180 mm.
 
 The bands and their densities after placement are given in the next table.
 
@@ -107,11 +123,11 @@ The bands and their densities after placement are given in the next table.
    ===== ============== ======= =============
    lane  band (um)      cells   density
    ===== ============== ======= =============
-   0     852.8 x 130    3293    46.8 %
-   1     852.8 x 130    3551    48.7 %
-   2     852.8 x 130    3598    48.8 %
-   3     852.8 x 130    3551    48.4 %
-   4     852.8 x 130    3619    49.7 %
+   0     852.8 x 130    3229    46.0 %
+   1     852.8 x 130    3428    47.8 %
+   2     852.8 x 130    3520    48.3 %
+   3     852.8 x 130    3482    48.0 %
+   4     852.8 x 130    3371    47.9 %
    ===== ============== ======= =============
 
 5. Pins and tracks
@@ -124,8 +140,7 @@ on the west edge and the scan pins on the east edge start 20 um above the
 core's south edge at a pitch of 6 um, on Metal3, below the SRAM columns.
 
 Tracks on Metal1 to Metal5 have a pitch of 0.48 um in x and 0.42 um in y
-from the die origin, which matches the cells' pin grid. Signals are routed
-on Metal2 to Metal5 only.
+from the die origin, which matches the cells' pin grid.
 
 6. Power grid
 =============
@@ -171,8 +186,68 @@ data comes from the other clock or from a constant (the first stage of a
 synchronizer) or on a port register. The ties that held ``scan_out`` low
 are removed.
 
-8. Checks
-=========
+8. Clock trees
+==============
+
+The trees of ``clk`` and ``ring_clk`` are built from their ports after
+placement. ``clk`` enters on the south edge at x = 845.76 um, between the
+line 2 and line 3 pins and below the channel between the SRAM columns
+(x = 717 to 1172 um), so the trunk starts in the periphery and reaches
+the lane bands through that channel. The 269 clock gates sit beside their registers, each behind
+its local enable flop, and the ten SRAM clock pins are sinks of the tree
+like any register. Leaf clusters hold eight sinks at most, because the
+Liberty fanout limit of 8 binds clock nets as well, and span at most
+60 um. The skew bound given to the tree builder is 0.15 ns.
+
+The tree figures of the routed design (``make clock-tree``, slow corner,
+extracted wires) are given in the next table.
+
+.. table::
+
+   ========= ====== ======= ======= ================= ======= ==========
+   clock     sinks  buffers gates   insertion (ns)    skew    gated
+   ========= ====== ======= ======= ================= ======= ==========
+   clk       4753   1980    266     1.29 to 1.56      0.27    94.5 %
+   ring_clk  69     24      3       0.84 to 0.89      0.04    75.4 %
+   ========= ====== ======= ======= ================= ======= ==========
+
+The skew over the ten SRAM clock pins is 0.10 ns.
+
+9. Timing repair
+================
+
+After the tree the SDC is read again with ``::clock_tree_built`` set, so
+that clocks are propagated and the port budgets count from the mean clock
+arrival. Setup is repaired in the functional mode, with ``scan_en`` and
+``scan_mode`` held at 0. Hold is repaired with both pins free, so that
+the scan shift paths are padded as well, at the slow and the fast corner
+together with a margin of 0.1 ns. This margin is needed at the SRAM data
+pins, whose hold requirement at the fast corner is about 0.8 ns.
+
+Global routing repeats both repairs on the routed estimates. The hold
+cells in front of the SRAM data pins can break their 0.38 ns slew limit,
+so the limits are repaired once more, and hold after that. A timing ECO
+stage then times the routed database on extracted wires. Any setup or
+hold miss starts an incremental repair and reroute of the touched nets.
+On the current layout there is none, so the stage passes the database on
+unchanged.
+
+10. Routing, fill and GDS
+=========================
+
+Signals are routed on Metal1 to Metal5. Global routing reduces the track
+capacity by 50% on Metal2, 40% on Metal3 and 15% on Metal4 and Metal5,
+which leaves room for pin access on the crowded lower layers. Antennas
+are repaired with ``sg13g2_antennanp`` diodes after global routing.
+Filler cells (``sg13g2_fill_1`` to ``_8``, no decap cells, which break
+the Metal1 rules of the deck) are placed ahead of detailed routing.
+
+The GDS is written by KLayout from the routed DEF, with the kit's
+standard-cell and SRAM layouts merged in by name. ``flow/stream_gds.py``
+stops if a placed master has no layout.
+
+11. Checks
+==========
 
 Global placement stops the flow on any SDC query that matches nothing, any
 unconstrained endpoint, a macro that is not fixed, off the 5 nm grid,
@@ -184,4 +259,6 @@ supply net. Detailed placement stops on ``check_placement`` or
 of sections 2 to 7 with ``scripts/check_layout.py``.
 ``make check-layout-faults`` runs the checker on twelve damaged copies of
 the DEFs and settings, and the placement checks on a damaged database, and
-each must be rejected.
+each must be rejected. The routed design is judged by the sign-off
+command (``make signoff``, and ``make signoff-layout`` for its layout and
+timing checks without the decks).
