@@ -19,6 +19,10 @@ SIM     := poppy sim
 SIM_CHECK   := $(SIM) --threads $(THREADS) --top {top} --seed {seed}
 SIM_NETLIST := $(SIM_CHECK) -nospecify
 sim_check    = $(subst {seed},1,$(subst {top},$(1),$(SIM_CHECK)))
+
+# Single-threaded runs, for checks that run several jobs side by side
+SIM_SINGLE         := $(SIM) --threads 1 --top {top} --seed 1
+SIM_SINGLE_NETLIST := $(SIM_SINGLE) -nospecify
 EQCHECK := eqcheck
 
 SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
