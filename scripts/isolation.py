@@ -67,8 +67,8 @@ def simulate(args, name, lanes=0, window=None):
         str(args.bench),
         str(harness),
     ]) + "\n")
-    command = shlex.split(args.simulator) + [
-        "-f", str(files), "--top", HARNESS, "+test=workload", f"+period_ns={args.period_ns}"]
+    command = shlex.split(args.simulator.format(top=HARNESS)) + [
+        "-f", str(files), "+test=workload", f"+period_ns={args.period_ns}"]
     (folder / f"{name}.cmd").write_text(shlex.join(command) + "\n")
     log = folder / f"{name}.log"
     vcd.unlink(missing_ok=True)
@@ -201,7 +201,7 @@ def lane_toggles(vcd, codes):
 
 def arguments():
     parser = argparse.ArgumentParser(description="Multiplier inputs of unscheduled lanes")
-    parser.add_argument("--simulator", required=True, help="simulator command, with the options of an RTL run")
+    parser.add_argument("--simulator", required=True, help="simulator command of an RTL run, with {top} to fill in")
     parser.add_argument("--rtl", type=Path, nargs="+", required=True)
     parser.add_argument("--bench", type=Path, default=Path("tb/kadina_cap_tb.sv"))
     parser.add_argument("--out", type=Path, required=True)

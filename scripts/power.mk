@@ -13,7 +13,7 @@ POWER_OPENROAD := $(or $(OPENROAD),openroad) -no_init -no_splash -exit
 # Netlist and RTL runs take the kit's cell models without their specify
 # blocks, whose timing checks on the SRAM model fire at zero delay. One
 # simulator thread, and one for each of the three power runs after it.
-POWER_SIM      := $(SIM) --seed 1 --threads 1 -nospecify
+POWER_SIM      := $(SIM_SINGLE_NETLIST)
 
 .PHONY: power power-fault isolation isolation-fault
 
@@ -35,7 +35,7 @@ FAULT_DIR := $(POWER_DIR)/fault
 
 $(FAULT_DIR)/other.vcd: $(POWER_CASES)/other_counter.sv $(POWER_CASES)/other_bench.sv
 	@mkdir -p $(@D)
-	$(SIM) --seed 1 $^ --top other_bench +vcd=$@ > $(FAULT_DIR)/other.log 2>&1 \
+	$(call sim_check,other_bench) $^ +vcd=$@ > $(FAULT_DIR)/other.log 2>&1 \
 	  || { tail -5 $(FAULT_DIR)/other.log; exit 1; }
 
 power-fault: $(FAULT_DIR)/other.vcd

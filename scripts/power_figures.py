@@ -149,8 +149,8 @@ def simulate(args, folder, name, windows=None):
     vcd = folder / f"{name}.vcd"
     write_harness(harness, windows, vcd)
     files = write_file_list(args, folder, harness)
-    command = shlex.split(args.simulator) + [
-        "-f", str(files), "--top", HARNESS, "+test=workload", f"+period_ns={args.period_ns}"]
+    command = shlex.split(args.simulator.format(top=HARNESS)) + [
+        "-f", str(files), "+test=workload", f"+period_ns={args.period_ns}"]
     (folder / f"{name}.cmd").write_text(shlex.join(command) + "\n")
     log = folder / f"{name}.log"
     vcd.unlink(missing_ok=True)
@@ -401,7 +401,7 @@ def arguments():
     parser.add_argument("--placement", type=Path, help="DEF for wire estimates (default: beside the netlist)")
     parser.add_argument("--sdc", type=Path, required=True)
     parser.add_argument("--out", type=Path, required=True)
-    parser.add_argument("--simulator", help="simulator command, with the options of a netlist run")
+    parser.add_argument("--simulator", help="simulator command of a netlist run, with {top} to fill in")
     parser.add_argument("--openroad", default="openroad -no_init -no_splash -exit")
     parser.add_argument("--bench", type=Path, default=Path("tb/kadina_cap_tb.sv"))
     parser.add_argument("--period-ns", default="7.518")
