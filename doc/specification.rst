@@ -275,6 +275,13 @@ lane reads the next section's first slot, which leaves no spare cycle at
 any B. Lane 0 takes the two new entries of each section from the control
 word.
 
+The receiving lane registers both entries as its slot B-2 leaves S2 (entry
+1 as slot 1 leaves S2 where B is 2), and only when its slot B-1 holds a
+tap. A received
+entry therefore changes only ahead of the slot that uses it, and the MAC
+operand of a lane that holds no tap of a section, or whose first slots of
+a section are empty, does not move.
+
 Every section sum starts afresh at the section's first slot, whether or not
 that slot holds a tap, and slots of taps beyond the section's length add
 nothing. A lane whose block holds no tap of a section (FBI and FBQ in lane 4

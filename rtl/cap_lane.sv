@@ -363,6 +363,8 @@ module cap_lane #(
   // lane read in slots 0 and 1 of the same section.
   logic        s2_live;
   logic        s2_read;
+  logic        s2_take_entry0;
+  logic        s2_take_entry1;
   logic        link_out0_clk;
   logic        link_out1_clk;
   logic        link_in0_clk;
@@ -372,6 +374,15 @@ module cap_lane #(
 
   assign s2_live = s2_active & s2_valid;
   assign s2_read = s2_live & ~s2_start;
+
+  // Both entries are taken in the slot before the block's last, and only
+  // when the last slot, then in S1, holds a tap. They therefore change only
+  // ahead of a slot that uses them, and the MAC operand of a lane with no
+  // tap in the section, or with empty first slots, holds still. A block of
+  // two takes entry 1 in its last slot, since it arrives at the end of
+  // slot 0.
+  assign s2_take_entry0 = s2_active & ~s2_start & s2_penultimate & s1_live;
+  assign s2_take_entry1 = s2_active & ~s2_start & ((s2_penultimate & ~s2_first & s1_live) | (s2_second & s2_last & s2_valid));
 
   cap_clock_gate u_link_out0_gate (
     .clk         (clk),
@@ -389,14 +400,14 @@ module cap_lane #(
 
   cap_clock_gate u_link_in0_gate (
     .clk         (clk),
-    .enable      (s2_active & ~s2_start & s2_first),
+    .enable      (s2_take_entry0),
     .test_enable (scan_en),
     .gated_clk   (link_in0_clk)
   );
 
   cap_clock_gate u_link_in1_gate (
     .clk         (clk),
-    .enable      (s2_active & ~s2_start & s2_second),
+    .enable      (s2_take_entry1),
     .test_enable (scan_en),
     .gated_clk   (link_in1_clk)
   );
