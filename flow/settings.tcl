@@ -103,8 +103,8 @@ set place_seed          1
 # ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
-set clock_root_cell     sg13g2_buf_16
-set clock_buffer_cells  {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_cell     sg13g2_buf_8
+set clock_buffer_cells  {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_cluster_size  8
 set clock_cluster_span  60.0
 set clock_max_skew      0.15
