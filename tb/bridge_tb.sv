@@ -22,6 +22,8 @@ module bridge_tb;
   localparam int EXP  = 8'h08;
   localparam int STAT = 8'h10;
   localparam int INFO = 8'h18;
+  localparam int TXI  = 8'h20;
+  localparam int TXQ  = 8'h38;
 
   localparam logic [15:0] FLAG_SYM_DROP = 16'h0400;
 
@@ -29,6 +31,15 @@ module bridge_tb;
   localparam int  ERROR_LIMIT  = 30;
   localparam real DRIVE_NS     = 1.0;
   localparam real LONG_RESET   = 150.0;
+  localparam real RING_PERIOD  = 40.0;
+
+  // held-request sweep: reset instants over one ring period, clk phases
+  // for each, how close a phase must come to its target, and the fewest
+  // requests that must be written after the first ring edge in reset
+  localparam int  HELD_INSTANTS   = 24;
+  localparam int  HELD_PHASES     = 3;
+  localparam real PHASE_TOLERANCE = 0.15;
+  localparam int  HELD_LATE_LEAST = 24;
 
   // ==========================================================================
   // Clocks and resets
@@ -51,8 +62,12 @@ module bridge_tb;
   initial begin
     ring_clk = 1'b0;
     #13.3;
-    forever #20.0 ring_clk = ~ring_clk;
+    forever #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
   end
+
+  realtime clk_rise;
+
+  always @(posedge clk) clk_rise = $realtime;
 
   cap_reset_sync u_core_reset (
     .clk       (clk),
@@ -224,6 +239,109 @@ module bridge_tb;
   end
 
   // ==========================================================================
+  // Registers in the configuration
+  // ==========================================================================
+
+  localparam int SHOWN_REGISTERS = 60;
+
+  // CTRL, EXP, TXI and TXQ, in that order
+  function automatic int shown_address(input int index);
+    if (index < 6) return CTRL + index;
+    if (index < 12) return EXP + index - 6;
+    if (index < 36) return TXI + index - 12;
+    return TXQ + index - 36;
+  endfunction
+
+  function automatic string register_name(input int address);
+    if (address >= TXQ) return $sformatf("TXQ(%0d)", address - TXQ);
+    if (address >= TXI) return $sformatf("TXI(%0d)", address - TXI);
+    if (address >= STAT) return $sformatf("STAT(%0d)", address - STAT);
+    if (address >= EXP) return $sformatf("EXP(%0d)", address - EXP);
+    return $sformatf("CTRL(%0d)", address - CTRL);
+  endfunction
+
+  // Field offsets follow the concatenation that forms `configuration`.
+  function automatic logic [15:0] register_in(input logic [881:0] vector, input int address);
+    int index;
+    if (address >= TXQ) return vector[(address - TXQ) * 16 +: 16];
+    if (address >= TXI) return vector[384 + (address - TXI) * 16 +: 16];
+    if (address >= EXP) return vector[768 + (address - EXP) * 16 +: 16];
+    index = address - CTRL;
+    return {13'h0000, vector[864 + index], vector[870 + index], vector[876 + index]};
+  endfunction
+
+  function automatic logic [881:0] register_set(input logic [881:0] vector, input int address,
+                                                input logic [15:0] value);
+    logic [881:0] result;
+    int index;
+    result = vector;
+    if (address >= TXQ) begin
+      result[(address - TXQ) * 16 +: 16] = value;
+    end else if (address >= TXI) begin
+      result[384 + (address - TXI) * 16 +: 16] = value;
+    end else if (address >= EXP) begin
+      result[768 + (address - EXP) * 16 +: 16] = value;
+    end else begin
+      index = address - CTRL;
+      result[876 + index] = value[0];
+      result[870 + index] = value[1];
+      result[864 + index] = value[2];
+    end
+    return result;
+  endfunction
+
+  // ==========================================================================
+  // Watch of the core while a held request is cut
+  // ==========================================================================
+
+  // Every clk edge must show the configuration from before the write or the
+  // one with the write done, and never the first again after the second.
+  // The watch sees a register one edge after it was written.
+  bit           holding;
+  bit           hold_failed;
+  bit           hold_written;
+  realtime      hold_written_at;
+  bit           hold_strayed;
+  int           hold_address;
+  logic [881:0] hold_before;
+  logic [881:0] hold_after;
+
+  function automatic void report_hold();
+    for (int index = 0; index < SHOWN_REGISTERS; index++) begin
+      int          address;
+      logic [15:0] value;
+      logic [15:0] old_value;
+      address   = shown_address(index);
+      value     = register_in(configuration, address);
+      old_value = register_in(hold_before, address);
+      if (address != hold_address) begin
+        if (value !== old_value) begin
+          hold_strayed = 1'b1;
+          fail($sformatf("%s changed from %04h to %04h under the held write to %s", register_name(address),
+                         old_value, value, register_name(hold_address)));
+        end
+      end else if (value !== old_value && value !== register_in(hold_after, address)) begin
+        fail($sformatf("%s holds %04h, neither its old %04h nor the written %04h", register_name(address), value,
+                       old_value, register_in(hold_after, address)));
+      end else if (hold_written && value === old_value) begin
+        fail($sformatf("the write to %s was undone", register_name(address)));
+      end
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (holding && !hold_failed) begin
+      if (configuration === hold_after) begin
+        if (!hold_written) hold_written_at = $realtime - period_ns;
+        hold_written = 1'b1;
+      end else if (configuration !== hold_before || hold_written) begin
+        hold_failed = 1'b1;
+        report_hold();
+      end
+    end
+  end
+
+  // ==========================================================================
   // Ring master
   // ==========================================================================
 
@@ -257,6 +375,24 @@ module bridge_tb;
     for (int index = 0; index < 5; index++) begin
       @(posedge ring_clk);
       #(DRIVE_NS);
+      ring_in_frame = 1'b1;
+      ring_in_data  = bytes[index];
+    end
+    @(posedge ring_clk);
+    #(DRIVE_NS);
+    ring_in_frame = 1'b0;
+    ring_in_data  = 8'h00;
+  endtask
+
+  // As send_frame, but the first byte is driven at once.
+  task automatic stream_frame(input logic [7:0] head, input logic [7:0] address, input logic [15:0] data);
+    logic [7:0] bytes [5];
+    bytes = '{head, address, data[15:8], data[7:0], 8'h00};
+    for (int index = 0; index < 5; index++) begin
+      if (index != 0) begin
+        @(posedge ring_clk);
+        #(DRIVE_NS);
+      end
       ring_in_frame = 1'b1;
       ring_in_data  = bytes[index];
     end
@@ -343,6 +479,30 @@ module bridge_tb;
     if (ack_toggle !== parity) ring_write(EXP + 4, 16'h0F0F);
     repeat (2) @(posedge ring_clk);
     if (ack_toggle !== parity) fail($sformatf("acknowledge toggle is %b, not %b", ack_toggle, parity));
+  endtask
+
+  // Time from `at` to the next rising edge of clk. `at` may lie after the
+  // last edge seen, or less than a period before it.
+  function automatic real clk_phase_at(input realtime at);
+    real since;
+    since = at - clk_rise;
+    since = since - period_ns * $floor(since / period_ns);
+    return period_ns - since;
+  endfunction
+
+  // Returns just after the ring edge from which send_frame toggles the
+  // request, seven edges on, the given time before a clk edge.
+  task automatic wait_clock_phase(input real phase_ns);
+    real offset;
+    bit  found;
+    found = 1'b0;
+    for (int count = 0; count < 400 && !found; count++) begin
+      @(posedge ring_clk);
+      #0.1;
+      offset = clk_phase_at($realtime - 0.1 + 7.0 * RING_PERIOD) - phase_ns;
+      found  = offset < PHASE_TOLERANCE && offset > -PHASE_TOLERANCE;
+    end
+    if (!found) fail($sformatf("no ring edge gives a request %0.2f ns before a clk edge", phase_ns));
   endtask
 
   // ==========================================================================
@@ -454,6 +614,129 @@ module bridge_tb;
   endtask
 
   // ==========================================================================
+  // Case 3: ring bytes during a ring reset
+  // ==========================================================================
+
+  int held_trials;
+  int held_written;
+  int held_dropped;
+  int held_late;
+  int held_strayed;
+
+  // The node sends the request of a write, and ring_rst_n falls reset_ns
+  // after the toggle, while the bytes of another frame arrive from the next
+  // ring edge on. The request reaches the core a cycle late, so the core can
+  // write its registers after that edge. The high data byte of the write is
+  // the address of another register, which a node that shifted bytes in
+  // reset would present as the request's address after one byte. Kind 3
+  // aims it at a STAT register, whose sym_drop flag must stay set.
+  task automatic held_request_trial(input int index, input real reset_ns, input real phase_ns, input bit ring_reset);
+    int          kind;
+    int          line;
+    int          other_line;
+    int          address;
+    int          shifted;
+    int          unrelated;
+    int          answered;
+    logic [7:0]  low_byte;
+    logic [15:0] data;
+    logic [15:0] flags;
+    logic        toggle_before;
+    realtime     toggle_at;
+    real         phase;
+
+    kind       = index % 4;
+    line       = index % 6;
+    other_line = (line + 1 + (index / 6) % 5) % 6;
+    low_byte   = 8'(8'h35 + 7 * index);
+    case (kind)
+      0: begin
+        address = EXP + line;
+        shifted = CTRL + other_line;
+      end
+      1: begin
+        address     = CTRL + line;
+        shifted     = EXP + other_line;
+        low_byte[0] = 1'b0;
+      end
+      2: begin
+        address = TXI + index % 24;
+        shifted = TXQ + (5 * index) % 24;
+      end
+      default: begin
+        address     = EXP + line;
+        shifted     = STAT + other_line;
+        low_byte[2] = 1'b1;
+      end
+    endcase
+    data      = {8'(shifted), low_byte};
+    unrelated = kind == 2 ? EXP + line : TXI + 23 - index % 24;
+    trial_name = $sformatf("held request %0d, %s=%04h, reset %0.2f ns after the toggle, clk %0.2f ns after it, reset status %0s",
+                           index, register_name(address), data, reset_ns, phase_ns, ring_reset ? "late" : "early");
+    held_trials++;
+    set_crossings(1'b1, ring_reset, 1'b0, 1'b0);
+
+    // old values that the write and a shifted one would both change; no
+    // CTRL value enables a line, so the coefficients stay writable
+    if (kind == 0) ring_write(shifted, 16'h0006);
+    if (kind == 1 || kind == 2) ring_write(shifted, ~{low_byte, 8'h00});
+    if (kind == 3) pulse_sym_drop(other_line);
+    ring_write(address, kind == 1 ? {13'h0000, data[2:0] ^ 3'b100} : ~data);
+
+    wait_clock_phase(phase_ns);
+    hold_before   = configuration;
+    hold_after    = register_set(configuration, address, data);
+    hold_address  = address;
+    hold_written  = 1'b0;
+    hold_strayed  = 1'b0;
+    hold_failed   = 1'b0;
+    holding       = 1'b1;
+    answered      = answers;
+    toggle_before = req_toggle;
+
+    send_frame(OP_WRITE, 8'(address), data);
+    @(posedge ring_clk);
+    toggle_at = $realtime;
+    #0.1;
+    phase = clk_phase_at(toggle_at);
+    if (req_toggle === toggle_before) fail("the node sent no request for the write");
+    if (phase > phase_ns + PHASE_TOLERANCE || phase < phase_ns - PHASE_TOLERANCE)
+      fail($sformatf("the request toggled %0.2f ns before a clk edge", phase));
+
+    fork
+      begin
+        #(toggle_at + DRIVE_NS - $realtime);
+        stream_frame(OP_WRITE, 8'(unrelated), 16'(16'hA5C3 ^ index));
+      end
+      begin
+        #(toggle_at + reset_ns - $realtime);
+        ring_rst_n = 1'b0;
+      end
+    join
+
+    // released once the other frame has ended
+    @(posedge ring_clk);
+    #(reset_ns);
+    ring_rst_n = 1'b1;
+    repeat (12) @(posedge ring_clk);
+    holding = 1'b0;
+
+    if (answers != answered) fail("a frame came back from the ring reset");
+    if (kind == 3) begin
+      ring_read(shifted, flags);
+      if (flags !== FLAG_SYM_DROP) begin
+        hold_strayed = 1'b1;
+        fail($sformatf("%s reads %04h after the held write to %s, so its sym_drop flag was cleared",
+                       register_name(shifted), flags, register_name(address)));
+      end
+    end
+    if (configuration === hold_after) held_written++;
+    else if (configuration === hold_before) held_dropped++;
+    if (hold_written && hold_written_at > toggle_at + RING_PERIOD) held_late++;
+    if (hold_strayed) held_strayed++;
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -478,6 +761,12 @@ module bridge_tb;
     collect_count   = 0;
     watching        = 1'b0;
     watch_failed    = 1'b0;
+    holding         = 1'b0;
+    held_trials     = 0;
+    held_written    = 0;
+    held_dropped    = 0;
+    held_late       = 0;
+    held_strayed    = 0;
     req_late        = 1'b0;
     ring_reset_late = 1'b0;
     ack_late        = 1'b0;
@@ -534,9 +823,28 @@ module bridge_tb;
       end
     end
 
+    // held requests under ring bytes in reset, every line disabled first
+    trial_name = "held request set-up";
+    for (int line = 0; line < 6; line++) ring_write(CTRL + line, 16'h0006);
+    index = 0;
+    for (int instant = 0; instant < HELD_INSTANTS; instant++) begin
+      for (int step = 0; step < HELD_PHASES; step++) begin
+        real reset_ns;
+        real phase_ns;
+        reset_ns = RING_PERIOD * (instant + 0.5) / HELD_INSTANTS;
+        phase_ns = period_ns * (step + (instant + 0.5) / HELD_INSTANTS) / HELD_PHASES;
+        held_request_trial(index, reset_ns, phase_ns, index[0]);
+        index++;
+      end
+    end
+
     trial_name = "end";
     $display("%0d ring resets, %0d long and %0d short core resets while the node waited", ring_trials,
              long_trials, trials - ring_trials - long_trials);
+    $display("%0d held requests cut by a ring reset: %0d written (%0d after the next ring edge), %0d dropped, %0d with another register changed",
+             held_trials, held_written, held_late, held_dropped, held_strayed);
+    if (held_late < HELD_LATE_LEAST)
+      fail($sformatf("only %0d held requests were written after the next ring edge", held_late));
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);
     $finish;
