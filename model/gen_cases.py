@@ -501,6 +501,7 @@ def build_review(rng):
     restarts = 8
     between = 5
     stop = 8
+    cut_restarts = 6
 
     # six lines paced in step; line 0 then makes two passes while decisions
     # are held back, the second with no symbol, and ends there
@@ -521,6 +522,12 @@ def build_review(rng):
     for restart in range(restarts):
         passes = stop + 1 if restart == restarts - 1 else between + 8
         run.add(realistic(rng, 2, passes, True, exp_word(9, 9, 9, 10), default_channel(rng, True)))
+
+    # line 2 alone, restarted by a disable whose frame a ring reset cuts and
+    # an enable that lands in the same pass; each session ends with the pass
+    # under the restart, so the last one runs whole
+    for restart in range(cut_restarts + 1):
+        run.add(realistic(rng, 2, between + 2, True, exp_word(9, 9, 9, 10), default_channel(rng, True)))
 
     run.parameters[0] = aligned     # passes of line 0 before its stall
     run.parameters[1] = first       # session of the first restart
@@ -1024,7 +1031,7 @@ def write_readme(out, summary, variants, evidence, review):
         "3. Review run",
         "=============",
         "",
-        "The ``review`` run starts six sessions together and holds eight more of",
+        "The ``review`` run starts six sessions together and holds fifteen more of",
         "line 2. The six lines get each receive sample in the same cycle until line",
         "0 has made its passes before the stall. Line 0 then makes two passes while",
         "the bench holds dec_ready low, the second without a symbol, and its session",
@@ -1033,10 +1040,20 @@ def write_readme(out, summary, variants, evidence, review):
         "bench adds to the flags of the session.",
         "",
         "Line 2 is then disabled and enabled again by two ring writes in a row,",
-        "once for each later session of the line, and every such session starts",
+        "once for each of its next eight sessions, and every such session starts",
         "from a start pass in the model. The bench checks a session of line 2 only",
         "as far as it ran before the next restart. The samples of the last session",
         "stop after the first sample of one pass, so that pass never runs.",
+        "",
+        "Line 2 then runs alone for seven sessions of seven passes, with a cut",
+        "restart between each two. A ring reset cuts the frame of the disable",
+        "after the core has taken it, so the enable follows eight ring periods",
+        "(42 or 43 cycles) later and both writes land in the last pass of the",
+        "session, granted zero to three cycles before the disable lands.",
+        "The six restarts are aimed at clk phases spread over one period, and",
+        "every session after one must start from a start pass. The bench counts",
+        "these sessions from the end of the session table and paces them with the",
+        "sample period below.",
         "",
         "The run parameters are listed in the next table, by their word in the",
         "file.",
@@ -1053,13 +1070,31 @@ def write_readme(out, summary, variants, evidence, review):
         lines += ["   * - %d" % (8 + index), "     - %s" % meaning, "     - %s" % shown]
     lines += [
         "",
-        "4. Fault scripts",
-        "================",
+        "4. Fault runs",
+        "=============",
         "",
         "``reset_x_fault.sed`` removes the reset of the transmit shaper's sym_ready",
         "flop. ``make reset-x-fault`` applies it to a copy of the RTL under",
         "``build/bench/`` and passes only if the reset bench (``tb/reset_x_tb.sv``)",
         "then finds an unknown control output.",
+        "",
+        "Two more targets run a bench on a copy of the RTL in which git restores",
+        "the files from before a fix, and pass only if the part of the bench",
+        "written for that fix then fails. They are listed in the next table.",
+        "",
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+        "   * - target",
+        "     - files restored",
+        "     - bench part",
+        "   * - ``bridge-unfixed``",
+        "     - ``cap_ring_node.sv`` from before 38c22fb",
+        "     - held requests cut by a ring reset (``tb/bridge_tb.sv``)",
+        "   * - ``review-unfixed``",
+        "     - ``cap_config.sv``, ``cap_sequencer.sv`` and ``kadina_cap.sv`` from",
+        "       before 6b50846",
+        "     - cut restarts of the ``review`` run",
     ]
     (out / "README.rst").write_text("\n".join(lines) + "\n")
 

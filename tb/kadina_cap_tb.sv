@@ -65,6 +65,18 @@ module kadina_cap_tb;
   localparam int IN_FLIGHT_FROM      = 20;
   localparam int IN_FLIGHT_TO        = 50;
 
+  // Cut restarts. A ring write reaches the registers at the fifth clk edge
+  // after the ring edge at which its request toggles. A pass of a line alone
+  // is granted three cycles after the bench sends its second sample, and its
+  // decision reaches the port 48 cycles after the grant, one cycle after the
+  // pass ends.
+  localparam real RING_PERIOD     = 40.0;
+  localparam int  WRITE_EDGE      = 5;
+  localparam int  GRANT_DELAY     = 3;
+  localparam int  DECISION_DELAY  = 48;
+  localparam real PHASE_TOLERANCE = 0.15;
+  localparam real CUT_RELEASE_NS  = 36.0;
+
   // ==========================================================================
   // Clocks, resets and ports
   // ==========================================================================
@@ -159,8 +171,12 @@ module kadina_cap_tb;
   initial begin
     ring_clk = 1'b0;
     #13.3;
-    forever #20.0 ring_clk = ~ring_clk;
+    forever #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
   end
+
+  realtime clk_rise;
+
+  always @(posedge clk) clk_rise = $realtime;
 
   // ==========================================================================
   // Bench state
@@ -2043,6 +2059,154 @@ module kadina_cap_tb;
     ring_write(TXI + 5, coefficient(0, 5));
   endtask
 
+  // Time from `at` to the next rising edge of clk, and the cycle of the
+  // count-th edge after `at`. `at` may lie after the last edge seen, or less
+  // than a period before it.
+  function automatic real clk_phase_at(input realtime at);
+    real since;
+    since = at - clk_rise;
+    since = since - period_ns * $floor(since / period_ns);
+    return period_ns - since;
+  endfunction
+
+  function automatic longint edge_after(input realtime at, input int count);
+    return cycle - 1 + longint'($floor((at - clk_rise) / period_ns)) + count;
+  endfunction
+
+  // Line 2 is disabled and enabled again by writes that both land in one
+  // pass. The disable frame is sent so that its request toggles phase_ns
+  // before a clk edge, and the pass is granted `lead` cycles before the
+  // disable lands. A ring reset then cuts the frame, so the enable frame can
+  // start at the third ring edge after the release. The reset must fall at
+  // least two clk periods after the toggle, or the core may see it first and
+  // drop the disable.
+  task automatic review_cut_restart(input int index, input real phase_ns, input int lead, input real reset_ns,
+                                    input int sample_period, output bit spanned);
+    int         line;
+    int         cut;
+    int         answered;
+    bit         got;
+    longint     release_cycle;
+    longint     disable_edge;
+    longint     enable_edge;
+    longint     granted;
+    longint     ended;
+    realtime    toggle_at;
+    real        offset;
+    bit         found;
+    logic [7:0] bytes [16];
+    line = header(index, 0);
+    wait_decisions(line, dec_seen[line] + 1);
+
+    // first sample of the last pass at once, the second held
+    @(negedge clk);
+    passes[line] = sym_pushed[line];
+    cut = passes[line];
+    rx_limit[line] = 2 * cut - 2;
+    gap[line]      = 1;
+    mode[line]     = MODE_SATURATED;
+    for (int position = 0; position < 16; position++) bytes[position] = 8'h00;
+    bytes[0] = OP_WRITE;
+    bytes[1] = 8'(CTRL + line);
+
+    // ring edge seven edges ahead of the toggle at the wanted phase
+    ring_acquire();
+    found = 1'b0;
+    for (int count = 0; count < 400 && !found; count++) begin
+      @(posedge ring_clk);
+      #0.1;
+      toggle_at = $realtime - 0.1 + 7.0 * RING_PERIOD;
+      offset    = clk_phase_at(toggle_at) - phase_ns;
+      found     = offset < PHASE_TOLERANCE && offset > -PHASE_TOLERANCE;
+    end
+    if (!found) fail($sformatf("no ring edge gives a request %0.2f ns before a clk edge", phase_ns));
+
+    // disable, with the second sample timed to its landing
+    disable_edge  = edge_after(toggle_at, WRITE_EDGE);
+    release_cycle = disable_edge - lead - GRANT_DELAY;
+    answered      = answers;
+    fork
+      begin
+        while (cycle < release_cycle) @(negedge clk);
+        rx_limit[line] = 1 << 30;
+      end
+    join_none
+    ring_send(bytes, 5);
+    @(posedge ring_clk);
+    if ($realtime - toggle_at > 0.01 || toggle_at - $realtime > 0.01)
+      fail($sformatf("the disable frame ends at %0.1f ns, not at the %0.1f ns aimed at", $realtime, toggle_at));
+
+    // ring reset cutting the disable frame
+    #(reset_ns);
+    ring_rst_n = 1'b0;
+    #(CUT_RELEASE_NS - reset_ns);
+    ring_rst_n = 1'b1;
+    transfers  = 0;
+    @(posedge ring_clk);
+    if (answers != answered) fail("the disable frame came back, so the ring reset did not cut it");
+
+    // enable
+    bytes[3] = 8'(header(index, 2) | 1);
+    ring_send(bytes, 5);
+    @(posedge ring_clk);
+    #0.1;
+    enable_edge = edge_after($realtime - 0.1, WRITE_EDGE);
+    ring_wait_answer(answered, 200, got);
+    if (!got || answer_bytes[4] !== STATUS_DONE) fail("the enable after the cut disable was not answered done");
+    ring_release();
+    frames_checked++;
+    transfers++;
+    @(negedge clk);
+    mode[line] = MODE_HOLD;
+
+    // both writes inside the pass
+    if (rx_time[line][2 * cut - 1] != release_cycle)
+      fail($sformatf("the second sample of pass %0d left at cycle %0d, not %0d", cut - 1, rx_time[line][2 * cut - 1],
+                     release_cycle));
+    spanned = 1'b0;
+    if (dec_seen[line] != cut) begin
+      fail($sformatf("session %0d ran %0d of %0d passes, so the pass under the restart never ran", session[line],
+                     dec_seen[line], cut));
+    end else begin
+      granted = decided_at[line][cut - 1] - DECISION_DELAY;
+      ended   = decided_at[line][cut - 1] - 1;
+      spanned = granted <= disable_edge && enable_edge < ended;
+      $display("cut restart into session %0d: request %0.2f ns before a clk edge, disable %0d and enable %0d cycles into a pass of %0d",
+               index, phase_ns, disable_edge - granted, enable_edge - granted, ended - granted);
+      if (!spanned) fail($sformatf("the writes of the cut restart into session %0d did not land in one pass", index));
+    end
+    wait_in_service(line);
+    session_begin(index);
+    set_paced(line, sample_period, 10);
+  endtask
+
+  // A session of line 2 alone, then a cut restart into each later session
+  // at a clk phase spread over one period.
+  task automatic review_cut_restarts(input int first, input int between, input int sample_period);
+    int count;
+    int spanned_count;
+    int session_errors;
+    bit spanned;
+    count = word(2) - first - 1;
+    $display("cut restarts begin after %0d errors", errors);
+    session_start(first);
+    set_paced(2, sample_period, 10);
+    spanned_count = 0;
+    for (int restart = 0; restart < count; restart++) begin
+      wait_decisions(2, dec_seen[2] + between);
+      if (restart > 0) $display("  %0d errors in session %0d", errors - session_errors, first + restart);
+      review_cut_restart(first + 1 + restart, period_ns * (restart + 0.5) / count, restart % 4,
+                         17.0 + 3.0 * (restart % 5), sample_period, spanned);
+      if (spanned) spanned_count++;
+      session_errors = errors;
+    end
+    session_finish(2);
+    $display("  %0d errors in session %0d", errors - session_errors, first + count);
+    $display("%0d of %0d cut restarts landed both writes in one pass of line 2", spanned_count, count);
+    if (count < 4) fail($sformatf("only %0d cut restarts in the vectors", count));
+    $display("cut restarts end after %0d errors", errors);
+  endtask
+
   task automatic run_review();
     int aligned;
     int first;
@@ -2072,6 +2236,7 @@ module kadina_cap_tb;
     if (landed < 2) fail("fewer than two restarts landed while a pass of line 2 ran");
     for (int line = 1; line < LINES; line++) if (line != 2) session_finish(line);
     review_last_disable(first + restarts - 1, word(12));
+    review_cut_restarts(first + restarts, between, sample_period);
   endtask
 
   // ==========================================================================
