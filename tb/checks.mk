@@ -11,7 +11,7 @@ RESET_FAULT_SED := tests/cases/reset_x_fault.sed
 bench_passed = tail -1 $(1) | grep -qx "BENCH PASS"
 bench_failed = tail -1 $(1) | grep -q "^BENCH FAIL"
 
-.PHONY: bridge bridge-fault reset-x reset-x-fault latency latency-fault
+.PHONY: bridge bridge-fault reset-x reset-x-fault latency latency-fault bridge-unfixed review-unfixed
 
 # ----------------------------------------------------------------------------
 # Ring bridge
@@ -85,3 +85,49 @@ latency-fault: $(RTL) tb/latency_tb.sv $(BENCH_FILES)
 	  tail -1 $(BENCH_DIR)/latency_bound3.log | grep -q "^BENCH FAIL: decision latency of" \
 	    || { echo "latency-fault: a bound of 3 cycles passed"; exit 1; }
 	@echo "latency-fault: a bound of 3 cycles fails, as it must"
+
+# ----------------------------------------------------------------------------
+# Fixes taken back
+# ----------------------------------------------------------------------------
+# A bench runs on a copy of the RTL in which git restores the named files
+# from the parent of the commit that fixed them. The target passes only when
+# the bench then fails in the part written for that fix.
+UNFIXED_DIR      := $(BENCH_DIR)/unfixed
+BRIDGE_FIX       := 38c22fb
+BRIDGE_FIX_FILES := rtl/cap_ring_node.sv
+REVIEW_FIX       := 6b50846
+REVIEW_FIX_FILES := rtl/cap_config.sv rtl/cap_sequencer.sv rtl/kadina_cap.sv
+
+# $(call unfixed_copy,FOLDER,COMMIT,FILES)
+define unfixed_copy
+	@rm -rf $(1)
+	@mkdir -p $(1)/rtl
+	@for file in $(RTL); do cp $$file $(1)/$$file; done
+	@for file in $(3); do \
+	  git show $(2)^:$$file > $(1)/$$file || exit 1; \
+	  ! cmp -s $$file $(1)/$$file || { echo "$$file is the same before $(2)"; exit 1; }; \
+	done
+	@sed 's|^rtl/|$(1)/rtl/|' $(SIM_FILES) > $(1)/files.f
+	@test $$(grep -c "^$(1)/rtl/" $(1)/files.f) -eq $(words $(RTL)) \
+	  || { echo "the file list does not name every copy in $(1)"; exit 1; }
+endef
+
+bridge-unfixed: $(RTL) tb/bridge_tb.sv
+	$(call unfixed_copy,$(UNFIXED_DIR)/bridge,$(BRIDGE_FIX),$(BRIDGE_FIX_FILES))
+	$(call bench_run,bridge_tb) -f $(UNFIXED_DIR)/bridge/files.f tb/bridge_tb.sv > $(UNFIXED_DIR)/bridge/bridge.log 2>&1; \
+	  grep -m 4 "BENCH ERROR" $(UNFIXED_DIR)/bridge/bridge.log; tail -2 $(UNFIXED_DIR)/bridge/bridge.log; \
+	  $(call bench_failed,$(UNFIXED_DIR)/bridge/bridge.log) \
+	    && grep -q "^[0-9]* held requests cut by a ring reset: .*, [1-9][0-9]* with another register changed" \
+	         $(UNFIXED_DIR)/bridge/bridge.log \
+	    || { echo "bridge-unfixed: the ring node from before $(BRIDGE_FIX) passes the held requests"; exit 1; }
+	@echo "bridge-unfixed: the ring node from before $(BRIDGE_FIX) fails, as it must"
+
+review-unfixed: $(RTL) $(BENCH_FILES) tests/cases/review.hex
+	$(call unfixed_copy,$(UNFIXED_DIR)/review,$(REVIEW_FIX),$(REVIEW_FIX_FILES))
+	$(call bench_run,$(BENCH_TOP)) -f $(UNFIXED_DIR)/review/files.f +test=review > $(UNFIXED_DIR)/review/review.log 2>&1; \
+	  grep "^cut restart\|errors in session" $(UNFIXED_DIR)/review/review.log; tail -1 $(UNFIXED_DIR)/review/review.log; \
+	  $(call bench_failed,$(UNFIXED_DIR)/review/review.log) \
+	    && grep -q "^cut restarts begin after 0 errors" $(UNFIXED_DIR)/review/review.log \
+	    && grep -q "^cut restarts end after [1-9]" $(UNFIXED_DIR)/review/review.log \
+	    || { echo "review-unfixed: the RTL from before $(REVIEW_FIX) passes the cut restarts"; exit 1; }
+	@echo "review-unfixed: the RTL from before $(REVIEW_FIX) fails the cut restarts, as it must"
