@@ -89,9 +89,10 @@ latency-fault: $(RTL) tb/latency_tb.sv $(BENCH_FILES)
 # ----------------------------------------------------------------------------
 # Fixes taken back
 # ----------------------------------------------------------------------------
-# A bench runs on a copy of the RTL in which git restores the named files
-# from the parent of the commit that fixed them. The target passes only when
-# the bench then fails in the part written for that fix.
+# A bench runs on the RTL as it stood before the commit that fixed a fault,
+# restored by git, so that later changes elsewhere in the RTL cannot stop it
+# from building. The named files must differ from today's. The target passes
+# only when the bench then fails in the part written for that fix.
 UNFIXED_DIR      := $(BENCH_DIR)/unfixed
 BRIDGE_FIX       := 38c22fb
 BRIDGE_FIX_FILES := rtl/cap_ring_node.sv
@@ -102,9 +103,8 @@ REVIEW_FIX_FILES := rtl/cap_config.sv rtl/cap_sequencer.sv rtl/kadina_cap.sv
 define unfixed_copy
 	@rm -rf $(1)
 	@mkdir -p $(1)/rtl
-	@for file in $(RTL); do cp $$file $(1)/$$file; done
+	@for file in $(RTL); do git show $(2)^:$$file > $(1)/$$file || exit 1; done
 	@for file in $(3); do \
-	  git show $(2)^:$$file > $(1)/$$file || exit 1; \
 	  ! cmp -s $$file $(1)/$$file || { echo "$$file is the same before $(2)"; exit 1; }; \
 	done
 	@sed 's|^rtl/|$(1)/rtl/|' $(SIM_FILES) > $(1)/files.f
