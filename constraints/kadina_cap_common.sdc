@@ -22,7 +22,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ----------------------------------------------------------------------------
 # Port electrical
 # ----------------------------------------------------------------------------
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The block's timing views are written without the drivers, which would
+# otherwise be counted into every input arc at the level above.
+if {!([info exists ::timing_views] && $::timing_views)} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 
 # ----------------------------------------------------------------------------

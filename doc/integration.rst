@@ -64,19 +64,20 @@ functional mode both test pins must be held at 0.
 ========
 
 ``make layout`` builds the views of the block under ``build/kadina_cap/``.
-They are listed in the next table.
+They are listed in the next table. The timing views are written one
+corner a session from the functional constraints without the input
+drivers, so that the level above counts its own drivers once.
 
 .. table::
 
-   ================== ==========================================
+   ================== ============================================================
    view               file
-   ================== ==========================================
+   ================== ============================================================
    layout             ``final.gds``
    placed and routed  ``final.def``
    netlist            ``final.v``
    parasitics         ``final.spef``
    constraints        ``final.sdc`` (functional mode)
-   ================== ==========================================
-
-An abstract LEF and Liberty timing views at the slow and fast corners are
-not built yet.
+   abstract           ``views/kadina_cap.lef``
+   timing             ``views/kadina_cap_slow.lib``, ``_fast.lib``, ``_typical.lib``
+   ================== ============================================================

@@ -27,6 +27,9 @@ set lib_files [list \
 set fast_lib_files [list \
   $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $kit/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib]
+set typ_lib_files [list \
+  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $kit/sg13g2_sram/lib/${sram_master}_typ_1p20V_25C.lib]
 set rc_script      $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set rcx_rules      $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 

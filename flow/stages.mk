@@ -142,6 +142,20 @@ $(FINAL_GDS): $(STAMPS)/gds.sha256
 	  > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
 	@tail -1 $(LOGS)/gds.log
 
+# Hand-off views, one corner a session
+VIEW_INPUTS := flow/views.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef
+VIEW_FILES  := $(LAYOUT_DIR)/views/kadina_cap.lef $(foreach corner,slow fast typical,$(LAYOUT_DIR)/views/kadina_cap_$(corner).lib)
+
+$(STAMPS)/views.sha256: $(VIEW_INPUTS) layout-force
+	$(call layout_stamp,$(VIEW_INPUTS))
+
+$(VIEW_FILES) &: $(STAMPS)/views.sha256
+	@for corner in slow fast typical; do \
+	  VIEW_CORNER=$$corner $(PNR) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
+	done
+	@ls $(VIEW_FILES)
+
 # The picture is drawn by the open tool from the DEF.
 $(PICTURE): $(STAMPS)/picture.sha256
 	@mkdir -p $(@D) $(LOGS)
@@ -161,7 +175,8 @@ droute:    $(LAYOUT_DIR)/9_droute.odb
 eco:       $(LAYOUT_DIR)/10_eco.odb
 finish:    $(FINAL_DEF)
 gds:       $(FINAL_GDS)
-layout:    gds
+views:     $(VIEW_FILES)
+layout:    gds views
 picture:   $(PICTURE)
 
 # ----------------------------------------------------------------------------
@@ -181,5 +196,5 @@ check-layout-faults: $(PLACED_DEF) $(FLOORPLAN_DEF) $(LAYOUT_DIR)/4_gplace.odb
 	$(PNR) tests/cases/layout/placement_faults.tcl > $(LOGS)/placement_faults.log 2>&1; \
 	  status=$$?; grep "^PASS\|^FAIL\|passed,.*failed" $(LOGS)/placement_faults.log; exit $$status
 
-.PHONY: floorplan pdn scan gplace stitch dplace place cts groute droute eco finish gds layout picture check-layout check-layout-faults layout-force
+.PHONY: floorplan pdn scan gplace stitch dplace place cts groute droute eco finish gds views layout picture check-layout check-layout-faults layout-force
 layout-force:
