@@ -30,6 +30,10 @@ module cap_combiner (
   localparam int LINES       = 6;
   localparam int FIFO_STORED = 7;
 
+  // Every flop and gate of the combiner runs on combiner_clk, from the gate
+  // at the end of this file.
+  logic combiner_clk;
+
   // ==========================================================================
   // Rail sums
   // ==========================================================================
@@ -78,14 +82,14 @@ module cap_combiner (
   end
 
   cap_clock_gate u_rail_i_gate (
-    .clk         (clk),
+    .clk         (combiner_clk),
     .enable      (rail_i_load),
     .test_enable (scan_en),
     .gated_clk   (rail_i_clk)
   );
 
   cap_clock_gate u_rail_q_gate (
-    .clk         (clk),
+    .clk         (combiner_clk),
     .enable      (rail_q_load),
     .test_enable (scan_en),
     .gated_clk   (rail_q_clk)
@@ -115,14 +119,14 @@ module cap_combiner (
   logic        output_start;
 
   cap_clock_gate u_output_i_gate (
-    .clk         (clk),
+    .clk         (combiner_clk),
     .enable      (output_i_load),
     .test_enable (scan_en),
     .gated_clk   (output_i_clk)
   );
 
   cap_clock_gate u_output_q_gate (
-    .clk         (clk),
+    .clk         (combiner_clk),
     .enable      (output_q_load),
     .test_enable (scan_en),
     .gated_clk   (output_q_clk)
@@ -138,7 +142,7 @@ module cap_combiner (
     output_start <= chain_start;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge combiner_clk or negedge rst_n) begin
     if (!rst_n) begin
       output_valid <= 1'b0;
     end else begin
@@ -202,7 +206,7 @@ module cap_combiner (
     logic [7:0]  held_decision;
 
     cap_clock_gate u_line_gate (
-      .clk         (clk),
+      .clk         (combiner_clk),
       .enable      (output_valid & (output_line == 3'(line))),
       .test_enable (scan_en),
       .gated_clk   (line_clk)
@@ -270,7 +274,7 @@ module cap_combiner (
     logic [8:0] entry;
 
     cap_clock_gate u_entry_gate (
-      .clk         (clk),
+      .clk         (combiner_clk),
       .enable      (fifo_accept & (write_pointer == 3'(index))),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
@@ -284,7 +288,7 @@ module cap_combiner (
 
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge combiner_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= 3'd0;
       read_pointer  <= 3'd0;
@@ -310,7 +314,7 @@ module cap_combiner (
   end
 
   // output register
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge combiner_clk or negedge rst_n) begin
     if (!rst_n) begin
       dec_valid <= 1'b0;
     end else if (output_free) begin
@@ -318,12 +322,29 @@ module cap_combiner (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge combiner_clk) begin
     if (output_from_storage) begin
       {dec_line, dec_data} <= stored_padded[read_pointer];
     end else if (output_bypass) begin
       {dec_line, dec_data} <= new_decision;
     end
   end
+
+  // ==========================================================================
+  // Combiner clock gate
+  // ==========================================================================
+
+  // Section totals, a registered rail output and stored or offered
+  // decisions are the only sources of change.
+  logic combiner_busy;
+
+  assign combiner_busy = chain_valid | output_valid | dec_valid | (stored_count != 3'd0);
+
+  cap_clock_gate u_combiner_gate (
+    .clk         (clk),
+    .enable      (combiner_busy),
+    .test_enable (scan_en),
+    .gated_clk   (combiner_clk)
+  );
 
 endmodule

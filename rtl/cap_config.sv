@@ -42,6 +42,10 @@ module cap_config #(
   // enough for the ring node to see even the shortest core reset.
   localparam int SETTLE_EDGES = 6;
 
+  // The registers and their gates run on config_clk, from the gate at the
+  // end of this file. The synchronizers stay on clk.
+  logic config_clk;
+
   // ==========================================================================
   // Reset status
   // ==========================================================================
@@ -50,7 +54,7 @@ module cap_config #(
   logic [2:0] settle_count;
 
   cap_clock_gate u_settle_gate (
-    .clk         (clk),
+    .clk         (config_clk),
     .enable      (core_in_reset),
     .test_enable (scan_en),
     .gated_clk   (settle_clk)
@@ -100,7 +104,7 @@ module cap_config #(
 
   // While either side is in reset the last-seen toggle follows the ring's
   // toggle, so a request left over from before a reset is never performed.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       request_seen        <= 1'b0;
       request_change_last <= 1'b0;
@@ -155,7 +159,7 @@ module cap_config #(
   logic access_done;
   logic refused;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_go    <= 1'b0;
       access_done <= 1'b0;
@@ -171,7 +175,7 @@ module cap_config #(
 
   // The answer is kept through a core reset so that a value being sampled by
   // the ring node never changes under it.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge config_clk) begin
     if (request_take) begin
       refused <= req_write ? ~write_allowed : ~read_allowed;
     end
@@ -197,14 +201,14 @@ module cap_config #(
     logic [15:0] exp_bits;
 
     cap_clock_gate u_ctrl_gate (
-      .clk         (clk),
+      .clk         (config_clk),
       .enable      (write_go & ctrl_hit & (line_index == 3'(l))),
       .test_enable (scan_en),
       .gated_clk   (ctrl_clk)
     );
 
     cap_clock_gate u_exp_gate (
-      .clk         (clk),
+      .clk         (config_clk),
       .enable      (write_go & exp_hit & (line_index == 3'(l))),
       .test_enable (scan_en),
       .gated_clk   (exp_clk)
@@ -246,7 +250,7 @@ module cap_config #(
                         (|sym_drop_set) | (|rx_overrun_set);
 
   cap_clock_gate u_flags_gate (
-    .clk         (clk),
+    .clk         (config_clk),
     .enable      (flags_enable),
     .test_enable (scan_en),
     .gated_clk   (flags_clk)
@@ -280,7 +284,7 @@ module cap_config #(
     logic [15:0] coef_bits;
 
     cap_clock_gate u_coef_gate (
-      .clk         (clk),
+      .clk         (config_clk),
       .enable      (write_go & coef_hit & (coef_index == 6'(i))),
       .test_enable (scan_en),
       .gated_clk   (coef_clk)
@@ -335,7 +339,7 @@ module cap_config #(
   end
 
   cap_clock_gate u_answer_gate (
-    .clk         (clk),
+    .clk         (config_clk),
     .enable      (access_done),
     .test_enable (scan_en),
     .gated_clk   (answer_clk)
@@ -344,5 +348,23 @@ module cap_config #(
   always_ff @(posedge answer_clk) begin
     ack_rdata <= read_data;
   end
+
+  // ==========================================================================
+  // Configuration clock gate
+  // ==========================================================================
+
+  // The registers change only while the reset settles, while a request is
+  // seen, taken or answered, or when a unit sends a flag.
+  logic config_busy;
+
+  assign config_busy = core_in_reset | (request_sync ^ request_seen) | request_change_last | write_go | access_done
+                     | (|dec_overflow_set) | (|tx_underrun_set) | (|sym_drop_set) | (|rx_overrun_set);
+
+  cap_clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (config_busy),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
 
 endmodule

@@ -86,6 +86,14 @@ module cap_lane #(
   endfunction
 
   // ==========================================================================
+  // Lane clock
+  // ==========================================================================
+
+  // The lane's flops and stage gates run on lane_clk, from the gate at the
+  // end of this file. The SRAM stays on clk.
+  logic lane_clk;
+
+  // ==========================================================================
   // S0: control word, read issue
   // ==========================================================================
 
@@ -99,13 +107,13 @@ module cap_lane #(
   logic             s0_start;
 
   cap_clock_gate u_s0_gate (
-    .clk         (clk),
+    .clk         (lane_clk),
     .enable      (control_in_active),
     .test_enable (scan_en),
     .gated_clk   (s0_clk)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       s0_active <= 1'b0;
     end else begin
@@ -217,20 +225,20 @@ module cap_lane #(
   logic [2:0]  s1_form;
 
   cap_clock_gate u_s1_flag_gate (
-    .clk         (clk),
+    .clk         (lane_clk),
     .enable      (s0_active),
     .test_enable (scan_en),
     .gated_clk   (s1_flag_clk)
   );
 
   cap_clock_gate u_s1_data_gate (
-    .clk         (clk),
+    .clk         (lane_clk),
     .enable      (s0_valid),
     .test_enable (scan_en),
     .gated_clk   (s1_data_clk)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_active <= 1'b0;
     end else begin
@@ -287,21 +295,21 @@ module cap_lane #(
   assign s1_read = s1_live & ~s1_start;
 
   cap_clock_gate u_s2_read_gate (
-    .clk         (clk),
+    .clk         (lane_clk),
     .enable      (s1_read),
     .test_enable (scan_en),
     .gated_clk   (s2_read_clk)
   );
 
   cap_clock_gate u_s2_flag_gate (
-    .clk         (clk),
+    .clk         (lane_clk),
     .enable      (s1_active),
     .test_enable (scan_en),
     .gated_clk   (s2_flag_clk)
   );
 
   cap_clock_gate u_s2_data_gate (
-    .clk         (clk),
+    .clk         (lane_clk),
     .enable      (s1_live),
     .test_enable (scan_en),
     .gated_clk   (s2_data_clk)
@@ -314,7 +322,7 @@ module cap_lane #(
     s2_entry       <= read_data[13:0];
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       s2_active <= 1'b0;
     end else begin
@@ -385,28 +393,28 @@ module cap_lane #(
   assign s2_take_entry1 = s2_active & ~s2_start & ((s2_penultimate & ~s2_first & s1_live) | (s2_second & s2_last & s2_valid));
 
   cap_clock_gate u_link_out0_gate (
-    .clk         (clk),
+    .clk         (lane_clk),
     .enable      (s2_read & s2_first),
     .test_enable (scan_en),
     .gated_clk   (link_out0_clk)
   );
 
   cap_clock_gate u_link_out1_gate (
-    .clk         (clk),
+    .clk         (lane_clk),
     .enable      (s2_read & s2_second),
     .test_enable (scan_en),
     .gated_clk   (link_out1_clk)
   );
 
   cap_clock_gate u_link_in0_gate (
-    .clk         (clk),
+    .clk         (lane_clk),
     .enable      (s2_take_entry0),
     .test_enable (scan_en),
     .gated_clk   (link_in0_clk)
   );
 
   cap_clock_gate u_link_in1_gate (
-    .clk         (clk),
+    .clk         (lane_clk),
     .enable      (s2_take_entry1),
     .test_enable (scan_en),
     .gated_clk   (link_in1_clk)
@@ -456,21 +464,21 @@ module cap_lane #(
   assign s2_update = s2_read & ~s2_freeze;
 
   cap_clock_gate u_s3_product_gate (
-    .clk         (clk),
+    .clk         (lane_clk),
     .enable      (s2_update),
     .test_enable (scan_en),
     .gated_clk   (s3_product_clk)
   );
 
   cap_clock_gate u_s3_flag_gate (
-    .clk         (clk),
+    .clk         (lane_clk),
     .enable      (s2_active),
     .test_enable (scan_en),
     .gated_clk   (s3_flag_clk)
   );
 
   cap_clock_gate u_s3_data_gate (
-    .clk         (clk),
+    .clk         (lane_clk),
     .enable      (s2_live),
     .test_enable (scan_en),
     .gated_clk   (s3_data_clk)
@@ -480,7 +488,7 @@ module cap_lane #(
     s3_product <= 21'(update_product >>> 7);
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       s3_active <= 1'b0;
     end else begin
@@ -572,20 +580,20 @@ module cap_lane #(
   assign s3_source = s3_start ? 3'b000 : {s3_last, s3_penultimate & ~s3_last, ~s3_penultimate & ~s3_last};
 
   cap_clock_gate u_s4_flag_gate (
-    .clk         (clk),
+    .clk         (lane_clk),
     .enable      (s3_active),
     .test_enable (scan_en),
     .gated_clk   (s4_flag_clk)
   );
 
   cap_clock_gate u_s4_data_gate (
-    .clk         (clk),
+    .clk         (lane_clk),
     .enable      (s3_live),
     .test_enable (scan_en),
     .gated_clk   (s4_data_clk)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       s4_active <= 1'b0;
     end else begin
@@ -648,14 +656,14 @@ module cap_lane #(
   assign s4_mac = s4_active & s4_valid & ~s4_start;
 
   cap_clock_gate u_s5_product_gate (
-    .clk         (clk),
+    .clk         (lane_clk),
     .enable      (s4_mac),
     .test_enable (scan_en),
     .gated_clk   (s5_product_clk)
   );
 
   cap_clock_gate u_s5_flag_gate (
-    .clk         (clk),
+    .clk         (lane_clk),
     .enable      (s4_active),
     .test_enable (scan_en),
     .gated_clk   (s5_flag_clk)
@@ -665,7 +673,7 @@ module cap_lane #(
     s5_product <= mac_product;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       s5_active <= 1'b0;
     end else begin
@@ -691,7 +699,7 @@ module cap_lane #(
   logic signed [35:0] accumulator_addend;
 
   cap_clock_gate u_accumulator_gate (
-    .clk         (clk),
+    .clk         (lane_clk),
     .enable      (s5_active),
     .test_enable (scan_en),
     .gated_clk   (accumulator_clk)
@@ -720,13 +728,13 @@ module cap_lane #(
   logic       chain_clk;
 
   cap_clock_gate u_s6_flag_gate (
-    .clk         (clk),
+    .clk         (lane_clk),
     .enable      (s5_active),
     .test_enable (scan_en),
     .gated_clk   (s6_flag_clk)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       s6_active <= 1'b0;
     end else begin
@@ -744,13 +752,13 @@ module cap_lane #(
   assign s6_chain = s6_active & s6_last;
 
   cap_clock_gate u_chain_gate (
-    .clk         (clk),
+    .clk         (lane_clk),
     .enable      (s6_chain),
     .test_enable (scan_en),
     .gated_clk   (chain_clk)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       chain_out_valid <= 1'b0;
     end else begin
@@ -764,6 +772,25 @@ module cap_lane #(
     chain_out_section <= s6_section;
     chain_out_start   <= s6_start;
   end
+
+  // ==========================================================================
+  // Lane clock gate
+  // ==========================================================================
+
+  // Every flop of the lane loads from a stage whose active bit is set, or
+  // from the incoming control word, and chain_out_valid has to fall after
+  // the last chain slot. With all of these clear no flop can change.
+  logic lane_busy;
+
+  assign lane_busy = control_in_active | s0_active | s1_active | s2_active | s3_active
+                   | s4_active | s5_active | s6_active | chain_out_valid;
+
+  cap_clock_gate u_lane_gate (
+    .clk         (clk),
+    .enable      (lane_busy),
+    .test_enable (scan_en),
+    .gated_clk   (lane_clk)
+  );
 
   // ==========================================================================
   // Checks

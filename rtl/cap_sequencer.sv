@@ -75,6 +75,15 @@ module cap_sequencer #(
   endfunction
 
   // ==========================================================================
+  // Sequencer clock
+  // ==========================================================================
+
+  // The receive buffers run on buffer_clk and everything else on
+  // schedule_clk, from the gates at the end of this file.
+  logic buffer_clk;
+  logic schedule_clk;
+
+  // ==========================================================================
   // Line service state
   // ==========================================================================
 
@@ -100,7 +109,7 @@ module cap_sequencer #(
   // bit can be set again while a pass of the line is still in flight.
   assign stopping = stop_pending | ~line_enable;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge schedule_clk or negedge rst_n) begin
     if (!rst_n) begin
       starting     <= 6'h0;
       in_service   <= 6'h0;
@@ -198,7 +207,7 @@ module cap_sequencer #(
       assign take_sample = buffer_store[line] & (write_index == 3'(position));
 
       cap_clock_gate u_entry_gate (
-        .clk         (clk),
+        .clk         (buffer_clk),
         .enable      (take_sample | (buffer_pop[line] & (position < 2))),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
@@ -221,7 +230,7 @@ module cap_sequencer #(
     assign buffer_oldest[line] = entry[0];
     assign buffer_second[line] = entry[1];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge buffer_clk or negedge rst_n) begin
       if (!rst_n) begin
         buffer_count[line] <= 3'd0;
       end else if (buffer_clear[line]) begin
@@ -233,7 +242,7 @@ module cap_sequencer #(
 
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge buffer_clk or negedge rst_n) begin
     if (!rst_n) begin
       rx_strobe <= 6'h0;
     end else begin
@@ -289,7 +298,7 @@ module cap_sequencer #(
   assign arbitrate = ~grant_valid & (~pass_active | slot_near_end);
   assign load_pass = grant_valid & (~pass_active | slot_last);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge schedule_clk or negedge rst_n) begin
     if (!rst_n) begin
       grant_valid <= 1'b0;
       grant_line  <= 3'd0;
@@ -335,7 +344,7 @@ module cap_sequencer #(
   assign error_q_padded   = {28'h0, line_error_q};
 
   cap_clock_gate u_pass_gate (
-    .clk         (clk),
+    .clk         (schedule_clk),
     .enable      (load_pass),
     .test_enable (scan_en),
     .gated_clk   (pass_clk)
@@ -356,7 +365,7 @@ module cap_sequencer #(
   for (genvar line = 0; line < LINES; line++) begin : g_cap64
 
     cap_clock_gate u_cap64_gate (
-      .clk         (clk),
+      .clk         (schedule_clk),
       .enable      (load_pass & (grant_line == 3'(line))),
       .test_enable (scan_en),
       .gated_clk   (cap64_clk[line])
@@ -384,7 +393,7 @@ module cap_sequencer #(
   assign slot_last     = pass_active & (section == 3'd5) & section_end;
   assign slot_near_end = pass_active & (section == 3'd5) & ((slot + 3'd1) >= 3'(BLOCK_FB - 1));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge schedule_clk or negedge rst_n) begin
     if (!rst_n) begin
       pass_active <= 1'b0;
       section     <= 3'd0;
@@ -405,7 +414,7 @@ module cap_sequencer #(
 
   // The pass takes its symbol and samples in its second slot, after the
   // previous pass has sent its last new entries to lane 0.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge schedule_clk or negedge rst_n) begin
     if (!rst_n) begin
       pass_first_slot <= 1'b0;
       pass_take       <= 1'b0;
@@ -455,13 +464,13 @@ module cap_sequencer #(
   end
 
   cap_clock_gate u_control_gate (
-    .clk         (clk),
+    .clk         (schedule_clk),
     .enable      (pass_active),
     .test_enable (scan_en),
     .gated_clk   (control_clk)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge schedule_clk or negedge rst_n) begin
     if (!rst_n) begin
       control_active <= 1'b0;
     end else begin
@@ -497,7 +506,7 @@ module cap_sequencer #(
   logic [3:0]  delayed_exponent;
   logic [3:0]  later_exponent;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge schedule_clk or negedge rst_n) begin
     if (!rst_n) begin
       update_active <= 2'b00;
     end else begin
@@ -506,21 +515,21 @@ module cap_sequencer #(
   end
 
   cap_clock_gate u_delay_gate (
-    .clk         (clk),
+    .clk         (schedule_clk),
     .enable      (control_active),
     .test_enable (scan_en),
     .gated_clk   (delay_clk)
   );
 
   cap_clock_gate u_error_gate (
-    .clk         (clk),
+    .clk         (schedule_clk),
     .enable      (update_active[0]),
     .test_enable (scan_en),
     .gated_clk   (error_clk)
   );
 
   cap_clock_gate u_exponent_gate (
-    .clk         (clk),
+    .clk         (schedule_clk),
     .enable      (update_active[1]),
     .test_enable (scan_en),
     .gated_clk   (exponent_clk)
@@ -575,7 +584,7 @@ module cap_sequencer #(
   assign decision_padded = {16'h0, line_decision};
 
   cap_clock_gate u_take_gate (
-    .clk         (clk),
+    .clk         (schedule_clk),
     .enable      (pass_take & ~pass_start_held),
     .test_enable (scan_en),
     .gated_clk   (take_clk)
@@ -588,7 +597,7 @@ module cap_sequencer #(
     taken_decision   <= decision_padded[pass_line_held*8 +: 8];
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge schedule_clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_begin <= 3'b000;
     end else begin
@@ -599,7 +608,7 @@ module cap_sequencer #(
   logic kind_clk;
 
   cap_clock_gate u_kind_gate (
-    .clk         (clk),
+    .clk         (schedule_clk),
     .enable      (pass_active | (|entry_begin)),
     .test_enable (scan_en),
     .gated_clk   (kind_clk)
@@ -612,7 +621,7 @@ module cap_sequencer #(
   end
 
   cap_clock_gate u_entry_gate (
-    .clk         (clk),
+    .clk         (schedule_clk),
     .enable      (entry_begin[2]),
     .test_enable (scan_en),
     .gated_clk   (entry_clk)
@@ -634,5 +643,42 @@ module cap_sequencer #(
       end
     endcase
   end
+
+  // ==========================================================================
+  // Sequencer clock gates
+  // ==========================================================================
+
+  // A buffer changes only with a stored sample, a pass taking its samples
+  // or a strobe to clear.
+  logic buffer_busy;
+
+  assign buffer_busy = (|(rx_valid & in_service)) | pass_take | (|rx_strobe);
+
+  cap_clock_gate u_buffer_gate (
+    .clk         (clk),
+    .enable      (buffer_busy),
+    .test_enable (scan_en),
+    .gated_clk   (buffer_clk)
+  );
+
+  // The schedule moves while a grant, a pass or its delayed flags are in
+  // flight, when a grant or a decision lands, and while a line is about to
+  // start, stop or drop its stop.
+  logic [5:0] line_changing;
+  logic       schedule_busy;
+
+  assign line_changing = line_stop | (stop_pending & ~starting & ~in_service)
+                       | ((starting | in_service) & stopping) | (line_enable & ~starting & ~in_service);
+
+  assign schedule_busy = grant_valid | pass_active | pass_first_slot | pass_take | control_active
+                       | (|update_active) | (|entry_begin) | pass_done | (arbitrate & (|request))
+                       | (|line_changing);
+
+  cap_clock_gate u_schedule_gate (
+    .clk         (clk),
+    .enable      (schedule_busy),
+    .test_enable (scan_en),
+    .gated_clk   (schedule_clk)
+  );
 
 endmodule

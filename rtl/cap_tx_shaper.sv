@@ -37,6 +37,11 @@ module cap_tx_shaper (
   localparam int SPACE_BITS  = SINCE_BITS - 1;
   localparam int ACC_BITS    = 23;
 
+  // The pacing counters run on pacing_clk and everything else on
+  // shaper_clk, from the gates at the end of this file.
+  logic pacing_clk;
+  logic shaper_clk;
+
   // ==========================================================================
   // Symbol FIFO
   // ==========================================================================
@@ -56,7 +61,7 @@ module cap_tx_shaper (
     logic [8:0] entry_bits;
 
     cap_clock_gate u_entry_gate (
-      .clk         (clk),
+      .clk         (shaper_clk),
       .enable      (sym_push & (write_pointer == 3'(e))),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
@@ -75,7 +80,7 @@ module cap_tx_shaper (
   assign fifo_count_next = fifo_count + 4'(sym_push) - 4'(fifo_pop);
 
   cap_clock_gate u_fifo_gate (
-    .clk         (clk),
+    .clk         (shaper_clk),
     .enable      (sym_push | fifo_pop | ~sym_ready),
     .test_enable (scan_en),
     .gated_clk   (fifo_clk)
@@ -143,7 +148,7 @@ module cap_tx_shaper (
     logic [5:0] next_bits;
 
     cap_clock_gate u_next_gate (
-      .clk         (clk),
+      .clk         (shaper_clk),
       .enable      (store[l]),
       .test_enable (scan_en),
       .gated_clk   (next_clk)
@@ -156,7 +161,7 @@ module cap_tx_shaper (
     assign next_code[l] = next_bits;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge shaper_clk or negedge rst_n) begin
     if (!rst_n) begin
       next_valid <= '0;
     end else begin
@@ -185,6 +190,7 @@ module cap_tx_shaper (
   logic [7:0]  window        [LINES][HISTORY];
   logic [2:0]  samples_left  [LINES];
   logic [SPACE_BITS-1:0] countdown [LINES];
+  logic [5:0]            since_ended;
 
   logic       engine_free;
   logic       engine_last;
@@ -366,7 +372,7 @@ module cap_tx_shaper (
   logic result_clk;
 
   cap_clock_gate u_engine_gate (
-    .clk         (clk),
+    .clk         (shaper_clk),
     .enable      (engine_busy | pick_any),
     .test_enable (scan_en),
     .gated_clk   (engine_clk)
@@ -399,7 +405,7 @@ module cap_tx_shaper (
   end
 
   cap_clock_gate u_result_gate (
-    .clk         (clk),
+    .clk         (shaper_clk),
     .enable      (engine_busy | result_valid | (|tx_valid)),
     .test_enable (scan_en),
     .gated_clk   (result_clk)
@@ -443,7 +449,7 @@ module cap_tx_shaper (
     logic [13:0] port_bits;
 
     cap_clock_gate u_port_gate (
-      .clk         (clk),
+      .clk         (shaper_clk),
       .enable      (result_valid & (result_line == 3'(l))),
       .test_enable (scan_en),
       .gated_clk   (port_clk)
@@ -475,7 +481,7 @@ module cap_tx_shaper (
   // samples of three steps, so the ahead register is free again before the
   // next pass can need it.
   cap_clock_gate u_ahead_gate (
-    .clk         (clk),
+    .clk         (shaper_clk),
     .enable      (ahead_set | ahead_clear),
     .test_enable (scan_en),
     .gated_clk   (ahead_clk)
@@ -523,7 +529,7 @@ module cap_tx_shaper (
 
     // window
     cap_clock_gate u_window_gate (
-      .clk         (clk),
+      .clk         (shaper_clk),
       .enable      (window_write[l]),
       .test_enable (scan_en),
       .gated_clk   (window_clk)
@@ -557,7 +563,7 @@ module cap_tx_shaper (
                          (kill[l] & (left_bits != 3'd0));
 
     cap_clock_gate u_pace_gate (
-      .clk         (clk),
+      .clk         (pacing_clk),
       .enable      (pace_enable),
       .test_enable (scan_en),
       .gated_clk   (pace_clk)
@@ -587,17 +593,18 @@ module cap_tx_shaper (
     end
 
     // receive interval
-    assign since_full = &since_bits;
+    assign since_full     = &since_bits;
+    assign since_ended[l] = since_full;
 
     cap_clock_gate u_since_gate (
-      .clk         (clk),
+      .clk         (pacing_clk),
       .enable      (rx_strobe[l] | ~since_full),
       .test_enable (scan_en),
       .gated_clk   (since_clk)
     );
 
     cap_clock_gate u_spacing_gate (
-      .clk         (clk),
+      .clk         (pacing_clk),
       .enable      (rx_strobe[l]),
       .test_enable (scan_en),
       .gated_clk   (spacing_clk)
@@ -624,5 +631,44 @@ module cap_tx_shaper (
     assign samples_left[l] = left_bits;
     assign countdown[l]    = countdown_bits;
   end
+
+  // ==========================================================================
+  // Shaper clock gates
+  // ==========================================================================
+
+  // The symbol path changes only while a symbol is pushed or queued, the
+  // FIFO is short of room, a pass takes a symbol, a sample is due, computed
+  // or sent, or a symbol waits ahead.
+  logic shaper_busy;
+
+  assign shaper_busy = sym_push | fifo_pop | ~sym_ready | pass_take | engine_busy | (|due) | result_valid
+                     | (|tx_valid) | ahead_valid;
+
+  cap_clock_gate u_shaper_gate (
+    .clk         (clk),
+    .enable      (shaper_busy),
+    .test_enable (scan_en),
+    .gated_clk   (shaper_clk)
+  );
+
+  // The pacing counters change only while a line has samples or spacing
+  // left, a window shifts, or a receive interval is still counting.
+  logic       pacing_busy;
+  logic [5:0] line_pacing;
+
+  always_comb begin
+    for (int l = 0; l < LINES; l++) begin
+      line_pacing[l] = (samples_left[l] != 3'd0) | (countdown[l] != '0) | rx_strobe[l] | ~since_ended[l];
+    end
+  end
+
+  assign pacing_busy = pass_take | ahead_valid | (|line_pacing);
+
+  cap_clock_gate u_pacing_gate (
+    .clk         (clk),
+    .enable      (pacing_busy),
+    .test_enable (scan_en),
+    .gated_clk   (pacing_clk)
+  );
 
 endmodule

@@ -83,22 +83,65 @@ module kadina_cap #(
 
   logic [5:0]  rx_valid;
   logic [83:0] rx_sample;
+  logic [5:0]  rx_port_valid;
+  logic [83:0] rx_port_sample;
+  logic        sym_take;
+  logic        sym_clk;
   logic        sym_push;
   logic [2:0]  sym_line_held;
   logic [5:0]  sym_data_held;
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  assign rx_port_valid  = {rx5_valid, rx4_valid, rx3_valid, rx2_valid, rx1_valid, rx0_valid};
+  assign rx_port_sample = {rx5_sample, rx4_sample, rx3_sample, rx2_sample, rx1_sample, rx0_sample};
+
+  // A line's port registers are clocked while its valid is high and in the
+  // cycle after, when the valid falls. The sequencer reads a sample only
+  // with its valid, so a sample left between strobes is never used.
+  for (genvar line = 0; line < 6; line++) begin : g_rx_port
+
+    logic rx_clk;
+
+    cap_clock_gate u_rx_gate (
+      .clk         (clk),
+      .enable      (rx_port_valid[line] | rx_valid[line]),
+      .test_enable (scan_en),
+      .gated_clk   (rx_clk)
+    );
+
+    always_ff @(posedge rx_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        rx_valid[line] <= 1'b0;
+      end else begin
+        rx_valid[line] <= rx_port_valid[line];
+      end
+    end
+
+    always_ff @(posedge rx_clk) begin
+      rx_sample[line*14 +: 14] <= rx_port_sample[line*14 +: 14];
+    end
+
+  end
+
+  // The symbol registers load on a transfer, and sym_push falls after it.
+  // The shaper reads the held symbol only with sym_push.
+  assign sym_take = sym_valid & sym_ready;
+
+  cap_clock_gate u_sym_gate (
+    .clk         (clk),
+    .enable      (sym_take | sym_push),
+    .test_enable (scan_en),
+    .gated_clk   (sym_clk)
+  );
+
+  always_ff @(posedge sym_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      rx_valid <= 6'h0;
       sym_push <= 1'b0;
     end else begin
-      rx_valid <= {rx5_valid, rx4_valid, rx3_valid, rx2_valid, rx1_valid, rx0_valid};
-      sym_push <= sym_valid & sym_ready;
+      sym_push <= sym_take;
     end
   end
 
-  always_ff @(posedge clk) begin
-    rx_sample     <= {rx5_sample, rx4_sample, rx3_sample, rx2_sample, rx1_sample, rx0_sample};
+  always_ff @(posedge sym_clk) begin
     sym_line_held <= sym_line;
     sym_data_held <= sym_data;
   end
