@@ -406,13 +406,71 @@ serve.
 ----------------
 
 Clock gates are ``sg13g2_slgcp_1`` behind ``cap_clock_gate``, with the
-test enable on ``scan_en``. At least 90% of the flops sit behind a gate.
-Lane stages are gated by their slot-valid bits, receive buffers by
-sample valid and line enable, the transmit shaper by its busy state and
-configuration registers by their write enables. An unscheduled lane's
-multiplier inputs are outputs of gated registers, so they hold still. With
-every line out of service only the clock trunk, the gates' clock pins and
-the ungated flops toggle.
+test enable on ``scan_en``. They stand in two levels. A coarse gate on clk
+drives the clock of a whole unit or of one part of it, and the fine gates
+and remaining flops of that part hang below it. The fine gates hold
+register groups by their own enables: lane stages by their slot-valid
+bits, receive buffers by sample valid and line service, the transmit
+shaper by its busy state and configuration registers by their write
+enables.
+
+The coarse gates are listed in the next table. The enable of a coarse gate
+is high in every cycle in which a flop behind it could change, and may be
+high in others. It is combinational from flops of clk and from the unit's
+inputs, and the gate's latch takes it while clk is low (section 7).
+
+.. table::
+
+   ======================== ============================= ===============================
+   gate                     flops behind it               enable (any of)
+   ======================== ============================= ===============================
+   ``u_lane_gate``          the whole lane                control_in_active, s0_active to
+   (``lane_clk``)                                         s6_active, chain_out_valid
+   ``u_schedule_gate``      line state, arbitration,      grant_valid, pass_active,
+   (``schedule_clk``)       pass counter, control word,   pass_first_slot, pass_take,
+                            update fields, new entries    control_active, update_active,
+                                                          entry_begin, pass_done, a
+                                                          request while arbitrating, a
+                                                          line about to start, stop or
+                                                          drop its pending stop
+   ``u_buffer_gate``        receive buffers, rx_strobe    a sample of a line in service,
+   (``buffer_clk``)                                       pass_take, rx_strobe
+   ``u_shaper_gate``        symbol FIFO, next-symbol      sym_push, a queued symbol,
+   (``shaper_clk``)         registers, engine, windows,   sym_ready low, pass_take,
+                            ahead register, ports         engine_busy, a sample due,
+                                                          result_valid, tx_valid,
+                                                          ahead_valid
+   ``u_pacing_gate``        samples left, spacing         samples or spacing left, a
+   (``pacing_clk``)         countdown, receive interval   receive interval still counting,
+                                                          rx_strobe, pass_take,
+                                                          ahead_valid
+   ``u_combiner_gate``      the whole combiner            chain_valid, output_valid,
+   (``combiner_clk``)                                     dec_valid, a stored decision
+   ``u_config_gate``        the configuration but its     core_in_reset, an unseen request
+   (``config_clk``)         two synchronizers             toggle, request_change_last,
+                                                          write_go, access_done, a flag
+                                                          set pulse
+   ``u_rx_gate``, one a     rx_valid and rx_sample of     rxN_valid or its registered
+   line (``rx_clk``)        the line                      copy
+   ``u_sym_gate``           sym_push, sym_line and        sym_valid with sym_ready,
+   (``sym_clk``)            sym_data registers            sym_push
+   ======================== ============================= ===============================
+
+The port registers are not copies of the pins. A sample register loads
+only while its valid is high and in the cycle after, and the symbol
+registers only at a transfer. The sequencer reads a sample only with its
+registered valid and the shaper reads the symbol only with sym_push, so
+no port shows the difference.
+
+Left on the free clock are the coarse gates, the SRAM clock pins, the
+core reset synchronizer and the two bridge synchronizers of
+``cap_config``, six flops in all. With every line out of service and no
+ring access only this trunk and the coarse gates' clock pins toggle.
+Every other flop of clk sits behind a gate, against the required 90%.
+
+An unscheduled lane's multiplier inputs are outputs of gated registers,
+and its received link entries change only ahead of the slot that uses
+them (section 3.2), so they hold still.
 
 5.4 Scan
 --------
@@ -485,7 +543,9 @@ the next table.
    update multiply; shift and add  one stage each
    MAC multiply; accumulate        multiply one stage, 36-bit add alone
    port to flop, flop to port      about 4.2 ns after the 3.0 ns budget
-   gate enable to clock gate       local enable flop, under 100 um of wire
+   fine gate enable                local enable flop, under 100 um of wire
+   coarse gate enable              OR of the unit's flops, to a gate about
+                                   1.4 ns earlier in the tree
    lane-to-lane links              registered at both ends
    partial-sum hop                 chain flop, wire, 36-bit add, chain flop
    =============================== ========================================
@@ -494,9 +554,18 @@ The cell counts of the first complete synthesis are about 3,100 per lane,
 4,200 for the transmit shaper, 1,400 for the combiner, 2,000 for the
 sequencer and buffers and 2,400 for configuration and ring. At five lanes
 that is 25,600 cells after synthesis and 31,137 placed (the lane-count
-trial in runs/). Full load is six lines at 500 kbaud. Two-line power
-is the idle share plus a third of the rest, so the idle limit of 15% of
-full load binds, and the ungated share is held to about 12%.
+trial in runs/).
+
+Full load is six lines at 500 kbaud. Behind the coarse gates idle power
+is the free clock trunk, the coarse gates' clock pins, six synchronizer
+flops and leakage. A lane's clock runs from the cycle in which a pass's
+first slot reaches it until its chain flag falls, W + 8 cycles, so two
+lines run each lane for about 80 of the 266 cycles of a symbol, where six
+run it for at least 192. The schedule, buffer and pacing gates stay open
+while any line is in service. The two-line limit of 45% therefore binds,
+not the idle limit of 15%. The routed layout at five lanes draws
+20.45 mW of standard-cell power at full load, 8.82 mW (43.1%) with two
+lines and 0.80 mW (3.9%) idle.
 
 8. Units
 ========
@@ -508,8 +577,9 @@ The RTL has one module per file. The units are listed in the next table.
    ================= ==========================================================
    unit              contents
    ================= ==========================================================
-   kadina_cap        top, input port registers (rxN_*, sym_*), reset
-                     synchronizers, instances, scan ports (scan_out tied low)
+   kadina_cap        top, input port registers (rxN_*, sym_*) and their
+                     clock gates, reset synchronizers, instances, scan ports
+                     (scan_out tied low)
    cap_lane          SRAM wrapper, read capture, update, MAC, write-back,
                      chain links (LANES instances)
    cap_sequencer     receive buffers, line service state, pass scheduling,
