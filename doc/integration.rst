@@ -19,15 +19,16 @@ the level above. Pins lie on the die edge as given in section 1.2 of
 =========
 
 VDD and VSS enter on TopMetal1 straps that run north-south over the full
-core height. They are listed in the next table.
+core height. They move with the core origin, which follows the synthesis
+area, and are those of the frozen RTL. They are listed in the next table.
 
 .. table::
 
    ===== ====== ========== ========== ==================================
    net   layer  width (um) pitch (um) centre lines
    ===== ====== ========== ========== ==================================
-   VDD   TM1    4.0        60         x = 34.88 + 60 k um, k = 0 to 30
-   VSS   TM1    4.0        60         x = 64.88 + 60 k um, k = 0 to 30
+   VDD   TM1    4.0        60         x = 32.96 + 60 k um, k = 0 to 30
+   VSS   TM1    4.0        60         x = 62.96 + 60 k um, k = 0 to 30
    ===== ====== ========== ========== ==================================
 
 The level above is expected to run TopMetal2 straps east-west across the
@@ -43,8 +44,8 @@ drop and must be analysed again.
 ===================
 
 Both clocks are propagated through the block's own trees. The insertion
-delays of the routed block at the slow corner are 1.29 to 1.56 ns for
-``clk`` and 0.84 to 0.89 ns for ``ring_clk``. Port budgets (section 1.1
+delays of the routed block at the slow corner are 1.86 to 2.08 ns for
+``clk`` and 0.80 to 0.85 ns for ``ring_clk``. Port budgets (section 1.1
 of ``interface.rst``) count from the mean clock arrival at the port
 registers, so the level above balances its own registers against these
 latencies.
@@ -56,7 +57,7 @@ flop, so no path runs combinationally through the block.
 =======
 
 Scan shift runs both clocks at 40 ns with ``scan_en`` and ``scan_mode`` at
-1. Chains 0 to 6 (677 or 678 flops each) run on ``clk`` and chain 7 (69
+1. Chains 0 to 6 (678 or 679 flops each) run on ``clk`` and chain 7 (69
 flops) on ``ring_clk``, each from ``scan_in[i]`` to ``scan_out[i]``. In
 functional mode both test pins must be held at 0.
 

@@ -39,6 +39,7 @@ The stages are listed in the next table.
    finish    ``flow/finish.tcl``       ``final.def``, ``final.v``, ``final.sdc``,
                                        extraction to ``final.spef``, timing
    gds       ``flow/stream_gds.py``    ``final.gds``, the DEF merged with the kit's cells
+   views     ``flow/views.tcl``        abstract LEF, Liberty at three corners
    picture   ``flow/picture.tcl``      ``runs/kadina_cap_layout.png`` from the DEF
    ========= ========================= ===================================================
 
@@ -55,24 +56,30 @@ the target area. The die is then exactly 2:1 with its long edge south. Its
 margin is 7.56 um (two rows) north and south, and what is left in x is
 split between west and east.
 
-The figures of the current netlist are given in the next table. They move
-with each synthesis, and the floorplan report
-(``reports/floorplan.rpt``) has those of the last run.
+The RTL is frozen at commit 961bc0b. The outline that its synthesis gives
+is derived in the next table, from the synthesis figure of standard-cell
+plus SRAM area (``synth.log``) and the site of 0.48 x 3.78 um.
 
 .. table::
 
-   ============================ ========================
-   figure                       value
-   ============================ ========================
-   die                          1890.00 x 945.00 um
-   core                         1865.76 x 929.88 um
-   core origin                  (12.00, 7.56) um
-   standard cells at floorplan  438,187 um2
-   SRAMs (five)                 481,333 um2
-   utilization at floorplan     53.00 %
-   utilization after scan swap  57.02 %
-   utilization after placement  59.5 %
-   ============================ ========================
+   ================================= ===================================== ==================
+   figure                            derivation                            value
+   ================================= ===================================== ==================
+   cell and SRAM area                synthesis, five SRAMs included        918,343 um2
+   core area at 53%                  918,343 / 0.53                        1,732,723 um2
+   core height                       rows nearest sqrt(1,732,723 / 2)      246 rows, 929.88 um
+   core width                        1,732,723 / 929.88, in whole sites    3882 sites, 1863.36 um
+   die height                        929.88 + 2 x 7.56                     945.00 um
+   die width                         2 x 945.00                            1890.00 um
+   die area                          1890.00 x 945.00                      1,786,050 um2
+   ================================= ===================================== ==================
+
+The floorplan counts 437,136 um2 of cells and 481,333 um2 of SRAM, 126 um2
+more than synthesis, and so takes one site more for the core (3883 sites,
+1863.84 um, 52.99%). The die is the same either way, since its width is
+twice its height. The core origin is (12.96, 7.56) um. The utilization is
+57.03% after the scan swap, 59.7% after placement and 61.8% after the
+clock trees and repair.
 
 3. SRAMs
 ========
@@ -114,7 +121,7 @@ The bands are released at the start of the clock-tree stage. The
 legalizer keeps every cell outside a band's group out of the band, so
 with the bands in place the hold and slew buffers of the SRAM data pins
 landed up to 700 um from their pins, and the clock tree spread 474 mm of
-wire over gated branches. Without them the tree has 180 mm.
+wire over gated branches. Without them the tree has 150 mm.
 
 The bands and their densities after placement are given in the next table.
 
@@ -123,11 +130,11 @@ The bands and their densities after placement are given in the next table.
    ===== ============== ======= =============
    lane  band (um)      cells   density
    ===== ============== ======= =============
-   0     852.8 x 130    3229    46.0 %
-   1     852.8 x 130    3428    47.8 %
-   2     852.8 x 130    3520    48.3 %
-   3     852.8 x 130    3482    48.0 %
-   4     852.8 x 130    3371    47.9 %
+   0     852.8 x 130    3259    46.7 %
+   1     852.8 x 130    3502    48.2 %
+   2     852.8 x 130    3466    48.3 %
+   3     852.8 x 130    3518    48.4 %
+   4     852.8 x 130    3352    47.9 %
    ===== ============== ======= =============
 
 5. Pins and tracks
@@ -192,26 +199,33 @@ are removed.
 The trees of ``clk`` and ``ring_clk`` are built from their ports after
 placement. ``clk`` enters on the south edge at x = 845.76 um, between the
 line 2 and line 3 pins and below the channel between the SRAM columns
-(x = 717 to 1172 um), so the trunk starts in the periphery and reaches
-the lane bands through that channel. The 269 clock gates sit beside their registers, each behind
-its local enable flop, and the ten SRAM clock pins are sinks of the tree
-like any register. Leaf clusters hold eight sinks at most, because the
+(x = 716 to 1174 um), so the trunk starts in the periphery and reaches
+the lane bands through that channel. The fine clock gates sit beside their
+registers and the coarse gates ahead of them, and the ten SRAM clock pins
+are sinks of the tree like any register. Leaf clusters hold eight sinks at most, because the
 Liberty fanout limit of 8 binds clock nets as well, and span at most
 60 um. The skew bound given to the tree builder is 0.15 ns.
 
+The tree is built of ``sg13g2_buf_2``, ``_4`` and ``_8``. With
+``sg13g2_buf_16`` in it as well, the free-running part of the tree drew
+0.74 mW more in the idle window (``runs/routing.rst``).
+
 The tree figures of the routed design (``make clock-tree``, slow corner,
-extracted wires) are given in the next table.
+extracted wires) are given in the next table. The gates include the
+coarse gates in front of the lanes and the periphery units
+(``specification.rst``, section 5.3), so the registers sit two gates below
+the trunk.
 
 .. table::
 
    ========= ====== ======= ======= ================= ======= ==========
    clock     sinks  buffers gates   insertion (ns)    skew    gated
    ========= ====== ======= ======= ================= ======= ==========
-   clk       4753   1980    266     1.29 to 1.56      0.27    94.5 %
-   ring_clk  69     24      3       0.84 to 0.89      0.04    75.4 %
+   clk       4757   1945    284     1.86 to 2.08      0.22    99.7 %
+   ring_clk  69     20      3       0.80 to 0.85      0.05    75.4 %
    ========= ====== ======= ======= ================= ======= ==========
 
-The skew over the ten SRAM clock pins is 0.10 ns.
+The skew over the ten SRAM clock pins is 0.06 ns.
 
 9. Timing repair
 ================

@@ -12,7 +12,7 @@ read_def [expr {[info exists ::env(PICTURE_DEF)] ? $::env(PICTURE_DEF) : "$resul
 # Supply straps and fill are left out, so that cells, SRAMs and signal
 # wiring show.
 set picture [expr {[info exists ::env(PICTURE)] ? $::env(PICTURE) : "$results/reports/layout.png"}]
-save_image -width 1200 \
+save_image -width 900 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Misc/Regions true} \

@@ -1,0 +1,87 @@
+=====================
+kadina_cap power runs
+=====================
+
+1. Design
+=========
+
+Power is measured by ``make power`` on the routed netlist with its
+extracted parasitics, at the typical corner, from the activity of the
+simulator's netlist run of the workload (``+test=workload``). The run
+prints the windows of full load (six lines), two lines in service and
+idle (every line out of service, clocks running). Standard-cell power is
+compared against the requirement, and the SRAMs' 17.5 mW at full load are
+left out. Operand isolation is counted by ``make isolation`` on the RTL in
+the two-line window.
+
+2. Idle clock tree
+==================
+
+The first routed layout drew 5.25 mW in the idle window, 22.9% of full
+load, against the bar of 15%. The clock tree took about 3.8 mW of it. The
+part of the tree that no gate stops had 226 buffers and about 33 mm of
+wire, because it reached the clock pins of all 266 gates and of 253
+ungated flops all over the die: port registers, the sequencer's state,
+the lanes' stage-valid flops and others.
+
+Two changes answered it. The tree lost ``sg13g2_buf_16`` (0.74 mW less in
+idle). Coarse gates in front of each lane and each periphery unit, and
+port registers clocked only with their valids, leave only a short trunk
+free-running in idle (``specification.rst``, section 5.3).
+
+3. Operand isolation
+====================
+
+Lane 4 holds no FB tap at five lanes, and its MAC operand kept selecting
+the received link entry of its last EC slot, which the FB sections
+reloaded. Its multiplier input toggled 76 times in unscheduled cycles of
+the two-line window:
+
+.. code-block:: text
+
+   lane 4: 3079 cycles, 2551 unscheduled
+     new_operand        14       76  ...  10 11 12 13
+
+The lane now takes the received entries only in sections in which it
+holds a tap, and the count is 0 in every lane at four to eight lanes.
+
+4. Results
+==========
+
+The runs are compared in the next table (standard cells, mW, typical
+corner, extracted wires).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 11 15 15 13
+
+   * - run
+     - full
+     - two lines
+     - idle
+     - isolation
+   * - first routed layout, RTL of 6b50846
+     - 22.95
+     - 12.36 (53.9%)
+     - 5.253 (22.9%)
+     - 76 toggles
+   * - clock tree without ``sg13g2_buf_16``
+     - 22.28
+     - 11.63 (52.2%)
+     - 4.513 (20.3%)
+     - 76 toggles
+   * - lane operand select, 6fa4f23
+     - 22.07
+     - 11.70 (53.0%)
+     - 4.72 (21.4%)
+     - 0
+   * - coarse gates and port registers, 961bc0b
+     - 20.45
+     - 8.82 (43.1%)
+     - 0.801 (3.9%)
+     - 0
+
+Both bars are met in the last row: two lines at most 45% and idle at most
+15% of full load. The two-line bar now binds. Every pin of the netlist has
+activity in every window. The sign-off run's own power figure is that of
+the full-load window.
