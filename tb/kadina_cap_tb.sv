@@ -1299,6 +1299,7 @@ module kadina_cap_tb;
     end
 
     reset_races(96);
+    reset_between_edges();
   endtask
 
   // An access that rst_n cuts before the core can take its request is never
@@ -1365,6 +1366,41 @@ module kadina_cap_tb;
     rst_n = 1'b1;
     repeat (6) @(posedge ring_clk);
     expect_register(INFO, 16'(lanes));
+  endtask
+
+  // A symbol taken at the edge before a core reset is lost with the FIFO and
+  // sets no flag. Scan mode passes rst_n straight to the core, so the pulse
+  // can fall and rise between two clk edges, and no edge inside the reset can
+  // clear the symbol from the port register.
+  task automatic reset_between_edges();
+    ring_acquire();
+    @(negedge clk);
+    manual_symbol = 1;
+    scan_mode     = 1'b1;
+    wait_cycles(2);
+    @(negedge clk);
+    sym_valid_next = 1'b1;
+    sym_line_next  = 3'd0;
+    sym_data_next  = 6'h2A;
+    @(negedge clk);
+    if (sym_valid !== 1'b1 || sym_ready !== 1'b1) fail("no symbol transfer ahead of the reset between two clk edges");
+    @(posedge clk);
+    sym_valid_next = 1'b0;
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+    wait_cycles(4);
+    @(negedge clk);
+    scan_mode = 1'b0;
+    wait_cycles(2);
+    @(negedge clk);
+    manual_symbol = 0;
+    ring_release();
+    wait_cycles(40);
+    if (sym_ready !== 1'b1) fail("sym_ready is not high after the reset between two clk edges");
+    for (int line = 0; line < LINES; line++) expect_register(STAT + line, 16'h0000);
+    expect_register(CTRL + 0, 16'h0000);
   endtask
 
   // ==========================================================================
@@ -1756,6 +1792,84 @@ module kadina_cap_tb;
     session_start(2);
     set_paced(0, 60, 5);
     session_finish(0);
+
+    grant_instant_trials();
+  endtask
+
+  // Line 3 makes a pass alone, line 5 asks early in it, and line 4, next in
+  // turn after line 3, sends its second sample `offset` cycles after line 3.
+  // The next pass is granted one cycle before its first slot, from the lines
+  // that ask two cycles before that slot. A line asks GRANT_DELAY - 1 cycles
+  // after its second sample, and the pass of a line alone starts
+  // GRANT_DELAY + 1 cycles after it, so line 4 must go first exactly when
+  // `offset` is at most W.
+  task automatic grant_instant_trials();
+    int first_sample [LINES];
+    int first;
+    int waited;
+    int ahead;
+    bit fourth_first;
+    ahead = 0;
+
+    // lines 3 to 5 in service without sessions
+    @(negedge clk);
+    for (int line = 3; line < LINES; line++) begin
+      raw[line]       = 1;
+      manual_rx[line] = 1;
+    end
+    for (int line = 3; line < LINES; line++) begin
+      ring_write(CTRL + line, 16'h0001);
+      wait_in_service(line);
+    end
+
+    for (int offset = slots - 3; offset <= slots + 1; offset++) begin
+      first_sample[3] = 0;
+      first_sample[4] = offset;
+      first_sample[5] = 6;
+      first = decision_total;
+      for (int step = 0; step <= offset + 2; step++) begin
+        @(posedge clk);
+        for (int line = 3; line < LINES; line++) begin
+          rx_valid_next[line]  = step == first_sample[line] || step == first_sample[line] + 1;
+          rx_sample_next[line] = 14'(97 * step + 1000 * line);
+        end
+      end
+      waited = 0;
+      while (decision_total < first + 3 && waited < 400) begin
+        @(posedge clk);
+        waited++;
+      end
+      wait_cycles(60);
+      if (decision_total != first + 3) begin
+        fail($sformatf("%0d decisions from three passes with line 4 %0d cycles behind line 3", decision_total - first,
+                       offset));
+        continue;
+      end
+      fourth_first = decision_from[first + 1] == 4;
+      if (fourth_first) ahead++;
+      if (decision_from[first] != 3 || decision_from[first + 1] == decision_from[first + 2]
+          || decision_from[first + 1] < 4 || decision_from[first + 2] < 4)
+        fail($sformatf("decisions from lines %0d, %0d, %0d where lines 3, 4 and 5 made one pass each",
+                       decision_from[first], decision_from[first + 1], decision_from[first + 2]));
+      else if (fourth_first != (offset <= slots))
+        fail($sformatf("line 4 %0d cycles behind line 3 was granted %0s line 5 (W = %0d)", offset,
+                       fourth_first ? "before" : "after", slots));
+    end
+    $display("grant instant: line 4 went ahead of line 5 in %0d of 5 trials, at %0d to %0d cycles behind line 3",
+             ahead, slots - 3, slots + 1);
+
+    // out of service, flags cleared
+    for (int line = 3; line < LINES; line++) begin
+      ring_write(CTRL + line, 16'h0000);
+      poll_register(STAT + line, 16'h0000, 16'h0003);
+      ring_write(STAT + line, FLAGS);
+      expect_register(STAT + line, 16'h0000);
+    end
+    @(negedge clk);
+    for (int line = 3; line < LINES; line++) begin
+      raw[line]       = 0;
+      manual_rx[line] = 0;
+    end
   endtask
 
   // ==========================================================================
