@@ -9,7 +9,7 @@ The mutation check of sign-off draws 30 mutants over all modules and 20 in
 the control logic, runs every bench run against each, and counts a mutant
 as caught when a run fails. The bars are 85% over all modules and 70% in
 the control logic. Every survivor was given a better test, or the reason
-why no test at the ports can catch it is given in section 4. The design
+why no test at the ports can catch it is given in sections 4 and 5. The design
 was not changed for any of them.
 
 2. Results
@@ -102,6 +102,9 @@ lines are sampled before the pass boundary, so a line that starts to ask in
 those two cycles may be served one pass later. Only the order of passes of
 different lines changes, and each line's decisions and samples stay the
 same. The mutant is harmless by the specification, and no test was added.
+The verdict was withdrawn when the mutant survived again on the frozen RTL,
+because the register description places the grant one cycle before the
+pass's first slot (section 5.2).
 
 4.2 Receive buffer write index
 ------------------------------
@@ -126,7 +129,112 @@ same edge. The entry used for the block's lowest tap is therefore unchanged
 for every block size. The argument holds whenever ``scan_en`` is 0, as it
 must be in functional operation, so the mutant is equivalent in function.
 
-5. Not checked
+5. Frozen RTL
+=============
+
+The frozen RTL gives a draw of its own. The counts of the sign-off run on
+it and of the run after the added tests are given in the next table.
+
+.. table::
+
+   ================ ================ ================ =====================
+   run              all modules      control logic    survivors
+   ================ ================ ================ =====================
+   before           27 of 30 (90%)   20 of 20 (100%)  3
+   after            29 of 30 (97%)   20 of 20 (100%)  1
+   ================ ================ ================ =====================
+
+The draw was the same in both runs. The run after the tests reported::
+
+   PASS  mutants      2 of 2 items passed, 476 s
+   96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+   100 % (at least 70), 20 of 20 caught (3 others proved equivalent, 2 set aside)
+
+Each survivor is listed in the next table with the check that now catches
+it, or with the reason why none can.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - mutant
+     - behaviour at the ports
+     - check (run) or reason
+   * - 7: ``sym_push`` never reset (``kadina_cap.sv`` line 136)
+     - a symbol taken at the edge before a scan-mode reset that falls
+       between two clk edges reaches the FIFO after the reset and sets the
+       sym_drop flag of its line
+     - ``reset_between_edges`` (``core_reset``), section 5.1
+   * - 21: bit 2 of ``slot + 1`` stuck at 1 in ``slot_near_end``
+       (``cap_sequencer.sv`` line 394)
+     - the next pass is granted three cycles before its first slot, so a
+       line that starts to ask one or two cycles later waits a pass
+     - ``grant_instant_trials`` (``one_line``), section 5.2
+   * - 28: bit 2 of ``buffer_count - 2`` stuck at 0 in the write index of
+       line 2 (``cap_sequencer.sv`` line 197)
+     - none
+     - equivalent, section 5.3
+
+Each check was shown failing on a copy of the RTL with the mutation applied
+by hand, and on the mutated netlist form of the sign-off run, and passing
+on the RTL. The twelve runs take 7.6 s together in Verilator. Every run
+also passes in the simulator (``make sim``), and the two changed runs pass
+on the routed netlist.
+
+5.1 Symbol port register
+------------------------
+
+In functional mode the mutant cannot show. The synchronizer holds the core
+in reset for at least two clk edges, and sym_ready is low in reset, so the
+first edge inside the reset loads sym_push with 0. A check after the first
+reset of a run therefore misses it from any start value. Scan mode passes
+rst_n straight to the core. The check transfers a symbol for line 0 with
+scan_mode high, pulls rst_n low a quarter period after that edge and
+releases it a quarter period later, then returns to functional mode and
+requires sym_ready high and every STAT register at 0. On the mutant the FIFO
+takes the held symbol at the next edge, and the line, out of service after
+the reset, drops it::
+
+   BENCH ERROR at 324713.3 ns (cycle 43191): register 10 reads 0400, expected 0000 (mask ffff)
+
+5.2 Arbitration instant
+-----------------------
+
+At five lanes an FBQ block has four slots, and the mutant arbitrates from
+the first of them instead of the third. The register description grants a
+pass one cycle before its first slot, and the specification grants round
+robin among the lines that ask. Lines 3 to 5 are put in service without
+sessions. Line 3 makes a pass alone, line 5 asks early in it, and line 4,
+next in turn after line 3, sends its second sample 29 to 33 cycles after
+line 3's (W - 3 to W + 1). A line asks two cycles after its second sample,
+and a pass of a line alone starts four cycles after it, so line 4 must
+decide before line 5 up to W cycles and after it at W + 1. The RTL meets
+all five trials. The mutant lets line 5 go first at W - 1 and W::
+
+   BENCH ERROR at 145401.9 ns (cycle 19340): line 4 31 cycles behind line 3 was granted after line 5 (W = 32)
+   BENCH ERROR at 146740.1 ns (cycle 19518): line 4 32 cycles behind line 3 was granted after line 5 (W = 32)
+
+5.3 Receive buffer write index
+------------------------------
+
+The argument of section 4.2 still holds. A line asks only with two samples
+buffered. Between its grant and the pop in the pass's second slot the count
+can only grow, because only the line's own pass pops or clears its buffer,
+its passes never overlap, and a reset clears the count and the pass
+together. Every pop therefore finds 2 to 4 samples, and bit 2 of the count
+less two is 0 wherever the write index uses it. The coarse clock gate of
+the buffers opens for every store and every pass take, so it does not
+change the count's next state.
+
+The proof was repeated on the frozen sequencer with PDR, with free inputs,
+the reset low in the first step and the clock gate cell modelled as a
+latch and an AND gate. The assertions that every pop finds at least two
+samples and that the count never exceeds 4 hold for every line with
+scan_en at 0, and also with scan_en free. A bound of three fails at step 13
+and a least count of three at a pop fails at step 15, so the proof is not
+vacuous. The mutant is equivalent, and no test can reach it.
+
+6. Not checked
 ==============
 
 A disable write that lands at the arbitration edge still lets the granted
@@ -138,3 +246,10 @@ The ``access_done`` mutant is caught only where a toggle seen by the ring
 node lines up with the two ring edges before it sees the core reset, 5 of
 the 96 rounds at the specified clocks. A change of clock phases could move
 those rounds.
+
+The grant-instant trials take the two cycles from a line's second sample to
+its request from the bench's own timing of a line alone, which the
+specification does not give. A design with another input latency would
+move the expected boundary and fail the trials without a fault in the
+arbitration. The proof of section 5.3 ran on a copy of the sequencer with
+the assertions added, which is not kept in the repository.
