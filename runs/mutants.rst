@@ -226,7 +226,10 @@ less two is 0 wherever the write index uses it. The coarse clock gate of
 the buffers opens for every store and every pass take, so it does not
 change the count's next state.
 
-The proof was repeated on the frozen sequencer with PDR, with free inputs,
+The proof was repeated on a copy of the frozen sequencer with PDR (its
+harness is not in the repository, because the bounds were written into
+the copy as assertions and the RTL's own concurrent assertion had to be
+left out for the prover), with free inputs,
 the reset low in the first step and the clock gate cell modelled as a
 latch and an AND gate. The assertions that every pop finds at least two
 samples and that the count never exceeds 4 hold for every line with
