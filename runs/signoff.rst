@@ -66,7 +66,10 @@ of ``doc/integration.rst``.
 ===================
 
 The three mutant survivors of this draw are answered in
-``runs/mutants.rst``. The DRC deck ran without its density rules (a note
+``runs/mutants.rst``. Two got tests, and ``signoff run ... --only
+design,bench,coverage,mutants,gatesim`` on the testbench with them passed
+every item, with 29 of 30 mutants caught and the last one proved
+equivalent. The DRC deck ran without its density rules (a note
 of the run). The block has no metal fill, which is left to the level
 above. The
 stricter antenna deck of the kit's notes was not run on the GDS. Flat
