@@ -1,5 +1,5 @@
 # ============================================================================
-# gating_bypass_lane.sed  Lane 2 flops clocked around their gates
+# gating_bypass_lane.sed  Lanes 1 and 2 clocked around their gates
 # ============================================================================
 # expect: below 90%
-s/(\n sg13g2_s?df[a-z0-9_]* \\g_lane\[2\]\.[^;]*\.CLK\()[^)]*\)/\1clk)/g
+s/(\n sg13g2_s?df[a-z0-9_]* \\g_lane\[[12]\]\.[^;]*\.CLK\()[^)]*\)/\1clk)/g
