@@ -29,6 +29,18 @@ idle). Coarse gates in front of each lane and each periphery unit, and
 port registers clocked only with their valids, leave only a short trunk
 free-running in idle (``specification.rst``, section 5.3).
 
+The coarse gates must stop a clock only in cycles in which nothing behind
+them would change. Against the RTL of 6fa4f23, the equivalence checker
+proved the lane, the sequencer, the combiner and the configuration equal
+unit by unit. The shaper gave no answer, with 28 adder-chain points left
+undecided at a 3000 s budget, and the whole design gave none, because the
+fine gates' latches under the coarse gates have no partner. A lockstep
+simulation of both RTL versions over all twelve bench runs (about 369,000
+cycles) found every one of the 6,541 shared signals equal at every clk
+edge, except the port sample and symbol registers, which now load only
+with their valids. The shaper's gates and the port registers therefore
+rest on that simulation and on the enables' derivation, not on a proof.
+
 3. Operand isolation
 ====================
 
@@ -44,18 +56,6 @@ the two-line window:
 
 The lane now takes the received entries only in sections in which it
 holds a tap, and the count is 0 in every lane at four to eight lanes.
-
-The coarse gates must stop a clock only in cycles in which nothing behind
-them would change. Against the RTL of 6fa4f23, the equivalence checker
-proved the lane, the sequencer, the combiner and the configuration equal
-unit by unit. The shaper gave no answer, with 28 adder-chain points left
-undecided at a 3000 s budget, and the whole design gave none, because the
-fine gates' latches under the coarse gates have no partner. A lockstep
-simulation of both RTL versions over all twelve bench runs (about 369,000
-cycles) found every one of the 6,541 shared signals equal at every clk
-edge, except the port sample and symbol registers, which now load only
-with their valids. The shaper's gates and the port registers therefore
-rest on that simulation and on the enables' derivation, not on a proof.
 
 4. Results
 ==========
