@@ -30,7 +30,8 @@ port registers clocked only with their valids, leave only a short trunk
 free-running in idle (``specification.rst``, section 5.3).
 
 The coarse gates must stop a clock only in cycles in which nothing behind
-them would change. Against the RTL of 6fa4f23, the equivalence checker
+them would change. In runs whose set-up is not in the repository, the
+equivalence checker, against the RTL of 6fa4f23,
 proved the lane, the sequencer, the combiner and the configuration equal
 unit by unit. The shaper gave no answer, with 28 adder-chain points left
 undecided at a 3000 s budget, and the whole design gave none, because the
