@@ -73,3 +73,17 @@ max = 44
 figure = "line_symbol_overhead"
 value = "bench_line_symbol_cycles - 144.0 / bench_lanes"
 max = 8
+
+# Outline fixed at RTL freeze: 53% starting utilization of the frozen
+# synthesis, 2:1 with the long edge south (1890 x 945 um).
+[[goal]]
+figure = "die_area_um2"
+max = 1786050.0
+
+[[goal]]
+figure = "die_width_um"
+max = 1890.0
+
+[[goal]]
+figure = "die_height_um"
+max = 945.0
