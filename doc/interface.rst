@@ -100,13 +100,38 @@ takes samples of that line at the same edge. A pass takes the two oldest
 samples, the older into tap 1 and the newer into tap 0.
 
 Each transmit sample is presented for one cycle with txN_valid high. The
-four samples of a symbol leave in phase order, evenly spaced by half the
-interval between the line's last two receive samples (counted up to 1023
-cycles), the first a few cycles after the pass that took the symbol. If
-the line's next pass starts before the four have left, the rest leave at
-once, one every three cycles, before the next symbol's samples. Unsent samples of a line that
-leaves service are discarded. Only the order and values of a line's
-transmit samples are specified, not their exact cycles.
+four samples of symbol n leave in phase order at fixed cycles. With receive
+sample 2n+1 of the line taken at clock edge r, and I the number of cycles
+from receive sample 2n to sample 2n+1 (counted up to 1023), txN_valid is
+high with phase p of symbol n at edge
+
+    r + TX_DELAY + p x floor(I / 2),     TX_DELAY = 200
+
+Samples 2n and 2n+1 are the pair that the pass of symbol n takes, counted
+from the first sample taken while the line is in service. TX_DELAY is the
+longest pass wait at five lanes (163 cycles, specification section 2.5)
+plus the shaper's computation and the port register, rounded up. It is the
+same for every line, symbol and load, so the echo at a line's receive
+samples keeps its place against the echo canceller's taps.
+
+These cycles hold while the line runs within its rated load, which the next
+table gives. k is the number of lines in service or starting, W the pass
+length (32 at five lanes) and LANES the lane count.
+
+.. table::
+
+   ========================================== ============================
+   condition                                  at six lines, five lanes
+   ========================================== ============================
+   receive samples of the line apart by       56 to 1023 cycles
+   sample 2n+1 after sample 2n-1 by at least  k x W + LANES + 13 = 210
+   sample 2n+3 after sample 2n+1 by more than 3 x floor(I / 2)
+   ========================================== ============================
+
+Six lines at 500 kbaud (266 cycles a pair) are within it. Outside it, for
+example with a saturated receive port, the samples still leave in phase
+order with the values specified, but their cycles are not specified.
+Unsent samples of a line that leaves service are discarded.
 
 3. Symbol stream
 ================

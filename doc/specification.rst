@@ -171,11 +171,18 @@ sets its underrun flag.
 The pass of symbol n is asked for when the second sample of receive pair n
 (sample 2n+1) is buffered, and it takes the symbol in its second slot. No
 receive sample takes a symbol or starts one, so the echo canceller and the
-shaper hold the same pair whatever the pass waits for the lanes. The
-transmit samples of symbol n follow the pass, and their start moves with
-that wait. From asking to taking its symbol, a line waits 3 cycles when the
-lanes are free and at most 5W + 3 cycles (163 at five lanes) with six lines
-in service, when the other five lines are granted first.
+shaper hold the same pair whatever the pass waits for the lanes. From
+asking to taking its symbol, a line waits 3 cycles when the lanes are free
+and at most 5W + 3 cycles (163 at five lanes) with six lines in service,
+when the other five lines are granted first.
+
+The transmit samples do not follow the pass. Phase 0 of symbol n leaves
+TX_DELAY = 200 cycles after sample 2n+1 is taken at the port, and the
+other phases follow at half the pair's receive interval, as
+doc/interface.rst section 2 states with the rated load in which these
+cycles hold. The shaper holds each line's taken symbols until their
+samples are due, computes a sample a few cycles ahead of its cycle into the
+port register, and raises the valid at the cycle itself.
 
 2.6 Start pass, service and freeze
 ----------------------------------
