@@ -1,0 +1,92 @@
+# ============================================================================
+# claims.mk  Lockstep run of the coarse gates
+# ============================================================================
+
+CLAIMS_DIR := build/claims
+claims_git  = $(shell git show $(1):design.json | python3 -c 'import json, sys; print(*json.load(sys.stdin)$(2))')
+
+.PHONY: coarse-gates-lockstep coarse-gates-lockstep-fault
+
+# ----------------------------------------------------------------------------
+# Coarse gates in lockstep
+# ----------------------------------------------------------------------------
+# Both RTL versions and the testbench come from git, so later edits to
+# rtl/ and tb/ cannot change what is compared. The port sample and symbol
+# registers are excepted because they now load only with their valids.
+LOCKSTEP_BEFORE  := 6fa4f23
+LOCKSTEP_AFTER   := 961bc0b
+LOCKSTEP_BENCH   := eb12a50
+LOCKSTEP_DIR     := $(CLAIMS_DIR)/lockstep
+LOCKSTEP_EXCEPT  := rx_sample|sym_line_held|sym_data_held
+LOCKSTEP_FAULT   := tests/cases/lockstep_fault.sed
+LOCKSTEP_SOURCES := tb/lockstep_harness.sv tb/lockstep_registers.py formal/cell_models.sv $(SIM_FILES)
+LOCKSTEP_SRAM     = $(subst $$PDK_ROOT,$(PDK_ROOT),$(shell grep sg13g2_sram/ $(SIM_FILES)))
+
+# $(call lockstep_copy,FOLDER,FAULT_SED)
+define lockstep_copy
+	@rm -rf $(1)
+	@mkdir -p $(1)/before/rtl $(1)/after/rtl $(1)/tests/cases
+
+	@echo "RTL before $(LOCKSTEP_BEFORE), after $(LOCKSTEP_AFTER), testbench $(LOCKSTEP_BENCH)"
+	@for file in $(LOCKSTEP_FILES); do \
+	  git show $(LOCKSTEP_BEFORE):$$file > $(1)/before/$$file && git show $(LOCKSTEP_AFTER):$$file > $(1)/after/$$file || exit 1; \
+	done
+	@git show $(LOCKSTEP_BENCH):tb/kadina_cap_tb.sv > $(1)/kadina_cap_tb.sv
+	@for run in $(LOCKSTEP_RUNS); do git show $(LOCKSTEP_BENCH):tests/cases/$$run.hex > $(1)/tests/cases/$$run.hex || exit 1; done
+
+	@if [ -n "$(2)" ]; then \
+	  sed -i -f $(2) $(1)/after/rtl/cap_sequencer.sv; \
+	  changed=$$(git show $(LOCKSTEP_AFTER):rtl/cap_sequencer.sv | diff - $(1)/after/rtl/cap_sequencer.sv | grep -c "^>"); \
+	  test "$$changed" -eq 1 || { echo "the fault script changed $$changed lines, not one"; exit 1; }; \
+	fi
+
+	@for side in before after; do \
+	  yosys -q -l $(1)/$$side.yosys.log -p "read_slang --ignore-assertions --blackboxed-module $(SRAM) --top $(TOP) \
+	    $(1)/$$side/rtl/*.sv formal/cell_models.sv $(LOCKSTEP_SRAM); hierarchy -top $(TOP); proc; flatten; \
+	    write_json $(1)/$$side.json" > /dev/null || { tail -5 $(1)/$$side.yosys.log; exit 1; }; \
+	done
+	python3 tb/lockstep_registers.py $(1)/before.json $(1)/after.json $(TOP) $(BENCH_TOP).dut \
+	  $(BENCH_TOP).lockstep.u_before '$(LOCKSTEP_EXCEPT)' $(1)/lockstep_compare.sv
+
+	@for module in $$(sed -n 's/^module \([a-z_0-9]*\).*/\1/p' $(1)/before/rtl/*.sv); do \
+	  sed -i "s/\b$$module\b/before_$$module/g" $(1)/before/rtl/*.sv; \
+	done
+	@sed -e 's|^rtl/|$(abspath $(1))/after/rtl/|' -e 's|^tb/kadina_cap_tb.sv$$|$(abspath $(1))/kadina_cap_tb.sv|' \
+	  $(SIM_FILES) > $(1)/files.f
+	@ls $(abspath $(1))/before/rtl/*.sv >> $(1)/files.f
+	@echo $(abspath tb/lockstep_harness.sv) $(abspath $(1))/lockstep_compare.sv | tr ' ' '\n' >> $(1)/files.f
+	@test $$(grep -c "^$(abspath $(1))/" $(1)/files.f) -eq $$((2 * $(words $(LOCKSTEP_FILES)) + 2)) \
+	  || { echo "the file list does not name every copy in $(1)"; exit 1; }
+endef
+
+LOCKSTEP_FILES = $(call claims_git,$(LOCKSTEP_AFTER),["files"])
+LOCKSTEP_RUNS  = $(patsubst +test=%,%,$(call claims_git,$(LOCKSTEP_BENCH),["bench"]["plusargs"]))
+
+# The simulator runs in the copy's folder, where the testbench finds the
+# vectors of its own commit.
+coarse-gates-lockstep: $(LOCKSTEP_SOURCES)
+	$(call lockstep_copy,$(LOCKSTEP_DIR))
+	@cd $(LOCKSTEP_DIR) && for run in $(LOCKSTEP_RUNS); do \
+	  $(call sim_check,$(BENCH_TOP)) -f files.f +test=$$run +period_ns=$(PERIOD_NS) > $$run.log 2>&1; \
+	  grep -m 3 "LOCKSTEP FAIL\|BENCH ERROR" $$run.log; \
+	  echo "$$run: $$(grep "^lockstep: " $$run.log | cut -d' ' -f2-)"; \
+	  grep -qx "BENCH PASS" $$run.log && grep -qx "LOCKSTEP PASS" $$run.log || { tail -5 $$run.log; exit 1; }; \
+	done
+	@cd $(LOCKSTEP_DIR) && cat $(addsuffix .log,$(LOCKSTEP_RUNS)) | awk \
+	  '/^lockstep: / { cycles += $$2; line = $$0 } \
+	   /^lockstep exception: / { excepted[$$3] += $$6 } \
+	   END { sub(/^lockstep: [0-9]+ cycles, /, "", line); \
+	         printf "coarse-gates-lockstep: %d runs, %d cycles, %s\n", $(words $(LOCKSTEP_RUNS)), cycles, line; \
+	         for (name in excepted) printf "  excepted %s differed at %d edges\n", name, excepted[name] }'
+
+# The receive buffer gate of the after copy loses its strobe-clear term, and
+# the first run must then stop on a register difference.
+coarse-gates-lockstep-fault: $(LOCKSTEP_SOURCES) $(LOCKSTEP_FAULT)
+	$(call lockstep_copy,$(LOCKSTEP_DIR)_fault,$(LOCKSTEP_FAULT))
+	@cd $(LOCKSTEP_DIR)_fault && run=$(firstword $(LOCKSTEP_RUNS)) && \
+	  $(call sim_check,$(BENCH_TOP)) -f files.f +test=$$run +period_ns=$(PERIOD_NS) > $$run.log 2>&1; \
+	  cd $(CURDIR) && grep -m 1 "LOCKSTEP FAIL" $(LOCKSTEP_DIR)_fault/$$run.log \
+	  && ! grep -qx "LOCKSTEP PASS" $(LOCKSTEP_DIR)_fault/$$run.log \
+	  || { echo "coarse-gates-lockstep-fault: the broken buffer gate passed"; exit 1; }
+	@echo "coarse-gates-lockstep-fault: the broken buffer gate fails, as it must"
+
