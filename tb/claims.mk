@@ -1,11 +1,11 @@
 # ============================================================================
-# claims.mk  Lockstep run of the coarse gates
+# claims.mk  Lockstep run of the coarse gates and write-index proof
 # ============================================================================
 
 CLAIMS_DIR := build/claims
 claims_git  = $(shell git show $(1):design.json | python3 -c 'import json, sys; print(*json.load(sys.stdin)$(2))')
 
-.PHONY: coarse-gates-lockstep coarse-gates-lockstep-fault
+.PHONY: coarse-gates-lockstep coarse-gates-lockstep-fault write-index-proof
 
 # ----------------------------------------------------------------------------
 # Coarse gates in lockstep
@@ -90,3 +90,48 @@ coarse-gates-lockstep-fault: $(LOCKSTEP_SOURCES) $(LOCKSTEP_FAULT)
 	  || { echo "coarse-gates-lockstep-fault: the broken buffer gate passed"; exit 1; }
 	@echo "coarse-gates-lockstep-fault: the broken buffer gate fails, as it must"
 
+# ----------------------------------------------------------------------------
+# Receive buffer write index
+# ----------------------------------------------------------------------------
+# The sequencer is taken from rtl/ unless WRITE_INDEX_COMMIT names a commit.
+# Its concurrent assertion of the stop rule is cut from the copy, because the
+# Yosys SystemVerilog front end rejects it.
+WRITE_INDEX_DIR    := $(CLAIMS_DIR)/write_index
+WRITE_INDEX_COMMIT ?=
+WRITE_INDEX_PROOFS := scan_low scan_free
+WRITE_INDEX_BOUNDS := count_three pop_three
+WRITE_INDEX_FILES  := formal/write_index.sby formal/write_index_check.sv formal/write_index_top.v \
+                      formal/cell_models.sv
+WRITE_INDEX_SOURCE  = $(if $(WRITE_INDEX_COMMIT),git show $(WRITE_INDEX_COMMIT):rtl/$(1),cat rtl/$(1))
+
+write-index-proof: $(WRITE_INDEX_FILES) rtl/cap_sequencer.sv rtl/cap_clock_gate.sv
+	@rm -rf $(WRITE_INDEX_DIR)
+	@mkdir -p $(WRITE_INDEX_DIR)
+	@cp $(WRITE_INDEX_FILES) $(WRITE_INDEX_DIR)/
+	@$(call WRITE_INDEX_SOURCE,cap_clock_gate.sv) > $(WRITE_INDEX_DIR)/cap_clock_gate.sv
+	@$(call WRITE_INDEX_SOURCE,cap_sequencer.sv) | perl -0pe 's/^[ \t]*\w+:\s*assert property \(.*?\);\n//gms' \
+	  > $(WRITE_INDEX_DIR)/cap_sequencer.sv
+	@! grep -n "assert property" $(WRITE_INDEX_DIR)/cap_sequencer.sv
+
+	@if [ -n "$(WRITE_INDEX_COMMIT)" ]; then \
+	  echo "sequencer of commit $(WRITE_INDEX_COMMIT)"; \
+	else \
+	  echo "sequencer of rtl/ at $$(git rev-parse --short HEAD), last changed in $$(git log -1 --format=%h -- rtl/cap_sequencer.sv)$$(git diff --quiet HEAD -- rtl/cap_sequencer.sv rtl/cap_clock_gate.sv || echo ', with uncommitted changes')"; \
+	fi
+
+	@cd $(WRITE_INDEX_DIR) && for task in $(WRITE_INDEX_PROOFS); do \
+	  sby -f write_index.sby $$task > $$task.log 2>&1; \
+	  status=$$(cut -d' ' -f1 write_index_$$task/status 2> /dev/null); \
+	  echo "$$task: $${status:-no status} in $$(sed -n 's/.*Elapsed clock time.*(\([0-9]*\))$$/\1/p' $$task.log) s"; \
+	  test "$$status" = PASS || { grep "summary\|ERROR" $$task.log | tail -5; exit 1; }; \
+	done
+
+	@cd $(WRITE_INDEX_DIR) && for task in $(WRITE_INDEX_BOUNDS); do \
+	  sby -f write_index.sby $$task > $$task.log 2>&1; \
+	  status=$$(cut -d' ' -f1 write_index_$$task/status 2> /dev/null); \
+	  failed=$$(sed -n 's/.*failed assertion .* at \(write_index_check.sv:[0-9]*\)\..* step \([0-9]*\)$$/\1 at step \2/p' $$task.log); \
+	  echo "$$task: $${status:-no status}, $${failed:-no failed assertion}"; \
+	  test "$$status" = FAIL && test -n "$$failed" \
+	    || { echo "write-index-proof: the bound of three in $$task did not fail"; exit 1; }; \
+	done
+	@echo "write-index-proof: both proofs pass and both bounds of three fail, as they must"
