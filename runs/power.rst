@@ -35,12 +35,32 @@ equivalence checker, against the RTL of 6fa4f23,
 proved the lane, the sequencer, the combiner and the configuration equal
 unit by unit. The shaper gave no answer, with 28 adder-chain points left
 undecided at a 3000 s budget, and the whole design gave none, because the
-fine gates' latches under the coarse gates have no partner. A lockstep
-simulation of both RTL versions over all twelve bench runs (about 369,000
-cycles) found every one of the 6,541 shared signals equal at every clk
-edge, except the port sample and symbol registers, which now load only
-with their valids. The shaper's gates and the port registers therefore
-rest on that simulation and on the enables' derivation, not on a proof.
+fine gates' latches under the coarse gates have no partner.
+
+The lockstep run (``make coarse-gates-lockstep``) takes the RTL of 6fa4f23
+and 961bc0b and the testbench of eb12a50 from git. A second top of the
+older RTL, with its modules renamed, is placed beside the testbench's own
+and driven by the same inputs. At every rising clk edge the 730 registers
+(4,966 bits) that both versions hold under the same name and width are
+compared, and the run stops at the first difference. The port sample and
+symbol registers are excepted, because they now load only with their
+valids. No compared register differed in the twelve runs (372,483 cycles,
+1 min 44 s):
+
+.. code-block:: text
+
+   registers: 733 before, 733 after, 733 shared by name and width, 730 compared (4966 bits), 3 excepted: rx_sample sym_data_held sym_line_held
+   coarse-gates-lockstep: 12 runs, 372483 cycles, 730 registers (4966 bits) equal at every clk edge
+     excepted sym_data_held differed at 117536 edges
+     excepted rx_sample differed at 224114 edges
+     excepted sym_line_held differed at 117507 edges
+
+With the strobe-clear term taken out of the receive buffer gate's enable,
+the run stops in the workload at cycle 7555 on ``u_sequencer.rx_strobe``
+(``make coarse-gates-lockstep-fault``). This run replaces an earlier one,
+whose set-up was not kept, that had counted 6,541 shared signals over
+about 369,000 cycles. The shaper's gates and the port registers rest on
+the lockstep run and on the enables' derivation, not on a proof.
 
 3. Operand isolation
 ====================
