@@ -226,16 +226,30 @@ less two is 0 wherever the write index uses it. The coarse clock gate of
 the buffers opens for every store and every pass take, so it does not
 change the count's next state.
 
-The proof was repeated on a copy of the frozen sequencer with PDR (its
-harness is not in the repository, because the bounds were written into
-the copy as assertions and the RTL's own concurrent assertion had to be
-left out for the prover), with free inputs,
-the reset low in the first step and the clock gate cell modelled as a
-latch and an AND gate. The assertions that every pop finds at least two
-samples and that the count never exceeds 4 hold for every line with
-scan_en at 0, and also with scan_en free. A bound of three fails at step 13
-and a least count of three at a pop fails at step 15, so the proof is not
-vacuous. The mutant is equivalent, and no test can reach it.
+The proof is run by ``make write-index-proof`` with PDR on
+``rtl/cap_sequencer.sv`` as it stands, here at commit 4478144, unchanged
+since 961bc0b. A checker bound into the sequencer
+(``formal/write_index_check.sv``) asserts for every line, in every step,
+that a pop finds at least two samples and that the count never exceeds 4.
+The inputs are free, the reset is low in the first step and the clock gate
+cell is modelled as a latch and an AND gate. The sequencer's own concurrent
+assertion of the stop rule is cut from the prover's copy, because the
+Yosys front end rejects it. Both assertions hold with scan_en at 0 and with
+scan_en free. A bound of three on the count and a least count of three at
+a pop must fail, so the proof is not vacuous. The target printed:
+
+.. code-block:: text
+
+   sequencer of rtl/ at 4478144, last changed in 961bc0b
+   scan_low: PASS in 4 s
+   scan_free: PASS in 16 s
+   count_three: FAIL, write_index_check.sv:19 at step 12
+   pop_three: FAIL, write_index_check.sv:21 at step 14
+   write-index-proof: both proofs pass and both bounds of three fail, as they must
+
+The steps are counted from 0, so the two traces are 13 and 15 steps long.
+With ``WRITE_INDEX_COMMIT=961bc0b`` the four results are the same. The
+mutant is equivalent, and no test can reach it.
 
 6. Not checked
 ==============
@@ -254,5 +268,5 @@ The grant-instant trials take the two cycles from a line's second sample to
 its request from the bench's own timing of a line alone, which the
 specification does not give. A design with another input latency would
 move the expected boundary and fail the trials without a fault in the
-arbitration. The proof of section 5.3 ran on a copy of the sequencer with
-the assertions added, which is not kept in the repository.
+arbitration. The proof of section 5.3 leaves out the sequencer's concurrent
+assertion of the stop rule, which is checked only in simulation.
