@@ -99,3 +99,42 @@ clock-tree-fault: $$(DEF) $$(NO_TREE_DEF)
 	  $(call dft_damage,$$case,$(DEF),$$damaged); \
 	  $(call dft_expect_rejection,$$name,$$expected,$(CLOCK_TREE) --def $$damaged --build $(DFT_DIR)/faults/$$name,$(DFT_DIR)/faults/$$name.log); \
 	done
+
+# ----------------------------------------------------------------------------
+# Worst paths by group
+# ----------------------------------------------------------------------------
+PATHS_DB    ?= $(BUILD)/final.odb
+PATHS_SPEF  ?= $(BUILD)/final.spef
+PATHS_DIR   ?= $(BUILD)/paths
+PATHS_CASES := tests/cases/paths
+
+# Arguments: layout, SPEF, mode, rows file, log.
+paths_run = PATHS_LAYOUT=$(1) PATHS_SPEF=$(2) PATHS_MODE=$(3) PATHS_SDC=constraints/$(TOP)_$(3).sdc \
+  PATHS_ROWS=$(4) $(PNR) scripts/paths.tcl > $(5) 2>&1
+
+# The modes are timed in two sessions, because a second SDC read into the
+# same session adds to the first instead of replacing it.
+paths: $$(PATHS_DB) $$(PATHS_SPEF)
+	@mkdir -p $(PATHS_DIR)
+	@rm -f $(PATHS_DIR)/rows.txt
+	@for mode in func shift; do \
+	  $(call paths_run,$(PATHS_DB),$(PATHS_SPEF),$$mode,$(PATHS_DIR)/rows.txt,$(PATHS_DIR)/$$mode.log) \
+	    || { grep "^paths:" $(PATHS_DIR)/$$mode.log || tail -20 $(PATHS_DIR)/$$mode.log; exit 1; }; \
+	done
+	@{ echo "paths: $(PATHS_DB), $(notdir $(PATHS_SPEF)), slack in ns"; echo; \
+	  printf "%-24s %-5s %-6s %-5s %8s  %s  %s\n" group check corner mode slack startpoint endpoint; \
+	  cat $(PATHS_DIR)/rows.txt; } > $(PATHS_DIR)/paths.rpt
+	@cat $(PATHS_DIR)/paths.rpt
+
+# A renamed unit must fail its group's query, and a missing SPEF the run.
+paths-fault: $$(DEF) $$(PATHS_SPEF)
+	@mkdir -p $(PATHS_DIR)/faults
+	@$(call dft_expect_rejection,no_spef,no file .*missing\.spef,$(call paths_run,$(PATHS_DB),$(PATHS_DIR)/faults/missing.spef,func,$(PATHS_DIR)/faults/no_spef.rows,/dev/null),$(PATHS_DIR)/faults/no_spef.log)
+	@set -e; for case in $(PATHS_CASES)/*.sed; do \
+	  name=$$(basename $$case .sed); \
+	  damaged=$(PATHS_DIR)/faults/$$name.def; \
+	  $(call dft_damage,$$case,$(DEF),$$damaged); \
+	  $(call dft_expect_rejection,$$name,$$expected,$(call paths_run,$$damaged,$(PATHS_SPEF),func,$(PATHS_DIR)/faults/$$name.rows,$(PATHS_DIR)/faults/$$name.out),$(PATHS_DIR)/faults/$$name.log); \
+	done
+
+.PHONY: paths paths-fault
