@@ -14,6 +14,12 @@ SYNTH   := gatesyn
 PNR     := laypnr -exit -no_init -no_splash -threads $(THREADS)
 SIM     := poppy sim
 
+# Timers of the clock-tree and power figures. Power stays in OpenROAD, whose
+# total agrees with sign-off's, because laypnr puts the flops' internal power
+# a third lower (README.rst, section 6).
+CLOCK_TREE_TOOL := laypnr
+POWER_TOOL      := openroad
+
 # Simulator command lines of the own checks; the caller fills in {top} and
 # {seed}. Netlists run with the cells' timing blocks left out.
 SIM_CHECK   := $(SIM) --threads $(THREADS) --top {top} --seed {seed}
