@@ -19,12 +19,12 @@ DFT_LEFS        := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef \
 DFT_RC_SCRIPT   ?= $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
 DFT_PYTHON       = $(or $(PYTHON),$(error PYTHON is not set, flow/stages.mk sets it))
-DFT_OPENROAD     = $(or $(OPENROAD),$(error OPENROAD is not set, flow/stages.mk sets it))
+DFT_TIMER        = $(or $(CLOCK_TREE_TOOL),$(OPENROAD),$(error CLOCK_TREE_TOOL is not set, tools/tools.mk sets it))
 
 SCAN_SHIFT = $(DFT_PYTHON) scripts/scan_shift.py --liberty $(SLOW_LIBS) \
   --cell-models $(DFT_CELL_MODELS) --models $(DFT_SIM_MODELS) --simulator "$(SIM_NETLIST)"
 GATING_SHARE = $(DFT_PYTHON) scripts/gating_share.py --liberty $(SLOW_LIBS)
-CLOCK_TREE = scripts/clock_tree.sh --tool "$(DFT_OPENROAD)" --sdc $(SDC_FUNC) --rc $(DFT_RC_SCRIPT) \
+CLOCK_TREE = scripts/clock_tree.sh --tool "$(DFT_TIMER)" --sdc $(SDC_FUNC) --rc $(DFT_RC_SCRIPT) \
   --threads $(THREADS) --lef $(DFT_LEFS) --lib $(SLOW_LIBS)
 
 # A damaged input counts only if the check fails on it with the expected

@@ -8,7 +8,7 @@ NETLIST     ?= $(BUILD)/final.v
 SPEF        ?= $(BUILD)/final.spef
 
 POWER_PYTHON   := $(or $(PYTHON),python3)
-POWER_OPENROAD := $(or $(OPENROAD),openroad) -no_init -no_splash -exit
+POWER_TIMER    := $(or $(POWER_TOOL),$(OPENROAD),openroad) -no_init -no_splash -exit
 
 # Netlist and RTL runs take the kit's cell models without their specify
 # blocks, whose timing checks on the SRAM model fire at zero delay. One
@@ -22,7 +22,7 @@ POWER_SIM      := $(SIM_SINGLE_NETLIST)
 # ----------------------------------------------------------------------------
 # SPEF=none estimates the wires from the DEF beside the netlist.
 POWER_FIGURES = $(POWER_PYTHON) scripts/power_figures.py --top $(TOP) --sdc $(SDC_FUNC) \
-  --simulator "$(POWER_SIM)" --openroad "$(POWER_OPENROAD)"
+  --simulator "$(POWER_SIM)" --openroad "$(POWER_TIMER)"
 
 power:
 	$(POWER_FIGURES) --netlist $(NETLIST) --spef $(SPEF) --out $(POWER_DIR)/$(basename $(notdir $(NETLIST)))
