@@ -24,14 +24,31 @@ write_sdc     $results/final.sdc
 # Extraction and timing
 # ============================================================================
 
-# The SPEF is read back, so that both corners time on the same extracted
-# wires after the constraints are read again.
+# The kit's reference rules hold one nominal model. Its open min and max
+# sets read 2.4 to 3 times the reference capacitance on this layout, so each
+# corner takes the reference extraction with its capacitance scaled by the
+# spread that sign-off applies. final.spef is the slow corner.
 extract_parasitics -ext_model_file $rcx_rules
-write_spef $results/final.spef
+write_spef $results/final_typical.spef
 
+set nominal [read_file $results/final_typical.spef]
+foreach {spef scale} {final.spef 1.12 final_fast.spef 0.88} {
+  if {![regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF" scaled]} {
+    puts "Error: no C_UNIT line in $results/final_typical.spef"
+    exit 1
+  }
+  set channel [open $results/$spef w]
+  puts -nonewline $channel $scaled
+  close $channel
+}
+unset nominal scaled
+
+# Both corners time on the same extracted wires after the constraints are
+# read again, each with its own SPEF.
 set ::test_pins_free 0
 read_sdc_checked $sdc_func
-read_spef $results/final.spef
+read_spef -corner slow $results/final.spef
+read_spef -corner fast $results/final_fast.spef
 set summary $results/reports/final.rpt
 file delete $summary
 report_corners $summary

@@ -15,9 +15,9 @@ foreach lef $lef_files {
   read_lef $lef
 }
 switch $corner {
-  slow    { set libraries $lib_files }
-  fast    { set libraries $fast_lib_files }
-  typical { set libraries $typ_lib_files }
+  slow    { set libraries $lib_files;      set spef final.spef }
+  fast    { set libraries $fast_lib_files; set spef final_fast.spef }
+  typical { set libraries $typ_lib_files;  set spef final_typical.spef }
   default { puts "Error: no corner $corner"; exit 1 }
 }
 foreach lib $libraries {
@@ -29,7 +29,7 @@ set ::clock_tree_built 1
 set ::test_pins_free 0
 set ::timing_views 1
 read_sdc_checked $sdc_func
-read_spef $results/final.spef
+read_spef $results/$spef
 set_thread_count $thread_count
 
 write_timing_model -library_name kadina_cap_$corner -cell_name kadina_cap $views/kadina_cap_$corner.lib
