@@ -33,6 +33,7 @@ include tools/tools.mk
 # Own checks outside sign-off
 include tb/checks.mk scripts/checks.mk
 -include scripts/power.mk
+-include scripts/handoff.mk
 -include tb/claims.mk
 PLACED_DEF      ?= $(BUILD)/placed.def
 LAYOUT_NETLIST  ?= $(BUILD)/placed.v

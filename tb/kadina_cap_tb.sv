@@ -16,10 +16,20 @@ module kadina_cap_tb;
   localparam int RECORD_SIZE  = 4096;
   localparam int ERROR_LIMIT  = 25;
   localparam int RX_RECORD    = 256;
+  localparam int TX_RECORD    = 2 * RX_RECORD;
 
-  // transmit spacing: shortest receive interval judged, and the slack
-  localparam int SPACING_LEAST = 24;
-  localparam int SPACING_SLACK = 18;
+  // transmit timing and the rated load it holds in
+  localparam int     TX_DELAY       = 200;
+  localparam int     RATED_LEAST    = 56;
+  localparam int     RATED_MOST     = 1023;
+  localparam int     RATED_SPARE    = 13;
+  localparam int     SERVICE_RECORD = 16;
+  localparam longint NEVER          = 64'h3FFF_FFFF_FFFF_FFFF;
+
+  // A disable frame takes the line out of service within one pass after it
+  // lands, so the bench counts the line as in service for SERVICE_MARGIN
+  // cycles after the frame.
+  localparam int SERVICE_MARGIN = 200;
 
   localparam logic [7:0] OP_WRITE = 8'h40;
   localparam logic [7:0] OP_READ  = 8'h80;
@@ -187,8 +197,9 @@ module kadina_cap_tb;
   int     errors;
   int     decisions_checked;
   int     samples_checked;
-  int     spans_judged;
-  int     paced_long;
+  int     timing_judged;
+  int     timing_unjudged;
+  int     rated_pacing;
   int     frames_checked;
   longint cycle;
   int     lanes;
@@ -229,7 +240,14 @@ module kadina_cap_tb;
   logic [15:0] extra_flags [LINES];
   longint rx_time      [LINES][RX_RECORD];
   longint decided_at   [LINES][RX_RECORD];
-  longint symbol_start [LINES];
+  longint tx_time      [LINES][TX_RECORD];
+  int     judge_next   [LINES];
+  longint stop_from    [LINES];
+
+  // service of each line as the bench's own frames and resets give it
+  longint service_from  [LINES][SERVICE_RECORD];
+  longint service_to    [LINES][SERVICE_RECORD];
+  int     service_count [LINES];
 
   // symbol queue towards the port, and the staging area of burst mode
   logic [2:0] queue_line [QUEUE_SIZE];
@@ -276,6 +294,9 @@ module kadina_cap_tb;
   int         answer_length;
   logic [7:0] collect [16];
   int         collect_count;
+  logic [7:0] sent_bytes [5];
+  int         sent_count;
+  longint     sent_from;
   int         transfers;
 
   // ==========================================================================
@@ -289,9 +310,12 @@ module kadina_cap_tb;
   endfunction
 
   task automatic finish_bench();
-    if (paced_long != 0 && spans_judged == 0) fail("no transmit spacing was judged on a paced line");
-    $display("checked %0d decisions, %0d transmit samples, %0d transmit spans and %0d ring frames",
-             decisions_checked, samples_checked, spans_judged, frames_checked);
+    for (int line = 0; line < LINES; line++) if (active[line] != 0 && raw[line] == 0) close_timing(line);
+    $display("FIGURE tx_timing_judged %0d", timing_judged);
+    $display("FIGURE tx_timing_unjudged %0d", timing_unjudged);
+    if (rated_pacing != 0 && timing_judged == 0) fail("transmit timing: no symbol was judged on a run paced within the rated load");
+    $display("checked %0d decisions, %0d transmit samples, %0d symbols' transmit timing and %0d ring frames",
+             decisions_checked, samples_checked, timing_judged, frames_checked);
     if (errors == 0 && decisions_checked + frames_checked > 0) begin
       $display("BENCH PASS");
     end else begin
@@ -316,9 +340,9 @@ module kadina_cap_tb;
     return vec[coefficient_table + 48 * set + index];
   endfunction
 
-  task automatic load_vectors();
+  task automatic load_vectors(input string name);
     string path;
-    path = $sformatf("tests/cases/%0s.hex", test);
+    path = $sformatf("tests/cases/%0s.hex", name);
     for (int address = 0; address < MEMORY_WORDS; address++) vec[address] = 16'h0000;
     $readmemh(path, vec);
     if (vec[0] !== 16'hCA90 || vec[1] !== 16'h0001) begin
@@ -455,39 +479,9 @@ module kadina_cap_tb;
                      session[line], index / 4, index % 4, $signed(sample),
                      $signed(vec[tx_base[line] + index][13:0])));
     end
+    if (index < TX_RECORD) tx_time[line][index] = cycle;
     samples_checked++;
-    check_spacing(line, index);
     tx_seen[line]++;
-  endfunction
-
-  // The four samples of a symbol leave half a receive interval apart. A span
-  // is judged only before the second sample of the line's next pass is sent,
-  // since that pass cannot start earlier, and only while the receive interval
-  // holds steady. The shaper computes a sample in three cycles and serves the
-  // six lines in turn, so a span may stray by SPACING_SLACK cycles either way.
-  function automatic void check_spacing(input int line, input int index);
-    int     symbol;
-    int     phase;
-    longint interval;
-    longint span;
-    symbol = index / 4;
-    phase  = index % 4;
-    if (phase == 0) begin
-      symbol_start[line] = cycle;
-      return;
-    end
-    if (2 * symbol + 3 >= RX_RECORD) return;
-    if (rx_sent[line] > 2 * symbol + 3 && rx_time[line][2 * symbol + 3] < cycle) return;
-    interval = rx_time[line][2 * symbol + 1] - rx_time[line][2 * symbol];
-    if (rx_sent[line] > 2 * symbol + 2 && rx_time[line][2 * symbol + 2] < cycle
-        && rx_time[line][2 * symbol + 2] - rx_time[line][2 * symbol + 1] != interval) return;
-    if (interval > 1023) interval = 1023;
-    if (interval < SPACING_LEAST) return;
-    span = cycle - symbol_start[line];
-    if (2 * span < phase * interval - 2 * SPACING_SLACK || 2 * span > phase * interval + 2 * SPACING_SLACK)
-      fail($sformatf("line %0d session %0d symbol %0d: phase %0d leaves %0d cycles after phase 0, receive interval %0d",
-                     line, session[line], symbol, phase, span, interval));
-    spans_judged++;
   endfunction
 
   function automatic logic [31:0] next_random(input logic [31:0] state);
@@ -547,9 +541,13 @@ module kadina_cap_tb;
       end
     endcase
 
-    // transmit samples
+    // transmit samples and their timing
     for (int line = 0; line < LINES; line++)
       if (judging != 0 && tx_valid[line] === 1'b1) check_sample(line, tx_sample[line]);
+    if (judging != 0 && rst_n !== 1'b1)
+      for (int line = 0; line < LINES; line++) service_close(line, cycle, 0);
+    for (int line = 0; line < LINES; line++)
+      if (active[line] != 0 && raw[line] == 0) judge_timing(line);
 
     // symbol port
     if (sym_valid === 1'b1 && sym_ready === 1'b1 && queue_head != queue_tail) begin
@@ -610,6 +608,130 @@ module kadina_cap_tb;
   end
 
   // ==========================================================================
+  // Transmit timing
+  // ==========================================================================
+
+  function automatic void service_open(input int line, input longint at);
+    int last;
+    last = (service_count[line] - 1) % SERVICE_RECORD;
+    if (service_count[line] > 0 && service_to[line][last] >= at) begin
+      service_to[line][last] = NEVER;
+    end else begin
+      service_from[line][service_count[line] % SERVICE_RECORD] = at;
+      service_to[line][service_count[line] % SERVICE_RECORD]   = NEVER;
+      service_count[line]++;
+    end
+  endfunction
+
+  function automatic void service_close(input int line, input longint at, input int margin);
+    int last;
+    last = (service_count[line] - 1) % SERVICE_RECORD;
+    if (at < stop_from[line]) stop_from[line] = at;
+    if (service_count[line] > 0 && service_to[line][last] > at + margin) service_to[line][last] = at + margin;
+  endfunction
+
+  // Lines in service or starting at some edge from `from` to `to`
+  function automatic int lines_busy(input longint from, input longint to);
+    int count;
+    count = 0;
+    for (int line = 0; line < LINES; line++) begin
+      bit busy;
+      busy = 1'b0;
+      for (int index = 0; index < SERVICE_RECORD && index < service_count[line]; index++)
+        if (service_from[line][index] <= to && service_to[line][index] >= from) busy = 1'b1;
+      count += busy;
+    end
+    return count;
+  endfunction
+
+  // Edge at which the line took receive sample `index`. The engine drives a
+  // sample after the edge of its cycle, so the core takes it one edge later.
+  function automatic longint taken_at(input int line, input int index);
+    return rx_time[line][index] + 1;
+  endfunction
+
+  // The rated load of symbol n, judged once its last phase is due. Samples
+  // taken after that edge cannot move the symbol's samples, so the spacing
+  // rule covers the samples from 2n-1 to 2n+3 taken by then.
+  function automatic bit rated_symbol(input int line, input int symbol, input longint due_last);
+    int     first;
+    int     half;
+    longint taken;
+    longint span_from;
+    first = symbol == 0 ? 0 : 2 * symbol - 1;
+    if (2 * symbol + 3 >= RX_RECORD) return 1'b0;
+    for (int index = first + 1; index <= 2 * symbol + 3 && index < rx_sent[line]; index++) begin
+      longint spacing;
+      if (taken_at(line, index) > due_last) break;
+      spacing = rx_time[line][index] - rx_time[line][index - 1];
+      if (spacing < RATED_LEAST || spacing > RATED_MOST) return 1'b0;
+    end
+
+    taken     = taken_at(line, 2 * symbol + 1);
+    half      = int'(rx_time[line][2 * symbol + 1] - rx_time[line][2 * symbol]) / 2;
+    span_from = taken_at(line, first);
+    if (symbol > 0 && taken - taken_at(line, 2 * symbol - 1)
+                      < lines_busy(span_from, taken + TX_DELAY) * slots + lanes + RATED_SPARE)
+      return 1'b0;
+    if (2 * symbol + 3 < rx_sent[line] && taken_at(line, 2 * symbol + 3) <= due_last
+        && taken_at(line, 2 * symbol + 3) - taken <= 3 * half)
+      return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Phase p of symbol n is due at edge r + TX_DELAY + p x floor(I / 2), with
+  // r the edge that took receive sample 2n+1 and I the cycles from sample 2n
+  // to it. A symbol is judged when its last phase is due, and only while its
+  // line stayed within the rated load and the bench had not begun to take
+  // the line out of service.
+  function automatic void judge_timing(input int line);
+    while (judge_next[line] < passes[line] && 2 * judge_next[line] + 1 < rx_sent[line]) begin
+      int     symbol;
+      int     interval;
+      longint taken;
+      longint due [4];
+      symbol = judge_next[line];
+      if (2 * symbol + 1 >= RX_RECORD) begin
+        timing_unjudged++;
+        judge_next[line]++;
+        continue;
+      end
+      taken    = taken_at(line, 2 * symbol + 1);
+      interval = int'(rx_time[line][2 * symbol + 1] - rx_time[line][2 * symbol]);
+      if (interval > 1023) interval = 1023;
+      for (int phase = 0; phase < 4; phase++) due[phase] = taken + TX_DELAY + phase * (interval / 2);
+      if (cycle < due[3]) break;
+
+      if (due[3] >= stop_from[line] || !rated_symbol(line, symbol, due[3])) begin
+        timing_unjudged++;
+      end else begin
+        for (int phase = 0; phase < 4; phase++) begin
+          int index;
+          index = 4 * symbol + phase;
+          if (tx_seen[line] <= index)
+            fail($sformatf("transmit timing: line %0d session %0d symbol %0d phase %0d due at edge %0d has not left by edge %0d (receive sample %0d at edge %0d, I = %0d)",
+                           line, session[line], symbol, phase, due[phase], cycle, 2 * symbol + 1, taken, interval));
+          else if (tx_time[line][index] != due[phase])
+            fail($sformatf("transmit timing: line %0d session %0d symbol %0d phase %0d left at edge %0d, due at %0d (receive sample %0d at edge %0d, I = %0d)",
+                           line, session[line], symbol, phase, tx_time[line][index], due[phase], 2 * symbol + 1,
+                           taken, interval));
+        end
+        timing_judged++;
+      end
+      judge_next[line]++;
+    end
+  endfunction
+
+  // Symbols of a session that ends before they are due stay unjudged.
+  function automatic void close_timing(input int line);
+    int sent;
+    sent = rx_sent[line] / 2;
+    if (sent > passes[line]) sent = passes[line];
+    if (sent > judge_next[line]) timing_unjudged += sent - judge_next[line];
+    judge_next[line] = sent;
+  endfunction
+
+  // ==========================================================================
   // Ring master
   // ==========================================================================
 
@@ -632,6 +754,25 @@ module kadina_cap_tb;
         answers++;
         collect_count = 0;
       end
+    end
+  end
+
+  // A CTRL write to this node opens the line's service from the frame's
+  // first byte, and a disable closes it from the frame's end, before which
+  // the node cannot act on it.
+  always @(posedge ring_clk) begin : service_monitor
+    if (ring_rst_n !== 1'b1) begin
+      sent_count = 0;
+    end else if (ring_in_frame === 1'b1) begin
+      if (sent_count == 0) sent_from = cycle;
+      if (sent_count < 5) sent_bytes[sent_count] = ring_in_data;
+      sent_count++;
+    end else begin
+      if (sent_count == 5 && sent_bytes[0] == OP_WRITE && sent_bytes[1] < 8'(CTRL + LINES) && sent_bytes[4] == 8'h00) begin
+        if (sent_bytes[3][0]) service_open(int'(sent_bytes[1]), sent_from);
+        else service_close(int'(sent_bytes[1]), cycle, SERVICE_MARGIN);
+      end
+      sent_count = 0;
     end
   end
 
@@ -800,6 +941,7 @@ module kadina_cap_tb;
     int line;
     line = header(index, 0);
     @(negedge clk);
+    close_timing(line);
     session[line]     = index;
     passes[line]      = header(index, 1);
     rx_base[line]     = header(index, 5);
@@ -813,6 +955,8 @@ module kadina_cap_tb;
     rx_limit[line]    = 1 << 30;
     dec_seen[line]    = 0;
     tx_seen[line]     = 0;
+    judge_next[line]  = 0;
+    stop_from[line]   = NEVER;
     sym_pushed[line]  = 0;
     outstanding[line] = 0;
     settle[line]      = 0;
@@ -825,12 +969,24 @@ module kadina_cap_tb;
     active[line]      = 1;
   endtask
 
+  // A run that paces a line within the rated load for the lines now in
+  // service must judge the timing of some symbol.
+  function automatic void note_rated(input int sample_period);
+    int busy;
+    busy = 0;
+    for (int line = 0; line < LINES; line++)
+      if (service_count[line] > 0 && service_to[line][(service_count[line] - 1) % SERVICE_RECORD] >= cycle) busy++;
+    if (sample_period >= RATED_LEAST && sample_period <= RATED_MOST
+        && 2 * sample_period >= busy * slots + lanes + RATED_SPARE)
+      rated_pacing = 1;
+  endfunction
+
   task automatic set_paced(input int line, input int sample_period, input int phase);
     @(negedge clk);
     period[line]    = sample_period;
     next_time[line] = cycle + phase;
-    if (sample_period >= SPACING_LEAST) paced_long = 1;
     mode[line]      = MODE_PACED;
+    note_rated(sample_period);
   endtask
 
   task automatic set_saturated(input int line, input int spacing);
@@ -881,11 +1037,13 @@ module kadina_cap_tb;
     ring_write(STAT + line, FLAGS);
     expect_register(STAT + line, 16'h0000, 16'hFFFF);
     @(negedge clk);
+    close_timing(line);
     active[line] = 0;
     mode[line]   = MODE_HOLD;
   endtask
 
   task automatic drop_session(input int line);
+    close_timing(line);
     active[line] = 0;
     mode[line]   = MODE_HOLD;
   endtask
@@ -931,8 +1089,9 @@ module kadina_cap_tb;
     errors            = 0;
     decisions_checked = 0;
     samples_checked   = 0;
-    spans_judged      = 0;
-    paced_long        = 0;
+    timing_judged     = 0;
+    timing_unjudged   = 0;
+    rated_pacing      = 0;
     frames_checked    = 0;
     cycle             = 0;
     lanes             = 6;
@@ -959,6 +1118,7 @@ module kadina_cap_tb;
     answers           = 0;
     answer_length     = 0;
     collect_count     = 0;
+    sent_count        = 0;
     transfers         = 0;
     for (int line = 0; line < LINES; line++) begin
       active[line]      = 0;
@@ -977,6 +1137,8 @@ module kadina_cap_tb;
       rx_limit[line]    = 0;
       dec_seen[line]    = 0;
       tx_seen[line]     = 0;
+      judge_next[line]  = 0;
+      stop_from[line]   = NEVER;
       sym_pushed[line]  = 0;
       outstanding[line] = 0;
       settle[line]      = 0;
@@ -988,6 +1150,8 @@ module kadina_cap_tb;
       raw_count[line]   = 0;
       manual_rx[line]   = 0;
       extra_flags[line] = 16'h0000;
+
+      service_count[line] = 0;
     end
     for (int index = 0; index < 8; index++) answer_bytes[index] = 8'h00;
     for (int index = 0; index < 16; index++) collect[index] = 8'h00;
@@ -2044,7 +2208,7 @@ module kadina_cap_tb;
       next_time[line] = cycle + 20;
       mode[line]      = MODE_PACED;
     end
-    paced_long = 1;
+    note_rated(sample_period);
     wait_decisions(0, count);
     aligned = 0;
     for (int index = 0; index < 2 * count; index++) begin
@@ -2366,7 +2530,7 @@ module kadina_cap_tb;
   initial begin : main
     clear_state();
     if (!$value$plusargs("test=%s", test)) test = "workload";
-    load_vectors();
+    load_vectors(test);
     startup();
     $display("run %s, %0d lanes, W = %0d", test, lanes, slots);
     case (test)
