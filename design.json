@@ -34,7 +34,7 @@
       "+test=adapt",
       "+test=feedback",
       "+test=symbols",
-      "+test=txcoef",
+      "+test=tx_timing",
       "+test=backpressure",
       "+test=one_line",
       "+test=registers",

@@ -989,6 +989,16 @@ module kadina_cap_tb;
     note_rated(sample_period);
   endtask
 
+  // New pace from the pair after the next whole one
+  task automatic repace(input int line, input int sample_period);
+    int sent;
+    sent = rx_sent[line] + (rx_sent[line] % 2 == 0 ? 2 : 1);
+    while (rx_sent[line] < sent) @(negedge clk);
+    period[line]    = sample_period;
+    next_time[line] = last_rx[line] + sample_period;
+    note_rated(sample_period);
+  endtask
+
   task automatic set_saturated(input int line, input int spacing);
     @(negedge clk);
     gap[line]  = spacing;
@@ -1815,6 +1825,45 @@ module kadina_cap_tb;
   endtask
 
   // ==========================================================================
+  // Run: transmit timing
+  // ==========================================================================
+
+  // The workload's sessions serve, because the model has no timing and the
+  // session of each line is the one of the same number.
+  task automatic run_tx_timing();
+    load_coefficients(0);
+
+    // two lines alone, fast and slow
+    session_start(2);
+    session_start(3);
+    set_paced(2, 60, 5);
+    set_paced(3, 97, 48);
+    wait_decisions(3, 5);
+
+    // six lines at four paces, four of them entering in mid-traffic
+    repace(2, 133);
+    repace(3, 133);
+    wait_decisions(3, dec_seen[3] + 2);
+    for (int line = 0; line < LINES; line++) if (line != 2 && line != 3) session_start(line);
+    set_paced(0, 133, 29);
+    set_paced(1, 133, 71);
+    set_paced(4, 105, 104);
+    set_paced(5, 150, 17);
+
+    // four lines leave in turn
+    for (int line = 2; line < LINES; line++) session_finish(line);
+
+    // two lines at the shortest and longest receive interval, then a step
+    // from the slowest pace to a fast one
+    repace(0, RATED_LEAST);
+    repace(1, RATED_MOST);
+    wait_decisions(1, dec_seen[1] + 3);
+    repace(1, 97);
+    session_finish(0);
+    session_finish(1);
+  endtask
+
+  // ==========================================================================
   // Run: back-pressure
   // ==========================================================================
 
@@ -2188,6 +2237,10 @@ module kadina_cap_tb;
     @(negedge clk);
     raw[0]       = 0;
     manual_rx[0] = 0;
+
+    // transmit coefficients, from vectors of their own
+    load_vectors("txcoef");
+    run_txcoef();
   endtask
 
   // ==========================================================================
@@ -2530,7 +2583,7 @@ module kadina_cap_tb;
   initial begin : main
     clear_state();
     if (!$value$plusargs("test=%s", test)) test = "workload";
-    load_vectors(test);
+    load_vectors(test == "tx_timing" ? "workload" : test);
     startup();
     $display("run %s, %0d lanes, W = %0d", test, lanes, slots);
     case (test)
@@ -2541,7 +2594,7 @@ module kadina_cap_tb;
       "adapt":        run_adapt();
       "feedback":     run_feedback();
       "symbols":      run_symbols();
-      "txcoef":       run_txcoef();
+      "tx_timing":    run_tx_timing();
       "backpressure": run_backpressure();
       "one_line":     run_one_line();
       "registers":    run_registers();
