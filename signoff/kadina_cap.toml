@@ -136,3 +136,19 @@ scheme = "other"
 from   = ["rst_n", "ring_rst_n"]
 modes  = ["shift"]
 reason = "scan_mode bypasses the reset synchronizers so the tester drives every reset straight from the ports"
+
+# ----------------------------------------------------------------------------
+# Committed views
+# ----------------------------------------------------------------------------
+# make handoff writes them, and make views-commit copies them to views/.
+[[rebuilt]]
+committed = "views/kadina_cap.lef"
+built     = "$layout/handoff/kadina_cap.lef"
+
+[[rebuilt]]
+committed = "views/kadina_cap_*.lib"
+built     = "$layout/handoff/kadina_cap_*.lib"
+
+[[rebuilt]]
+committed = "views/kadina_cap_*.sdc"
+built     = "$layout/handoff/kadina_cap_*.sdc"
