@@ -85,7 +85,7 @@ check-feed-points: $$(FINAL_DEF)
 # Continuous integration
 # ----------------------------------------------------------------------------
 CI_STEPS := tools ci-signoff synth $(CI_LAYOUT) equiv early $(CI_LAYOUT_CHECK) \
-            bridge bridge-fault bridge-unfixed review-unfixed reset-x reset-x-fault latency latency-fault \
+            bridge bridge-fault bridge-unfixed review-unfixed tx-timing-unfixed reset-x reset-x-fault latency latency-fault \
             isolation isolation-fault power power-fault \
             scan-shift scan-shift-fault gating-share gating-share-fault clock-tree clock-tree-fault \
             check-feed-points signoff-layout

@@ -11,7 +11,8 @@ RESET_FAULT_SED := tests/cases/reset_x_fault.sed
 bench_passed = tail -1 $(1) | grep -qx "BENCH PASS"
 bench_failed = tail -1 $(1) | grep -q "^BENCH FAIL"
 
-.PHONY: bridge bridge-fault reset-x reset-x-fault latency latency-fault bridge-unfixed review-unfixed
+.PHONY: bridge bridge-fault reset-x reset-x-fault latency latency-fault bridge-unfixed review-unfixed \
+        tx-timing-unfixed
 
 # ----------------------------------------------------------------------------
 # Ring bridge
@@ -93,19 +94,21 @@ latency-fault: $(RTL) tb/latency_tb.sv $(BENCH_FILES)
 # restored by git, so that later changes elsewhere in the RTL cannot stop it
 # from building. The named files must differ from today's. The target passes
 # only when the bench then fails in the part written for that fix.
-UNFIXED_DIR      := $(BENCH_DIR)/unfixed
-BRIDGE_FIX       := 38c22fb
-BRIDGE_FIX_FILES := rtl/cap_ring_node.sv
-REVIEW_FIX       := 6b50846
-REVIEW_FIX_FILES := rtl/cap_config.sv rtl/cap_sequencer.sv rtl/kadina_cap.sv
+UNFIXED_DIR         := $(BENCH_DIR)/unfixed
+BRIDGE_FIX          := 38c22fb
+BRIDGE_FIX_FILES    := rtl/cap_ring_node.sv
+REVIEW_FIX          := 6b50846
+REVIEW_FIX_FILES    := rtl/cap_config.sv rtl/cap_sequencer.sv rtl/kadina_cap.sv
+TX_TIMING_FROZEN    := 961bc0b
+TX_TIMING_FIX_FILES := rtl/cap_tx_shaper.sv
 
-# $(call unfixed_copy,FOLDER,COMMIT,FILES)
+# $(call unfixed_copy,FOLDER,REVISION,FILES)
 define unfixed_copy
 	@rm -rf $(1)
 	@mkdir -p $(1)/rtl
-	@for file in $(RTL); do git show $(2)^:$$file > $(1)/$$file || exit 1; done
+	@for file in $(RTL); do git show $(2):$$file > $(1)/$$file || exit 1; done
 	@for file in $(3); do \
-	  ! cmp -s $$file $(1)/$$file || { echo "$$file is the same before $(2)"; exit 1; }; \
+	  ! cmp -s $$file $(1)/$$file || { echo "$$file is the same in $(2)"; exit 1; }; \
 	done
 	@sed 's|^rtl/|$(1)/rtl/|' $(SIM_FILES) > $(1)/files.f
 	@test $$(grep -c "^$(1)/rtl/" $(1)/files.f) -eq $(words $(RTL)) \
@@ -113,7 +116,7 @@ define unfixed_copy
 endef
 
 bridge-unfixed: $(RTL) tb/bridge_tb.sv
-	$(call unfixed_copy,$(UNFIXED_DIR)/bridge,$(BRIDGE_FIX),$(BRIDGE_FIX_FILES))
+	$(call unfixed_copy,$(UNFIXED_DIR)/bridge,$(BRIDGE_FIX)^,$(BRIDGE_FIX_FILES))
 	$(call bench_run,bridge_tb) -f $(UNFIXED_DIR)/bridge/files.f tb/bridge_tb.sv > $(UNFIXED_DIR)/bridge/bridge.log 2>&1; \
 	  grep -m 4 "BENCH ERROR" $(UNFIXED_DIR)/bridge/bridge.log; tail -2 $(UNFIXED_DIR)/bridge/bridge.log; \
 	  $(call bench_failed,$(UNFIXED_DIR)/bridge/bridge.log) \
@@ -123,7 +126,7 @@ bridge-unfixed: $(RTL) tb/bridge_tb.sv
 	@echo "bridge-unfixed: the ring node from before $(BRIDGE_FIX) fails, as it must"
 
 review-unfixed: $(RTL) $(BENCH_FILES) tests/cases/review.hex
-	$(call unfixed_copy,$(UNFIXED_DIR)/review,$(REVIEW_FIX),$(REVIEW_FIX_FILES))
+	$(call unfixed_copy,$(UNFIXED_DIR)/review,$(REVIEW_FIX)^,$(REVIEW_FIX_FILES))
 	$(call bench_run,$(BENCH_TOP)) -f $(UNFIXED_DIR)/review/files.f +test=review > $(UNFIXED_DIR)/review/review.log 2>&1; \
 	  grep "^cut restart\|errors in session" $(UNFIXED_DIR)/review/review.log; tail -1 $(UNFIXED_DIR)/review/review.log; \
 	  $(call bench_failed,$(UNFIXED_DIR)/review/review.log) \
@@ -131,3 +134,18 @@ review-unfixed: $(RTL) $(BENCH_FILES) tests/cases/review.hex
 	    && grep -q "^cut restarts end after [1-9]" $(UNFIXED_DIR)/review/review.log \
 	    || { echo "review-unfixed: the RTL from before $(REVIEW_FIX) passes the cut restarts"; exit 1; }
 	@echo "review-unfixed: the RTL from before $(REVIEW_FIX) fails the cut restarts, as it must"
+
+# The frozen RTL sends each transmit sample a few cycles after its pass, so
+# the tx_timing run must fail, and on the transmit timing alone.
+TX_TIMING_LOG := $(UNFIXED_DIR)/tx_timing/tx_timing.log
+
+tx-timing-unfixed: $(RTL) $(BENCH_FILES) tests/cases/workload.hex
+	$(call unfixed_copy,$(UNFIXED_DIR)/tx_timing,$(TX_TIMING_FROZEN),$(TX_TIMING_FIX_FILES))
+	$(call bench_run,$(BENCH_TOP)) -f $(UNFIXED_DIR)/tx_timing/files.f +test=tx_timing > $(TX_TIMING_LOG) 2>&1; \
+	  grep -m 4 "BENCH ERROR" $(TX_TIMING_LOG); grep "^FIGURE tx_timing" $(TX_TIMING_LOG); tail -1 $(TX_TIMING_LOG); \
+	  $(call bench_failed,$(TX_TIMING_LOG)) \
+	    && grep -q "^BENCH ERROR .*: transmit timing: line [0-5] " $(TX_TIMING_LOG) \
+	    && ! grep "^BENCH ERROR" $(TX_TIMING_LOG) | grep -vq ": transmit timing: line [0-5] " \
+	    && grep -q "^FIGURE tx_timing_judged [1-9]" $(TX_TIMING_LOG) \
+	    || { echo "tx-timing-unfixed: the RTL of $(TX_TIMING_FROZEN) does not fail the transmit timing alone"; exit 1; }
+	@echo "tx-timing-unfixed: the RTL of $(TX_TIMING_FROZEN) fails the transmit timing, as it must"

@@ -198,6 +198,7 @@ module kadina_cap_tb;
   int     decisions_checked;
   int     samples_checked;
   int     timing_judged;
+  int     timing_errors;
   int     timing_unjudged;
   int     rated_pacing;
   int     frames_checked;
@@ -708,6 +709,7 @@ module kadina_cap_tb;
         for (int phase = 0; phase < 4; phase++) begin
           int index;
           index = 4 * symbol + phase;
+          if (tx_seen[line] <= index || tx_time[line][index] != due[phase]) timing_errors++;
           if (tx_seen[line] <= index)
             fail($sformatf("transmit timing: line %0d session %0d symbol %0d phase %0d due at edge %0d has not left by edge %0d (receive sample %0d at edge %0d, I = %0d)",
                            line, session[line], symbol, phase, due[phase], cycle, 2 * symbol + 1, taken, interval));
@@ -1100,6 +1102,7 @@ module kadina_cap_tb;
     decisions_checked = 0;
     samples_checked   = 0;
     timing_judged     = 0;
+    timing_errors     = 0;
     timing_unjudged   = 0;
     rated_pacing      = 0;
     frames_checked    = 0;
@@ -2512,30 +2515,31 @@ module kadina_cap_tb;
   endtask
 
   // A session of line 2 alone, then a cut restart into each later session
-  // at a clk phase spread over one period.
+  // at a clk phase spread over one period. The error counts leave out the
+  // transmit timing, which an RTL from before its fix fails everywhere.
   task automatic review_cut_restarts(input int first, input int between, input int sample_period);
     int count;
     int spanned_count;
     int session_errors;
     bit spanned;
     count = word(2) - first - 1;
-    $display("cut restarts begin after %0d errors", errors);
+    $display("cut restarts begin after %0d errors", errors - timing_errors);
     session_start(first);
     set_paced(2, sample_period, 10);
     spanned_count = 0;
     for (int restart = 0; restart < count; restart++) begin
       wait_decisions(2, dec_seen[2] + between);
-      if (restart > 0) $display("  %0d errors in session %0d", errors - session_errors, first + restart);
+      if (restart > 0) $display("  %0d errors in session %0d", errors - timing_errors - session_errors, first + restart);
       review_cut_restart(first + 1 + restart, period_ns * (restart + 0.5) / count, restart % 4,
                          17.0 + 3.0 * (restart % 5), sample_period, spanned);
       if (spanned) spanned_count++;
-      session_errors = errors;
+      session_errors = errors - timing_errors;
     end
     session_finish(2);
-    $display("  %0d errors in session %0d", errors - session_errors, first + count);
+    $display("  %0d errors in session %0d", errors - timing_errors - session_errors, first + count);
     $display("%0d of %0d cut restarts landed both writes in one pass of line 2", spanned_count, count);
     if (count < 4) fail($sformatf("only %0d cut restarts in the vectors", count));
-    $display("cut restarts end after %0d errors", errors);
+    $display("cut restarts end after %0d errors", errors - timing_errors);
   endtask
 
   task automatic run_review();
