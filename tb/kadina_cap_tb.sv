@@ -63,7 +63,8 @@ module kadina_cap_tb;
   // settle time after a symbol transfer before the pass that takes it may start
   localparam int SYMBOL_SETTLE = 16;
 
-  localparam real DRIVE_NS = 1.0;
+  localparam real DRIVE_NS       = 1.0;
+  localparam real RESET_LEAST_NS = 100.0;
 
   // Restart timing. The disable frame starts RESTART_LEAD cycles before the
   // next decision of the line is due, plus an offset. The write lands about
@@ -1476,7 +1477,7 @@ module kadina_cap_tb;
     end
 
     reset_races(96);
-    reset_between_edges();
+    reset_after_transfer();
   endtask
 
   // An access that rst_n cuts before the core can take its request is never
@@ -1546,36 +1547,34 @@ module kadina_cap_tb;
   endtask
 
   // A symbol taken at the edge before a core reset is lost with the FIFO and
-  // sets no flag. Scan mode passes rst_n straight to the core, so the pulse
-  // can fall and rise between two clk edges, and no edge inside the reset can
-  // clear the symbol from the port register.
-  task automatic reset_between_edges();
+  // sets no flag. The reset falls a quarter period after that edge and lasts
+  // the shortest pulse that rst_n allows.
+  task automatic reset_after_transfer();
     ring_acquire();
     @(negedge clk);
     manual_symbol = 1;
-    scan_mode     = 1'b1;
     wait_cycles(2);
     @(negedge clk);
     sym_valid_next = 1'b1;
     sym_line_next  = 3'd0;
     sym_data_next  = 6'h2A;
     @(negedge clk);
-    if (sym_valid !== 1'b1 || sym_ready !== 1'b1) fail("no symbol transfer ahead of the reset between two clk edges");
+    if (sym_valid !== 1'b1 || sym_ready !== 1'b1) fail("no symbol transfer ahead of the shortest core reset");
     @(posedge clk);
     sym_valid_next = 1'b0;
     #(period_ns / 4.0);
     rst_n = 1'b0;
-    #(period_ns / 4.0);
-    rst_n = 1'b1;
-    wait_cycles(4);
     @(negedge clk);
-    scan_mode = 1'b0;
-    wait_cycles(2);
+    check_outputs_low = 1;
+    #(RESET_LEAST_NS - period_ns / 4.0);
+    check_outputs_low = 0;
+    rst_n = 1'b1;
+    check_reset_release();
     @(negedge clk);
     manual_symbol = 0;
     ring_release();
     wait_cycles(40);
-    if (sym_ready !== 1'b1) fail("sym_ready is not high after the reset between two clk edges");
+    if (sym_ready !== 1'b1) fail("sym_ready is not high after the shortest core reset");
     for (int line = 0; line < LINES; line++) expect_register(STAT + line, 16'h0000);
     expect_register(CTRL + 0, 16'h0000);
   endtask
