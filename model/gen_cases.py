@@ -985,6 +985,10 @@ def write_readme(out, summary, variants, evidence, review):
         "transmit samples and sticky flags, and the configuration writes with the",
         "pass from which each applies.",
         "",
+        "The model has no timing, so the bench chooses the pacing. Its ``tx_timing``",
+        "run paces the sessions of ``workload.hex`` in its own way, and its",
+        "``registers`` run ends with the sessions of ``txcoef.hex``.",
+        "",
         "2. Strength",
         "===========",
         "",
@@ -1078,7 +1082,7 @@ def write_readme(out, summary, variants, evidence, review):
         "``build/bench/`` and passes only if the reset bench (``tb/reset_x_tb.sv``)",
         "then finds an unknown control output.",
         "",
-        "Two more targets run a bench on a copy of the RTL in which git restores",
+        "Three more targets run a bench on a copy of the RTL in which git restores",
         "the files from before a fix, and pass only if the part of the bench",
         "written for that fix then fails. They are listed in the next table.",
         "",
@@ -1095,6 +1099,9 @@ def write_readme(out, summary, variants, evidence, review):
         "     - ``cap_config.sv``, ``cap_sequencer.sv`` and ``kadina_cap.sv`` from",
         "       before 6b50846",
         "     - cut restarts of the ``review`` run",
+        "   * - ``tx-timing-unfixed``",
+        "     - every RTL file as of 961bc0b, the frozen RTL",
+        "     - transmit timing of the ``tx_timing`` run",
     ]
     (out / "README.rst").write_text("\n".join(lines) + "\n")
 
