@@ -103,14 +103,15 @@ clock-tree-fault: $$(DEF) $$(NO_TREE_DEF)
 # ----------------------------------------------------------------------------
 # Worst paths by group
 # ----------------------------------------------------------------------------
-PATHS_DB    ?= $(BUILD)/final.odb
-PATHS_SPEF  ?= $(BUILD)/final.spef
-PATHS_DIR   ?= $(BUILD)/paths
-PATHS_CASES := tests/cases/paths
+PATHS_DB        ?= $(BUILD)/final.odb
+PATHS_SPEF      ?= $(BUILD)/final.spef
+PATHS_FAST_SPEF ?= $(BUILD)/final_fast.spef
+PATHS_DIR       ?= $(BUILD)/paths
+PATHS_CASES     := tests/cases/paths
 
-# Arguments: layout, SPEF, mode, rows file, log.
-paths_run = PATHS_LAYOUT=$(1) PATHS_SPEF=$(2) PATHS_MODE=$(3) PATHS_SDC=constraints/$(TOP)_$(3).sdc \
-  PATHS_ROWS=$(4) $(PNR) scripts/paths.tcl > $(5) 2>&1
+# Arguments: layout, slow SPEF, mode, rows file, log.
+paths_run = PATHS_LAYOUT=$(1) PATHS_SPEF=$(2) PATHS_FAST_SPEF=$(PATHS_FAST_SPEF) PATHS_MODE=$(3) \
+  PATHS_SDC=constraints/$(TOP)_$(3).sdc PATHS_ROWS=$(4) $(PNR) scripts/paths.tcl > $(5) 2>&1
 
 # The modes are timed in two sessions, because a second SDC read into the
 # same session adds to the first instead of replacing it.
@@ -121,7 +122,7 @@ paths: $$(PATHS_DB) $$(PATHS_SPEF)
 	  $(call paths_run,$(PATHS_DB),$(PATHS_SPEF),$$mode,$(PATHS_DIR)/rows.txt,$(PATHS_DIR)/$$mode.log) \
 	    || { grep "^paths:" $(PATHS_DIR)/$$mode.log || tail -20 $(PATHS_DIR)/$$mode.log; exit 1; }; \
 	done
-	@{ echo "paths: $(PATHS_DB), $(notdir $(PATHS_SPEF)), slack in ns"; echo; \
+	@{ echo "paths: $(PATHS_DB), $(notdir $(PATHS_SPEF)) and $(notdir $(PATHS_FAST_SPEF)), slack in ns"; echo; \
 	  printf "%-24s %-5s %-6s %-5s %8s  %s  %s\n" group check corner mode slack startpoint endpoint; \
 	  cat $(PATHS_DIR)/rows.txt; } > $(PATHS_DIR)/paths.rpt
 	@cat $(PATHS_DIR)/paths.rpt

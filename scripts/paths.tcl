@@ -20,10 +20,11 @@ proc fail {text} {
 
 set layout [setting PATHS_LAYOUT]
 set spef   [setting PATHS_SPEF]
+set fast_spef [setting PATHS_FAST_SPEF]
 set mode   [setting PATHS_MODE]
 set sdc    [setting PATHS_SDC]
 set rows   [setting PATHS_ROWS]
-foreach input [list $layout $spef $sdc] {
+foreach input [list $layout $spef $fast_spef $sdc] {
   if {![file isfile $input]} {
     fail "no file $input"
   }
@@ -55,8 +56,10 @@ set_thread_count $thread_count
 set ::clock_tree_built 1
 set ::test_pins_free 0
 read_sdc $sdc
-if {[catch {read_spef $spef} message]} {
-  fail "cannot read $spef: $message"
+foreach {corner file} [list slow $spef fast $fast_spef] {
+  if {[catch {read_spef -corner $corner $file} message]} {
+    fail "cannot read $file: $message"
+  }
 }
 
 # The unused SRAM outputs and a few cells without loads drive no wire, so
@@ -207,6 +210,10 @@ if {$mode eq "func"} {
   worst reset_removal     hold  fast -from $synchronized -to [all_registers -async_pins]
 }
 
+# Whole design, for the groups left out above
+if {$mode eq "func"} {
+  worst setup_func        setup slow
+}
 worst "hold_$mode"        hold  fast
 
 if {[llength $violations] > 0} {
