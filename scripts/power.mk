@@ -5,7 +5,7 @@
 POWER_DIR   := build/power
 POWER_CASES := tests/cases/power
 NETLIST     ?= $(BUILD)/final.v
-SPEF        ?= $(BUILD)/final.spef
+SPEF        ?= $(BUILD)/final_typical.spef
 
 POWER_PYTHON   := $(or $(PYTHON),python3)
 POWER_TIMER    := $(or $(POWER_TOOL),$(OPENROAD),openroad) -no_init -no_splash -exit
