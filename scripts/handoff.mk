@@ -19,6 +19,8 @@ COMMITTED    := $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SDCS)
 
 .PHONY: handoff views-commit lef-check lef-check-fault liberty-readback saif
 
+STA ?= sta
+
 # ----------------------------------------------------------------------------
 # Hand-off folder
 # ----------------------------------------------------------------------------
@@ -122,3 +124,12 @@ lef-check-fault: $(HANDOFF_LEF) $(FINAL_DEF)
 	  echo "$$name: $$(grep -m 1 '^LEF FAIL' $(HANDOFF_WORK)/faults/$$name.log)"; \
 	done
 	@rm -f $(HANDOFF_WORK)/faults/*.def
+
+# ----------------------------------------------------------------------------
+# Liberty read-back
+# ----------------------------------------------------------------------------
+READBACK_DIR := $(HANDOFF_WORK)/readback
+
+liberty-readback: $(HANDOFF_LIBS) $(FINAL_NETLIST) $(LAYOUT_DIR)/final.spef $(LAYOUT_DIR)/final_fast.spef
+	$(HANDOFF_PY) scripts/liberty_readback.py --layout $(LAYOUT_DIR) --views $(HANDOFF) --out $(READBACK_DIR) \
+	  --sta "$(STA) -no_splash -exit"
