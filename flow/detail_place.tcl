@@ -41,6 +41,32 @@ repair_timing -setup
 
 adopt_band_cells $block
 detailed_placement
+
+# ============================================================================
+# Spares
+# ============================================================================
+
+# The spares are legalized with every other cell locked, so that they take
+# free sites and leave the placement that repair timed as it is. They stay
+# held after that, so that later legalization does not push them about.
+source flow/spares.tcl
+
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 global_connect
 
 set faults 0
@@ -77,11 +103,18 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
 
 set cells 0
 set macros 0
+set spares 0
+set spare_ties 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
     incr macros
-  } else {
+  } elseif {![string match spare_* [$inst getName]]} {
     incr cells
+  } elseif {[string match sg13g2_tie* [$master getName]]} {
+    incr spare_ties
+  } else {
+    incr spares
   }
 }
 
@@ -92,7 +125,9 @@ puts $summary [format "%-34s %10.3f ns" "func worst slack (hold)" [sta::worst_sl
 puts $summary [format "%-34s %10.3f ns" "test pins free, worst slack" $flow_worst]
 puts $summary [format "%-34s %10.3f ns" "test pins free, total negative" $flow_total]
 puts $summary "(test pins free: after design repair, before setup repair)"
-puts $summary [format "%-34s %10d" "placed cells" $cells]
+puts $summary [format "%-34s %10d" "placed cells (no spares)" $cells]
+puts $summary [format "%-34s %10d" "spare cells" $spares]
+puts $summary [format "%-34s %10d" "spare tie cells" $spare_ties]
 puts $summary [format "%-34s %10d" "macros" $macros]
 
 # Band density
