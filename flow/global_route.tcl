@@ -18,6 +18,75 @@ foreach {layer adjustment} $route_adjustments {
 }
 
 # ============================================================================
+# Input diodes
+# ============================================================================
+
+# The LEF abstract carries no gate area behind the input pins, so the top
+# level cannot see an antenna fault on a net into the block. Each input
+# port gets a diode beside the first gate that it drives, the load nearest
+# to its pin.
+proc box_centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set diode_master [[ord::get_db] findMaster $antenna_cell]
+set diodes {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND} || $net eq "NULL"} {
+    continue
+  }
+  lassign [box_centre [$bterm getBBox]] pin_x pin_y
+  set gate NULL
+  set nearest {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [box_centre [[$iterm getInst] getBBox]] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq "NULL"} {
+    puts "Error: input port [$bterm getName] drives no gate"
+    exit 1
+  }
+
+  set name "input_diode_[regsub -all {[^A-Za-z0-9]+} [string trimright [$bterm getName] \]] _]"
+  set diode [odb::dbInst_create $block $diode_master $name]
+  $diode setLocation {*}[$gate getLocation]
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+  lappend diodes [list [$bterm getName] $diode $gate]
+}
+
+# Wiring is refused on a dont_touch cell, so the flag is set once the diodes
+# are connected. Repair then leaves them on their nets.
+foreach entry $diodes {
+  [lindex $entry 1] setDoNotTouch 1
+}
+
+global_connect
+detailed_placement
+
+set dbu [$block getDbUnitsPerMicron]
+set report [open $results/reports/input_diodes.rpt w]
+puts $report [format "%-20s %-28s %-28s %s" port diode gate "distance (um)"]
+foreach entry $diodes {
+  lassign $entry port diode gate
+  lassign [box_centre [$diode getBBox]] diode_x diode_y
+  lassign [box_centre [$gate getBBox]] gate_x gate_y
+  set distance [expr {double(abs($diode_x - $gate_x) + abs($diode_y - $gate_y)) / $dbu}]
+  puts $report [format "%-20s %-28s %-28s %8.2f" $port [$diode getName] [$gate getName] $distance]
+}
+puts $report "input diodes [llength $diodes]"
+close $report
+puts "Input diodes: [llength $diodes]"
+
+# ============================================================================
 # Route and repair
 # ============================================================================
 
