@@ -30,6 +30,20 @@ RING_CLOCK = "ring_clk"
 CORE_CHAINS = 7
 SCAN_ENABLE = "scan_en"
 
+SPARE_NAME = re.compile(r"spare_([a-z]+[0-9]+[a-z]?)_([a-z0-9]+)_([0-9]+)$")
+SPARE_SHARE_PCT = (0.8, 1.5)
+SPARE_KINDS = {
+    "inverter": r"sg13g2_inv_",
+    "nand2": r"sg13g2_nand2_",
+    "nor2": r"sg13g2_nor2_",
+    "and-or-invert": r"sg13g2_a21oi_",
+    "or-and-invert": r"sg13g2_o21ai_",
+    "mux2": r"sg13g2_mux2_",
+    "buffer": r"sg13g2_buf_",
+    "scan flop": r"sg13g2_sdf",
+}
+TIE_MASTER = re.compile(r"sg13g2_tie(lo|hi)$")
+
 
 def line_ports(line):
     return [f"rx{line}_sample", f"rx{line}_valid", f"tx{line}_sample", f"tx{line}_valid"]
@@ -121,7 +135,8 @@ def statements(lines):
 def read_def(path):
     with open(path) as handle:
         lines = handle.read().split("\n")
-    design = {"rows": [], "tracks": [], "components": {}, "pins": {}, "nets": {}, "routed_layers": defaultdict(set)}
+    design = {"rows": [], "tracks": [], "components": {}, "pins": {}, "nets": {}, "regions": {},
+              "routed_layers": defaultdict(set)}
     sections = {}
     index = 0
     while index < len(lines):
@@ -138,11 +153,16 @@ def read_def(path):
         elif head == "TRACKS":
             fields = line.split()
             design["tracks"].append((fields[1], int(fields[2]), int(fields[4]), int(fields[6]), fields[8]))
-        elif head in ("COMPONENTS", "PINS", "NETS"):
+        elif head in ("COMPONENTS", "PINS", "NETS", "REGIONS"):
             end = lines.index(f"END {head}", index)
             sections[head] = lines[index + 1:end]
             index = end
         index += 1
+
+    for tokens in statements(sections.get("REGIONS", [])):
+        if tokens and tokens[0] == "-":
+            numbers = [int(token) for token in tokens[2:] if re.fullmatch(r"-?\d+", token)]
+            design["regions"][tokens[1]] = tuple(numbers[:4])
 
     for tokens in statements(sections.get("COMPONENTS", [])):
         if not tokens or tokens[0] != "-":
@@ -570,7 +590,8 @@ def check_chains(report, design, macros):
     netlist = Netlist(design, macros)
     faults = []
     scan_flops = {name for name, component in design["components"].items()
-                  if {"SCD", "SCE"} <= set(macros.get(component["master"], {"pins": {}})["pins"])}
+                  if {"SCD", "SCE"} <= set(macros.get(component["master"], {"pins": {}})["pins"])
+                  and not SPARE_NAME.match(name)}
     plain_flops = [name for name, component in design["components"].items()
                    if re.match(r"sg13g2_df", component["master"])]
     if plain_flops:
@@ -646,6 +667,80 @@ def check_chains(report, design, macros):
                  "lengths " + " ".join(str(len(chain)) for chain in chains) + f", {len(scan_flops)} scan flops")
 
 
+def check_spares(report, design, macros):
+    netlist = Netlist(design, macros)
+    faults = []
+    dbu = design["dbu"]
+    groups = defaultdict(list)
+    cells = 0
+    for name, component in design["components"].items():
+        master = macros.get(component["master"])
+        if master is None or master["block"]:
+            continue
+        match = SPARE_NAME.match(name)
+        if not match:
+            if name.startswith("spare_"):
+                faults.append(f"{name} does not follow spare_<group>_<cell>_<index>")
+            cells += 1
+            continue
+        groups[match.group(1)].append(name)
+    if not groups:
+        report.check("spares", ["no spare cells"])
+        return
+
+    by_master = defaultdict(int)
+    spares = 0
+    for group, names in sorted(groups.items()):
+        masters = [design["components"][name]["master"] for name in names]
+        for kind, pattern in SPARE_KINDS.items():
+            if not any(re.match(pattern, master) for master in masters):
+                faults.append(f"group {group} has no {kind}")
+        for name, master in zip(names, masters):
+            by_master[master] += 1
+            if design["components"][name]["status"] != "FIXED":
+                faults.append(f"{name} is {design['components'][name]['status']}, not held in place")
+            if TIE_MASTER.match(master):
+                for pin in netlist.signal_pins(name, "OUTPUT"):
+                    net = netlist.net_of.get((name, pin))
+                    strangers = [load for load, _ in netlist.loads.get(net, []) if not SPARE_NAME.match(load)]
+                    if strangers:
+                        faults.append(f"tie {name} of the spares also drives {strangers[0]}")
+                continue
+            spares += 1
+            for pin in netlist.signal_pins(name, "INPUT"):
+                net = netlist.net_of.get((name, pin))
+                driver = netlist.driver.get(net)
+                if driver is None or not TIE_MASTER.match(design["components"][driver[0]]["master"]):
+                    faults.append(f"{name}/{pin} is not tied ({net or 'open'})")
+            for pin in netlist.signal_pins(name, "OUTPUT"):
+                if (name, pin) in netlist.net_of:
+                    faults.append(f"{name}/{pin} is wired to {netlist.net_of[(name, pin)]}, not left open")
+
+    share = 100.0 * spares / cells
+    if not SPARE_SHARE_PCT[0] <= share <= SPARE_SHARE_PCT[1]:
+        faults.append(f"{spares} spares are {share:.2f} % of {cells} cells, outside "
+                      f"{SPARE_SHARE_PCT[0]} to {SPARE_SHARE_PCT[1]} %")
+
+    # Spread: every lane band and the periphery below the bands hold a group
+    def inside(name, box):
+        x, y = design["components"][name]["location"]
+        return box[0] <= x < box[2] and box[1] <= y < box[3]
+
+    bands = {name: box for name, box in design["regions"].items() if name.startswith("lane_band_")}
+    if len(bands) != LANES:
+        faults.append(f"{len(bands)} lane band regions in the DEF, expected {LANES}")
+    core = core_box(design)
+    below = (core[0], core[1], core[2], min([box[1] for box in bands.values()] or [core[3]]))
+    for band, box in sorted(bands.items()) + [("periphery", below)]:
+        held = [group for group, names in groups.items() if all(inside(name, box) for name in names)]
+        if not held:
+            faults.append(f"{band} holds no whole spare group")
+
+    kinds = ", ".join(f"{master} {count}" for master, count in sorted(by_master.items()))
+    report.check("spares", faults, f"{len(groups)} groups, {spares} spares and "
+                 f"{sum(by_master.values()) - spares} ties beside {cells} placed cells ({share:.2f} %): {kinds}")
+
+
 # ============================================================================
 # Main
 # ============================================================================
@@ -680,6 +775,7 @@ def main():
         ("tracks", lambda: check_tracks(report, placed)),
         ("routing layers", lambda: check_routing_layers(report, placed, layers)),
         ("scan chains", lambda: check_chains(report, placed, macros)),
+        ("spares", lambda: check_spares(report, placed, macros)),
     ]
     for name, check in checks:
         try:

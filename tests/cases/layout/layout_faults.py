@@ -75,6 +75,11 @@ def unscan_flop(text):
     return text.replace(match.group(0), match.group(1) + "sg13g2_dfrbpq_1" + match.group(2), 1)
 
 
+def untie_spare(text):
+    match = re.search(r" \( (spare_\w+_nand2_\d+) A \)", text)
+    return text.replace(match.group(0), "", 1)
+
+
 def shrink_core(text):
     rows = re.findall(r"^ROW .*$", text, re.M)
     for row in rows[-20:]:
@@ -101,6 +106,7 @@ CASES = [
     ("signal wire on TopMetal1", "placed", route_high, "routing layers"),
     ("scan data pin cut loose", "placed", break_chain, "scan chains"),
     ("flop left without scan", "placed", unscan_flop, "scan chains"),
+    ("spare input cut loose", "placed", untie_spare, "spares"),
     ("core cut short at the floorplan", "floorplan", shrink_core, "utilization"),
     ("utilization target changed", "settings", low_utilization, "settings"),
     ("clk and rst_n swapped in the settings", "settings", reorder_pins, "settings"),
