@@ -9,7 +9,7 @@ import sys
 from collections import Counter
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from scan_shift_netlist import read_liberty, read_verilog
+from scan_shift_netlist import constant_net, read_liberty, read_verilog
 
 LEAST_SHARE_PCT = 90.0
 
@@ -57,11 +57,16 @@ def main():
     gates = set()
     feeding = Counter()
     unknown = []
+    tied_off = []
     for name, instance in netlist.instances.items():
         cell = cells[instance.master]
         if not cell.sequential or cell.clock_gate:
             continue
         clock_pin = sorted(cell.clock_pins)[0]
+        # Spare flops have their clock tied off and are no functional flops.
+        if constant_net(netlist, cells, instance.pins[clock_pin][0]):
+            tied_off.append(name)
+            continue
         gate, root = clock_path(netlist, cells, instance.pins[clock_pin][0])
         if root is None:
             unknown.append(name)
@@ -86,6 +91,7 @@ def main():
     print(f"{'total':<12}{total:>8}{total_gated:>8}{share:>8.1f}%")
     print(f"clock gates {len(gates)}, of which {len(feeding)} clock flops; "
           f"largest gate fan-out {max(feeding.values()) if feeding else 0} flops")
+    print(f"flops with a tied-off clock, not counted: {len(tied_off)}")
 
     failed = False
     if unknown:

@@ -12,7 +12,7 @@ import sys
 import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from scan_shift_netlist import read_liberty, read_verilog
+from scan_shift_netlist import constant_net, read_liberty, read_verilog
 
 SCAN_DATA = "SCD"
 SCAN_ENABLE = "SCE"
@@ -39,9 +39,14 @@ class Design:
         self.cells = cells
         self.flops = {}
         self.other_sequential = []
+        self.tied_off = []
         for name, instance in netlist.instances.items():
             cell = cells[instance.master]
             if not cell.sequential or cell.clock_gate:
+                continue
+            # Spare flops, clock tied off, lie on no chain
+            if constant_net(netlist, cells, instance.pins[sorted(cell.clock_pins)[0]][0]):
+                self.tied_off.append(name)
                 continue
             if SCAN_DATA in cell.directions and SCAN_ENABLE in cell.directions:
                 self.flops[name] = instance
@@ -204,7 +209,8 @@ def main():
     cells = read_liberty(arguments.liberty)
     netlist = read_verilog(arguments.netlist, cells)
     design = Design(netlist, cells)
-    print(f"scan_shift: {arguments.netlist}: {len(netlist.instances)} instances, {len(design.flops)} scan flops")
+    print(f"scan_shift: {arguments.netlist}: {len(netlist.instances)} instances, {len(design.flops)} scan flops, "
+          f"{len(design.tied_off)} flops with a tied-off clock set aside")
 
     failures = []
     if design.other_sequential:

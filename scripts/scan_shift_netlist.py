@@ -292,3 +292,23 @@ def read_verilog(path, cells):
             else:
                 netlist.loads[bit].append(("port", bit))
     return netlist
+
+
+def constant_net(netlist, cells, net):
+    """True for a constant bit, or a net that a tie cell drives through assigns."""
+    for _ in range(64):
+        if net is None:
+            return False
+        if re.fullmatch(r"\d*'[bB][01]", net):
+            return True
+        driver = netlist.driver.get(net)
+        if driver is None or driver[0] == "port":
+            return False
+        if driver[0] != "assign":
+            break
+        net = driver[1]
+    else:
+        return False
+    source, pin = driver
+    cell = cells[netlist.instances[source].master]
+    return not cell.inputs() and cell.functions.get(pin, "").strip() in ("0", "1")
