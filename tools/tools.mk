@@ -29,6 +29,10 @@ sim_check    = $(subst {seed},1,$(subst {top},$(1),$(SIM_CHECK)))
 # Single-threaded runs, for checks that run several jobs side by side
 SIM_SINGLE         := $(SIM) --threads 1 --top {top} --seed 1
 SIM_SINGLE_NETLIST := $(SIM_SINGLE) -nospecify
+
+# Activity of one scope from a start time in ticks (ps) to the end of the
+# run, written as SAIF; the caller fills in {saif}, {scope} and {from}.
+SIM_ACTIVITY       := --activity {saif} --activity-scope {scope} --activity-from {from}
 EQCHECK := eqcheck
 
 SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
