@@ -16,6 +16,7 @@ HANDOFF_SDCS := $(foreach mode,$(MODES),$(HANDOFF)/$(TOP)_$(mode).sdc)
 HANDOFF_SPEF := $(HANDOFF)/$(TOP)_slow.spef $(HANDOFF)/$(TOP)_fast.spef
 HANDOFF_BODY := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).v $(HANDOFF_SPEF)
 COMMITTED    := $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SDCS)
+SAIF_FILES   := $(foreach window,full two idle,$(HANDOFF)/$(TOP)_$(window).saif)
 
 .PHONY: handoff views-commit lef-check lef-check-fault liberty-readback saif
 
@@ -27,7 +28,7 @@ STA ?= sta
 handoff: $(HANDOFF)/manifest.txt
 	@cat $<
 
-$(HANDOFF)/manifest.txt: $(COMMITTED) $(HANDOFF_BODY) $(HANDOFF_WORK)/lef_check.txt scripts/manifest.py
+$(HANDOFF)/manifest.txt: $(COMMITTED) $(HANDOFF_BODY) $(SAIF_FILES) $(HANDOFF_WORK)/lef_check.txt scripts/manifest.py
 	$(HANDOFF_PY) scripts/manifest.py $(HANDOFF) > $@.new && mv $@.new $@
 
 # The tool's own first line (its name and version) gives way to a line that
@@ -133,3 +134,22 @@ READBACK_DIR := $(HANDOFF_WORK)/readback
 liberty-readback: $(HANDOFF_LIBS) $(FINAL_NETLIST) $(LAYOUT_DIR)/final.spef $(LAYOUT_DIR)/final_fast.spef
 	$(HANDOFF_PY) scripts/liberty_readback.py --layout $(LAYOUT_DIR) --views $(HANDOFF) --out $(READBACK_DIR) \
 	  --sta "$(STA) -no_splash -exit"
+
+# ----------------------------------------------------------------------------
+# Activity of the power windows
+# ----------------------------------------------------------------------------
+# The workload runs once to find its windows on the routed netlist, and once
+# for each window, which ends the run at the window's end. OpenSTA then reads
+# each file back against the netlist.
+SAIF_INPUTS := $(FINAL_NETLIST) $(LAYOUT_DIR)/final_typical.spef $(BENCH_FILES) tests/cases/workload.hex \
+               scripts/saif_windows.py scripts/saif_readback.tcl scripts/power_figures.py
+
+$(SAIF_FILES) &: $(SAIF_INPUTS)
+	@mkdir -p $(HANDOFF_WORK)
+	$(HANDOFF_PY) scripts/saif_windows.py --netlist $(FINAL_NETLIST) --simulator "$(SIM_SINGLE_NETLIST)" \
+	  --activity "$(SIM_ACTIVITY)" --period-ns $(PERIOD_NS) --out $(HANDOFF) --work $(HANDOFF_WORK)/saif \
+	  --sta "$(STA) -no_splash -exit" --spef $(LAYOUT_DIR)/final_typical.spef --sdc $(SDC_FUNC) \
+	  > $(HANDOFF_WORK)/saif.txt || { cat $(HANDOFF_WORK)/saif.txt; exit 1; }
+	@cat $(HANDOFF_WORK)/saif.txt
+
+saif: $(SAIF_FILES)

@@ -90,6 +90,7 @@ def main():
         write_wrapper(args.layout / "final.v", args.top, args.out / "readback_top.v")
         with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
             jobs = {(view, corner): pool.submit(run_session, args, view, corner) for view in VIEWS for corner in CORNERS}
+            jobs[("ideal", "slow")] = pool.submit(run_session, args, "ideal", "slow")
             results = {key: job.result() for key, job in jobs.items()}
     except ReadbackFailure as error:
         print(f"READBACK FAIL: {error}")
@@ -98,14 +99,17 @@ def main():
     rows = [("clk", "latency_min"), ("clk", "latency_max"), ("ring_clk", "latency_min"), ("ring_clk", "latency_max")]
     rows += FIGURES
     header = f"{'pin':18}{'figure':12}" + "".join(f"{corner + ' lib':>12}{'routed':>9}{'diff':>8}" for corner in CORNERS)
+    header += f"{'slow ideal':>12}"
     lines = ["Times in ns. setup and hold at the block pin, output_max and output_min from the clock edge at the",
-             "block's clock pin, latency from the clock pin to the registers.", "", header]
+             "block's clock pin, latency from the clock pin to the registers. The last column reads the slow",
+             "Liberty view with the top's clocks ideal.", "", header]
     for port, kind in rows:
         cells = ""
         for corner in CORNERS:
             liberty = results[("liberty", corner)][(port, kind)]
             routed = results[("routed", corner)][(port, kind)]
             cells += f"{liberty:12.3f}{routed:9.3f}{liberty - routed:8.3f}"
+        cells += f"{results[('ideal', 'slow')][(port, kind)]:12.3f}"
         lines.append(f"{port:18}{kind:12}{cells}")
     (args.out / "readback.txt").write_text("\n".join(lines) + "\n")
     print(*lines, sep="\n")

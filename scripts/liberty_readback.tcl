@@ -24,15 +24,18 @@ foreach lib $libraries {
 # Design
 # ----------------------------------------------------------------------------
 # The Liberty view sits in a wrapper with the top's own settings: clocks
-# propagated, the outputs' 10 fF and the 5% derates. The routed block takes
-# the constraints of its timing views.
-if {$view eq "liberty"} {
+# propagated, the outputs' 10 fF and the 5% derates. The view "ideal" leaves
+# the top's clocks ideal, as before the top's tree is built. The routed block
+# takes the constraints of its timing views.
+if {$view ne "routed"} {
   read_liberty $::env(READBACK_LIB)
   read_verilog $folder/readback_top.v
   link_design readback_top
   create_clock -name clk      -period 7.518 [get_ports clk]
   create_clock -name ring_clk -period 40.0  [get_ports ring_clk]
-  set_propagated_clock [all_clocks]
+  if {$view eq "liberty"} {
+    set_propagated_clock [all_clocks]
+  }
   set_load 0.010 [all_outputs]
   set_timing_derate -early 0.95
   set_timing_derate -late  1.05
@@ -64,7 +67,7 @@ proc period {clock} {
 }
 
 foreach clock {clk ring_clk} {
-  if {$view eq "liberty"} {
+  if {$view ne "routed"} {
     report_clock_latency -clock $clock -include_internal_latency -digits 3 > $folder/latency_${view}_${corner}_$clock.txt
   } else {
     report_clock_latency -clock $clock -digits 3 > $folder/latency_${view}_${corner}_$clock.txt
