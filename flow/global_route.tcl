@@ -93,10 +93,13 @@ puts "Input diodes: [llength $diodes]"
 global_route -congestion_report_file $results/reports/groute_congestion.rpt
 estimate_parasitics -global_routing
 
+# Routed wires extract heavier than these estimates, and the slow corner's
+# SPEF carries 12% more capacitance, so slews are repaired with 10% of the
+# limit in hand. A long net into a clock gate enable ended 4% over without it.
 set ::test_pins_free 0
 read_sdc_checked $sdc_func
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 10
 repair_timing -setup -setup_margin $setup_margin
 
 set ::test_pins_free 1
@@ -109,7 +112,7 @@ repair_timing -hold -hold_margin $hold_margin
 set ::test_pins_free 0
 read_sdc_checked $sdc_func
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 10
 
 set ::test_pins_free 1
 read_sdc_checked $sdc_func
