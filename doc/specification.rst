@@ -180,9 +180,34 @@ The transmit samples do not follow the pass. Phase 0 of symbol n leaves
 TX_DELAY = 200 cycles after sample 2n+1 is taken at the port, and the
 other phases follow at half the pair's receive interval, as
 doc/interface.rst section 2 states with the rated load in which these
-cycles hold. The shaper holds each line's taken symbols until their
-samples are due, computes a sample a few cycles ahead of its cycle into the
-port register, and raises the valid at the cycle itself.
+cycles hold. The per-line state that keeps these cycles is listed in the
+next table.
+
+.. table::
+
+   ================== ===========================================================
+   state              use
+   ================== ===========================================================
+   release timers     two, each loaded at a pair's second sample with the wait to
+                      phase 0 and the pair's half interval
+   held symbols       up to three taken symbols that wait for the window
+   port and stage     two computed samples that wait for their cycles
+   phase spacing      countdown and half interval of the symbol being sent
+   ================== ===========================================================
+
+The engine computes a line's samples as soon as the port or the stage has
+room, first for lines whose next sample is due within 32 cycles, and
+txN_valid rises at the sample's cycle. Within the rated load a symbol is
+taken at most 164 cycles after its sample 2n+1, which leaves about 30
+cycles to compute its phase 0 ahead of the other lines' later samples.
+
+Outside the rated load the samples keep their order and values, but three
+rules may send them early. A pair that finds both timers in use takes the
+older one, and that symbol is sent as soon as it is computed. A symbol whose
+last phase would not leave before the next symbol's phase 0 sends its
+remaining phases at once. A line holding three symbols sends its current
+symbol at once, so its next pass, at least W + LANES + 10 cycles later,
+finds room.
 
 2.6 Start pass, service and freeze
 ----------------------------------
@@ -418,8 +443,8 @@ drives the clock of a whole unit or of one part of it, and the fine gates
 and remaining flops of that part hang below it. The fine gates hold
 register groups by their own enables: lane stages by their slot-valid
 bits, receive buffers by sample valid and line service, the transmit
-shaper by its busy state and configuration registers by their write
-enables.
+shaper by its busy state, timers and samples, and configuration registers
+by their write enables.
 
 The coarse gates are listed in the next table. The enable of a coarse gate
 is high in every cycle in which a flop behind it could change, and may be
@@ -443,14 +468,17 @@ inputs, and the gate's latch takes it while clk is low (section 7).
    ``u_buffer_gate``        receive buffers, rx_strobe    a sample of a line in service,
    (``buffer_clk``)                                       pass_take, rx_strobe
    ``u_shaper_gate``        symbol FIFO, next-symbol      sym_push, a queued symbol,
-   (``shaper_clk``)         registers, engine, windows,   sym_ready low, pass_take,
-                            ahead register, ports         engine_busy, a sample due,
-                                                          result_valid, tx_valid,
-                                                          ahead_valid
-   ``u_pacing_gate``        samples left, spacing         samples or spacing left, a
-   (``pacing_clk``)         countdown, receive interval   receive interval still counting,
-                                                          rx_strobe, pass_take,
-                                                          ahead_valid
+   (``shaper_clk``)         registers, engine, held       sym_ready low, pass_take,
+                            symbols, windows, phases      engine_busy, a line picked,
+                            left, port and stage          result_valid, a held symbol
+                                                          moving up, a sample sent or
+                                                          moved, tx_valid, a line out
+                                                          of service with state left
+   ``u_pacing_gate``        receive interval, release     a receive interval still
+   (``pacing_clk``)         timers, phase spacing         counting, rx_strobe, a timer
+                                                          or spacing running, a sample
+                                                          sent, a line out of service
+                                                          with a timer left
    ``u_combiner_gate``      the whole combiner            chain_valid, output_valid,
    (``combiner_clk``)                                     dec_valid, a stored decision
    ``u_config_gate``        the configuration but its     core_in_reset, an unseen request

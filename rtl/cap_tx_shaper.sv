@@ -33,12 +33,23 @@ module cap_tx_shaper (
   localparam int HISTORY     = 6;
   localparam int PHASES      = 4;
   localparam int STEPS       = 3;
+  localparam int HELD_DEPTH  = 3;
   localparam int SINCE_BITS  = 10;
-  localparam int SPACE_BITS  = SINCE_BITS - 1;
+  localparam int HALF_BITS   = SINCE_BITS - 1;
+  localparam int WAIT_BITS   = 8;
   localparam int ACC_BITS    = 23;
 
-  // The pacing counters run on pacing_clk and everything else on
-  // shaper_clk, from the gates at the end of this file.
+  // Phase 0 is high on txN_valid TX_DELAY edges after the edge that takes
+  // receive sample 2n+1. The receive port register and the receive strobe
+  // come before the timer loads and the valid register after it.
+  localparam int TX_DELAY    = 200;
+  localparam int TX_WAIT     = TX_DELAY - 3;
+
+  // A sample is urgent once its cycle is fewer than URGENT cycles away.
+  localparam int URGENT      = 32;
+
+  // The receive intervals and release timers run on pacing_clk and
+  // everything else on shaper_clk, from the gates at the end of this file.
   logic pacing_clk;
   logic shaper_clk;
 
@@ -174,8 +185,8 @@ module cap_tx_shaper (
   // ==========================================================================
 
   // One sample takes three steps of four shift-and-add products. A line's
-  // window of six symbols stays fixed while its samples are computed, so a
-  // symbol taken before the old samples are done waits in the ahead register.
+  // window of six symbols stays fixed while its four samples are computed,
+  // and symbols taken before that wait in the line's held queue.
   logic                       engine_busy;
   logic [1:0]                 engine_step;
   logic [2:0]                 engine_line;
@@ -183,79 +194,118 @@ module cap_tx_shaper (
   logic signed [ACC_BITS-1:0] accumulator;
   logic                       result_valid;
   logic [2:0]                 result_line;
-  logic                       ahead_valid;
-  logic [2:0]                 ahead_line;
-  logic [7:0]                 ahead_symbol;
 
-  logic [7:0]  window        [LINES][HISTORY];
-  logic [2:0]  samples_left  [LINES];
-  logic [SPACE_BITS-1:0] countdown [LINES];
-  logic [5:0]            since_ended;
+  logic [7:0]           window       [LINES][HISTORY];
+  logic [2:0]           compute_left [LINES];
+  logic [1:0]           held_count   [LINES];
+  logic [1:0]           send_phase   [LINES];
+  logic [5:0]           port_full;
+  logic [5:0]           stage_full;
+  logic [5:0]           head_valid;
+  logic [5:0]           hurry;
+  logic [WAIT_BITS-1:0] head_wait    [LINES];
+  logic [HALF_BITS-1:0] countdown    [LINES];
+  logic [5:0]           since_ended;
 
   logic       engine_free;
   logic       engine_last;
+  logic [5:0] on_engine;
+  logic [5:0] on_result;
   logic [5:0] line_active;
+  logic [5:0] kill;
+  logic [5:0] room;
+  logic [5:0] candidate;
+  logic [5:0] urgent;
   logic [5:0] flushing;
   logic [5:0] due;
+  logic [5:0] send;
+  logic [5:0] send_first;
+  logic [5:0] result_here;
+  logic [5:0] shift_pass;
+  logic [5:0] shift_held;
+  logic [5:0] held_push;
+  logic [5:0] window_write;
   logic [5:0] pick;
+  logic [5:0] pick_mask;
   logic       pick_any;
   logic [2:0] pick_line;
-  logic [5:0] shift_pass;
-  logic [5:0] shift_ahead;
-  logic [5:0] window_write;
-  logic [5:0] kill;
 
   // Reads by a three-bit line index use copies padded to eight entries with
   // zeros, which gives indexes 6 and 7 a defined value.
-  logic [7:0] line_active_padded;
   logic [7:0] kill_padded;
-  logic [2:0] samples_left_padded [8];
+  logic [2:0] compute_left_padded [8];
 
   assign engine_last = engine_busy & (engine_step == 2'(STEPS - 1));
   assign engine_free = ~engine_busy | engine_last;
 
+  // line status
   always_comb begin
     for (int l = 0; l < LINES; l++) begin
-      logic on_engine;
-      on_engine       = engine_busy & (engine_line == 3'(l));
-      line_active[l]  = (samples_left[l] != 3'd0) | (on_engine & ~engine_last);
-      flushing[l]     = ahead_valid & (ahead_line == 3'(l));
+      logic [2:0] slots_used;
+      logic [1:0] compute_phase;
+      logic       head_near;
+      logic       pace_near;
+      on_engine[l]    = engine_busy & (engine_line == 3'(l));
+      on_result[l]    = result_valid & (result_line == 3'(l));
       kill[l]         = ~line_in_service[l] | starting[l];
-      due[l]          = line_in_service[l] & (samples_left[l] != 3'd0) &
-                        ((countdown[l] <= SPACE_BITS'(1)) | flushing[l]);
-      shift_pass[l]   = taking[l] & ~line_active[l];
-      shift_ahead[l]  = flushing[l] & engine_last & (engine_line == 3'(l)) &
-                        (samples_left[l] == 3'd0) & ~kill[l];
-      window_write[l] = shift_pass[l] | shift_ahead[l] | starting[l];
+      line_active[l]  = (compute_left[l] != 3'd0) | (on_engine[l] & ~engine_last);
+      slots_used      = 3'(port_full[l]) + 3'(stage_full[l]) + 3'(on_engine[l]) + 3'(on_result[l]);
+      room[l]         = slots_used < 3'd2;
+      candidate[l]    = ~kill[l] & (compute_left[l] != 3'd0) & room[l];
+      compute_phase   = 2'(3'd4 - compute_left[l]);
+      head_near       = ~head_valid[l] | (head_wait[l] < WAIT_BITS'(URGENT));
+      pace_near       = (send_phase[l] == compute_phase) & (countdown[l] < HALF_BITS'(URGENT));
+      urgent[l]       = ((compute_phase == 2'd0) ? head_near : pace_near) | hurry[l];
+      flushing[l]     = held_count[l] == 2'(HELD_DEPTH);
+      result_here[l]  = on_result[l] & ~kill[l];
+      shift_pass[l]   = ~kill[l] & ~line_active[l] & (held_count[l] == 2'd0) & taking[l];
+      shift_held[l]   = ~kill[l] & ~line_active[l] & (held_count[l] != 2'd0);
+      held_push[l]    = ~kill[l] & taking[l] & ~shift_pass[l];
+      window_write[l] = shift_pass[l] | shift_held[l] | starting[l];
     end
   end
 
-  assign line_active_padded = {2'b00, line_active};
-  assign kill_padded        = {2'b00, kill};
+  // release instants
+  always_comb begin
+    for (int l = 0; l < LINES; l++) begin
+      logic first_due;
+      logic pace_due;
+      first_due     = ~head_valid[l] | (head_wait[l] <= WAIT_BITS'(1));
+      pace_due      = hurry[l] | (countdown[l] <= HALF_BITS'(1));
+      due[l]        = flushing[l] | ((send_phase[l] == 2'd0) ? first_due : pace_due);
+      send[l]       = ~kill[l] & (port_full[l] | stage_full[l]) & due[l];
+      send_first[l] = send[l] & (send_phase[l] == 2'd0);
+    end
+  end
+
+  assign kill_padded = {2'b00, kill};
 
   always_comb begin
-    samples_left_padded = '{default: '0};
+    compute_left_padded = '{default: '0};
     for (int l = 0; l < LINES; l++) begin
-      samples_left_padded[l] = samples_left[l];
+      compute_left_padded[l] = compute_left[l];
     end
   end
 
-  // Flushing lines first, then the lowest line that is due.
+  // Flushing lines first, then lines whose next sample is near its cycle,
+  // then any line with room, each by lowest line.
+  always_comb begin
+    pick_mask = candidate;
+    if ((candidate & urgent) != '0) begin
+      pick_mask = candidate & urgent;
+    end
+    if ((candidate & flushing) != '0) begin
+      pick_mask = candidate & flushing;
+    end
+  end
+
   always_comb begin
     pick      = '0;
     pick_line = '0;
-    pick_any  = 1'b0;
-    if (engine_free) begin
-      for (int l = LINES - 1; l >= 0; l--) begin
-        if (due[l]) begin
-          pick_line = 3'(l);
-          pick_any  = 1'b1;
-        end
-      end
-      for (int l = LINES - 1; l >= 0; l--) begin
-        if (due[l] && flushing[l]) begin
-          pick_line = 3'(l);
-        end
+    pick_any  = engine_free & (candidate != '0);
+    for (int l = LINES - 1; l >= 0; l--) begin
+      if (pick_mask[l]) begin
+        pick_line = 3'(l);
       end
     end
     for (int l = 0; l < LINES; l++) begin
@@ -395,7 +445,7 @@ module cap_tx_shaper (
         engine_step <= '0;
         if (pick_any) begin
           engine_line  <= pick_line;
-          engine_phase <= 2'(3'd4 - samples_left_padded[pick_line]);
+          engine_phase <= 2'(3'd4 - compute_left_padded[pick_line]);
         end
       end else begin
         engine_step <= engine_step + 2'd1;
@@ -406,7 +456,7 @@ module cap_tx_shaper (
 
   cap_clock_gate u_result_gate (
     .clk         (shaper_clk),
-    .enable      (engine_busy | result_valid | (|tx_valid)),
+    .enable      (engine_busy | result_valid),
     .test_enable (scan_en),
     .gated_clk   (result_clk)
   );
@@ -415,18 +465,14 @@ module cap_tx_shaper (
     if (!rst_n) begin
       result_valid <= 1'b0;
       result_line  <= '0;
-      tx_valid     <= '0;
     end else begin
       result_valid <= engine_last & ~kill_padded[engine_line];
       result_line  <= engine_line;
-      for (int l = 0; l < LINES; l++) begin
-        tx_valid[l] <= result_valid & (result_line == 3'(l)) & line_in_service[l];
-      end
     end
   end
 
   // ==========================================================================
-  // Rounding and transmit ports
+  // Rounding
   // ==========================================================================
 
   logic signed [ACC_BITS-1:0] rounded;
@@ -444,90 +490,95 @@ module cap_tx_shaper (
     end
   end
 
-  for (genvar l = 0; l < LINES; l++) begin : g_port
-    logic        port_clk;
-    logic [13:0] port_bits;
-
-    cap_clock_gate u_port_gate (
-      .clk         (shaper_clk),
-      .enable      (result_valid & (result_line == 3'(l))),
-      .test_enable (scan_en),
-      .gated_clk   (port_clk)
-    );
-
-    always_ff @(posedge port_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        port_bits <= '0;
-      end else begin
-        port_bits <= saturated;
-      end
-    end
-
-    assign tx_sample[l*14 +: 14] = port_bits;
-  end
-
   // ==========================================================================
-  // Ahead register
+  // Per-line symbols, samples and release timers
   // ==========================================================================
 
-  logic ahead_clk;
-  logic ahead_set;
-  logic ahead_clear;
-
-  assign ahead_set   = pass_take & ~pass_start & line_active_padded[pass_line];
-  assign ahead_clear = ahead_valid & ((|shift_ahead) | kill_padded[ahead_line]);
-
-  // Passes are at least W cycles apart and a flush takes at most five
-  // samples of three steps, so the ahead register is free again before the
-  // next pass can need it.
-  cap_clock_gate u_ahead_gate (
-    .clk         (shaper_clk),
-    .enable      (ahead_set | ahead_clear),
-    .test_enable (scan_en),
-    .gated_clk   (ahead_clk)
-  );
-
-  always_ff @(posedge ahead_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ahead_valid  <= 1'b0;
-      ahead_line   <= '0;
-      ahead_symbol <= '0;
-    end else begin
-      ahead_valid <= ahead_set;
-      if (ahead_set) begin
-        ahead_line   <= pass_line;
-        ahead_symbol <= pass_symbol;
-      end
-    end
-  end
-
-  // Checked on the free clock. The synchronized reset can release before any
-  // reset has been applied, so unknown inputs skip the check as well.
-  ahead_free: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
-    !$isunknown({ahead_set, ahead_valid, ahead_clear}) |->
-      !(ahead_set && ahead_valid && !ahead_clear)
-  );
-
-  // ==========================================================================
-  // Per-line windows and pacing
-  // ==========================================================================
+  logic [5:0] shaper_work;
+  logic [5:0] pacing_work;
 
   for (genvar l = 0; l < LINES; l++) begin : g_line
-    logic                  window_clk;
-    logic                  pace_clk;
-    logic                  since_clk;
-    logic                  spacing_clk;
-    logic                  pace_enable;
-    logic                  since_full;
-    logic [7:0]            window_bits [HISTORY];
-    logic [2:0]            left_bits;
-    logic [SPACE_BITS-1:0] countdown_bits;
-    logic [SPACE_BITS-1:0] spacing_bits;
-    logic [SINCE_BITS-1:0] since_bits;
-    logic [7:0]            entering;
+
+    // held symbols, stored like the window as {aI, aQ, odd level}
+    logic [6:0] held_entry [HELD_DEPTH];
+    logic [6:0] held_code;
+    logic [1:0] held_write;
+
+    assign held_code  = {pass_symbol[7:5], pass_symbol[3:1], pass_symbol[0]};
+    assign held_write = shift_held[l] ? held_count[l] - 2'd1 : held_count[l];
+
+    for (genvar e = 0; e < HELD_DEPTH; e++) begin : g_held
+      logic       held_clk;
+      logic       held_load;
+      logic       held_shift;
+      logic [6:0] held_bits;
+
+      assign held_load  = held_push[l] & (held_write == 2'(e));
+      assign held_shift = shift_held[l] & 1'(e < HELD_DEPTH - 1);
+
+      cap_clock_gate u_held_gate (
+        .clk         (shaper_clk),
+        .enable      (held_load | held_shift),
+        .test_enable (scan_en),
+        .gated_clk   (held_clk)
+      );
+
+      if (e < HELD_DEPTH - 1) begin : g_shifted
+        always_ff @(posedge held_clk) begin
+          held_bits <= held_load ? held_code : held_entry[e + 1];
+        end
+      end else begin : g_last
+        always_ff @(posedge held_clk) begin
+          held_bits <= held_code;
+        end
+      end
+
+      assign held_entry[e] = held_bits;
+    end
+
+    // phases left and held count
+    logic       compute_clk;
+    logic       compute_enable;
+    logic [2:0] left_bits;
+    logic [1:0] count_bits;
+
+    assign compute_enable = pick[l] | window_write[l] | held_push[l]
+                          | (kill[l] & ((left_bits != 3'd0) | (count_bits != 2'd0)));
+
+    cap_clock_gate u_compute_gate (
+      .clk         (shaper_clk),
+      .enable      (compute_enable),
+      .test_enable (scan_en),
+      .gated_clk   (compute_clk)
+    );
+
+    always_ff @(posedge compute_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        left_bits  <= '0;
+        count_bits <= '0;
+      end else if (kill[l]) begin
+        left_bits  <= '0;
+        count_bits <= '0;
+      end else begin
+        if (shift_pass[l] || shift_held[l]) begin
+          left_bits <= 3'(PHASES);
+        end else if (pick[l]) begin
+          left_bits <= left_bits - 3'd1;
+        end
+        count_bits <= count_bits + 2'(held_push[l]) - 2'(shift_held[l]);
+      end
+    end
+
+    assign compute_left[l] = left_bits;
+    assign held_count[l]   = count_bits;
 
     // window
+    // Levels are odd but for the zero-level pair, so each entry keeps the
+    // two codes and one bit for the odd level.
+    logic       window_clk;
+    logic [6:0] window_bits [HISTORY];
+    logic [6:0] entering;
+
     cap_clock_gate u_window_gate (
       .clk         (shaper_clk),
       .enable      (window_write[l]),
@@ -535,7 +586,7 @@ module cap_tx_shaper (
       .gated_clk   (window_clk)
     );
 
-    assign entering = shift_pass[l] ? pass_symbol : ahead_symbol;
+    assign entering = shift_pass[l] ? held_code : held_entry[0];
 
     always_ff @(posedge window_clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -555,44 +606,103 @@ module cap_tx_shaper (
     end
 
     for (genvar m = 0; m < HISTORY; m++) begin : g_slot
-      assign window[l][m] = window_bits[m];
+      assign window[l][m] = {window_bits[m][6:4], window_bits[m][0], window_bits[m][3:1], window_bits[m][0]};
     end
 
-    // samples left and spacing countdown
-    assign pace_enable = (countdown_bits != '0) | pick[l] | window_write[l] |
-                         (kill[l] & (left_bits != 3'd0));
+    // port and stage
+    // A computed sample goes to the port when both are empty and to the stage
+    // otherwise. The stage moves up once the port has been sent, so the two
+    // phases either side of a symbol boundary can leave on adjacent edges.
+    logic        output_clk;
+    logic        output_enable;
+    logic        port_clk;
+    logic        stage_clk;
+    logic        port_from_result;
+    logic        port_from_stage;
+    logic        stage_load;
+    logic        port_full_bit;
+    logic        stage_full_bit;
+    logic        valid_bit;
+    logic [1:0]  phase_bits;
+    logic [13:0] port_bits;
+    logic [13:0] stage_bits;
 
-    cap_clock_gate u_pace_gate (
-      .clk         (pacing_clk),
-      .enable      (pace_enable),
+    assign port_from_result = result_here[l] & ~port_full[l] & ~stage_full[l];
+    assign port_from_stage  = ~port_full[l] & stage_full[l];
+    assign stage_load       = result_here[l] & (port_full[l] | stage_full[l]);
+    assign output_enable    = send[l] | result_here[l] | port_from_stage | valid_bit
+                            | (kill[l] & (port_full_bit | stage_full_bit | (phase_bits != 2'd0)));
+
+    cap_clock_gate u_output_gate (
+      .clk         (shaper_clk),
+      .enable      (output_enable),
       .test_enable (scan_en),
-      .gated_clk   (pace_clk)
+      .gated_clk   (output_clk)
     );
 
-    always_ff @(posedge pace_clk or negedge rst_n) begin
+    always_ff @(posedge output_clk or negedge rst_n) begin
       if (!rst_n) begin
-        left_bits      <= '0;
-        countdown_bits <= '0;
+        valid_bit      <= 1'b0;
+        port_full_bit  <= 1'b0;
+        stage_full_bit <= 1'b0;
+        phase_bits     <= '0;
+      end else if (kill[l]) begin
+        valid_bit      <= 1'b0;
+        port_full_bit  <= 1'b0;
+        stage_full_bit <= 1'b0;
+        phase_bits     <= '0;
       end else begin
-        if (kill[l]) begin
-          left_bits <= '0;
-        end else if (shift_pass[l] || shift_ahead[l]) begin
-          left_bits <= 3'(PHASES);
-        end else if (pick[l]) begin
-          left_bits <= left_bits - 3'd1;
+        valid_bit <= send[l];
+        if (port_full[l]) begin
+          port_full_bit <= ~send[l];
+        end else if (stage_full[l]) begin
+          port_full_bit <= ~send[l];
+        end else begin
+          port_full_bit <= result_here[l];
         end
-
-        if (shift_pass[l] || shift_ahead[l]) begin
-          countdown_bits <= '0;
-        end else if (pick[l]) begin
-          countdown_bits <= spacing_bits;
-        end else if (countdown_bits != '0) begin
-          countdown_bits <= countdown_bits - SPACE_BITS'(1);
-        end
+        stage_full_bit <= (stage_full[l] & port_full[l]) | stage_load;
+        phase_bits     <= phase_bits + 2'(send[l]);
       end
     end
 
+    assign port_full[l]  = port_full_bit;
+    assign stage_full[l] = stage_full_bit;
+    assign send_phase[l] = phase_bits;
+    assign tx_valid[l]   = valid_bit;
+
+    cap_clock_gate u_port_gate (
+      .clk         (shaper_clk),
+      .enable      (port_from_result | port_from_stage),
+      .test_enable (scan_en),
+      .gated_clk   (port_clk)
+    );
+
+    always_ff @(posedge port_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        port_bits <= '0;
+      end else begin
+        port_bits <= port_from_stage ? stage_bits : saturated;
+      end
+    end
+
+    cap_clock_gate u_stage_gate (
+      .clk         (shaper_clk),
+      .enable      (stage_load),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+      stage_bits <= saturated;
+    end
+
+    assign tx_sample[l*14 +: 14] = port_bits;
+
     // receive interval
+    logic                  since_clk;
+    logic                  since_full;
+    logic [SINCE_BITS-1:0] since_bits;
+
     assign since_full     = &since_bits;
     assign since_ended[l] = since_full;
 
@@ -601,13 +711,6 @@ module cap_tx_shaper (
       .enable      (rx_strobe[l] | ~since_full),
       .test_enable (scan_en),
       .gated_clk   (since_clk)
-    );
-
-    cap_clock_gate u_spacing_gate (
-      .clk         (pacing_clk),
-      .enable      (rx_strobe[l]),
-      .test_enable (scan_en),
-      .gated_clk   (spacing_clk)
     );
 
     always_ff @(posedge since_clk or negedge rst_n) begin
@@ -620,29 +723,242 @@ module cap_tx_shaper (
       end
     end
 
-    always_ff @(posedge spacing_clk or negedge rst_n) begin
+    // release timers
+    // The second sample of each receive pair loads a timer with the wait to
+    // phase 0 and the pair's half interval. A pair that finds both timers in
+    // use takes the older one, whose symbol is then counted as untimed and
+    // sent as soon as it is computed. Outside the rated load this keeps the
+    // newest pairs timed, so the line is back on its cycles within two pairs.
+    logic                 pointer_clk;
+    logic                 pointer_enable;
+    logic [1:0]           timer_valid;
+    logic [WAIT_BITS-1:0] timer_wait [2];
+    logic [HALF_BITS-1:0] timer_half [2];
+    logic                 timer_head;
+    logic                 timer_tail;
+    logic                 parity;
+    logic [2:0]           untimed;
+    logic                 pair_end;
+    logic                 pop_timer;
+    logic                 pop_untimed;
+    logic                 drop_timer;
+    logic [HALF_BITS-1:0] first_half;
+    logic [1:0]           timer_counting;
+
+    assign pair_end    = rx_strobe[l] & parity & ~kill[l];
+    assign pop_untimed = send_first[l] & (untimed != 3'd0);
+    assign pop_timer   = send_first[l] & (untimed == 3'd0) & timer_valid[timer_head];
+    assign drop_timer  = pair_end & (&timer_valid) & ~pop_timer;
+
+    assign head_valid[l] = (untimed == 3'd0) & timer_valid[timer_head];
+    assign head_wait[l]  = timer_wait[timer_head];
+
+    assign first_half    = head_valid[l] ? timer_half[timer_head] : '0;
+
+    for (genvar e = 0; e < 2; e++) begin : g_timer
+      logic                 timer_clk;
+      logic                 half_clk;
+      logic                 load;
+      logic                 pop;
+      logic                 live_bit;
+      logic [WAIT_BITS-1:0] wait_bits;
+      logic [HALF_BITS-1:0] half_bits;
+
+      assign load              = pair_end & (timer_tail == 1'(e));
+      assign pop               = pop_timer & (timer_head == 1'(e));
+      assign timer_counting[e] = live_bit & (wait_bits != '0);
+
+      cap_clock_gate u_timer_gate (
+        .clk         (pacing_clk),
+        .enable      (load | pop | timer_counting[e] | (kill[l] & live_bit)),
+        .test_enable (scan_en),
+        .gated_clk   (timer_clk)
+      );
+
+      always_ff @(posedge timer_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          live_bit  <= 1'b0;
+          wait_bits <= '0;
+        end else if (kill[l]) begin
+          live_bit  <= 1'b0;
+          wait_bits <= '0;
+        end else if (load) begin
+          live_bit  <= 1'b1;
+          wait_bits <= WAIT_BITS'(TX_WAIT);
+        end else if (pop) begin
+          live_bit  <= 1'b0;
+          wait_bits <= '0;
+        end else begin
+          wait_bits <= wait_bits - WAIT_BITS'(wait_bits != '0);
+        end
+      end
+
+      cap_clock_gate u_half_gate (
+        .clk         (pacing_clk),
+        .enable      (load),
+        .test_enable (scan_en),
+        .gated_clk   (half_clk)
+      );
+
+      always_ff @(posedge half_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          half_bits <= '0;
+        end else begin
+          half_bits <= since_bits[SINCE_BITS-1:1];
+        end
+      end
+
+      assign timer_valid[e] = live_bit;
+      assign timer_wait[e]  = wait_bits;
+      assign timer_half[e]  = half_bits;
+    end
+
+    assign pointer_enable = rx_strobe[l] | send_first[l]
+                          | (kill[l] & (timer_head | timer_tail | parity | (untimed != 3'd0)));
+
+    cap_clock_gate u_pointer_gate (
+      .clk         (pacing_clk),
+      .enable      (pointer_enable),
+      .test_enable (scan_en),
+      .gated_clk   (pointer_clk)
+    );
+
+    always_ff @(posedge pointer_clk or negedge rst_n) begin
       if (!rst_n) begin
-        spacing_bits <= '0;
+        timer_head <= 1'b0;
+        timer_tail <= 1'b0;
+        parity     <= 1'b0;
+        untimed    <= '0;
+      end else if (kill[l]) begin
+        timer_head <= 1'b0;
+        timer_tail <= 1'b0;
+        parity     <= 1'b0;
+        untimed    <= '0;
       end else begin
-        spacing_bits <= since_bits[SINCE_BITS-1:1];
+        timer_head <= timer_head ^ (pop_timer | drop_timer);
+        timer_tail <= timer_tail ^ pair_end;
+        parity     <= parity ^ rx_strobe[l];
+        untimed    <= untimed + 3'(drop_timer) - 3'(pop_untimed);
       end
     end
 
-    assign samples_left[l] = left_bits;
-    assign countdown[l]    = countdown_bits;
+    // phase spacing
+    logic                 pace_clk;
+    logic                 pace_half_clk;
+    logic [HALF_BITS-1:0] countdown_bits;
+    logic [HALF_BITS-1:0] pace_half;
+    logic [HALF_BITS-1:0] reload;
+
+    always_comb begin
+      case (send_phase[l])
+        2'd0:    reload = first_half;
+        2'd3:    reload = '0;
+        default: reload = pace_half;
+      endcase
+    end
+
+    cap_clock_gate u_pace_gate (
+      .clk         (pacing_clk),
+      .enable      (send[l] | (countdown_bits != '0)),
+      .test_enable (scan_en),
+      .gated_clk   (pace_clk)
+    );
+
+    always_ff @(posedge pace_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        countdown_bits <= '0;
+      end else if (kill[l]) begin
+        countdown_bits <= '0;
+      end else if (send[l]) begin
+        countdown_bits <= reload;
+      end else begin
+        countdown_bits <= countdown_bits - HALF_BITS'(1);
+      end
+    end
+
+    cap_clock_gate u_pace_half_gate (
+      .clk         (pacing_clk),
+      .enable      (send_first[l]),
+      .test_enable (scan_en),
+      .gated_clk   (pace_half_clk)
+    );
+
+    always_ff @(posedge pace_half_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pace_half <= '0;
+      end else begin
+        pace_half <= first_half;
+      end
+    end
+
+    assign countdown[l] = countdown_bits;
+
+    // A symbol whose last phase would not leave before the next symbol's
+    // phase 0 is outside the rated load, and its remaining phases are sent
+    // as soon as they can be, so the next symbol keeps its cycle.
+    logic [HALF_BITS+1:0] remaining;
+    logic [HALF_BITS+1:0] still_paced;
+
+    always_comb begin
+      case (send_phase[l])
+        2'd1:    still_paced = {1'b0, pace_half, 1'b0};
+        2'd2:    still_paced = {2'b00, pace_half};
+        default: still_paced = '0;
+      endcase
+    end
+
+    assign remaining = still_paced + {2'b00, countdown_bits};
+    assign hurry[l]  = (send_phase[l] != 2'd0) & head_valid[l] & (remaining >= {3'b000, head_wait[l]});
+
+    // coarse gate terms
+    assign shaper_work[l] = shift_held[l] | send[l] | port_from_stage | valid_bit
+                          | (kill[l] & ((left_bits != 3'd0) | (count_bits != 2'd0)))
+                          | (kill[l] & (port_full_bit | stage_full_bit | (phase_bits != 2'd0)));
+    assign pacing_work[l] = rx_strobe[l] | ~since_full | send[l] | (countdown_bits != '0) | (timer_counting != 2'b00)
+                          | (kill[l] & ((timer_valid != 2'b00) | timer_head | timer_tail | parity | (untimed != 3'd0)));
+
+    // Checked on the free clock, like the checks below.
+    untimed_free: assert property (
+      @(posedge clk) disable iff (rst_n !== 1'b1)
+      !$isunknown({drop_timer, pop_untimed, untimed}) |->
+        !(drop_timer && !pop_untimed && untimed == 3'd7)
+    );
+
   end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  // The synchronized reset can release before any reset has been applied, so
+  // unknown inputs skip the checks as well. A line's next pass comes at least
+  // W + LANES + 10 cycles after its last, and a flushing line sends its four
+  // samples well within that, so the held queue always has room for it.
+  held_free: assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+    !$isunknown({held_push, shift_held, flushing}) |->
+      (held_push & flushing & ~shift_held) == '0
+  );
+
+  // A line is picked only with room for its result in the port or the stage.
+  slot_free: assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+    !$isunknown({result_here, port_full, stage_full}) |->
+      (result_here & port_full & stage_full) == '0
+  );
 
   // ==========================================================================
   // Shaper clock gates
   // ==========================================================================
 
   // The symbol path changes only while a symbol is pushed or queued, the
-  // FIFO is short of room, a pass takes a symbol, a sample is due, computed
-  // or sent, or a symbol waits ahead.
+  // FIFO is short of room, a pass takes a symbol, the engine runs, a held
+  // symbol moves up, a sample is stored, moved or sent, or a line that leaves
+  // service still holds state.
   logic shaper_busy;
 
-  assign shaper_busy = sym_push | fifo_pop | ~sym_ready | pass_take | engine_busy | (|due) | result_valid
-                     | (|tx_valid) | ahead_valid;
+  assign shaper_busy = sym_push | fifo_pop | ~sym_ready | pass_take | engine_busy | pick_any | result_valid
+                     | (|shaper_work);
 
   cap_clock_gate u_shaper_gate (
     .clk         (clk),
@@ -651,18 +967,12 @@ module cap_tx_shaper (
     .gated_clk   (shaper_clk)
   );
 
-  // The pacing counters change only while a line has samples or spacing
-  // left, a window shifts, or a receive interval is still counting.
-  logic       pacing_busy;
-  logic [5:0] line_pacing;
+  // The pacing counters change only while a receive interval is counting, a
+  // release timer or phase spacing runs, a sample is sent, or a line that
+  // leaves service still holds a timer.
+  logic pacing_busy;
 
-  always_comb begin
-    for (int l = 0; l < LINES; l++) begin
-      line_pacing[l] = (samples_left[l] != 3'd0) | (countdown[l] != '0) | rx_strobe[l] | ~since_ended[l];
-    end
-  end
-
-  assign pacing_busy = pass_take | ahead_valid | (|line_pacing);
+  assign pacing_busy = |pacing_work;
 
   cap_clock_gate u_pacing_gate (
     .clk         (clk),
