@@ -34,21 +34,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The core is a whole number of rows high and of sites wide, so its area
-# lands within a site column of the target and its sides within a row of 2:1.
+# The core fills the frozen die but for a margin of whole rows and sites, and
+# the margin left over in x is split between west and east on the site grid.
 set site_obj    [find_site $site]
 set site_width  [expr {double([$site_obj getWidth]) / $dbu}]
 set row_height  [expr {double([$site_obj getHeight]) / $dbu}]
-set core_target [expr {($cell_area + $macro_area) * 100.0 / $core_utilization}]
-set rows        [expr {round(sqrt($core_target / $die_aspect) / $row_height)}]
+set rows        [expr {int(round(($die_height - 2.0 * $core_margin_y) / $row_height))}]
 set core_height [expr {$rows * $row_height}]
-set sites       [expr {round($core_target / $core_height / $site_width)}]
-set core_width  [expr {$sites * $site_width}]
-
-# The die is exactly 2:1, so the margin left over in x is split between west
-# and east with the west one on the site grid.
-set die_height  [expr {$core_height + 2.0 * $core_margin_y}]
-set die_width   [expr {$die_aspect * $die_height}]
+set core_width  [expr {$core_sites * $site_width}]
 set margin_x    [expr {floor(($die_width - $core_width) / 2.0 / $site_width) * $site_width}]
 
 initialize_floorplan \

@@ -37,9 +37,14 @@ set rcx_rules      $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 # Floorplan
 # ----------------------------------------------------------------------------
 set site               CoreSite
-set core_utilization   53
 set die_aspect         2.0
 set core_margin_y      7.56
+
+# Outline frozen with the RTL at 961bc0b: 53% of that synthesis's 918,343 um2
+# of cells and SRAMs, 2:1, long edge south. Later RTL keeps it.
+set die_width          1890.0
+set die_height         945.0
+set core_sites         3883
 
 set lanes              5
 set sram_orientation   R0

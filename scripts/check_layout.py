@@ -13,8 +13,8 @@ from collections import defaultdict
 # Targets
 # ============================================================================
 
-UTILIZATION_PCT = 53.0
-UTILIZATION_TOLERANCE_PCT = 0.5
+FROZEN_DIE_UM = (1890.0, 945.0)
+FROZEN_CORE_UM = (12.96, 7.56, 1876.80, 937.44)
 DIE_ASPECT = 2.0
 DIE_ASPECT_TOLERANCE = 0.001
 CORE_ASPECT_TOLERANCE = 0.01
@@ -60,7 +60,7 @@ PINS_BY_EDGE = {
     "east": ["scan_en", "scan_mode", "scan_in", "scan_out"],
 }
 
-SETTINGS = ["core_utilization", "die_aspect", "lanes", "sram_master", "sram_orientation",
+SETTINGS = ["die_width", "die_height", "die_aspect", "lanes", "sram_master", "sram_orientation",
             "macro_halo_x", "macro_halo_y", "signal_layers", "track_layers",
             "track_pitch_x", "track_pitch_y", "pins_south", "pins_west", "pins_east",
             "pin_layer_vertical", "pin_layer_horizontal", "scan_chains_core",
@@ -357,8 +357,8 @@ class Netlist:
 
 def check_settings(report, settings):
     faults = []
-    if float(settings["core_utilization"]) != UTILIZATION_PCT:
-        faults.append(f"core_utilization {settings['core_utilization']}, target {UTILIZATION_PCT}")
+    if (float(settings["die_width"]), float(settings["die_height"])) != FROZEN_DIE_UM:
+        faults.append(f"die {settings['die_width']} x {settings['die_height']}, frozen outline {FROZEN_DIE_UM}")
     if float(settings["die_aspect"]) != DIE_ASPECT:
         faults.append(f"die_aspect {settings['die_aspect']}, target {DIE_ASPECT}")
     if int(settings["lanes"]) != LANES:
@@ -413,8 +413,13 @@ def utilization(design, macros):
 def check_utilization(report, floorplan, placed, macros):
     faults = []
     start = utilization(floorplan, macros)
-    if abs(start - UTILIZATION_PCT) > UTILIZATION_TOLERANCE_PCT:
-        faults.append(f"floorplan utilization {start:.2f} %, target {UTILIZATION_PCT} %")
+    dbu = floorplan["dbu"]
+    die = tuple(round(value / dbu, 2) for value in floorplan["die"])
+    core = tuple(round(value / dbu, 2) for value in core_box(floorplan))
+    if die != (0.0, 0.0) + FROZEN_DIE_UM:
+        faults.append(f"die {die} differs from the frozen outline {FROZEN_DIE_UM}")
+    if core != FROZEN_CORE_UM:
+        faults.append(f"core {core} differs from the frozen core {FROZEN_CORE_UM}")
     if core_box(floorplan) != core_box(placed) or floorplan["die"] != placed["die"]:
         faults.append("placed die or core differs from the floorplan")
     report.check("utilization", faults,

@@ -87,8 +87,8 @@ def shrink_core(text):
     return text
 
 
-def low_utilization(text):
-    return re.sub(r"^set core_utilization\s+\d+", "set core_utilization   50", text, flags=re.M)
+def grow_die(text):
+    return re.sub(r"^set die_width\s+\S+", "set die_width          1935.36", text, flags=re.M)
 
 
 def reorder_pins(text):
@@ -108,7 +108,7 @@ CASES = [
     ("flop left without scan", "placed", unscan_flop, "scan chains"),
     ("spare input cut loose", "placed", untie_spare, "spares"),
     ("core cut short at the floorplan", "floorplan", shrink_core, "utilization"),
-    ("utilization target changed", "settings", low_utilization, "settings"),
+    ("die grown past the frozen outline", "settings", grow_die, "settings"),
     ("clk and rst_n swapped in the settings", "settings", reorder_pins, "settings"),
 ]
 
