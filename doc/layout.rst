@@ -29,11 +29,12 @@ The stages are listed in the next table.
    scan      ``flow/scan_insert.tcl``  every flop swapped for its scan twin
    gplace    ``flow/global_place.tcl`` timing-driven global placement, stopping checks
    stitch    ``flow/scan_stitch.tcl``  eight scan chains stitched by location
-   dplace    ``flow/detail_place.tcl`` port buffers, repair, legal placement, timing,
+   dplace    ``flow/detail_place.tcl`` port buffers, repair, legal placement, spare
+                                       cells (``flow/spares.tcl``), timing,
                                        ``placed.def`` and ``placed.v``
    cts       ``flow/cts.tcl``          clock trees, post-tree setup and hold repair
-   groute    ``flow/global_route.tcl`` global route, repair at both corners, antennas,
-                                       filler cells
+   groute    ``flow/global_route.tcl`` input diodes, global route, repair at both
+                                       corners, antennas, filler cells
    droute    ``flow/detail_route.tcl`` detailed routing on Metal1 to Metal5
    eco       ``flow/eco.tcl``          timing ECO on the routed database, run on a miss
    finish    ``flow/finish.tcl``       ``final.def``, ``final.v``, ``final.sdc``,
@@ -123,18 +124,19 @@ with the bands in place the hold and slew buffers of the SRAM data pins
 landed up to 700 um from their pins, and the clock tree spread 474 mm of
 wire over gated branches. Without them the tree has 150 mm.
 
-The bands and their densities after placement are given in the next table.
+The bands and their densities after placement, three spare groups
+(51 cells) included in each, are given in the next table.
 
 .. table::
 
    ===== ============== ======= =============
    lane  band (um)      cells   density
    ===== ============== ======= =============
-   0     852.8 x 130    3259    46.7 %
-   1     852.8 x 130    3502    48.2 %
-   2     852.8 x 130    3466    48.3 %
-   3     852.8 x 130    3518    48.4 %
-   4     852.8 x 130    3352    47.9 %
+   0     852.8 x 130    3310    47.3 %
+   1     852.8 x 130    3553    48.7 %
+   2     852.8 x 130    3517    48.9 %
+   3     852.8 x 130    3569    49.0 %
+   4     852.8 x 130    3403    48.4 %
    ===== ============== ======= =============
 
 5. Pins and tracks
@@ -193,7 +195,78 @@ data comes from the other clock or from a constant (the first stage of a
 synchronizer) or on a port register. The ties that held ``scan_out`` low
 are removed.
 
-8. Clock trees
+8. Spare cells
+==============
+
+Spare cells are placed so that a fix after release can be made in metal
+alone. They are added by ``flow/spares.tcl``, which the detailed placement
+stage runs after repair and legalization. The scan chains are stitched by
+then, so the spare flops join no chain. There are 25 groups, about 1% of
+the placed cells, and each group holds the cells of the next table.
+
+.. table::
+
+   ====== ==================== ====== ============================
+   cell   master               count  use
+   ====== ==================== ====== ============================
+   inv    ``sg13g2_inv_1``     2      inversion, small fixes
+   inv4   ``sg13g2_inv_4``     1      inversion with drive
+   nand2  ``sg13g2_nand2_1``   2      gating, decode
+   nor2   ``sg13g2_nor2_1``    2      gating, decode
+   aoi21  ``sg13g2_a21oi_1``   1      and-or terms
+   oai21  ``sg13g2_o21ai_1``   1      or-and terms
+   mux2   ``sg13g2_mux2_1``    1      select, bypass
+   buf    ``sg13g2_buf_2``     1      delay, small loads
+   buf8   ``sg13g2_buf_8``     1      long nets, large loads
+   flop   ``sg13g2_sdfrbpq_1`` 1      a register, with scan pins
+   tie    ``sg13g2_tielo``     4      the group's tied inputs
+   ====== ==================== ====== ============================
+
+The groups are placed from the database, not from typed coordinates. Each
+lane band (region ``lane_band_N``) takes three groups along its bottom row,
+centred at one sixth, one half and five sixths of its width. The periphery
+band runs the width of the core below the lowest lane band and takes ten
+groups along its middle, evenly spaced. The spares are legalized with every
+other cell locked, so that they take free sites and leave the placement
+that repair timed as it is. They are then held in place (``FIRM``, written
+as ``FIXED`` in the DEF), so that the legalization of later stages does not
+move them, and filler cells fill round them.
+
+Every spare input is tied low by a tie cell of its group, with at most
+eight loads on each tie because of the Liberty fanout limit, and every
+output is left open. The flop's clock, reset, data, scan data and scan
+enable are tied low, so it is held in reset and is no sink of the clock
+tree. Gates, ties and tie nets are ``dont_touch``, so that no repair
+resizes, buffers or removes them. The flop is left without ``dont_touch``,
+because such a flop stops the tree builder.
+
+The names follow ``spare_<group>_<cell>_<index>``, with the groups
+``lane0a`` to ``lane4c`` in the lane bands (the letter counts from west to
+east) and ``south0`` to ``south9`` in the periphery from west to east. The
+ties are ``spare_<group>_tie_<index>`` and drive the nets
+``spare_<group>_low_<index>``. ``build/<run>/reports/spares.rpt`` lists
+the counts by master.
+
+A metal-only fix takes the nearest group whose cells it needs. Its
+``dont_touch`` flag is cleared first, since the database refuses new
+wiring on a ``dont_touch`` cell. Each input used is moved from its tie net
+to the net it must read, and the output is connected to the net it must
+drive. A spare flop takes its clock from the nearest leaf net of the tree
+(``clknet_leaf_*``) and its reset from the reset net it joins. The
+incremental route then runs as for any ECO, with the wires of the touched
+nets removed before detailed routing. Base layers do not change, because
+the cells are already placed.
+
+The detailed placement report counts the spares apart from the design. On
+the layout of the frozen RTL (961bc0b) it gives 29,865 placed cells
+without spares, 325 spare cells and 100 spare tie cells
+(``runs/spares.rst``). ``make check-layout`` counts them in the
+same way. The gating share (``make gating-share``) counts only flops with
+a live clock, so the 25 spare flops, whose clock is tied off, are neither
+gated nor ungated functional flops there, and the scan shift check sets
+them aside as well.
+
+9. Clock trees
 ==============
 
 The trees of ``clk`` and ``ring_clk`` are built from their ports after
@@ -227,8 +300,8 @@ the trunk.
 
 The skew over the ten SRAM clock pins is 0.06 ns.
 
-9. Timing repair
-================
+10. Timing repair
+=================
 
 After the tree the SDC is read again with ``::clock_tree_built`` set, so
 that clocks are propagated and the port budgets count from the mean clock
@@ -238,7 +311,9 @@ the scan shift paths are padded as well, at the slow and the fast corner
 together with a margin of 0.1 ns. This margin is needed at the SRAM data
 pins, whose hold requirement at the fast corner is about 0.8 ns.
 
-Global routing repeats both repairs on the routed estimates. The hold
+Global routing repeats both repairs on the routed estimates, and repairs
+slews with 10% of the limit in hand, because routed wires extract heavier
+than the estimates and the slow corner's SPEF adds 12% of capacitance. The hold
 cells in front of the SRAM data pins can break their 0.38 ns slew limit,
 so the limits are repaired once more, and hold after that. A timing ECO
 stage then times the routed database on extracted wires. Any setup or
@@ -246,7 +321,26 @@ hold miss starts an incremental repair and reroute of the touched nets.
 On the current layout there is none, so the stage passes the database on
 unchanged.
 
-10. Routing, fill and GDS
+11. Input diodes
+================
+
+The abstract LEF of the block carries no gate area behind its input pins,
+so the top level cannot see an antenna fault on a net that enters the
+block. The global route stage therefore starts by placing one
+``sg13g2_antennanp`` on the net of each input port, beside the first gate
+that the port drives. That gate is the load nearest to the pin, which is
+the port buffer for data inputs and the root buffer of the tree for
+``clk`` and ``ring_clk``. The diodes are then joined to the supplies and
+legalized, before the first global route, and are ``dont_touch``. They
+are named ``input_diode_<port>``, with the bus index appended after an
+underscore (``input_diode_rx0_sample_3``).
+
+The layout of the frozen RTL has 124 diodes, one for each input bit,
+each at most 17.1 um from its gate (3.2 um on average).
+``build/<run>/reports/input_diodes.rpt`` lists each port with its diode,
+its gate and their distance. A diode adds about 1.1 fF to a port net.
+
+12. Routing, fill and GDS
 =========================
 
 Signals are routed on Metal1 to Metal5. Global routing reduces the track
@@ -260,7 +354,7 @@ The GDS is written by KLayout from the routed DEF, with the kit's
 standard-cell and SRAM layouts merged in by name. ``flow/stream_gds.py``
 stops if a placed master has no layout.
 
-11. Checks
+13. Checks
 ==========
 
 Global placement stops the flow on any SDC query that matches nothing, any
@@ -270,9 +364,12 @@ supply net. Detailed placement stops on ``check_placement`` or
 ``check_power_grid`` faults.
 
 ``make check-layout`` holds the placed DEF and the settings to the targets
-of sections 2 to 7 with ``scripts/check_layout.py``.
-``make check-layout-faults`` runs the checker on twelve damaged copies of
-the DEFs and settings, and the placement checks on a damaged database, and
-each must be rejected. The routed design is judged by the sign-off
+of sections 2 to 8 with ``scripts/check_layout.py``. For the spares it
+requires every group to hold each kind of cell, every spare input to be
+tied, every output to be open, the spares to be held in place, each lane
+band and the periphery to hold a whole group, and the spares to be 0.8 to
+1.5% of the placed cells. ``make check-layout-faults`` runs the checker on
+thirteen damaged copies of the DEFs and settings, and the placement checks
+on a damaged database, and each must be rejected. The routed design is judged by the sign-off
 command (``make signoff``, and ``make signoff-layout`` for its layout and
 timing checks without the decks).
