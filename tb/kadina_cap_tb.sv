@@ -1838,7 +1838,7 @@ module kadina_cap_tb;
     // two lines alone, fast and slow
     session_start(2);
     session_start(3);
-    set_paced(2, 60, 5);
+    set_paced(2, RATED_LEAST, 5);
     set_paced(3, 97, 48);
     wait_decisions(3, 5);
 
@@ -1855,9 +1855,12 @@ module kadina_cap_tb;
     // four lines leave in turn
     for (int line = 2; line < LINES; line++) session_finish(line);
 
-    // two lines at the shortest and longest receive interval, then a step
-    // from the slowest pace to a fast one
+    // Two lines at the shortest receive interval, where a line holds two
+    // symbols behind the one it sends, then one of them at the longest and a
+    // step from there to a fast pace.
     repace(0, RATED_LEAST);
+    repace(1, RATED_LEAST);
+    wait_decisions(1, dec_seen[1] + 6);
     repace(1, RATED_MOST);
     wait_decisions(1, dec_seen[1] + 3);
     repace(1, 97);
