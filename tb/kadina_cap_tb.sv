@@ -1478,6 +1478,7 @@ module kadina_cap_tb;
 
     reset_races(96);
     reset_after_transfer();
+    reset_under_samples();
   endtask
 
   // An access that rst_n cuts before the core can take its request is never
@@ -1577,6 +1578,46 @@ module kadina_cap_tb;
     if (sym_ready !== 1'b1) fail("sym_ready is not high after the shortest core reset");
     for (int line = 0; line < LINES; line++) expect_register(STAT + line, 16'h0000);
     expect_register(CTRL + 0, 16'h0000);
+  endtask
+
+  // Each line in turn makes one pass with no session, and rst_n falls in the
+  // middle of a cycle in which the line presents a transmit sample. Outputs
+  // are low in reset, so no valid may be high at the next edge.
+  task automatic reset_under_samples();
+    for (int line = 0; line < LINES; line++) begin
+      int waited;
+      @(negedge clk);
+      raw[line]       = 1;
+      manual_rx[line] = 1;
+      ring_write(CTRL + line, 16'h0001);
+      wait_in_service(line);
+      ring_acquire();
+      for (int count = 0; count < 2; count++) begin
+        @(posedge clk);
+        rx_valid_next[line]  = 1'b1;
+        rx_sample_next[line] = 14'(1000 * count + 100 * line);
+      end
+      @(posedge clk);
+      rx_valid_next[line] = 1'b0;
+
+      waited = 0;
+      while (tx_valid[line] !== 1'b1 && waited < 1000) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (waited >= 1000) fail($sformatf("line %0d sends no transmit sample ahead of the core reset", line));
+      rst_n = 1'b0;
+      check_outputs_low = 1;
+      #(RESET_LEAST_NS);
+      check_outputs_low = 0;
+      rst_n = 1'b1;
+      repeat (6) @(posedge ring_clk);
+      ring_release();
+      @(negedge clk);
+      raw[line]       = 0;
+      manual_rx[line] = 0;
+    end
+    for (int line = 0; line < LINES; line++) expect_register(STAT + line, 16'h0000);
   endtask
 
   // ==========================================================================
