@@ -9,7 +9,7 @@ The mutation check of sign-off draws 30 mutants over all modules and 20 in
 the control logic, runs every bench run against each, and counts a mutant
 as caught when a run fails. The bars are 85% over all modules and 70% in
 the control logic. Every survivor was given a better test, or the reason
-why no test at the ports can catch it is given in sections 4 and 5. The design
+why no test at the ports can catch it is given in sections 4 to 6. The design
 was not changed for any of them.
 
 2. Results
@@ -66,7 +66,7 @@ ports and the check that now fails on it.
    * - pacing counters of lines 4 and 5 (``since_bits``, ``countdown_bits``)
      - transmit samples leave 3 or about 34 cycles apart where half the
        receive interval is 66
-     - spacing of transmit samples, section 3.1 (every run with paced lines)
+     - transmit timing, section 3.1 (every run with paced lines)
    * - ``u_tx_shaper.kill[4]`` stuck at 1 in the clear of the ahead register
        (new after the clean-up)
      - line 4 loses the symbol that waits while its samples are flushed, so
@@ -74,19 +74,38 @@ ports and the check that now fails on it.
      - the second ``adapt`` batch pauses 600 cycles before every other pass,
        which makes every line flush about 15 times (``adapt``)
 
-3.1 Transmit spacing
---------------------
+3.1 Transmit timing
+-------------------
 
-Each span from phase 0 of a symbol to phase 1, 2 or 3 must lie within 18
-cycles of that many half receive intervals. A sample takes the shaper three
-cycles and the six lines share it, so 3 x 6 = 18 cycles are allowed for
-contention. A span is judged only while the receive interval holds steady
-and before the second sample of the line's next pass is sent, because that
-pass cannot start earlier and would flush the rest. Intervals under 24
-cycles are not judged. Over all runs 1,873 spans were judged, and each
-lay 0 to 11 cycles above its number of half intervals rounded down (11 in
-the flushing ``adapt`` batch, at most 6 elsewhere). A run that paces a line
-at 24 cycles or more and judges no span fails.
+The testbench holds every transmit sample to its cycle. Phase p of symbol n
+is due at edge r + 200 + p x floor(I / 2), where r is the edge that took
+receive sample 2n+1 and I the cycles from sample 2n to it. A symbol is
+judged once its last phase is due, and only if its line stayed within the
+rated load of the port description. The conditions as the testbench reads
+them are listed in the next table. k counts the lines in service at some
+edge from sample 2n-1 to r + 200, each from the first byte of its enable
+frame to 200 cycles after the end of its disable frame or to a core reset.
+
+.. table::
+
+   ================================ ==========================================
+   condition                        judged as
+   ================================ ==========================================
+   receive samples 56 to 1023       every interval between samples 2n-1 to
+   cycles apart                     2n+3 that were taken by the last phase
+   sample 2n+1 after sample 2n-1    by at least k x W + LANES + 13 (not for
+                                    n = 0)
+   sample 2n+3 after sample 2n+1    by more than 3 x floor(I / 2), if taken by
+                                    the last phase
+   line in service                  no disable frame ended and no core reset
+                                    fell before the last phase
+   ================================ ==========================================
+
+Other symbols keep the checks of order and value and are counted as
+unjudged. A run that paces a line within the rated load and judges no
+symbol fails. The check replaced the spacing check of the earlier RTL,
+which allowed 18 cycles either way. The counts on the RTL of ae532a8 are
+given in section 6.
 
 4. Survivors left
 =================
@@ -161,10 +180,8 @@ it, or with the reason why none can.
      - behaviour at the ports
      - check (run) or reason
    * - 7: ``sym_push`` never reset (``kadina_cap.sv`` line 136)
-     - a symbol taken at the edge before a scan-mode reset that falls
-       between two clk edges reaches the FIFO after the reset and sets the
-       sym_drop flag of its line
-     - ``reset_between_edges`` (``core_reset``), section 5.1
+     - none with an rst_n pulse of 100 ns or more
+     - survivor, section 5.1 (the earlier check broke the rst_n minimum)
    * - 21: bit 2 of ``slot + 1`` stuck at 1 in ``slot_near_end``
        (``cap_sequencer.sv`` line 394)
      - the next pass is granted three cycles before its first slot, so a
@@ -175,8 +192,8 @@ it, or with the reason why none can.
      - none
      - equivalent, section 5.3
 
-Each check was shown failing on a copy of the RTL with the mutation applied
-by hand, and on the mutated netlist form of the sign-off run, and passing
+The check of mutant 21 was shown failing on a copy of the RTL with the
+mutation applied by hand, and on the mutated netlist form of the sign-off run, and passing
 on the RTL. The twelve runs take 7.6 s together in Verilator. Every run
 also passes in the simulator (``make sim``), and the two changed runs pass
 on the routed netlist.
@@ -184,18 +201,22 @@ on the routed netlist.
 5.1 Symbol port register
 ------------------------
 
-In functional mode the mutant cannot show. The synchronizer holds the core
-in reset for at least two clk edges, and sym_ready is low in reset, so the
-first edge inside the reset loads sym_push with 0. A check after the first
-reset of a run therefore misses it from any start value. Scan mode passes
-rst_n straight to the core. The check transfers a symbol for line 0 with
-scan_mode high, pulls rst_n low a quarter period after that edge and
-releases it a quarter period later, then returns to functional mode and
-requires sym_ready high and every STAT register at 0. On the mutant the FIFO
-takes the held symbol at the next edge, and the line, out of service after
-the reset, drops it::
+The mutant cannot show with a reset that the port description allows.
+sym_ready is low while the core is in reset, so the first clk edge inside
+the reset loads sym_push from a transfer that cannot happen, and the flops
+of the shaper are still held in reset at that edge. An rst_n pulse of
+100 ns spans at least 13 clk edges in func mode and 2 at the 40 ns shift
+clock. The check that caught the mutant pulled rst_n low for half a clk
+period in scan mode, below the 100 ns minimum, and it was withdrawn.
 
-   BENCH ERROR at 324713.3 ns (cycle 43191): register 10 reads 0400, expected 0000 (mask ffff)
+Its place in ``core_reset`` is taken by ``reset_after_transfer``, which
+keeps the property at the ports within the specification. A symbol for
+line 0 is transferred, and rst_n falls a quarter period after that edge
+and stays low for 100 ns in func mode. Every output must be low in the
+reset, sym_ready must return at the third edge after the release, and
+every STAT register must read 0 afterwards. The RTL passes it, and so does
+a copy with the reset of sym_push removed by hand, so mutant 7 is a
+survivor.
 
 5.2 Arbitration instant
 -----------------------
@@ -251,7 +272,121 @@ The steps are counted from 0, so the two traces are 13 and 15 steps long.
 With ``WRITE_INDEX_COMMIT=961bc0b`` the four results are the same. The
 mutant is equivalent, and no test can reach it.
 
-6. Not checked
+6. Fixed transmit cycles
+========================
+
+The RTL of ae532a8 sends the transmit samples at the fixed cycles of
+section 3.1, and its new shaper gives a draw of its own. The counts of the
+sign-off run before and after the two checks added for it are given in the
+next table. The first run used the testbench of 859dc29 and the second that
+of 0e9f350, on the same RTL.
+
+.. table::
+
+   ================ ================ ================ =====================
+   run              all modules      control logic    survivors
+   ================ ================ ================ =====================
+   before           25 of 30 (83%)   19 of 20 (95%)   6
+   after            26 of 30 (87%)   20 of 20 (100%)  4
+   ================ ================ ================ =====================
+
+The run after the checks reported::
+
+   PASS  mutants      2 of 2 items passed, 1095 s
+   86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent)
+   100 % (at least 70), 20 of 20 caught (3 others proved equivalent, 2 set aside)
+
+The two survivors that were caught are listed in the next table with the
+check that now fails on them. Each check fails on a copy of the RTL with the
+mutation applied by hand, with the line shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - mutant
+     - behaviour at the ports
+     - check (run)
+   * - 29: ``flushing`` at two held symbols instead of three
+       (``cap_tx_shaper.sv`` line 259, line 1)
+     - at the 56-cycle minimum a line holds two symbols behind the one it
+       sends, and the mutant sends the rest of that symbol at once
+     - lines 0 and 1, and line 2 earlier, paced at 56 cycles (``tx_timing``)
+   * - 103: ``valid_bit`` of line 5 never reset (``cap_tx_shaper.sv``
+       line 643)
+     - tx5_valid stays high through a core reset that falls while a sample
+       is presented
+     - rst_n falls for 100 ns in a cycle with a sample of each line in turn,
+       every output low at the next edge (``core_reset``)
+
+The lines that the two checks print on the hand-made copies are::
+
+   BENCH ERROR at 131982.2 ns (cycle 17555): transmit timing: line 1 session 1 symbol 31 phase 2 left at edge 17500, due at 17525 (receive sample 63 at edge 17269, I = 56)
+   BENCH ERROR at 352079.2 ns (cycle 46831): tx_valid 100000 in reset
+
+The survivors are listed in the next table with their reasons.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - mutant
+     - behaviour at the ports
+     - reason
+   * - 7: ``sym_push`` never reset (``kadina_cap.sv`` line 136)
+     - none with an rst_n pulse of 100 ns or more
+     - section 5.1
+   * - 11: ``urgent`` stuck at 1 (``cap_tx_shaper.sv`` line 258)
+     - the engine computes for the lowest line with room instead of the
+       lines near their cycle first
+     - every judged symbol still leaves at its cycle, also in a trial with
+       the six lines aligned at 105 cycles, the pair bound at six lines; not
+       shown equivalent
+   * - 15: the urgent choice in ``pick_mask`` never taken
+       (``cap_tx_shaper.sv`` line 294)
+     - as mutant 11
+     - as mutant 11
+   * - 30: bit 5 of the third held symbol of line 2 inverted
+       (``cap_tx_shaper.sv`` line 531)
+     - a third held symbol is sent with a wrong code
+     - a line holds a third symbol only outside the rated load, and the
+       mutant passes every run, so none sends such a symbol of line 2 with
+       that bit changed; not analysed further
+
+The transmit timing judged and left unjudged the symbols given in the next
+table, from ``make sim`` on ae532a8. Every run passes there and in
+sign-off.
+
+.. table::
+
+   ============== ======== ==========
+   run            judged   unjudged
+   ============== ======== ==========
+   workload       188      0
+   throughput     0        300
+   core_reset     36       44
+   ring_reset     4        140
+   adapt          0        386
+   feedback       0        576
+   symbols        200      0
+   tx_timing      185      3
+   backpressure   0        144
+   one_line       29       50
+   registers      108      0
+   review         471      59
+   ============== ======== ==========
+
+The runs that drive saturated or surging lines judge no symbol. The 4 of
+``ring_reset`` are symbol 0 of its four lines paced at 60 cycles, to which
+the pair condition does not apply, and the pair bound for k = 4 (146
+cycles) rules out every later one.
+``registers`` now ends with the transmit coefficient sequence, so that the
+bench stays within the twelve runs that sign-off allows. The twelve runs
+take 18.2 s together in Verilator on a loaded machine. Line coverage is
+99.4% (935 of 941) and branch coverage 99.4% (336 of 338), and the branch
+missed in the shaper is the choice of a flushing line in ``pick_mask``.
+
+7. Not checked
 ==============
 
 A disable write that lands at the arbitration edge still lets the granted
@@ -270,3 +405,11 @@ specification does not give. A design with another input latency would
 move the expected boundary and fail the trials without a fault in the
 arbitration. The proof of section 5.3 leaves out the sequencer's concurrent
 assertion of the stop rule, which is checked only in simulation.
+
+The transmit timing reads three points that the port description leaves
+open. Condition 1 covers the intervals of samples 2n-1 to 2n+3 taken by the
+last phase, k counts the lines in service from sample 2n-1 to r + 200, and
+the pair condition does not apply to symbol 0. A line's service is taken
+from the bench's own frames with 200 cycles of margin after a disable, so a
+symbol within the rated load can stay unjudged near a disable. The saturated
+and surging runs judge no symbol.
