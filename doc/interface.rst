@@ -102,8 +102,8 @@ samples, the older into tap 1 and the newer into tap 0.
 Each transmit sample is presented for one cycle with txN_valid high. The
 four samples of symbol n leave in phase order at fixed cycles. With receive
 sample 2n+1 of the line taken at clock edge r, and I the number of cycles
-from receive sample 2n to sample 2n+1 (counted up to 1023), txN_valid is
-high with phase p of symbol n at edge
+from receive sample 2n to sample 2n+1 (counted up to 1023), txN_valid and
+txN_sample hold phase p of symbol n as sampled at edge
 
     r + TX_DELAY + p x floor(I / 2),     TX_DELAY = 200
 
@@ -114,9 +114,12 @@ plus the shaper's computation and the port register, rounded up. It is the
 same for every line, symbol and load, so the echo at a line's receive
 samples keeps its place against the echo canceller's taps.
 
-These cycles hold while the line runs within its rated load, which the next
-table gives. k is the number of lines in service or starting, W the pass
-length (32 at five lanes) and LANES the lane count.
+These cycles hold for symbol n while the line runs within its rated load,
+which the next table gives. The conditions apply to the line's receive
+samples 2n-1 to 2n+3 that are taken before phase 3 of symbol n leaves. k
+is the largest number of lines in service or starting over that span, W
+the pass length (32 at five lanes) and LANES the lane count. The second
+condition does not apply to a line's first symbol after its start pass.
 
 .. table::
 
