@@ -88,6 +88,7 @@ CI_STEPS := tools ci-signoff synth $(CI_LAYOUT) equiv early $(CI_LAYOUT_CHECK) \
             bridge bridge-fault bridge-unfixed review-unfixed tx-timing-unfixed reset-x reset-x-fault latency latency-fault \
             isolation isolation-fault power power-fault \
             scan-shift scan-shift-fault gating-share gating-share-fault clock-tree clock-tree-fault \
+            paths paths-fault lef-check lef-check-fault write-index-proof coarse-gates-lockstep-fault \
             check-feed-points signoff-layout
 
 ci-signoff: validate

@@ -92,6 +92,7 @@ views-commit: $(COMMITTED)
 LEF_CHECK = $(HANDOFF_PY) scripts/lef_check.py --def $(FINAL_DEF)
 
 $(HANDOFF_WORK)/lef_check.txt: $(HANDOFF_LEF) $(FINAL_DEF) scripts/lef_check.py
+	@mkdir -p $(@D)
 	$(LEF_CHECK) $< > $@.new || { cat $@.new; exit 1; }
 	@mv $@.new $@
 	@cat $@
