@@ -63,7 +63,7 @@ GROUTE_INPUTS    := flow/global_route.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/7_cts.o
 DROUTE_INPUTS    := flow/detail_route.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/8_groute.odb
 ECO_INPUTS       := flow/eco.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/9_droute.odb
 FINISH_INPUTS    := flow/finish.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/10_eco.odb
-GDS_INPUTS       := flow/stream_gds.py $(LAYOUT_DIR)/final.def
+GDS_INPUTS       := flow/stream_gds.py flow/fill.py $(LAYOUT_DIR)/final.def
 PICTURE_INPUTS   := flow/picture.tcl flow/settings.tcl $(FINAL_DEF)
 
 $(STAMPS)/floorplan.sha256: $(FLOORPLAN_INPUTS) layout-force
@@ -134,13 +134,19 @@ FINAL_VIEWS := $(LAYOUT_DIR)/final.odb $(FINAL_DEF) $(FINAL_NETLIST) $(LAYOUT_DI
 $(FINAL_VIEWS) &: $(STAMPS)/finish.sha256
 	$(call layout_run,flow/finish.tcl,finish)
 
-# The GDS is merged by the open tool from the routed DEF and the kit's cells.
+# The GDS is merged by the open tool from the routed DEF and the kit's cells,
+# then filled to the kit's density rules.
+MERGED_GDS := $(LAYOUT_DIR)/merged.gds
+
 $(FINAL_GDS): $(STAMPS)/gds.sha256
 	@mkdir -p $(LOGS)
-	$(KLAYOUT_PYTHON) flow/stream_gds.py $(FINAL_DEF) $@ --top $(TOP) --map $(GDS_MAP) \
+	$(KLAYOUT_PYTHON) flow/stream_gds.py $(FINAL_DEF) $(MERGED_GDS) --top $(TOP) --map $(GDS_MAP) \
 	  $(addprefix --lef ,$(GDS_LEFS)) --cells $(STDCELL_GDS) --cells $(SRAM_GDS) \
 	  > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
 	@tail -1 $(LOGS)/gds.log
+	$(KLAYOUT_PYTHON) flow/fill.py $(MERGED_GDS) $@ --top $(TOP) --threads $(THREADS) \
+	  > $(LOGS)/fill.log 2>&1 || { tail -20 $(LOGS)/fill.log; exit 1; }
+	@tail -1 $(LOGS)/fill.log
 
 # Hand-off views, one corner a session
 VIEW_INPUTS := flow/views.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef
