@@ -148,6 +148,34 @@ $(FINAL_GDS): $(STAMPS)/gds.sha256
 	  > $(LOGS)/fill.log 2>&1 || { tail -20 $(LOGS)/fill.log; exit 1; }
 	@tail -1 $(LOGS)/fill.log
 
+# ----------------------------------------------------------------------------
+# Antenna decks, outside CI
+# ----------------------------------------------------------------------------
+# The kit's antenna deck and a stricter copy of it, in which a diode protects
+# a gate only from the metal level at which the two are joined. Each prints
+# its markers by rule; a deck that stops before its report fails the target.
+# The decks take the report's path from the GDS's folder, so both are absolute.
+ANTENNA_DIR  := $(LAYOUT_DIR)/antenna
+ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+
+antenna-decks: $(FINAL_GDS)
+	@mkdir -p $(ANTENNA_DIR)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/' -e 's/{ var =>/{ "d" => diode, var =>/' \
+	  -e 's/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(dir $(ANTENNA_DECK))'|" $(ANTENNA_DECK) > $(ANTENNA_DIR)/strict.drc
+	@cmp -s $(ANTENNA_DECK) $(ANTENNA_DIR)/strict.drc && { echo "the strict copy equals the kit's deck"; exit 1; } || true
+	@rm -f $(ANTENNA_DIR)/kit.lyrdb $(ANTENNA_DIR)/strict.lyrdb
+	@for deck in kit strict; do \
+	  file=$(ANTENNA_DECK); [ $$deck = kit ] || file=$(ANTENNA_DIR)/strict.drc; \
+	  nice klayout -b -r $$file -rd input=$(abspath $(FINAL_GDS)) -rd topcell=$(TOP) -rd threads=$(THREADS) \
+	    -rd report=$(abspath $(ANTENNA_DIR))/$$deck.lyrdb > $(ANTENNA_DIR)/$$deck.log 2>&1 & \
+	done; wait
+	@for deck in kit strict; do \
+	  [ -s $(ANTENNA_DIR)/$$deck.lyrdb ] || { echo "$$deck deck wrote no report: $(ANTENNA_DIR)/$$deck.log"; exit 1; }; \
+	  echo "$$deck deck: $$(grep -c '<item>' $(ANTENNA_DIR)/$$deck.lyrdb) markers"; \
+	  grep -o "<category>[^<]*</category>" $(ANTENNA_DIR)/$$deck.lyrdb | sed 's/<[^>]*>//g' | sort | uniq -c; \
+	done
+
 # Hand-off views, one corner a session
 VIEW_INPUTS := flow/views.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef
 VIEW_FILES  := $(LAYOUT_DIR)/views/kadina_cap.lef $(foreach corner,slow fast typical,$(LAYOUT_DIR)/views/kadina_cap_$(corner).lib)
@@ -202,5 +230,5 @@ check-layout-faults: $(PLACED_DEF) $(FLOORPLAN_DEF) $(LAYOUT_DIR)/4_gplace.odb
 	$(PNR) tests/cases/layout/placement_faults.tcl > $(LOGS)/placement_faults.log 2>&1; \
 	  status=$$?; grep "^PASS\|^FAIL\|passed,.*failed" $(LOGS)/placement_faults.log; exit $$status
 
-.PHONY: floorplan pdn scan gplace stitch dplace place cts groute droute eco finish gds views layout picture check-layout check-layout-faults layout-force
+.PHONY: floorplan pdn scan gplace stitch dplace place cts groute droute eco finish gds views layout picture check-layout check-layout-faults layout-force antenna-decks
 layout-force:
