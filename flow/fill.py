@@ -123,9 +123,11 @@ processor.tile_size(TILE, TILE)
 processor.tile_border(BORDER, BORDER)
 processor.var("macros", macros)
 
-# Placed cells hold every Activ, Cont and GatPoly shape, so their outlines
-# grown by AFil.c stand in for those shapes, and no Activ fill lies over a
-# cell. The NWell reaches past the outlines and is read itself.
+# Placed cells hold every Activ, Cont and GatPoly shape but for the rails'
+# taps, which reach past the outline by up to the rail's half width. Their
+# outlines grown by AFil.c, and by the rail as well at top and bottom, stand
+# in for those shapes, and no Activ fill lies over a cell. The NWell reaches
+# further and is read itself.
 processor.input("cells", shapes(189, 4, ["sg13g2_*"], own=False))
 processor.input("nwell", shapes(31, 0, ["sg13g2_*"]))
 processor.input("pwell_block", shapes(46, 21))
@@ -150,9 +152,11 @@ processor.input("logic", logic)
 outputs = {}
 areas = []
 for name, fill_layer, cell_sizes, width, space, gap, trans in LAYERS:
+    # Sizing by x and y must name the mode, since a second argument alone is
+    # read as the mode.
     if name == "Activ":
         edge = ACTIV_CELL_SPACE
-        blocked = [f"cells.sized({units(ACTIV_CELL_SPACE)})",
+        blocked = [f"cells.sized({units(ACTIV_CELL_SPACE)}, {units(ACTIV_CELL_SPACE + RAIL_OVERHANG)}, 2)",
                    f"macros.sized({units(ACTIV_PWB_SPACE)})",
                    f"(nwell.sized({units(ACTIV_WELL_SPACE)}) - nwell.sized({-units(ACTIV_WELL_SPACE)}))",
                    f"(pwell_block.sized({units(ACTIV_PWB_SPACE)}) - pwell_block.sized({-units(ACTIV_PWB_SPACE)}))",
@@ -165,7 +169,7 @@ for name, fill_layer, cell_sizes, width, space, gap, trans in LAYERS:
         blocked = [f"({name}_drawn + {name}_pins).sized({units(space)})",
                    f"macros.sized({units(space)})"]
         if name == "Metal1":
-            blocked.append(f"logic.sized({units(space)}, {units(space + RAIL_OVERHANG)})")
+            blocked.append(f"logic.sized({units(space)}, {units(space + RAIL_OVERHANG)}, 2)")
     blocked.append(f"trans.sized({units(trans)})")
 
     areas.append(db.Region(outline.enlarged(-units(edge), -units(edge))))
