@@ -128,10 +128,11 @@ minutes and the LVS 20.
 6. Not covered
 ==============
 
-The whole DRC (main and extra rules with density) and the LVS of
-sign-off had not finished on the final fill when this record was written.
-What stands for the final fill is the check of the fill rules in section
-4. The first fill's LVS and density results are those of section 4.
+The main and extra rules and the LVS of sign-off had not finished on the
+final fill when this record was written. For the final fill stand the
+check of the fill rules in section 4 and sign-off's density deck, whose
+only marker is again TM2.c and whose global figures lie within 0.02 of
+the table in section 3. LVS passed on the first fill.
 
 TopMetal2 is left at 0% and fails TM2.c, which the block cannot meet
 without TopMetal2 of its own. The rule must be met at the level above,
