@@ -181,3 +181,57 @@ design already handles is listed with the mechanism that handles it.
      - software writes the enable bit of a line 0 and then 1, both writes land while one pass of the line is in flight, the sequencer never sees the bit low at a pass boundary, no start pass runs and the diverged coefficients stay. A line whose samples have stopped must still leave service
      - answered ring writes reach the core at least 15 ring_clk periods apart (592 ns, 78 cycles), longer than a pass of the line (47 cycles from grant to decision). A ring reset that cuts the frame of the first write lets the next one follow 8 periods later (about 42 cycles), and in simulation the line then stayed in service with no start pass. A CTRL write with the enable bit 0 now sends a stop pulse to the sequencer, which holds it as a pending stop, grants the line no pass and takes it out of service as soon as no pass of it is in flight, and an assertion checks this. A line with no pass in flight already left at once
      - bench run ``review``
+
+4. Closure review
+=================
+
+A review of the signed-off layout of the frozen RTL, before hand-off,
+raised the seven cases below. Each was settled by the test or run named.
+Case C1 changed the RTL after the freeze (ae532a8), and the outline
+frozen at 961bc0b was kept. The next table gives the case, its severity,
+the outcome and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - row
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - C1
+     - serious
+     - six lines in service and line 5 granted after the other five: its pass takes symbol n up to 5W + 3 = 163 cycles after receive sample 2n+1, against 3 cycles with free lanes, and its transmit samples followed the pass, so the transmit phase against the line's own receive samples moved by up to 0.6 of a symbol with the other lines' load and the cancelled echo moved with it. The port description left the transmit cycles open
+     - fixed. Phase p of symbol n now leaves at edge r + 200 + p x floor(I / 2) after receive sample 2n+1 (edge r), for every line, symbol and load within the rated load that the port description states. The shaper holds each line's taken symbols and release times, computes each sample ahead of its cycle and raises the valid at the cycle itself. 28,114 cells after synthesis against 25,356, filling the frozen core to 55.5%
+     - every transmit sample of every run is judged against its cycle (1,221 symbols within the rated load over the twelve runs), bench run ``tx_timing`` with mixed paces, phases and lines entering and leaving, and ``make tx-timing-unfixed``, which fails on the frozen RTL
+   * - C2
+     - moderate
+     - a fix after release must be made in metal alone, and the layout had no spare cell to connect
+     - fixed. 25 groups of 13 spare cells (inverters, NAND2, NOR2, AOI21, OAI21, MUX2, buffers, one scan flop), 1.0% of the placed cells, along the lane bands and the periphery band, inputs tied low, outputs open, named ``spare_<group>_<cell>_<index>``. They are counted apart from the placed cells, and the gating share counts only flops with a live clock, so the tied-off spare flops are outside it. Sign-off needs no entry for them
+     - ``make check-layout`` (spares check) and its damaged copy with a cut spare input
+   * - C3
+     - moderate
+     - the GDS had no fill and sign-off's DRC ran without the kit's density rules
+     - fixed but for TopMetal2. The gds stage fills Activ and Metal1 to TopMetal1 in the block's own GDS (``flow/fill.py``), and sign-off runs the kit's density rules. Global densities are 35.0 to 48.0% on the metals and 37.2% on Activ, GatPoly needs none at 21.6%, and every window rule holds. TM2.c, the whole-chip minimum of 25% on TopMetal2, fails, because TopMetal2 is left to the level above. It stands in the pending list for the level above to meet
+     - sign-off's drc with density, ``runs/fill.rst``
+   * - C4
+     - moderate
+     - check_antennas passes nets that the kit's antenna deck, or its stricter copy, would flag, and nets into the block can break the rule at the top
+     - already handled for the block's own nets. The kit's antenna deck and the stricter copy found no marker on the filled GDS, the worst ratio being 197.8 against 200. Nets into the block were open to the top, so every input now has an ``sg13g2_antennanp`` beside its first gate, placed before global routing, and the LEF carries the pins' antenna areas
+     - ``make antenna-decks`` (outside CI), ``runs/antenna.rst``, ``make lef-check``
+   * - C5
+     - minor
+     - the run record named only one worst path, a ring-to-core bound, and no margin of the other path groups was on record
+     - fixed. ``make paths`` reports the worst setup path of each group at the slow corner in func (SRAM read, MAC, accumulate, LMS update, SRAM write, gate enables, each port group, both bridge bounds, reset recovery) and the worst hold in func and shift at the fast corner, with slack and end points, and fails on a group that matches nothing
+     - ``runs/paths.rst``, ``make paths-fault``
+   * - C6
+     - minor
+     - two run records cited runs whose set-up was not committed (the lockstep simulation of the coarse gates and the write-index proof), and the sym_push mutant test drove a scan-mode reset shorter than the 100 ns minimum of rst_n
+     - fixed. Both runs are make targets with fault cases (``coarse-gates-lockstep``, ``write-index-proof``). The sym_push test now uses a 100 ns reset in functional mode, and the mutant survives it, because the first clk edge of any legal reset reloads sym_push from a transfer that the low sym_ready forbids. It is listed as a survivor
+     - ``runs/power.rst`` section 2, ``runs/mutants.rst``
+   * - C7
+     - minor
+     - the clock-tree and power figures ran in the open timer where the place-and-route tool might serve
+     - fixed for the clock tree, which now runs in the place-and-route tool with the same figures. The power figures stay in OpenROAD, because the place-and-route tool puts flop internal power about a third lower than OpenROAD and sign-off. The comparison stands in ``tools/README.rst``
+     - ``make clock-tree``, ``make power``

@@ -10,17 +10,36 @@ kadina_cap integration notes
 ========
 
 kadina_cap is a flat hard block of 1890 x 945 um (1,786,050 um2) with its
-origin at the south-west corner and its long edge south. Signals use
-Metal1 to Metal5, the supply straps TopMetal1, and TopMetal2 is left to
-the level above. Pins lie on the die edge as given in section 1.2 of
-``interface.rst``: south pins on Metal2, west and east pins on Metal3.
+origin at the south-west corner and its long edge south. The outline was
+frozen with the RTL at 961bc0b and is kept by every later layout. The core
+is 1863.84 x 929.88 um at (12.96, 7.56). Signals use Metal1 to Metal5, the
+supply straps TopMetal1, and TopMetal2 is left to the level above.
+
+The pins lie on the die edge in the order of section 1.2 of the port
+description (``interface.rst``). They are listed by edge in the next
+table. No pin is placed within 20 um of a corner.
+
+.. table::
+
+   ====== ======= ===== ==============================================
+   edge   layer   pins  ports
+   ====== ======= ===== ==============================================
+   south  Metal2  204   rxN_*, txN_* of lines 0 to 5, clk, rst_n,
+                        sym_*, dec_*
+   west   Metal3  20    ring_clk, ring_rst_n, ring_in_*, ring_out_*
+   east   Metal3  18    scan_en, scan_mode, scan_in, scan_out
+   ====== ======= ===== ==============================================
+
+The abstract (``views/kadina_cap.lef``) obstructs the whole outline on
+Metal1 to TopMetal1. The level above may route over the block on
+TopMetal2 only, and must reach the pins from outside the outline on their
+own layer.
 
 2. Supply
 =========
 
 VDD and VSS enter on TopMetal1 straps that run north-south over the full
-core height. They move with the core origin, which follows the synthesis
-area, and are those of the frozen RTL. They are listed in the next table.
+core height. They are listed in the next table.
 
 .. table::
 
@@ -31,54 +50,209 @@ area, and are those of the frozen RTL. They are listed in the next table.
    VSS   TM1    4.0        60         x = 62.96 + 60 k um, k = 0 to 30
    ===== ====== ========== ========== ==================================
 
-The level above is expected to run TopMetal2 straps east-west across the
-block, VDD and VSS alternating, and to drop vias where a TopMetal2 strap
-crosses a TopMetal1 strap of its own net. The static IR-drop figure of the
-block assumes a TopMetal2 pitch of 100 um for each net, with VDD straps at
+The level above must run TopMetal2 straps east-west across the block, VDD
+and VSS alternating, and drop vias where a TopMetal2 strap crosses a
+TopMetal1 strap of its own net. The static IR-drop figure of the block
+assumes a TopMetal2 pitch of 100 um for each net, with VDD straps at
 y = 40 + 100 j um and VSS straps 50 um above them. Each crossing is a feed
 point (279 for each net), written by ``make feed-points`` into
-``signoff/kadina_cap.power.toml``. A coarser pitch at the top raises the
-drop and must be analysed again.
+``signoff/kadina_cap.power.toml``. With these feed points the block's own
+drop is given in section 8. A coarser pitch at the top raises the drop and
+must be analysed again, and the top's own drop adds to the block's.
 
-3. Clocks and ports
-===================
+3. Clocks
+=========
 
-Both clocks are propagated through the block's own trees. The insertion
-delays of the routed block at the slow corner are 1.86 to 2.08 ns for
-``clk`` and 0.80 to 0.85 ns for ``ring_clk``. Port budgets (section 1.1
-of ``interface.rst``) count from the mean clock arrival at the port
-registers, so the level above balances its own registers against these
-latencies.
+``clk`` (133 MHz) and ``ring_clk`` (25 MHz) are asynchronous to each
+other, and both are propagated through the block's own trees from their
+pins. The only crossings are the ring bridge and the reset status of each
+domain, each through a two-flop synchronizer inside the block, so the
+level above needs no relation between the two clocks.
 
-Every input is registered near its pin and every output comes from a
-flop, so no path runs combinationally through the block.
-
-4. Test
-=======
-
-Scan shift runs both clocks at 40 ns with ``scan_en`` and ``scan_mode`` at
-1. Chains 0 to 6 (678 or 679 flops each) run on ``clk`` and chain 7 (69
-flops) on ``ring_clk``, each from ``scan_in[i]`` to ``scan_out[i]``. In
-functional mode both test pins must be held at 0.
-
-5. Views
-========
-
-``make layout`` builds the views of the block under ``build/kadina_cap/``.
-They are listed in the next table. The timing views are written one
-corner a session from the functional constraints without the input
-drivers, so that the level above counts its own drivers once.
+The insertion delays of the routed block, from the pin to the registers,
+are given in the next table (sign-off's clock check, mean arrival at the
+sinks). The Liberty views carry them as the clock pins'
+``min_clock_tree_path`` and ``max_clock_tree_path``.
 
 .. table::
 
-   ================== ============================================================
-   view               file
-   ================== ============================================================
-   layout             ``final.gds``
-   placed and routed  ``final.def``
-   netlist            ``final.v``
-   parasitics         ``final.spef``
-   constraints        ``final.sdc`` (functional mode)
-   abstract           ``views/kadina_cap.lef``
-   timing             ``views/kadina_cap_slow.lib``, ``_fast.lib``, ``_typical.lib``
-   ================== ============================================================
+   ========== =============== ===============
+   clock      slow corner     fast corner
+   ========== =============== ===============
+   clk        2.11 ns         0.85 ns
+   ring_clk   0.90 ns         0.37 ns
+   ========== =============== ===============
+
+The port budgets (section 1.1 of ``interface.rst``) count from the mean
+clock arrival at the port registers, whose spread is 0.09 ns. The level
+above balances the registers that face the block to that arrival, that
+is, it launches and captures about 2.1 ns (slow) after its own clock
+root, and times the block with propagated clocks from the Liberty views.
+With ideal clocks at the top, OpenSTA drops the block's tree from the
+arcs and the port figures come out wrong (``views/README.rst``).
+
+4. Resets
+=========
+
+``rst_n`` resets the core and ``ring_rst_n`` the ring node. Both are
+active low, asserted asynchronously and released through a two-flop
+synchronizer of their own clock. Each acts on its own domain alone, as the
+next table gives.
+
+.. table::
+
+   ============ ============== ================================================
+   reset        minimum pulse  clears
+   ============ ============== ================================================
+   rst_n        100 ns         configuration, flags, FIFOs, every line's
+                               service; sym_ready, dec_valid and every
+                               txN_valid are low while it is low
+   ring_rst_n   40 ns          the ring node and a frame it holds; the core
+                               keeps its configuration and traffic
+   ============ ============== ================================================
+
+The 100 ns of rst_n are derived in section 5.2 of the specification. The
+40 ns of ring_rst_n are one ring_clk period, the shortest pulse the
+testbench applies, and no shorter pulse is supported. After rst_n rises,
+the core's internal reset ends at the second rising edge of clk and
+sym_ready is high from the third. After ring_rst_n rises, a frame whose
+first byte is sampled at the third ring_clk edge or later is taken.
+
+5. Ports
+========
+
+Every input is registered near its pin and every output comes from a
+flop, so no path runs combinationally through the block. The budgets of
+the next table hold in both modes.
+
+.. table::
+
+   ========================= ========== ========== =====================
+   ports                     input max  output max clock
+   ========================= ========== ========== =====================
+   rx*, tx*                  3.0 ns     3.0 ns     clk
+   sym_*, dec_*              3.75 ns    3.75 ns    clk
+   ring_in_*, ring_out_*     18 ns      18 ns      ring_clk
+   scan_in[0:6], scan_out    3.75 ns    3.75 ns    clk (shift mode)
+   scan_in[7], scan_out[7]   18 ns      18 ns      ring_clk (shift mode)
+   ========================= ========== ========== =====================
+
+Minimum delays are 0 ns, every input is driven by an ``sg13g2_buf_4`` and
+every output drives 10 fF. The worst path of each port group on the routed
+layout is in ``runs/paths.rst``.
+
+The transmit samples leave at fixed cycles against the receive samples of
+their line. Phase p of symbol n is presented at the clock edge
+r + 200 + p x floor(I / 2), where r is the edge at which receive sample
+2n+1 was taken and I the interval from sample 2n to 2n+1. This holds for
+every line and load within the rated load of section 2 of the port
+description (six lines at 500 kbaud are within it), so the line interface
+can drive its converter from the port with no retiming buffer.
+
+6. Test
+=======
+
+Scan is full. Every functional flop is a scan flop with its clock gates
+opened by ``scan_en``, in seven chains on ``clk`` and one on ``ring_clk``.
+They are listed in the next table.
+
+.. table::
+
+   ============ ============ =========== ==========================
+   chain        clock        length      ports
+   ============ ============ =========== ==========================
+   0 to 6       clk          742 or 743  scan_in[i] to scan_out[i]
+   7            ring_clk     69          scan_in[7] to scan_out[7]
+   ============ ============ =========== ==========================
+
+In shift mode both clocks run at 40 ns with ``scan_en`` and ``scan_mode``
+at 1, which ``views/kadina_cap_shift.sdc`` states by case analysis.
+``scan_en`` opens every clock gate through its test enable. ``scan_mode``
+bypasses both reset synchronizers, so ``rst_n`` and ``ring_rst_n`` reach
+the flops' resets directly from the pins and must be held high while
+shifting. In functional mode both test pins must be held at 0.
+``make scan-shift`` shifts a pattern through every chain of the routed
+netlist.
+
+The SRAMs have no test access from the block's ports. Their BIST inputs
+are tied inactive inside ``cap_sram_2p``, and nothing of the memories'
+own test logic reaches a pin. The chains see the read data only through
+the lane registers that capture it (``s2_entry``), and they load the
+address, write data and enables through the registers that drive them,
+so a capture cycle in scan mode tests the paths round the memories but
+not the bit cells. The spare flops (section 7) are in no chain.
+
+7. Spare cells, fill and antennas
+=================================
+
+The block holds 25 groups of spare cells for a metal-only fix (inverters,
+NAND2, NOR2, AOI21, OAI21, MUX2, buffers and one scan flop each), three in
+each lane band and ten along the periphery band. They are named
+``spare_<group>_<cell>_<index>``, their inputs are tied low and their
+outputs are open. Section 8 of the layout description gives where they lie
+and how a fix uses them.
+
+The GDS is filled by the block (``flow/fill.py``): Activ and Metal1 to
+TopMetal1, none on TopMetal2 and none inside the SRAMs. Sign-off's DRC
+runs with the kit's density rules and passes (``runs/fill.rst``), so the
+level above needs no fill over the block, and must add none on the layers
+the block has filled.
+
+Every input has an ``sg13g2_antennanp`` diode beside the first gate it
+drives, and the LEF carries ``ANTENNAGATEAREA`` on every input and
+``ANTENNADIFFAREA`` on every output. The kit's antenna deck and its
+stricter copy were run on the block's GDS (``runs/antenna.rst``).
+
+8. Figures
+==========
+
+The block's figures at hand-off are given with the run behind them in the
+README. The three power figures, standard cells at the typical corner
+from the routed netlist with its parasitics and the testbench's activity,
+are listed in the next table with the windows they come from (the
+workload run, six lines at 500 kbaud with adaptation on, lines 0, 2 and 5
+in CAP-16 and lines 1, 3 and 4 in CAP-64).
+
+.. table::
+
+   ============ ================== ========= ============ ==============
+   window       lines in service   cycles    cells (mW)   share of full
+   ============ ================== ========= ============ ==============
+   full load    0 to 5             6155      21.03        100%
+   two lines    0 and 1            2937      9.16         43.6%
+   idle         none               3000      0.98         4.7%
+   ============ ================== ========= ============ ==============
+
+The five SRAMs add 16.70 mW at full load, an estimate from their typical
+Liberty. ``make power`` gives these figures, and ``make saif`` writes the
+activity of each window as SAIF for the top's own power tool.
+
+9. Views
+========
+
+``make handoff`` builds every view from a clean checkout into
+``build/kadina_cap/handoff/`` with a manifest of sizes and SHA-256 sums.
+The views are listed in the next table.
+
+.. table::
+
+   ========================== ===================================== =========
+   file                       view                                  committed
+   ========================== ===================================== =========
+   ``kadina_cap.gds``         filled layout                         no
+   ``kadina_cap.lef``         abstract with antenna data            yes
+   ``kadina_cap_slow.lib``    timing, slow corner (1.08 V, 125 C)   yes
+   ``kadina_cap_fast.lib``    timing, fast corner (1.32 V, -40 C)   yes
+   ``kadina_cap_typical.lib`` timing, typical corner (1.2 V, 25 C)  yes
+   ``kadina_cap.v``           routed netlist                        no
+   ``kadina_cap_slow.spef``   parasitics, maximum RC                no
+   ``kadina_cap_fast.spef``   parasitics, minimum RC                no
+   ``kadina_cap_func.sdc``    functional constraints                yes
+   ``kadina_cap_shift.sdc``   scan shift constraints                yes
+   ========================== ===================================== =========
+
+The committed views stand in ``views/`` and sign-off's ``rebuilt`` check
+holds them equal to the ones just built. Each Liberty view is written in a
+session of its own, from the functional constraints without the input
+drivers and with its own corner's SPEF. ``make liberty-readback`` reads
+them back and compares them with the routed block (``runs/views.rst``).
