@@ -5,8 +5,8 @@ kadina_cap power runs
 1. Design
 =========
 
-Power is measured by ``make power`` on the routed netlist with its
-extracted parasitics, at the typical corner, from the activity of the
+Power is measured by ``make power`` on the routed netlist with the
+unscaled extraction, at the typical corner, from the activity of the
 simulator's netlist run of the workload (``+test=workload``). The run
 prints the windows of full load (six lines), two lines in service and
 idle (every line out of service, clocks running). Standard-cell power is
@@ -82,7 +82,9 @@ holds a tap, and the count is 0 in every lane at four to eight lanes.
 ==========
 
 The runs are compared in the next table (standard cells, mW, typical
-corner, extracted wires).
+corner, unscaled extraction). Until the finish stage wrote a SPEF for each
+corner, ``final.spef`` was the only extraction and was unscaled, and these
+runs read it.
 
 .. list-table::
    :header-rows: 1
@@ -118,3 +120,75 @@ Both bars are met in the last row: two lines at most 45% and idle at most
 15% of full load. The two-line bar now binds. Every pin of the netlist has
 activity in every window. The sign-off run's own power figure is that of
 the full-load window.
+
+5. Final layout
+===============
+
+The release-candidate layout in ``build/kadina_cap`` holds the RTL of
+ae532a8 with the fixed transmit timing in the frozen 1890 x 945 um
+outline, with spare cells, input diodes and fill. ``make power`` read its
+``final.v`` with ``final_typical.spef``, the extraction without the
+corner scales that ``final.spef`` (slow, 1.12) and ``final_fast.spef``
+(fast, 0.88) carry. The figures are those of ``build/power/final/figures.txt``:
+
+.. code-block:: text
+
+   parasitics   build/kadina_cap/final_typical.spef, 498 of 36561 nets without
+
+   window     from_ns     to_ns  activity  internal  switching  leakage  cells_mW  sram_mW
+   full       61358.2  107631.4    100.0%    14.260      6.719   0.0082    21.030   16.700
+   two       126306.2  148386.5    100.0%     6.095      3.056   0.0082     9.160    2.180
+   idle      160468.0  183022.0    100.0%     0.607      0.363   0.0082     0.978    0.001
+
+   ratio          value   limit  verdict
+   two/full       43.6%     45%  PASS
+   idle/full       4.7%     15%  PASS
+
+The gating share of the same netlist is given in the next table
+(``make gating-share``). The 25 spare flops, whose clock is tied off, are
+not counted.
+
+.. table::
+
+   ========== ====== ====== =======
+   clock      flops  gated  share
+   ========== ====== ====== =======
+   clk        5197   5191   99.9 %
+   ring_clk   69     52     75.4 %
+   total      5266   5243   99.6 %
+   ========== ====== ====== =======
+
+``make isolation`` gives ISOLATION PASS in the two-line window. No
+multiplier input of any lane toggles in an unscheduled cycle.
+
+The layout is compared with the frozen one in the next table (standard
+cells, mW).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 20 20
+
+   * - layout
+     - full
+     - two lines
+     - idle
+   * - frozen RTL of 961bc0b
+     - 20.45
+     - 8.82 (43.1%)
+     - 0.801 (3.9%)
+   * - fixed transmit timing of ae532a8, frozen outline
+     - 21.030
+     - 9.160 (43.6%)
+     - 0.978 (4.7%)
+
+Full load rose by 0.58 mW because the fixed-timing shaper adds about 450
+flops (5,266 against 4,816) with the release timers of each line, and
+the clock tree grew with them. Idle rose by 0.177 mW, since in idle
+nothing but the tree switches (0.918 mW of the 0.978 mW is clock power in
+``idle_power.txt``), and the tree of ``clk`` now has 2246 buffers and 349
+gates against 1945 and 284 on the frozen layout (``make clock-tree``).
+
+Both figures are on the unscaled extraction, so the change of SPEF file
+from ``final.spef`` to ``final_typical.spef`` moved neither. Both bars are
+still met. The SRAMs draw 16.700 mW at full load, which the requirement
+leaves out.
