@@ -9,11 +9,12 @@ tree and propagated clocks after it. Hold is the worst over the slow and
 fast corners. For placed runs, overflow is that of the global route that
 detailed placement runs for its congestion estimate, and for routed runs
 that of the final global route. DRC is the router's count, and the deck's
-where sign-off ran.
+where sign-off ran. Utilization is standard-cell plus SRAM area over core
+area, at the floorplan and after detailed placement.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 10 9 9 9 14 6 13
+   :widths: 26 8 9 8 9 14 6 12 8
 
    * - run (record)
      - stage
@@ -23,6 +24,7 @@ where sign-off ran.
      - overflow
      - DRC
      - placed cells
+     - utilization
    * - six lanes, Metal5 core straps, no setup repair (placement.rst)
      - dplace
      - -1.88
@@ -30,6 +32,7 @@ where sign-off ran.
      - not read
      - 3% of the die
      - none
+     - not read
      - not read
    * - six lanes, Metal5 over SRAMs only, no setup repair (placement.rst)
      - dplace
@@ -39,6 +42,7 @@ where sign-off ran.
      - 4 edges by 4
      - none
      - not read
+     - not read
    * - six lanes, setup repair (placement.rst)
      - dplace
      - +0.40
@@ -46,6 +50,7 @@ where sign-off ran.
      - not read
      - not read
      - none
+     - not read
      - not read
    * - six lanes, repair cells banded by location (placement.rst)
      - dplace
@@ -55,6 +60,7 @@ where sign-off ran.
      - not read
      - none
      - not read
+     - not read
    * - six lanes, repair cells banded by wiring (placement.rst)
      - dplace
      - +0.65
@@ -63,6 +69,7 @@ where sign-off ran.
      - 1 edge by 1
      - none
      - 33,874
+     - not read
    * - four lanes, trial (lanes.rst)
      - dplace
      - +0.59
@@ -71,6 +78,7 @@ where sign-off ran.
      - not read
      - none
      - 26,664
+     - not read
    * - seven lanes, trial (lanes.rst)
      - dplace
      - +0.55
@@ -79,6 +87,7 @@ where sign-off ran.
      - not read
      - none
      - 38,261
+     - not read
    * - five lanes, the design (lanes.rst, placement.rst)
      - dplace
      - +0.72
@@ -87,6 +96,7 @@ where sign-off ran.
      - 20 edges by 20
      - none
      - 31,137
+     - not read
    * - five lanes, reads padded and one-cell reset bypass, c4b4b7a (placement.rst)
      - dplace
      - +0.62
@@ -95,13 +105,17 @@ where sign-off ran.
      - 1 edge by 1
      - none
      - 30,008
+     - not read
 
 The routed runs follow (routing.rst, power.rst, signoff.rst). Slack and
-hold are on extracted wires.
+hold are on extracted wires. From the spare-cell run on, the flow times
+the slow corner on the extraction with its capacitance scaled by 1.12 and
+the fast corner on it scaled by 0.88, and sign-off's own figure is given
+in parentheses where its slack check ran.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 10 9 9 9 14 6 13
+   :widths: 26 8 9 8 9 14 6 12 8
 
    * - run (record)
      - stage
@@ -111,6 +125,7 @@ hold are on extracted wires.
      - overflow
      - DRC
      - placed cells
+     - utilization
    * - lane bands kept to the end (routing.rst)
      - groute
      - +0.52
@@ -118,6 +133,7 @@ hold are on extracted wires.
      - -0.38
      - 2,911 edges
      - not routed
+     - not read
      - not read
    * - bands released after placement (routing.rst)
      - final
@@ -127,6 +143,7 @@ hold are on extracted wires.
      - 1 edge by 1
      - 0 (deck 0)
      - not read
+     - not read
    * - RTL of 6b50846 (routing.rst, power.rst)
      - final
      - +0.51
@@ -134,6 +151,7 @@ hold are on extracted wires.
      - +0.09
      - none
      - 0
+     - not read
      - not read
    * - frozen RTL of 961bc0b, coarse gates (signoff.rst)
      - final
@@ -143,6 +161,37 @@ hold are on extracted wires.
      - none
      - 0 (deck 0)
      - 32,737
+     - not read
+   * - spare cells and input diodes on the frozen RTL, 8dc34e5 (spares.rst)
+     - final
+     - +0.10 (+0.42)
+     - 0
+     - +0.05 (+0.08)
+     - not read
+     - not read
+     - 29,865 and 325 spares, 124 diodes
+     - not read
+   * - fixed transmit timing of ae532a8 in the frozen outline, release candidate (paths.rst, power.rst, fill.rst, antenna.rst)
+     - GDS, filled
+     - +0.09 (+0.34)
+     - 0
+     - +0.09 (+0.11)
+     - none, 2 edges over the derated capacity by 2
+     - 0
+     - 32,491 and 325 spares, 100 spare ties, 124 diodes
+     - 55.52 %, 62.26 %
+
+In the release candidate the global route reports that two gcell edges
+exceed the capacity left after the layer derating by two tracks, all with
+free tracks (``logs/groute.log``), so no edge overflows its real tracks.
+Its ``groute_congestion.rpt`` holds markers of an earlier route, as the
+router warns, and was not used. The router's count of 0 violations is
+from ``droute_drc.rpt``, and the flow's figures from ``final.rpt``,
+``dplace.rpt`` and ``floorplan.rpt``. Sign-off's figures are from its
+slack check on the same ``final.def`` (``so_slack/report.json``), and the
+deck count waits for the sign-off run in progress.
 
 The mutation check of the testbench, with its survivors and the reasons
-they are left, is recorded in mutants.rst.
+they are left, is recorded in mutants.rst. The worst path of each timing
+group is in paths.rst, the hand-off views in views.rst, the density fill
+in fill.rst and the antenna decks on the filled GDS in antenna.rst.
