@@ -49,17 +49,18 @@ The settings of every stage are in ``flow/settings.tcl``.
 2. Outline
 ==========
 
-The core is sized from the netlist at the floorplan, so that standard-cell
-plus SRAM area over core area is 53% as ``initialize_floorplan`` counts it.
-The core height is the whole number of rows nearest to the square root of
-half the target area, and the width the whole number of sites that gives
-the target area. The die is then exactly 2:1 with its long edge south. Its
-margin is 7.56 um (two rows) north and south, and what is left in x is
-split between west and east.
+The outline is frozen at 1890 x 945 um, with a core of 1863.84 x 929.88 um
+at (12.96, 7.56) um. It was sized from the synthesis of the frozen RTL
+(commit 961bc0b) and is kept for the RTL changed after the freeze
+(ae532a8), so the floorplan takes die size and core sites from
+``flow/settings.tcl`` instead of the netlist (ca0d9fd). The core is the
+whole number of rows that fits the die less 7.56 um (two rows) north and
+south, and what is left in x is split between west and east on the site
+grid.
 
-The RTL is frozen at commit 961bc0b. The outline that its synthesis gives
-is derived in the next table, from the synthesis figure of standard-cell
-plus SRAM area (``synth.log``) and the site of 0.48 x 3.78 um.
+The frozen outline is derived in the next table, from the synthesis figure
+of standard-cell plus SRAM area of 961bc0b (``synth.log``) at 53% and the
+site of 0.48 x 3.78 um. The die is 2:1 with its long edge south.
 
 .. table::
 
@@ -75,12 +76,23 @@ plus SRAM area (``synth.log``) and the site of 0.48 x 3.78 um.
    die area                          1890.00 x 945.00                      1,786,050 um2
    ================================= ===================================== ==================
 
-The floorplan counts 437,136 um2 of cells and 481,333 um2 of SRAM, 126 um2
-more than synthesis, and so takes one site more for the core (3883 sites,
-1863.84 um, 52.99%). The die is the same either way, since its width is
-twice its height. The core origin is (12.96, 7.56) um. The utilization is
-57.03% after the scan swap, 59.7% after placement and 61.8% after the
-clock trees and repair.
+The floorplan of 961bc0b counted 126 um2 more than synthesis and so took
+one site more for the core (3883 sites, 1863.84 um), which is the width
+kept. The die is the same either way, since its width is twice its height.
+
+On the RTL of ae532a8 the floorplan counts 480,834 um2 of cells and
+481,333 um2 of SRAM in the core of 1,733,147.5 um2 (``floorplan.rpt``).
+The utilization is given in the next table.
+
+.. table::
+
+   ======================== ================== ============
+   stage                    area (um2)         utilization
+   ======================== ================== ============
+   floorplan                962,167            55.52 %
+   after the scan swap      1,038,604          59.93 %
+   after detailed placement 1,079,087          62.26 %
+   ======================== ================== ============
 
 3. SRAMs
 ========
@@ -132,11 +144,11 @@ The bands and their densities after placement, three spare groups
    ===== ============== ======= =============
    lane  band (um)      cells   density
    ===== ============== ======= =============
-   0     852.8 x 130    3310    47.3 %
-   1     852.8 x 130    3553    48.7 %
-   2     852.8 x 130    3517    48.9 %
-   3     852.8 x 130    3569    49.0 %
-   4     852.8 x 130    3403    48.4 %
+   0     852.8 x 130    3315    47.2 %
+   1     852.8 x 130    3592    49.4 %
+   2     852.8 x 130    3577    49.2 %
+   3     852.8 x 130    3567    49.0 %
+   4     852.8 x 130    3519    49.2 %
    ===== ============== ======= =============
 
 5. Pins and tracks
@@ -258,9 +270,9 @@ nets removed before detailed routing. Base layers do not change, because
 the cells are already placed.
 
 The detailed placement report counts the spares apart from the design. On
-the layout of the frozen RTL (961bc0b) it gives 29,865 placed cells
-without spares, 325 spare cells and 100 spare tie cells
-(``runs/spares.rst``). ``make check-layout`` counts them in the
+the layout of the RTL of ae532a8 it gives 32,491 placed cells without
+spares, 325 spare cells and 100 spare tie cells (29,865 on the frozen RTL,
+``runs/spares.rst``). ``make check-layout`` counts them in the
 same way. The gating share (``make gating-share``) counts only flops with
 a live clock, so the 25 spare flops, whose clock is tied off, are neither
 gated nor ungated functional flops there, and the scan shift check sets
@@ -284,21 +296,22 @@ The tree is built of ``sg13g2_buf_2``, ``_4`` and ``_8``. With
 0.74 mW more in the idle window (``runs/routing.rst``).
 
 The tree figures of the routed design (``make clock-tree``, slow corner,
-extracted wires) are given in the next table. The gates include the
+``final.spef``) are given in the next table. The gates include the
 coarse gates in front of the lanes and the periphery units
 (``specification.rst``, section 5.3), so the registers sit two gates below
 the trunk.
 
 .. table::
 
-   ========= ====== ======= ======= ================= ======= ==========
-   clock     sinks  buffers gates   insertion (ns)    skew    gated
-   ========= ====== ======= ======= ================= ======= ==========
-   clk       4757   1945    284     1.86 to 2.08      0.22    99.7 %
-   ring_clk  69     20      3       0.80 to 0.85      0.05    75.4 %
-   ========= ====== ======= ======= ================= ======= ==========
+   ========= ====== ====== ======= ====== ================ ========= ========= ========= ========
+   clock     sinks  SRAMs  buffers gates  insertion (ns)   mean (ns) skew (ns) SRAM skew gated
+   ========= ====== ====== ======= ====== ================ ========= ========= ========= ========
+   clk       5207   10     2246    349    2.088 to 2.310   2.220     0.222     0.056     99.7 %
+   ring_clk  69     0      35      3      0.938 to 0.977   0.952     0.038     \-        75.4 %
+   ========= ====== ====== ======= ====== ================ ========= ========= ========= ========
 
-The skew over the ten SRAM clock pins is 0.06 ns.
+The sinks include the ten SRAM clock pins. Each tree also reaches the
+input diode of its port, which is no clock pin.
 
 10. Timing repair
 =================
@@ -335,8 +348,8 @@ legalized, before the first global route, and are ``dont_touch``. They
 are named ``input_diode_<port>``, with the bus index appended after an
 underscore (``input_diode_rx0_sample_3``).
 
-The layout of the frozen RTL has 124 diodes, one for each input bit,
-each at most 17.1 um from its gate (3.2 um on average).
+The layout has 124 diodes, one for each input bit, each at most 12.8 um
+from its gate (3.1 um on average).
 ``build/<run>/reports/input_diodes.rpt`` lists each port with its diode,
 its gate and their distance. A diode adds about 1.1 fF to a port net.
 
