@@ -59,12 +59,13 @@ bench:
 early: $$(PLACED_DEF)
 	signoff run $(CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD)/signoff_early
 
-# The whole sign-off run, then the project's own checks of what it does not
-# measure, each of which fails the target on a miss.
+# The whole sign-off run, on the hand-off views that its rebuilt check
+# compares, then the project's own checks of what it does not measure, each
+# of which fails the target on a miss.
 OWN_CHECKS := check-layout scan-shift reset-x latency isolation power gating-share \
               clock-tree paths check-feed-points lef-check
 
-signoff: $$(FINAL_GDS) $$(FINAL_DEF) $(SYNTH_NETLIST)
+signoff: $$(FINAL_GDS) $$(FINAL_DEF) $(SYNTH_NETLIST) handoff
 	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff
 	$(MAKE) --no-print-directory $(OWN_CHECKS)
 
