@@ -177,8 +177,8 @@ in parentheses where its slack check ran.
      - 0
      - +0.09 (+0.11)
      - none, 2 edges over the derated capacity by 2
-     - 0
-     - 32,491 and 325 spares, 100 spare ties, 124 diodes
+     - 0 (deck: 1, TM2.c)
+     - 32,491 and 325 spares, 100 spare ties, 124 diodes (36,568 at sign-off)
      - 55.52 %, 62.26 %
 
 In the release candidate the global route reports that two gcell edges
@@ -189,7 +189,8 @@ router warns, and was not used. The router's count of 0 violations is
 from ``droute_drc.rpt``, and the flow's figures from ``final.rpt``,
 ``dplace.rpt`` and ``floorplan.rpt``. Sign-off's figures are from its
 slack check on the same ``final.def`` (``so_slack/report.json``), and the
-deck count waits for the sign-off run in progress.
+deck's single marker, TM2.c on TopMetal2, from the whole run of
+signoff.rst.
 
 The mutation check of the testbench, with its survivors and the reasons
 they are left, is recorded in mutants.rst. The worst path of each timing
