@@ -96,14 +96,6 @@ to_ns    = "full_to_ns"
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 # ----------------------------------------------------------------------------
-# Decks
-# ----------------------------------------------------------------------------
-# The GDS carries its own fill (flow/fill.py), so the kit's density rules run
-# with the rest of its deck.
-[decks]
-density = true
-
-# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]
