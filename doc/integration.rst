@@ -69,19 +69,35 @@ pins. The only crossings are the ring bridge and the reset status of each
 domain, each through a two-flop synchronizer inside the block, so the
 level above needs no relation between the two clocks.
 
-The insertion delays of the routed block, from the pin to the registers,
-are given in the next table (sign-off's clock check, mean arrival at the
-sinks). The Liberty views carry them as the clock pins'
-``min_clock_tree_path`` and ``max_clock_tree_path``.
+The insertion delays of the routed block, from the pin to the register
+and SRAM clock pins, are given in the next table (rising edge). The
+Liberty views carry the first range as the clock pins'
+``min_clock_tree_path`` and ``max_clock_tree_path`` at zero slew, without
+the 5% derates. The second range is the block's own timing with the
+derates. The mean is that of sign-off's clock check, midway between the
+early and late arrival.
 
 .. table::
 
-   ========== =============== ===============
-   clock      slow corner     fast corner
-   ========== =============== ===============
-   clk        2.11 ns         0.85 ns
-   ring_clk   0.90 ns         0.37 ns
-   ========== =============== ===============
+   ========== ======= =============== =============== =========
+   clock      corner  views (ns)      derated (ns)    mean (ns)
+   ========== ======= =============== =============== =========
+   clk        slow    1.783 to 2.019  1.694 to 2.120  2.11
+   clk        fast    0.706 to 0.822  0.670 to 0.863  0.85
+   ring_clk   slow    0.705 to 0.762  0.669 to 0.800  0.90
+   ring_clk   fast    0.298 to 0.318  0.283 to 0.334  0.37
+   ========== ======= =============== =============== =========
+
+OpenSTA applies the level above's derates to the views' arcs but not to
+the clock-tree paths, so its ``report_clock_latency`` gives the first
+range. The setup, hold and clock-to-output arcs already hold the block's
+derated tree, so a path from a top-level register into a block input,
+timed with propagated clocks, is not affected (``runs/views.rst``,
+section 5). A budget of such a path built on the views' insertion misses
+the derate share instead. For clk it is too optimistic by 89 ps (slow)
+and 36 ps (fast) for setup, where the block captures on its early tree,
+and by 101 ps and 41 ps for hold, where it captures on its late tree. For
+ring_clk the shares are 36 and 38 ps (slow) and 15 and 16 ps (fast).
 
 The port budgets (section 1.1 of ``interface.rst``) count from the mean
 clock arrival at the port registers, whose spread is 0.09 ns. The level

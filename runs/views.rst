@@ -99,54 +99,185 @@ OpenSTA read each Liberty view in a wrapper with propagated clocks, 10 fF
 on the outputs and 5% derates, and timed the routed netlist with the same
 corner's SPEF and the constraints of the timing views. Clock uncertainty
 was set to 0 and the probed ports to a delay of 0 from their clock. The
-figures are given in the next table, in ns (setup and hold at the block
-pin, clock-to-output from the block's clock pin).
+clock latency is that of ``report_clock_latency -include_internal_latency``
+with the derates removed on both sides (section 5.2). A figure outside
+the tolerances of ``views/README.rst`` fails the target.
+
+This section was run again on the release layout, in a build folder
+holding links to the seven final files of ``build/kadina_cap``, with these
+commands::
+
+   make LAYOUT_DIR=build/latency BUILD=build/latency THREADS=4 liberty-readback
+   make LAYOUT_DIR=build/latency BUILD=build/latency THREADS=4 liberty-readback-fault
+
+Each was also given make's ``-o`` for the seven files, so that no layout
+stage ran. The views stage ran in that folder with ``flow/views.tcl``
+unchanged and wrote Liberty files equal to the committed ones below their
+first line. Each target took 50 s. The figures are given in the next
+table, in ns (setup and hold at the block pin, clock-to-output from the
+block's clock pin, latency from the clock pin to the register and SRAM
+clock pins).
 
 .. table::
 
-   ================= ========== ======= ======= ======= ======= ======= =======
-   pin               figure     slow    slow    fast    fast    typical typical
-                                lib     routed  lib     routed  lib     routed
-   ================= ========== ======= ======= ======= ======= ======= =======
-   clk               latency    1.588   1.508   0.605   0.575   0.962   0.914
-                     min
-   clk               latency    1.854   1.946   0.750   0.787   1.149   1.207
-                     max
-   ring_clk          latency    0.699   0.664   0.298   0.283   0.443   0.421
-                     min
-   ring_clk          latency    0.743   0.781   0.313   0.328   0.465   0.488
-                     max
-   rx0_sample[0]     setup      -0.893  -0.895  -0.338  -0.338  -0.541  -0.541
-   rx0_sample[0]     hold       1.262   1.261   0.484   0.484   0.764   0.763
-   sym_valid         setup      -0.345  -0.345  -0.130  -0.130  -0.210  -0.210
-   sym_valid         hold       1.183   1.183   0.464   0.464   0.725   0.725
-   dec_ready         setup      0.577   0.578   0.230   0.230   0.364   0.364
-   dec_ready         hold       0.887   0.886   0.371   0.371   0.564   0.564
-   ring_in_data[0]   setup      1.009   1.009   0.295   0.296   0.549   0.548
-   ring_in_data[0]   hold       -0.609  -0.609  -0.142  -0.142  -0.294  -0.294
-   tx0_sample[0]     output max 3.110   3.109   1.191   1.191   1.888   1.887
-   tx0_sample[0]     output min 2.681   2.681   1.022   1.022   1.611   1.611
-   dec_valid         output max 3.154   3.152   1.218   1.217   1.922   1.921
-   dec_valid         output min 2.704   2.704   1.040   1.040   1.631   1.632
-   sym_ready         output max 2.624   2.623   1.053   1.052   1.626   1.625
-   sym_ready         output min 2.288   2.288   0.909   0.909   1.408   1.408
-   ring_out_data[0]  output max 1.898   1.896   0.735   0.735   1.152   1.152
-   ring_out_data[0]  output min 1.614   1.614   0.627   0.627   0.971   0.971
-   ================= ========== ======= ======= ======= ======= ======= =======
+   ================= ================ ======= ======= ======= ======= ======= =======
+   pin               figure           slow    slow    fast    fast    typical typical
+                                      lib     routed  lib     routed  lib     routed
+   ================= ================ ======= ======= ======= ======= ======= =======
+   clk               latency rise min 1.783   1.783   0.706   0.706   1.095   1.096
+   clk               latency rise max 2.019   2.019   0.822   0.822   1.258   1.258
+   clk               latency fall min 1.676   1.676   0.674   0.674   1.040   1.040
+   clk               latency fall max 1.904   1.904   0.778   0.778   1.185   1.185
+   ring_clk          latency rise min 0.705   0.705   0.298   0.298   0.444   0.444
+   ring_clk          latency rise max 0.762   0.762   0.318   0.318   0.479   0.478
+   ring_clk          latency fall min 0.671   0.671   0.280   0.280   0.423   0.423
+   ring_clk          latency fall max 0.740   0.740   0.309   0.309   0.466   0.466
+   rx0_sample[0]     setup            -0.806  -0.806  -0.316  -0.316  -0.490  -0.490
+   rx0_sample[0]     hold             1.215   1.215   0.475   0.475   0.747   0.747
+   sym_valid         setup            -0.394  -0.394  -0.166  -0.166  -0.245  -0.246
+   sym_valid         hold             1.247   1.247   0.512   0.512   0.775   0.775
+   dec_ready         setup            0.502   0.502   0.208   0.208   0.331   0.331
+   dec_ready         hold             1.304   1.304   0.523   0.523   0.807   0.807
+   ring_in_data[0]   setup            0.791   0.791   0.229   0.229   0.433   0.433
+   ring_in_data[0]   hold             -0.367  -0.367  -0.069  -0.069  -0.158  -0.158
+   tx0_sample[0]     output max       3.218   3.217   1.245   1.244   1.959   1.958
+   tx0_sample[0]     output min       2.777   2.777   1.069   1.069   1.674   1.674
+   dec_valid         output max       3.121   3.120   1.213   1.212   1.900   1.899
+   dec_valid         output min       2.697   2.696   1.042   1.042   1.627   1.627
+   sym_ready         output max       2.909   2.907   1.171   1.169   1.800   1.798
+   sym_ready         output min       2.541   2.540   1.014   1.014   1.563   1.563
+   ring_out_data[0]  output max       1.976   1.975   0.754   0.754   1.193   1.193
+   ring_out_data[0]  output min       1.683   1.682   0.642   0.642   1.005   1.005
+   ================= ================ ======= ======= ======= ======= ======= =======
 
-The port figures agree within 2 ps at every corner. The clock latency of
-the views spans a narrower range than the routed report, up to 80 ps
-higher at the minimum and 92 ps lower at the maximum (slow). The routed
-figure is the spread over every register clock pin, and the view's
-clock-tree path is written by the layout tool from its own choice of
-sinks, which was not traced further.
+The target ended with::
 
-With the top's clocks ideal, OpenSTA takes the block's tree out of the
-arcs. At the slow corner ``sym_valid`` then reads a setup of 1.243 ns and
-a hold of -0.672 ns, and ``dec_valid`` a clock-to-output of 1.300 ns,
-against -0.345, 1.183 and 3.154 ns with propagated clocks. The level
-above must therefore time the block with propagated clocks, as
-``views/README.rst`` states.
+   READBACK PASS: 72 figures within their tolerance
+
+5.1 Latency figures
+-------------------
+
+Four sets of clk latency had been quoted for this block. They measure
+different things, as the next table gives for the release layout at the
+slow corner (rising edge, minimum to maximum over the sinks).
+
+.. table::
+
+   ========================== ========== ===================== ============= ==============
+   figure                     derates    sinks                 clock pin     clk (ns)
+   ========================== ========== ===================== ============= ==============
+   view's clock-tree path     none       register and SRAM     zero slew     1.783 to 2.019
+   read-back, view (before)   none       register and SRAM     zero slew     1.783 to 2.019
+   read-back, routed (before) 5%         register and SRAM     zero slew     1.694 to 2.120
+   ``make clock-tree``        5%, late   register and SRAM     buf_4 driver  2.088 to 2.310
+   ========================== ========== ===================== ============= ==============
+
+The view's figures are the first column of its ``min_clock_tree_path``
+and ``max_clock_tree_path`` tables, whose axis is the input slew at the
+pin. Both read-back sessions present the pin with zero slew, because the
+timing views' constraints carry no input driver, so both read that
+column. The layout tool writes the clock-tree paths without the session's
+derates, and OpenSTA does not apply the wrapper's derates to them. A
+session of the read-back script on the routed block with its derates
+removed gave 1.7834 and 2.0187 ns, against
+1.78343 and 2.01877 ns in the view. With the derates the routed figures
+are 0.95 and 1.05 times those. The earlier table of this section came from
+the layout of section 1, where the ratios were the same (1.508 / 1.588 =
+0.950, 1.946 / 1.854 = 1.050).
+
+The port figures agreed nonetheless, because the view's setup and hold
+arcs hold the derated margins (rx0_sample[0] setup -0.806 ns, against
+-0.930 ns on the routed block without derates), while its clock-to-output
+arcs are underated and take the wrapper's derates (dec_valid 2.971 ns on
+the routed block without derates, 3.120 ns with them).
+
+Both sides count the same sinks. ``report_clock_latency``, in OpenSTA and
+in the layout tool that writes the view, takes every register clock pin:
+5,197 flops and the ten SRAM clock pins of clk, and 69 flops of ring_clk.
+The 352 clock gates are not counted. An SRAM pin and a flop tie for the
+minimum of clk (1.7834 and 1.7835 ns), and the maximum lies at a flop.
+``-include_internal_latency`` changes nothing on the routed block, because
+the SRAM's Liberty has no clock-tree path.
+
+``make clock-tree`` reads the functional constraints without the timing
+views' setting, so an ``sg13g2_buf_4`` drives the clock pin (0.159 ns of
+slew at the pin, 0.123 ns to the first buffer's input against 0.010 ns
+undriven). It reports the late arrival at each sink with the 5% late
+derate, so its minimum is the earliest late arrival, not an early one. A
+session of the layout tool with those settings gave 2.0878 to 2.3096 ns,
+as the check does.
+
+5.2 Fix
+-------
+
+The view is consistent. Its clock-tree paths and clock-to-output arcs
+are written without derates, which the timer of the level above applies
+to the arcs, and its setup and hold arcs hold the block's derated tree. A
+path into or out of the block, timed with propagated clocks, therefore
+comes out as in the block's own timing (the port figures above), and
+``flow/views.tcl`` is unchanged. The read-back was at fault, because it
+compared the underated view with the derated block. Both sessions now
+remove their derates before they report the latency, and the rising and
+falling edges of both clocks are compared. The slow corner's clk figures
+(minimum and maximum, rising edge) are given in the next table.
+
+.. table::
+
+   ============ ============== ============== ===============
+   comparison   view (ns)      routed (ns)    difference (ns)
+   ============ ============== ============== ===============
+   before       1.783 / 2.019  1.694 / 2.120  +0.089 / -0.101
+   after        1.783 / 2.019  1.783 / 2.019  0.000 / 0.000
+   ============ ============== ============== ===============
+
+The read-back also prints the derated latency of the routed block, which
+the view does not carry and which is not compared. It is given in the
+next table (rising edge).
+
+.. table::
+
+   ========== ============== ============== ==============
+   clock      slow (ns)      fast (ns)      typical (ns)
+   ========== ============== ============== ==============
+   clk        1.694 to 2.120 0.670 to 0.863 1.041 to 1.320
+   ring_clk   0.669 to 0.800 0.283 to 0.334 0.422 to 0.502
+   ========== ============== ============== ==============
+
+5.3 Tolerance and fault case
+----------------------------
+
+Over the 24 latency figures the largest difference was 0.3 ps (ring_clk,
+rising minimum at the slow corner, 0.7048 against 0.7045 ns), and over
+the 48 port figures 2 ps (sym_ready, clock-to-output maximum). The derate
+share is smallest for ring_clk at the fast corner (15 ps), so a 2 ps
+tolerance on the latency still catches it.
+
+``make liberty-readback-fault`` scales the clock-tree paths of copies of
+the three views by 0.95 (minimum) and 1.05 (maximum) with
+``tests/cases/views/clock_tree_derated.awk`` and expects the read-back to
+fail on the latency, ring_clk at the fast corner included. All 24 latency
+figures and none of the port figures failed, and the target printed::
+
+   clock_tree_derated: READBACK FAIL: 24 figures outside their tolerance: clk latency_rise_min at slow (view 1.6943, routed 1.7834, 0.002 allowed); ...
+
+5.4 Ideal clocks
+----------------
+
+With the top's clocks ideal, OpenSTA takes the view's clock-tree paths out
+of the arcs. At the slow corner ``sym_valid`` then reads a setup of
+1.390 ns and a hold of -0.772 ns, and ``dec_valid`` a clock-to-output of
+1.102 ns, against -0.394, 1.247 and 3.121 ns with propagated clocks. A
+session of the read-back script on the routed block with its clocks left
+ideal gave a setup of 0.977 ns for ``sym_valid``, so the ideal view does
+not stand for the ideal block either. The level above must therefore
+time the block with propagated clocks, as ``views/README.rst`` states.
+
+5.5 Not checked
+---------------
+
+Sign-off's mean clock arrival (``doc/integration.rst``, section 3) was not
+run again. No tree of a level above was built against the views, and how
+timers other than OpenSTA derate a clock-tree path was not tried.
 
 6. Activity
 ===========

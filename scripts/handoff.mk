@@ -18,7 +18,7 @@ HANDOFF_BODY := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).v $(HANDOFF_SPEF)
 COMMITTED    := $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SDCS)
 SAIF_FILES   := $(foreach window,full two idle,$(HANDOFF)/$(TOP)_$(window).saif)
 
-.PHONY: handoff views-commit lef-check lef-check-fault liberty-readback saif
+.PHONY: handoff views-commit lef-check lef-check-fault liberty-readback liberty-readback-fault saif
 
 STA ?= sta
 
@@ -132,9 +132,29 @@ lef-check-fault: $(HANDOFF_LEF) $(FINAL_DEF)
 # ----------------------------------------------------------------------------
 READBACK_DIR := $(HANDOFF_WORK)/readback
 
-liberty-readback: $(HANDOFF_LIBS) $(FINAL_NETLIST) $(LAYOUT_DIR)/final.spef $(LAYOUT_DIR)/final_fast.spef
-	$(HANDOFF_PY) scripts/liberty_readback.py --layout $(LAYOUT_DIR) --views $(HANDOFF) --out $(READBACK_DIR) \
-	  --sta "$(STA) -no_splash -exit"
+READBACK_FAULT := $(HANDOFF_WORK)/faults/readback
+READBACK_DEPS  := $(HANDOFF_LIBS) $(FINAL_NETLIST) $(LAYOUT_DIR)/final.spef $(LAYOUT_DIR)/final_fast.spef \
+                  $(LAYOUT_DIR)/final_typical.spef scripts/liberty_readback.py scripts/liberty_readback.tcl
+READBACK       := $(HANDOFF_PY) scripts/liberty_readback.py --layout $(LAYOUT_DIR) --sta "$(STA) -no_splash -exit"
+
+liberty-readback: $(READBACK_DEPS)
+	$(READBACK) --views $(HANDOFF) --out $(READBACK_DIR)
+
+# Views whose clock-tree paths carry the 5% derates must fail on the clock
+# latency, also where that share is smallest (ring_clk at the fast corner).
+liberty-readback-fault: $(READBACK_DEPS) $(VIEW_CASES)/clock_tree_derated.awk
+	@mkdir -p $(READBACK_FAULT)/views
+	@for lib in $(HANDOFF_LIBS); do \
+	  damaged=$(READBACK_FAULT)/views/$$(basename $$lib); \
+	  awk -f $(VIEW_CASES)/clock_tree_derated.awk $$lib > $$damaged; \
+	  if cmp -s $$damaged $$lib; then echo "clock_tree_derated: the damage changed nothing in $$lib"; exit 1; fi; \
+	done
+	@if $(READBACK) --views $(READBACK_FAULT)/views --out $(READBACK_FAULT) > $(READBACK_FAULT)/readback.log 2>&1; then \
+	  echo "clock_tree_derated: the read-back passed a damaged view"; exit 1; \
+	fi
+	@grep -q "^READBACK FAIL: .*ring_clk latency_rise_min at fast" $(READBACK_FAULT)/readback.log \
+	  || { tail -5 $(READBACK_FAULT)/readback.log; echo "clock_tree_derated: failed for another reason"; exit 1; }
+	@echo "clock_tree_derated: $$(grep -m 1 '^READBACK FAIL' $(READBACK_FAULT)/readback.log | cut -c 1-240)"
 
 # ----------------------------------------------------------------------------
 # Activity of the power windows

@@ -66,13 +66,6 @@ proc period {clock} {
   return [get_property [get_clocks $clock] period]
 }
 
-foreach clock {clk ring_clk} {
-  if {$view ne "routed"} {
-    report_clock_latency -clock $clock -include_internal_latency -digits 3 > $folder/latency_${view}_${corner}_$clock.txt
-  } else {
-    report_clock_latency -clock $clock -digits 3 > $folder/latency_${view}_${corner}_$clock.txt
-  }
-}
 foreach {port clock} $inputs {
   set port_object [get_ports $port]
   puts [format "FIGURE %s setup %.3f" $port [expr {[period $clock] - [get_property $port_object slack_max]}]]
@@ -82,4 +75,16 @@ foreach {port clock} $outputs {
   set port_object [get_ports $port]
   puts [format "FIGURE %s output_max %.3f" $port [expr {[period $clock] - [get_property $port_object slack_max]}]]
   puts [format "FIGURE %s output_min %.3f" $port [get_property $port_object slack_min]]
+}
+
+# Clock latency
+# The view's clock-tree paths hold the latency without derates, and the
+# wrapper's derates do not act on them. Both sides are therefore compared
+# with the derates removed, and the derated latency is kept for the record.
+foreach clock {clk ring_clk} {
+  report_clock_latency -clock $clock -include_internal_latency -digits 4 > $folder/latency_${view}_${corner}_${clock}_derated.txt
+}
+unset_timing_derate
+foreach clock {clk ring_clk} {
+  report_clock_latency -clock $clock -include_internal_latency -digits 4 > $folder/latency_${view}_${corner}_$clock.txt
 }
