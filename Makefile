@@ -23,7 +23,7 @@ PERIOD_NS   := $(call design,["clocks"][0]["period_ns"])
 # so it gets a plain folder.
 $(shell [ -d build/ ] || { [ -L build ] && mkdir -p "$$(readlink build)"; } || mkdir -p build)
 
-.PHONY: all synth bench early signoff signoff-layout feed-points check-feed-points ci validate
+.PHONY: all synth bench early signoff density signoff-layout feed-points check-feed-points ci validate
 all: synth
 
 # Layout stages, and what the checks take from them
@@ -37,9 +37,9 @@ include tb/checks.mk scripts/checks.mk
 -include tb/claims.mk
 PLACED_DEF      ?= $(BUILD)/placed.def
 LAYOUT_NETLIST  ?= $(BUILD)/placed.v
-CI_LAYOUT       ?= layout
+CI_LAYOUT       ?= place
 CI_LAYOUT_CHECK ?= check-layout
-EQ_NETLIST      := $(or $(FINAL_NETLIST),$(LAYOUT_NETLIST))
+EQ_NETLIST      := $(LAYOUT_NETLIST)
 .SECONDEXPANSION:
 
 # ----------------------------------------------------------------------------
@@ -52,6 +52,7 @@ synth: $(SYNTH_NETLIST)
 # ----------------------------------------------------------------------------
 validate:
 	signoff validate $(CONFIG)
+	signoff validate $(DENSITY_CONFIG)
 
 bench:
 	signoff run $(CONFIG) -j $(THREADS) --only design,bench --out $(BUILD)/signoff_bench
@@ -60,14 +61,22 @@ early: $$(PLACED_DEF)
 	signoff run $(CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD)/signoff_early
 
 # The whole sign-off run, on the hand-off views that its rebuilt check
-# compares, then the project's own checks of what it does not measure, each
-# of which fails the target on a miss.
-OWN_CHECKS := check-layout scan-shift reset-x latency isolation power gating-share \
-              clock-tree paths check-feed-points lef-check
+# compares, then the density rules of the filled GDS in a run of their own,
+# then the project's own checks of the routed block and their fault cases.
+# Each fails the target on a miss.
+DENSITY_CONFIG := signoff/$(TOP)_density.toml
+ROUTED_CHECKS  := check-layout scan-shift reset-x latency isolation power gating-share \
+                  clock-tree clock-tree-fault paths paths-fault check-feed-points lef-check lef-check-fault \
+                  liberty-readback liberty-readback-fault
 
 signoff: $$(FINAL_GDS) $$(FINAL_DEF) $(SYNTH_NETLIST) handoff
 	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff
-	$(MAKE) --no-print-directory $(OWN_CHECKS)
+	$(MAKE) --no-print-directory density $(ROUTED_CHECKS)
+
+# The kit's density deck, whose whole-chip TopMetal2 rule stands pending;
+# any other marker fails the run.
+density: $$(FINAL_GDS) $$(FINAL_DEF)
+	signoff run $(DENSITY_CONFIG) -j $(THREADS) --only drc --out $(BUILD)/signoff_density
 
 # The layout and timing checks of the routed design, without the decks
 LAYOUT_CHECKS := size,equiv,structure,crossings,placement,macros,grid,routing,antenna,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
@@ -91,30 +100,45 @@ check-feed-points: $$(FINAL_DEF)
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-CI_STEPS := tools ci-signoff synth $(CI_LAYOUT) equiv early $(CI_LAYOUT_CHECK) \
-            bridge bridge-fault bridge-unfixed review-unfixed tx-timing-unfixed reset-x reset-x-fault latency latency-fault \
-            isolation isolation-fault power power-fault \
-            scan-shift scan-shift-fault gating-share gating-share-fault clock-tree clock-tree-fault \
-            paths paths-fault lef-check lef-check-fault write-index-proof coarse-gates-lockstep-fault \
-            check-feed-points signoff-layout
+# Sign-off's checks of the sources run beside the flow to placement and the
+# checks that need no routed database. Scan shift and gating share read the
+# placed netlist, whose chains are stitched.
+CI_DIR   := build/ci
+CI_STEPS := tools synth $(CI_LAYOUT) equiv early $(CI_LAYOUT_CHECK) \
+            bridge bridge-fault bridge-unfixed review-unfixed tx-timing-unfixed reset-x reset-x-fault \
+            latency latency-fault isolation isolation-fault power-fault \
+            scan-shift scan-shift-fault gating-share gating-share-fault \
+            write-index-proof coarse-gates-lockstep-fault
+CI_PLACED := NETLIST=$(LAYOUT_NETLIST)
 
 ci-signoff: validate
-	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/ci/signoff
+	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff
 
 ci:
-	@passed=0; started=$$(date +%s); \
+	@mkdir -p $(CI_DIR); rm -f $(CI_DIR)/ci-signoff.status
+	@started=$$(date +%s); \
+	{ $(MAKE) --no-print-directory ci-signoff > $(CI_DIR)/ci-signoff.log 2>&1; echo $$? > $(CI_DIR)/ci-signoff.status; } & \
+	background=$$!; passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  begun=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then \
+	  if $(MAKE) --no-print-directory $$step $(CI_PLACED); then \
 	    passed=$$((passed + 1)); \
 	    echo "ci step $$step passed in $$(( $$(date +%s) - begun )) s"; \
 	  else \
+	    failed=1; \
 	    echo "ci step $$step failed after $$(( $$(date +%s) - begun )) s"; \
-	    echo "ci: $$passed passed, 1 failed"; \
-	    exit 1; \
+	    break; \
 	  fi; \
 	done; \
+	wait $$background; \
+	grep -E "^(PASS|FAIL|OPEN|N/A|ERROR) |^SIGNOFF|^figures" $(CI_DIR)/ci-signoff.log || tail -20 $(CI_DIR)/ci-signoff.log; \
+	if [ "$$(cat $(CI_DIR)/ci-signoff.status 2>/dev/null)" = 0 ]; then \
+	  passed=$$((passed + 1)); echo "ci step ci-signoff passed"; \
+	else \
+	  failed=1; echo "ci step ci-signoff failed"; \
+	fi; \
 	echo "ci took $$(( $$(date +%s) - started )) s"; \
-	echo "ci: $$passed passed, 0 failed"
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 .PHONY: ci-signoff

@@ -17,7 +17,7 @@ FINAL_DEF      := $(LAYOUT_DIR)/final.def
 FINAL_GDS      := $(LAYOUT_DIR)/final.gds
 LAYOUT_NETLIST := $(LAYOUT_DIR)/placed.v
 FINAL_NETLIST  := $(LAYOUT_DIR)/final.v
-CI_LAYOUT       := layout
+CI_LAYOUT       := place
 CI_LAYOUT_CHECK := check-layout check-layout-faults
 
 STAMPS  := $(LAYOUT_DIR)/stamps
