@@ -34,6 +34,7 @@ include tools/tools.mk
 include tb/checks.mk scripts/checks.mk
 -include scripts/power.mk
 -include scripts/handoff.mk
+-include scripts/lanes.mk
 -include tb/claims.mk
 PLACED_DEF      ?= $(BUILD)/placed.def
 LAYOUT_NETLIST  ?= $(BUILD)/placed.v

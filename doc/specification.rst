@@ -585,11 +585,35 @@ the next table.
    partial-sum hop                 chain flop, wire, 36-bit add, chain flop
    =============================== ========================================
 
-The cell counts of the first complete synthesis are about 3,100 per lane,
-4,200 for the transmit shaper, 1,400 for the combiner, 2,000 for the
-sequencer and buffers and 2,400 for configuration and ring. At five lanes
-that is 25,600 cells after synthesis and 31,137 placed (the lane-count
-trial in runs/).
+The planned size follows from the cells of each unit after synthesis.
+The first complete synthesis gave about 3,100 cells per lane, 4,200 for
+the transmit shaper, 1,400 for the combiner, 2,000 for the sequencer and
+buffers and 2,400 for configuration and ring, which is 25,600 cells at
+five lanes and 31,137 placed. The fixed transmit cycles, a change of the
+shaper alone, later added about 2,750 cells. The present RTL gives the
+shares of the next table (lane-count trial in runs/, section 5), with
+every cell that carries no unit's name counted with the unit whose
+registers it feeds.
+
+.. table::
+
+   ============================== ============ ============
+   unit                           5 lanes      4 lanes
+   ============================== ============ ============
+   lanes (cells per lane)         15,170       11,823
+                                  (3,034)      (2,956)
+   transmit shaper                6,889        6,879
+   configuration and ring         2,398        2,385
+   sequencer and buffers          2,106        2,101
+   combiner                       1,417        1,416
+   top                            129          129
+   after synthesis                28,109       24,733
+   placed, before clock trees     32,491       28,979
+   ============================== ============ ============
+
+Five lanes place 4.8% over the required 31,000 cells and four lanes 6.5%
+under it, so ``LANES`` stays 5 and the planned size is 32,491 placed
+cells. Placed counts exclude the SRAMs and the spare cells.
 
 Full load is six lines at 500 kbaud. Behind the coarse gates idle power
 is the free clock trunk, the coarse gates' clock pins, six synchronizer
