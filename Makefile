@@ -35,6 +35,7 @@ include tb/checks.mk scripts/checks.mk
 -include scripts/power.mk
 -include scripts/handoff.mk
 -include scripts/lanes.mk
+-include scripts/fill_timing.mk
 -include tb/claims.mk
 PLACED_DEF      ?= $(BUILD)/placed.def
 LAYOUT_NETLIST  ?= $(BUILD)/placed.v

@@ -125,7 +125,213 @@ fill, which had one grid a layer). The ``--densities`` measure adds about
 40 s and is not run by the flow. In sign-off the density deck took 10
 minutes and the LVS 20.
 
-6. Not covered
+6. Fill in the timing
+=====================
+
+The SPEFs of the finish stage are extracted from the routed DEF, which
+holds no fill. The effect of the fill on timing was bounded on the
+release layout in ``build/kadina_cap`` in two ways. An added capacitance
+per unit length of wire was derived for each layer from the fill's
+density and keep-out, and the routed DEF was extracted again with the
+fill boxes of ``final.gds``. Both treat the floating fill as grounded.
+That is an upper bound on the load, since a floating piece couples a wire
+to ground or to its neighbour only in series with its own capacitance.
+The figures come from ``make fill-timing THREADS=4`` and ``make
+fill-timing-signoff THREADS=4`` (``scripts/fill_timing.mk``, outside CI),
+which write ``build/fill_timing/fill_timing.rpt`` and
+``build/fill_timing/signoff/fill_timing.rpt``.
+
+6.1 Figures per layer
+---------------------
+
+The conductor and dielectric figures are those of the kit's OpenRCX
+pattern tables, ``platforms/ihp-sg13g2/IHP_rcx_patterns.rules`` under
+``$FLOW_HOME``, with which the finish stage and sign-off extract. The
+kit's own copy, ``libs.tech/librelane/openrcx/IHP_rcx_patterns.rules``,
+is the same file. Each table ``Metal n OVER a UNDER b`` gives the
+capacitance of one side of a wire of the minimum width (0.16 um on
+Metal1, 0.20 um on Metal2 to Metal5) against the distance to its
+neighbour, between ground planes on layers a and b, where layer 0 is the
+substrate. Beyond the minimum spacing the tables fold the coupling into
+the fringe column, so one side's capacitance is the sum of both columns.
+The technology LEF's CPERSQDIST and EDGECAPACITANCE depend on neither
+neighbour nor plane and were not used.
+
+For a wire on layer n the derivation takes the following cases from the
+tables:
+
+* the bare wire is the last row of ``Metal n OVER 0`` (no neighbour
+  within the table's reach of 2.16 um on Metal1 and 2.52 um above, nothing
+  above the wire). It is the least loaded case, so every change taken
+  from it is the largest one.
+* fill beside the wire is a grounded neighbour at the keep-out of
+  0.42 um. Metal1 is interpolated between the rows at 0.36 and 0.45 um.
+* fill below and above is a plane on the nearest filled layer, from
+  ``Metal n OVER a UNDER b``. Fill on layer n-1 therefore replaces the
+  wire's capacitance to the layers further down.
+* layer k holds fill at a point with the chance s = (after - before) /
+  (100 - before), the fill's share of its free area, from the global
+  densities of section 3. The nearest filled layer below is n-1 with
+  chance s(n-1), n-2 with chance (1 - s(n-1)) s(n-2), and so on.
+
+The added capacitance is twice the expected capacitance of one side less
+the bare side's. The density figure weighs every case with these chances.
+The full figure sets every share to 1, so fill stands at the keep-out on
+both sides and on both neighbouring layers along the whole wire. Wires on
+neighbouring tracks leave no room for fill between them, so the full
+figure is a loose bound.
+
+The figures are compared in the next table, in aF/um of wire (both
+sides). The last column is fitted to the extraction of section 6.2, by
+least squares of each net's added capacitance on its wire length per
+layer.
+
+.. table::
+
+   ========== ====== ======== =============== ============== ============ =============== ==========
+   layer      share  bare     beside, full    planes, full   added, full  added, density  extracted
+   ========== ====== ======== =============== ============== ============ =============== ==========
+   Metal1     0.244  85.7     68.7            29.6           75.4         23.7            22.7
+   Metal2     0.227  81.5     87.0            76.3           108.9        35.7            16.9
+   Metal3     0.207  78.1     89.8            75.9           111.2        37.9            21.5
+   Metal4     0.381  75.5     92.0            76.2           116.4        50.5            33.4
+   Metal5     0.379  74.4     93.5            49.5           103.2        46.0            33.3
+   ========== ====== ======== =============== ============== ============ =============== ==========
+
+The density figure lies above the extraction on every layer, by 4% on
+Metal1 and by 1.4 to 2.1 times on Metal2 to Metal5. No signal wire runs
+on TopMetal1.
+
+Each net's wire length per layer is read from the NETS section of
+``final.def`` (2,097 mm in all, 956 mm of it on Metal3). The net's added
+capacitance scales every ground capacitance of the net in ``final.spef``
+and ``final_fast.spef`` by one factor, so it is spread along the wire as
+the extraction spread its own, and the corners keep their scale of 1.12
+and 0.88. The density figures add 83.85 pF and the full figures
+230.38 pF to the 351.72 pF of the nominal extraction.
+
+The script stops with an error on a DEF without wires, on a wire on a
+layer without a figure, on a routed net that the SPEF lacks and on a net
+with wire but no ground capacitance. ``make fill-timing-fault`` damages
+two copies of ``final.def`` and gave:
+
+.. code-block:: text
+
+   no_wires: FILL TIMING FAIL: no routed wires in build/fill_timing/faults/no_wires.def
+   unknown_layer: FILL TIMING FAIL: net _00001_: wire on Metal9, which has no figure
+
+6.2 Extraction with the fill
+----------------------------
+
+The 318,776 fill boxes of ``final.gds`` on Metal1 to TopMetal1 (datatype
+22) are added to the routed DEF as shapes of VSS, which the extraction
+takes as grounded context. The router then extracts with the same rules
+as the finish stage, and the corners are scaled as there. With the boxes
+the extraction gives 397.84 pF, 13.1% more than the 351.72 pF of
+``final_typical.spef``. OpenROAD, which sign-off extracts with, gives
+387.22 pF with the boxes against sign-off's 344.18 pF. Two one-off runs
+of the same commands without the boxes checked that the comparison is
+like for like. The router's gave 351.722 pF, as ``final_typical.spef``
+does, and OpenROAD's SPEF was equal to sign-off's but for the scale line.
+
+6.3 Slacks
+----------
+
+OpenSTA reads ``final.v``, the kit's slow and fast Liberty of the cells
+and the SRAM (``flow/settings.tcl``), a pair of SPEFs and one mode's
+constraints with the clock trees built and the test pins held. This is
+how the finish stage times, and its figures before fill are those of
+``runs/paths.rst``. Sign-off extracts the DEF again in OpenROAD and times
+on the flow platform's copy of the cell Liberty. The same script on
+sign-off's SPEFs and that Liberty gives sign-off's figures exactly. Of
+the 0.249 ns between the two setup figures in func, 0.239 ns comes from
+the Liberty copy (+0.332 ns on ``final.spef`` with the platform's
+Liberty, ``make fill-timing FILL_TIMING_DIR=build/fill_timing/platform
+FILL_LABELS=before`` with the platform's files as ``FILL_SLOW_LIBS`` and
+``FILL_FAST_LIBS``) and 0.010 ns from the extraction.
+
+The worst slacks in ns are listed in the next table. Setup is at the slow
+corner and hold at the fast corner, and "failing" counts the endpoints
+with negative setup slack in func.
+
+.. table::
+
+   ============================ ============ ============= =========== ============ =========
+   timing                       setup, func  setup, shift  hold, func  hold, shift  failing
+   ============================ ============ ============= =========== ============ =========
+   flow, no fill                +0.093       +0.421        +0.089      +0.089       0
+   flow, density figures        -0.482       -0.482        +0.100      +0.100       69
+   flow, full figures           -1.933       -1.933        +0.088      +0.088       357
+   flow, extracted with fill    -0.085       +0.132        +0.084      +0.084       8
+   sign-off, no fill            +0.342       +0.440        +0.109      +0.109       0
+   sign-off, density figures    -0.493       -0.493        +0.114      +0.114       19
+   sign-off, extracted w. fill  +0.177       +0.177        +0.110      +0.110       0
+   ============================ ============ ============= =========== ============ =========
+
+Hold keeps at least +0.084 ns in every case. In the flow's timing the
+worst hold path moves with the fill from the write data of lane 3's SRAM
+to scan inputs (SCD) of other registers.
+
+6.4 Paths that lose the margin
+------------------------------
+
+With the fill extracted, the flow's own timing misses setup in func on
+eight endpoints of the transmit shaper's accumulator, all from
+``u_tx_shaper.engine_phase[0]``, by up to 0.085 ns (TNS -0.316 ns). On
+the worst path, to ``accumulator[21]``, the launch clock arrives
+0.329 ns later and the capture clock 0.300 ns later, and the
+reconvergence credit grows by 0.027 ns. The data path grows by 0.175 ns,
+spread over its 30 stages, of which ``_29438_`` gains the most
+(0.023 ns). Lines of
+the two reports (``build/fill_timing/sta/before_func_setup_slow.rpt`` and
+``extracted_func_setup_slow.rpt``) show the clock and the weakest
+stages:
+
+.. code-block:: text
+
+   no fill
+      2.193    2.193   clock network delay (propagated)
+   7  0.051    0.328    0.446    3.822 ^ fanout6553/X (sg13g2_buf_1)
+   5  0.062    0.398    0.418    4.861 ^ _29309_/X (sg13g2_or2_1)
+   3  0.040    0.540    0.535    5.680 ^ _29438_/Y (sg13g2_xnor2_1)
+      1.916    9.434   clock network delay (propagated)
+                        0.093   slack (MET)
+   with the fill extracted
+      2.522    2.522   clock network delay (propagated)
+   7  0.052    0.333    0.455    4.171 ^ fanout6553/X (sg13g2_buf_1)
+   5  0.066    0.424    0.433    5.233 ^ _29309_/X (sg13g2_or2_1)
+   3  0.042    0.566    0.558    6.092 ^ _29438_/Y (sg13g2_xnor2_1)
+      2.216    9.734   clock network delay (propagated)
+                       -0.085   slack (VIOLATED)
+
+Sign-off's timing with the fill extracted keeps +0.177 ns of setup, on the
+ring-to-core bridge path from ``u_ring_node.frame[1][2]`` to
+``u_config.ack_rdata[6]`` under its 7.518 ns bound.
+
+The density figures take that bridge path to -0.482 ns in the flow's
+timing (+0.421 ns before) and -0.493 ns in sign-off's, in both modes.
+Its read-back multiplexer drives long wires from single-strength complex
+gates (``_43004_`` a221oi_1 at 0.041 pF and 0.860 ns slew, ``_43017_``
+nor3_1 at 0.035 pF and 0.775 ns), and 0.88 ns of its 0.90 ns loss is in
+the data path. The density figures charge the full chance of fill to
+every wire, so they overstate the load of the extraction by about 1.8
+times, and the bridge path keeps its margin in both extractions.
+
+Neither the fill nor the layout was changed, and none of the following
+was tried. The margin can be restored in these ways:
+
+* extract with the fill in the finish stage, as in section 6.2, so that
+  the final repair sizes the shaper's single-strength cells on these paths
+  (``fanout6553``, ``_29309_``, ``_29438_``) and, against the density
+  bound, the bridge's (``_43004_``, ``_43017_``).
+* keep the fill further from the clock wires, whose tree arrives 0.3 ns
+  later at the slow corner with the fill. Their routing rule already
+  doubles their spacing to other wires, but the fill keeps 0.42 um from
+  them as from any wire.
+* move the fill back from every wire. This lowers the density, and
+  Metal2 is only 1.0 point above its minimum.
+
+7. Not covered
 ==============
 
 The main and extra rules and the LVS of sign-off had not finished on the
@@ -136,8 +342,11 @@ the table in section 3. LVS passed on the first fill.
 
 TopMetal2 is left at 0% and fails TM2.c, which the block cannot meet
 without TopMetal2 of its own. The rule must be met at the level above,
-whose TopMetal2 straps and fill cover the block. The fill is not in the
-SPEF, which is extracted from the DEF, so its coupling is not in the
-timing. Metal2 is 1.0 point above its global minimum, so a layout with
-more Metal2 wiring or less free area can fall under it. The SRAMs' own
-density was taken as given.
+whose TopMetal2 straps and fill cover the block. The SPEFs of the hand-off
+and of sign-off still hold no fill. With the fill extracted as grounded,
+sign-off's timing keeps +0.177 ns of setup and +0.110 ns of hold, while
+the flow's own timing misses setup by 0.085 ns on eight shaper endpoints
+(section 6). Floating fill was not extracted as floating. Metal2 is 1.0
+point above its global minimum, so a layout with more Metal2 wiring or
+less free area can fall under it. The SRAMs' own density was taken as
+given.
