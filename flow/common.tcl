@@ -124,6 +124,26 @@ proc report_corners {path} {
 }
 
 # ============================================================================
+# Corner parasitics
+# ============================================================================
+
+# The kit's reference rules hold one nominal model, so each corner takes the
+# nominal extraction with its capacitance scaled by the spread that sign-off
+# applies.
+proc write_corner_spefs {nominal slow fast} {
+  set text [read_file $nominal]
+  foreach {path scale} [list $slow 1.12 $fast 0.88] {
+    if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled]} {
+      puts "Error: no C_UNIT line in $nominal"
+      exit 1
+    }
+    set channel [open $path w]
+    puts -nonewline $channel $scaled
+    close $channel
+  }
+}
+
+# ============================================================================
 # SRAMs by lane
 # ============================================================================
 

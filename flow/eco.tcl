@@ -15,23 +15,31 @@ set_thread_count $route_threads
 # Misses on extracted wires
 # ============================================================================
 
+# Each corner times on the nominal extraction scaled as in the finish stage.
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $results/eco_before.spef
+write_corner_spefs $results/eco_before.spef $results/eco_before_slow.spef $results/eco_before_fast.spef
 
-proc worst_slacks {spef} {
+proc read_corner_spefs {name} {
+  global results
+  read_spef -corner slow $results/${name}_slow.spef
+  read_spef -corner fast $results/${name}_fast.spef
+}
+
+proc worst_slacks {name} {
   global sdc_func
   set ::test_pins_free 0
   read_sdc_checked $sdc_func
-  read_spef $spef
+  read_corner_spefs $name
   set setup [sta::worst_slack -max]
   set ::test_pins_free 1
   read_sdc_checked $sdc_func
-  read_spef $spef
+  read_corner_spefs $name
   set hold [sta::worst_slack -min]
   return [list $setup $hold]
 }
 
-lassign [worst_slacks $results/eco_before.spef] setup hold
+lassign [worst_slacks eco_before] setup hold
 set summary [open $results/reports/eco.rpt w]
 puts $summary [format "%-30s %8.3f ns" "setup before" $setup]
 puts $summary [format "%-30s %8.3f ns" "hold before (test pins free)" $hold]
@@ -40,21 +48,21 @@ puts $summary [format "%-30s %8.3f ns" "hold before (test pins free)" $hold]
 # Repair and incremental route
 # ============================================================================
 
-# Only a miss starts an ECO, or ECO_FORCE for a trial of the stage. Changed
-# cells are placed among the fill, and only the nets whose pins moved are
-# routed again.
+# A path within the fill's allowance or a hold miss starts an ECO, or
+# ECO_FORCE for a trial of the stage. Changed cells are placed among the
+# fill, and only the nets whose pins moved are routed again.
 set forced [expr {[info exists ::env(ECO_FORCE)] && $::env(ECO_FORCE)}]
-if {$setup < 0.0 || $hold < 0.0 || $forced} {
+if {$setup < $eco_setup_margin || $hold < 0.0 || $forced} {
   remove_fillers
   global_route -start_incremental
   set ::test_pins_free 0
   read_sdc_checked $sdc_func
-  read_spef $results/eco_before.spef
-  repair_timing -setup -setup_margin $setup_margin
+  read_corner_spefs eco_before
+  repair_timing -setup -setup_margin $eco_setup_margin
   set ::test_pins_free 1
   read_sdc_checked $sdc_func
-  read_spef $results/eco_before.spef
-  repair_timing -hold -hold_margin $hold_margin
+  read_corner_spefs eco_before
+  repair_timing -hold -hold_margin $eco_hold_margin
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $results/reports/eco_drc.rpt -verbose 1
@@ -63,11 +71,12 @@ if {$setup < 0.0 || $hold < 0.0 || $forced} {
 
   extract_parasitics -ext_model_file $rcx_rules
   write_spef $results/eco_after.spef
-  lassign [worst_slacks $results/eco_after.spef] setup hold
+  write_corner_spefs $results/eco_after.spef $results/eco_after_slow.spef $results/eco_after_fast.spef
+  lassign [worst_slacks eco_after] setup hold
   puts $summary [format "%-30s %8.3f ns" "setup after" $setup]
   puts $summary [format "%-30s %8.3f ns" "hold after (test pins free)" $hold]
 } else {
-  puts $summary "no miss, so the routed database is kept as it is"
+  puts $summary "no path within the allowance and no hold miss, so the routed database is kept as it is"
 }
 close $summary
 puts [read_file $results/reports/eco.rpt]

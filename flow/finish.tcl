@@ -24,24 +24,12 @@ write_sdc     $results/final.sdc
 # Extraction and timing
 # ============================================================================
 
-# The kit's reference rules hold one nominal model. Its open min and max
-# sets read 2.4 to 3 times the reference capacitance on this layout, so each
-# corner takes the reference extraction with its capacitance scaled by the
-# spread that sign-off applies. final.spef is the slow corner.
+# The kit's open min and max rule sets read 2.4 to 3 times the reference
+# capacitance on this layout, so the corners scale the reference extraction.
+# final.spef is the slow corner.
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $results/final_typical.spef
-
-set nominal [read_file $results/final_typical.spef]
-foreach {spef scale} {final.spef 1.12 final_fast.spef 0.88} {
-  if {![regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF" scaled]} {
-    puts "Error: no C_UNIT line in $results/final_typical.spef"
-    exit 1
-  }
-  set channel [open $results/$spef w]
-  puts -nonewline $channel $scaled
-  close $channel
-}
-unset nominal scaled
+write_corner_spefs $results/final_typical.spef $results/final.spef $results/final_fast.spef
 
 # Both corners time on the same extracted wires after the constraints are
 # read again, each with its own SPEF.

@@ -126,3 +126,14 @@ set route_adjustments   {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15}
 set route_threads       8
 set antenna_cell        sg13g2_antennanp
 set filler_cells        {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+# ----------------------------------------------------------------------------
+# Timing ECO
+# ----------------------------------------------------------------------------
+# The extraction holds no fill. Extracted with its fill as grounded shapes,
+# the layout lost up to 0.29 ns of setup on a path (runs/fill.rst), so the
+# ECO repairs every path to this slack on the fill-free extraction.
+set eco_setup_margin    0.3
+
+# Hold keeps the post-tree repair's margin, so the ECO mends only misses.
+set eco_hold_margin     0.0
