@@ -36,7 +36,7 @@ The stages are listed in the next table.
    groute    ``flow/global_route.tcl`` input diodes, global route, repair at both
                                        corners, antennas, filler cells
    droute    ``flow/detail_route.tcl`` detailed routing on Metal1 to Metal5
-   eco       ``flow/eco.tcl``          timing ECO on the routed database, run on a miss
+   eco       ``flow/eco.tcl``          timing ECO on the routed database, with the fill's allowance
    finish    ``flow/finish.tcl``       ``final.def``, ``final.v``, ``final.sdc``,
                                        extraction to ``final.spef``, timing
    gds       ``flow/stream_gds.py``    ``final.gds``, the DEF merged with the kit's cells
@@ -329,10 +329,13 @@ slews with 10% of the limit in hand, because routed wires extract heavier
 than the estimates and the slow corner's SPEF adds 12% of capacitance. The hold
 cells in front of the SRAM data pins can break their 0.38 ns slew limit,
 so the limits are repaired once more, and hold after that. A timing ECO
-stage then times the routed database on extracted wires. Any setup or
-hold miss starts an incremental repair and reroute of the touched nets.
-On the current layout there is none, so the stage passes the database on
-unchanged.
+stage then times the routed database on extracted wires, scaled for each
+corner as in the finish stage. The extraction holds no fill, and the fill
+extracted as grounded shapes cost a path up to 0.29 ns of setup
+(``runs/fill.rst``). Any path with less than 0.3 ns of setup slack, or any
+hold miss, therefore starts an incremental repair and reroute of the
+touched nets. On the current layout the stage resizes 30 cells and takes
+setup from +0.093 to +0.316 ns, with hold unchanged at +0.089 ns.
 
 11. Input diodes
 ================
