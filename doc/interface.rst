@@ -136,6 +136,12 @@ example with a saturated receive port, the samples still leave in phase
 order with the values specified, but their cycles are not specified.
 Unsent samples of a line that leaves service are discarded.
 
+Samples are computed ahead of their cycles, and the order in which the
+samples of different lines are computed is free as long as every sample
+leaves at its cycle. For example, a sample of line 5 may be computed ahead
+of the samples of lower lines whose next sample is not due within 32
+cycles.
+
 3. Symbol stream
 ================
 

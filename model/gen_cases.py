@@ -371,9 +371,14 @@ def build_one_line(rng):
     # the line taken out of service in mid-traffic, then started again
     run.add(realistic(rng, 0, 40, True, exp_word(8, 8, 8, 9), default_channel(rng, True)))
     run.add(realistic(rng, 0, 12, False, exp_word(6, 6, 6, 7), default_channel(rng, False)))
+    # line 2 alone, whose passes after every fourth take no symbol, so that
+    # they can follow each other closely and leave three symbols held
+    run.add(realistic(rng, 2, 16, True, exp_word(8, 8, 8, 9), default_channel(rng, True),
+                      underruns=tuple(number for number in range(16) if number % 4 != 0)))
     run.parameters[0] = fast_from
     run.parameters[1] = fast_to
     run.parameters[2] = 15      # decisions before the line is disabled
+    run.parameters[3] = 3       # session of line 2 holding three symbols
     run.required = CORE_VARIANTS
     return run
 

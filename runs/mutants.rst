@@ -9,7 +9,7 @@ The mutation check of sign-off draws 30 mutants over all modules and 20 in
 the control logic, runs every bench run against each, and counts a mutant
 as caught when a run fails. The bars are 85% over all modules and 70% in
 the control logic. Every survivor was given a better test, or the reason
-why no test at the ports can catch it is given in sections 4 to 6. The design
+why no test at the ports can catch it is given in sections 4 to 7. The design
 was not changed for any of them.
 
 2. Results
@@ -341,17 +341,17 @@ The survivors are listed in the next table with their reasons.
        lines near their cycle first
      - every judged symbol still leaves at its cycle, also in a trial with
        the six lines aligned at 105 cycles, the pair bound at six lines; not
-       shown equivalent
+       shown equivalent (order left free since, section 7.1)
    * - 15: the urgent choice in ``pick_mask`` never taken
        (``cap_tx_shaper.sv`` line 294)
      - as mutant 11
-     - as mutant 11
+     - as mutant 11 (caught since, section 7.1)
    * - 30: bit 5 of the third held symbol of line 2 inverted
        (``cap_tx_shaper.sv`` line 531)
      - a third held symbol is sent with a wrong code
      - a line holds a third symbol only outside the rated load, and the
        mutant passes every run, so none sends such a symbol of line 2 with
-       that bit changed; not analysed further
+       that bit changed; not analysed further (caught since, section 7.2)
 
 The transmit timing judged and left unjudged the symbols given in the next
 table, from ``make sim`` on ae532a8. Every run passes there and in
@@ -386,7 +386,176 @@ take 18.2 s together in Verilator on a loaded machine. Line coverage is
 99.4% (935 of 941) and branch coverage 99.4% (336 of 338), and the branch
 missed in the shaper is the choice of a flushing line in ``pick_mask``.
 
-7. Not checked
+7. Shaper survivors
+===================
+
+Two of the three survivors of section 6 in the transmit shaper now fail a
+check, and the third is shown to change no output that the port
+description fixes. The RTL is that of ae532a8, unchanged since, and the
+draw is the same as in section 6. The counts of the mutation check before
+and after the two checks are given in the next table.
+
+.. table::
+
+   ================ ================ ================ =====================
+   run              all modules      control logic    survivors
+   ================ ================ ================ =====================
+   before           26 of 30 (87%)   20 of 20 (100%)  4
+   after            28 of 30 (93%)   20 of 20 (100%)  2
+   ================ ================ ================ =====================
+
+The sign-off run of the mutants alone after the checks reported::
+
+   PASS  mutants      2 of 2 items passed, 1176 s
+   93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent)
+   100 % (at least 70), 20 of 20 caught (3 others proved equivalent, 2 set aside)
+
+The survivors are mutant 7, which keeps the reason of section 5.1, and
+mutant 11 (section 7.1).
+
+7.1 Urgent samples first
+------------------------
+
+Mutant 15 drops the preference for lines whose next sample is due within
+32 cycles, so the engine computes for the lowest line with room, whatever
+the cycles of the lines' next samples. Within a symbol a line sends one
+sample every half interval, at least 28 cycles apart, but phase 3 of one
+symbol and phase 0 of the next leave on adjacent edges when sample 2n+3
+follows sample 2n+1 by exactly 3 x floor(I / 2) + 1 cycles, which the
+rated load allows. Every sample sent frees a place in the port or the
+stage, so such a line asks the engine for two samples at once.
+
+The check sets up this boundary on all six lines in the same cycle. Each
+line alternates a symbol with I = 180 and a shorter one, and every pair
+ends 271 cycles after the one before. The short symbol has I = 120 on
+lines 0 to 4 and I = 56 on line 5. At every boundary into a short symbol,
+lines 0 to 4 ask for ten samples, whose next phases are 60 cycles away,
+and line 5 asks for phase 1, which is due 28 cycles after its phase 0.
+Ten samples take the engine 30 cycles. The RTL computes line 5's sample
+first, because it is due within 32 cycles, and every line keeps its
+cycles. Mutant 15 serves lines 0 to 4 first, and phases 1 to 3 of line
+5's short symbol leave 7 cycles late. Every line stays within the rated
+load at k = 6, with pairs 271 cycles apart (at least 210), samples 56 to
+215 cycles apart, and 271 > 3 x 90.
+
+The boundaries run at the end of ``tx_timing`` (``symbol_boundaries``),
+with the six sessions of ``workload.hex`` started again, and the run
+fails if fewer than 100 symbols are judged there. The sign-off run of the
+unmutated RTL judged 188 of them and passed. A copy of the testbench with
+every line's pairs 156 cycles apart, below the pair bound, judged 1 and
+failed on that count in the simulator. The mutation run reports::
+
+   BENCH ERROR at 216815.4 ns (cycle 28839): transmit timing: line 5 session 5 symbol 1 phase 1 left at edge 28790, due at 28783 (receive sample 3 at edge 28555, I = 56)
+   BENCH ERROR at 216815.4 ns (cycle 28839): transmit timing: line 5 session 5 symbol 1 phase 2 left at edge 28818, due at 28811 (receive sample 3 at edge 28555, I = 56)
+
+Mutant 11 is not the same. The draw sets the urgent bit of line 5 alone,
+so line 5 is preferred to lower lines that are not near their cycle, and
+it still comes after every lower line that is. It can take a pick from a
+lower line only while that line's next sample is 32 or more cycles away,
+and at most two picks before it must send. The lower line may then enter
+its last 32 cycles with its sample still to compute, where the RTL might
+have computed it earlier, but within those cycles line 5 comes after it.
+No case within the rated load was found in which that makes a sample
+late. The order in which the samples of different lines are computed is
+not visible at the ports, so doc/interface.rst, section 2, now states it
+free as long as every sample leaves at its cycle, with this case as its
+example.
+
+``make priority-lockstep`` (tb/priority.mk, needing no layout) shows it
+in simulation. It takes the RTL from git, makes a copy with line 5's
+urgent bit set by a one-line edit, and runs both side by side in the
+simulator under pacing within the rated load on six lines
+(``tb/priority_lockstep_tb.sv``). The pacing is 160 rounds of the
+boundaries above with short intervals drawn from 56 to 140 and up to 3
+cycles added, then 240 random pairs per line, each checked against the
+rated load as it goes out. Every transmit sample of the RTL is held to its
+cycle, and the copy must equal the RTL at txN_valid in every cycle, at
+txN_sample while txN_valid is high, and at sym_ready, the decision stream
+and the ring output. ``make priority-lockstep-fault`` runs the same with
+the urgent choice of mutant 15 removed and must stop on a difference. At
+c1ce4ff the targets printed::
+
+   variant:       urgent[l]       = (l == 5) | ((compute_phase == 2'd0) ? head_near : pace_near) | hurry[l];
+   lockstep: 159116 cycles, 13440 transmit samples and 3360 decisions compared, 13440 samples of the RTL at their cycles
+   priority-lockstep: line 5 always urgent matches the RTL
+
+   variant:     if (1'b0) begin
+   LOCKSTEP ERROR at cycle 13016: tx5_valid 0, RTL 1
+   priority-lockstep-fault: the lowest-line pick fails, as it must
+
+A separate testbench also ran the mutant beside the RTL in 360 variants of
+the boundary case (lower lines at I = 56, 80 or 120, line 4 and line 5
+each on its own pattern, offsets of up to 6 cycles) and 1.8 million cycles
+of random boundaries, with no difference at tx_valid. These runs are no
+proof. Mutant 11 stays a survivor, whose only effect is an order that the
+port description leaves free.
+
+7.2 Third held symbol
+---------------------
+
+Mutant 30 inverts bit 5 of held slot 2 of line 2, which fills only while
+the line holds three symbols. A copy of the testbench that reads
+``held_count`` showed that no run brought any line past two held symbols.
+The release timers stand in the way. A pair that finds both timers in use
+makes the older symbol untimed, which is sent as soon as it is computed,
+and a symbol whose phases would run past the next symbol's phase 0 is
+hurried. A line holds three symbols only when three passes take symbols
+between the edge at which its current symbol leaves phase 0 and the edge
+at which it computes phase 3, after phase 1 has left, and neither rule
+acts. The passes of one line are at least W + LANES + 10 = 47 cycles
+apart, so this needs a half interval near 49.
+
+The check makes line 2 alone take three symbols that way in each of four
+rounds. Symbol 4k has I = 98, and the next three pairs end 152, 198 and
+243 cycles after sample 8k+1. Passes 4k+1 to 4k+3 carry no symbol,
+because the framer sends a line's next symbol only after its last
+decision, which would hold the passes apart. A sweep of the second pair's
+end in a separate testbench gave three held symbols from 197 to 199
+cycles and none at 200 or later. The third held symbol is a zero-level
+pair, and the mutant turns it into level 4 on the I rail, so the
+transmit samples of the next six symbols differ from the model.
+
+The session is session 3 of ``one_line.hex`` (16 passes), run by
+``held_three`` in ``one_line``. Every transmit sample is checked against
+the model, as in every run. A line holding three symbols sends its
+current symbol at once (specification, section 2.5), so the bench also
+fails the run unless phase 2 of symbol 4k leaves more than 20 cycles
+ahead of its paced cycle in every round. A change of timing that loses the
+case then fails instead of passing unseen. The unmutated RTL passed with
+phase 2 ahead in 4 of 4 rounds. A copy of the testbench with the second
+pair ending 200 cycles after sample 8k+1 failed in the simulator, as it
+must::
+
+   line 2 sent phase 2 ahead of its cycle in 0 of 4 rounds with three symbols taken
+   BENCH ERROR at 176394.8 ns (cycle 23463): line 2 did not send at once on holding three symbols, so its third held symbol went unused
+
+The mutation run reports::
+
+   BENCH ERROR at 145995.8 ns (cycle 19419): line 2 session 3 symbol 3 phase 0: transmit sample -77, model 0
+   BENCH ERROR at 146033.4 ns (cycle 19424): line 2 session 3 symbol 3 phase 1: transmit sample -362, model 0
+
+7.3 Figures
+-----------
+
+The transmit timing judged and left unjudged the symbols given in the next
+table in the two changed runs, from the sign-off bench run.
+
+.. table::
+
+   ============== ======== ==========
+   run            judged   unjudged
+   ============== ======== ==========
+   tx_timing      373      3
+   one_line       29       66
+   ============== ======== ==========
+
+The twelve runs take 18.8 s together in Verilator on a loaded machine,
+the longest being ``registers`` at 3.0 s, and the two changed runs also
+pass in the simulator. Line coverage is 99.6% (937 of 941) and branch coverage 99.4%
+(336 of 338), and the branch missed in the shaper is still the choice of a
+flushing line in ``pick_mask``.
+
+8. Not checked
 ==============
 
 A disable write that lands at the arbitration edge still lets the granted
@@ -413,3 +582,15 @@ the pair condition does not apply to symbol 0. A line's service is taken
 from the bench's own frames with 200 cycles of margin after a disable, so a
 symbol within the rated load can stay unjudged near a disable. The saturated
 and surging runs judge no symbol.
+
+Mutant 11 is shown harmless only by the lockstep runs of section 7.1,
+which cover the pacing they draw and are no proof. The case of section 7.1
+was found with a separate testbench that ran the RTL and a copy with
+mutant 15 applied by hand side by side and compared tx_valid. Random
+pacing within the rated load on six lines had shown no difference in 4.5
+million cycles before the symbol boundary was tried.
+The case of section 7.2 holds three symbols only for a window of three
+cycles at the end of the second pair, so a change of the shaper's timing
+can lose it. The check then fails on its reach condition, which reads a
+cycle outside the rated load that the port description leaves open and
+takes it from the flush rule of the specification.

@@ -234,6 +234,8 @@ module kadina_cap_tb;
   longint settle      [LINES];
   int     mode        [LINES];
   int     period      [LINES];
+  int     pattern     [LINES][8];
+  int     pattern_size[LINES];
   int     gap         [LINES];
   longint next_time   [LINES];
   longint last_rx     [LINES];
@@ -586,7 +588,10 @@ module kadina_cap_tb;
         if (rx_sent[line] < RX_RECORD) rx_time[line][rx_sent[line]] = cycle;
         rx_sent[line]++;
         last_rx[line] = cycle;
-        if (mode[line] == MODE_PACED) next_time[line] = next_time[line] + period[line];
+        if (mode[line] == MODE_PACED && pattern_size[line] != 0)
+          next_time[line] = next_time[line] + pattern[line][(rx_sent[line] - 1) % pattern_size[line]];
+        else if (mode[line] == MODE_PACED)
+          next_time[line] = next_time[line] + period[line];
       end else if (junk[line] != 0) begin
         ready_seed = next_random(ready_seed);
         rx_valid_next[line]  = ready_seed[0];
@@ -968,6 +973,7 @@ module kadina_cap_tb;
     last_rx[line]     = 0;
     extra_flags[line] = 16'h0000;
     raw[line]         = 0;
+    pattern_size[line] = 0;
     junk[line]        = 0;
     active[line]      = 1;
   endtask
@@ -989,6 +995,7 @@ module kadina_cap_tb;
     period[line]    = sample_period;
     next_time[line] = cycle + phase;
     mode[line]      = MODE_PACED;
+    pattern_size[line] = 0;
     note_rated(sample_period);
   endtask
 
@@ -1001,6 +1008,14 @@ module kadina_cap_tb;
     next_time[line] = last_rx[line] + sample_period;
     note_rated(sample_period);
   endtask
+
+  // Receive samples from cycle `first` on, spaced by the intervals in turn
+  function automatic void set_pattern(input int line, input longint first, input int intervals [8], input int size);
+    for (int index = 0; index < 8; index++) pattern[line][index] = intervals[index];
+    pattern_size[line] = size;
+    next_time[line]    = first;
+    mode[line]         = MODE_PACED;
+  endfunction
 
   task automatic set_saturated(input int line, input int spacing);
     @(negedge clk);
@@ -1165,6 +1180,7 @@ module kadina_cap_tb;
       manual_rx[line]   = 0;
       extra_flags[line] = 16'h0000;
 
+      pattern_size[line]  = 0;
       service_count[line] = 0;
     end
     for (int index = 0; index < 8; index++) answer_bytes[index] = 8'h00;
@@ -1907,6 +1923,29 @@ module kadina_cap_tb;
     repace(1, 97);
     session_finish(0);
     session_finish(1);
+
+    symbol_boundaries();
+  endtask
+
+  // Every line alternates a symbol of half interval 90, whose phase 3 leaves
+  // one edge before the next symbol's phase 0, with a shorter one, and every
+  // pair ends 271 cycles after the last, in step on all six lines. At each
+  // such boundary the engine has two samples of every line to compute. Line
+  // 5's short symbol has phase 1 due 28 cycles after phase 0, so its sample
+  // must be computed ahead of the ten of lines 0 to 4, whose next phases are
+  // 60 cycles away.
+  task automatic symbol_boundaries();
+    int     judged;
+    longint first;
+    judged = timing_judged;
+    for (int index = 0; index < LINES; index++) session_start(index);
+    @(negedge clk);
+    first = cycle + 20;
+    for (int line = 0; line < LINES - 1; line++) set_pattern(line, first, '{180, 151, 120, 91, 0, 0, 0, 0}, 4);
+    set_pattern(LINES - 1, first, '{180, 215, 56, 91, 0, 0, 0, 0}, 4);
+    for (int line = 0; line < LINES; line++) session_finish(line);
+    $display("symbol boundaries in step on six lines: %0d symbols judged", timing_judged - judged);
+    if (timing_judged - judged < 100) fail("too few symbols judged at the symbol boundaries");
   endtask
 
   // ==========================================================================
@@ -2052,7 +2091,36 @@ module kadina_cap_tb;
     set_paced(0, 60, 5);
     session_finish(0);
 
+    held_three(word(11));
     grant_instant_trials();
+  endtask
+
+  // Line 2 alone. Symbol 4k has half interval 49, and the next three pairs
+  // end 152, 198 and 243 cycles after its pair, so that their passes run
+  // back to back and take three symbols before the line has computed phase 3
+  // of symbol 4k. The three carry no symbol, so the framer need not wait for
+  // decisions. Holding three symbols, the line sends phase 2 of symbol 4k at
+  // once, well ahead of its paced cycle, and the third held symbol reaches
+  // the window and the transmit samples of the next six symbols.
+  task automatic held_three(input int index);
+    int early;
+    int rounds;
+    session_start(index);
+    @(negedge clk);
+    set_pattern(2, cycle + 20, '{98, 142, 10, 36, 10, 35, 10, 800}, 8);
+    session_finish(2);
+    early  = 0;
+    rounds = passes[2] / 4;
+    for (int round = 0; round < rounds; round++) begin
+      int     symbol;
+      longint paced;
+      symbol = 4 * round;
+      paced  = taken_at(2, 2 * symbol + 1) + TX_DELAY
+               + 2 * ((rx_time[2][2 * symbol + 1] - rx_time[2][2 * symbol]) / 2);
+      if (tx_time[2][4 * symbol + 2] < paced - 20) early++;
+    end
+    $display("line 2 sent phase 2 ahead of its cycle in %0d of %0d rounds with three symbols taken", early, rounds);
+    if (early != rounds) fail("line 2 did not send at once on holding three symbols, so its third held symbol went unused");
   endtask
 
   // Line 3 makes a pass alone, line 5 asks early in it, and line 4, next in
