@@ -37,6 +37,7 @@ include tb/checks.mk scripts/checks.mk
 -include scripts/lanes.mk
 -include scripts/fill_timing.mk
 -include tb/claims.mk
+-include tb/priority.mk
 PLACED_DEF      ?= $(BUILD)/placed.def
 LAYOUT_NETLIST  ?= $(BUILD)/placed.v
 CI_LAYOUT       ?= place
@@ -110,7 +111,7 @@ CI_STEPS := tools synth $(CI_LAYOUT) equiv early $(CI_LAYOUT_CHECK) \
             bridge bridge-fault bridge-unfixed review-unfixed tx-timing-unfixed reset-x reset-x-fault \
             latency latency-fault isolation isolation-fault power-fault \
             scan-shift scan-shift-fault gating-share gating-share-fault \
-            write-index-proof coarse-gates-lockstep-fault
+            write-index-proof coarse-gates-lockstep-fault priority-lockstep priority-lockstep-fault
 CI_PLACED := NETLIST=$(LAYOUT_NETLIST)
 
 ci-signoff: validate
