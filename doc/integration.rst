@@ -209,10 +209,36 @@ outputs are open. Section 8 of the layout description gives where they lie
 and how a fix uses them.
 
 The GDS is filled by the block (``flow/fill.py``): Activ and Metal1 to
-TopMetal1, none on TopMetal2 and none inside the SRAMs. Sign-off's DRC
-runs with the kit's density rules and passes (``runs/fill.rst``), so the
-level above needs no fill over the block, and must add none on the layers
-the block has filled.
+TopMetal1, none on TopMetal2 and none inside the SRAMs. The level above
+must add no fill on the layers the block has filled.
+
+The block's own sign-off runs the kit's main and extra DRC rules without
+the density deck, whose whole-chip rules the level above owns. The deck
+is run on the filled GDS by ``signoff/kadina_cap_density.toml``, a
+configuration that includes the block's and adds ``density = true``, and
+``make signoff`` fails on any of its markers but TM2.c. TM2.c, the global
+minimum of 25% on TopMetal2, cannot hold in the block because TopMetal2
+belongs to the level above, whose straps and fill over the block must
+meet it. The global densities of the block are given in the next table,
+from the deck's report of that run on the layout of release 1.0.1. Metal2 has the least margin, 1.0
+point above its minimum, so it is the first layer to watch in the chip's
+own density check over the block.
+
+.. table::
+
+   ========== ========= ==================
+   layer      density   deck's limits (%)
+   ========== ========= ==================
+   Activ      37.15%    35 to 55
+   GatPoly    21.56%    15 or more
+   Metal1     46.45%    35 to 60
+   Metal2     36.02%    35 to 60
+   Metal3     38.94%    35 to 60
+   Metal4     48.02%    35 to 60
+   Metal5     43.11%    35 to 60
+   TopMetal1  34.98%    25 to 70
+   TopMetal2  0.00%     25 to 70
+   ========== ========= ==================
 
 Every input has an ``sg13g2_antennanp`` diode beside the first gate it
 drives, and the LEF carries ``ANTENNAGATEAREA`` on every input and

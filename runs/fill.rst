@@ -116,6 +116,46 @@ below the outline, and the Activ fill below them stood 1.02 um off. The
 outlines are now grown by the rail's half width more at top and bottom,
 and the same check finds nothing.
 
+4.1 Density configuration
+-------------------------
+
+The block's own configuration no longer sets ``density = true``, so its
+runs judge the kit's main and extra rules alone. The density deck runs in
+``signoff/kadina_cap_density.toml``, which includes the block's
+configuration and adds the key. Its one pending row, TM2.c, is named
+after that configuration, and ``make signoff`` runs it with ``--only drc``
+after the whole run (``make density``). The deck's global densities of
+two runs of it are given in the next table, in percent. The first ran on
+the release 1.0 layout with the configuration of commit dd8ad8f, the
+second (``make density``) on the layout of release 1.0.1, with the timing
+ECO of 26e89fd, at commit c1ce4ff.
+
+.. table::
+
+   ========== ============ ============= ==============
+   layer      1.0 layout   1.0.1 layout  global limits
+   ========== ============ ============= ==============
+   Activ      37.15        37.15         35 to 55
+   GatPoly    21.56        21.56         15 or more
+   Metal1     46.44        46.45         35 to 60
+   Metal2     36.02        36.02         35 to 60
+   Metal3     38.95        38.94         35 to 60
+   Metal4     48.03        48.02         35 to 60
+   Metal5     43.12        43.11         35 to 60
+   TopMetal1  34.98        34.98         25 to 70
+   TopMetal2  0.00         0.00          25 to 70
+   ========== ============ ============= ==============
+
+The second run ended on the next lines, and the first on the same item
+after 2,797 s. Every other rule of the main, extra and density decks
+passed in both.
+
+.. code-block:: text
+
+   OPEN  drc          3 of 4 items passed, 2336 s
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (945.00, 472.50) in kadina_cap
+   SIGNOFF PARTIAL kadina_cap_density (not signed off): 0 passed; open: drc; not run: ...
+
 5. Run time
 ===========
 
@@ -317,13 +357,13 @@ the data path. The density figures charge the full chance of fill to
 every wire, so they overstate the load of the extraction by about 1.8
 times, and the bridge path keeps its margin in both extractions.
 
-Neither the fill nor the layout was changed, and none of the following
-was tried. The margin can be restored in these ways:
+The figures of sections 6.1 to 6.4 are those of the release 1.0 layout,
+before the fill was given an allowance in the timing ECO (section 6.5).
+Three ways to restore the margin were weighed:
 
-* extract with the fill in the finish stage, as in section 6.2, so that
-  the final repair sizes the shaper's single-strength cells on these paths
-  (``fanout6553``, ``_29309_``, ``_29438_``) and, against the density
-  bound, the bridge's (``_43004_``, ``_43017_``).
+* extract with the fill in the finish stage, as in section 6.2. The fill
+  is cut from the routed GDS, so the repair would have to run on the fill
+  of an earlier pass.
 * keep the fill further from the clock wires, whose tree arrives 0.3 ns
   later at the slow corner with the fill. Their routing rule already
   doubles their spacing to other wires, but the fill keeps 0.42 um from
@@ -331,21 +371,56 @@ was tried. The margin can be restored in these ways:
 * move the fill back from every wire. This lowers the density, and
   Metal2 is only 1.0 point above its minimum.
 
+The paths were acted on instead, and the fill was kept as it is.
+
+6.5 Fill allowance in the timing ECO
+------------------------------------
+
+With the fill extracted, the largest loss of setup on a path was 0.289 ns
+(the bridge path, +0.421 to +0.132 ns), and the shaper's path lost
+0.178 ns. The timing ECO of ``flow/eco.tcl`` now repairs every path under
+0.3 ns of setup on the fill-free extraction. The stage had also timed the
+nominal SPEF at both corners, where it read +0.318 ns for the finish
+stage's +0.093 ns, and it now scales the extraction for each corner as the
+finish stage does. On the release 1.0.1 layout the ECO resized 30 cells
+(26 up, 4 down) and inserted none, and the router left no violation:
+
+.. code-block:: text
+
+   setup before                      0.093 ns
+   hold before (test pins free)      0.089 ns
+   setup after                       0.316 ns
+   hold after (test pins free)       0.089 ns
+
+``make fill-timing THREADS=4`` on that layout gave the slacks of the next
+table, in ns, with the same reading as in section 6.3.
+
+.. table::
+
+   ============================ ============ ============= =========== ============ =========
+   timing                       setup, func  setup, shift  hold, func  hold, shift  failing
+   ============================ ============ ============= =========== ============ =========
+   flow, no fill                +0.316       +0.421        +0.089      +0.089       0
+   flow, density figures        -0.482       -0.482        +0.100      +0.100       27
+   flow, full figures           -1.933       -1.933        +0.088      +0.088       350
+   flow, extracted with fill    +0.132       +0.132        +0.084      +0.084       0
+   ============================ ============ ============= =========== ============ =========
+
+With the fill extracted, every path keeps its setup, and the worst is the
+bridge path at +0.132 ns. The density figures still take the bridge path
+to -0.482 ns, because the ECO left it at +0.421 ns, above the allowance.
+They overstate the extraction's load by about 1.8 times (section 6.1), and
+the allowance is set from the extraction.
+
 7. Not covered
 ==============
-
-The main and extra rules and the LVS of sign-off had not finished on the
-final fill when this record was written. For the final fill stand the
-check of the fill rules in section 4 and sign-off's density deck, whose
-only marker is again TM2.c and whose global figures lie within 0.02 of
-the table in section 3. LVS passed on the first fill.
 
 TopMetal2 is left at 0% and fails TM2.c, which the block cannot meet
 without TopMetal2 of its own. The rule must be met at the level above,
 whose TopMetal2 straps and fill cover the block. The SPEFs of the hand-off
 and of sign-off still hold no fill. With the fill extracted as grounded,
-sign-off's timing keeps +0.177 ns of setup and +0.110 ns of hold, while
-the flow's own timing misses setup by 0.085 ns on eight shaper endpoints
+the timing of release 1.0.1 keeps +0.132 ns of setup and +0.084 ns of
+hold in the flow's view, after the ECO's allowance
 (section 6). Floating fill was not extracted as floating. Metal2 is 1.0
 point above its global minimum, so a layout with more Metal2 wiring or
 less free area can fall under it. The SRAMs' own density was taken as
