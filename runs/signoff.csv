@@ -10,7 +10,7 @@ kadina_cap,bench_two_from_ns,126306
 kadina_cap,bench_two_to_ns,148386
 kadina_cap,bench_tx_timing_judged,188
 kadina_cap,bench_tx_timing_unjudged,0
-kadina_cap,cell_area_um2,639796
+kadina_cap,cell_area_um2,639852
 kadina_cap,core_area_um2,1.73315e+06
 kadina_cap,die_area_um2,1.78605e+06
 kadina_cap,excepted_endpoints,8126
@@ -19,8 +19,8 @@ kadina_cap,hold_slack_ns,0.108612
 kadina_cap,line_symbol_overhead,3.2
 kadina_cap,max_delays_ns,7.518
 kadina_cap,period_ns,7.518
-kadina_cap,power_mw,37.4353
-kadina_cap,setup_slack_ns,0.34152
+kadina_cap,power_mw,37.4362
+kadina_cap,setup_slack_ns,0.43948
 kadina_cap,synth_cells,28109
 kadina_cap,timed_endpoints,26430
-kadina_cap,wire_length_um,2.07967e+06
+kadina_cap,wire_length_um,2.07971e+06
