@@ -180,6 +180,33 @@ in parentheses where its slack check ran.
      - 0 (deck: 1, TM2.c)
      - 32,491 and 325 spares, 100 spare ties, 124 diodes (36,568 at sign-off)
      - 55.52 %, 62.26 %
+   * - four lanes on the present RTL, frozen outline, trial (lanes.rst)
+     - dplace
+     - +0.86
+     - 0
+     - not read
+     - not read
+     - none
+     - 28,979
+     - 47.24 %, not read
+   * - five lanes on the present RTL, frozen outline, trial (lanes.rst)
+     - dplace
+     - +0.93
+     - 0
+     - not read
+     - not read
+     - none
+     - 32,491
+     - 55.52 %, not read
+   * - release 1.0.1, timing ECO with the fill's allowance, 26e89fd (signoff.rst, fill.rst, paths.rst)
+     - GDS, filled
+     - +0.32 (+0.44)
+     - 0
+     - +0.09 (+0.11)
+     - as the release candidate
+     - 0 (deck 0; density deck: TM2.c)
+     - 32,491 and 325 spares, 100 spare ties, 124 diodes (36,568 at sign-off)
+     - 55.52 %, 62.26 %
 
 In the release candidate the global route reports that two gcell edges
 exceed the capacity left after the layer derating by two tracks, all with
@@ -189,8 +216,10 @@ router warns, and was not used. The router's count of 0 violations is
 from ``droute_drc.rpt``, and the flow's figures from ``final.rpt``,
 ``dplace.rpt`` and ``floorplan.rpt``. Sign-off's figures are from its
 slack check on the same ``final.def`` (``so_slack/report.json``), and the
-deck's single marker, TM2.c on TopMetal2, from the whole run of
-signoff.rst.
+deck's single marker, TM2.c on TopMetal2, from the whole run of release
+1.0. In release 1.0.1 the global route is that of the release candidate,
+since the timing ECO runs after detailed routing and resized 30 cells,
+and the figures in brackets are those of the whole run of signoff.rst.
 
 The mutation check of the testbench, with its survivors and the reasons
 they are left, is recorded in mutants.rst. The worst path of each timing
