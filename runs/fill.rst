@@ -392,8 +392,8 @@ finish stage does. On the release 1.0.1 layout the ECO resized 30 cells
    setup after                       0.316 ns
    hold after (test pins free)       0.089 ns
 
-``make fill-timing THREADS=4`` on that layout gave the slacks of the next
-table, in ns, with the same reading as in section 6.3.
+``make fill-timing THREADS=4`` on that layout gave the flow's slacks of
+the next table, in ns, with the same reading as in section 6.3.
 
 .. table::
 
@@ -404,7 +404,13 @@ table, in ns, with the same reading as in section 6.3.
    flow, density figures        -0.482       -0.482        +0.100      +0.100       27
    flow, full figures           -1.933       -1.933        +0.088      +0.088       350
    flow, extracted with fill    +0.132       +0.132        +0.084      +0.084       0
+   sign-off, no fill            +0.439       +0.440        +0.109      +0.109       0
+   sign-off, density figures    -0.493       -0.493        +0.114      +0.114       10
+   sign-off, extracted w. fill  +0.177       +0.177        +0.110      +0.110       0
    ============================ ============ ============= =========== ============ =========
+
+The sign-off rows come from ``make fill-timing-signoff THREADS=4`` on the
+SPEFs of the whole run of ``runs/signoff.rst``.
 
 With the fill extracted, every path keeps its setup, and the worst is the
 bridge path at +0.132 ns. The density figures still take the bridge path
