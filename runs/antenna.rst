@@ -79,6 +79,20 @@ Metal4 run on such a net, after a change of placement or routing, will
 break the rule in the strict deck first. The gates of ``_33893_`` share
 the marker, so which of its two inputs carries the ratio was not read.
 
+3.1 Release 1.0.1
+-----------------
+
+The timing ECO of release 1.0.1 resized 30 cells and routed their nets
+again. ``make antenna-decks`` on the filled GDS of that layout took
+15 minutes 41 seconds at low priority beside two sign-off runs and gave:
+
+.. code-block:: text
+
+   kit deck: 0 markers
+   strict deck: 0 markers
+
+The margin copy of section 3 was not run again on this layout.
+
 4. Not covered
 ==============
 
