@@ -220,9 +220,9 @@ configuration that includes the block's and adds ``density = true``, and
 minimum of 25% on TopMetal2, cannot hold in the block because TopMetal2
 belongs to the level above, whose straps and fill over the block must
 meet it. The global densities of the block are given in the next table,
-from the deck's report of that run on the layout of release 1.0.1. Metal2 has the least margin, 1.0
-point above its minimum, so it is the first layer to watch in the chip's
-own density check over the block.
+from the deck's report of that run on the layout of release 1.0.1.
+Metal2 has the least margin, 1.0 point above its minimum, so it is the
+first layer to watch in the chip's own density check over the block.
 
 .. table::
 
@@ -298,3 +298,13 @@ holds them equal to the ones just built. Each Liberty view is written in a
 session of its own, from the functional constraints without the input
 drivers and with its own corner's SPEF. ``make liberty-readback`` reads
 them back and compares them with the routed block (``runs/views.rst``).
+
+The SPEF files and the Liberty views are extracted from the routed DEF,
+which holds no fill. Extracted with the fill as grounded shapes, the block
+keeps +0.132 ns of setup and +0.084 ns of hold in the flow's timing, and
++0.177 and +0.110 ns in sign-off's (``runs/fill.rst``, section 6.5),
+because the timing ECO keeps 0.3 ns of setup for the fill on every path.
+The allowance covers paths inside the block. The port figures of the
+views hold no fill either, so the block's part of a top-level path
+through a port can be slower than the view gives by the fill's load on
+the block's wires between the port and its register.
