@@ -1,20 +1,192 @@
-==========================
-kadina_cap release 1.0
-==========================
+========================
+kadina_cap release notes
+========================
 
 .. contents::
    :local:
    :depth: 1
 
-1. Release
-==========
+1. Release 1.0.1
+================
+
+1.1 Release
+-----------
+
+Release 1.0.1 of kadina_cap is the routed, filled block of commit
+c52ab36. Its RTL is that of release 1.0 (ae532a8) in the outline
+frozen at 961bc0b, 1890 x 945 um. The layout differs from 1.0 only by the
+timing ECO's allowance for the fill, which resized 30 cells. It is handed
+to chip integration with the views of section 1.3 and the notes of
+``doc/integration.rst``.
+
+Release 1.0.1 is signed off. The whole run recorded in
+``runs/signoff.csv`` (``signoff run signoff/kadina_cap.toml -j 8
+--record``, 63 minutes) and the release run (``signoff run
+signoff/kadina_cap.toml -j 8 --release``, 49 minutes, with a clean
+clone's ``make signoff`` beside it) ended on the next lines. The release
+run's record check found all 27 figures within 2% of the recorded ones,
+and its rebuilt check the six committed views equal to the built ones.
+
+.. code-block:: text
+
+   SIGNOFF PASS kadina_cap: 30 passed; not applicable: frozen, levels, faults, record
+   SIGNOFF PASS kadina_cap: 31 passed; not applicable: frozen, levels, faults
+
+The block's configuration, ``signoff/kadina_cap.toml``, judges the kit's
+main and extra DRC rules, and the release run its main rules, as it does
+above 10,000 cells. The kit's density deck holds whole-chip rules beside
+the block's own, and its minimum of 25% on TopMetal2 (TM2.c) cannot hold
+in a block that leaves TopMetal2 to the level above. The deck is therefore
+run by ``signoff/kadina_cap_density.toml``, which includes the block's
+configuration and sets ``density = true``, with TM2.c as its one pending
+row. ``make signoff`` runs it after the whole run with ``--only drc``, and
+any other marker fails the target. On this layout it passed every rule
+but TM2.c (``runs/fill.rst``, section 4.1).
+
+1.2 Changes since 1.0
+---------------------
+
+The changes are listed in the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - item
+     - change
+   * - density rules
+     - judged by ``signoff/kadina_cap_density.toml`` and ``make density``, not by the block's own runs. The pending row of TM2.c now states that TopMetal2 belongs to the level above, and the block's runs are not affected by it
+   * - fill in the timing
+     - the routed layout extracted with its fill boxes as grounded shapes lost up to 0.29 ns of setup on a path. The timing ECO now times on the corner-scaled extraction and repairs every path under 0.3 ns, which resized 30 cells and took the flow's setup from +0.093 to +0.316 ns. With the fill extracted, setup keeps +0.132 ns and hold +0.084 ns (``runs/fill.rst``, section 6)
+   * - surviving mutants
+     - the bench catches mutants 15 and 30 (the shaper's urgent pick and a bit of a third held symbol) with a new section of ``tx_timing`` and a third session of ``one_line``. Mutant 11 changes only the order in which lines' samples are computed, which ``doc/interface.rst`` now states as free, and ``make priority-lockstep`` compares it with the RTL at every fixed port (``runs/mutants.rst``)
+   * - Liberty clock latency
+     - the views' clock-tree paths hold the underated insertion, which the top's derates do not act on. The read-back now compares the latency at every corner with the derates removed on both sides and fails outside 2 ps, and the integration notes give the effect on a top-level budget (``runs/views.rst``, section 5)
+   * - planned size
+     - the specification's size derivation gives each unit's share on the present RTL and a planned size of 32,491 placed cells at five lanes. Four lanes would place 28,979, further from 31,000 (``runs/lanes.rst``, section 5)
+   * - CI
+     - ``make ci`` keeps to the sources and the placed design. The checks of the routed block and their fault cases run under ``make signoff``
+   * - views
+     - the Liberty views take the resized cells, and the LEF's antenna figures change on two pins whose nets were routed again. Pins and obstructions are unchanged
+
+1.3 Views
+---------
+
+``make handoff`` builds the views of the next table into
+``build/kadina_cap/handoff/`` with ``manifest.txt``. The LEF, the Liberty
+files and the SDCs are also committed in ``views/``, and sign-off's
+``rebuilt`` check holds them equal to the built ones. Every file but the
+two SDCs changed since 1.0.
+
+.. table::
+
+   ========================== ======================== ========== ================================================================
+   file                       view                          bytes SHA-256                                                         
+   ========================== ======================== ========== ================================================================
+   ``kadina_cap.gds``         filled layout            66,957,544 35d88ec338fa2f4c5263ee62ba3e73daaf39acc8ece5f92c11163d36324000e8
+   ``kadina_cap.lef``         abstract                    106,410 16db954ab1c6d7c1b9d53d841742032730eec7a1f4d59790bee8edf0d5851e22
+   ``kadina_cap.v``           routed netlist            6,748,719 f30ce1171f085a413b9677d0881fc9f280d74dfb9a28bebca0ee726bb268af1e
+   ``kadina_cap_fast.lib``    timing, fast                769,253 943297cadedf2b0f62085712444ef2ca367326b9eb9c0c20ec122f7e2cf25389
+   ``kadina_cap_fast.spef``   parasitics, minimum RC   55,574,784 cf041dc1cd5bcd75fc56d06183324c730074d47fdfe622d759d651cea94f95d5
+   ``kadina_cap_full.saif``   activity, full load       9,238,995 d0d106ff015b0fb6153d802f21df81e9c5a9580aff4d22a6f79b54cf7ad946fa
+   ``kadina_cap_func.sdc``    constraints, func           105,706 478efc0342ffc52678a7138fc85d96ba019d78a34cda1b1a86ed951afaa1eb43
+   ``kadina_cap_idle.saif``   activity, idle            8,251,469 e202558d96925ef02e75812b86902b120ccd10314fe7ae02c18349c7fb89bcc8
+   ``kadina_cap_shift.sdc``   constraints, shift          105,707 b00ac7ea13fc1b2b4c7e4b14e49c73c11d02a9a93ddc088ff418508bd2bca641
+   ``kadina_cap_slow.lib``    timing, slow                761,929 31e63670513a20e3fd88ccf1253ad210ec979899df1accba5747fdc28b2135c8
+   ``kadina_cap_slow.spef``   parasitics, maximum RC   55,574,784 4b9abfd8299c10b13a8b57571545391861aa7b4b59001d7f2322ef8c98090077
+   ``kadina_cap_two.saif``    activity, two lines       8,985,124 49a7aa3f871cd19e27199d685225ba63a8fc8687cdd42593c53ac93fa68dd941
+   ``kadina_cap_typical.lib`` timing, typical             767,894 6485c25df4f8fb7b00cb33c064c6a285d5bc0b577f121fb636ab62efecd97239
+   ========================== ======================== ========== ================================================================
+
+1.4 Figures
+-----------
+
+The figures of the release are given in the README's table with the run
+behind each. The three power figures are standard cells at the typical
+corner, from the routed netlist with its typical SPEF and the workload
+run's windows (``make power``), as given in the next table.
+
+.. table::
+
+   ============ ================== ========= ============ ==============
+   window       lines in service   cycles    cells (mW)   share of full
+   ============ ================== ========= ============ ==============
+   full load    0 to 5             6155      21.04        100%
+   two lines    0 and 1            2937      9.16         43.5%
+   idle         none               3000      0.98         4.6%
+   ============ ================== ========= ============ ==============
+
+The SRAMs add an estimated 16.70 mW at full load, from their typical
+Liberty.
+
+1.5 Open items
+--------------
+
+The items below are open at release 1.0.1, each with its reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - reason
+   * - TopMetal2 density (TM2.c)
+     - the kit's whole-chip minimum of 25% on TopMetal2 cannot hold in the block, because TopMetal2 belongs to the level above. It is pending in the density configuration, and the level above must meet it with its straps and fill over the block
+   * - transmit timing outside the rated load
+     - the transmit cycles are fixed only within the rated load of the port description. With saturated receive ports the samples keep their order and values but not their cycles
+   * - mutants left alive
+     - mutant 7 (sym_push without reset) cannot be caught inside the 100 ns minimum of rst_n. Mutant 11 changes only a computing order that the port description leaves free, shown by a lockstep simulation over 159,116 cycles, not by a proof
+   * - coarse gates of the new shaper
+     - the lockstep run and the unit proofs of ``runs/power.rst`` cover the coarse gates of the frozen RTL, not the shaper of ae532a8
+   * - fill in the timing
+     - the hand-off SPEF holds no fill. The bound rests on the fill extracted as grounded shapes, and floating fill was not extracted as floating. The per-layer estimate from density, 1.8 times the extraction's load, takes the bridge path to -0.48 ns
+   * - antenna margin
+     - the kit's antenna deck and its stricter copy give 0 markers on the 1.0.1 GDS (``make antenna-decks``). The worst ratio of 197.8 against 200 was read on the 1.0 layout and not again, so a rerouted net near it could fail first
+   * - Metal2 density margin
+     - Metal2 is 36.0% against the global minimum of 35%
+   * - Liberty clock latency
+     - the views give the underated clock insertion, and the top's derates do not act on it, so a budget built from the insertion is optimistic by the derate's share (89 ps for setup at the slow corner, ``views/README.rst``)
+   * - memories in test
+     - the SRAMs' BIST ports are tied off, so the memories have no test access from the block's ports (``doc/integration.rst`` section 6)
+   * - ring_rst_n pulse
+     - pulses shorter than one ring_clk period are not tested, so 40 ns is the stated minimum
+   * - CI time
+     - ``make ci`` took 1,774 s on a clean clone on eight threads with nothing else running, about 10 minutes over the 20-minute aim. Sign-off's checks of the sources set it (1,769 s, the testbench's build and runs 792 s and the mutants the rest), while every other step ended within about 16 minutes beside them
+
+1.6 Reproduction
+----------------
+
+A clean clone of c52ab36 with an empty build folder and an empty HOME ran
+``make signoff THREADS=8`` in 112 minutes 10 seconds. For its first 50
+minutes the release run (eight threads), the antenna decks and the fill
+timing of sign-off's view ran beside it on the 15 cores. It rebuilt
+synthesis, the layout, the fill and the views, and its whole run ended in
+``SIGNOFF PASS kadina_cap: 31 passed; not applicable: frozen, levels,
+faults``, its record check finding all 27 figures within 2% of
+``runs/signoff.csv``. Every figure of the README came out the same to the
+last digit (setup +0.43948 ns, hold +0.10861 ns, 28,109 cells after
+synthesis, 37.436 mW, IR drop 0.10%, the three power windows at 21.040,
+9.160 and 0.978 mW). The density configuration then ended on TM2.c alone
+after 2,068 s, with the densities of ``runs/fill.rst``, and every own
+check of the routed block and each of their fault cases passed.
+
+Every view of the clone equals the one of the release build in size and
+SHA-256 but the GDS. Its sum differs, and the 1,488 differing bytes all
+lie in the date fields of the library and structure headers, which record
+the time the GDS was written.
+
+2. Release 1.0
+==============
+
+2.1 Release
+-----------
 
 Release 1.0 of kadina_cap is the routed, filled block of commit
 b94593f: the RTL of ae532a8 (the frozen RTL of 961bc0b with the
 transmit timing fixed against the receive samples), placed and routed in
 the outline frozen at 961bc0b, 1890 x 945 um, with 25 groups of spare
 cells, a diode on every input and fill on Activ and Metal1 to TopMetal1.
-It is handed to chip integration with the views of section 2 and the
+It is handed to chip integration with the views of section 2.2 and the
 notes of ``doc/integration.rst``.
 
 The whole run recorded in ``runs/signoff.csv`` gave SIGNOFF OPEN on this
@@ -31,10 +203,10 @@ within 2% of the recorded ones.
    SIGNOFF FAIL kadina_cap (not signed off): 30 passed; failed: drc; not applicable: frozen, levels, faults
 
 Release 1.0 is therefore not signed off by the command's verdict. It is
-handed off with TM2.c open, for the reason given in section 4.
+handed off with TM2.c open, for the reason given in section 2.4.
 
-2. Views
-========
+2.2 Views
+---------
 
 ``make handoff`` builds the views of the next table into
 ``build/kadina_cap/handoff/`` with ``manifest.txt``. Sizes and SHA-256
@@ -67,8 +239,8 @@ Two builds of this commit on eight threads gave the same sums for every
 file but the GDS, whose sum changed while its layout, the DEF it is
 streamed from, did not.
 
-3. Figures
-==========
+2.3 Figures
+-----------
 
 The figures of the release are given in the README's table with the run
 behind each. The three power figures are standard cells at the typical
@@ -89,8 +261,8 @@ Liberty. They are given in the next table.
 The SRAMs add 16.70 mW at full load. Every line runs at 500 kbaud with
 adaptation on, lines 0, 2 and 5 in CAP-16 and lines 1, 3 and 4 in CAP-64.
 
-4. Open items
-=============
+2.4 Open items
+--------------
 
 The items below are open at release, each with its reason.
 
@@ -123,8 +295,8 @@ The items below are open at release, each with its reason.
    * - ring_rst_n pulse
      - pulses shorter than one ring_clk period are not tested, so 40 ns is the stated minimum
 
-5. Reproduction
-===============
+2.5 Reproduction
+----------------
 
 A clean clone of 1076c00 (the design and scripts of this release, with
 the frozen RTL's ``runs/signoff.csv``) with an empty build folder ran
