@@ -225,9 +225,12 @@ gets back has taken effect.
    0x01    done                            read: register value; write: as sent
    0x03    refused: unknown address,       read: 0; write: as sent, no effect
            read-only register, operation
-           00 or 11, or a transmit
-           coefficient while a line is
-           enabled
+           00 or 11, a transmit
+           coefficient or a memory test
+           start while a line is enabled,
+           a memory test start while a
+           test runs, or a CTRL enable
+           while a test runs
    0x05    not ready: core in reset        as sent, no effect
    ======= =============================== ================================
 
@@ -250,6 +253,9 @@ listed in the next table, with l = 0 to 5 the line.
                                 dec_overflow, bit 9 tx_underrun, bit 10
                                 sym_drop, bit 11 rx_overrun
    0x18         INFO     r      bits 3:0 LANES, the number of tap lanes
+   0x19         MBIST    rw     write: bit 0 starts a memory test; read:
+                                bit 0 running, bit 1 done, bits 8 to
+                                8 + LANES - 1 fail of SRAM 0 to LANES - 1
    0x20 + i     TXI(i)   rw     hI[i], i = 0 to 23, Q2.14
    0x38 + i     TXQ(i)   rw     hQ[i], i = 0 to 23, Q2.14
    ============ ======== ====== ==============================================
@@ -271,6 +277,39 @@ first pass of the line granted after the write. A grant is registered one
 cycle before the pass's first slot, and a pass granted at the same edge as
 the write uses the old value and runs.
 
+A write is performed at the fifth rising edge of clk after the rising edge
+of ring_clk that samples ring_in_frame low after the frame's last byte, or
+at the sixth when the request toggle meets the setup window of its
+synchronizer. A read is performed at the same edge and returns the values
+held before it.
+
+5.3 Memory test
+---------------
+
+A write to MBIST with bit 0 set starts a memory test of every SRAM, when no
+line is enabled, starting or in service and no test runs. Otherwise the
+write is refused with status 0x03 and nothing changes. A write with bit 0
+clear is answered done and has no effect. At the edge that performs the
+start, running is set and done and every fail bit are cleared. The test
+runs March C- on two data backgrounds in every SRAM at once, and running
+clears and done sets at the 5,124th rising edge of clk after that edge.
+Fail bit j is set when a read of SRAM j during the test returns a word
+other than the one last written to that address. A read of MBIST while the
+test runs returns running and the fail bits found so far. Done and the
+fail bits hold until the next start or a core reset.
+
+While a test runs, a CTRL write that sets the enable bit is refused with
+status 0x03 and changes nothing. Every other write is performed as usual.
+The test leaves the SRAM contents undefined. A line enabled afterwards
+starts with its start pass, which writes every word of the line, so it
+runs as it would after a reset.
+
+The test finds these faults in any cell or word of an SRAM: a cell stuck
+at 0 or 1, a cell that cannot make one of its two transitions, two
+addresses that select one word, and a cell whose transition forces a
+value into a cell of another word or into a neighbouring cell of its own
+word. Section 4.1 of the specification gives the algorithm.
+
 6. Resets
 =========
 
@@ -285,11 +324,13 @@ given in the next table.
    rst_n low           sym_ready, dec_valid and every txN_valid are low;
                        receive samples are ignored; the configuration,
                        flags and FIFOs are cleared, so every line is out of
-                       service afterwards; the ring node answers frames
+                       service afterwards; a running memory test ends and
+                       MBIST reads 0; the ring node answers frames
                        addressed to it with status 0x05
    ring_rst_n low      ring_out_frame and ring_out_data are low; ring_in is
                        ignored and a frame held by the node is lost; the
-                       core keeps its configuration and traffic
+                       core keeps its configuration and traffic, and a
+                       running memory test goes on
    =================== =====================================================
 
 rst_n must stay low for at least 100 ns. The ring node sees every core
@@ -337,5 +378,11 @@ given in the next table.
    ring write and a pass grant at one edge    the pass uses the old value
    flag set and cleared at one edge           set
    transmit coefficient write in service      refused, status 0x03
+   memory test start with a line enabled,     refused, status 0x03
+   starting or in service, or during a test
+   CTRL write setting enable during a test    refused, status 0x03
+   memory test start and a line's start pass  never: the start is refused
+                                              while the line is starting
+   SRAM read and write on one word in a test  never: one access a cycle
    ring frame during a core reset             status 0x05
    ========================================== ==================================

@@ -366,8 +366,8 @@ lines 64.
 ===========
 
 Lane j owns SRAM j, an ``RM_IHPSG13_2P_256x32_c2_bm_bist`` behind
-``cap_sram_2p``. Port A reads and port B writes, the BIST inputs are tied
-inactive and A_DLY and B_DLY are tied to 1. A word holds the coefficient
+``cap_sram_2p``. Port A reads and port B writes, in normal operation and
+in the memory test alike, and A_DLY and B_DLY are tied to 1. A word holds the coefficient
 in bits 31:16 and the entry in bits 13:0, and bits 15:14 are zero. A
 symbol pair uses entry bits 7:0.
 
@@ -378,6 +378,95 @@ pins. Hold at the macro inputs is large (1.02 ns on B_DIN and 0.89 ns on
 the addresses at the slow corner), so about one delay cell is planned on
 each of the 50 or so inputs of a lane, about 250 cells in all. Figures
 that rest on the macro's typical-only view are estimates.
+
+4.1 Memory test
+---------------
+
+The memory test reaches the SRAMs through the macros' own BIST inputs.
+``*_BIST_EN`` selects them inside the macro, so nothing is added on the
+functional inputs or between ``A_DOUT`` and its capture flops. One
+controller, ``cap_mbist``, sits in the centre and steps every lane at
+once. Its commands are registered once more in each lane, beside the SRAM
+pins, and the lane compares the read data against the expected word. The
+register MBIST and the test's outcome at the ports are given in the port
+and register description (interface.rst, section 5.3).
+
+The algorithm is March C- over the 256 words, run first on the solid
+background (0x00000000) and then on the alternating-column background
+(0x55555555). Value 0 of an element is the background and value 1 its
+complement. The elements are listed in the next table.
+
+.. table::
+
+   ======= ============ ================= ==========
+   element address      operations        cycles
+   ======= ============ ================= ==========
+   M0      0 up to 255  write 0           256
+   M1      0 up to 255  read 0, write 1   512
+   M2      0 up to 255  read 1, write 0   512
+   M3      255 down     read 0, write 1   512
+   M4      255 down     read 1, write 0   512
+   M5      0 up to 255  read 0            256
+   ======= ============ ================= ==========
+
+Each operation takes one cycle, reads on port A and writes on port B, so
+no cycle has an access on both ports and a word is read one cycle before
+it is written. Both backgrounds take 5,120 cycles. Every background word
+has equal even bits and equal odd bits, so the write data and the expected
+word are each carried as two bits, one for the even and one for the odd
+columns. The solid background finds stuck-at, transition, address-decoder
+and coupling faults between words. The alternating background puts
+neighbouring columns at opposite values, which finds coupling between
+neighbouring cells of one word.
+
+The cycles of one test are given in the next table, counted from edge S,
+at which the start write is performed.
+
+.. table::
+
+   ============== =============================================================
+   edge           event
+   ============== =============================================================
+   S              running set, done and fail cleared, setup cycle
+   S + 1          BIST enables set in the lane column registers, no access;
+                  fail bits cleared in the lanes
+   S + 2          first operation in the column registers
+   S + 3 + k      operation k sampled by the macros (k = 0 to 5,119)
+   S + 4 + k      a read's data taken by the lane's capture flops
+   S + 5 + k      the read compared, and the fail bit set on a mismatch
+   S + 5,123      BIST enables cleared in the column registers, one idle
+                  cycle after the last access
+   S + 5,124      last compare, running cleared, done set
+   ============== =============================================================
+
+The macros' ``*_BIST_EN`` pins have no timing arcs in the macro's Liberty.
+They therefore change only with the macro idle for a whole cycle before
+and after the change, which an assertion in ``cap_sram_2p`` checks in
+every simulation. The other BIST inputs are timed against ``*_BIST_CLK``,
+which is the same clock net as ``A_CLK`` and ``B_CLK``, and carry the
+macro's full setup and hold requirements, as the functional pins do.
+``B_BIST_BM`` is tied high because the macro writes only the bits under
+the mask. ``A_BIST_WEN``, ``A_BIST_DIN``, ``A_BIST_BM`` and ``B_BIST_REN``
+are tied low. Each lane drives ``A_BIST_EN`` and ``B_BIST_EN`` from one
+column flop, ``A_BIST_MEN`` and ``A_BIST_REN`` from the read flop,
+``B_BIST_MEN`` and ``B_BIST_WEN`` from the write flop, and both address
+buses from one address register.
+
+The compare reads the functional capture flops (coefficient bits 31:16 and
+entry bits 13:0), which the test enables, and two capture flops of bits
+15:14 on the same gated clock. The mismatch is registered into the lane's
+sticky fail flop one cycle after capture. The compare runs in the next
+cycle, so the read path of the capture flops is as in normal operation.
+The capture flops also feed the lane's update multiplier, whose inputs
+therefore move during a test. No line is in service then, so operand
+isolation (section 5.3) is not affected.
+
+A core reset ends a test at once: the controller's and the lanes' test
+flops are reset, so the BIST enables fall with the reset. A ring reset has
+no effect on the test. In scan shift and capture ``scan_mode`` holds the
+BIST enables low, so the macros see only their functional inputs. The
+controller's and the lanes' test flops are scan flops in the existing
+chains.
 
 5. Clocks, resets and test
 ==========================
@@ -457,7 +546,8 @@ inputs, and the gate's latch takes it while clk is low (section 7).
    gate                     flops behind it               enable (any of)
    ======================== ============================= ===============================
    ``u_lane_gate``          the whole lane                control_in_active, s0_active to
-   (``lane_clk``)                                         s6_active, chain_out_valid
+   (``lane_clk``)                                         s6_active, chain_out_valid, a
+                                                          test read to capture
    ``u_schedule_gate``      line state, arbitration,      grant_valid, pass_active,
    (``schedule_clk``)       pass counter, control word,   pass_first_slot, pass_take,
                             update fields, new entries    control_active, update_active,
@@ -485,6 +575,12 @@ inputs, and the gate's latch takes it while clk is low (section 7).
    (``config_clk``)         two synchronizers             toggle, request_change_last,
                                                           write_go, access_done, a flag
                                                           set pulse
+   ``u_mbist_gate``         the memory test controller    the start pulse, running
+   (``mbist_clk``)
+   ``u_column_gate``, one   the lane's BIST command       the controller's BIST enable,
+   a lane (``column_clk``)  registers                     the column's own enable
+   ``u_compare_gate``, one  the lane's compare pipeline   a column read or clear, a
+   a lane (``compare_clk``) and fail flop                 compare in flight
    ``u_rx_gate``, one a     rx_valid and rx_sample of     rxN_valid or its registered
    line (``rx_clk``)        the line                      copy
    ``u_sym_gate``           sym_push, sym_line and        sym_valid with sym_ready,
@@ -640,7 +736,8 @@ The RTL has one module per file. The units are listed in the next table.
                      clock gates, reset synchronizers, instances, scan ports
                      (scan_out tied low)
    cap_lane          SRAM wrapper, read capture, update, MAC, write-back,
-                     chain links (LANES instances)
+                     chain links, BIST column registers and compare
+                     (LANES instances)
    cap_sequencer     receive buffers, line service state, pass scheduling,
                      control stream, start pass, interlock
    cap_combiner      chain end, rail sums, rounding, slicer, error, per-line
@@ -648,9 +745,12 @@ The RTL has one module per file. The units are listed in the next table.
    cap_tx_shaper     symbol FIFO and sym_ready, next-symbol registers,
                      symbol history, polyphase shaping, pacing, txN_*
    cap_config        core-domain registers, flags, core side of the bridge
+   cap_mbist         memory test controller: March C- sequence, status
    cap_ring_node     ring framing and forwarding, ring side of the bridge
    cap_sram_2p       RM_IHPSG13_2P_256x32_c2_bm_bist, port A read, port B
-                     write, BIST tied off, A_DLY and B_DLY tied to 1
+                     write on both the functional and the BIST inputs,
+                     BIST enables held low by scan_mode, A_DLY and B_DLY
+                     tied to 1
    cap_clock_gate    sg13g2_slgcp_1 (GATE from enable, SCE from scan_en)
    cap_sync          two-flop synchronizer, WIDTH bits, reset to 0
    cap_reset_sync    two-flop reset synchronizer, bypassed by scan_mode
@@ -692,6 +792,17 @@ Coefficient i of a shaper filter sits in bits [i*16 +: 16].
    ack_rdata                                    1 refused)
    ring_in_reset           ring node, config    ring domain in reset (a flop)
    core_in_reset           config, ring node    core domain in reset (a flop)
+   mbist_start             config, mbist        MBIST write with bit 0 that is
+                                                performed, a one-cycle pulse
+   mbist_running,          mbist, config        status bits of MBIST
+   mbist_done
+   bist_enable, bist_read, mbist, lanes         BIST command of the cycle:
+   bist_write,                                  enable, read, write, address,
+   bist_address[7:0],                           write data and expected word
+   bist_data[1:0],                              (bit 0 even, bit 1 odd
+   bist_expect[1:0],                            columns), fail clear
+   bist_clear
+   mbist_fail[LANES-1:0]   lanes, config        sticky fail bit of each SRAM
    ======================= ==================== ==================================
 
 Each side synchronizes the other side's toggle and reset status with
