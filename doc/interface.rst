@@ -290,7 +290,8 @@ A write to MBIST with bit 0 set starts a memory test of every SRAM, when no
 line is enabled, starting or in service and no test runs. Otherwise the
 write is refused with status 0x03 and nothing changes. A write with bit 0
 clear is answered done and has no effect. At the edge that performs the
-start, running is set and done and every fail bit are cleared. The test
+start, running is set and done is cleared, and the fail bits are cleared
+two edges later, before any later access can be performed. The test
 runs March C- on two data backgrounds in every SRAM at once, and running
 clears and done sets at the 5,124th rising edge of clk after that edge.
 Fail bit j is set when a read of SRAM j during the test returns a word

@@ -427,10 +427,10 @@ at which the start write is performed.
    ============== =============================================================
    edge           event
    ============== =============================================================
-   S              running set, done and fail cleared, setup cycle
-   S + 1          BIST enables set in the lane column registers, no access;
-                  fail bits cleared in the lanes
-   S + 2          first operation in the column registers
+   S              running set, done cleared, setup cycle
+   S + 1          BIST enables set in the lane column registers, no access
+   S + 2          first operation in the column registers, fail bits
+                  cleared in the lanes
    S + 3 + k      operation k sampled by the macros (k = 0 to 5,119)
    S + 4 + k      a read's data taken by the lane's capture flops
    S + 5 + k      the read compared, and the fail bit set on a mismatch
@@ -441,8 +441,8 @@ at which the start write is performed.
 
 The macros' ``*_BIST_EN`` pins have no timing arcs in the macro's Liberty.
 They therefore change only with the macro idle for a whole cycle before
-and after the change, which an assertion in ``cap_sram_2p`` checks in
-every simulation. The other BIST inputs are timed against ``*_BIST_CLK``,
+and after the change, which an assertion in ``cap_lane`` checks in every
+simulation. The other BIST inputs are timed against ``*_BIST_CLK``,
 which is the same clock net as ``A_CLK`` and ``B_CLK``, and carry the
 macro's full setup and hold requirements, as the functional pins do.
 ``B_BIST_BM`` is tied high because the macro writes only the bits under

@@ -32,7 +32,12 @@ module cap_config #(
   input  logic [5:0]   dec_overflow_set,
   input  logic [5:0]   tx_underrun_set,
   input  logic [5:0]   sym_drop_set,
-  input  logic [5:0]   rx_overrun_set
+  input  logic [5:0]   rx_overrun_set,
+
+  output logic             mbist_start,
+  input  logic             mbist_running,
+  input  logic             mbist_done,
+  input  logic [LANES-1:0] mbist_fail
 );
 
   localparam int LINES        = 6;
@@ -128,10 +133,14 @@ module cap_config #(
   logic       exp_hit;
   logic       stat_hit;
   logic       info_hit;
+  logic       mbist_hit;
   logic       coef_hit;
   logic [7:0] coef_offset;
   logic [5:0] coef_index;
   logic       coef_unlocked;
+  logic       lines_idle;
+  logic       ctrl_allowed;
+  logic       mbist_allowed;
   logic       write_allowed;
   logic       read_allowed;
 
@@ -141,13 +150,19 @@ module cap_config #(
   assign exp_hit     = req_address[7:3] == 5'h01 && line_valid;
   assign stat_hit    = req_address[7:3] == 5'h02 && line_valid;
   assign info_hit    = req_address == 8'h18;
+  assign mbist_hit   = req_address == 8'h19;
   assign coef_offset = req_address - 8'h20;
   assign coef_hit    = coef_offset < 8'(COEFFICIENTS);
   assign coef_index  = coef_offset[5:0];
 
-  assign coef_unlocked = ~(|line_enable) & ~(|line_starting) & ~(|line_in_service);
-  assign write_allowed = ctrl_hit | exp_hit | stat_hit | (coef_hit & coef_unlocked);
-  assign read_allowed  = ctrl_hit | exp_hit | stat_hit | info_hit | coef_hit;
+  // A memory test needs every line idle, and no line may start during one.
+  assign lines_idle    = ~(|line_enable) & ~(|line_starting) & ~(|line_in_service);
+  assign coef_unlocked = lines_idle;
+  assign ctrl_allowed  = ~(mbist_running & req_wdata[0]);
+  assign mbist_allowed = ~req_wdata[0] | (lines_idle & ~mbist_running);
+  assign write_allowed = (ctrl_hit & ctrl_allowed) | exp_hit | stat_hit | (coef_hit & coef_unlocked)
+                       | (mbist_hit & mbist_allowed);
+  assign read_allowed  = ctrl_hit | exp_hit | stat_hit | info_hit | mbist_hit | coef_hit;
 
   // ==========================================================================
   // Access sequencing
@@ -242,6 +257,12 @@ module cap_config #(
   end
 
   // ==========================================================================
+  // Memory test start
+  // ==========================================================================
+
+  assign mbist_start = write_go & mbist_hit & req_wdata[0];
+
+  // ==========================================================================
   // Sticky flags
   // ==========================================================================
 
@@ -330,6 +351,9 @@ module cap_config #(
     end
     if (info_hit) begin
       read_data = {12'h000, 4'(LANES)};
+    end
+    if (mbist_hit) begin
+      read_data = {8'(mbist_fail), 6'h00, mbist_done, mbist_running};
     end
     for (int i = 0; i < COEFFICIENTS; i++) begin
       if (coef_hit && coef_index == 6'(i)) begin

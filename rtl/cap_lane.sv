@@ -9,6 +9,7 @@ module cap_lane #(
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_en,
+  input  logic               scan_mode,
 
   input  logic               control_in_active,
   input  logic [LANES-1:0]   control_in_lane_valid,
@@ -45,7 +46,16 @@ module cap_lane #(
   output logic [2:0]         chain_out_section,
   output logic               chain_out_start,
 
-  output logic               pass_last_accumulate
+  output logic               pass_last_accumulate,
+
+  input  logic               bist_enable,
+  input  logic               bist_read,
+  input  logic               bist_write,
+  input  logic [7:0]         bist_address,
+  input  logic [1:0]         bist_data,
+  input  logic [1:0]         bist_expect,
+  input  logic               bist_clear,
+  output logic               memory_fail
 );
 
   // ==========================================================================
@@ -194,15 +204,96 @@ module cap_lane #(
 
   assign read_enable = s0_valid & ~s0_start;
 
+  // Memory test commands, registered once more beside the SRAM pins
+  logic       column_clk;
+  logic       column_enable;
+  logic       column_read;
+  logic       column_write;
+  logic       column_clear;
+  logic [7:0] column_address;
+  logic [1:0] column_data;
+  logic [1:0] column_expect;
+
+  cap_clock_gate u_column_gate (
+    .clk         (clk),
+    .enable      (bist_enable | column_enable),
+    .test_enable (scan_en),
+    .gated_clk   (column_clk)
+  );
+
+  always_ff @(posedge column_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      column_enable <= 1'b0;
+      column_read   <= 1'b0;
+      column_write  <= 1'b0;
+      column_clear  <= 1'b0;
+    end else begin
+      column_enable <= bist_enable;
+      column_read   <= bist_read;
+      column_write  <= bist_write;
+      column_clear  <= bist_clear;
+    end
+  end
+
+  always_ff @(posedge column_clk) begin
+    column_address <= bist_address;
+    column_data    <= bist_data;
+    column_expect  <= bist_expect;
+  end
+
   cap_sram_2p u_sram (
     .clk           (clk),
+    .scan_mode     (scan_mode),
     .read_enable   (read_enable),
     .read_address  (s0_address),
     .read_data     (read_data),
     .write_enable  (write_enable),
     .write_address (write_address),
-    .write_data    (write_data)
+    .write_data    (write_data),
+    .bist_enable   (column_enable),
+    .bist_read     (column_read),
+    .bist_write    (column_write),
+    .bist_address  (column_address),
+    .bist_data     (column_data)
   );
+
+  // ==========================================================================
+  // Memory test compare
+  // ==========================================================================
+
+  // A test read is taken by the capture flops of S2 one cycle after the
+  // macro samples it, and compared in the cycle after that.
+  logic        compare_clk;
+  logic        compare_read_1;
+  logic        compare_read_2;
+  logic [1:0]  compare_expect_1;
+  logic [1:0]  compare_expect_2;
+  logic [31:0] captured_word;
+  logic        mismatch;
+
+  cap_clock_gate u_compare_gate (
+    .clk         (clk),
+    .enable      (column_read | column_clear | compare_read_1 | compare_read_2),
+    .test_enable (scan_en),
+    .gated_clk   (compare_clk)
+  );
+
+  always_ff @(posedge compare_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      compare_read_1 <= 1'b0;
+      compare_read_2 <= 1'b0;
+      memory_fail    <= 1'b0;
+    end else begin
+      compare_read_1 <= column_read;
+      compare_read_2 <= compare_read_1;
+      memory_fail    <= (memory_fail & ~column_clear) | (compare_read_2 & mismatch);
+    end
+  end
+
+  always_ff @(posedge compare_clk) begin
+    compare_expect_1 <= column_expect;
+    compare_expect_2 <= compare_expect_1;
+  end
 
   // ==========================================================================
   // S1: SRAM access
@@ -274,6 +365,7 @@ module cap_lane #(
   logic               s2_flag_clk;
   logic               s2_data_clk;
   logic [15:0]        s2_coefficient;
+  logic [1:0]         s2_spare;
   logic [13:0]        s2_entry;
   logic               s2_active;
   logic               s2_valid;
@@ -296,7 +388,7 @@ module cap_lane #(
 
   cap_clock_gate u_s2_read_gate (
     .clk         (lane_clk),
-    .enable      (s1_read),
+    .enable      (s1_read | compare_read_1),
     .test_enable (scan_en),
     .gated_clk   (s2_read_clk)
   );
@@ -319,8 +411,12 @@ module cap_lane #(
   // leaves too little of the period for any logic in front of them.
   always_ff @(posedge s2_read_clk) begin
     s2_coefficient <= read_data[31:16];
+    s2_spare       <= read_data[15:14];
     s2_entry       <= read_data[13:0];
   end
+
+  assign captured_word = {s2_coefficient, s2_spare, s2_entry};
+  assign mismatch      = captured_word != {16{compare_expect_2}};
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -779,11 +875,12 @@ module cap_lane #(
 
   // Every flop of the lane loads from a stage whose active bit is set, or
   // from the incoming control word, and chain_out_valid has to fall after
-  // the last chain slot. With all of these clear no flop can change.
+  // the last chain slot. The capture flops also load for a test read.
+  // With all of these clear no flop on lane_clk can change.
   logic lane_busy;
 
   assign lane_busy = control_in_active | s0_active | s1_active | s2_active | s3_active
-                   | s4_active | s5_active | s6_active | chain_out_valid;
+                   | s4_active | s5_active | s6_active | chain_out_valid | compare_read_1;
 
   cap_clock_gate u_lane_gate (
     .clk         (clk),
@@ -802,8 +899,22 @@ module cap_lane #(
     @(posedge clk) (read_enable && write_enable) |-> (s0_address != write_address)
   );
 
-  logic unused_read_bits;
+  // BIST_EN has no timing arc in the macro's Liberty, so it may change only
+  // with the macro idle in the cycles on both sides of the change.
+  logic memory_access;
 
-  assign unused_read_bits = ^read_data[15:14];
+  assign memory_access = read_enable | write_enable | column_read | column_write;
+
+  bist_enable_idle : assert property (
+    @(posedge clk) disable iff (!rst_n) $changed(column_enable) |-> !memory_access && !$past(memory_access)
+  );
+
+  bist_excludes_traffic : assert property (
+    @(posedge clk) disable iff (!rst_n) column_enable |-> !(read_enable || write_enable)
+  );
+
+  bist_one_port : assert property (
+    @(posedge clk) disable iff (!rst_n) !(column_read && column_write)
+  );
 
 endmodule

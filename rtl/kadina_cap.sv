@@ -192,6 +192,11 @@ module kadina_cap #(
     .core_in_reset  (core_in_reset)
   );
 
+  logic             mbist_start;
+  logic             mbist_running;
+  logic             mbist_done;
+  logic [LANES-1:0] mbist_fail;
+
   cap_config #(
     .LANES (LANES)
   ) u_config (
@@ -219,7 +224,39 @@ module kadina_cap #(
     .dec_overflow_set (dec_overflow_set),
     .tx_underrun_set  (tx_underrun_set),
     .sym_drop_set     (sym_drop_set),
-    .rx_overrun_set   (rx_overrun_set)
+    .rx_overrun_set   (rx_overrun_set),
+    .mbist_start      (mbist_start),
+    .mbist_running    (mbist_running),
+    .mbist_done       (mbist_done),
+    .mbist_fail       (mbist_fail)
+  );
+
+  // ==========================================================================
+  // Memory test
+  // ==========================================================================
+
+  logic       bist_enable;
+  logic       bist_read;
+  logic       bist_write;
+  logic [7:0] bist_address;
+  logic [1:0] bist_data;
+  logic [1:0] bist_expect;
+  logic       bist_clear;
+
+  cap_mbist u_mbist (
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
+    .start        (mbist_start),
+    .running      (mbist_running),
+    .done         (mbist_done),
+    .bist_enable  (bist_enable),
+    .bist_read    (bist_read),
+    .bist_write   (bist_write),
+    .bist_address (bist_address),
+    .bist_data    (bist_data),
+    .bist_expect  (bist_expect),
+    .bist_clear   (bist_clear)
   );
 
   // ==========================================================================
@@ -357,6 +394,7 @@ module kadina_cap #(
       .clk                    (clk),
       .rst_n                  (core_rst_n),
       .scan_en                (scan_en),
+      .scan_mode              (scan_mode),
       .control_in_active      (control_active[lane]),
       .control_in_lane_valid  (control_lane_valid[lane]),
       .control_in_line        (control_line[lane]),
@@ -388,7 +426,15 @@ module kadina_cap #(
       .chain_out_line         (chain_line[lane]),
       .chain_out_section      (chain_section[lane]),
       .chain_out_start        (chain_start[lane]),
-      .pass_last_accumulate   (last_accumulate[lane])
+      .pass_last_accumulate   (last_accumulate[lane]),
+      .bist_enable            (bist_enable),
+      .bist_read              (bist_read),
+      .bist_write             (bist_write),
+      .bist_address           (bist_address),
+      .bist_data              (bist_data),
+      .bist_expect            (bist_expect),
+      .bist_clear             (bist_clear),
+      .memory_fail            (mbist_fail[lane])
     );
 
   end
