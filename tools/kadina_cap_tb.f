@@ -10,6 +10,7 @@ rtl/cap_lane.sv
 rtl/cap_sequencer.sv
 rtl/cap_combiner.sv
 rtl/cap_tx_shaper.sv
+rtl/cap_mbist.sv
 rtl/cap_config.sv
 rtl/cap_ring_node.sv
 rtl/kadina_cap.sv
