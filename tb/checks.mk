@@ -5,7 +5,7 @@
 BENCH_DIR       := build/bench
 bench_run        = $(call sim_check,$(1)) +period_ns=$(PERIOD_NS)
 RESET_FAULT_DIR := $(BENCH_DIR)/reset_x_fault
-RESET_FAULT_SED := tests/cases/reset_x_fault.sed
+RESET_FAULT_SEDS := tests/cases/reset_x_fault.sed tests/cases/reset_x_bist_fault.sed
 
 # A bench passes when its last line is BENCH PASS.
 bench_passed = tail -1 $(1) | grep -qx "BENCH PASS"
@@ -44,23 +44,25 @@ reset-x: $(RTL) tb/reset_x_tb.sv
 	  grep -m 10 "BENCH ERROR" $(BENCH_DIR)/reset_x.log; tail -2 $(BENCH_DIR)/reset_x.log; \
 	  $(call bench_passed,$(BENCH_DIR)/reset_x.log)
 
-# The same bench on a copy of the RTL that the fault script changes in
-# exactly one line. It passes only if the bench sees an unknown output.
-reset-x-fault: $(RTL) tb/reset_x_tb.sv $(RESET_FAULT_SED)
-	@rm -rf $(RESET_FAULT_DIR)
-	@mkdir -p $(RESET_FAULT_DIR)/rtl
-	@for file in $(RTL); do sed -f $(RESET_FAULT_SED) $$file > $(RESET_FAULT_DIR)/$$file; done
-	@changed=$$(for file in $(RTL); do diff $$file $(RESET_FAULT_DIR)/$$file; done | grep -c "^>"); \
-	  test "$$changed" -eq 1 || { echo "reset-x-fault: the fault script changed $$changed lines, not one"; exit 1; }
-	@sed 's|^rtl/|$(RESET_FAULT_DIR)/rtl/|' $(SIM_FILES) > $(RESET_FAULT_DIR)/files.f
-	@test $$(grep -c "^$(RESET_FAULT_DIR)/rtl/" $(RESET_FAULT_DIR)/files.f) -eq $(words $(RTL)) \
-	  || { echo "reset-x-fault: the file list does not name every faulty copy"; exit 1; }
-	$(call bench_run,reset_x_tb) -f $(RESET_FAULT_DIR)/files.f tb/reset_x_tb.sv > $(RESET_FAULT_DIR)/reset_x.log 2>&1; \
-	  grep -m 2 "BENCH ERROR" $(RESET_FAULT_DIR)/reset_x.log; tail -2 $(RESET_FAULT_DIR)/reset_x.log; \
-	  $(call bench_failed,$(RESET_FAULT_DIR)/reset_x.log) \
-	    && grep -q "checked: .*, [1-9][0-9]* unknown after reset" $(RESET_FAULT_DIR)/reset_x.log \
-	    || { echo "reset-x-fault: the bench missed the flop without reset"; exit 1; }
-	@echo "reset-x-fault: the flop without reset is caught, as it must be"
+# The same bench on copies of the RTL that each fault script changes in
+# exactly one line. It passes only if the bench sees an output that is
+# unknown after reset or not low during it.
+reset-x-fault: $(RTL) tb/reset_x_tb.sv $(RESET_FAULT_SEDS)
+	@set -e; for case in $(RESET_FAULT_SEDS); do \
+	  dir=$(RESET_FAULT_DIR)/$$(basename $$case .sed); \
+	  rm -rf $$dir; mkdir -p $$dir/rtl; \
+	  for file in $(RTL); do sed -f $$case $$file > $$dir/$$file; done; \
+	  changed=$$(for file in $(RTL); do diff $$file $$dir/$$file; done | grep -c "^>" || true); \
+	  test "$$changed" -eq 1 || { echo "reset-x-fault: $$case changed $$changed lines, not one"; exit 1; }; \
+	  sed "s|^rtl/|$$dir/rtl/|" $(SIM_FILES) > $$dir/files.f; \
+	  test $$(grep -c "^$$dir/rtl/" $$dir/files.f) -eq $(words $(RTL)) \
+	    || { echo "reset-x-fault: the file list does not name every faulty copy"; exit 1; }; \
+	  $(call bench_run,reset_x_tb) -f $$dir/files.f tb/reset_x_tb.sv > $$dir/reset_x.log 2>&1 || true; \
+	  grep -m 2 "BENCH ERROR" $$dir/reset_x.log || true; tail -2 $$dir/reset_x.log; \
+	  { $(call bench_failed,$$dir/reset_x.log) && grep -Eq "checked: ([1-9][0-9]* not low|.*, [1-9][0-9]* unknown after reset)" $$dir/reset_x.log; } \
+	    || { echo "reset-x-fault: the bench missed the flop without reset of $$case"; exit 1; }; \
+	  echo "reset-x-fault: the flop without reset of $$case is caught, as it must be"; \
+	done
 
 # ----------------------------------------------------------------------------
 # Decision latency

@@ -130,6 +130,37 @@ module reset_x_tb;
     end
   end
 
+  // The SRAMs' BIST enables count as control outputs too, since a stray
+  // one takes the macro away from its functional inputs.
+  localparam int LANES = 5;
+
+  logic [LANES-1:0][5:0] bist_controls;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_bist_probe
+    assign bist_controls[lane] = {dut.g_lane[lane].u_lane.u_sram.u_macro.A_BIST_EN,
+                                  dut.g_lane[lane].u_lane.u_sram.u_macro.B_BIST_EN,
+                                  dut.g_lane[lane].u_lane.u_sram.u_macro.A_BIST_MEN,
+                                  dut.g_lane[lane].u_lane.u_sram.u_macro.A_BIST_REN,
+                                  dut.g_lane[lane].u_lane.u_sram.u_macro.B_BIST_MEN,
+                                  dut.g_lane[lane].u_lane.u_sram.u_macro.B_BIST_WEN};
+  end
+
+  always @(posedge clk) begin : bist_outputs
+    if (core_check == 1) begin
+      if (bist_controls !== '0) begin
+        fail($sformatf("SRAM BIST enables %b while rst_n is low", bist_controls));
+        not_low++;
+      end
+      checked++;
+    end else if (core_check == 2) begin
+      if ($isunknown(bist_controls)) begin
+        fail($sformatf("SRAM BIST enables %b unknown after reset", bist_controls));
+        unknown++;
+      end
+      checked++;
+    end
+  end
+
   always @(posedge ring_clk) begin : ring_outputs
     if (ring_check == 1) begin
       if (ring_out_frame !== 1'b0 || ring_out_data !== 8'h00) begin
