@@ -139,3 +139,33 @@ paths-fault: $$(DEF) $$(PATHS_SPEF)
 	done
 
 .PHONY: paths paths-fault
+
+# ----------------------------------------------------------------------------
+# SRAM BIST pins
+# ----------------------------------------------------------------------------
+# Each live BIST pin must come from its lane's column register, each unused
+# one from the right tie cell, and the BIST clocks from the functional clock
+# net. The report counts the buffers and hold cells on the live pins.
+BIST_DB    ?= $(BUILD)/final.odb
+BIST_DIR   ?= $(BUILD)/bist
+BIST_CASES := tests/cases/bist
+
+bist_run = BIST_LAYOUT=$(1) BIST_REPORT=$(2) $(PNR) scripts/bist_pins.tcl > $(3) 2>&1
+
+bist-pins: $$(BIST_DB)
+	@mkdir -p $(BIST_DIR)
+	@$(call bist_run,$(BIST_DB),$(BIST_DIR)/bist_pins.rpt,$(BIST_DIR)/bist_pins.log) \
+	  || { grep "^bist pins:" $(BIST_DIR)/bist_pins.log || tail -20 $(BIST_DIR)/bist_pins.log; exit 1; }
+	@cat $(BIST_DIR)/bist_pins.rpt
+	@grep "^bist pins:" $(BIST_DIR)/bist_pins.log
+
+bist-pins-fault: $$(DEF)
+	@mkdir -p $(BIST_DIR)/faults
+	@set -e; for case in $(BIST_CASES)/*.sed; do \
+	  name=$$(basename $$case .sed); \
+	  damaged=$(BIST_DIR)/faults/$$name.def; \
+	  $(call dft_damage,$$case,$(DEF),$$damaged); \
+	  $(call dft_expect_rejection,$$name,$$expected,$(call bist_run,$$damaged,$(BIST_DIR)/faults/$$name.rpt,$(BIST_DIR)/faults/$$name.out),$(BIST_DIR)/faults/$$name.log); \
+	done
+
+.PHONY: bist-pins bist-pins-fault

@@ -190,6 +190,13 @@ if {$mode eq "func"} {
   worst sram_write        setup slow -to [sram_inputs {/B_(ADDR|DIN|BM|MEN|WEN|REN)}]
   worst gate_enable       setup slow -from [registers {^u_sequencer\.}] -to [gate_enables $lanes]
 
+  # Memory test
+  set bist_pins [sram_inputs {/[AB]_BIST_(ADDR|DIN|MEN|WEN|REN)}]
+  worst mbist_broadcast   setup slow -from [registers {^u_mbist\.}] -to [register_inputs "${lanes}column_"]
+  worst mbist_command     setup slow -to $bist_pins
+  worst mbist_hold        hold  fast -to $bist_pins
+  worst mbist_compare     setup slow -to [register_inputs "${lanes}memory_fail"]
+
   # Ports
   worst rx_in             setup slow -from [data_ports rx* input]
   worst tx_out            setup slow -to [data_ports tx* output]
