@@ -174,3 +174,30 @@ $(SAIF_FILES) &: $(SAIF_INPUTS)
 	@cat $(HANDOFF_WORK)/saif.txt
 
 saif: $(SAIF_FILES)
+
+# ----------------------------------------------------------------------------
+# Pins against the last release
+# ----------------------------------------------------------------------------
+# The neighbour and the level above are built on the pins of release 1.0.1,
+# so every pin keeps its name, direction, layer and rectangle.
+PIN_RELEASE := c52ab36
+PIN_WORK    := $(HANDOFF_WORK)/pins
+
+$(PIN_WORK)/reference.lef:
+	@mkdir -p $(@D)
+	git show $(PIN_RELEASE):views/$(TOP).lef > $@
+
+lef-pins: $(HANDOFF_LEF) $(PIN_WORK)/reference.lef
+	python3 scripts/lef_pins.py $(PIN_WORK)/reference.lef $(HANDOFF_LEF)
+
+lef-pins-fault: $(HANDOFF_LEF) $(PIN_WORK)/reference.lef
+	@sed -f $(VIEW_CASES)/moved_clock_pin.sed $(HANDOFF_LEF) > $(PIN_WORK)/moved_clock_pin.lef
+	@! cmp -s $(HANDOFF_LEF) $(PIN_WORK)/moved_clock_pin.lef || { echo "lef-pins-fault: the case changes nothing"; exit 1; }
+	@if python3 scripts/lef_pins.py $(PIN_WORK)/reference.lef $(PIN_WORK)/moved_clock_pin.lef > $(PIN_WORK)/moved_clock_pin.out; then \
+	  echo "lef-pins-fault: the moved clock pin passed"; exit 1; \
+	fi
+	@grep -q "pin clk has other shapes" $(PIN_WORK)/moved_clock_pin.out \
+	  || { echo "lef-pins-fault: the check failed for another reason"; cat $(PIN_WORK)/moved_clock_pin.out; exit 1; }
+	@echo "lef-pins-fault: $$(grep 'pin clk' $(PIN_WORK)/moved_clock_pin.out)"
+
+.PHONY: lef-pins lef-pins-fault
