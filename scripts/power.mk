@@ -78,3 +78,40 @@ isolation-fault:
 	  || { echo "isolation-fault: no toggle of the ungated error input"; tail -3 $(ISOLATION_FAULT).out; exit 1; }
 	@echo "isolation-fault: $$(grep '^ISOLATION FAIL' $(ISOLATION_FAULT).out)"
 	@grep "^lane\|^  s2_error" $(ISOLATION_FAULT).out
+
+# ----------------------------------------------------------------------------
+# Memory test window
+# ----------------------------------------------------------------------------
+# SRAM power and static IR drop while March C- runs in all five SRAMs, at the
+# typical corner, fed at the points of the sign-off configuration. The
+# full-load window of `make power` is added when its activity is given
+# (MBIST_FULL=build/power/final/full.vcd).
+MBIST_DIR     := build/mbist_power
+MBIST_LAYOUT  ?= $(BUILD)/final.def
+MBIST_SOURCES := signoff/$(TOP).power.toml
+MBIST_FULL    ?=
+MBIST_THREADS := $(if $(filter-out 1 2 3,$(THREADS)),4,$(THREADS))
+
+MBIST_POWER = $(POWER_PYTHON) scripts/mbist_power.py --top $(TOP) --sdc $(SDC_FUNC) --sources $(MBIST_SOURCES) \
+  --simulator "$(POWER_SIM)" --activity-options "$(SIM_ACTIVITY)" --openroad "$(POWER_TIMER)" \
+  --threads $(MBIST_THREADS) --period-ns $(PERIOD_NS)
+
+.PHONY: mbist-power mbist-power-fault
+
+mbist-power:
+	$(MBIST_POWER) --netlist $(NETLIST) --layout $(MBIST_LAYOUT) --spef $(SPEF) \
+	  $(if $(MBIST_FULL),--full-activity $(MBIST_FULL)) --out $(MBIST_DIR)/$(basename $(notdir $(NETLIST)))
+
+# A window taken before the start has no SRAM activity, and must fail the
+# check for that reason.
+MBIST_FAULT := $(MBIST_DIR)/fault
+
+mbist-power-fault:
+	@mkdir -p $(MBIST_FAULT)
+	@if $(MBIST_POWER) --out $(MBIST_FAULT)/idle_window --netlist $(NETLIST) --layout $(MBIST_LAYOUT) --spef $(SPEF) \
+	    --windows $(POWER_CASES)/mbist_idle_window.log > $(MBIST_FAULT)/idle_window.out 2>&1; then \
+	  echo "mbist-power-fault: the check passed a window before the test"; exit 1; \
+	fi
+	@grep -q "^MBIST POWER FAIL: .*is in BIST for 0.0% of the window" $(MBIST_FAULT)/idle_window.out \
+	  || { echo "mbist-power-fault: the check failed for another reason"; tail -3 $(MBIST_FAULT)/idle_window.out; exit 1; }
+	@echo "mbist-power-fault: $$(grep '^MBIST POWER FAIL' $(MBIST_FAULT)/idle_window.out)"
