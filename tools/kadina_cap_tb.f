@@ -14,8 +14,8 @@ rtl/cap_mbist.sv
 rtl/cap_config.sv
 rtl/cap_ring_node.sv
 rtl/kadina_cap.sv
-$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
-$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+tb/cap_sram_fault_pkg.sv
+tb/cap_sram_model.sv
 -v $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 -v $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
 tb/kadina_cap_tb.sv
