@@ -41,6 +41,7 @@ CTRL_BASE = 0x00
 EXP_BASE = 0x08
 STAT_BASE = 0x10
 INFO = 0x18
+MBIST = 0x19
 TXI_BASE = 0x20
 TXQ_BASE = 0x38
 
@@ -55,6 +56,11 @@ FLAG_TX_UNDERRUN = 1 << 9
 FLAG_SYM_DROP = 1 << 10
 FLAG_RX_OVERRUN = 1 << 11
 FLAGS = FLAG_DEC_OVERFLOW | FLAG_TX_UNDERRUN | FLAG_SYM_DROP | FLAG_RX_OVERRUN
+
+MBIST_START = 1 << 0
+MBIST_RUNNING = 1 << 0
+MBIST_DONE = 1 << 1
+MBIST_FAIL_SHIFT = 8
 
 STATUS_DONE = 0x01
 STATUS_REFUSED = 0x03
@@ -324,7 +330,8 @@ def run_session(session, tx_coefficients, line_class=Line):
 
 class Registers:
     """Core-domain registers as seen over the ring. Line service is tracked by
-    the caller through in_service and starting."""
+    the caller through in_service and starting, and the end of a memory test
+    through end_test, since the model has no cycles."""
 
     def __init__(self, lanes):
         self.lanes = lanes
@@ -338,6 +345,9 @@ class Registers:
         self.starting = [False] * LINES
         self.tx_i = [0] * TX_TAPS
         self.tx_q = [0] * TX_TAPS
+        self.test_running = False
+        self.test_done = False
+        self.test_fails = 0
 
     def lines_busy(self):
         return any((self.ctrl[line] & CTRL_ENABLE) or self.in_service[line] or self.starting[line]
@@ -347,6 +357,18 @@ class Registers:
         return (self.flags[line]
                 | (STAT_IN_SERVICE if self.in_service[line] else 0)
                 | (STAT_STARTING if self.starting[line] else 0))
+
+    def mbist(self):
+        fails = self.test_fails & ((1 << self.lanes) - 1)
+        return ((MBIST_RUNNING if self.test_running else 0)
+                | (MBIST_DONE if self.test_done else 0)
+                | (fails << MBIST_FAIL_SHIFT))
+
+    def end_test(self, fails=0):
+        """The running test ends, with a fail bit for each SRAM in fails."""
+        self.test_running = False
+        self.test_done = True
+        self.test_fails = fails
 
     def read(self, address):
         """(status, data) of a read."""
@@ -358,6 +380,8 @@ class Registers:
             return STATUS_DONE, self.stat(address - STAT_BASE)
         if address == INFO:
             return STATUS_DONE, self.lanes & 0xF
+        if address == MBIST:
+            return STATUS_DONE, self.mbist()
         if TXI_BASE <= address < TXI_BASE + TX_TAPS:
             return STATUS_DONE, self.tx_i[address - TXI_BASE]
         if TXQ_BASE <= address < TXQ_BASE + TX_TAPS:
@@ -368,6 +392,8 @@ class Registers:
         """Status of a write."""
         data &= 0xFFFF
         if CTRL_BASE <= address < CTRL_BASE + LINES:
+            if self.test_running and data & CTRL_ENABLE:
+                return STATUS_REFUSED
             self.ctrl[address - CTRL_BASE] = data & (CTRL_ENABLE | CTRL_CAP64 | CTRL_FREEZE)
             return STATUS_DONE
         if EXP_BASE <= address < EXP_BASE + LINES:
@@ -375,6 +401,15 @@ class Registers:
             return STATUS_DONE
         if STAT_BASE <= address < STAT_BASE + LINES:
             self.flags[address - STAT_BASE] &= ~(data & FLAGS)
+            return STATUS_DONE
+        if address == MBIST:
+            if not data & MBIST_START:
+                return STATUS_DONE
+            if self.lines_busy() or self.test_running:
+                return STATUS_REFUSED
+            self.test_running = True
+            self.test_done = False
+            self.test_fails = 0
             return STATUS_DONE
         if TXI_BASE <= address < TXI_BASE + TX_TAPS or TXQ_BASE <= address < TXQ_BASE + TX_TAPS:
             if self.lines_busy():

@@ -14,9 +14,10 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from cap_model import (  # noqa: E402
     CTRL_BASE, CTRL_CAP64, CTRL_ENABLE, CTRL_FREEZE, ECI, EXP_BASE, FBI, FBQ, FLAG_SYM_DROP, INFO,
-    LEVEL_SCALE, LINES, OP_READ, OP_WRITE, RXI, RXQ, STAT_BASE, STAT_IN_SERVICE, STATUS_DONE,
-    STATUS_REFUSED, TXI_BASE, TXQ_BASE, Line, Registers, Session, SymbolSlot, clip, pair_from_symbol,
-    ring_answer, round_shift, run_session, saturate, symbol_from_codes,
+    LEVEL_SCALE, LINES, MBIST, MBIST_DONE, MBIST_START, OP_READ, OP_WRITE, RXI, RXQ, STAT_BASE,
+    STAT_IN_SERVICE, STATUS_DONE, STATUS_REFUSED, TXI_BASE, TXQ_BASE, Line, Registers, Session,
+    SymbolSlot, clip, pair_from_symbol, ring_answer, round_shift, run_session, saturate,
+    symbol_from_codes,
 )
 
 MAGIC = 0xCA90
@@ -489,6 +490,62 @@ def build_registers(rng, lanes=6):
     for index in range(24):
         frame(OP_WRITE, TXI_BASE + index, 0)
         frame(OP_WRITE, TXQ_BASE + index, 0)
+
+    # memory test refused while a line is enabled or in service
+    frame(OP_WRITE, MBIST, 0xFFFE)
+    frame(OP_READ, MBIST)
+    frame(OP_WRITE, CTRL_BASE + 3, CTRL_ENABLE)
+    frame(OP_WRITE, MBIST, MBIST_START)
+    frame(OP_READ, MBIST)
+    registers.in_service[3] = True
+    frame(OP_READ, STAT_BASE + 3, expect=(OP_READ << 6, STAT_IN_SERVICE, STATUS_DONE, 0), mask=0xFFFF, poll=True)
+    frame(OP_WRITE, MBIST, 0xFFFF)
+    frame(OP_READ, MBIST)
+    frame(OP_READ, CTRL_BASE + 3)
+    frame(OP_WRITE, CTRL_BASE + 3, 0)
+    registers.in_service[3] = False
+    frame(OP_READ, STAT_BASE + 3, expect=(OP_READ << 6, 0, STATUS_DONE, 0), mask=0xFFFF, poll=True)
+
+    # a clean test, during which only a second start and a CTRL write that
+    # sets enable are refused
+    frame(OP_WRITE, MBIST, 0xFFFF)
+    frame(OP_READ, MBIST)
+    frame(OP_WRITE, CTRL_BASE + 1, CTRL_ENABLE | CTRL_CAP64)
+    frame(OP_READ, CTRL_BASE + 1)
+    frame(OP_READ, STAT_BASE + 1)
+    frame(OP_WRITE, MBIST, MBIST_START)
+    frame(OP_WRITE, MBIST, 0x0002)
+    frame(OP_READ, MBIST)
+    frame(OP_WRITE, CTRL_BASE + 1, CTRL_CAP64 | CTRL_FREEZE)
+    frame(OP_READ, CTRL_BASE + 1)
+    frame(OP_WRITE, EXP_BASE + 1, 0x3C5A)
+    frame(OP_READ, EXP_BASE + 1)
+    frame(OP_WRITE, TXQ_BASE + 9, 0x0ABC)
+    frame(OP_READ, TXQ_BASE + 9)
+    frame(OP_WRITE, CTRL_BASE + 5, CTRL_FREEZE | CTRL_ENABLE)
+    frame(OP_READ, CTRL_BASE + 5)
+    frame(OP_READ, STAT_BASE + 5)
+    frame(OP_READ, MBIST)
+    registers.end_test(0)
+    frame(OP_READ, MBIST, expect=(OP_READ << 6, MBIST_DONE, STATUS_DONE, 0), mask=0xFFFF, poll=True)
+    frame(OP_READ, MBIST)
+    frame(OP_READ, STAT_BASE + 1)
+    frame(OP_READ, STAT_BASE + 5)
+    frame(OP_WRITE, MBIST, 0xFFFE)
+    frame(OP_READ, MBIST)
+
+    # a start refused with a line enabled keeps the result
+    frame(OP_WRITE, CTRL_BASE + 0, CTRL_ENABLE)
+    frame(OP_WRITE, MBIST, MBIST_START)
+    frame(OP_READ, MBIST)
+    frame(OP_READ, CTRL_BASE + 0)
+    frame(OP_WRITE, CTRL_BASE + 0, 0)
+    frame(OP_READ, STAT_BASE + 0, expect=(OP_READ << 6, 0, STATUS_DONE, 0), mask=0xFFFF, poll=True)
+    frame(OP_READ, MBIST)
+    frame(OP_WRITE, CTRL_BASE + 1, 0)
+    frame(OP_WRITE, CTRL_BASE + 5, 0)
+    frame(OP_WRITE, EXP_BASE + 1, 0)
+    frame(OP_WRITE, TXQ_BASE + 9, 0)
 
     # the poll rows above expect a read answer: fix their headers
     for row in script:
@@ -993,6 +1050,13 @@ def write_readme(out, summary, variants, evidence, review):
         "The model has no timing, so the bench chooses the pacing. Its ``tx_timing``",
         "run paces the sessions of ``workload.hex`` in its own way, and its",
         "``registers`` run ends with the sessions of ``txcoef.hex``.",
+        "",
+        "The ring script of the ``registers`` run also covers the register MBIST.",
+        "One memory test runs with no line enabled. While it runs, a second start",
+        "and a CTRL write that sets the enable bit are refused and other writes are",
+        "performed. A start is refused while a line is enabled or in service,",
+        "before the test and after it, and the result of the test holds. The model",
+        "has no cycles, so a poll row waits for done.",
         "",
         "2. Strength",
         "===========",

@@ -92,8 +92,11 @@ to_ns    = "full_to_ns"
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
+# The macro simulates as the testbench's own model, which behaves as the
+# kit's functional model and takes the cell faults that the bench sets.
 [[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+name  = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/cap_sram_fault_pkg.sv", "tb/cap_sram_model.sv"]
 
 # ----------------------------------------------------------------------------
 # Scan

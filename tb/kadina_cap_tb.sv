@@ -6,6 +6,8 @@
 
 module kadina_cap_tb;
 
+  import cap_sram_fault_pkg::*;
+
   // ==========================================================================
   // Constants
   // ==========================================================================
@@ -87,6 +89,22 @@ module kadina_cap_tb;
   localparam int  DECISION_DELAY  = 48;
   localparam real PHASE_TOLERANCE = 0.15;
   localparam real CUT_RELEASE_NS  = 36.0;
+
+  // Memory test. Operation k of the test is compared at edge S + 5 + k, so
+  // the first compare is at S + 261, the last of the solid background at
+  // S + 2,564 and the first of the alternating background at S + 2,821. A
+  // frame's end is sampled at the seventh ring edge after the edge from
+  // which the bench sends it.
+  localparam int          MBIST           = 8'h19;
+  localparam logic [15:0] MBIST_START     = 16'h0001;
+  localparam logic [15:0] MBIST_RUNNING   = 16'h0001;
+  localparam logic [15:0] MBIST_DONE      = 16'h0002;
+  localparam int          TEST_CYCLES     = 5124;
+  localparam int          FIRST_COMPARE   = 261;
+  localparam int          SOLID_LAST      = 2564;
+  localparam int          ALTERNATE_FIRST = 2821;
+  localparam int          FRAME_EDGES     = 7;
+  localparam int          PROBE_SPAN      = 5;
 
   // ==========================================================================
   // Clocks, resets and ports
@@ -302,6 +320,10 @@ module kadina_cap_tb;
   int         sent_count;
   longint     sent_from;
   int         transfers;
+
+  // memory test: S at its earliest edge, the fail bits it must end with
+  longint      test_start;
+  logic [15:0] test_fails;
 
   // ==========================================================================
   // Reporting
@@ -1149,6 +1171,9 @@ module kadina_cap_tb;
     collect_count     = 0;
     sent_count        = 0;
     transfers         = 0;
+    test_start        = 0;
+    test_fails        = 16'h0000;
+    clear_faults();
     for (int line = 0; line < LINES; line++) begin
       active[line]      = 0;
       raw[line]         = 0;
@@ -1223,6 +1248,299 @@ module kadina_cap_tb;
     #2.0 rst_n = 1'b1;
     repeat (6) @(posedge ring_clk);
     read_lanes();
+  endtask
+
+  // ==========================================================================
+  // Memory test
+  // ==========================================================================
+
+  // Sends a five-byte frame to this node and gives the edge that performs it
+  // at the earliest, the fifth clk edge after the ring edge that samples the
+  // frame's end. The request's synchronizer can add one edge.
+  task automatic ring_timed(input logic [7:0] head, input int address, input logic [15:0] data,
+                            output logic [15:0] out_data, output logic [7:0] out_status,
+                            output longint performed);
+    logic [7:0] bytes [16];
+    int answered;
+    bit got;
+    for (int index = 0; index < 16; index++) bytes[index] = 8'h00;
+    bytes[0] = head;
+    bytes[1] = 8'(address);
+    bytes[2] = data[15:8];
+    bytes[3] = data[7:0];
+    ring_acquire();
+    answered = answers;
+    ring_send(bytes, 5);
+    @(posedge ring_clk);
+    performed = cycle + WRITE_EDGE;
+    ring_wait_answer(answered, 200, got);
+    if (got) begin
+      repeat (2) @(posedge ring_clk);
+      if (answers != answered + 1) fail($sformatf("%0d frames came back for one", answers - answered));
+    end
+    ring_release();
+    frames_checked++;
+    out_data   = {answer_bytes[2], answer_bytes[3]};
+    out_status = answer_bytes[4];
+    if (!got) begin
+      fail($sformatf("no answer to the frame %02h %02h %04h", head, address, data));
+      out_status = 8'h00;
+    end else begin
+      if (out_status != STATUS_NOT_READY) transfers++;
+      if (answer_bytes[0] !== head || answer_bytes[1] !== 8'(address))
+        fail($sformatf("frame %02h %02h answered as %02h %02h", head, address, answer_bytes[0], answer_bytes[1]));
+    end
+  endtask
+
+  // A read performed at edge P returns the state after edge P - 1, and the
+  // test clears running and sets done at edge S + 5,124. S and P are each
+  // known to one edge, so a read within that doubt may show either.
+  function automatic void judge_test(input longint performed, input logic [15:0] value, input string what);
+    logic [15:0] lane_bits;
+    logic [15:0] found;
+    bit          surely_running;
+    bit          surely_done;
+    lane_bits      = 16'(((1 << lanes) - 1) << 8);
+    found          = value & lane_bits;
+    surely_running = performed <= test_start + TEST_CYCLES - 1;
+    surely_done    = performed >= test_start + TEST_CYCLES + 2;
+    if ($isunknown(value) || (value & ~(lane_bits | MBIST_RUNNING | MBIST_DONE)) != 16'h0000)
+      fail($sformatf("%s: MBIST reads %04h, with bits that the register does not hold", what, value));
+    else if (value[1:0] == 2'b10 && !surely_running) begin
+      if (found != test_fails)
+        fail($sformatf("%s: MBIST reads %04h once done, expected fail bits %04h", what, value, test_fails));
+    end else if (value[1:0] == 2'b01 && !surely_done) begin
+      if ((found & ~test_fails) != 16'h0000)
+        fail($sformatf("%s: MBIST reads %04h while running, where only %04h may fail", what, value, test_fails));
+      else if (found != 16'h0000 && performed <= test_start + FIRST_COMPARE - 1)
+        fail($sformatf("%s: MBIST reads %04h at S + %0d, before the first compare", what, value,
+                       performed - test_start));
+    end else begin
+      fail($sformatf("%s: MBIST reads %04h, performed at S + %0d, expected %0s", what, value,
+                     performed - test_start, surely_running ? "running" : surely_done ? "done" : "running or done"));
+    end
+  endfunction
+
+  task automatic test_read(output logic [15:0] value, output longint performed, input string what);
+    logic [7:0] status;
+    ring_timed(OP_READ, MBIST, 16'h0000, value, status, performed);
+    if (status !== STATUS_DONE) fail($sformatf("%s: read of MBIST answered status %02h", what, status));
+    judge_test(performed, value, what);
+  endtask
+
+  // Earliest edge that performs a frame sent from the ring edge `ahead`
+  // periods after the present one
+  function automatic longint perform_edge(input int ahead);
+    return cycle + WRITE_EDGE
+           + longint'($floor(($realtime + (FRAME_EDGES + ahead) * RING_PERIOD - clk_rise) / period_ns));
+  endfunction
+
+  // Waits for the ring edge from which a frame sent at once is performed
+  // from edge `target` on, or, with `last` set, for the last edge from which
+  // it is performed by edge `target`.
+  task automatic wait_to_perform(input longint target, input bit last = 1'b0);
+    forever begin
+      @(posedge ring_clk);
+      if (!last && perform_edge(0) >= target) break;
+      if (last && perform_edge(1) > target) break;
+    end
+  endtask
+
+  task automatic placed_read(input longint target, input longint latest, input string what,
+                             output logic [15:0] value, input bit last = 1'b0);
+    longint performed;
+    wait_to_perform(last ? latest : target, last);
+    test_read(value, performed, what);
+    $display("memory test: %s performed at S + %0d, MBIST %04h", what, performed - test_start, value);
+    if (performed < target || performed > latest)
+      fail($sformatf("%s performed at S + %0d, outside S + %0d to S + %0d", what, performed - test_start,
+                     target - test_start, latest - test_start));
+  endtask
+
+  task automatic set_fault(input int lane, input fault_kind_t kind, input int address, input int column,
+                           input int other = 0, input logic value = 1'b0);
+    fault_kind[lane]    = kind;
+    fault_address[lane] = address;
+    fault_bit[lane]     = column;
+    fault_alias[lane]   = other;
+    fault_value[lane]   = value;
+  endtask
+
+  // Starts a test with no line enabled, and reads it running. With `tight`
+  // the start waits for a clk phase from which a later ring edge performs a
+  // read at S + 5,123, the last edge that must still show running.
+  task automatic test_begin(input logic [15:0] failing, input bit tight = 1'b0);
+    logic [15:0] value;
+    logic [7:0]  status;
+    longint      performed;
+    test_fails = failing;
+    if (tight) begin
+      int span;
+      span = int'($ceil(real'(TEST_CYCLES - 1) * period_ns / RING_PERIOD));
+      for (int count = 0; count < 64; count++) begin
+        @(posedge ring_clk);
+        if (perform_edge(span) - perform_edge(0) == TEST_CYCLES - 1) break;
+      end
+    end
+    ring_timed(OP_WRITE, MBIST, MBIST_START, value, status, test_start);
+    if (status !== STATUS_DONE || value !== MBIST_START)
+      fail($sformatf("memory test start answered %04h status %02h", value, status));
+    test_read(value, performed, "first read");
+    if (value[1:0] !== 2'b01) fail($sformatf("MBIST reads %04h right after the start", value));
+  endtask
+
+  // The read at `probe` -1 is performed a few edges before the edge that
+  // sets done, at +1 a few edges after it. Every test ends with a read that
+  // must show done, and the fault is then taken away.
+  task automatic test_end(input int probe);
+    logic [15:0] value;
+    if (probe < 0)
+      placed_read(test_start + TEST_CYCLES - PROBE_SPAN - 1, test_start + TEST_CYCLES - 1, "read before done",
+                  value, 1'b1);
+    if (probe > 0)
+      placed_read(test_start + TEST_CYCLES + 2, test_start + TEST_CYCLES + 2 + PROBE_SPAN, "read after done",
+                  value);
+    else
+      placed_read(test_start + TEST_CYCLES + 2, NEVER, "read once done", value);
+    if (value !== (MBIST_DONE | test_fails))
+      fail($sformatf("memory test ends with MBIST %04h, expected %04h", value, MBIST_DONE | test_fails));
+    clear_faults();
+    expect_register(MBIST, MBIST_DONE | test_fails);
+  endtask
+
+  // One test. `solid` holds the fail bits that the solid background finds,
+  // which a read between the two backgrounds shows alone. With `interfere`
+  // a second start and an enable of line 2 are refused in the middle of it.
+  task automatic memory_test(input logic [15:0] failing, input logic [15:0] solid, input int probe,
+                             input bit interfere = 1'b0);
+    logic [15:0] value;
+    logic [7:0]  status;
+    longint      performed;
+    test_begin(failing, probe < 0);
+    placed_read(test_start + SOLID_LAST + 2, test_start + ALTERNATE_FIRST - 1, "read between the backgrounds",
+                value);
+    if (value !== (MBIST_RUNNING | solid))
+      fail($sformatf("MBIST reads %04h between the backgrounds, expected %04h", value, MBIST_RUNNING | solid));
+    if (interfere) begin
+      ring_timed(OP_WRITE, MBIST, MBIST_START, value, status, performed);
+      if (status !== STATUS_REFUSED) fail($sformatf("start during a test answered status %02h", status));
+      ring_timed(OP_WRITE, CTRL + 2, 16'h0003, value, status, performed);
+      if (status !== STATUS_REFUSED) fail($sformatf("enable of line 2 during a test answered status %02h", status));
+      service_close(2, cycle, 0);
+      expect_register(CTRL + 2, 16'h0000);
+      expect_register(STAT + 2, 16'h0000);
+      test_read(value, performed, "read after the refusals");
+      if ((value & 16'hFF00) !== solid) fail($sformatf("MBIST reads %04h after the refusals", value));
+    end
+    test_end(probe);
+    if (interfere) begin
+      expect_register(CTRL + 2, 16'h0000);
+      expect_register(STAT + 2, 16'h0000);
+    end
+  endtask
+
+  // A test with a cell in lane 1 that cannot fall is cut by a core reset
+  // once its fail bit shows, which is by the end of M3 whatever the cell
+  // held at the start. The first frame that the node serves after the reset
+  // finds MBIST cleared, and the test never comes back.
+  task automatic test_cut_by_core_reset();
+    logic [7:0]  bytes [16];
+    logic [15:0] value;
+    int          answered;
+    bit          got;
+    set_fault(1, FAULT_NO_FALL, 8'h21, 3);
+    test_begin(16'h0200);
+    placed_read(test_start + 2000, test_start + 2000 + PROBE_SPAN, "read before the core reset", value);
+    if (value !== (MBIST_RUNNING | 16'h0200))
+      fail($sformatf("MBIST reads %04h before the core reset, expected %04h", value, MBIST_RUNNING | 16'h0200));
+
+    ring_acquire();
+    wait_cycles(20);
+    #1.3;
+    rst_n = 1'b0;
+    @(negedge clk);
+    check_outputs_low = 1;
+    #(RESET_LEAST_NS);
+    clear_faults();
+
+    // release with a read whose status byte lands on the fourth ring edge
+    for (int index = 0; index < 16; index++) bytes[index] = 8'h00;
+    bytes[0] = OP_READ;
+    bytes[1] = 8'(MBIST);
+    answered = answers;
+    fork
+      ring_send(bytes, 5);
+      begin
+        @(posedge ring_clk);
+        @(posedge ring_clk);
+        #10.0;
+        check_outputs_low = 0;
+        rst_n = 1'b1;
+      end
+    join
+    ring_wait_answer(answered, 100, got);
+    repeat (2) @(posedge ring_clk);
+    frames_checked++;
+    value = {answer_bytes[2], answer_bytes[3]};
+    if (!got || answers != answered + 1 || answer_bytes[4] !== STATUS_DONE || answer_bytes[1] !== 8'(MBIST)
+        || value !== 16'h0000)
+      fail($sformatf("first read of MBIST after the core reset answered %0d: %02h %04h status %02h", got,
+                     answer_bytes[1], value, answer_bytes[4]));
+    if (got) transfers++;
+    ring_release();
+  endtask
+
+  // Reads MBIST once the cut test would have ended
+  task automatic check_test_gone();
+    while (cycle < test_start + TEST_CYCLES + 10) @(posedge clk);
+    expect_register(MBIST, 16'h0000);
+  endtask
+
+  // A clean test goes on through a ring reset that falls while the bridge
+  // carries a read of MBIST. The first frame that the node takes after the
+  // reset reads it running, and the test ends on time.
+  task automatic test_through_ring_reset();
+    logic [7:0]  bytes [16];
+    logic [15:0] value;
+    longint      performed;
+    int          answered;
+    bit          got;
+    test_begin(16'h0000);
+    wait_to_perform(test_start + 1500);
+
+    ring_acquire();
+    for (int index = 0; index < 16; index++) bytes[index] = 8'h00;
+    bytes[0] = OP_READ;
+    bytes[1] = 8'(MBIST);
+    answered = answers;
+    ring_send(bytes, 5);
+    @(posedge ring_clk);
+    #10.0;
+    ring_rst_n = 1'b0;
+    repeat (4) @(posedge ring_clk);
+    #10.0;
+    ring_rst_n = 1'b1;
+    transfers = 0;
+
+    // a frame whose first byte is sampled at the third edge after release
+    @(posedge ring_clk);
+    ring_send(bytes, 5);
+    @(posedge ring_clk);
+    performed = cycle + WRITE_EDGE;
+    ring_wait_answer(answered, 100, got);
+    repeat (2) @(posedge ring_clk);
+    frames_checked++;
+    value = {answer_bytes[2], answer_bytes[3]};
+    if (!got || answers != answered + 1 || answer_bytes[4] !== STATUS_DONE || answer_bytes[1] !== 8'(MBIST))
+      fail($sformatf("%0d answers after the ring reset, the last %02h %04h status %02h, expected one to the first frame",
+                     answers - answered, answer_bytes[1], value, answer_bytes[4]));
+    else begin
+      judge_test(performed, value, "first read after the ring reset");
+      if (value !== MBIST_RUNNING) fail($sformatf("MBIST reads %04h after the ring reset", value));
+    end
+    if (got) transfers++;
+    ring_release();
+    test_end(1);
   endtask
 
   // ==========================================================================
@@ -1338,10 +1656,14 @@ module kadina_cap_tb;
     logic [15:0] data;
     logic [7:0] status;
 
+    set_fault(1, FAULT_STUCK_AT_1, 8'hC3, 0);
+    memory_test(16'h0200, 16'h0200, -1);
+    test_cut_by_core_reset();
     load_coefficients(0);
     for (int index = 0; index < 4; index++) session_start(index);
     for (int line = 0; line < 4; line++) set_paced(line, 60, 5 + 17 * line);
     wait_decisions(3, 8);
+    check_test_gone();
 
     // held write: line 5 enabled by the last of an odd number of transfers
     ring_write(EXP + 5, 16'h4321);
@@ -1655,6 +1977,7 @@ module kadina_cap_tb;
     int answered;
     bit got;
 
+    test_through_ring_reset();
     load_coefficients(0);
     for (int index = 0; index < 4; index++) session_start(index);
     for (int line = 0; line < 4; line++) set_paced(line, 60, 7 + 15 * line);
@@ -2040,8 +2363,21 @@ module kadina_cap_tb;
     longint longest;
     fast_from = word(8);
     fast_to   = word(9);
+
+    // memory tests ahead of the traffic
+    set_fault(0, FAULT_STUCK_AT_0, 8'h5A, 15);
+    memory_test(16'h0100, 16'h0100, -1, 1'b1);
+    set_fault(2, FAULT_NO_RISE, 8'h07, 22);
+    memory_test(16'h0400, 16'h0400, 1);
+
     load_coefficients(0);
     session_start(0);
+
+    // a start refused while line 0 is in service keeps the last result
+    ring_write(MBIST, MBIST_START, STATUS_REFUSED);
+    expect_register(MBIST, MBIST_DONE | 16'h0400);
+    expect_register(STAT + 0, 16'h0001);
+
     set_paced(0, 133, 5);
     wait_decisions(0, fast_from - 1);
     set_saturated(0, 1);
@@ -2227,7 +2563,7 @@ module kadina_cap_tb;
       length      = int'(vec[base + 3][15:8]);
       expect_word = word(base + 4);
       mask        = vec[base + 7];
-      tries       = (expect_word & 16'h4000) != 0 ? 40 : 1;
+      tries       = (expect_word & 16'h4000) != 0 ? 100 : 1;
       for (int attempt = 0; attempt < tries; attempt++) begin
         bit match;
         ring_acquire();
@@ -2261,6 +2597,13 @@ module kadina_cap_tb;
     int answered;
     bit got;
     run_script();
+
+    // address decoder fault, then coupling between neighbouring cells, which
+    // the alternating background alone finds
+    set_fault(3, FAULT_ADDRESS_ALIAS, 8'h31, 0, 8'h9E);
+    memory_test(16'h0800, 16'h0800, -1);
+    set_fault(4, FAULT_COUPLING_RISE, 8'hE4, 9, 0, 1'b1);
+    memory_test(16'h1000, 16'h0000, 1);
 
     // a frame that arrives while the node holds one is discarded
     for (int index = 0; index < 16; index++) begin
