@@ -12,7 +12,9 @@ import sys
 from pathlib import Path
 
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
-SRAM = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# The testbench's SRAM model, which the sign-off configuration names too
+SRAM_MODEL = [Path("tb/cap_sram_fault_pkg.sv"), Path("tb/cap_sram_model.sv")]
 HARNESS = "isolation_bench"
 TICKS_PER_NS = 1000
 
@@ -57,11 +59,9 @@ def simulate(args, name, lanes=0, window=None):
     vcd = folder / f"{name}.vcd"
     write_harness(harness, lanes, window, vcd)
     cells = KIT / "sg13g2_stdcell" / "verilog"
-    memories = KIT / "sg13g2_sram" / "verilog"
     files = folder / f"{name}.f"
     files.write_text("\n".join([str(path) for path in args.rtl] + [
-        str(memories / f"{SRAM}.v"),
-        str(memories / "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"),
+        *[str(path) for path in SRAM_MODEL],
         f"-v {cells / 'sg13g2_stdcell.v'}",
         f"-v {cells / 'sg13g2_udp.v'}",
         str(args.bench),

@@ -25,6 +25,9 @@ SCOPE = "power_bench.bench.dut"
 TICKS_PER_NS = 1000
 
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
+
+# The testbench's SRAM model, which the sign-off configuration names too
+SRAM_MODEL = [Path("tb/cap_sram_fault_pkg.sv"), Path("tb/cap_sram_model.sv")]
 LEF_FILES = [
     KIT / "sg13g2_stdcell" / "lef" / "sg13g2_tech.lef",
     KIT / "sg13g2_stdcell" / "lef" / "sg13g2_stdcell.lef",
@@ -109,12 +112,10 @@ def check_ports(netlist, bench, top):
 
 def write_file_list(args, folder, harness):
     cells = KIT / "sg13g2_stdcell" / "verilog"
-    memories = KIT / "sg13g2_sram" / "verilog"
     path = folder / f"{harness.stem}.f"
     path.write_text("\n".join([
         str(args.netlist),
-        str(memories / f"{SRAM}.v"),
-        str(memories / "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"),
+        *[str(path) for path in SRAM_MODEL],
         f"-v {cells / 'sg13g2_stdcell.v'}",
         f"-v {cells / 'sg13g2_udp.v'}",
         str(args.bench),

@@ -20,7 +20,10 @@ LOCKSTEP_DIR     := $(CLAIMS_DIR)/lockstep
 LOCKSTEP_EXCEPT  := rx_sample|sym_line_held|sym_data_held
 LOCKSTEP_FAULT   := tests/cases/lockstep_fault.sed
 LOCKSTEP_SOURCES := tb/lockstep_harness.sv tb/lockstep_registers.py formal/cell_models.sv $(SIM_FILES)
-LOCKSTEP_SRAM     = $(subst $$PDK_ROOT,$(PDK_ROOT),$(shell grep sg13g2_sram/ $(SIM_FILES)))
+# The copies are of commits before the memory test, so they simulate on the
+# kit's SRAM model.
+LOCKSTEP_SRAM    := $(KIT)/sg13g2_sram/verilog/$(SRAM).v \
+                    $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
 # $(call lockstep_copy,FOLDER,FAULT_SED)
 define lockstep_copy
@@ -51,8 +54,12 @@ define lockstep_copy
 	@for module in $$(sed -n 's/^module \([a-z_0-9]*\).*/\1/p' $(1)/before/rtl/*.sv); do \
 	  sed -i "s/\b$$module\b/before_$$module/g" $(1)/before/rtl/*.sv; \
 	done
-	@sed -e 's|^rtl/|$(abspath $(1))/after/rtl/|' -e 's|^tb/kadina_cap_tb.sv$$|$(abspath $(1))/kadina_cap_tb.sv|' \
-	  $(SIM_FILES) > $(1)/files.f
+	@{ echo -nospecify; \
+	  for file in $(LOCKSTEP_FILES); do echo $(abspath $(1))/after/$$file; done; \
+	  echo $(LOCKSTEP_SRAM) | tr ' ' '\n'; \
+	  echo "-v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v"; \
+	  echo "-v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v"; \
+	  echo $(abspath $(1))/kadina_cap_tb.sv; } > $(1)/files.f
 	@ls $(abspath $(1))/before/rtl/*.sv >> $(1)/files.f
 	@echo $(abspath tb/lockstep_harness.sv) $(abspath $(1))/lockstep_compare.sv | tr ' ' '\n' >> $(1)/files.f
 	@test $$(grep -c "^$(abspath $(1))/" $(1)/files.f) -eq $$((2 * $(words $(LOCKSTEP_FILES)) + 2)) \
