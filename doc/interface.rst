@@ -280,8 +280,9 @@ the write uses the old value and runs.
 A write is performed at the fifth rising edge of clk after the rising edge
 of ring_clk that samples ring_in_frame low after the frame's last byte, or
 at the sixth when the request toggle meets the setup window of its
-synchronizer. A read is performed at the same edge and returns the values
-held before it.
+synchronizer. When no rising edge of clk comes within 3 ns of that
+ring_clk edge, the write is performed at the fifth. A read is performed at
+the same edge and returns the values held before it.
 
 5.3 Memory test
 ---------------
