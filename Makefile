@@ -70,7 +70,8 @@ early: $$(PLACED_DEF)
 DENSITY_CONFIG := signoff/$(TOP)_density.toml
 ROUTED_CHECKS  := check-layout scan-shift reset-x latency isolation power gating-share \
                   clock-tree clock-tree-fault paths paths-fault check-feed-points lef-check lef-check-fault \
-                  liberty-readback liberty-readback-fault
+                  liberty-readback liberty-readback-fault bist-pins bist-pins-fault lef-pins lef-pins-fault \
+                  mbist-power mbist-power-fault
 
 signoff: $$(FINAL_GDS) $$(FINAL_DEF) $(SYNTH_NETLIST) handoff
 	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff
