@@ -125,34 +125,36 @@ runs judge the kit's main and extra rules alone. The density deck runs in
 configuration and adds the key. Its one pending row, TM2.c, is named
 after that configuration, and ``make signoff`` runs it with ``--only drc``
 after the whole run (``make density``). The deck's global densities of
-two runs of it are given in the next table, in percent. The first ran on
+three runs of it are given in the next table, in percent. The first ran on
 the release 1.0 layout with the configuration of commit dd8ad8f, the
 second (``make density``) on the layout of release 1.0.1, with the timing
-ECO of 26e89fd, at commit c1ce4ff.
+ECO of 26e89fd, at commit c1ce4ff, and the third (``make density``) on
+the layout of release 1.1, with the memory test, at commit ad574bb.
 
 .. table::
 
-   ========== ============ ============= ==============
-   layer      1.0 layout   1.0.1 layout  global limits
-   ========== ============ ============= ==============
-   Activ      37.15        37.15         35 to 55
-   GatPoly    21.56        21.56         15 or more
-   Metal1     46.44        46.45         35 to 60
-   Metal2     36.02        36.02         35 to 60
-   Metal3     38.95        38.94         35 to 60
-   Metal4     48.03        48.02         35 to 60
-   Metal5     43.12        43.11         35 to 60
-   TopMetal1  34.98        34.98         25 to 70
-   TopMetal2  0.00         0.00          25 to 70
-   ========== ============ ============= ==============
+   ========== ============ ============= ============= ==============
+   layer      1.0 layout   1.0.1 layout  1.1 layout    global limits
+   ========== ============ ============= ============= ==============
+   Activ      37.15        37.15         37.24         35 to 55
+   GatPoly    21.56        21.56         21.45         15 or more
+   Metal1     46.44        46.45         46.23         35 to 60
+   Metal2     36.02        36.02         35.92         35 to 60
+   Metal3     38.95        38.94         38.73         35 to 60
+   Metal4     48.03        48.02         48.37         35 to 60
+   Metal5     43.12        43.11         42.05         35 to 60
+   TopMetal1  34.98        34.98         34.98         25 to 70
+   TopMetal2  0.00         0.00          0.00          25 to 70
+   ========== ============ ============= ============= ==============
 
-The second run ended on the next lines, and the first on the same item
-after 2,797 s. Every other rule of the main, extra and density decks
-passed in both.
+The third run ended on the next lines, the second on the same item after
+2,336 s and the first after 2,797 s. Every other rule of the main, extra
+and density decks passed in all three. Metal2 keeps 0.92 points over its
+minimum on the 1.1 layout.
 
 .. code-block:: text
 
-   OPEN  drc          3 of 4 items passed, 2336 s
+   OPEN  drc          3 of 4 items passed, 1918 s
            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (945.00, 472.50) in kadina_cap
    SIGNOFF PARTIAL kadina_cap_density (not signed off): 0 passed; open: drc; not run: ...
 

@@ -192,3 +192,45 @@ Both figures are on the unscaled extraction, so the change of SPEF file
 from ``final.spef`` to ``final_typical.spef`` moved neither. Both bars are
 still met. The SRAMs draw 16.700 mW at full load, which the requirement
 leaves out.
+
+6. Release 1.1
+==============
+
+The 1.1 layout adds the memory test controller, its column registers and
+compare flops, 145 flops behind 11 new coarse gates. ``make power`` on
+its ``final.v`` with ``final_typical.spef`` gave the figures of
+``build/power/final/figures.txt``:
+
+.. code-block:: text
+
+   window     from_ns     to_ns  activity  internal  switching  leakage  cells_mW  sram_mW
+   full       61358.2  107631.4    100.0%    14.200      6.744   0.0084    20.950   16.700
+   two       126306.2  148386.5    100.0%     5.878      3.060   0.0084     8.940    2.180
+   idle      160468.0  183022.0    100.0%     0.313      0.372   0.0084     0.693    0.001
+
+   ratio          value   limit  verdict
+   two/full       42.7%     45%  PASS
+   idle/full       3.3%     15%  PASS
+
+The same script on the 1.0.1 netlist and SPEF, with the present bench,
+gave 21.040, 9.160 and 0.978 mW, the figures of release 1.0.1. The idle
+window fell by 0.285 mW, all of it internal power of the clock tree. In
+idle only the free part of the tree toggles, and in the 1.1 tree 54
+buffers lie ahead of the coarse gates against 117 in 1.0.1, since the tree
+builder put more of the branching below the gates. Their internal power
+is 0.202 mW against 0.516 mW, from a count of the tree buffers with
+internal power in the idle window on each layout (a one-off timer script,
+not kept). The 32 coarse gates whose clock pins toggle in idle, 11 more
+than in 1.0.1, draw 0.058 mW against 0.037 mW. The memory test flops
+themselves hold still in every window.
+
+The gating share of the 1.1 netlist is 99.6% (5,388 of 5,411 flops), with
+``clk`` at 99.9% (5,336 of 5,342), and ``make isolation`` gives
+ISOLATION PASS in the two-line window.
+
+The timer puts the SRAMs at 16.700 mW at full load. It weighs each port
+state by the product of its strobes' duty cycles, while each port drives
+its enable and its strobe from one net, so the figure is low. Counted from
+the port states of the simulation, the SRAMs draw 25.11 mW at full load
+(``make mbist-power``, integration notes section 6). The requirement's
+power targets are of the standard cells, which this does not touch.
