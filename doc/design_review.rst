@@ -235,3 +235,39 @@ the outcome and the run that covers it.
      - the clock-tree and power figures ran in the open timer where the place-and-route tool might serve
      - fixed for the clock tree, which now runs in the place-and-route tool with the same figures. The power figures stay in OpenROAD, because the place-and-route tool puts flop internal power about a third lower than OpenROAD and sign-off. The comparison stands in ``tools/README.rst``
      - ``make clock-tree``, ``make power``
+
+5. Review after release 1.0
+===========================
+
+The plan's additions after release 1.0, the block sign-off scope of release
+1.0.1 and the memory test of release 1.1, were reviewed once by reading,
+against the requirements, the plan, the macro's model and Liberty and the
+sign-off command's documentation. The three cases below were shown and
+the plan fixed before the specification of the memory test was written.
+The next table gives the case, its severity, the fix and the test or run
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - row
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R15
+     - moderate
+     - with the density rules left out of the block's configuration, no sign-off step judges Activ, GatPoly or Metal1 to TopMetal1, which only the block can fill, and a release run leaves out the extra rules too
+     - fixed. The block's configuration leaves density out. ``signoff/kadina_cap_density.toml`` includes it, sets density on, holds TM2.c alone as pending for the requirement's reason, and runs with ``--only drc`` after every whole run. Any other density marker fails ``make signoff``
+     - ``make density`` on every new layout, the per-layer densities in ``runs/fill.rst`` section 4.1 (1.1: OPEN on TM2.c alone, Metal2 35.92%), the block's whole and release runs
+   * - R16
+     - serious
+     - ``B_BIST_BM`` tied low as in 1.0: the macro writes only the bits under the mask, so the test writes nothing and fails in every lane. The live BIST address, control and data pins also carry the macro's full hold requirement, about 0.34 to 0.38 ns at the fast corner, uncounted in the plan
+     - fixed. ``B_BIST_BM`` is tied high and the unused BIST inputs low, data and expected word are carried as an even and an odd net. ``make bist-pins`` checks the ties and the drivers of the live pins and counts their cells: 156 hold cells on the BIST pins, against about 100 planned, and 1,000 in the block against 908 in 1.0.1
+     - the clean memory test in every lane (bench runs ``registers``, ``one_line``, ``core_reset``, ``ring_reset``), sign-off's hold at the fast corner (+0.105 ns), ``runs/mbist.rst`` section 5
+   * - R17
+     - minor
+     - a ring reset in mid-test had a stated outcome, that the test goes on, and no test
+     - fixed by test. A test is started, ``ring_rst_n`` is asserted with a read of ``MBIST`` in the bridge, and the first frame the node takes after the release reads ``MBIST``. It gets exactly one answer, shows the test running, and done follows on time with no fail bit
+     - bench run ``ring_reset``

@@ -177,7 +177,7 @@ They are listed in the next table.
    ============ ============ =========== ==========================
    chain        clock        length      ports
    ============ ============ =========== ==========================
-   0 to 6       clk          742 or 743  scan_in[i] to scan_out[i]
+   0 to 6       clk          763 or 764  scan_in[i] to scan_out[i]
    7            ring_clk     69          scan_in[7] to scan_out[7]
    ============ ============ =========== ==========================
 
@@ -190,13 +190,54 @@ shifting. In functional mode both test pins must be held at 0.
 ``make scan-shift`` shifts a pattern through every chain of the routed
 netlist.
 
-The SRAMs have no test access from the block's ports. Their BIST inputs
-are tied inactive inside ``cap_sram_2p``, and nothing of the memories'
-own test logic reaches a pin. The chains see the read data only through
-the lane registers that capture it (``s2_entry``), and they load the
-address, write data and enables through the registers that drive them,
-so a capture cycle in scan mode tests the paths round the memories but
-not the bit cells. The spare flops (section 7) are in no chain.
+The SRAMs are tested by the block's own memory test, started over the
+ring by a write of 1 to register MBIST (0x19) while every line is out of
+service. It runs March C- on the solid and the alternating-column
+background in all five SRAMs at once, through the macros' BIST inputs, and
+takes 5,124 clk cycles (38.5 us at 133 MHz). MBIST then reads done and one
+fail bit for each SRAM. The faults it finds and the register's behaviour
+are given in section 5.3 of the port description. A test needs only the
+ring, clk and a core out of reset, so the tester, the level above or the
+line card's software can run it. The SRAM contents are undefined after a
+test, and each line's start pass writes its words again when it is
+enabled.
+
+In scan shift and capture ``scan_mode`` holds the BIST enables low, so the
+macros take their functional inputs only. The chains see the read data
+through the capture registers and load the address, data and enables
+through the registers that drive them, so a capture cycle tests the paths
+round the memories but not the bit cells. The spare flops (section 7) are
+in no chain.
+
+The power of a test window is given in the next table, with the full-load
+window for comparison. It was measured by ``make mbist-power`` on the
+routed netlist with the typical parasitics, over 5,112 cycles of a test
+started from the ring (929 to 39,361 ns of its run). The timer weighs each
+SRAM port state by the product of its strobes' duty cycles, but each port
+drives its enable and its read or write strobe from one net, so the timer
+puts each access at about half its rate. The "counted" column takes the
+SRAMs' clock energy from the port states counted cycle by cycle in the
+simulation, with the Liberty's energy of each state, and is the figure to
+use. SRAM figures rest on the macro's typical view and are estimates.
+
+.. table::
+
+   ============ ============== =============== ================ ============
+   window       SRAMs, timer   SRAMs, counted  standard cells   total
+   ============ ============== =============== ================ ============
+   memory test  11.50 mW       21.26 mW        4.63 mW          25.88 mW
+   full load    16.75 mW       25.11 mW        20.95 mW         46.06 mW
+   ============ ============== =============== ================ ============
+
+Each SRAM draws 4.25 mW in a test, with one access a cycle, against
+5.6 mW in lanes 0 to 3 at full load, where a busy lane reads on one port
+and writes on the other in the same cycle. The static IR
+drop of the test window, solved at the feed points of section 2 with the
+counted SRAM power, is 0.96 mV on VDD and 0.88 mV on VSS (0.08% and 0.07%
+of 1.2 V at the typical corner), against 1.19 and 1.17 mV for the
+full-load window. The worst node lies among standard cells, and the drop
+at the SRAM supply pins is 0.16 mV. The drop was solved at the typical
+corner only.
 
 7. Spare cells, fill and antennas
 =================================
@@ -220,8 +261,8 @@ configuration that includes the block's and adds ``density = true``, and
 minimum of 25% on TopMetal2, cannot hold in the block because TopMetal2
 belongs to the level above, whose straps and fill over the block must
 meet it. The global densities of the block are given in the next table,
-from the deck's report of that run on the layout of release 1.0.1.
-Metal2 has the least margin, 1.0 point above its minimum, so it is the
+from the deck's report of that run on the layout of release 1.1.
+Metal2 has the least margin, 0.9 points above its minimum, so it is the
 first layer to watch in the chip's own density check over the block.
 
 .. table::
@@ -229,13 +270,13 @@ first layer to watch in the chip's own density check over the block.
    ========== ========= ==================
    layer      density   deck's limits (%)
    ========== ========= ==================
-   Activ      37.15%    35 to 55
-   GatPoly    21.56%    15 or more
-   Metal1     46.45%    35 to 60
-   Metal2     36.02%    35 to 60
-   Metal3     38.94%    35 to 60
-   Metal4     48.02%    35 to 60
-   Metal5     43.11%    35 to 60
+   Activ      37.24%    35 to 55
+   GatPoly    21.45%    15 or more
+   Metal1     46.23%    35 to 60
+   Metal2     35.92%    35 to 60
+   Metal3     38.73%    35 to 60
+   Metal4     48.37%    35 to 60
+   Metal5     42.05%    35 to 60
    TopMetal1  34.98%    25 to 70
    TopMetal2  0.00%     25 to 70
    ========== ========= ==================
@@ -260,14 +301,17 @@ in CAP-16 and lines 1, 3 and 4 in CAP-64).
    ============ ================== ========= ============ ==============
    window       lines in service   cycles    cells (mW)   share of full
    ============ ================== ========= ============ ==============
-   full load    0 to 5             6155      21.03        100%
-   two lines    0 and 1            2937      9.16         43.6%
-   idle         none               3000      0.98         4.7%
+   full load    0 to 5             6155      20.95        100%
+   two lines    0 and 1            2937      8.94         42.7%
+   idle         none               3000      0.69         3.3%
    ============ ================== ========= ============ ==============
 
-The five SRAMs add 16.70 mW at full load, an estimate from their typical
+The five SRAMs add 16.70 mW at full load by the timer and 25.11 mW counted
+from their port states (section 6), an estimate from their typical
 Liberty. ``make power`` gives these figures, and ``make saif`` writes the
-activity of each window as SAIF for the top's own power tool.
+activity of each window as SAIF for the top's own power tool. A tool that
+weighs the SRAM port states by the product of the strobes' duty cycles
+will give the lower SRAM figure from these files too.
 
 9. Views
 ========

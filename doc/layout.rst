@@ -144,12 +144,18 @@ The bands and their densities after placement, three spare groups
    ===== ============== ======= =============
    lane  band (um)      cells   density
    ===== ============== ======= =============
-   0     852.8 x 130    3315    47.2 %
-   1     852.8 x 130    3592    49.4 %
-   2     852.8 x 130    3577    49.2 %
-   3     852.8 x 130    3567    49.0 %
-   4     852.8 x 130    3519    49.2 %
+   0     852.8 x 130    3326    48.5 %
+   1     852.8 x 130    3615    50.9 %
+   2     852.8 x 130    3581    50.6 %
+   3     852.8 x 130    3614    50.8 %
+   4     852.8 x 130    3527    50.8 %
    ===== ============== ======= =============
+
+The memory test's column registers and compare flops belong to their lane
+by name, so they are placed in the band under their SRAM, 12 to 122 um
+below its pin edge. The controller ``u_mbist`` is not fenced. It drives
+all five bands and reads the configuration, and the placer puts it at the
+west side of the centre channel (x = 741 to 787 um, y = 525 to 601 um).
 
 5. Pins and tracks
 ==================

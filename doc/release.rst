@@ -6,17 +6,17 @@ kadina_cap release notes
    :local:
    :depth: 1
 
-1. Release 1.0.1
+2. Release 1.0.1
 ================
 
-1.1 Release
+2.1 Release
 -----------
 
 Release 1.0.1 of kadina_cap is the routed, filled block of commit
 c52ab36. Its RTL is that of release 1.0 (ae532a8) in the outline
 frozen at 961bc0b, 1890 x 945 um. The layout differs from 1.0 only by the
 timing ECO's allowance for the fill, which resized 30 cells. It is handed
-to chip integration with the views of section 1.3 and the notes of
+to chip integration with the views of section 2.3 and the notes of
 ``doc/integration.rst``.
 
 Release 1.0.1 is signed off. The whole run recorded in
@@ -43,7 +43,7 @@ row. ``make signoff`` runs it after the whole run with ``--only drc``, and
 any other marker fails the target. On this layout it passed every rule
 but TM2.c (``runs/fill.rst``, section 4.1).
 
-1.2 Changes since 1.0
+2.2 Changes since 1.0
 ---------------------
 
 The changes are listed in the next table.
@@ -69,7 +69,7 @@ The changes are listed in the next table.
    * - views
      - the Liberty views take the resized cells, and the LEF's antenna figures change on two pins whose nets were routed again. Pins and obstructions are unchanged
 
-1.3 Views
+2.3 Views
 ---------
 
 ``make handoff`` builds the views of the next table into
@@ -98,7 +98,7 @@ two SDCs changed since 1.0.
    ``kadina_cap_typical.lib`` timing, typical             767,894 6485c25df4f8fb7b00cb33c064c6a285d5bc0b577f121fb636ab62efecd97239
    ========================== ======================== ========== ================================================================
 
-1.4 Figures
+2.4 Figures
 -----------
 
 The figures of the release are given in the README's table with the run
@@ -119,7 +119,7 @@ run's windows (``make power``), as given in the next table.
 The SRAMs add an estimated 16.70 mW at full load, from their typical
 Liberty.
 
-1.5 Open items
+2.5 Open items
 --------------
 
 The items below are open at release 1.0.1, each with its reason.
@@ -153,7 +153,7 @@ The items below are open at release 1.0.1, each with its reason.
    * - CI time
      - ``make ci`` took 1,774 s on a clean clone on eight threads with nothing else running, about 10 minutes over the 20-minute aim. Sign-off's checks of the sources set it (1,769 s, the testbench's build and runs 792 s and the mutants the rest), while every other step ended within about 16 minutes beside them
 
-1.6 Reproduction
+2.6 Reproduction
 ----------------
 
 A clean clone of c52ab36 with an empty build folder and an empty HOME ran
@@ -175,10 +175,10 @@ SHA-256 but the GDS. Its sum differs, and the 1,488 differing bytes all
 lie in the date fields of the library and structure headers, which record
 the time the GDS was written.
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.0 of kadina_cap is the routed, filled block of commit
@@ -186,7 +186,7 @@ b94593f: the RTL of ae532a8 (the frozen RTL of 961bc0b with the
 transmit timing fixed against the receive samples), placed and routed in
 the outline frozen at 961bc0b, 1890 x 945 um, with 25 groups of spare
 cells, a diode on every input and fill on Activ and Metal1 to TopMetal1.
-It is handed to chip integration with the views of section 2.2 and the
+It is handed to chip integration with the views of section 3.2 and the
 notes of ``doc/integration.rst``.
 
 The whole run recorded in ``runs/signoff.csv`` gave SIGNOFF OPEN on this
@@ -203,9 +203,9 @@ within 2% of the recorded ones.
    SIGNOFF FAIL kadina_cap (not signed off): 30 passed; failed: drc; not applicable: frozen, levels, faults
 
 Release 1.0 is therefore not signed off by the command's verdict. It is
-handed off with TM2.c open, for the reason given in section 2.4.
+handed off with TM2.c open, for the reason given in section 3.4.
 
-2.2 Views
+3.2 Views
 ---------
 
 ``make handoff`` builds the views of the next table into
@@ -239,7 +239,7 @@ Two builds of this commit on eight threads gave the same sums for every
 file but the GDS, whose sum changed while its layout, the DEF it is
 streamed from, did not.
 
-2.3 Figures
+3.3 Figures
 -----------
 
 The figures of the release are given in the README's table with the run
@@ -261,7 +261,7 @@ Liberty. They are given in the next table.
 The SRAMs add 16.70 mW at full load. Every line runs at 500 kbaud with
 adaptation on, lines 0, 2 and 5 in CAP-16 and lines 1, 3 and 4 in CAP-64.
 
-2.4 Open items
+3.4 Open items
 --------------
 
 The items below are open at release, each with its reason.
@@ -295,7 +295,7 @@ The items below are open at release, each with its reason.
    * - ring_rst_n pulse
      - pulses shorter than one ring_clk period are not tested, so 40 ns is the stated minimum
 
-2.5 Reproduction
+3.5 Reproduction
 ----------------
 
 A clean clone of 1076c00 (the design and scripts of this release, with
