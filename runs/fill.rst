@@ -129,7 +129,7 @@ three runs of it are given in the next table, in percent. The first ran on
 the release 1.0 layout with the configuration of commit dd8ad8f, the
 second (``make density``) on the layout of release 1.0.1, with the timing
 ECO of 26e89fd, at commit c1ce4ff, and the third (``make density``) on
-the layout of release 1.1, with the memory test, at commit ad574bb.
+the layout of release 1.1, built from the RTL of caea1eb with the memory test.
 
 .. table::
 
