@@ -94,7 +94,8 @@ module kadina_cap_tb;
   // the first compare is at S + 261, the last of the solid background at
   // S + 2,564 and the first of the alternating background at S + 2,821. A
   // frame's end is sampled at the seventh ring edge after the edge from
-  // which the bench sends it.
+  // which the bench sends it. A frame whose end is sampled with no clk edge
+  // within CLEAR_NS is performed at exactly the fifth clk edge.
   localparam int          MBIST           = 8'h19;
   localparam logic [15:0] MBIST_START     = 16'h0001;
   localparam logic [15:0] MBIST_RUNNING   = 16'h0001;
@@ -105,6 +106,7 @@ module kadina_cap_tb;
   localparam int          ALTERNATE_FIRST = 2821;
   localparam int          FRAME_EDGES     = 7;
   localparam int          PROBE_SPAN      = 5;
+  localparam real         CLEAR_NS        = 3.0;
 
   // ==========================================================================
   // Clocks, resets and ports
@@ -321,8 +323,10 @@ module kadina_cap_tb;
   longint     sent_from;
   int         transfers;
 
-  // memory test: S at its earliest edge, the fail bits it must end with
+  // memory test: S at its earliest edge, whether S is exact, the fail bits
+  // it must end with
   longint      test_start;
+  bit          test_exact;
   logic [15:0] test_fails;
 
   // ==========================================================================
@@ -1172,6 +1176,7 @@ module kadina_cap_tb;
     sent_count        = 0;
     transfers         = 0;
     test_start        = 0;
+    test_exact        = 1'b0;
     test_fails        = 16'h0000;
     clear_faults();
     for (int line = 0; line < LINES; line++) begin
@@ -1254,12 +1259,20 @@ module kadina_cap_tb;
   // Memory test
   // ==========================================================================
 
+  // No clk edge within CLEAR_NS of the ring edge at `at`
+  function automatic bit clear_of_clk(input realtime at);
+    real next;
+    next = clk_phase_at(at);
+    return next > CLEAR_NS && period_ns - next > CLEAR_NS;
+  endfunction
+
   // Sends a five-byte frame to this node and gives the edge that performs it
   // at the earliest, the fifth clk edge after the ring edge that samples the
-  // frame's end. The request's synchronizer can add one edge.
+  // frame's end. The request's synchronizer can add one edge, unless `exact`
+  // says that the ring edge was clear of the clk edges.
   task automatic ring_timed(input logic [7:0] head, input int address, input logic [15:0] data,
                             output logic [15:0] out_data, output logic [7:0] out_status,
-                            output longint performed);
+                            output longint performed, output bit exact);
     logic [7:0] bytes [16];
     int answered;
     bit got;
@@ -1273,6 +1286,7 @@ module kadina_cap_tb;
     ring_send(bytes, 5);
     @(posedge ring_clk);
     performed = cycle + WRITE_EDGE;
+    exact     = clear_of_clk($realtime);
     ring_wait_answer(answered, 200, got);
     if (got) begin
       repeat (2) @(posedge ring_clk);
@@ -1294,16 +1308,18 @@ module kadina_cap_tb;
 
   // A read performed at edge P returns the state after edge P - 1, and the
   // test clears running and sets done at edge S + 5,124. S and P are each
-  // known to one edge, so a read within that doubt may show either.
-  function automatic void judge_test(input longint performed, input logic [15:0] value, input string what);
+  // known to one edge unless their frames ended clear of the clk edges, so
+  // a read within the remaining doubt may show either.
+  function automatic void judge_test(input longint performed, input bit exact, input logic [15:0] value,
+                                     input string what);
     logic [15:0] lane_bits;
     logic [15:0] found;
     bit          surely_running;
     bit          surely_done;
     lane_bits      = 16'(((1 << lanes) - 1) << 8);
     found          = value & lane_bits;
-    surely_running = performed <= test_start + TEST_CYCLES - 1;
-    surely_done    = performed >= test_start + TEST_CYCLES + 2;
+    surely_running = performed + (exact ? 0 : 1) <= test_start + TEST_CYCLES;
+    surely_done    = performed >= test_start + (test_exact ? 0 : 1) + TEST_CYCLES + 1;
     if ($isunknown(value) || (value & ~(lane_bits | MBIST_RUNNING | MBIST_DONE)) != 16'h0000)
       fail($sformatf("%s: MBIST reads %04h, with bits that the register does not hold", what, value));
     else if (value[1:0] == 2'b10 && !surely_running) begin
@@ -1321,11 +1337,12 @@ module kadina_cap_tb;
     end
   endfunction
 
-  task automatic test_read(output logic [15:0] value, output longint performed, input string what);
+  task automatic test_read(output logic [15:0] value, output longint performed, output bit exact,
+                           input string what);
     logic [7:0] status;
-    ring_timed(OP_READ, MBIST, 16'h0000, value, status, performed);
+    ring_timed(OP_READ, MBIST, 16'h0000, value, status, performed, exact);
     if (status !== STATUS_DONE) fail($sformatf("%s: read of MBIST answered status %02h", what, status));
-    judge_test(performed, value, what);
+    judge_test(performed, exact, value, what);
   endtask
 
   // Earliest edge that performs a frame sent from the ring edge `ahead`
@@ -1336,21 +1353,20 @@ module kadina_cap_tb;
   endfunction
 
   // Waits for the ring edge from which a frame sent at once is performed
-  // from edge `target` on, or, with `last` set, for the last edge from which
-  // it is performed by edge `target`.
-  task automatic wait_to_perform(input longint target, input bit last = 1'b0);
+  // from edge `target` on
+  task automatic wait_to_perform(input longint target);
     forever begin
       @(posedge ring_clk);
-      if (!last && perform_edge(0) >= target) break;
-      if (last && perform_edge(1) > target) break;
+      if (perform_edge(0) >= target) break;
     end
   endtask
 
   task automatic placed_read(input longint target, input longint latest, input string what,
-                             output logic [15:0] value, input bit last = 1'b0);
+                             output logic [15:0] value);
     longint performed;
-    wait_to_perform(last ? latest : target, last);
-    test_read(value, performed, what);
+    bit     exact;
+    wait_to_perform(target);
+    test_read(value, performed, exact, what);
     $display("memory test: %s performed at S + %0d, MBIST %04h", what, performed - test_start, value);
     if (performed < target || performed > latest)
       fail($sformatf("%s performed at S + %0d, outside S + %0d to S + %0d", what, performed - test_start,
@@ -1368,35 +1384,51 @@ module kadina_cap_tb;
 
   // Starts a test with no line enabled, and reads it running. With `tight`
   // the start waits for a clk phase from which a later ring edge performs a
-  // read at S + 5,123, the last edge that must still show running.
+  // read at S + 5,124 with its frame's end clear of the clk edges, the last
+  // edge that must still show running.
   task automatic test_begin(input logic [15:0] failing, input bit tight = 1'b0);
     logic [15:0] value;
     logic [7:0]  status;
     longint      performed;
+    bit          exact;
+    bit          found;
     test_fails = failing;
     if (tight) begin
       int span;
-      span = int'($ceil(real'(TEST_CYCLES - 1) * period_ns / RING_PERIOD));
-      for (int count = 0; count < 64; count++) begin
+      span  = int'($floor(real'(TEST_CYCLES) * period_ns / RING_PERIOD + 0.5));
+      found = 1'b0;
+      for (int count = 0; count < 64 && !found; count++) begin
         @(posedge ring_clk);
-        if (perform_edge(span) - perform_edge(0) == TEST_CYCLES - 1) break;
+        for (int ahead = span - 1; ahead <= span + 1; ahead++)
+          if (perform_edge(ahead) - perform_edge(0) == TEST_CYCLES
+              && clear_of_clk($realtime + (FRAME_EDGES + ahead) * RING_PERIOD))
+            found = 1'b1;
       end
+      if (!found) fail("no ring edge performs a read at S + 5124 clear of the clk edges");
     end
-    ring_timed(OP_WRITE, MBIST, MBIST_START, value, status, test_start);
+    ring_timed(OP_WRITE, MBIST, MBIST_START, value, status, test_start, test_exact);
     if (status !== STATUS_DONE || value !== MBIST_START)
       fail($sformatf("memory test start answered %04h status %02h", value, status));
-    test_read(value, performed, "first read");
+    test_read(value, performed, exact, "first read");
     if (value[1:0] !== 2'b01) fail($sformatf("MBIST reads %04h right after the start", value));
   endtask
 
-  // The read at `probe` -1 is performed a few edges before the edge that
-  // sets done, at +1 a few edges after it. Every test ends with a read that
-  // must show done, and the fault is then taken away.
+  // The read at `probe` -1 is performed at exactly S + 5,124, the last edge
+  // that shows running, at +1 a few edges after done sets. Every test ends
+  // with a read that must show done, and the fault is then taken away.
   task automatic test_end(input int probe);
     logic [15:0] value;
-    if (probe < 0)
-      placed_read(test_start + TEST_CYCLES - PROBE_SPAN - 1, test_start + TEST_CYCLES - 1, "read before done",
-                  value, 1'b1);
+    longint      performed;
+    bit          exact;
+    if (probe < 0) begin
+      wait_to_perform(test_start + TEST_CYCLES);
+      test_read(value, performed, exact, "read before done");
+      $display("memory test: read before done performed at S + %0d%0s, MBIST %04h", performed - test_start,
+               exact ? " exactly" : "", value);
+      if (performed != test_start + TEST_CYCLES || !exact)
+        fail($sformatf("read before done performed at S + %0d, %0s, expected exactly S + %0d",
+                       performed - test_start, exact ? "exactly" : "within one edge", TEST_CYCLES));
+    end
     if (probe > 0)
       placed_read(test_start + TEST_CYCLES + 2, test_start + TEST_CYCLES + 2 + PROBE_SPAN, "read after done",
                   value);
@@ -1416,20 +1448,21 @@ module kadina_cap_tb;
     logic [15:0] value;
     logic [7:0]  status;
     longint      performed;
+    bit          exact;
     test_begin(failing, probe < 0);
     placed_read(test_start + SOLID_LAST + 2, test_start + ALTERNATE_FIRST - 1, "read between the backgrounds",
                 value);
     if (value !== (MBIST_RUNNING | solid))
       fail($sformatf("MBIST reads %04h between the backgrounds, expected %04h", value, MBIST_RUNNING | solid));
     if (interfere) begin
-      ring_timed(OP_WRITE, MBIST, MBIST_START, value, status, performed);
+      ring_timed(OP_WRITE, MBIST, MBIST_START, value, status, performed, exact);
       if (status !== STATUS_REFUSED) fail($sformatf("start during a test answered status %02h", status));
-      ring_timed(OP_WRITE, CTRL + 2, 16'h0003, value, status, performed);
+      ring_timed(OP_WRITE, CTRL + 2, 16'h0003, value, status, performed, exact);
       if (status !== STATUS_REFUSED) fail($sformatf("enable of line 2 during a test answered status %02h", status));
       service_close(2, cycle, 0);
       expect_register(CTRL + 2, 16'h0000);
       expect_register(STAT + 2, 16'h0000);
-      test_read(value, performed, "read after the refusals");
+      test_read(value, performed, exact, "read after the refusals");
       if ((value & 16'hFF00) !== solid) fail($sformatf("MBIST reads %04h after the refusals", value));
     end
     test_end(probe);
@@ -1503,6 +1536,7 @@ module kadina_cap_tb;
     logic [7:0]  bytes [16];
     logic [15:0] value;
     longint      performed;
+    bit          exact;
     int          answered;
     bit          got;
     test_begin(16'h0000);
@@ -1527,6 +1561,7 @@ module kadina_cap_tb;
     ring_send(bytes, 5);
     @(posedge ring_clk);
     performed = cycle + WRITE_EDGE;
+    exact     = clear_of_clk($realtime);
     ring_wait_answer(answered, 100, got);
     repeat (2) @(posedge ring_clk);
     frames_checked++;
@@ -1535,7 +1570,7 @@ module kadina_cap_tb;
       fail($sformatf("%0d answers after the ring reset, the last %02h %04h status %02h, expected one to the first frame",
                      answers - answered, answer_bytes[1], value, answer_bytes[4]));
     else begin
-      judge_test(performed, value, "first read after the ring reset");
+      judge_test(performed, exact, value, "first read after the ring reset");
       if (value !== MBIST_RUNNING) fail($sformatf("MBIST reads %04h after the ring reset", value));
     end
     if (got) transfers++;
