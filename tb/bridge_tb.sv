@@ -197,7 +197,11 @@ module bridge_tb;
     .dec_overflow_set (6'b000000),
     .tx_underrun_set  (6'b000000),
     .sym_drop_set     (sym_drop_set),
-    .rx_overrun_set   (6'b000000)
+    .rx_overrun_set   (6'b000000),
+    .mbist_start      (),
+    .mbist_running    (1'b0),
+    .mbist_done       (1'b0),
+    .mbist_fail       ('0)
   );
 
   logic [881:0] configuration;

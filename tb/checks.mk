@@ -105,21 +105,30 @@ TX_TIMING_FROZEN    := 961bc0b
 TX_TIMING_FIX_FILES := rtl/cap_tx_shaper.sv
 
 # $(call unfixed_copy,FOLDER,REVISION,FILES)
+# The copy takes the file list of its own revision, and the simulator list's
+# other lines (the SRAM model, the cells and the benches) as they are today.
 define unfixed_copy
 	@rm -rf $(1)
 	@mkdir -p $(1)/rtl
-	@for file in $(RTL); do git show $(2):$$file > $(1)/$$file || exit 1; done
+	@files="$$(git show $(2):design.json | python3 -c 'import json, sys; print(*json.load(sys.stdin)["files"])')"; \
+	  test -n "$$files" || { echo "no file list in $(2)"; exit 1; }; \
+	  for file in $$files; do git show $(2):$$file > $(1)/$$file || exit 1; done; \
+	  { for file in $$files; do echo $(1)/$$file; done; grep -v '^rtl/' $(SIM_FILES); } > $(1)/files.f; \
+	  test $$(grep -c "^$(1)/rtl/" $(1)/files.f) -eq $$(echo $$files | wc -w) \
+	    || { echo "the file list does not name every copy in $(1)"; exit 1; }
 	@for file in $(3); do \
 	  ! cmp -s $$file $(1)/$$file || { echo "$$file is the same in $(2)"; exit 1; }; \
 	done
-	@sed 's|^rtl/|$(1)/rtl/|' $(SIM_FILES) > $(1)/files.f
-	@test $$(grep -c "^$(1)/rtl/" $(1)/files.f) -eq $(words $(RTL)) \
-	  || { echo "the file list does not name every copy in $(1)"; exit 1; }
 endef
+
+# The unit bench of release 1.0.1 connects the configuration as it stood
+# before the memory test's ports.
+BRIDGE_BENCH_REVISION := c52ab36
 
 bridge-unfixed: $(RTL) tb/bridge_tb.sv
 	$(call unfixed_copy,$(UNFIXED_DIR)/bridge,$(BRIDGE_FIX)^,$(BRIDGE_FIX_FILES))
-	$(call bench_run,bridge_tb) -f $(UNFIXED_DIR)/bridge/files.f tb/bridge_tb.sv > $(UNFIXED_DIR)/bridge/bridge.log 2>&1; \
+	@git show $(BRIDGE_BENCH_REVISION):tb/bridge_tb.sv > $(UNFIXED_DIR)/bridge/bridge_tb.sv
+	$(call bench_run,bridge_tb) -f $(UNFIXED_DIR)/bridge/files.f $(UNFIXED_DIR)/bridge/bridge_tb.sv > $(UNFIXED_DIR)/bridge/bridge.log 2>&1; \
 	  grep -m 4 "BENCH ERROR" $(UNFIXED_DIR)/bridge/bridge.log; tail -2 $(UNFIXED_DIR)/bridge/bridge.log; \
 	  $(call bench_failed,$(UNFIXED_DIR)/bridge/bridge.log) \
 	    && grep -q "^[0-9]* held requests cut by a ring reset: .*, [1-9][0-9]* with another register changed" \

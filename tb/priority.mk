@@ -34,7 +34,7 @@ define priority_copy
 	@for module in $$(sed -n 's/^module \([a-z_0-9]*\).*/\1/p' $(1)/variant/*.sv); do \
 	  sed -i "s/\b$$module\b/variant_$$module/g" $(1)/variant/*.sv; \
 	done
-	@grep -v '^tb/' $(SIM_FILES) | sed 's|^rtl/|$(abspath $(1))/rtl/|' > $(1)/files.f
+	@grep -v '^tb/$(notdir $(BENCH_FILES))$$' $(SIM_FILES) | sed 's|^rtl/|$(abspath $(1))/rtl/|' > $(1)/files.f
 	@ls $(abspath $(1))/variant/*.sv >> $(1)/files.f
 	@echo $(abspath $(PRIORITY_BENCH)) >> $(1)/files.f
 endef
