@@ -7,6 +7,8 @@
 # ----------------------------------------------------------------------------
 THREADS ?= 8
 PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
 KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM    := RM_IHPSG13_2P_256x32_c2_bm_bist
 
