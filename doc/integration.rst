@@ -121,10 +121,12 @@ next table gives.
    reset        minimum pulse  clears
    ============ ============== ================================================
    rst_n        100 ns         configuration, flags, FIFOs, every line's
-                               service; sym_ready, dec_valid and every
-                               txN_valid are low while it is low
+                               service and a running memory test; sym_ready,
+                               dec_valid and every txN_valid are low while
+                               it is low
    ring_rst_n   40 ns          the ring node and a frame it holds; the core
-                               keeps its configuration and traffic
+                               keeps its configuration, traffic and a
+                               running memory test
    ============ ============== ================================================
 
 The 100 ns of rst_n are derived in section 5.2 of the specification. The
@@ -344,11 +346,12 @@ drivers and with its own corner's SPEF. ``make liberty-readback`` reads
 them back and compares them with the routed block (``runs/views.rst``).
 
 The SPEF files and the Liberty views are extracted from the routed DEF,
-which holds no fill. Extracted with the fill as grounded shapes, the block
-keeps +0.132 ns of setup and +0.084 ns of hold in the flow's timing, and
-+0.177 and +0.110 ns in sign-off's (``runs/fill.rst``, section 6.5),
-because the timing ECO keeps 0.3 ns of setup for the fill on every path.
-The allowance covers paths inside the block. The port figures of the
+which holds no fill. The timing ECO keeps 0.3 ns of setup for the fill on
+every path. Extracted with the fill as grounded shapes, the block keeps
++0.009 ns of setup and +0.088 ns of hold in sign-off's timing, but one
+path inside the block, from the sequencer to the configuration's coarse
+gate enable, misses by 0.094 ns in the flow's timing on the kit's Liberty
+(``runs/fill.rst``, section 6.6). The port figures of the
 views hold no fill either, so the block's part of a top-level path
 through a port can be slower than the view gives by the fill's load on
 the block's wires between the port and its register.

@@ -709,7 +709,9 @@ registers it feeds.
 
 Five lanes place 4.8% over the required 31,000 cells and four lanes 6.5%
 under it, so ``LANES`` stays 5 and the planned size is 32,491 placed
-cells. Placed counts exclude the SRAMs and the spare cells.
+cells. Placed counts exclude the SRAMs and the spare cells. The memory
+test adds 254 cells after synthesis (28,363) and 291 placed (32,782), 25
+flops in each lane and 20 in the controller.
 
 Full load is six lines at 500 kbaud. Behind the coarse gates idle power
 is the free clock trunk, the coarse gates' clock pins, six synchronizer

@@ -420,6 +420,47 @@ to -0.482 ns, because the ECO left it at +0.421 ns, above the allowance.
 They overstate the extraction's load by about 1.8 times (section 6.1), and
 the allowance is set from the extraction.
 
+6.6 Release 1.1
+---------------
+
+``make fill-timing`` and ``make fill-timing-signoff`` (the latter on the
+SPEFs of the whole run of ``runs/signoff.rst``) on the 1.1 layout gave the
+slacks of the next table, in ns.
+
+.. table::
+
+   ============================ ============ ============= =========== ============ =========
+   timing                       setup, func  setup, shift  hold, func  hold, shift  failing
+   ============================ ============ ============= =========== ============ =========
+   flow, no fill                +0.303       +0.456        +0.075      +0.075       0
+   flow, density figures        -0.449       -0.379        +0.088      +0.088       16, 4
+   flow, extracted with fill    -0.094       +0.243        +0.056      +0.056       1, 0
+   sign-off, no fill            +0.450       +0.509        +0.105      +0.105       0
+   sign-off, density figures    -0.429       -0.319        +0.082      +0.082       7, 4
+   sign-off, extracted w. fill  +0.009       +0.315        +0.088      +0.088       0
+   ============================ ============ ============= =========== ============ =========
+
+The failing column counts setup endpoints in func and in shift. With the
+fill extracted one path misses in the flow's timing, by
+0.094 ns, and keeps 0.009 ns in sign-off's. It runs from the sequencer's
+``pass_line_held`` to the enable of the configuration's coarse gate
+``u_config_gate``, about 1 mm, through two weak gates that each drive a
+long wire (an ``sg13g2_nor2b_1`` into 0.10 pF and an ``sg13g2_nand3_1``
+into 0.084 pF, slews of 1.29 and 1.15 ns with the fill). The fill's
+coupling raises those slews, and the path loses 0.44 ns, against 0.29 ns
+for the worst path of release 1.0.1. It already keeps +0.450 ns in
+sign-off's view without fill, so the ECO's 0.3 ns allowance did not touch
+it.
+
+A trial in a copy of the repository with an allowance of 0.45 ns
+(``eco_setup_margin``) resized 29 cells and inserted 5 hold buffers, took
+the flow's setup without fill to +0.456 ns, and left this path at
+-0.009 ns with the fill, because repair acts on slack and not on the two
+drivers' slews. The allowance was therefore kept at 0.3 ns and the path
+stands as an open item. Its fix is a bound on the slew or wire length of
+the drivers of long nets in the timing ECO, which the next layout must
+take with its own sign-off run.
+
 7. Not covered
 ==============
 
@@ -429,7 +470,9 @@ whose TopMetal2 straps and fill cover the block. The SPEFs of the hand-off
 and of sign-off still hold no fill. With the fill extracted as grounded,
 the timing of release 1.0.1 keeps +0.132 ns of setup and +0.084 ns of
 hold in the flow's view, after the ECO's allowance
-(section 6). Floating fill was not extracted as floating. Metal2 is 1.0
-point above its global minimum, so a layout with more Metal2 wiring or
+(section 6). On the 1.1 layout one path misses by 0.094 ns in the flow's
+view and keeps 0.009 ns in sign-off's (section 6.6). Floating fill was
+not extracted as floating. Metal2 is 0.9 points above its global minimum
+on the 1.1 layout, so a layout with more Metal2 wiring or
 less free area can fall under it. The SRAMs' own density was taken as
 given.

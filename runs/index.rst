@@ -207,6 +207,33 @@ in parentheses where its slack check ran.
      - 0 (deck 0; density deck: TM2.c)
      - 32,491 and 325 spares, 100 spare ties, 124 diodes (36,568 at sign-off)
      - 55.52 %, 62.26 %
+   * - memory test of caea1eb in the frozen outline, placement (mbist.rst)
+     - dplace
+     - -3.68
+     - -102.6
+     - -0.66
+     - 1 gcell edge over the derated capacity by 1
+     - none
+     - 32,782 and 325 spares, 100 spare ties
+     - 56.00 %, 62.91 %
+   * - release 1.1, memory test, timing ECO with the fill's allowance (mbist.rst, signoff.rst, paths.rst, fill.rst)
+     - GDS, filled
+     - +0.30 (+0.45)
+     - 0
+     - +0.08 (+0.10)
+     - none, 5 edges over the derated capacity by 1
+     - 0 (deck 0; density deck: TM2.c)
+     - 32,782 and 325 spares, 100 spare ties, 124 diodes (36,668 at sign-off)
+     - 56.00 %, 62.91 %
+   * - release 1.1 with an ECO allowance of 0.45 ns, trial (fill.rst)
+     - GDS, filled
+     - +0.46
+     - 0
+     - +0.08
+     - as release 1.1
+     - 0
+     - as release 1.1, 29 cells resized, 5 hold buffers
+     - as release 1.1
 
 In the release candidate the global route reports that two gcell edges
 exceed the capacity left after the layer derating by two tracks, all with
@@ -221,7 +248,14 @@ deck's single marker, TM2.c on TopMetal2, from the whole run of release
 since the timing ECO runs after detailed routing and resized 30 cells,
 and the figures in brackets are those of the whole run of signoff.rst.
 
+The 1.1 placement's setup figure is the recovery of the core reset into
+the shaper before the clock tree, through reset buffers that repair left
+inside lane band 3. The repair after the tree rebuilt them (+2.37 ns of
+recovery), so the figure is as measured and the flow was left unchanged
+(mbist.rst, section 2). The 1.1 figures in brackets are those of the
+whole run of signoff.rst.
+
 The mutation check of the testbench, with its survivors and the reasons
 they are left, is recorded in mutants.rst. The worst path of each timing
-group is in paths.rst, the hand-off views in views.rst, the density fill
+group is in paths.rst, the memory test's layout in mbist.rst, the hand-off views in views.rst, the density fill
 in fill.rst and the antenna decks on the filled GDS in antenna.rst.

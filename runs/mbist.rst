@@ -6,8 +6,9 @@ kadina_cap memory test layout record
 =========
 
 Release 1.1 adds the memory test controller ``cap_mbist`` and, in each
-lane, 16 column registers for the BIST command, the compare pipeline and a
-sticky fail flop (specification, section 4.1). The outline frozen at
+lane, 16 column registers for the BIST command, the compare pipeline, a
+sticky fail flop and two capture flops of the unused word bits, 25 flops a
+lane and 20 in the controller (specification, section 4.1). The outline frozen at
 961bc0b (1890 x 945 um), the pins, the SRAM placement and every flow
 setting are those of release 1.0.1. The layout was built from scratch by
 ``make layout`` on eight threads, at commit caea1eb for the RTL. Figures
@@ -50,7 +51,7 @@ detailed placement (``reports/dplace.rpt``).
    lane 4 49.2 %       50.8 %
    ====== ============ ============
 
-The controller's 21 registers lie between x = 741 and 787 um and
+The controller's 20 registers and its clock gate lie between x = 741 and 787 um and
 y = 525 and 601 um, at the west side of the centre channel next to the
 configuration. Each lane's column registers lie 12 to 122 um below its
 SRAM's pin edge, inside the lane band.

@@ -555,7 +555,49 @@ pass in the simulator. Line coverage is 99.6% (937 of 941) and branch coverage 9
 (336 of 338), and the branch missed in the shaper is still the choice of a
 flushing line in ``pick_mask``.
 
-8. Not checked
+8. Release 1.1
+==============
+
+The memory test changed the RTL, so sign-off drew new mutants. The whole
+run of ``runs/signoff.rst``, with the bench of 7339da0, caught 27 of 30
+and 20 of 20 in control logic. Two others were proved equivalent and one
+was set aside by rule (a column read flop stuck at 1 on ``A_BIST_REN``
+alone, an idle pin). The three survivors are listed in the next table.
+
+.. table::
+
+   ======= =========================================== ======================================
+   mutant  change                                      answer
+   ======= =========================================== ======================================
+   8       ``sym_push`` never reset                    mutant 7 of release 1.0.1 (section 5.1)
+   12      line 5 always urgent in the shaper          mutant 11 of release 1.0.1 (section 7.1)
+   13      ``second`` set at the start of a memory     caught by the bench of 7052f61
+           test in ``cap_mbist``
+   ======= =========================================== ======================================
+
+Mutant 13 starts the first read-write element one operation late, so the
+test skips one read and sets done at S + 5,123 instead of S + 5,124. With a
+fault-free memory nothing else differs, and the bench then judged each
+read of MBIST with one edge of doubt on S and on its own perform edge, so
+a read at S + 5,123 or S + 5,124 could show either. The port description
+now states that an access is performed at exactly the fifth clk edge when
+no clk edge comes within 3 ns of the ring edge that ends its frame. The
+bench sends a read near the end of three tests (runs ``registers``,
+``one_line`` and ``core_reset``) from such an edge, performed at exactly
+S + 5,124, where it must show running. On a copy of the RTL with the
+mutation made by hand, the three runs fail, and the bench of 7339da0
+passes them:
+
+.. code-block:: text
+
+   BENCH ERROR at 497793.3 ns (cycle 66214): read before done: MBIST reads 0802, performed at S + 5124, expected running
+
+The release run draws the same mutants on the bench of 7052f61 (release
+notes, section 1.1). A done that comes one to four edges late cannot be
+caught this way, because with the clocks' 7.518 and 40 ns periods a read
+ends only at S + 5,124 or S + 5,129 near the end of a test.
+
+9. Not checked
 ==============
 
 A disable write that lands at the arbitration edge still lets the granted
