@@ -305,7 +305,29 @@ each cell with its pins and their nets' activity. The two-line and idle
 windows read 42.8% and 3.6% of full load, close to the figures of the
 power record.
 
-7. Not done
+7. Release 1.1
+==============
+
+The views of release 1.1 were built by ``make handoff`` on the 1.1 layout
+in ``build/kadina_cap`` and committed by ``make views-commit`` (a63d790).
+Sign-off's rebuilt check of the whole run found the six committed views
+equal to the built ones. ``make liberty-readback`` ended in
+``READBACK PASS: 72 figures within their tolerance`` at the slow, fast and
+typical corners. The largest difference was 2 ps, on clock-to-output of
+``dec_valid``, ``sym_ready`` and ``ring_out_data[0]`` at the slow corner
+and of ``sym_ready`` at the fast and typical corners, and no latency
+figure differed by 1 ps. The underated insertion of clk is 1.551 to
+1.810 ns at the slow corner, against 1.783 to 2.019 ns in 1.0.1, and
+ring_clk's 0.596 to 0.646 ns.
+
+``make lef-pins`` compared the pins of the new LEF with the LEF committed
+at c52ab36 (release 1.0.1), taken by ``git show``: 244 pins with 304
+rectangles, equal in name, direction, use, layer and rectangle, so the
+neighbour and the level above see the pins of 1.0.1. Its fault case, the
+clock pin moved by one track, fails on ``pin clk has other shapes than
+the reference``.
+
+8. Not done
 ===========
 
 The SPEF files were not compared with sign-off's own extraction, and the
