@@ -6,6 +6,184 @@ kadina_cap release notes
    :local:
    :depth: 1
 
+1. Release 1.1
+==============
+
+1.1 Release
+-----------
+
+Release 1.1 of kadina_cap is the routed, filled block of commit ad8f029.
+It adds a memory test of the five SRAMs through the macros' BIST inputs,
+started from the ring by register MBIST (port description, section 5.3).
+This is the second RTL change after the freeze at 961bc0b, and its reason
+is the open item of release 1.0.1 that no test reached the memories. The
+RTL is frozen again at caea1eb. The
+outline (1890 x 945 um), the pins, the modes and every flow setting are
+those of release 1.0.1, and the layout was built again from the new RTL.
+It is handed to chip integration with the views of section 1.3 and the
+notes of ``doc/integration.rst``.
+
+The whole run recorded in ``runs/signoff.csv`` (``signoff run
+signoff/kadina_cap.toml -j 8 --record``, 101 minutes) ended on the first
+line below, and the density configuration on TM2.c alone
+(``runs/fill.rst``, section 4.1).
+
+.. code-block:: text
+
+   SIGNOFF PASS kadina_cap: 30 passed; not applicable: frozen, levels, faults, record
+
+The release run (``signoff run signoff/kadina_cap.toml -j 8 --release``)
+ran on the same layout at commit ad8f029, with the bench of 7052f61, for
+89 minutes beside CI and a clean clone's ``make signoff``, and ended on the
+line below. Its record check found all 27 figures within 2% of the
+recorded ones, and its rebuilt check the six committed views equal to the
+built ones. Its mutants check, on the new bench, caught 28 of 30 and 20 of
+20. The survivors are 8 and 12, the mutants 7 and 11 of release 1.0.1
+(``runs/mutants.rst``, section 8).
+
+.. code-block:: text
+
+   SIGNOFF PASS kadina_cap: 31 passed; not applicable: frozen, levels, faults
+
+Release 1.1 is signed off. The commits after ad8f029 change CI's unit and
+history benches (c35b7c7), the make include's default paths (5c9b07d) and
+documents, and nothing that sign-off or the layout reads.
+
+1.2 Changes since 1.0.1
+-----------------------
+
+The changes are listed in the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - item
+     - change
+   * - memory test
+     - ``cap_mbist`` runs March C- on a solid and an alternating-column background in all five SRAMs at once through their BIST inputs, in 5,124 cycles. Each lane registers the command beside its SRAM pins and compares the read data on its capture flops into a sticky fail bit. Register MBIST at 0x19 starts it and reads running, done and the fail bits. A start is refused while a line is enabled, starting or in service, and a line enable while a test runs
+   * - RTL
+     - new ``rtl/cap_mbist.sv``; ``cap_sram_2p`` drives the BIST inputs (``B_BIST_BM`` high, unused inputs low, ``*_BIST_CLK`` on the clock net, enables held low by ``scan_mode``); ``cap_lane`` holds the column registers and the compare; ``cap_config`` holds MBIST and the refusals. 28,363 cells after synthesis against 28,109, and 32,782 placed against 32,491
+   * - testbench
+     - an SRAM simulation model of the macro with faults that the bench sets through a package, named in the sign-off configuration. Four runs test the memories: a clean test in every lane with the done edge judged, one fault of each class in one lane, refused starts and enables, a core reset and a ring reset in mid-test, and traffic after a test
+   * - own checks
+     - ``make bist-pins`` (BIST pin drivers, ties and hold cells), ``make lef-pins`` (LEF pins against 1.0.1), ``make mbist-power`` (power and IR drop of a test window), the SRAM BIST enables in ``make reset-x``, the memory test groups in ``make paths``, each with its fault case
+   * - layout
+     - the same outline and flow. The test registers sit in the lane bands under the SRAM pins and the controller in the centre channel. 156 hold cells stand on the live BIST pins (``runs/mbist.rst``)
+   * - views
+     - the LEF's pins are those of release 1.0.1 (``make lef-pins`` compares names, directions, uses, layers and rectangles with the view committed at c52ab36). Every view changed with the new layout
+
+1.3 Views
+---------
+
+``make handoff`` builds the views of the next table into
+``build/kadina_cap/handoff/`` with ``manifest.txt``. The LEF, the Liberty
+files and the SDCs are also committed in ``views/``, and sign-off's
+``rebuilt`` check holds them equal to the built ones.
+
+.. table::
+
+   ========================== ======================== ========== ================================================================
+   file                       view                          bytes SHA-256
+   ========================== ======================== ========== ================================================================
+   ``kadina_cap.gds``         filled layout            67,550,254 41af4936d6b13d2189d368ad81fedbef69f385cfdf0b72b4a308779cda54779c
+   ``kadina_cap.lef``         abstract                    106,584 f7bc526184dbd8d479f3b82e9817b5d2975e1c006acd68d945b3cfc332e0efdf
+   ``kadina_cap.v``           routed netlist            6,763,869 6a66ac76f3361846177ff9b2c098bc4dfd30928008fc6e50d7ad254b0282149e
+   ``kadina_cap_fast.lib``    timing, fast                762,137 f91ad84c7466c78adcd0e06360b255861b3d683ccb797d9cdb537989d97a44d0
+   ``kadina_cap_fast.spef``   parasitics, minimum RC   56,402,288 4c90eccff835ddb8be715b6d378815e44ab0b9e6a4f8bb9bd416c958a598bda3
+   ``kadina_cap_full.saif``   activity, full load       9,456,905 917bbb63feb48aba85f6914ecb4a11895d6c5b46540a10b51b5e2270d81958ce
+   ``kadina_cap_func.sdc``    constraints, func           103,686 c80183faf5a22be1cd31777d1beebbfdaf30ad13deef824b3c74f80a483dfbb5
+   ``kadina_cap_idle.saif``   activity, idle            8,467,577 773306ae889a4a114a71ad1a1dad0e8e9f36e2555a958e61ef60482a5144ade9
+   ``kadina_cap_shift.sdc``   constraints, shift          103,687 0418c73c24de7490c50eef3e980cfaec7d989d819971267fd2600529480f58ad
+   ``kadina_cap_slow.lib``    timing, slow                767,223 044e507576e9dcf7dc8d6bcd1c646fbe6cce33799a4805600ab391b700160ec4
+   ``kadina_cap_slow.spef``   parasitics, maximum RC   56,402,288 fbe33f8280e91792d164241ddce17642b1424d61de6ae8fd4ecbb87c9f2e2034
+   ``kadina_cap_two.saif``    activity, two lines       9,202,916 0403091cb7f4617857eb11a9758a7e2aca3d7956ece46e5ecc13bc158568708c
+   ``kadina_cap_typical.lib`` timing, typical             768,611 ce09df821da7f5162310478deac51c3daaddbfa16b900b0b6629c8ac0d2ce7ee
+   ========================== ======================== ========== ================================================================
+
+1.4 Figures
+-----------
+
+The figures of the release are given in the README's table with the run
+behind each. The three power figures are standard cells at the typical
+corner, from the routed netlist with its typical SPEF and the workload
+run's windows (``make power``), as given in the next table.
+
+.. table::
+
+   ============ ================== ========= ============ ==============
+   window       lines in service   cycles    cells (mW)   share of full
+   ============ ================== ========= ============ ==============
+   full load    0 to 5             6155      20.95        100%
+   two lines    0 and 1            2937      8.94         42.7%
+   idle         none               3000      0.69         3.3%
+   ============ ================== ========= ============ ==============
+
+A memory test window draws 25.88 mW with the SRAMs' power counted from
+their port states, 21.26 mW of it in the SRAMs, with a static IR drop of
+0.08% on each rail (integration notes, section 6).
+
+1.5 Open items
+--------------
+
+The items below are open at release 1.1, each with its reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - reason
+   * - TopMetal2 density (TM2.c)
+     - the kit's whole-chip minimum of 25% on TopMetal2 cannot hold in the block, because TopMetal2 belongs to the level above. It is pending in the density configuration, and the level above must meet it with its straps and fill over the block
+   * - fill in the timing
+     - the hand-off SPEF holds no fill. Extracted with the fill as grounded shapes, one path (the sequencer to the configuration's coarse gate enable) misses by 0.094 ns in the flow's timing and keeps 0.009 ns in sign-off's, because two weak gates drive its long wires and the fill raises their slews. A larger ECO allowance (0.45 ns, trial) left it at -0.009 ns. The fix, a slew or wire-length bound on such drivers in the timing ECO, is for the next layout (``runs/fill.rst``, section 6.6). Floating fill was not extracted
+   * - transmit timing outside the rated load
+     - the transmit cycles are fixed only within the rated load of the port description. With saturated receive ports the samples keep their order and values but not their cycles
+   * - mutants left alive
+     - mutant 8 (sym_push without reset) cannot be caught inside the 100 ns minimum of rst_n. Mutant 12 changes only a computing order that the port description leaves free, shown by a lockstep simulation, not by a proof
+   * - memory test timing
+     - a done that comes one to four edges late (S + 5,125 to S + 5,128) cannot be seen from the ring, because with the clocks' 7.518 and 40 ns periods no read is performed between S + 5,124 and S + 5,129 (runs/mutants.rst, section 8). An early done is caught
+   * - SRAM power figures
+     - the timer weighs each SRAM port state by the product of its strobes' duty cycles, and each port drives its enable and strobe from one net, so the timer's SRAM power is low (16.7 against 25.1 mW counted at full load). The standard-cell targets are not affected
+   * - coarse gates of the new shaper
+     - the lockstep run and the unit proofs of ``runs/power.rst`` cover the coarse gates of the frozen RTL, not the shaper of ae532a8
+   * - antenna margin
+     - sign-off's antenna check passes on the 1.1 layout. The kit's antenna deck and its stricter copy were last run on the 1.0.1 GDS and not on this one
+   * - Metal2 density margin
+     - Metal2 is 35.92% against the global minimum of 35%
+   * - Liberty clock latency
+     - the views give the underated clock insertion, and the top's derates do not act on it, so a budget built from the insertion is optimistic by the derate's share (``views/README.rst``)
+   * - ring_rst_n pulse
+     - pulses shorter than one ring_clk period are not tested, so 40 ns is the stated minimum
+   * - CI time
+     - ``.ci/run`` on a clean clone of c35b7c7 with an empty HOME printed ``ci: 28 passed, 0 failed`` after 3,202 s, with the release run and a clean clone's ``make signoff`` beside it on the same 15 cores. Sign-off's checks of the sources set the time (bench 1,711 s, mutants 2,048 s, coverage 3,198 s), while the other steps ended after about 15 minutes. The testbench's main process compiles into one C++ function of about 200,000 lines, whose single-threaded compile dominates each of those checks. Splitting the runs into separate processes is the remedy, and CI stays over its 20-minute aim until then
+
+1.6 Reproduction
+----------------
+
+A clean clone of 5c9b07d (the sources of ad8f029 with CI's bench fixes
+and the make include's default paths) with an empty build folder ran
+``env -i PATH=... HOME=<empty folder> make signoff THREADS=8``, with no
+other variable set, beside the release run and CI for its first hour. It
+rebuilt synthesis, the layout, the fill and the views, and its whole run
+ended in ``SIGNOFF PASS kadina_cap: 31 passed; not applicable: frozen,
+levels, faults`` after about 100 minutes, its record check finding all 27
+figures within 2% of ``runs/signoff.csv``. Every figure of the README came
+out the same to the last digit (setup +0.449694 ns, hold +0.104623 ns,
+28,363 cells after synthesis, 36,668 placed, 37.401 mW, IR drop 0.0995%,
+coverage 99.61% and 99.18%), and its mutants check caught 28 of 30 as the
+release run did. The density configuration then ended on TM2.c alone
+after 2,110 s, and every own check of the routed block and each of their
+fault cases passed, with the power windows at 20.950, 8.940 and
+0.693 mW and the memory test window as in section 1.4. The whole
+``make signoff`` took 148 minutes 38 seconds on eight threads.
+
+Every view of the clone equals the one of the release build in size and
+SHA-256 but the GDS. Its 1,976 differing bytes all lie in the library
+and structure headers (one BGNLIB and 246 BGNSTR records), whose date
+fields record the time the GDS was written, as in release 1.0.1.
+
 2. Release 1.0.1
 ================
 
