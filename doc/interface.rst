@@ -272,10 +272,14 @@ the enable bit of a line that is starting or in service takes it out of
 service as soon as no pass of the line is in flight, whether or not more
 samples arrive, and a start pass that is running then completes without
 the line entering service. A later write that sets the enable bit runs a
-new start pass, however soon it follows. CTRL and EXP take effect from the
-first pass of the line granted after the write. A grant is registered one
-cycle before the pass's first slot, and a pass granted at the same edge as
-the write uses the old value and runs.
+new start pass, however soon it follows. Bits 1 and 2 of CTRL and EXP are
+taken when the pass registers load, at the rising edge of clk after the
+edge that grants the pass. A write performed at or before the grant edge
+therefore applies to that pass, and a write performed one edge after it
+applies from the line's next pass. A line in service that asks alone, with
+no pass granted or in flight and its own previous pass ended, is granted
+at the second rising edge of clk after the edge that takes its sample
+2n+1, and its pass registers load at the third.
 
 A write is performed at the fifth rising edge of clk after the rising edge
 of ring_clk that samples ring_in_frame low after the frame's last byte, or
@@ -377,7 +381,8 @@ given in the next table.
    symbol stored as the pass takes it         section 3
    decision written with the FIFO full        section 4
    sample arriving with the buffer full       section 2
-   ring write and a pass grant at one edge    the pass uses the old value
+   ring write and a pass grant at one edge    the pass uses the new value,
+                                              taken one edge after the grant
    flag set and cleared at one edge           set
    transmit coefficient write in service      refused, status 0x03
    memory test start with a line enabled,     refused, status 0x03

@@ -244,8 +244,8 @@ pending. A later write with the enable bit 1 runs a new start pass, however
 soon it follows.
 
 Constellation, freeze and exponents are sampled at the start of each pass,
-so a register write takes effect from the first pass of the line that
-starts after it.
+when the pass registers load one edge after the grant, so a register write
+performed at or before the grant edge takes effect from that pass.
 
 3. Schedule
 ===========
