@@ -42,6 +42,7 @@ report_clock_skew -digits 3 > $results/reports/cts_skew.rpt
 set ::test_pins_free 0
 read_sdc_checked $sdc_func
 estimate_parasitics -placement
+set_max_transition $data_slew_limit [current_design]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 

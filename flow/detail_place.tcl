@@ -21,6 +21,7 @@ estimate_parasitics -placement
 
 repair_tie_fanout
 buffer_ports
+set_max_transition $data_slew_limit [current_design]
 repair_design
 
 # Design repair saw scan_en and scan_mode free. Setup repair and the report

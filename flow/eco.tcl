@@ -39,25 +39,39 @@ proc worst_slacks {name} {
   return [list $setup $hold]
 }
 
+proc slew_misses {name} {
+  global sdc_func data_slew_limit
+  set ::test_pins_free 0
+  read_sdc_checked $sdc_func
+  read_corner_spefs $name
+  set_max_transition $data_slew_limit [current_design]
+  return [sta::max_slew_violation_count]
+}
+
 lassign [worst_slacks eco_before] setup hold
+set slews [slew_misses eco_before]
 set summary [open $results/reports/eco.rpt w]
 puts $summary [format "%-30s %8.3f ns" "setup before" $setup]
 puts $summary [format "%-30s %8.3f ns" "hold before (test pins free)" $hold]
+puts $summary [format "%-30s %8d" "slews over the bound before" $slews]
 
 # ============================================================================
 # Repair and incremental route
 # ============================================================================
 
-# A path within the fill's allowance or a hold miss starts an ECO, or
-# ECO_FORCE for a trial of the stage. Changed cells are placed among the
-# fill, and only the nets whose pins moved are routed again.
+# A path within the fill's allowance, a data slew over the bound or a hold
+# miss starts an ECO, or ECO_FORCE for a trial of the stage. Changed cells
+# are placed among the fill, and only the nets whose pins moved are routed
+# again.
 set forced [expr {[info exists ::env(ECO_FORCE)] && $::env(ECO_FORCE)}]
-if {$setup < $eco_setup_margin || $hold < 0.0 || $forced} {
+if {$setup < $eco_setup_margin || $hold < 0.0 || $slews > 0 || $forced} {
   remove_fillers
   global_route -start_incremental
   set ::test_pins_free 0
   read_sdc_checked $sdc_func
   read_corner_spefs eco_before
+  set_max_transition $data_slew_limit [current_design]
+  repair_design
   repair_timing -setup -setup_margin $eco_setup_margin
   set ::test_pins_free 1
   read_sdc_checked $sdc_func
@@ -73,8 +87,10 @@ if {$setup < $eco_setup_margin || $hold < 0.0 || $forced} {
   write_spef $results/eco_after.spef
   write_corner_spefs $results/eco_after.spef $results/eco_after_slow.spef $results/eco_after_fast.spef
   lassign [worst_slacks eco_after] setup hold
+  set slews [slew_misses eco_after]
   puts $summary [format "%-30s %8.3f ns" "setup after" $setup]
   puts $summary [format "%-30s %8.3f ns" "hold after (test pins free)" $hold]
+  puts $summary [format "%-30s %8d" "slews over the bound after" $slews]
 } else {
   puts $summary "no path within the allowance and no hold miss, so the routed database is kept as it is"
 }

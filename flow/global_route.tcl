@@ -99,6 +99,7 @@ estimate_parasitics -global_routing
 set ::test_pins_free 0
 read_sdc_checked $sdc_func
 estimate_parasitics -global_routing
+set_max_transition $data_slew_limit [current_design]
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin $setup_margin
 
@@ -112,6 +113,7 @@ repair_timing -hold -hold_margin $hold_margin
 set ::test_pins_free 0
 read_sdc_checked $sdc_func
 estimate_parasitics -global_routing
+set_max_transition $data_slew_limit [current_design]
 repair_design -slew_margin 10
 
 set ::test_pins_free 1

@@ -109,6 +109,14 @@ set place_density       0.62
 set place_seed          1
 
 # ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Data slews are bounded well below the Liberty limit, because weak gates
+# that drove long wires at 1.1 to 1.3 ns lost up to 0.5 ns of setup when
+# the fill was extracted (runs/fill.rst).
+set data_slew_limit     0.75
+
+# ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
 set clock_root_cell     sg13g2_buf_8
