@@ -176,8 +176,11 @@ antenna-decks: $(FINAL_GDS)
 	  grep -o "<category>[^<]*</category>" $(ANTENNA_DIR)/$$deck.lyrdb | sed 's/<[^>]*>//g' | sort | uniq -c; \
 	done
 
-# Hand-off views, one corner a session
-VIEW_INPUTS := flow/views.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef
+# Hand-off views, one corner a session, on the extraction with the fill
+FILL_TIMING_DIR ?= $(LAYOUT_DIR)/fill_timing
+FILL_EXTRACTED  := $(FILL_TIMING_DIR)/extracted
+VIEW_SPEFS      := $(foreach name,final final_fast final_typical,$(FILL_EXTRACTED)/$(name).spef)
+VIEW_INPUTS := flow/views.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/final.odb $(VIEW_SPEFS)
 VIEW_FILES  := $(LAYOUT_DIR)/views/kadina_cap.lef $(foreach corner,slow fast typical,$(LAYOUT_DIR)/views/kadina_cap_$(corner).lib)
 
 $(STAMPS)/views.sha256: $(VIEW_INPUTS) layout-force
@@ -185,7 +188,7 @@ $(STAMPS)/views.sha256: $(VIEW_INPUTS) layout-force
 
 $(VIEW_FILES) &: $(STAMPS)/views.sha256
 	@for corner in slow fast typical; do \
-	  VIEW_CORNER=$$corner $(PNR) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 \
+	  VIEW_CORNER=$$corner VIEW_SPEF_DIR=$(FILL_EXTRACTED) $(PNR) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 \
 	    || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
 	done
 	@ls $(VIEW_FILES)

@@ -29,7 +29,7 @@ set ::clock_tree_built 1
 set ::test_pins_free 0
 set ::timing_views 1
 read_sdc_checked $sdc_func
-read_spef $results/$spef
+read_spef $::env(VIEW_SPEF_DIR)/$spef
 set_thread_count $thread_count
 
 write_timing_model -library_name kadina_cap_$corner -cell_name kadina_cap $views/kadina_cap_$corner.lib

@@ -2,7 +2,7 @@
 # fill_timing.mk  Timing of the routed block with the fill bound
 # ============================================================================
 
-FILL_TIMING_DIR     ?= build/fill_timing
+FILL_TIMING_DIR     ?= $(LAYOUT_DIR)/fill_timing
 FILL_PYTHON         := $(or $(PYTHON),python3)
 FILL_KLAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
 FILL_RULES          ?= $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
@@ -68,7 +68,8 @@ $(FILL_EXTRACTED)/fill_boxes.txt: $(FILL_STAMP) scripts/fill_timing.py
 	$(FILL_KLAYOUT_PYTHON) scripts/fill_timing.py boxes $(LAYOUT_DIR)/final.gds $@ --top $(TOP) \
 	  > $(@D)/boxes.log 2>&1 || { cat $(@D)/boxes.log; exit 1; }
 
-$(FILL_EXTRACTED)/final.spef $(FILL_EXTRACTED)/final_fast.spef &: $(FILL_EXTRACTED)/fill_boxes.txt \
+$(FILL_EXTRACTED)/final.spef $(FILL_EXTRACTED)/final_fast.spef $(FILL_EXTRACTED)/final_typical.spef &: \
+    $(FILL_EXTRACTED)/fill_boxes.txt \
     scripts/fill_timing.tcl flow/settings.tcl $(FILL_RULES)
 	FILL_STEP=extract FILL_DIR=$(FILL_EXTRACTED) FILL_DEF=$(LAYOUT_DIR)/final.def FILL_BOXES=$< \
 	  $(PNR) scripts/fill_timing.tcl > $(FILL_EXTRACTED)/extract.log 2>&1 \
@@ -112,6 +113,10 @@ FILL_FIGURES := $(foreach coverage,$(FILL_COVERAGES),$(FILL_TIMING_DIR)/$(covera
 
 # Each session reports the worst setup and hold at both corners, and the
 # failing endpoints of setup at the slow corner and hold at the fast one.
+# A miss with the fill extracted fails the target; the two estimates only
+# bound the fill from above and are reported.
+FILL_JUDGED ?= extracted
+
 fill-timing: $(FILL_SLACKS) $(FILL_FIGURES)
 	@lines=$$(cat $(FILL_SLACKS) | wc -l); \
 	  if [ $$lines -ne $$((6 * $(words $(FILL_SLACKS)))) ]; then echo "fill-timing: $$lines slack lines"; exit 1; fi
@@ -121,25 +126,31 @@ fill-timing: $(FILL_SLACKS) $(FILL_FIGURES)
 	   echo "label     check  corner mode  failing   tns"; \
 	   cat $(FILL_SLACKS) | sed -n 's/^FAILING //p'; } > $(FILL_TIMING_DIR)/fill_timing.rpt
 	@cat $(FILL_TIMING_DIR)/fill_timing.rpt
+	@for label in $(FILL_JUDGED); do \
+	  for mode in $(FILL_MODES); do \
+	    grep -q "^FAILING $$label " $(FILL_TIMING_DIR)/slack_$${label}_$$mode.txt \
+	      || { echo "fill-timing: no failing-endpoint lines for $$label $$mode"; exit 1; }; \
+	    if grep "^FAILING $$label " $(FILL_TIMING_DIR)/slack_$${label}_$$mode.txt | awk '$$6 != 0 {found = 1} END {exit !found}'; then \
+	      echo "fill-timing: $$label $$mode has failing endpoints"; exit 1; \
+	    fi; \
+	  done; \
+	done
+	@echo "fill-timing: no setup or hold miss with the fill $(FILL_JUDGED)"
 
 # ----------------------------------------------------------------------------
 # Sign-off's view
 # ----------------------------------------------------------------------------
-# Sign-off extracts final.def again in OpenROAD and times on the flow
-# platform's copy of the cell Liberty. The same run with the fill boxes gives
+# Sign-off extracts final.def again in OpenROAD and times on the kit's
+# current Liberty, as the flow does. The same run with the fill boxes gives
 # its view of the fill.
 SIGNOFF_PARASITICS   ?= $(LAYOUT_DIR)/signoff/parasitics
 FILL_SIGNOFF_EXTRACT ?= openroad -exit -no_init -no_splash -threads $(FILL_THREADS)
-FILL_PLATFORM_LIB    := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
-FILL_SRAM_LIB        := $(KIT)/sg13g2_sram/lib/$(SRAM)
 
 fill-timing-signoff:
 	$(MAKE) --no-print-directory -f $(FILL_MAKEFILE) fill-timing FILL_TIMING_DIR=$(FILL_TIMING_DIR)/signoff \
 	  FILL_BASE_SPEF=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef \
 	  FILL_BASE_FAST_SPEF=$(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef \
 	  FILL_BASE_TYPICAL_SPEF=$(SIGNOFF_PARASITICS)/typ_1p20V_25C.spef \
-	  FILL_SLOW_LIBS="$(FILL_PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(FILL_SRAM_LIB)_slow_1p08V_125C.lib" \
-	  FILL_FAST_LIBS="$(FILL_PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(FILL_SRAM_LIB)_fast_1p32V_m55C.lib" \
 	  FILL_LABELS="before density extracted" PNR="$(FILL_SIGNOFF_EXTRACT)"
 
 # ----------------------------------------------------------------------------

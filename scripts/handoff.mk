@@ -70,11 +70,12 @@ $(HANDOFF)/$(TOP).v: $(FINAL_NETLIST)
 # The finish stage writes the fast and typical SPEF beside final.spef.
 $(LAYOUT_DIR)/final_fast.spef $(LAYOUT_DIR)/final_typical.spef: $(LAYOUT_DIR)/final.spef ;
 
-$(HANDOFF)/$(TOP)_slow.spef: $(LAYOUT_DIR)/final.spef
+# The hand-off SPEF is the extraction with the fill as grounded shapes.
+$(HANDOFF)/$(TOP)_slow.spef: $(FILL_EXTRACTED)/final.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/$(TOP)_fast.spef: $(LAYOUT_DIR)/final_fast.spef
+$(HANDOFF)/$(TOP)_fast.spef: $(FILL_EXTRACTED)/final_fast.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -133,9 +134,9 @@ lef-check-fault: $(HANDOFF_LEF) $(FINAL_DEF)
 READBACK_DIR := $(HANDOFF_WORK)/readback
 
 READBACK_FAULT := $(HANDOFF_WORK)/faults/readback
-READBACK_DEPS  := $(HANDOFF_LIBS) $(FINAL_NETLIST) $(LAYOUT_DIR)/final.spef $(LAYOUT_DIR)/final_fast.spef \
-                  $(LAYOUT_DIR)/final_typical.spef scripts/liberty_readback.py scripts/liberty_readback.tcl
-READBACK       := $(HANDOFF_PY) scripts/liberty_readback.py --layout $(LAYOUT_DIR) --sta "$(STA) -no_splash -exit"
+READBACK_DEPS  := $(HANDOFF_LIBS) $(FINAL_NETLIST) $(VIEW_SPEFS) scripts/liberty_readback.py scripts/liberty_readback.tcl
+READBACK       := VIEW_SPEF_DIR=$(FILL_EXTRACTED) $(HANDOFF_PY) scripts/liberty_readback.py --layout $(LAYOUT_DIR) \
+                  --sta "$(STA) -no_splash -exit"
 
 liberty-readback: $(READBACK_DEPS)
 	$(READBACK) --views $(HANDOFF) --out $(READBACK_DIR)
@@ -178,22 +179,23 @@ saif: $(SAIF_FILES)
 # ----------------------------------------------------------------------------
 # Pins against the last release
 # ----------------------------------------------------------------------------
-# The neighbour and the level above are built on the pins of release 1.0.1,
-# so every pin keeps its name, direction, layer and rectangle.
-PIN_RELEASE := c52ab36
+# The neighbour and the level above are built on the pins of release 1.1,
+# the same as those of 1.0.1, so every pin keeps its name, direction, layer
+# and rectangle.
+PIN_RELEASE := ad8f029
 PIN_WORK    := $(HANDOFF_WORK)/pins
 
-$(PIN_WORK)/reference.lef:
+$(PIN_WORK)/$(PIN_RELEASE).lef:
 	@mkdir -p $(@D)
 	git show $(PIN_RELEASE):views/$(TOP).lef > $@
 
-lef-pins: $(HANDOFF_LEF) $(PIN_WORK)/reference.lef
-	python3 scripts/lef_pins.py $(PIN_WORK)/reference.lef $(HANDOFF_LEF)
+lef-pins: $(HANDOFF_LEF) $(PIN_WORK)/$(PIN_RELEASE).lef
+	python3 scripts/lef_pins.py $(PIN_WORK)/$(PIN_RELEASE).lef $(HANDOFF_LEF)
 
-lef-pins-fault: $(HANDOFF_LEF) $(PIN_WORK)/reference.lef
+lef-pins-fault: $(HANDOFF_LEF) $(PIN_WORK)/$(PIN_RELEASE).lef
 	@sed -f $(VIEW_CASES)/moved_clock_pin.sed $(HANDOFF_LEF) > $(PIN_WORK)/moved_clock_pin.lef
 	@! cmp -s $(HANDOFF_LEF) $(PIN_WORK)/moved_clock_pin.lef || { echo "lef-pins-fault: the case changes nothing"; exit 1; }
-	@if python3 scripts/lef_pins.py $(PIN_WORK)/reference.lef $(PIN_WORK)/moved_clock_pin.lef > $(PIN_WORK)/moved_clock_pin.out; then \
+	@if python3 scripts/lef_pins.py $(PIN_WORK)/$(PIN_RELEASE).lef $(PIN_WORK)/moved_clock_pin.lef > $(PIN_WORK)/moved_clock_pin.out; then \
 	  echo "lef-pins-fault: the moved clock pin passed"; exit 1; \
 	fi
 	@grep -q "pin clk has other shapes" $(PIN_WORK)/moved_clock_pin.out \

@@ -42,12 +42,12 @@ if {$view ne "routed"} {
 } else {
   read_verilog $results/final.v
   link_design kadina_cap
-  read_spef $results/$spef
+  read_spef $::env(VIEW_SPEF_DIR)/$spef
   set ::clock_tree_built 1
   set ::test_pins_free 0
   set ::timing_views 1
   read_sdc $sdc_func
-  read_spef $results/$spef
+  read_spef $::env(VIEW_SPEF_DIR)/$spef
 }
 
 # Probe ports count from their clock's edge at the port, with no margin.
