@@ -38,6 +38,7 @@ include tb/checks.mk scripts/checks.mk
 -include scripts/fill_timing.mk
 -include tb/claims.mk
 -include tb/priority.mk
+include tb/sram_model.mk
 PLACED_DEF      ?= $(BUILD)/placed.def
 LAYOUT_NETLIST  ?= $(BUILD)/placed.v
 CI_LAYOUT       ?= place
@@ -71,7 +72,8 @@ DENSITY_CONFIG := signoff/$(TOP)_density.toml
 ROUTED_CHECKS  := check-layout scan-shift reset-x latency isolation power gating-share \
                   clock-tree clock-tree-fault paths paths-fault check-feed-points lef-check lef-check-fault \
                   liberty-readback liberty-readback-fault bist-pins bist-pins-fault lef-pins lef-pins-fault \
-                  mbist-power mbist-power-fault
+                  mbist-power mbist-power-fault sram-model sram-model-fault \
+                  fill-timing fill-timing-fault fill-timing-signoff
 
 signoff: $$(FINAL_GDS) $$(FINAL_DEF) $(SYNTH_NETLIST) handoff
 	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff
@@ -112,7 +114,8 @@ CI_STEPS := tools synth $(CI_LAYOUT) equiv early $(CI_LAYOUT_CHECK) \
             bridge bridge-fault bridge-unfixed review-unfixed tx-timing-unfixed reset-x reset-x-fault \
             latency latency-fault isolation isolation-fault power-fault \
             scan-shift scan-shift-fault gating-share gating-share-fault \
-            write-index-proof coarse-gates-lockstep-fault priority-lockstep priority-lockstep-fault
+            write-index-proof coarse-gates-lockstep-fault priority-lockstep priority-lockstep-fault \
+            sram-model sram-model-fault
 CI_PLACED := NETLIST=$(LAYOUT_NETLIST)
 
 ci-signoff: validate
