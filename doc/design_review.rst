@@ -271,3 +271,47 @@ that covers it.
      - a ring reset in mid-test had a stated outcome, that the test goes on, and no test
      - fixed by test. A test is started, ``ring_rst_n`` is asserted with a read of ``MBIST`` in the bridge, and the first frame the node takes after the release reads ``MBIST``. It gets exactly one answer, shows the test running, and done follows on time with no fail bit
      - bench run ``ring_reset``
+
+6. Review of the echo freeze plan
+=================================
+
+The plan of release 1.2, an echo freeze bit made as a metal-only ECO on
+the spare cells of release 1.1.1, was reviewed in the same way before its
+patch was written. Row R21 is a fault of the register description of
+release 1.1 and is fixed in release 1.1.1. The other rows are fixed in the
+plan and covered in release 1.2. The next table gives the cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - row
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R18
+     - serious
+     - 99.7% of the clk sinks are behind coarse gates. Line 0's bit-3 flop on the nearest leaf, one of lane 2, gets no edge when CTRL(0) = 0x0009 is written with every line out of service, so CTRL(0) reads 0x0001 and the echo canceller adapts. Once lane 2 is busy, the flop loads whatever bit 3 the ring data holds. A leaf under the configuration's gate loads bit 3 of every frame
+     - each new flop takes a free-running leaf at the registers' insertion delay with fewer than eight sinks, and holds its value through a spare ``mux2`` selected by the existing enable (the enable of the line's CTRL gate, ``load_pass``). The pass register's reset is held inactive through a spare inverter on a tie-low net
+     - release 1.2: equivalence of the ECO'd netlist with the patched RTL, the echo freeze runs on the ECO'd netlist, sign-off's clock and slew checks
+   * - R19
+     - moderate
+     - a spare flop renamed as its new register counts as one cell removed and one added, so a frozen table that allows no added or removed cell fails for seven flops, and no sign-off figure counts the spare cells used, so a goal on them cannot be judged
+     - the renamed flops stand under ``except`` with the reason. Goals bound ``cells_added`` and ``cells_removed`` at the number renamed and ``cells_moved`` and ``cells_resized`` at zero. Spare use is counted by the ECO script's own report
+     - release 1.2: the ECO configuration's whole run
+   * - R20
+     - moderate
+     - ``ack_rdata[3]`` and ``[4]`` already end the transmit coefficient and exponent multiplexers, and the ring-to-core paths into ``ack_rdata`` keep 0.456 ns (0.177 ns with the fill on 1.0.1). An inverter and a NAND from a spare group over 100 um away, with the old driver also driving the detour, add about 0.6 ns, and a metal-only ECO cannot resize
+     - the two read-back terms enter the earlier-arriving leg of the multiplexer's last gate, timed on the kit's current Liberty with the fill extracted. No exception without a written reason and an assertion
+     - release 1.2: sign-off's slack on the ECO'd layout, ``make fill-timing``
+   * - R21
+     - moderate
+     - line 3 alone in service and a CTRL(3) write setting bit 2 performed at grant edge G. ``pass_freeze`` loads at G+1 through ``load_pass``, so the pass is frozen, while the register description said that a pass granted at the write's edge uses the old value. The specification's rule, sampled at the start of each pass, agrees with the RTL. A new bit 3 would copy the wrong rule
+     - the register description and the table of requests that meet state that CTRL and EXP are taken when the pass registers load, one edge after the grant, and give the grant edge of a line that asks alone (doc/interface.rst section 5.2). The RTL is unchanged
+     - bench run ``grant_edge``: CTRL bit 2 and an EXP field written one edge before, at and one edge after a grant, bit-exact to the model
+   * - R22
+     - minor
+     - a new flop left out of the scan chains relaxes full scan, and three nearby flops put on one chain break the chains' balance
+     - every new flop joins a clk chain, one on each of the seven chains, by rewiring scan data in metal, with shift hold checked on each rewired link
+     - release 1.2: the scan shift simulation through every chain, the layout check's chain balance
