@@ -345,13 +345,11 @@ session of its own, from the functional constraints without the input
 drivers and with its own corner's SPEF. ``make liberty-readback`` reads
 them back and compares them with the routed block (``runs/views.rst``).
 
-The SPEF files and the Liberty views are extracted from the routed DEF,
-which holds no fill. The timing ECO keeps 0.3 ns of setup for the fill on
-every path. Extracted with the fill as grounded shapes, the block keeps
-+0.009 ns of setup and +0.088 ns of hold in sign-off's timing, but one
-path inside the block, from the sequencer to the configuration's coarse
-gate enable, misses by 0.094 ns in the flow's timing on the kit's Liberty
-(``runs/fill.rst``, section 6.6). The port figures of the
-views hold no fill either, so the block's part of a top-level path
-through a port can be slower than the view gives by the fill's load on
-the block's wires between the port and its register.
+The SPEF files and the Liberty views are extracted from the routed DEF
+with the fill boxes of the GDS added as grounded shapes, so they hold the
+layout as drawn. Grounded fill is an upper bound on its load, because a
+floating piece couples a wire to ground only in series with its own
+capacitance. With the fill so extracted the block keeps +0.146 ns of
+setup and +0.082 ns of hold in the flow's timing and +0.190 ns and
++0.088 ns in sign-off's view, both on the kit's current Liberty
+(``runs/fill.rst``, section 6.7).

@@ -180,8 +180,8 @@ That is an upper bound on the load, since a floating piece couples a wire
 to ground or to its neighbour only in series with its own capacitance.
 The figures come from ``make fill-timing THREADS=4`` and ``make
 fill-timing-signoff THREADS=4`` (``scripts/fill_timing.mk``, outside CI),
-which write ``build/fill_timing/fill_timing.rpt`` and
-``build/fill_timing/signoff/fill_timing.rpt``.
+which write ``fill_timing/fill_timing.rpt`` and
+``fill_timing/signoff/fill_timing.rpt`` in the layout's build folder.
 
 6.1 Figures per layer
 ---------------------
@@ -461,18 +461,62 @@ stands as an open item. Its fix is a bound on the slew or wire length of
 the drivers of long nets in the timing ECO, which the next layout must
 take with its own sign-off run.
 
+6.7 Release 1.1.1
+-----------------
+
+The path of section 6.6 lost 0.44 ns because two weak gates drove long
+wires at slews of 1.1 to 1.3 ns, and the fill's load raised those slews
+most. The layout of release 1.1.1 bounds data slews at 0.75 ns in every
+repair and in the timing ECO (``data_slew_limit`` in
+``flow/settings.tcl``), with the Liberty limit unchanged for the rest. The
+detailed placement's repair then found 389 slews over the bound and
+inserted 918 buffers in 893 nets (285 in 1.1), and the ECO found 3 over
+the bound on the routed extraction and left none. The timing of the next
+table, in ns, is ``make fill-timing`` and ``make fill-timing-signoff`` on
+that layout, both on the kit's current Liberty, the latter on the SPEFs of
+sign-off's own extraction.
+
+.. table::
+
+   ============================ ============ ============= =========== ============ =========
+   timing                       setup, func  setup, shift  hold, func  hold, shift  failing
+   ============================ ============ ============= =========== ============ =========
+   flow, no fill                +0.366       +0.444        +0.091      +0.091       0
+   flow, density figures        -0.366       -0.366        +0.094      +0.094       4, 4
+   flow, full figures           -1.680       -1.680        +0.081      +0.081       187, 15
+   flow, extracted with fill    +0.146       +0.146        +0.082      +0.082       0
+   sign-off, no fill            +0.403       +0.421        +0.085      +0.085       0
+   sign-off, density figures    -0.393       -0.393        +0.084      +0.084       7, 7
+   sign-off, extracted w. fill  +0.190       +0.190        +0.088      +0.088       0
+   ============================ ============ ============= =========== ============ =========
+
+With the fill extracted, no setup or hold path misses in either view, and
+``make fill-timing`` now fails on any such miss. The configuration gate's
+enable keeps +0.787 ns with the fill (+1.250 ns without). The worst path
+with the fill is the bridge's request into ``u_config.ack_rdata[7]``,
+which loses 0.298 ns, within the ECO's allowance.
+
+Per endpoint, three paths still lose more than the 0.3 ns allowance, all
+into coarse gate enables: ``u_tx_shaper.u_pacing_gate`` 0.489 ns (keeps
++0.594 ns), ``u_config.u_config_gate`` 0.463 ns (+0.787 ns) and
+``u_tx_shaper.u_shaper_gate`` 0.348 ns (+0.700 ns). None has a driver
+over the bound. The pacing gate's path has 16 stages from
+``u_sequencer.pass_line_held[0]`` and loses 0.02 ns at each. Its launch
+clock passes two coarse gates in series and arrives 0.332 ns later with
+the fill, while the gate's own clock, near the root, arrives 0.180 ns
+later. The slew bound is the fix for the drivers, and these paths keep
+more than their loss again, so nothing further was changed.
+
 7. Not covered
 ==============
 
 TopMetal2 is left at 0% and fails TM2.c, which the block cannot meet
 without TopMetal2 of its own. The rule must be met at the level above,
-whose TopMetal2 straps and fill cover the block. The SPEFs of the hand-off
-and of sign-off still hold no fill. With the fill extracted as grounded,
-the timing of release 1.0.1 keeps +0.132 ns of setup and +0.084 ns of
-hold in the flow's view, after the ECO's allowance
-(section 6). On the 1.1 layout one path misses by 0.094 ns in the flow's
-view and keeps 0.009 ns in sign-off's (section 6.6). Floating fill was
-not extracted as floating. Metal2 is 0.9 points above its global minimum
+whose TopMetal2 straps and fill cover the block. Sign-off extracts
+the routed DEF, which holds no fill. The hand-off SPEF and the Liberty
+views of release 1.1.1 are extracted with the fill as grounded shapes,
+and both timing views keep every path with the fill (section 6.7).
+Floating fill was not extracted as floating. Metal2 is 0.9 points above its global minimum
 on the 1.1 layout, so a layout with more Metal2 wiring or
 less free area can fall under it. The SRAMs' own density was taken as
 given.
