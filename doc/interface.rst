@@ -272,7 +272,7 @@ the enable bit of a line that is starting or in service takes it out of
 service as soon as no pass of the line is in flight, whether or not more
 samples arrive, and a start pass that is running then completes without
 the line entering service. A later write that sets the enable bit runs a
-new start pass, however soon it follows. Bits 1 and 2 of CTRL and EXP are
+new start pass, however soon it follows. CTRL bits 1 and 2, and EXP, are
 taken when the pass registers load, at the rising edge of clk after the
 edge that grants the pass. A write performed at or before the grant edge
 therefore applies to that pass, and a write performed one edge after it
