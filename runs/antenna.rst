@@ -93,6 +93,43 @@ again. ``make antenna-decks`` on the filled GDS of that layout took
 
 The margin copy of section 3 was not run again on this layout.
 
+3.2 Release 1.1.1
+-----------------
+
+``make antenna-decks THREADS=4`` on the filled GDS of release 1.1.1 (the
+layout with the data slew bound of ``flow/settings.tcl``, 124 input
+diodes) took 20 minutes 47 seconds beside a sign-off run and gave:
+
+.. code-block:: text
+
+   kit deck: 0 markers
+   strict deck: 0 markers
+
+The margin copy of section 3, the strict deck with the limits of Ant.b
+and Ant.d halved (``margin.drc`` beside the strict copy, made by sed and
+not committed), took 15 minutes 44 seconds. It marked 14 gate regions by
+Metal2, 319 by Metal3 and 510 by Metal4 and every layer above, and none on
+a via. The cumulative ratios up to TopMetal2 are counted in the next
+table.
+
+.. table::
+
+   ================= ========
+   ratio             gates
+   ================= ========
+   100 to 120        171
+   120 to 140        118
+   140 to 160        116
+   160 to 180         65
+   180 to 200         40
+   ================= ========
+
+The worst ratio is 197.6 (Metal3 92.7, Metal4 102.2, Metal2 1.8) on a gate
+region at (456.9, 414.5) um in lane band 1, beside
+``g_lane[1].u_lane.received_entry0[3]`` and ``remap8355``, and the next is
+195.8 (Metal3 188.3) at (317.3, 501.3) um. Both stand about 1% under the
+limit of 200, as on release 1.0.
+
 4. Not covered
 ==============
 
