@@ -329,6 +329,53 @@ module kadina_cap_tb;
   bit          test_exact;
   logic [15:0] test_fails;
 
+  // ring agent: the job asked for, and what came back
+  localparam int AGENT_IDLE  = 0;
+  localparam int AGENT_ASKED = 1;
+  localparam int AGENT_DONE  = 2;
+
+  localparam int JOB_SEND  = 0;
+  localparam int JOB_FRAME = 1;
+  localparam int JOB_WRITE = 2;
+  localparam int JOB_READ  = 3;
+  localparam int JOB_TIMED = 4;
+
+  int          agent_state = AGENT_IDLE;
+  int          job;
+  logic [7:0]  job_bytes [16];
+  int          job_length;
+  int          job_answered;
+  logic [7:0]  job_head;
+  int          job_address;
+  logic [15:0] job_data;
+  logic [7:0]  job_status;
+  logic [7:0]  job_expected;
+  bit          job_compare;
+  logic [15:0] job_value;
+  logic [15:0] job_mask;
+  bit          job_got;
+  logic [7:0]  back_head;
+  logic [7:0]  back_address;
+  logic [15:0] back_data;
+  logic [7:0]  back_status;
+  longint      job_performed;
+  bit          job_exact;
+
+  // memory tester
+  int          tester_state = AGENT_IDLE;
+  logic [15:0] tester_failing;
+  logic [15:0] tester_solid;
+  int          tester_probe;
+  bit          tester_interfere;
+
+  // runs: every run process enters its name, main starts the one chosen
+  localparam int RUN_WAITING = 0;
+  localparam int RUN_GOING   = 1;
+  localparam int RUN_ENDED   = 2;
+
+  int    run_phase = RUN_WAITING;
+  string run_names [$];
+
   // ==========================================================================
   // Reporting
   // ==========================================================================
@@ -810,27 +857,21 @@ module kadina_cap_tb;
     end
   end
 
+  // A finished job is taken back by its asker before any other process looks
+  // at the lock, so the asker can take the lock again at once, as if it had
+  // sent the frame itself. Without this wait the event server could win the
+  // ring in between and move its writes by a ring cycle.
   task automatic ring_acquire();
-    while (ring_lock != 0) @(posedge ring_clk);
+    forever begin
+      if (agent_state == AGENT_DONE) wait (agent_state != AGENT_DONE);
+      if (ring_lock == 0) break;
+      @(posedge ring_clk);
+    end
     ring_lock = 1;
   endtask
 
   task automatic ring_release();
     ring_lock = 0;
-  endtask
-
-  // Sends one frame of any length, byte 0 first.
-  task automatic ring_send(input logic [7:0] bytes [16], input int length);
-    for (int index = 0; index < length; index++) begin
-      @(posedge ring_clk);
-      #(DRIVE_NS);
-      ring_in_frame = 1'b1;
-      ring_in_data  = bytes[index];
-    end
-    @(posedge ring_clk);
-    #(DRIVE_NS);
-    ring_in_frame = 1'b0;
-    ring_in_data  = 8'h00;
   endtask
 
   task automatic ring_wait_answer(input int answered, input int limit, output bit got);
@@ -844,73 +885,169 @@ module kadina_cap_tb;
     end
   endtask
 
+  // ==========================================================================
+  // Ring agent
+  // ==========================================================================
+
+  // Every frame goes out from this one process, so its code is built once
+  // rather than at each call. The asker holds the lock, fills in the job and
+  // waits for it. The agent starts the job in the same time step, and its
+  // waits for ring_clk are the ones the asker would have made.
+  initial begin : ring_agent
+    forever begin
+      wait (agent_state == AGENT_ASKED);
+      case (job)
+        JOB_SEND:  send_bytes(job_bytes, job_length);
+        JOB_TIMED: timed_exchange();
+        default:   frame_exchange();
+      endcase
+      agent_state = AGENT_DONE;
+    end
+  end
+
+  task automatic ask_agent();
+    job_answered = answers;
+    agent_state  = AGENT_ASKED;
+    wait_agent();
+  endtask
+
+  task automatic wait_agent();
+    wait (agent_state == AGENT_DONE);
+    agent_state = AGENT_IDLE;
+  endtask
+
+  // Sends one frame of any length, byte 0 first.
+  task automatic send_bytes(input logic [7:0] bytes [16], input int length);
+    for (int index = 0; index < length; index++) begin
+      @(posedge ring_clk);
+      #(DRIVE_NS);
+      ring_in_frame = 1'b1;
+      ring_in_data  = bytes[index];
+    end
+    @(posedge ring_clk);
+    #(DRIVE_NS);
+    ring_in_frame = 1'b0;
+    ring_in_data  = 8'h00;
+  endtask
+
+  // A frame and its answer. A write or read job then releases the lock and
+  // checks the answer.
+  task automatic frame_exchange();
+    if (job != JOB_FRAME) begin
+      job_head   = job == JOB_WRITE ? OP_WRITE : OP_READ;
+      job_status = 8'h00;
+      job_length = 5;
+      if (job == JOB_READ) job_data = 16'h0000;
+    end
+    for (int index = 0; index < 16; index++) job_bytes[index] = 8'h00;
+    job_bytes[0] = job_head;
+    job_bytes[1] = 8'(job_address);
+    job_bytes[2] = job_data[15:8];
+    job_bytes[3] = job_data[7:0];
+    job_bytes[4] = job_status;
+    send_bytes(job_bytes, job_length);
+    ring_wait_answer(job_answered, 200, job_got);
+    if (job_got) begin
+      repeat (2) @(posedge ring_clk);
+      if (answers != job_answered + 1) fail($sformatf("%0d frames came back for one", answers - job_answered));
+    end
+    back_head    = answer_bytes[0];
+    back_address = answer_bytes[1];
+    back_data    = {answer_bytes[2], answer_bytes[3]};
+    back_status  = answer_bytes[4];
+    if (job_got && job_head[5:0] == 6'd0 && job_status == 8'h00 && back_status != STATUS_NOT_READY) transfers++;
+    if (job == JOB_FRAME) return;
+
+    ring_release();
+    frames_checked++;
+    if (job == JOB_WRITE) begin
+      if (!job_got) begin
+        fail($sformatf("no answer to the write of %04h to %02h", job_data, job_address));
+      end else if (back_status !== job_expected || back_head !== OP_WRITE || back_address !== 8'(job_address)
+                   || back_data !== job_data) begin
+        fail($sformatf("write %02h=%04h answered %02h %02h %04h status %02h, expected status %02h", job_address,
+                       job_data, back_head, back_address, back_data, back_status, job_expected));
+      end
+    end else begin
+      if (!job_got) begin
+        fail($sformatf("no answer to the read of %02h", job_address));
+        back_data = 16'hxxxx;
+      end else if (back_status !== job_expected || back_head !== OP_READ || back_address !== 8'(job_address)) begin
+        fail($sformatf("read %02h answered %02h %02h status %02h, expected status %02h", job_address, back_head,
+                       back_address, back_status, job_expected));
+      end
+      if (job_compare && (back_data & job_mask) !== (job_value & job_mask))
+        fail($sformatf("register %02h reads %04h, expected %04h (mask %04h)", job_address, back_data, job_value,
+                       job_mask));
+    end
+  endtask
+
+  // ==========================================================================
+  // Ring operations
+  // ==========================================================================
+
+  task automatic ring_send(input logic [7:0] bytes [16], input int length);
+    start_send(bytes, length);
+    wait_agent();
+  endtask
+
+  // A sequence that must act while its frame goes out starts the frame and
+  // waits for it later. Verilator 5.046 splits a long run into pieces and can
+  // leave the join of a fork in another piece than the fork, which then
+  // fails to compile, so the runs use no fork around a frame.
+  function automatic void start_send(input logic [7:0] bytes [16], input int length);
+    job         = JOB_SEND;
+    job_bytes   = bytes;
+    job_length  = length;
+    agent_state = AGENT_ASKED;
+  endfunction
+
   task automatic ring_frame(input logic [7:0] head, input logic [7:0] address, input logic [15:0] data,
                             input logic [7:0] status, input int length, output bit got,
                             output logic [7:0] out_head, output logic [7:0] out_address,
                             output logic [15:0] out_data, output logic [7:0] out_status);
-    logic [7:0] bytes [16];
-    int answered;
-    for (int index = 0; index < 16; index++) bytes[index] = 8'h00;
-    bytes[0] = head;
-    bytes[1] = address;
-    bytes[2] = data[15:8];
-    bytes[3] = data[7:0];
-    bytes[4] = status;
-    answered = answers;
-    ring_send(bytes, length);
-    ring_wait_answer(answered, 200, got);
-    if (got) begin
-      repeat (2) @(posedge ring_clk);
-      if (answers != answered + 1) fail($sformatf("%0d frames came back for one", answers - answered));
-    end
-    out_head    = answer_bytes[0];
-    out_address = answer_bytes[1];
-    out_data    = {answer_bytes[2], answer_bytes[3]};
-    out_status  = answer_bytes[4];
-    if (got && head[5:0] == 6'd0 && status == 8'h00 && out_status != STATUS_NOT_READY) transfers++;
+    job         = JOB_FRAME;
+    job_head    = head;
+    job_address = int'(address);
+    job_data    = data;
+    job_status  = status;
+    job_length  = length;
+    ask_agent();
+    got         = job_got;
+    out_head    = back_head;
+    out_address = back_address;
+    out_data    = back_data;
+    out_status  = back_status;
   endtask
 
   task automatic ring_write(input int address, input logic [15:0] data, input logic [7:0] expected = STATUS_DONE);
-    bit got;
-    logic [7:0] head;
-    logic [7:0] back_address;
-    logic [15:0] back_data;
-    logic [7:0] status;
     ring_acquire();
-    ring_frame(OP_WRITE, 8'(address), data, 8'h00, 5, got, head, back_address, back_data, status);
-    ring_release();
-    frames_checked++;
-    if (!got) begin
-      fail($sformatf("no answer to the write of %04h to %02h", data, address));
-    end else if (status !== expected || head !== OP_WRITE || back_address !== 8'(address) || back_data !== data) begin
-      fail($sformatf("write %02h=%04h answered %02h %02h %04h status %02h, expected status %02h", address, data,
-                     head, back_address, back_data, status, expected));
-    end
+    job          = JOB_WRITE;
+    job_address  = address;
+    job_data     = data;
+    job_expected = expected;
+    ask_agent();
   endtask
 
   task automatic ring_read(input int address, output logic [15:0] data, input logic [7:0] expected = STATUS_DONE);
-    bit got;
-    logic [7:0] head;
-    logic [7:0] back_address;
-    logic [7:0] status;
     ring_acquire();
-    ring_frame(OP_READ, 8'(address), 16'h0000, 8'h00, 5, got, head, back_address, data, status);
-    ring_release();
-    frames_checked++;
-    if (!got) begin
-      fail($sformatf("no answer to the read of %02h", address));
-      data = 16'hxxxx;
-    end else if (status !== expected || head !== OP_READ || back_address !== 8'(address)) begin
-      fail($sformatf("read %02h answered %02h %02h status %02h, expected status %02h", address, head,
-                     back_address, status, expected));
-    end
+    job          = JOB_READ;
+    job_address  = address;
+    job_expected = expected;
+    job_compare  = 1'b0;
+    ask_agent();
+    data = back_data;
   endtask
 
   task automatic expect_register(input int address, input logic [15:0] expected, input logic [15:0] mask = 16'hFFFF);
-    logic [15:0] data;
-    ring_read(address, data);
-    if ((data & mask) !== (expected & mask))
-      fail($sformatf("register %02h reads %04h, expected %04h (mask %04h)", address, data, expected, mask));
+    ring_acquire();
+    job          = JOB_READ;
+    job_address  = address;
+    job_expected = STATUS_DONE;
+    job_compare  = 1'b1;
+    job_value    = expected;
+    job_mask     = mask;
+    ask_agent();
   endtask
 
   task automatic poll_register(input int address, input logic [15:0] expected, input logic [15:0] mask,
@@ -1273,36 +1410,45 @@ module kadina_cap_tb;
   task automatic ring_timed(input logic [7:0] head, input int address, input logic [15:0] data,
                             output logic [15:0] out_data, output logic [7:0] out_status,
                             output longint performed, output bit exact);
-    logic [7:0] bytes [16];
-    int answered;
-    bit got;
-    for (int index = 0; index < 16; index++) bytes[index] = 8'h00;
-    bytes[0] = head;
-    bytes[1] = 8'(address);
-    bytes[2] = data[15:8];
-    bytes[3] = data[7:0];
     ring_acquire();
-    answered = answers;
-    ring_send(bytes, 5);
+    job         = JOB_TIMED;
+    job_head    = head;
+    job_address = address;
+    job_data    = data;
+    ask_agent();
+    out_data   = back_data;
+    out_status = back_status;
+    performed  = job_performed;
+    exact      = job_exact;
+  endtask
+
+  task automatic timed_exchange();
+    for (int index = 0; index < 16; index++) job_bytes[index] = 8'h00;
+    job_bytes[0] = job_head;
+    job_bytes[1] = 8'(job_address);
+    job_bytes[2] = job_data[15:8];
+    job_bytes[3] = job_data[7:0];
+    send_bytes(job_bytes, 5);
     @(posedge ring_clk);
-    performed = cycle + WRITE_EDGE;
-    exact     = clear_of_clk($realtime);
-    ring_wait_answer(answered, 200, got);
-    if (got) begin
+    job_performed = cycle + WRITE_EDGE;
+    job_exact     = clear_of_clk($realtime);
+    ring_wait_answer(job_answered, 200, job_got);
+    if (job_got) begin
       repeat (2) @(posedge ring_clk);
-      if (answers != answered + 1) fail($sformatf("%0d frames came back for one", answers - answered));
+      if (answers != job_answered + 1) fail($sformatf("%0d frames came back for one", answers - job_answered));
     end
     ring_release();
     frames_checked++;
-    out_data   = {answer_bytes[2], answer_bytes[3]};
-    out_status = answer_bytes[4];
-    if (!got) begin
-      fail($sformatf("no answer to the frame %02h %02h %04h", head, address, data));
-      out_status = 8'h00;
+    back_data   = {answer_bytes[2], answer_bytes[3]};
+    back_status = answer_bytes[4];
+    if (!job_got) begin
+      fail($sformatf("no answer to the frame %02h %02h %04h", job_head, job_address, job_data));
+      back_status = 8'h00;
     end else begin
-      if (out_status != STATUS_NOT_READY) transfers++;
-      if (answer_bytes[0] !== head || answer_bytes[1] !== 8'(address))
-        fail($sformatf("frame %02h %02h answered as %02h %02h", head, address, answer_bytes[0], answer_bytes[1]));
+      if (back_status != STATUS_NOT_READY) transfers++;
+      if (answer_bytes[0] !== job_head || answer_bytes[1] !== 8'(job_address))
+        fail($sformatf("frame %02h %02h answered as %02h %02h", job_head, job_address, answer_bytes[0],
+                       answer_bytes[1]));
     end
   endtask
 
@@ -1440,11 +1586,33 @@ module kadina_cap_tb;
     expect_register(MBIST, MBIST_DONE | test_fails);
   endtask
 
+  // The runs' memory tests are carried out by this one process, for the same
+  // reason as the ring agent's frames. No session is open during a test, so
+  // the event server does not compete for the ring meanwhile.
+  initial begin : memory_tester
+    forever begin
+      wait (tester_state == AGENT_ASKED);
+      perform_memory_test(tester_failing, tester_solid, tester_probe, tester_interfere);
+      tester_state = AGENT_DONE;
+    end
+  end
+
+  task automatic memory_test(input logic [15:0] failing, input logic [15:0] solid, input int probe,
+                             input bit interfere = 1'b0);
+    tester_failing   = failing;
+    tester_solid     = solid;
+    tester_probe     = probe;
+    tester_interfere = interfere;
+    tester_state     = AGENT_ASKED;
+    wait (tester_state == AGENT_DONE);
+    tester_state = AGENT_IDLE;
+  endtask
+
   // One test. `solid` holds the fail bits that the solid background finds,
   // which a read between the two backgrounds shows alone. With `interfere`
   // a second start and an enable of line 2 are refused in the middle of it.
-  task automatic memory_test(input logic [15:0] failing, input logic [15:0] solid, input int probe,
-                             input bit interfere = 1'b0);
+  task automatic perform_memory_test(input logic [15:0] failing, input logic [15:0] solid, input int probe,
+                                     input bit interfere);
     logic [15:0] value;
     logic [7:0]  status;
     longint      performed;
@@ -1501,16 +1669,13 @@ module kadina_cap_tb;
     bytes[0] = OP_READ;
     bytes[1] = 8'(MBIST);
     answered = answers;
-    fork
-      ring_send(bytes, 5);
-      begin
-        @(posedge ring_clk);
-        @(posedge ring_clk);
-        #10.0;
-        check_outputs_low = 0;
-        rst_n = 1'b1;
-      end
-    join
+    start_send(bytes, 5);
+    @(posedge ring_clk);
+    @(posedge ring_clk);
+    #10.0;
+    check_outputs_low = 0;
+    rst_n = 1'b1;
+    wait_agent();
     ring_wait_answer(answered, 100, got);
     repeat (2) @(posedge ring_clk);
     frames_checked++;
@@ -1713,22 +1878,19 @@ module kadina_cap_tb;
     bytes[2] = 8'h00;
     bytes[3] = 8'h01;
     answered = answers;
-    fork
-      ring_send(bytes, 5);
-      begin
-        repeat (3) @(posedge ring_clk);
-        #11.0;
-        rst_n = 1'b0;
-        @(negedge clk);
-        for (int line = 0; line < LINES; line++) begin
-          if (line < 4 && dec_seen[line] < 4) fail($sformatf("line %0d had few decisions answered the reset", line));
-          drop_session(line);
-          junk[line] = 1;
-        end
-        queue_head = queue_tail;
-        check_outputs_low = 1;
-      end
-    join
+    start_send(bytes, 5);
+    repeat (3) @(posedge ring_clk);
+    #11.0;
+    rst_n = 1'b0;
+    @(negedge clk);
+    for (int line = 0; line < LINES; line++) begin
+      if (line < 4 && dec_seen[line] < 4) fail($sformatf("line %0d had few decisions answered the reset", line));
+      drop_session(line);
+      junk[line] = 1;
+    end
+    queue_head = queue_tail;
+    check_outputs_low = 1;
+    wait_agent();
     ring_wait_answer(answered, 100, got);
     {head, address, data, status} = {answer_bytes[0], answer_bytes[1], answer_bytes[2], answer_bytes[3], answer_bytes[4]};
     frames_checked++;
@@ -1768,20 +1930,17 @@ module kadina_cap_tb;
     bytes[3] = 8'h00;
     bytes[4] = 8'h00;
     answered = answers;
-    fork
-      ring_send(bytes, 5);
-      begin
-        @(posedge ring_clk);
-        @(posedge ring_clk);
-        #10.0;
-        check_outputs_low = 0;
-        rst_n = 1'b1;
-        check_reset_release();
-        sym_valid_next = 1'b0;
-        @(negedge clk);
-        manual_symbol = 0;
-      end
-    join
+    start_send(bytes, 5);
+    @(posedge ring_clk);
+    @(posedge ring_clk);
+    #10.0;
+    check_outputs_low = 0;
+    rst_n = 1'b1;
+    check_reset_release();
+    sym_valid_next = 1'b0;
+    @(negedge clk);
+    manual_symbol = 0;
+    wait_agent();
     ring_wait_answer(answered, 100, got);
     {head, address, data, status} = {answer_bytes[0], answer_bytes[1], answer_bytes[2], answer_bytes[3], answer_bytes[4]};
     frames_checked++;
@@ -1894,15 +2053,14 @@ module kadina_cap_tb;
       bytes[0] = OP_READ;
       bytes[1] = 8'(round % 4 < 2 ? INFO : CTRL + round % LINES);
       answered = answers;
-      fork
-        ring_send(bytes, 5);
-        if (early) begin
-          repeat (1 + round / 3 % 5) @(posedge ring_clk);
-          #7.0;
-          check_outputs_low = 0;
-          rst_n = 1'b1;
-        end
-      join
+      start_send(bytes, 5);
+      if (early) begin
+        repeat (1 + round / 3 % 5) @(posedge ring_clk);
+        #7.0;
+        check_outputs_low = 0;
+        rst_n = 1'b1;
+      end
+      wait_agent();
       if (round % 2 == 1) @(posedge ring_clk);
       #3.0;
       rst_n = 1'b0;
@@ -2035,14 +2193,11 @@ module kadina_cap_tb;
     bytes[2] = 8'h11;
     bytes[3] = 8'h11;
     answered = answers;
-    fork
-      ring_send(bytes, 5);
-      begin
-        repeat (3) @(posedge ring_clk);
-        #5.0;
-        ring_rst_n = 1'b0;
-      end
-    join
+    start_send(bytes, 5);
+    repeat (3) @(posedge ring_clk);
+    #5.0;
+    ring_rst_n = 1'b0;
+    wait_agent();
     // a frame sent while the node is in reset is ignored
     bytes[1] = 8'(CTRL + 4);
     bytes[2] = 8'h00;
@@ -3079,23 +3234,49 @@ module kadina_cap_tb;
     load_vectors(test == "tx_timing" ? "workload" : test);
     startup();
     $display("run %s, %0d lanes, W = %0d", test, lanes, slots);
-    case (test)
-      "workload":     run_workload();
-      "throughput":   run_throughput();
-      "core_reset":   run_core_reset();
-      "ring_reset":   run_ring_reset();
-      "adapt":        run_adapt();
-      "feedback":     run_feedback();
-      "symbols":      run_symbols();
-      "tx_timing":    run_tx_timing();
-      "backpressure": run_backpressure();
-      "one_line":     run_one_line();
-      "registers":    run_registers();
-      "review":       run_review();
-      default:        fail($sformatf("unknown run %s", test));
-    endcase
+    if (run_entered(test)) begin
+      run_phase = RUN_GOING;
+      wait (run_phase == RUN_ENDED);
+    end else begin
+      fail($sformatf("unknown run %s", test));
+    end
     wait_cycles(200);
     finish_bench();
   end
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  // Each run is a process of its own, so that it is built as a function of
+  // its own. A new run is a task above and one line here. The processes of
+  // the runs not chosen stay in enter_run.
+  task automatic enter_run(input string name);
+    run_names.push_back(name);
+    wait (run_phase == RUN_GOING);
+    if (name != test) wait (1'b0);
+  endtask
+
+  function automatic bit run_entered(input string name);
+    foreach (run_names[index]) if (run_names[index] == name) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic leave_run();
+    run_phase = RUN_ENDED;
+  endtask
+
+  initial begin enter_run("workload");     run_workload();     leave_run(); end
+  initial begin enter_run("throughput");   run_throughput();   leave_run(); end
+  initial begin enter_run("core_reset");   run_core_reset();   leave_run(); end
+  initial begin enter_run("ring_reset");   run_ring_reset();   leave_run(); end
+  initial begin enter_run("adapt");        run_adapt();        leave_run(); end
+  initial begin enter_run("feedback");     run_feedback();     leave_run(); end
+  initial begin enter_run("symbols");      run_symbols();      leave_run(); end
+  initial begin enter_run("tx_timing");    run_tx_timing();    leave_run(); end
+  initial begin enter_run("backpressure"); run_backpressure(); leave_run(); end
+  initial begin enter_run("one_line");     run_one_line();     leave_run(); end
+  initial begin enter_run("registers");    run_registers();    leave_run(); end
+  initial begin enter_run("review");       run_review();       leave_run(); end
 
 endmodule
