@@ -33,7 +33,7 @@ EXPECT_POLL = 1 << 14
 EXPECT_LANES = 1 << 13
 
 RUNS = ("workload", "throughput", "core_reset", "ring_reset", "adapt", "feedback", "symbols",
-        "txcoef", "backpressure", "one_line", "registers", "review")
+        "txcoef", "backpressure", "one_line", "registers", "review", "grant_edge")
 
 
 # ============================================================================
@@ -603,11 +603,44 @@ def build_review(rng):
     return run
 
 
+# Edges of the timed writes, counted from the edge before the grant, and
+# the passes at whose grants they are performed
+GRANT_EDGES = ("G-1", "G", "G+1")
+GRANT_PASSES = (4, 12)
+
+
+def build_grant_edge(rng):
+    run = Scenario("grant_edge")
+    line = 3
+    exp = exp_word(5, 5, 5, 5)
+    first, second = GRANT_PASSES
+
+    # A write at G+1 applies from the pass after the one granted. Uniform
+    # full-scale samples keep the adaptation chaotic, so a write taken one
+    # pass off changes later decisions.
+    for edge in range(len(GRANT_EDGES)):
+        later = 1 if edge == 2 else 0
+        events = [(first + later, CTRL_BASE + line, CTRL_ENABLE | CTRL_CAP64 | CTRL_FREEZE),
+                  (second + later, CTRL_BASE + line, CTRL_ENABLE | CTRL_CAP64)]
+        run.parameters[edge] = edge
+        run.add(random_session(rng, line, 24, True, exp, events=events))
+    for edge in range(len(GRANT_EDGES)):
+        later = 1 if edge == 2 else 0
+        events = [(first + later, EXP_BASE + line, exp_word(5, 5, 3, 5)),
+                  (second + later, EXP_BASE + line, exp_word(2, 5, 3, 5))]
+        run.parameters[3 + edge] = edge
+        run.add(random_session(rng, line, 24, True, exp, events=events))
+    run.parameters[7] = 133     # sample period in cycles
+    run.required = CORE_VARIANTS + ["freeze_ignored", "events_late"]
+    return run
+
+
 BUILDERS = {
     "workload": build_workload, "throughput": build_throughput, "core_reset": build_core_reset,
     "ring_reset": build_ring_reset, "adapt": build_adapt, "feedback": build_feedback,
     "symbols": build_symbols, "txcoef": build_txcoef, "backpressure": build_backpressure,
     "one_line": build_one_line, "registers": build_registers, "review": build_review,
+    "grant_edge": build_grant_edge,
 }
 
 SEEDS = {name: 0x5EED + index * 101 for index, name in enumerate(RUNS)}
@@ -967,6 +1000,33 @@ def feedback_evidence(run, results, variants):
     return rows
 
 
+def register_name(address):
+    if address < EXP_BASE:
+        return "CTRL(%d)" % (address - CTRL_BASE)
+    return "EXP(%d)" % (address - EXP_BASE)
+
+
+def grant_neighbours(run, results):
+    """For each timed write of the grant_edge run, the first decision that
+    changes when the write applies one pass earlier and one pass later, and
+    the pass of the session's next write."""
+    rows = []
+    for index, session in enumerate(run.sessions):
+        events = sorted(session.events)
+        for position, (number, address, data) in enumerate(events):
+            end = events[position + 1][0] if position + 1 < len(events) else len(session.symbols)
+            first = []
+            for shift in (-1, 1):
+                moved = list(events)
+                moved[position] = (number + shift, address, data)
+                other = simulate(replace(session, events=moved))
+                changed = [pass_number for pass_number, (want, got)
+                           in enumerate(zip(results[index].decisions, other.decisions)) if want != got]
+                first.append(changed[0] if changed else None)
+            rows.append((index, address, data, number, end, first[0], first[1]))
+    return rows
+
+
 # ============================================================================
 # Main
 # ============================================================================
@@ -984,6 +1044,8 @@ def main():
     summary = []
     evidence = []
     review = None
+    grant = None
+    neighbours = []
     failed = False
     for name in RUNS:
         rng = random.Random(SEEDS[name])
@@ -1007,10 +1069,22 @@ def main():
                       % (line, delay, with_pair, reference, without))
                 if without >= with_pair:
                     raise SystemExit("feedback: pair %d does not matter" % delay)
+        if name == "grant_edge" and not arguments.quick:
+            grant = run
+            neighbours = grant_neighbours(run, results)
+            for index, address, data, number, end, earlier, later in neighbours:
+                print("  session %d %s = %04x from pass %2d: first decision changed at pass %s one pass early, %s one pass late"
+                      % (index, register_name(address), data, number, earlier, later))
+                # The change must show before the next write, so that each
+                # write is judged by its own passes.
+                if any(first is None or first >= end for first in (earlier, later)):
+                    raise SystemExit("grant_edge: session %d, the write to %s from pass %d changes no decision "
+                                     "before pass %d when taken one pass off"
+                                     % (index, register_name(address), number, end))
     if failed:
         raise SystemExit("the vectors are too weak")
     if not arguments.quick:
-        write_readme(out, summary, variants, evidence, review)
+        write_readme(out, summary, variants, evidence, review, grant, neighbours)
 
 
 REVIEW_PARAMETERS = (
@@ -1025,7 +1099,7 @@ REVIEW_PARAMETERS = (
 )
 
 
-def write_readme(out, summary, variants, evidence, review):
+def write_readme(out, summary, variants, evidence, review, grant, neighbours):
     names = sorted(variants)
     lines = [
         "=================",
@@ -1048,8 +1122,9 @@ def write_readme(out, summary, variants, evidence, review):
         "pass from which each applies.",
         "",
         "The model has no timing, so the bench chooses the pacing. Its ``tx_timing``",
-        "run paces the sessions of ``workload.hex`` in its own way, and its",
-        "``registers`` run ends with the sessions of ``txcoef.hex``.",
+        "run paces the sessions of ``workload.hex`` in its own way, its",
+        "``registers`` run ends with the sessions of ``txcoef.hex``, and its",
+        "``one_line`` run ends with those of ``grant_edge.hex``.",
         "",
         "The ring script of the ``registers`` run also covers the register MBIST.",
         "One memory test runs with no line enabled. While it runs, a second start",
@@ -1143,7 +1218,63 @@ def write_readme(out, summary, variants, evidence, review):
         lines += ["   * - %d" % (8 + index), "     - %s" % meaning, "     - %s" % shown]
     lines += [
         "",
-        "4. Fault runs",
+        "4. Grant edge sessions",
+        "======================",
+        "",
+        "The sessions of ``grant_edge.hex`` end the ``one_line`` run, because the",
+        "bench may hold no more than twelve runs. They are six sessions of line 3",
+        "alone, paced at the",
+        "sample period below. Each session makes two ring writes, both performed at",
+        "the same edge around the grant G of their pass. The vectors apply a write",
+        "at G-1 or G from that pass and a write at G+1 from the next, as the port",
+        "and register description (interface.rst, section 5.2) states. The bench",
+        "places receive sample 2n+1 of the pass from the edge that performs the",
+        "write and fails the run if the write is not performed exactly there.",
+        "",
+        "The first three sessions set the freeze bit of CTRL(3) around the grant",
+        "of pass %d and clear it around the grant of pass %d. The last three change" % GRANT_PASSES,
+        "the EC exponent of EXP(3) around the grant of pass %d and the RX-I" % GRANT_PASSES[0],
+        "exponent around the grant of pass %d. The run parameters are listed in the" % GRANT_PASSES[1],
+        "next table, by their word in the file.",
+        "",
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+        "   * - word",
+        "     - parameter",
+        "     - value",
+        "   * - 8 to %d" % (7 + len(grant.sessions)),
+        "     - edge of the writes of each session (0 is G-1, 1 is G, 2 is G+1)",
+        "     - %s" % ", ".join("%d" % grant.parameters[index] for index in range(len(grant.sessions))),
+        "   * - 15",
+        "     - receive sample period in cycles",
+        "     - %d" % grant.parameters[7],
+    ]
+    lines += [
+        "",
+        "The next table gives, for each write, the pass from which it applies and",
+        "the first decision that changes when the same write applies one pass",
+        "earlier or one pass later. Every change falls before the session's next",
+        "write or its end, so a design that takes the registers one edge early or",
+        "late fails in the passes of that write.",
+        "",
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+        "   * - session",
+        "     - write",
+        "     - edge",
+        "     - applies from pass",
+        "     - first change, one pass earlier",
+        "     - first change, one pass later",
+    ]
+    for index, address, data, number, end, earlier, later in neighbours:
+        lines += ["   * - %d" % index, "     - %s = 0x%04x" % (register_name(address), data),
+                  "     - %s" % GRANT_EDGES[grant.parameters[index]], "     - %d" % number,
+                  "     - pass %d" % earlier, "     - pass %d" % later]
+    lines += [
+        "",
+        "5. Fault runs",
         "=============",
         "",
         "``reset_x_fault.sed`` removes the reset of the transmit shaper's sym_ready",

@@ -2619,6 +2619,10 @@ module kadina_cap_tb;
 
     held_three(word(11));
     grant_instant_trials();
+
+    // CTRL and EXP written around a grant, from vectors of their own
+    load_vectors("grant_edge");
+    run_grant_edge();
   endtask
 
   // Line 2 alone. Symbol 4k has half interval 49, and the next three pairs
@@ -3216,6 +3220,182 @@ module kadina_cap_tb;
     for (int line = 1; line < LINES; line++) if (line != 2) session_finish(line);
     review_last_disable(first + restarts - 1, word(12));
     review_cut_restarts(first + restarts, between, sample_period);
+  endtask
+
+  // ==========================================================================
+  // Grant edge, the end of the one-line run
+  // ==========================================================================
+
+  // A line alone is granted at edge G, GRANT_AFTER_TAKE edges after the edge
+  // that takes its sample 2n+1, and takes CTRL and EXP one edge after G.
+  // perform_edge and ring_timed count edges from the cycle count at a ring
+  // edge, which is one ahead of the edge numbers of rx_time and taken_at, so
+  // PERFORM_SKEW is taken off before a perform edge is set against a grant.
+  localparam int GRANT_AFTER_TAKE = 2;
+  localparam int PERFORM_SKEW     = 1;
+  localparam int SEARCH_EDGES     = 200;
+
+  int grant_writes;
+
+  // Pass whose grant a write is aimed at, from the pass it applies from
+  function automatic int granted_pass(input int applies, input int offset);
+    return offset > 0 ? applies - 1 : applies;
+  endfunction
+
+  function automatic string grant_name(input int offset);
+    return offset < 0 ? "G-1" : offset == 0 ? "G" : "G+1";
+  endfunction
+
+  function automatic string exp_field(input int index);
+    case (index)
+      0:       return "RX-I";
+      1:       return "RX-Q";
+      2:       return "EC";
+      default: return "DFE";
+    endcase
+  endfunction
+
+  function automatic string write_name(input int address, input logic [15:0] previous, input logic [15:0] data);
+    string text;
+    if (address < EXP) return $sformatf("CTRL(%0d) bit 2 %0s", address - CTRL, data[2] ? "set" : "cleared");
+    text = $sformatf("EXP(%0d)", address - EXP);
+    for (int index = 0; index < 4; index++)
+      if (previous[4 * index +: 4] != data[4 * index +: 4])
+        text = {text, $sformatf(" %0s %0d to %0d", exp_field(index), previous[4 * index +: 4], data[4 * index +: 4])};
+    return text;
+  endfunction
+
+  // Finds the first ring edge from which a frame is performed at `earliest`
+  // or later with its end clear of the clk edges, and gives its distance in
+  // ring periods and the perform edge.
+  task automatic find_clear_frame(input longint earliest, output int ahead, output longint landing);
+    @(posedge ring_clk);
+    for (ahead = 0; ahead < SEARCH_EDGES; ahead++) begin
+      landing = perform_edge(ahead) - PERFORM_SKEW;
+      if (landing >= earliest && clear_of_clk($realtime + (FRAME_EDGES + ahead) * RING_PERIOD)) return;
+    end
+    fail($sformatf("no ring edge in %0d performs a write clear of the clk edges from edge %0d", SEARCH_EDGES,
+                   earliest));
+  endtask
+
+  // One write performed `offset` edges from the grant of pass `pass`. Sample
+  // 2n is held until the frame's perform edge is known, and the pair then
+  // goes out one period apart so that the grant falls where the write needs it.
+  task automatic grant_write(input int line, input int pass, input int offset, input int address,
+                             input logic [15:0] previous, input logic [15:0] data, input int applies,
+                             input int next_limit);
+    int          ahead;
+    longint      landing;
+    longint      release_cycle;
+    longint      performed;
+    longint      granted;
+    bit          exact;
+    logic [15:0] value;
+    logic [7:0]  status;
+    int          waited;
+
+    // hold sample 2n, then place the pair
+    while (rx_sent[line] < 2 * pass) @(negedge clk);
+    find_clear_frame(rx_time[line][2 * pass - 1] + 2 * period[line] + GRANT_AFTER_TAKE + 1 + offset, ahead, landing);
+    release_cycle   = landing - offset - GRANT_AFTER_TAKE - 1;
+    next_time[line] = release_cycle - period[line];
+    rx_limit[line]  = next_limit;
+
+    repeat (ahead) @(posedge ring_clk);
+    ring_timed(OP_WRITE, address, data, value, status, performed, exact);
+    performed -= PERFORM_SKEW;
+    if (status !== STATUS_DONE || value !== data)
+      fail($sformatf("grant edge: write %02h=%04h answered %04h status %02h", address, data, value, status));
+
+    waited = 0;
+    while (rx_sent[line] < 2 * pass + 2 && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (rx_sent[line] < 2 * pass + 2) begin
+      fail($sformatf("grant edge: sample %0d of line %0d was never sent", 2 * pass + 1, line));
+      return;
+    end
+    granted = taken_at(line, 2 * pass + 1) + GRANT_AFTER_TAKE;
+    $display("grant edge: %0s performed at %0s (edge %0d, pass %0d granted at %0d), applies from pass %0d",
+             write_name(address, previous, data), grant_name(offset), performed, pass, granted, applies);
+    grant_writes++;
+
+    if (!exact)
+      fail($sformatf("grant edge: the frame of %02h=%04h ended within %0.1f ns of a clk edge", address, data,
+                     CLEAR_NS));
+    if (performed != landing)
+      fail($sformatf("grant edge: write %02h=%04h performed at edge %0d, where %0d was aimed at", address, data,
+                     performed, landing));
+    if (rx_time[line][2 * pass] != release_cycle - period[line] || rx_time[line][2 * pass + 1] != release_cycle)
+      fail($sformatf("grant edge: samples %0d and %0d of line %0d left at cycles %0d and %0d, not %0d and %0d",
+                     2 * pass, 2 * pass + 1, line, rx_time[line][2 * pass], rx_time[line][2 * pass + 1],
+                     release_cycle - period[line], release_cycle));
+    if (performed - granted != offset)
+      fail($sformatf("grant edge: write %02h=%04h performed at edge %0d, %0d edges from the grant of pass %0d at %0d, not %0s",
+                     address, data, performed, performed - granted, pass, granted, grant_name(offset)));
+  endtask
+
+  // One session, whose writes the run times itself instead of the event
+  // server. Word 8 + index gives their edge, 0 for G-1 to 2 for G+1.
+  task automatic grant_session(input int index, input int sample_period);
+    int          line;
+    int          offset;
+    int          count;
+    int          base;
+    int          start_errors;
+    logic [15:0] written [2];
+    line          = header(index, 0);
+    offset        = word(8 + index) - 1;
+    count         = header(index, 4);
+    base          = header(index, 9);
+    start_errors  = errors;
+    written[0]    = 16'(header(index, 2) | 1);
+    written[1]    = 16'(header(index, 3));
+    if (count == 0) fail($sformatf("grant edge: session %0d has no writes", index));
+    if (offset < -1 || offset > 1) fail($sformatf("grant edge: session %0d has its writes at edge code %0d", index, offset + 1));
+
+    session_start(index);
+    event_count[line] = 0;
+    rx_limit[line]    = 2 * granted_pass(word(base), offset) - 1;
+    set_paced(line, sample_period, 10);
+
+    for (int number = 0; number < count; number++) begin
+      int          applies;
+      int          address;
+      int          pass;
+      int          next_limit;
+      logic [15:0] data;
+      applies = word(base + 3 * number);
+      address = word(base + 3 * number + 1);
+      data    = vec[base + 3 * number + 2];
+      pass    = granted_pass(applies, offset);
+      if (pass < 1 || pass >= passes[line]) begin
+        fail($sformatf("grant edge: session %0d aims a write at pass %0d of %0d", index, pass, passes[line]));
+        break;
+      end
+      next_limit = number + 1 < count ? 2 * granted_pass(word(base + 3 * number + 3), offset) - 1 : 1 << 30;
+      grant_write(line, pass, offset, address, written[address >= EXP], data, applies, next_limit);
+      written[address >= EXP] = data;
+    end
+
+    session_finish(line);
+    $display("grant edge: session %0d with its writes at %0s ends with %0d errors", index, grant_name(offset),
+             errors - start_errors);
+  endtask
+
+  task automatic run_grant_edge();
+    int expected;
+    expected     = 0;
+    grant_writes = 0;
+    if (word(2) > 7) fail($sformatf("grant edge: %0d sessions, where the parameters hold seven", word(2)));
+    load_coefficients(0);
+    for (int index = 0; index < word(2) && index < 7; index++) begin
+      expected += header(index, 4);
+      grant_session(index, word(15));
+    end
+    $display("grant edge: %0d of %0d writes placed", grant_writes, expected);
+    if (expected == 0 || grant_writes != expected) fail("grant edge: not every write of the vectors was placed");
   endtask
 
   // ==========================================================================
