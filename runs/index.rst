@@ -234,6 +234,15 @@ in parentheses where its slack check ran.
      - 0
      - as release 1.1, 29 cells resized, 5 hold buffers
      - as release 1.1
+   * - release 1.1.1, data slews bounded at 0.75 ns in repair and the timing ECO (fill.rst, signoff.rst, paths.rst)
+     - GDS, filled
+     - +0.37 (+0.40)
+     - 0
+     - +0.09 (+0.09)
+     - none, 44 edges over the derated capacity by 1
+     - 0 (deck 0; density deck: TM2.c)
+     - 33,549 and 325 spares, 100 spare ties, 124 diodes
+     - 56.00 %, 63.29 %
 
 In the release candidate the global route reports that two gcell edges
 exceed the capacity left after the layer derating by two tracks, all with
@@ -255,7 +264,15 @@ recovery), so the figure is as measured and the flow was left unchanged
 (mbist.rst, section 2). The 1.1 figures in brackets are those of the
 whole run of signoff.rst.
 
+In release 1.1.1 the slew bound added about 630 buffers in the detailed
+placement's repair, and the final global route has 44 gcell edges over
+the derated capacity by one track, all with free tracks, against 5 in
+1.1. Its figures in brackets are sign-off's on the kit's current Liberty,
+which release 1.1's were not.
+
 The mutation check of the testbench, with its survivors and the reasons
 they are left, is recorded in mutants.rst. The worst path of each timing
 group is in paths.rst, the memory test's layout in mbist.rst, the hand-off views in views.rst, the density fill
-in fill.rst and the antenna decks on the filled GDS in antenna.rst.
+in fill.rst, the antenna decks on the filled GDS in antenna.rst, the
+testbench's build time in bench.rst and the SRAM model's comparison with
+the kit's model in sram_model.rst.
