@@ -10,17 +10,17 @@ kadina_cap,bench_two_from_ns,126306
 kadina_cap,bench_two_to_ns,148386
 kadina_cap,bench_tx_timing_judged,188
 kadina_cap,bench_tx_timing_unjudged,0
-kadina_cap,cell_area_um2,651146
+kadina_cap,cell_area_um2,658059
 kadina_cap,core_area_um2,1.73315e+06
 kadina_cap,die_area_um2,1.78605e+06
 kadina_cap,excepted_endpoints,8320
 kadina_cap,exceptions,10
-kadina_cap,hold_slack_ns,0.104623
+kadina_cap,hold_slack_ns,0.085463
 kadina_cap,line_symbol_overhead,3.2
 kadina_cap,max_delays_ns,7.518
 kadina_cap,period_ns,7.518
-kadina_cap,power_mw,37.4012
-kadina_cap,setup_slack_ns,0.449694
+kadina_cap,power_mw,37.3814
+kadina_cap,setup_slack_ns,0.402601
 kadina_cap,synth_cells,28363
 kadina_cap,timed_endpoints,27662
-kadina_cap,wire_length_um,2.11601e+06
+kadina_cap,wire_length_um,2.10958e+06
