@@ -234,3 +234,35 @@ its enable and its strobe from one net, so the figure is low. Counted from
 the port states of the simulation, the SRAMs draw 25.11 mW at full load
 (``make mbist-power``, integration notes section 6). The requirement's
 power targets are of the standard cells, which this does not touch.
+
+7. Release 1.1.1
+================
+
+The 1.1.1 layout bounds data slews at 0.75 ns, which added about 630
+buffers and moved cells, and its clock tree was built again on that
+placement. ``make power`` on its ``final.v`` with ``final_typical.spef``
+gave:
+
+.. code-block:: text
+
+   window     from_ns     to_ns  activity  internal  switching  leakage  cells_mW  sram_mW
+   full       61358.2  107631.4    100.0%    14.010      6.737   0.0085    20.760   16.700
+   two       126306.2  148386.5    100.0%     5.958      3.095   0.0085     9.070    2.180
+   idle      160468.0  183022.0    100.0%     0.532      0.439   0.0085     0.980    0.001
+
+   ratio          value   limit  verdict
+   two/full       43.7%     45%  PASS
+   idle/full       4.7%     15%  PASS
+
+The idle window rose by 0.287 mW to about the figure of release 1.0.1,
+and the two-line share by one point. Counted from the port through
+buffers and inverters until the first clock gate or register (a one-off
+script on ``final.v``, not kept), the free part of the clk tree has 84
+buffers in 1.1.1 against 45 in 1.1 and 102 in 1.0.1, so the tree builder
+again put more of the branching ahead of the coarse gates. This count is
+not the one of section 6, which was made with the timer. The gating share
+stays at 99.6% (5,388 of 5,411 flops) and ``make isolation`` gives
+ISOLATION PASS in the two-line window. The two-line share keeps 1.3
+points to its limit, and a later layout whose tree puts more buffers
+ahead of the gates can take it closer.
+
