@@ -227,19 +227,20 @@ use. SRAM figures rest on the macro's typical view and are estimates.
    ============ ============== =============== ================ ============
    window       SRAMs, timer   SRAMs, counted  standard cells   total
    ============ ============== =============== ================ ============
-   memory test  11.50 mW       21.26 mW        4.63 mW          25.88 mW
-   full load    16.75 mW       25.11 mW        20.95 mW         46.06 mW
+   memory test  11.50 mW       21.26 mW        4.92 mW          26.17 mW
+   full load    16.75 mW       25.11 mW        20.76 mW         45.87 mW
    ============ ============== =============== ================ ============
 
 Each SRAM draws 4.25 mW in a test, with one access a cycle, against
 5.6 mW in lanes 0 to 3 at full load, where a busy lane reads on one port
 and writes on the other in the same cycle. The static IR
 drop of the test window, solved at the feed points of section 2 with the
-counted SRAM power, is 0.96 mV on VDD and 0.88 mV on VSS (0.08% and 0.07%
-of 1.2 V at the typical corner), against 1.19 and 1.17 mV for the
-full-load window. The worst node lies among standard cells, and the drop
-at the SRAM supply pins is 0.16 mV. The drop was solved at the typical
-corner only.
+counted SRAM power, is 0.86 mV on VDD and 0.84 mV on VSS (0.07% of 1.2 V
+at the typical corner). The worst node lies among standard cells, and the
+drop at the SRAM supply pins is 0.16 mV. The drop was solved at the
+typical corner only. The SRAMs' full-load figures were counted on release
+1.1 and hold for 1.1.1, whose RTL and testbench activity at the SRAM
+ports are the same.
 
 7. Spare cells, fill and antennas
 =================================
@@ -303,9 +304,9 @@ in CAP-16 and lines 1, 3 and 4 in CAP-64).
    ============ ================== ========= ============ ==============
    window       lines in service   cycles    cells (mW)   share of full
    ============ ================== ========= ============ ==============
-   full load    0 to 5             6155      20.95        100%
-   two lines    0 and 1            2937      8.94         42.7%
-   idle         none               3000      0.69         3.3%
+   full load    0 to 5             6155      20.76        100%
+   two lines    0 and 1            2937      9.07         43.7%
+   idle         none               3000      0.98         4.7%
    ============ ================== ========= ============ ==============
 
 The five SRAMs add 16.70 mW at full load by the timer and 25.11 mW counted

@@ -330,18 +330,26 @@ the scan shift paths are padded as well, at the slow and the fast corner
 together with a margin of 0.1 ns. This margin is needed at the SRAM data
 pins, whose hold requirement at the fast corner is about 0.8 ns.
 
+Every repair of the flow bounds data slews at 0.75 ns at the slow corner
+(``data_slew_limit``), well below the Liberty's limit. A weak gate that
+drives a long wire has the highest slew and is the one that the fill
+slows most, so the bound keeps such drivers out of the layout; on the
+1.1 layout two of them cost one path 0.44 ns with the fill extracted.
+
 Global routing repeats both repairs on the routed estimates, and repairs
-slews with 10% of the limit in hand, because routed wires extract heavier
+slews with 10% of the bound in hand, because routed wires extract heavier
 than the estimates and the slow corner's SPEF adds 12% of capacitance. The hold
 cells in front of the SRAM data pins can break their 0.38 ns slew limit,
 so the limits are repaired once more, and hold after that. A timing ECO
 stage then times the routed database on extracted wires, scaled for each
 corner as in the finish stage. The extraction holds no fill, and the fill
 extracted as grounded shapes cost a path up to 0.29 ns of setup
-(``runs/fill.rst``). Any path with less than 0.3 ns of setup slack, or any
-hold miss, therefore starts an incremental repair and reroute of the
-touched nets. On the current layout the stage resizes 30 cells and takes
-setup from +0.093 to +0.316 ns, with hold unchanged at +0.089 ns.
+(``runs/fill.rst``). Any path with less than 0.3 ns of setup slack, any
+data slew over the bound, or any hold miss, therefore starts an
+incremental repair of slews and timing and a reroute of the touched nets.
+On the layout of release 1.1.1 the stage found three slews over the bound
+and took setup from +0.033 to +0.366 ns, with hold unchanged at
++0.091 ns.
 
 11. Input diodes
 ================
