@@ -264,8 +264,8 @@ configuration that includes the block's and adds ``density = true``, and
 minimum of 25% on TopMetal2, cannot hold in the block because TopMetal2
 belongs to the level above, whose straps and fill over the block must
 meet it. The global densities of the block are given in the next table,
-from the deck's report of that run on the layout of release 1.1.
-Metal2 has the least margin, 0.9 points above its minimum, so it is the
+from the deck's report of that run on the layout of release 1.1.1.
+Metal2 has the least margin, 0.83 points above its minimum, so it is the
 first layer to watch in the chip's own density check over the block.
 
 .. table::
@@ -273,13 +273,13 @@ first layer to watch in the chip's own density check over the block.
    ========== ========= ==================
    layer      density   deck's limits (%)
    ========== ========= ==================
-   Activ      37.24%    35 to 55
-   GatPoly    21.45%    15 or more
-   Metal1     46.23%    35 to 60
-   Metal2     35.92%    35 to 60
-   Metal3     38.73%    35 to 60
-   Metal4     48.37%    35 to 60
-   Metal5     42.05%    35 to 60
+   Activ      37.31%    35 to 55
+   GatPoly    21.37%    15 or more
+   Metal1     46.39%    35 to 60
+   Metal2     35.83%    35 to 60
+   Metal3     38.72%    35 to 60
+   Metal4     48.48%    35 to 60
+   Metal5     42.22%    35 to 60
    TopMetal1  34.98%    25 to 70
    TopMetal2  0.00%     25 to 70
    ========== ========= ==================

@@ -128,33 +128,35 @@ after the whole run (``make density``). The deck's global densities of
 three runs of it are given in the next table, in percent. The first ran on
 the release 1.0 layout with the configuration of commit dd8ad8f, the
 second (``make density``) on the layout of release 1.0.1, with the timing
-ECO of 26e89fd, at commit c1ce4ff, and the third (``make density``) on
-the layout of release 1.1, built from the RTL of caea1eb with the memory test.
+ECO of 26e89fd, at commit c1ce4ff, the third (``make density``) on
+the layout of release 1.1, built from the RTL of caea1eb with the memory
+test, and the fourth (``make density``) on the layout of release 1.1.1,
+with the data slew bound.
 
 .. table::
 
-   ========== ============ ============= ============= ==============
-   layer      1.0 layout   1.0.1 layout  1.1 layout    global limits
-   ========== ============ ============= ============= ==============
-   Activ      37.15        37.15         37.24         35 to 55
-   GatPoly    21.56        21.56         21.45         15 or more
-   Metal1     46.44        46.45         46.23         35 to 60
-   Metal2     36.02        36.02         35.92         35 to 60
-   Metal3     38.95        38.94         38.73         35 to 60
-   Metal4     48.03        48.02         48.37         35 to 60
-   Metal5     43.12        43.11         42.05         35 to 60
-   TopMetal1  34.98        34.98         34.98         25 to 70
-   TopMetal2  0.00         0.00          0.00          25 to 70
-   ========== ============ ============= ============= ==============
+   ========== ============ ============= ============= ============= ==============
+   layer      1.0 layout   1.0.1 layout  1.1 layout    1.1.1 layout  global limits
+   ========== ============ ============= ============= ============= ==============
+   Activ      37.15        37.15         37.24         37.31         35 to 55
+   GatPoly    21.56        21.56         21.45         21.37         15 or more
+   Metal1     46.44        46.45         46.23         46.39         35 to 60
+   Metal2     36.02        36.02         35.92         35.83         35 to 60
+   Metal3     38.95        38.94         38.73         38.72         35 to 60
+   Metal4     48.03        48.02         48.37         48.48         35 to 60
+   Metal5     43.12        43.11         42.05         42.22         35 to 60
+   TopMetal1  34.98        34.98         34.98         34.98         25 to 70
+   TopMetal2  0.00         0.00          0.00          0.00          25 to 70
+   ========== ============ ============= ============= ============= ==============
 
-The third run ended on the next lines, the second on the same item after
-2,336 s and the first after 2,797 s. Every other rule of the main, extra
-and density decks passed in all three. Metal2 keeps 0.92 points over its
-minimum on the 1.1 layout.
+The fourth run ended on the next lines, the third on the same item after
+1,918 s, the second after 2,336 s and the first after 2,797 s. Every other
+rule of the main, extra and density decks passed in all four. Metal2
+keeps 0.83 points over its minimum on the 1.1.1 layout.
 
 .. code-block:: text
 
-   OPEN  drc          3 of 4 items passed, 1918 s
+   OPEN  drc          3 of 4 items passed, 2701 s
            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (945.00, 472.50) in kadina_cap
    SIGNOFF PARTIAL kadina_cap_density (not signed off): 0 passed; open: drc; not run: ...
 
@@ -516,7 +518,7 @@ whose TopMetal2 straps and fill cover the block. Sign-off extracts
 the routed DEF, which holds no fill. The hand-off SPEF and the Liberty
 views of release 1.1.1 are extracted with the fill as grounded shapes,
 and both timing views keep every path with the fill (section 6.7).
-Floating fill was not extracted as floating. Metal2 is 0.9 points above its global minimum
-on the 1.1 layout, so a layout with more Metal2 wiring or
+Floating fill was not extracted as floating. Metal2 is 0.83 points above its global minimum
+on the 1.1.1 layout, so a layout with more Metal2 wiring or
 less free area can fall under it. The SRAMs' own density was taken as
 given.
