@@ -6,10 +6,204 @@ kadina_cap release notes
    :local:
    :depth: 1
 
-1. Release 1.1
-==============
+1. Release 1.1.1
+================
 
 1.1 Release
+-----------
+
+Release 1.1.1 of kadina_cap is the routed, filled block of commit
+4686f6a. It changes no RTL: the RTL is that of caea1eb, now held by the
+lock, in the outline, pins and modes frozen at 961bc0b. It signs off the
+layout as it is built. Sign-off times on the kit's current Liberty of the
+cells and the SRAM, the one that the layout is built and repaired with,
+in place of the flow platform's older copy. Repair and the timing ECO
+bound data slews at 0.75 ns, so that no path misses with the fill
+extracted, and the hand-off SPEF and Liberty views are extracted with the
+fill. The register description states that CTRL and EXP are taken one
+edge after a pass's grant (review row R21), and the bench tests it. A
+committed bench compares the testbench's SRAM model with the kit's
+functional model, and the testbench builds in under a minute, which
+brings CI to its aim. It is handed to chip integration with the views of
+section 1.3 and the notes of ``doc/integration.rst``.
+
+The whole run recorded in ``runs/signoff.csv`` (``signoff run
+signoff/kadina_cap.toml -j 8 --record``, 45 minutes) ended on the first
+line below, and the density configuration on TM2.c alone
+(``runs/fill.rst``, section 4.1).
+
+.. code-block:: text
+
+   SIGNOFF PASS kadina_cap: 30 passed; not applicable: frozen, levels, faults, record
+
+The release run (``signoff run signoff/kadina_cap.toml -j 8 --release``)
+ran on the same layout at commit 4686f6a for 22 minutes, beside the
+density runs and a clean clone's ``make signoff``, and ended on the line
+below. Its record check found all 25 figures of ``runs/signoff.csv``
+within their tolerance, its rebuilt check the six committed views equal
+to the built ones, and its mutants check caught 28 of 30 and 20 of 20,
+with mutants 8 and 12 surviving as in release 1.1.
+
+.. code-block:: text
+
+   SIGNOFF PASS kadina_cap: 31 passed; not applicable: frozen, levels, faults
+
+Release 1.1.1 is signed off. The commits after 4686f6a change documents
+and nothing that sign-off or the layout reads.
+
+1.2 Changes since 1.1
+---------------------
+
+The changes are listed in the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - item
+     - change
+   * - sign-off Liberty
+     - ``[[corner]]`` entries for slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C name the kit's current Liberty of the cells and the SRAM's Liberty as the flow reads it. On the 1.1 layout this cost 0.095 ns of setup and 0.026 ns of hold, and every figure passed (``runs/signoff.rst``, section 3.1)
+   * - slew bound
+     - ``data_slew_limit`` of 0.75 ns in every repair of the flow and in the timing ECO, which now also starts on a slew over the bound. Weak gates no longer drive long wires, and with the fill extracted the worst path keeps +0.146 ns in the flow's timing, where release 1.1 missed by 0.094 ns (``runs/fill.rst``, section 6.7)
+   * - fill in the views
+     - the hand-off SPEF and the Liberty views are extracted with the fill boxes of the GDS as grounded shapes. ``make fill-timing`` fails on any miss with the fill extracted, and ``make fill-timing-signoff`` times sign-off's extraction on the kit's current Liberty. Both run in ``make signoff``
+   * - register description
+     - CTRL bits 1 and 2, and EXP, are taken when the pass registers load, one edge after the grant, and a line that asks alone is granted two edges after its sample 2n+1 (port description, section 5.2). The RTL always behaved so
+   * - testbench
+     - one ring agent process sends every frame and each run is a process of its own, so a build takes 40 s instead of about 26 minutes with every run's results unchanged (``runs/bench.rst``). The one_line run ends with CTRL bit 2 and EXP writes one edge before, at and one edge after a grant, bit-exact to the model
+   * - own checks
+     - ``make sram-model`` compares the SRAM model with the kit's functional model (``runs/sram_model.rst``), in CI and ``make signoff``. ``make lef-pins`` compares with release 1.1
+   * - design review
+     - rows R18 to R22 of the echo freeze plan in ``doc/design_review.rst`` section 6. R21 is fixed here, the others in release 1.2
+   * - layout
+     - the same outline, pins, modes and flow but for the slew bound, which added about 630 buffers. 33,549 cells placed before the trees (32,782 in 1.1), 37,481 at sign-off (36,668)
+
+1.3 Views
+---------
+
+``make handoff`` builds the views of the next table into
+``build/kadina_cap/handoff/`` with ``manifest.txt``. The LEF, the Liberty
+files and the SDCs are also committed in ``views/``, and sign-off's
+``rebuilt`` check holds them equal to the built ones.
+
+.. table::
+
+   ========================== ======================== ========== ================================================================
+   file                       view                          bytes SHA-256
+   ========================== ======================== ========== ================================================================
+   ``kadina_cap.gds``         filled layout            68,013,122 9c519c1a85985914308945afa08247b0f147174b9df56cfc99f85a593c6b2493
+   ``kadina_cap.lef``         abstract                    107,062 e917dc43628a76be34b48d8bd1c7f49965f6234d5900d5da5dd0541150d3e7f8
+   ``kadina_cap.v``           routed netlist            6,802,554 224cab91139b009feee9a50981985a56941e22b18d8cc0640db85a26e05eecbb
+   ``kadina_cap_fast.lib``    timing, fast                805,175 e5dff268f596b24543e32ba8f018b46a1df6bd40c3cea3ad3a7de43a7f740c42
+   ``kadina_cap_fast.spef``   parasitics, minimum RC   58,421,075 edbbd3c44cc4aebb685490e219c8e43d52bc732d68d172d2014854e6885ac4f3
+   ``kadina_cap_full.saif``   activity, full load       9,601,269 77bad2dade8d1e0e2210e310ecb80873c08c3ed44f65681ad7a7712d8a6e0c58
+   ``kadina_cap_func.sdc``    constraints, func           105,470 1234bf0390c897f5d145966ecb4e54fdaa91a0fd0f4a6f38029f25c7a6a96fa9
+   ``kadina_cap_idle.saif``   activity, idle            8,597,686 67858c2ca1a29637504985ead941bad59ea50b40f38b9776444a999cdb145cc0
+   ``kadina_cap_shift.sdc``   constraints, shift          105,471 76e2eca593a4697251868a7b40c8ad7e4c37174b2e0551b6d13f82c3d318ce41
+   ``kadina_cap_slow.lib``    timing, slow                781,972 eae4f38c2b23023248ecabccc15c9418509ad4b0e2550f3296961e18708843cb
+   ``kadina_cap_slow.spef``   parasitics, maximum RC   58,421,075 d38a6356722ce1072e92985d8b0b7154faadb85360fec46b03109dd56c74748d
+   ``kadina_cap_two.saif``    activity, two lines       9,345,084 67078b8670ea34c9ed35b3fb4006f08c674856610cc043d3330ec8d2bd1d8086
+   ``kadina_cap_typical.lib`` timing, typical             801,798 b4a0e31e4c913d8caf88fdf96009a773acf5930995ef03d29b73260006375b31
+   ========================== ======================== ========== ================================================================
+
+The SPEF files now hold the fill as grounded shapes, so they are larger
+than those of release 1.1, and the LEF's pins equal those of release 1.1.
+
+1.4 Figures
+-----------
+
+The figures of the release are given in the README's table with the run
+behind each. The three power figures are standard cells at the typical
+corner, from the routed netlist with its typical SPEF and the workload
+run's windows (``make power``), as given in the next table.
+
+.. table::
+
+   ============ ================== ========= ============ ==============
+   window       lines in service   cycles    cells (mW)   share of full
+   ============ ================== ========= ============ ==============
+   full load    0 to 5             6155      20.76        100%
+   two lines    0 and 1            2937      9.07         43.7%
+   idle         none               3000      0.98         4.7%
+   ============ ================== ========= ============ ==============
+
+The idle window and the two-line share rose with the new clock tree, which
+has more buffers ahead of the coarse gates (``runs/power.rst``, section 7).
+A memory test window draws 26.17 mW with the SRAMs' power counted from
+their port states, 21.26 mW of it in the SRAMs, with a static IR drop of
+0.07% on each rail.
+
+1.5 Open items
+--------------
+
+The items below are open at release 1.1.1, each with its reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - reason
+   * - TopMetal2 density (TM2.c)
+     - the kit's whole-chip minimum of 25% on TopMetal2 cannot hold in the block, because TopMetal2 belongs to the level above. It is pending in the density configuration, and the level above must meet it with its straps and fill over the block
+   * - transmit timing outside the rated load
+     - the transmit cycles are fixed only within the rated load of the port description. With saturated receive ports the samples keep their order and values but not their cycles
+   * - mutants left alive
+     - mutant 8 (sym_push without reset) cannot be caught inside the 100 ns minimum of rst_n. Mutant 12 changes only a computing order that the port description leaves free, shown by a lockstep simulation, not by a proof
+   * - memory test timing
+     - a done that comes one to four edges late (S + 5,125 to S + 5,128) cannot be seen from the ring, because no read is performed between S + 5,124 and S + 5,129 (``runs/mutants.rst``, section 8). An early done is caught
+   * - fill extraction
+     - floating fill was extracted as grounded shapes, an upper bound on its load. Sign-off's own extraction holds no fill, and its view of the fill comes from ``make fill-timing-signoff``. Three paths into coarse gate enables lose 0.35 to 0.49 ns to the fill, more than the ECO's 0.3 ns allowance, and keep 0.59 to 0.79 ns (``runs/fill.rst``, section 6.7)
+   * - power margins
+     - the two-line share is 43.7% against 45%, and the idle window 4.7% against 15%. Both follow the number of clock tree buffers ahead of the coarse gates, which the tree builder sets
+   * - grant edge of the constellation bit
+     - the bench writes CTRL bit 2 and EXP at the grant edge. CTRL bit 1, taken by the same pass registers, is not written there. The bench's shared perform-edge helpers count one edge later than its sample times, which the grant-edge sessions correct by one edge; the memory test reads use them only relative to S
+   * - SRAM power figures
+     - the timer weighs each SRAM port state by the product of its strobes' duty cycles, and each port drives its enable and strobe from one net, so the timer's SRAM power is low. The standard-cell targets are not affected
+   * - SRAM model
+     - the comparison with the kit's functional model leaves out two writes of one word at one edge, unknown addresses or controls, A_DLY and B_DLY at 0 and timing (``runs/sram_model.rst``). The scan shift and lockstep checks read the kit's model without its FUNCTIONAL branch
+   * - coarse gates of the new shaper
+     - the lockstep run and the unit proofs of ``runs/power.rst`` cover the coarse gates of the frozen RTL, not the shaper of ae532a8
+   * - Metal2 density margin
+     - Metal2 is 35.83% against the global minimum of 35% (``runs/fill.rst``, section 4.1)
+   * - antenna margin
+     - the worst antenna ratio is 197.6 against the limit of 200 (``runs/antenna.rst``, section 3.2)
+   * - routing
+     - the final global route has 44 gcell edges over the derated capacity by one track, all with free tracks, against 5 in release 1.1. The router ends with 0 violations
+   * - Liberty clock latency
+     - the views give the underated clock insertion, and the top's derates do not act on it, so a budget built from the insertion is optimistic by the derate's share (``views/README.rst``)
+   * - ring_rst_n pulse
+     - pulses shorter than one ring_clk period are not tested, so 40 ns is the stated minimum
+
+1.6 Reproduction
+----------------
+
+A clean clone of 7a56ee0 (the sources and views of 4686f6a, without its
+record of ``runs/signoff.csv``) with an empty build folder ran ``env -i
+PATH=... HOME=<empty folder> make signoff THREADS=8``, with no other
+variable set, beside the whole run, the release run and the density run
+of the release build. It rebuilt synthesis, the layout, the fill, the
+extraction with the fill and the views, and its whole run ended in
+``SIGNOFF PASS kadina_cap: 31 passed; not applicable: frozen, levels,
+faults``. Of its 118 figures, every one equals the release build's but
+the bench's simulation time (25.8 against 25.1 s): setup +0.402601 ns,
+hold +0.085463 ns, 28,363 cells after synthesis, 37,481 placed,
+37.381 mW, IR drop 0.117%. The density configuration then ended on TM2.c
+alone after 2,630 s, and every own check of the routed block and each of
+their fault cases passed, with the power windows at 20.760, 9.070 and
+0.980 mW and no miss with the fill extracted in either view. The whole
+``make signoff`` took 121 minutes 32 seconds on eight threads.
+
+Every view of the clone equals the one of the release build in size and
+SHA-256 but the GDS. Its 988 differing bytes all lie in the library and
+structure headers (one BGNLIB and 246 BGNSTR records), whose date fields
+record the time the GDS was written.
+
+2. Release 1.1
+==============
+
+2.1 Release
 -----------
 
 Release 1.1 of kadina_cap is the routed, filled block of commit ad8f029.
@@ -20,7 +214,7 @@ is the open item of release 1.0.1 that no test reached the memories. The
 RTL is frozen again at caea1eb. The
 outline (1890 x 945 um), the pins, the modes and every flow setting are
 those of release 1.0.1, and the layout was built again from the new RTL.
-It is handed to chip integration with the views of section 1.3 and the
+It is handed to chip integration with the views of section 2.3 and the
 notes of ``doc/integration.rst``.
 
 The whole run recorded in ``runs/signoff.csv`` (``signoff run
@@ -49,7 +243,7 @@ Release 1.1 is signed off. The commits after ad8f029 change CI's unit and
 history benches (c35b7c7), the make include's default paths (5c9b07d) and
 documents, and nothing that sign-off or the layout reads.
 
-1.2 Changes since 1.0.1
+2.2 Changes since 1.0.1
 -----------------------
 
 The changes are listed in the next table.
@@ -73,7 +267,7 @@ The changes are listed in the next table.
    * - views
      - the LEF's pins are those of release 1.0.1 (``make lef-pins`` compares names, directions, uses, layers and rectangles with the view committed at c52ab36). Every view changed with the new layout
 
-1.3 Views
+2.3 Views
 ---------
 
 ``make handoff`` builds the views of the next table into
@@ -101,7 +295,7 @@ files and the SDCs are also committed in ``views/``, and sign-off's
    ``kadina_cap_typical.lib`` timing, typical             768,611 ce09df821da7f5162310478deac51c3daaddbfa16b900b0b6629c8ac0d2ce7ee
    ========================== ======================== ========== ================================================================
 
-1.4 Figures
+2.4 Figures
 -----------
 
 The figures of the release are given in the README's table with the run
@@ -123,7 +317,7 @@ A memory test window draws 25.88 mW with the SRAMs' power counted from
 their port states, 21.26 mW of it in the SRAMs, with a static IR drop of
 0.08% on each rail (integration notes, section 6).
 
-1.5 Open items
+2.5 Open items
 --------------
 
 The items below are open at release 1.1, each with its reason.
@@ -159,7 +353,7 @@ The items below are open at release 1.1, each with its reason.
    * - CI time
      - ``.ci/run`` on a clean clone of c35b7c7 with an empty HOME printed ``ci: 28 passed, 0 failed`` after 3,202 s, with the release run and a clean clone's ``make signoff`` beside it on the same 15 cores. Sign-off's checks of the sources set the time (bench 1,711 s, mutants 2,048 s, coverage 3,198 s), while the other steps ended after about 15 minutes. The testbench's main process compiles into one C++ function of about 200,000 lines, whose single-threaded compile dominates each of those checks. Splitting the runs into separate processes is the remedy, and CI stays over its 20-minute aim until then
 
-1.6 Reproduction
+2.6 Reproduction
 ----------------
 
 A clean clone of 5c9b07d (the sources of ad8f029 with CI's bench fixes
@@ -176,7 +370,7 @@ coverage 99.61% and 99.18%), and its mutants check caught 28 of 30 as the
 release run did. The density configuration then ended on TM2.c alone
 after 2,110 s, and every own check of the routed block and each of their
 fault cases passed, with the power windows at 20.950, 8.940 and
-0.693 mW and the memory test window as in section 1.4. The whole
+0.693 mW and the memory test window as in section 2.4. The whole
 ``make signoff`` took 148 minutes 38 seconds on eight threads.
 
 Every view of the clone equals the one of the release build in size and
@@ -184,17 +378,17 @@ SHA-256 but the GDS. Its 1,976 differing bytes all lie in the library
 and structure headers (one BGNLIB and 246 BGNSTR records), whose date
 fields record the time the GDS was written, as in release 1.0.1.
 
-2. Release 1.0.1
+3. Release 1.0.1
 ================
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.0.1 of kadina_cap is the routed, filled block of commit
 c52ab36. Its RTL is that of release 1.0 (ae532a8) in the outline
 frozen at 961bc0b, 1890 x 945 um. The layout differs from 1.0 only by the
 timing ECO's allowance for the fill, which resized 30 cells. It is handed
-to chip integration with the views of section 2.3 and the notes of
+to chip integration with the views of section 3.3 and the notes of
 ``doc/integration.rst``.
 
 Release 1.0.1 is signed off. The whole run recorded in
@@ -221,7 +415,7 @@ row. ``make signoff`` runs it after the whole run with ``--only drc``, and
 any other marker fails the target. On this layout it passed every rule
 but TM2.c (``runs/fill.rst``, section 4.1).
 
-2.2 Changes since 1.0
+3.2 Changes since 1.0
 ---------------------
 
 The changes are listed in the next table.
@@ -247,7 +441,7 @@ The changes are listed in the next table.
    * - views
      - the Liberty views take the resized cells, and the LEF's antenna figures change on two pins whose nets were routed again. Pins and obstructions are unchanged
 
-2.3 Views
+3.3 Views
 ---------
 
 ``make handoff`` builds the views of the next table into
@@ -276,7 +470,7 @@ two SDCs changed since 1.0.
    ``kadina_cap_typical.lib`` timing, typical             767,894 6485c25df4f8fb7b00cb33c064c6a285d5bc0b577f121fb636ab62efecd97239
    ========================== ======================== ========== ================================================================
 
-2.4 Figures
+3.4 Figures
 -----------
 
 The figures of the release are given in the README's table with the run
@@ -297,7 +491,7 @@ run's windows (``make power``), as given in the next table.
 The SRAMs add an estimated 16.70 mW at full load, from their typical
 Liberty.
 
-2.5 Open items
+3.5 Open items
 --------------
 
 The items below are open at release 1.0.1, each with its reason.
@@ -331,7 +525,7 @@ The items below are open at release 1.0.1, each with its reason.
    * - CI time
      - ``make ci`` took 1,774 s on a clean clone on eight threads with nothing else running, about 10 minutes over the 20-minute aim. Sign-off's checks of the sources set it (1,769 s, the testbench's build and runs 792 s and the mutants the rest), while every other step ended within about 16 minutes beside them
 
-2.6 Reproduction
+3.6 Reproduction
 ----------------
 
 A clean clone of c52ab36 with an empty build folder and an empty HOME ran
@@ -353,10 +547,10 @@ SHA-256 but the GDS. Its sum differs, and the 1,488 differing bytes all
 lie in the date fields of the library and structure headers, which record
 the time the GDS was written.
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.0 of kadina_cap is the routed, filled block of commit
@@ -364,7 +558,7 @@ b94593f: the RTL of ae532a8 (the frozen RTL of 961bc0b with the
 transmit timing fixed against the receive samples), placed and routed in
 the outline frozen at 961bc0b, 1890 x 945 um, with 25 groups of spare
 cells, a diode on every input and fill on Activ and Metal1 to TopMetal1.
-It is handed to chip integration with the views of section 3.2 and the
+It is handed to chip integration with the views of section 4.2 and the
 notes of ``doc/integration.rst``.
 
 The whole run recorded in ``runs/signoff.csv`` gave SIGNOFF OPEN on this
@@ -381,9 +575,9 @@ within 2% of the recorded ones.
    SIGNOFF FAIL kadina_cap (not signed off): 30 passed; failed: drc; not applicable: frozen, levels, faults
 
 Release 1.0 is therefore not signed off by the command's verdict. It is
-handed off with TM2.c open, for the reason given in section 3.4.
+handed off with TM2.c open, for the reason given in section 4.4.
 
-3.2 Views
+4.2 Views
 ---------
 
 ``make handoff`` builds the views of the next table into
@@ -417,7 +611,7 @@ Two builds of this commit on eight threads gave the same sums for every
 file but the GDS, whose sum changed while its layout, the DEF it is
 streamed from, did not.
 
-3.3 Figures
+4.3 Figures
 -----------
 
 The figures of the release are given in the README's table with the run
@@ -439,7 +633,7 @@ Liberty. They are given in the next table.
 The SRAMs add 16.70 mW at full load. Every line runs at 500 kbaud with
 adaptation on, lines 0, 2 and 5 in CAP-16 and lines 1, 3 and 4 in CAP-64.
 
-3.4 Open items
+4.4 Open items
 --------------
 
 The items below are open at release, each with its reason.
@@ -473,7 +667,7 @@ The items below are open at release, each with its reason.
    * - ring_rst_n pulse
      - pulses shorter than one ring_clk period are not tested, so 40 ns is the stated minimum
 
-3.5 Reproduction
+4.5 Reproduction
 ----------------
 
 A clean clone of 1076c00 (the design and scripts of this release, with
