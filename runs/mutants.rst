@@ -597,6 +597,17 @@ notes, section 1.1). A done that comes one to four edges late cannot be
 caught this way, because with the clocks' 7.518 and 40 ns periods a read
 ends only at S + 5,124 or S + 5,129 near the end of a test.
 
+8.1 Release 1.1.1
+-----------------
+
+The RTL is that of release 1.1, so the draw is the same. On the
+restructured testbench, with the grant-edge sessions at the end of the
+one_line run, the whole run and the release run both caught 28 of 30 and
+20 of 20 in control logic, with mutants 8 and 12 surviving for the
+reasons of section 8. The mutants check took 1,278 s in the whole run and
+1,246 s in the release run, against 5,673 s in release 1.1's whole run,
+because the bench's build no longer takes minutes (``runs/bench.rst``).
+
 9. Not checked
 ==============
 
