@@ -24,7 +24,9 @@ fill. The register description states that CTRL and EXP are taken one
 edge after a pass's grant (review row R21), and the bench tests it. A
 committed bench compares the testbench's SRAM model with the kit's
 functional model, and the testbench builds in under a minute, which
-brings CI to its aim. It is handed to chip integration with the views of
+brings CI to its aim: ``.ci/run`` on a clean clone of afea023, alone on
+the machine at eight threads, printed ``ci: 30 passed, 0 failed`` after
+451 s. It is handed to chip integration with the views of
 section 1.3 and the notes of ``doc/integration.rst``.
 
 The whole run recorded in ``runs/signoff.csv`` (``signoff run
