@@ -1,6 +1,6 @@
-==============================
+===============================
 kadina_cap testbench build time
-==============================
+===============================
 
 1. Cause
 ========
