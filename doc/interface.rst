@@ -246,13 +246,14 @@ listed in the next table, with l = 0 to 5 the line.
    address      name     access contents
    ============ ======== ====== ==============================================
    0x00 + l     CTRL(l)  rw     bit 0 enable, bit 1 CAP-64 (0 is CAP-16),
-                                bit 2 freeze
+                                bit 2 freeze, bit 3 echo freeze
    0x08 + l     EXP(l)   rw     bits 3:0 RX-I, 7:4 RX-Q, 11:8 EC, 15:12 DFE
    0x10 + l     STAT(l)  r/w1c  bit 0 in service, bit 1 starting (read only);
                                 sticky flags, cleared by writing 1: bit 8
                                 dec_overflow, bit 9 tx_underrun, bit 10
                                 sym_drop, bit 11 rx_overrun
-   0x18         INFO     r      bits 3:0 LANES, the number of tap lanes
+   0x18         INFO     r      bits 3:0 LANES, the number of tap lanes;
+                                bits 7:4 the metal revision (1)
    0x19         MBIST    rw     write: bit 0 starts a memory test; read:
                                 bit 0 running, bit 1 done, bits 8 to
                                 8 + LANES - 1 fail of SRAM 0 to LANES - 1
@@ -266,13 +267,23 @@ service, because the six lines are paced apart and have no common
 boundary. A flag that is set and cleared at the same edge stays set. A
 write to STAT is answered done, and its read-only bits are ignored.
 
+While the freeze bit of a line is set, no LMS update is written to any
+filter of the line. While its echo freeze bit is set, no update is written
+to the echo canceller's taps (EC-I and EC-Q), and the receive filters and
+the feedback taps adapt as before. Either way every delay-line entry is
+still written, and a start pass initializes every word whatever the two
+bits hold.
+
+Release 1.2 adds the echo freeze bit and the metal revision. In release
+1.1.x, CTRL bit 3 reads 0 and is not stored, and INFO bits 7:4 read 0.
+
 Setting the enable bit of a line that is out of service starts its start
 pass, and STAT shows it starting and then in service. A write that clears
 the enable bit of a line that is starting or in service takes it out of
 service as soon as no pass of the line is in flight, whether or not more
 samples arrive, and a start pass that is running then completes without
 the line entering service. A later write that sets the enable bit runs a
-new start pass, however soon it follows. CTRL bits 1 and 2, and EXP, are
+new start pass, however soon it follows. CTRL bits 1 to 3, and EXP, are
 taken when the pass registers load, at the rising edge of clk after the
 edge that grants the pass. A write performed at or before the grant edge
 therefore applies to that pass, and a write performed one edge after it

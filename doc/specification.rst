@@ -118,7 +118,8 @@ EC for ECI and ECQ, DFE for FBI and FBQ), 0 to 15. The error e' is the
 line's error of the previous pass on the section's rail (eI for RXI, ECI
 and FBI; eQ for RXQ, ECQ and FBQ), negated for the echo canceller
 sections, whose estimate is subtracted. The product e' x x_old has 28
-bits. With freeze set, c_new = c and the entries still shift.
+bits. With freeze set, c_new = c and the entries still shift. With echo
+freeze set (release 1.2), the same holds for ECI and ECQ alone.
 
 The combiner forms the rail outputs from the 36-bit section sums and
 rounds and saturates once per rail:
@@ -243,7 +244,12 @@ line entering service. The line is granted no pass while the stop is
 pending. A later write with the enable bit 1 runs a new start pass, however
 soon it follows.
 
-Constellation, freeze and exponents are sampled at the start of each pass,
+The echo freeze bit (CTRL bit 3, release 1.2) holds the echo canceller's
+taps of a line while the far end starts to transmit, and leaves its receive
+filters and feedback taps adapting. A start pass writes every word whatever
+the freeze and echo freeze bits hold.
+
+Constellation, freeze, echo freeze and exponents are sampled at the start of each pass,
 when the pass registers load one edge after the grant, so a register write
 performed at or before the grant edge takes effect from that pass.
 
@@ -772,6 +778,8 @@ Coefficient i of a shaper filter sits in bits [i*16 +: 16].
                                                 a one-cycle pulse
    line_cap64[5:0]         config, sequencer    CTRL constellation bits
    line_freeze[5:0]        config, sequencer    CTRL freeze bits
+   line_echo_freeze[5:0]   config, sequencer    CTRL echo freeze bits
+                                                (release 1.2)
    line_exponents[95:0]    config, sequencer    EXP registers, 16 bits a line
    tx_coef_i/q[383:0]      config, shaper       hI and hQ
    line_in_service[5:0]    sequencer, all       line in service
