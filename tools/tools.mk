@@ -63,7 +63,8 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 # ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
-# Each run of the testbench in the simulator, by the plusargs of design.json.
+# Each run of the testbench in the simulator, by the plusargs of the design
+# description.
 # Unlike the sign-off bench, the simulator runs in four states, so an x that
 # reaches an assertion or a check fails the run.
 SIM_DIR   := $(BUILD)/sim
@@ -79,9 +80,9 @@ sim: $(RTL) $(BENCH_FILES) $(SIM_FILES)
 	  tail -1 $(SIM_DIR)/run$$index.log | grep -qx "BENCH PASS" || { tail -20 $(SIM_DIR)/run$$index.log; exit 1; }; \
 	done < $(SIM_DIR)/plusargs.txt
 
-$(SIM_DIR)/plusargs.txt: design.json
+$(SIM_DIR)/plusargs.txt: $(DESIGN)
 	@mkdir -p $(@D)
-	python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["plusargs"], sep="\n")' > $@
+	python3 -c 'import json; print(*json.load(open("$(DESIGN)"))["bench"]["plusargs"], sep="\n")' > $@
 
 sim: $(SIM_DIR)/plusargs.txt
 
