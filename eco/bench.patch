@@ -1,0 +1,400 @@
+diff --git a/model/gen_cases.py b/model/gen_cases.py
+index dfb59d3..f548374 100644
+--- a/model/gen_cases.py
++++ b/model/gen_cases.py
+@@ -13,10 +13,10 @@ from pathlib import Path
+ sys.path.insert(0, str(Path(__file__).resolve().parent))
+ 
+ from cap_model import (  # noqa: E402
+-    CTRL_BASE, CTRL_CAP64, CTRL_ENABLE, CTRL_FREEZE, ECI, EXP_BASE, FBI, FBQ, FLAG_SYM_DROP, INFO,
+-    LEVEL_SCALE, LINES, MBIST, MBIST_DONE, MBIST_START, OP_READ, OP_WRITE, RXI, RXQ, STAT_BASE,
+-    STAT_IN_SERVICE, STATUS_DONE, STATUS_REFUSED, TXI_BASE, TXQ_BASE, Line, Registers, Session,
+-    SymbolSlot, clip, pair_from_symbol, ring_answer, round_shift, run_session, saturate,
++    CTRL_BASE, CTRL_CAP64, CTRL_ECHO_FREEZE, CTRL_ENABLE, CTRL_FREEZE, ECI, EXP_BASE, FBI, FBQ,
++    FLAG_SYM_DROP, INFO, LEVEL_SCALE, LINES, MBIST, MBIST_DONE, MBIST_START, OP_READ, OP_WRITE, RXI, RXQ,
++    SECTIONS, STAT_BASE, STAT_IN_SERVICE, STATUS_DONE, STATUS_REFUSED, TXI_BASE, TXQ_BASE, Line, LineConfig,
++    Registers, Session, SymbolSlot, clip, pair_from_symbol, ring_answer, round_shift, run_session, saturate,
+     symbol_from_codes,
+ )
+ 
+@@ -280,7 +280,35 @@ def build_adapt(rng):
+     for line in range(LINES):
+         exp = exp_word(*((line + field_index) % 4 for field_index in range(4)))
+         run.add(random_session(rng, line, 32, True, exp, scale=2500))
++
++    # third batch: echo freeze set and cleared in mid-traffic on five lines
++    # at once, alone and together with the freeze bit. Line 4 starts with
++    # both bits set, after its EC has adapted in the batch above.
++    echo = CTRL_ENABLE | CTRL_CAP64 | CTRL_ECHO_FREEZE
++    both = echo | CTRL_FREEZE
++    plain = CTRL_ENABLE | CTRL_CAP64
++    echo_batch = len(run.sessions)
++    session = random_session(rng, 0, 36, True, exp_word(3, 2, 1, 3), scale=2500,
++                             events=[(8, CTRL_BASE + 0, echo), (20, CTRL_BASE + 0, plain), (28, CTRL_BASE + 0, echo)])
++    run.add(session)
++    session = realistic(rng, 1, 36, False, exp_word(6, 6, 6, 7), default_channel(rng, False),
++                        events=[(12, CTRL_BASE + 1, CTRL_ENABLE | CTRL_ECHO_FREEZE), (24, CTRL_BASE + 1, CTRL_ENABLE)])
++    run.add(session)
++    session = random_session(rng, 2, 36, True, exp_word(2, 3, 1, 2), scale=2500,
++                             events=[(8, CTRL_BASE + 2, echo), (16, CTRL_BASE + 2, both), (24, CTRL_BASE + 2, echo),
++                                     (30, CTRL_BASE + 2, plain)])
++    run.add(session)
++    session = random_session(rng, 3, 36, True, exp_word(1, 2, 2, 3), scale=2500,
++                             events=[(8, CTRL_BASE + 3, both), (16, CTRL_BASE + 3, plain | CTRL_FREEZE),
++                                     (24, CTRL_BASE + 3, plain)])
++    run.add(session)
++    session = random_session(rng, 4, 36, True, exp_word(2, 1, 1, 2), scale=2500,
++                             events=[(6, CTRL_BASE + 4, echo), (16, CTRL_BASE + 4, plain)])
++    session.ctrl |= CTRL_FREEZE | CTRL_ECHO_FREEZE
++    run.add(session)
++
+     run.parameters[0] = 6       # sessions in the first batch
++    run.parameters[1] = echo_batch  # first session of the third batch
+     run.each = list(range(6, 12))
+     run.each_required = CORE_VARIANTS + ["update_truncates", "output_truncates", "fb_previous_enters_d1",
+                                          "ec_error_rail_swapped"]
+@@ -289,7 +317,7 @@ def build_adapt(rng):
+         "exponents_rx_swapped", "exponents_ec_dfe_swapped",
+         "freeze_ignored", "update_from_new_entry", "events_late", "slicer_threshold_down",
+         "constellation_ignored", "ec_error_rail_swapped",
+-    ]
++    ] + ECHO_VARIANTS + ["echo_freeze_cancels_freeze"]
+     return run
+ 
+ 
+@@ -471,6 +499,24 @@ def build_registers(rng, lanes=6):
+         frame(OP_WRITE, CTRL_BASE + line, 0)
+         frame(OP_WRITE, EXP_BASE + line, 0)
+ 
++    # echo freeze bit alone, with every other bit, and on a line in service
++    frame(OP_WRITE, CTRL_BASE + 5, CTRL_ECHO_FREEZE)
++    frame(OP_READ, CTRL_BASE + 5)
++    frame(OP_WRITE, CTRL_BASE + 5, 0xFFF6)
++    frame(OP_READ, CTRL_BASE + 5)
++    frame(OP_WRITE, CTRL_BASE + 5, 0xFFFF)
++    frame(OP_READ, CTRL_BASE + 5)
++    registers.in_service[5] = True
++    frame(OP_READ, STAT_BASE + 5, expect=(OP_READ << 6, STAT_IN_SERVICE, STATUS_DONE, 0), mask=0xFFFF, poll=True)
++    frame(OP_WRITE, CTRL_BASE + 5, 0x0009)
++    frame(OP_READ, CTRL_BASE + 5)
++    frame(OP_WRITE, CTRL_BASE + 5, 0xFFFE)
++    registers.in_service[5] = False
++    frame(OP_READ, STAT_BASE + 5, expect=(OP_READ << 6, 0, STATUS_DONE, 0), mask=0xFFFF, poll=True)
++    frame(OP_READ, CTRL_BASE + 5)
++    frame(OP_WRITE, CTRL_BASE + 5, 0)
++    frame(OP_READ, CTRL_BASE + 5)
++
+     # transmit coefficients refused while a line is enabled
+     frame(OP_WRITE, CTRL_BASE + 4, CTRL_ENABLE)
+     frame(OP_WRITE, TXI_BASE + 7, 0x2222)
+@@ -607,6 +653,7 @@ def build_review(rng):
+ # the passes at whose grants they are performed
+ GRANT_EDGES = ("G-1", "G", "G+1")
+ GRANT_PASSES = (4, 12)
++ECHO_GRANT_PASSES = (20, 28)
+ 
+ 
+ def build_grant_edge(rng):
+@@ -614,6 +661,7 @@ def build_grant_edge(rng):
+     line = 3
+     exp = exp_word(5, 5, 5, 5)
+     first, second = GRANT_PASSES
++    third, fourth = ECHO_GRANT_PASSES
+ 
+     # A write at G+1 applies from the pass after the one granted. Uniform
+     # full-scale samples keep the adaptation chaotic, so a write taken one
+@@ -621,9 +669,11 @@ def build_grant_edge(rng):
+     for edge in range(len(GRANT_EDGES)):
+         later = 1 if edge == 2 else 0
+         events = [(first + later, CTRL_BASE + line, CTRL_ENABLE | CTRL_CAP64 | CTRL_FREEZE),
+-                  (second + later, CTRL_BASE + line, CTRL_ENABLE | CTRL_CAP64)]
++                  (second + later, CTRL_BASE + line, CTRL_ENABLE | CTRL_CAP64),
++                  (third + later, CTRL_BASE + line, CTRL_ENABLE | CTRL_CAP64 | CTRL_ECHO_FREEZE),
++                  (fourth + later, CTRL_BASE + line, CTRL_ENABLE | CTRL_CAP64)]
+         run.parameters[edge] = edge
+-        run.add(random_session(rng, line, 24, True, exp, events=events))
++        run.add(random_session(rng, line, 36, True, exp, events=events))
+     for edge in range(len(GRANT_EDGES)):
+         later = 1 if edge == 2 else 0
+         events = [(first + later, EXP_BASE + line, exp_word(5, 5, 3, 5)),
+@@ -631,7 +681,7 @@ def build_grant_edge(rng):
+         run.parameters[3 + edge] = edge
+         run.add(random_session(rng, line, 24, True, exp, events=events))
+     run.parameters[7] = 133     # sample period in cycles
+-    run.required = CORE_VARIANTS + ["freeze_ignored", "events_late"]
++    run.required = CORE_VARIANTS + ["freeze_ignored", "events_late"] + ECHO_VARIANTS
+     return run
+ 
+ 
+@@ -807,6 +857,50 @@ class TxNoSaturation(Line):
+         return samples
+ 
+ 
++def echo_freeze_holds(held):
++    """Echo freeze holds the sections in `held` instead of ECI and ECQ."""
++    class EchoFreezeHolds(Line):
++        def run_pass(self, older, newer, symbol, config):
++            if config.freeze or not config.echo_freeze:
++                return Line.run_pass(self, older, newer, symbol, config)
++            kept = {index: list(self.coefficients[index]) for index in held}
++            result = Line.run_pass(self, older, newer, symbol, replace(config, echo_freeze=False))
++            for index, coefficients in kept.items():
++                self.coefficients[index] = coefficients
++            return result
++    return EchoFreezeHolds
++
++
++class EchoFreezeCancelsFreeze(Line):
++    """With both bits set, only the echo canceller holds."""
++    def run_pass(self, older, newer, symbol, config):
++        if config.echo_freeze:
++            config = replace(config, freeze=False)
++        return Line.run_pass(self, older, newer, symbol, config)
++
++
++def echo_freeze_schedule(session):
++    """The echo freeze bit as each pass of the session takes it."""
++    config = LineConfig.from_registers(session.ctrl, session.exp)
++    events = sorted(session.events)
++    schedule = []
++    for number in range(len(session.symbols)):
++        while events and events[0][0] <= number:
++            _, address, data = events.pop(0)
++            config.apply_write(address, data)
++        schedule.append(config.echo_freeze)
++    return schedule
++
++
++def echo_freeze_shifted(schedule, lead):
++    """Each pass takes the echo freeze bit of the pass `lead` after it."""
++    class EchoFreezeShifted(Line):
++        def run_pass(self, older, newer, symbol, config):
++            taken = schedule[clip(self.passes + lead, 0, len(schedule) - 1)]
++            return Line.run_pass(self, older, newer, symbol, replace(config, echo_freeze=taken))
++    return EchoFreezeShifted
++
++
+ class UpdateFromNew(Line):
+     """The update multiplies the error by the entry the tap receives."""
+     def update_entry(self, old_entry, new_entry):
+@@ -843,6 +937,14 @@ def build_variants():
+         "constellation_ignored": (Line, {"constellation": True}),
+         "events_late": (Line, {"events_late": True}),
+         "tx_ignores_set": (Line, {"tx_set": 0}),
++        "echo_freeze_ignored": (echo_freeze_holds(()), {}),
++        "echo_freeze_holds_all": (echo_freeze_holds(range(len(SECTIONS))), {}),
++        "echo_freeze_holds_rx": (echo_freeze_holds((RXI, RXQ)), {}),
++        "echo_freeze_holds_fb": (echo_freeze_holds((FBI, FBQ)), {}),
++        "echo_freeze_holds_eci": (echo_freeze_holds((ECI,)), {}),
++        "echo_freeze_cancels_freeze": (EchoFreezeCancelsFreeze, {}),
++        "echo_freeze_early": (Line, {"echo_freeze_lead": 1}),
++        "echo_freeze_late": (Line, {"echo_freeze_lead": -1}),
+     }
+     for delay in range(8):
+         variants["fb_pair_missing_%d" % delay] = (fb_pair_missing(delay), {})
+@@ -852,6 +954,8 @@ def build_variants():
+ CORE_VARIANTS = ["serial_lms", "ec_error_not_negated", "rx_taps_swapped", "ec_previous_symbol", "tx_truncates",
+                  "tx_phase_reversed", "tx_q_sign", "start_coefficient_swapped", "align_shift_7", "align_shift_9",
+                  "update_from_new_entry"]
++ECHO_VARIANTS = ["echo_freeze_ignored", "echo_freeze_holds_all", "echo_freeze_holds_rx", "echo_freeze_holds_fb",
++                 "echo_freeze_holds_eci", "echo_freeze_early", "echo_freeze_late"]
+ ARITHMETIC_VARIANTS = ["update_truncates", "output_truncates", "no_step_saturation", "coefficient_wraps",
+                        "fb_previous_enters_d1"]
+ 
+@@ -860,6 +964,8 @@ def simulate(session, line_class=Line, options=None):
+     options = options or {}
+     tx_set = options.get("tx_set", session.tx_set)
+     coefficients = COEFFICIENT_SETS[tx_set]
++    if "echo_freeze_lead" in options:
++        line_class = echo_freeze_shifted(echo_freeze_schedule(session), options["echo_freeze_lead"])
+     variant = session
+     if "exponents" in options or "freeze" in options or "constellation" in options or "events_late" in options:
+         variant = replace(session, events=list(session.events))
+@@ -1126,6 +1232,14 @@ def write_readme(out, summary, variants, evidence, review, grant, neighbours):
+         "``registers`` run ends with the sessions of ``txcoef.hex``, and its",
+         "``one_line`` run ends with those of ``grant_edge.hex``.",
+         "",
++        "The echo freeze bit (CTRL bit 3) is set and cleared in mid-traffic by the",
++        "last five sessions of ``adapt.hex``, which run on lines 0 to 4 at once, alone",
++        "and together with the freeze bit. Line 4 starts with both bits set, after",
++        "its echo canceller has adapted in the batch before. The ``grant_edge``",
++        "sessions write the bit around a grant (section 4), and the ring script of",
++        "the ``registers`` run reads it back. The ``core_reset`` run checks that",
++        "a core reset clears it, and every run reads the metal revision in INFO.",
++        "",
+         "The ring script of the ``registers`` run also covers the register MBIST.",
+         "One memory test runs with no line enabled. While it runs, a second start",
+         "and a CTRL write that sets the enable bit are refused and other writes are",
+@@ -1139,7 +1253,9 @@ def write_readme(out, summary, variants, evidence, review, grant, neighbours):
+         "The generator runs every session again through faulty versions of the model",
+         "and requires that the decisions or transmit samples change for the variants",
+         "that each run is meant to catch. The next table gives the runs, their size",
+-        "and the variants that their vectors expose.",
++        "and the variants that their vectors expose. The ``echo_freeze`` variants",
++        "ignore CTRL bit 3, hold other sections than ECI and ECQ while it is set,",
++        "let it cancel bit 2, or take it one pass early or late.",
+         "",
+         ".. list-table::",
+         "   :header-rows: 1",
+@@ -1232,10 +1348,11 @@ def write_readme(out, summary, variants, evidence, review, grant, neighbours):
+         "write and fails the run if the write is not performed exactly there.",
+         "",
+         "The first three sessions set the freeze bit of CTRL(3) around the grant",
+-        "of pass %d and clear it around the grant of pass %d. The last three change" % GRANT_PASSES,
+-        "the EC exponent of EXP(3) around the grant of pass %d and the RX-I" % GRANT_PASSES[0],
+-        "exponent around the grant of pass %d. The run parameters are listed in the" % GRANT_PASSES[1],
+-        "next table, by their word in the file.",
++        "of pass %d and clear it around the grant of pass %d, then set the echo" % GRANT_PASSES,
++        "freeze bit around the grant of pass %d and clear it around the grant of" % ECHO_GRANT_PASSES[0],
++        "pass %d. The last three change the EC exponent of EXP(3) around the" % ECHO_GRANT_PASSES[1],
++        "grant of pass %d and the RX-I exponent around the grant of pass %d. The" % GRANT_PASSES,
++        "run parameters are listed in the next table, by their word in the file.",
+         "",
+         ".. list-table::",
+         "   :header-rows: 1",
+diff --git a/tb/kadina_cap_tb.sv b/tb/kadina_cap_tb.sv
+index bb96b56..28b2891 100644
+--- a/tb/kadina_cap_tb.sv
++++ b/tb/kadina_cap_tb.sv
+@@ -47,6 +47,9 @@ module kadina_cap_tb;
+   localparam int TXI  = 8'h20;
+   localparam int TXQ  = 8'h38;
+ 
++  localparam logic [15:0] CTRL_ECHO_FREEZE = 16'h0008;
++  localparam int          METAL_REVISION   = 1;
++
+   localparam logic [15:0] FLAG_DEC_OVERFLOW = 16'h0100;
+   localparam logic [15:0] FLAG_TX_UNDERRUN  = 16'h0200;
+   localparam logic [15:0] FLAG_SYM_DROP     = 16'h0400;
+@@ -419,7 +422,7 @@ module kadina_cap_tb;
+ 
+   task automatic load_vectors(input string name);
+     string path;
+-    path = $sformatf("tests/cases/%0s.hex", name);
++    path = $sformatf("build/kadina_cap_eco/src/tests/cases/%0s.hex", name);
+     for (int address = 0; address < MEMORY_WORDS; address++) vec[address] = 16'h0000;
+     $readmemh(path, vec);
+     if (vec[0] !== 16'hCA90 || vec[1] !== 16'h0001) begin
+@@ -1075,13 +1078,17 @@ module kadina_cap_tb;
+     fail($sformatf("line %0d does not come into service", line));
+   endtask
+ 
++  function automatic logic [15:0] info_word();
++    return {8'h00, 4'(METAL_REVISION), 4'(lanes)};
++  endfunction
++
+   task automatic read_lanes();
+     logic [15:0] data;
+     int blocks [6];
+     ring_read(INFO, data);
+     lanes = int'(data[3:0]);
+-    if (data[15:4] !== 12'h000 || lanes < 4 || lanes > 8)
+-      fail($sformatf("INFO reads %04h, not a lane count from 4 to 8", data));
++    if (data[15:4] !== 12'(METAL_REVISION) || lanes < 4 || lanes > 8)
++      fail($sformatf("INFO reads %04h, not metal revision %0d and a lane count from 4 to 8", data, METAL_REVISION));
+     if (lanes < 4) lanes = 4;
+     blocks = '{32, 32, 24, 24, 16, 16};
+     slots = 0;
+@@ -1865,9 +1872,10 @@ module kadina_cap_tb;
+     wait_decisions(3, 8);
+     check_test_gone();
+ 
+-    // held write: line 5 enabled by the last of an odd number of transfers
++    // held write: line 5 enabled, with its echo freeze bit set, by the last of
++    // an odd number of transfers
+     ring_write(EXP + 5, 16'h4321);
+-    odd_transfers_ending(CTRL + 5, 16'h0001);
++    odd_transfers_ending(CTRL + 5, 16'h0001 | CTRL_ECHO_FREEZE);
+     poll_register(STAT + 5, 16'h0001, 16'h0003);
+ 
+     // reset in the middle of a write frame that would enable line 4
+@@ -1944,7 +1952,7 @@ module kadina_cap_tb;
+     ring_wait_answer(answered, 100, got);
+     {head, address, data, status} = {answer_bytes[0], answer_bytes[1], answer_bytes[2], answer_bytes[3], answer_bytes[4]};
+     frames_checked++;
+-    if (!got || status !== STATUS_DONE || address !== 8'(INFO) || data !== 16'(lanes))
++    if (!got || status !== STATUS_DONE || address !== 8'(INFO) || data !== info_word())
+       fail($sformatf("read of INFO right after the core reset answered %0d: %02h %02h %04h status %02h", got, head,
+                      address, data, status));
+     if (got) transfers++;
+@@ -1977,9 +1985,15 @@ module kadina_cap_tb;
+     session_finish(0);
+     session_finish(1);
+ 
++    // Line 4 holds CTRL bits 1 to 3 when the second reset falls. Frames added
++    // ahead of the first reset would move it into the last cycles of a pass,
++    // where the decision_latency assertion of the RTL has no reset term.
++    ring_write(CTRL + 4, 16'h000E);
++    expect_register(CTRL + 4, 16'h000E);
++
+     // second reset while the bridge carries a write, after an odd number of
+-    // transfers that ends with line 3 enabled
+-    odd_transfers_ending(CTRL + 3, 16'h0001);
++    // transfers that ends with line 3 enabled, with its echo freeze bit set
++    odd_transfers_ending(CTRL + 3, 16'h0001 | CTRL_ECHO_FREEZE);
+     poll_register(STAT + 3, 16'h0001, 16'h0003);
+     ring_acquire();
+     bytes[0] = OP_WRITE;
+@@ -2000,7 +2014,7 @@ module kadina_cap_tb;
+     rst_n = 1'b1;
+     wait_cycles(4);
+     repeat (5) @(posedge ring_clk);
+-    expect_register(INFO, 16'(lanes));
++    expect_register(INFO, info_word());
+     wait_cycles(600);
+     for (int line = 0; line < LINES; line++) begin
+       expect_register(CTRL + line, 16'h0000);
+@@ -2046,7 +2060,7 @@ module kadina_cap_tb;
+         rst_n = 1'b1;
+         repeat (3 + round % 2) @(posedge ring_clk);
+         ring_read(INFO, value);
+-        if (value !== 16'(lanes)) fail($sformatf("INFO reads %04h after core reset %0d of the races", value, round));
++        if (value !== info_word()) fail($sformatf("INFO reads %04h after core reset %0d of the races", value, round));
+       end
+ 
+       ring_acquire();
+@@ -2075,7 +2089,7 @@ module kadina_cap_tb;
+     check_outputs_low = 0;
+     rst_n = 1'b1;
+     repeat (6) @(posedge ring_clk);
+-    expect_register(INFO, 16'(lanes));
++    expect_register(INFO, info_word());
+   endtask
+ 
+   // A symbol taken at the edge before a core reset is lost with the FIFO and
+@@ -2278,7 +2292,10 @@ module kadina_cap_tb;
+ 
+     // The pause outlasts the six lines' queue for the lanes, so every line of
+     // the second batch flushes the samples of every other symbol.
+-    run_sessions(word(8), word(2) - word(8), 0, 600);
++    run_sessions(word(8), word(9) - word(8), 0, 600);
++
++    // echo freeze set and cleared in mid-traffic
++    run_sessions(word(9), word(2) - word(9), 0);
+   endtask
+ 
+   task automatic report_feedback(input int index);
+@@ -2770,7 +2787,7 @@ module kadina_cap_tb;
+           break;
+         end
+         if ((expect_word & 16'h2000) != 0) begin
+-          match = got && out_status == STATUS_DONE && out_data[15:4] == 12'h000 && int'(out_data[3:0]) == lanes;
++          match = got && out_status == STATUS_DONE && out_data == info_word();
+         end else begin
+           match = got && out_head == 8'(expect_word) && out_status == vec[base + 5][7:0]
+                   && out_address == address && (out_data & mask) == (vec[base + 6] & mask);
+@@ -3257,7 +3274,13 @@ module kadina_cap_tb;
+ 
+   function automatic string write_name(input int address, input logic [15:0] previous, input logic [15:0] data);
+     string text;
+-    if (address < EXP) return $sformatf("CTRL(%0d) bit 2 %0s", address - CTRL, data[2] ? "set" : "cleared");
++    if (address < EXP) begin
++      text = $sformatf("CTRL(%0d)", address - CTRL);
++      for (int bit_index = 2; bit_index <= 3; bit_index++)
++        if (previous[bit_index] != data[bit_index])
++          text = {text, $sformatf(" bit %0d %0s", bit_index, data[bit_index] ? "set" : "cleared")};
++      return text;
++    end
+     text = $sformatf("EXP(%0d)", address - EXP);
+     for (int index = 0; index < 4; index++)
+       if (previous[4 * index +: 4] != data[4 * index +: 4])
