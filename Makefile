@@ -13,7 +13,9 @@ SYNTH_NETLIST := $(BUILD)/synth.v
 LAYOUT_DIR    := $(BUILD)
 export SYNTH_NETLIST SDC_FUNC SDC_SHIFT LAYOUT_DIR
 
-design = $(shell python3 -c 'import json; v = json.load(open("design.json"))$(1); print(*(v if isinstance(v, list) else [v]))' 2>/dev/null)
+# The design description; release 1.2's patched copy has its own.
+DESIGN ?= design.json
+design = $(shell python3 -c 'import json; v = json.load(open("$(DESIGN)"))$(1); print(*(v if isinstance(v, list) else [v]))' 2>/dev/null)
 RTL         := $(call design,["files"])
 BENCH_TOP   := $(call design,["bench"]["top"])
 BENCH_FILES := $(call design,["bench"]["files"])
@@ -39,6 +41,7 @@ include tb/checks.mk scripts/checks.mk
 -include tb/claims.mk
 -include tb/priority.mk
 include tb/sram_model.mk
+-include eco/eco.mk
 PLACED_DEF      ?= $(BUILD)/placed.def
 LAYOUT_NETLIST  ?= $(BUILD)/placed.v
 CI_LAYOUT       ?= place
@@ -57,6 +60,8 @@ synth: $(SYNTH_NETLIST)
 validate:
 	signoff validate $(CONFIG)
 	signoff validate $(DENSITY_CONFIG)
+	signoff validate $(ECO_CONFIG)
+	signoff validate $(ECO_DENSITY_CONFIG)
 
 bench:
 	signoff run $(CONFIG) -j $(THREADS) --only design,bench --out $(BUILD)/signoff_bench
@@ -67,7 +72,8 @@ early: $$(PLACED_DEF)
 # The whole sign-off run, on the hand-off views that its rebuilt check
 # compares, then the density rules of the filled GDS in a run of their own,
 # then the project's own checks of the routed block and their fault cases.
-# Each fails the target on a miss.
+# Release 1.2's ECO and its checks follow (eco/eco.mk). Each fails the
+# target on a miss.
 DENSITY_CONFIG := signoff/$(TOP)_density.toml
 ROUTED_CHECKS  := check-layout scan-shift reset-x latency isolation power gating-share \
                   clock-tree clock-tree-fault paths paths-fault check-feed-points lef-check lef-check-fault \
@@ -78,6 +84,7 @@ ROUTED_CHECKS  := check-layout scan-shift reset-x latency isolation power gating
 signoff: $$(FINAL_GDS) $$(FINAL_DEF) $(SYNTH_NETLIST) handoff
 	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff
 	$(MAKE) --no-print-directory density $(ROUTED_CHECKS)
+	$(if $(ECO_VARIANT),,$(MAKE) --no-print-directory eco-signoff)
 
 # The kit's density deck, whose whole-chip TopMetal2 rule stands pending;
 # any other marker fails the run.
@@ -108,14 +115,15 @@ check-feed-points: $$(FINAL_DEF)
 # ----------------------------------------------------------------------------
 # Sign-off's checks of the sources run beside the flow to placement and the
 # checks that need no routed database. Scan shift and gating share read the
-# placed netlist, whose chains are stitched.
+# placed netlist, whose chains are stitched. Release 1.2's patched sources
+# get sign-off's design and bench checks and the four-state bench runs.
 CI_DIR   := build/ci
 CI_STEPS := tools synth $(CI_LAYOUT) equiv early $(CI_LAYOUT_CHECK) \
             bridge bridge-fault bridge-unfixed review-unfixed tx-timing-unfixed reset-x reset-x-fault \
             latency latency-fault isolation isolation-fault power-fault \
             scan-shift scan-shift-fault gating-share gating-share-fault \
             write-index-proof coarse-gates-lockstep-fault priority-lockstep priority-lockstep-fault \
-            sram-model sram-model-fault
+            sram-model sram-model-fault eco-bench eco-sim
 CI_PLACED := NETLIST=$(LAYOUT_NETLIST)
 
 ci-signoff: validate

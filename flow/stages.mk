@@ -209,7 +209,7 @@ place:     dplace
 cts:       $(LAYOUT_DIR)/7_cts.odb
 groute:    $(LAYOUT_DIR)/8_groute.odb
 droute:    $(LAYOUT_DIR)/9_droute.odb
-eco:       $(LAYOUT_DIR)/10_eco.odb
+timing-eco: $(LAYOUT_DIR)/10_eco.odb
 finish:    $(FINAL_DEF)
 gds:       $(FINAL_GDS)
 views:     $(VIEW_FILES)
@@ -222,7 +222,7 @@ picture:   $(PICTURE)
 FLOORPLAN_DEF := $(LAYOUT_DIR)/1_floorplan.def
 
 check-layout: $(PLACED_DEF) $(FLOORPLAN_DEF)
-	$(PYTHON) scripts/check_layout.py $(PLACED_DEF) --floorplan $(FLOORPLAN_DEF) --settings flow/settings.tcl
+	$(PYTHON) scripts/check_layout.py $(PLACED_DEF) --floorplan $(FLOORPLAN_DEF) --settings flow/settings.tcl $(CHECK_LAYOUT_OPTIONS)
 
 # Every check is seen to fail: the layout checker on damaged copies of the
 # DEFs and settings, the placement checks on a damaged database.
@@ -233,5 +233,5 @@ check-layout-faults: $(PLACED_DEF) $(FLOORPLAN_DEF) $(LAYOUT_DIR)/4_gplace.odb
 	$(PNR) tests/cases/layout/placement_faults.tcl > $(LOGS)/placement_faults.log 2>&1; \
 	  status=$$?; grep "^PASS\|^FAIL\|passed,.*failed" $(LOGS)/placement_faults.log; exit $$status
 
-.PHONY: floorplan pdn scan gplace stitch dplace place cts groute droute eco finish gds views layout picture check-layout check-layout-faults layout-force antenna-decks
+.PHONY: floorplan pdn scan gplace stitch dplace place cts groute droute timing-eco finish gds views layout picture check-layout check-layout-faults layout-force antenna-decks
 layout-force:

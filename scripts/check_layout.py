@@ -43,6 +43,7 @@ SPARE_KINDS = {
     "scan flop": r"sg13g2_sdf",
 }
 TIE_MASTER = re.compile(r"sg13g2_tie(lo|hi)$")
+FILLER_MASTER = re.compile(r"sg13g2_(fill|decap)_")
 
 
 def line_ports(line):
@@ -672,7 +673,7 @@ def check_chains(report, design, macros):
                  "lengths " + " ".join(str(len(chain)) for chain in chains) + f", {len(scan_flops)} scan flops")
 
 
-def check_spares(report, design, macros):
+def check_spares(report, design, macros, eco=False):
     netlist = Netlist(design, macros)
     faults = []
     dbu = design["dbu"]
@@ -680,7 +681,7 @@ def check_spares(report, design, macros):
     cells = 0
     for name, component in design["components"].items():
         master = macros.get(component["master"])
-        if master is None or master["block"]:
+        if master is None or master["block"] or FILLER_MASTER.match(component["master"]):
             continue
         match = SPARE_NAME.match(name)
         if not match:
@@ -693,12 +694,15 @@ def check_spares(report, design, macros):
         report.check("spares", ["no spare cells"])
         return
 
+    # After a metal-only ECO, the spares that it wired are counted as used,
+    # and a renamed spare flop leaves its group.
     by_master = defaultdict(int)
     spares = 0
+    used = 0
     for group, names in sorted(groups.items()):
         masters = [design["components"][name]["master"] for name in names]
         for kind, pattern in SPARE_KINDS.items():
-            if not any(re.match(pattern, master) for master in masters):
+            if not any(re.match(pattern, master) for master in masters) and not (eco and kind == "scan flop"):
                 faults.append(f"group {group} has no {kind}")
         for name, master in zip(names, masters):
             by_master[master] += 1
@@ -712,6 +716,9 @@ def check_spares(report, design, macros):
                         faults.append(f"tie {name} of the spares also drives {strangers[0]}")
                 continue
             spares += 1
+            if eco and any((name, pin) in netlist.net_of for pin in netlist.signal_pins(name, "OUTPUT")):
+                used += 1
+                continue
             for pin in netlist.signal_pins(name, "INPUT"):
                 net = netlist.net_of.get((name, pin))
                 driver = netlist.driver.get(net)
@@ -742,7 +749,8 @@ def check_spares(report, design, macros):
             faults.append(f"{band} holds no whole spare group")
 
     kinds = ", ".join(f"{master} {count}" for master, count in sorted(by_master.items()))
-    report.check("spares", faults, f"{len(groups)} groups, {spares} spares and "
+    wired = f", {used} of them wired by the ECO" if eco else ""
+    report.check("spares", faults, f"{len(groups)} groups, {spares} spares{wired} and "
                  f"{sum(by_master.values()) - spares} ties beside {cells} placed cells ({share:.2f} %): {kinds}")
 
 
@@ -756,6 +764,7 @@ def main():
     parser.add_argument("placed", help="placed DEF")
     parser.add_argument("--floorplan", required=True, help="DEF written at the floorplan")
     parser.add_argument("--settings", required=True, help="flow settings (Tcl)")
+    parser.add_argument("--eco", action="store_true", help="the routed DEF of a metal-only ECO on the spares")
     arguments = parser.parse_args()
 
     report = Report()
@@ -765,6 +774,8 @@ def main():
         floorplan = read_def(arguments.floorplan)
         placed = read_def(arguments.placed)
         floorplan["sites"] = placed["sites"] = sites
+        if arguments.eco and not placed["regions"]:
+            placed["regions"] = floorplan["regions"]
     except (OSError, subprocess.CalledProcessError, ValueError, KeyError) as error:
         print(f"FAIL  inputs  {error}")
         print("0 passed, 1 failed")
@@ -780,7 +791,7 @@ def main():
         ("tracks", lambda: check_tracks(report, placed)),
         ("routing layers", lambda: check_routing_layers(report, placed, layers)),
         ("scan chains", lambda: check_chains(report, placed, macros)),
-        ("spares", lambda: check_spares(report, placed, macros)),
+        ("spares", lambda: check_spares(report, placed, macros, arguments.eco)),
     ]
     for name, check in checks:
         try:

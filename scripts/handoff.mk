@@ -4,7 +4,7 @@
 
 HANDOFF      := $(LAYOUT_DIR)/handoff
 HANDOFF_WORK := $(LAYOUT_DIR)/handoff_work
-VIEWS_DIR    := views
+VIEWS_DIR    ?= views/1.1.1
 VIEW_CASES   := tests/cases/views
 HANDOFF_PY   := $(or $(PYTHON),python3)
 CORNERS      := slow fast typical
@@ -168,7 +168,7 @@ SAIF_INPUTS := $(FINAL_NETLIST) $(LAYOUT_DIR)/final_typical.spef $(BENCH_FILES) 
 
 $(SAIF_FILES) &: $(SAIF_INPUTS)
 	@mkdir -p $(HANDOFF_WORK)
-	$(HANDOFF_PY) scripts/saif_windows.py --netlist $(FINAL_NETLIST) --simulator "$(SIM_SINGLE_NETLIST)" \
+	$(HANDOFF_PY) scripts/saif_windows.py --netlist $(FINAL_NETLIST) --bench $(BENCH_FILES) --simulator "$(SIM_SINGLE_NETLIST)" \
 	  --activity "$(SIM_ACTIVITY)" --period-ns $(PERIOD_NS) --out $(HANDOFF) --work $(HANDOFF_WORK)/saif \
 	  --sta "$(STA) -no_splash -exit" --spef $(LAYOUT_DIR)/final_typical.spef --sdc $(SDC_FUNC) \
 	  > $(HANDOFF_WORK)/saif.txt || { cat $(HANDOFF_WORK)/saif.txt; exit 1; }

@@ -21,7 +21,7 @@ POWER_SIM      := $(SIM_SINGLE_NETLIST)
 # Power of the three workload windows
 # ----------------------------------------------------------------------------
 # SPEF=none estimates the wires from the DEF beside the netlist.
-POWER_FIGURES = $(POWER_PYTHON) scripts/power_figures.py --top $(TOP) --sdc $(SDC_FUNC) \
+POWER_FIGURES = $(POWER_PYTHON) scripts/power_figures.py --top $(TOP) --sdc $(SDC_FUNC) --bench $(BENCH_FILES) \
   --simulator "$(POWER_SIM)" --openroad "$(POWER_TIMER)"
 
 power:
@@ -60,7 +60,7 @@ power-fault: $(FAULT_DIR)/other.vcd
 # Operand isolation
 # ----------------------------------------------------------------------------
 isolation:
-	$(POWER_PYTHON) scripts/isolation.py --simulator "$(POWER_SIM)" --rtl $(RTL) --out $(POWER_DIR)/isolation
+	$(POWER_PYTHON) scripts/isolation.py --simulator "$(POWER_SIM)" --bench $(BENCH_FILES) --rtl $(RTL) --out $(POWER_DIR)/isolation
 
 # The lane's error register is moved onto the free clock in a copy of the
 # RTL, so the update multiplier's error input must be seen to toggle.

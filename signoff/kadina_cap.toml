@@ -169,13 +169,13 @@ reason = "scan_mode bypasses the reset synchronizers so the tester drives every 
 # ----------------------------------------------------------------------------
 # make handoff writes them, and make views-commit copies them to views/.
 [[rebuilt]]
-committed = "views/kadina_cap.lef"
+committed = "views/1.1.1/kadina_cap.lef"
 built     = "$layout/handoff/kadina_cap.lef"
 
 [[rebuilt]]
-committed = "views/kadina_cap_*.lib"
+committed = "views/1.1.1/kadina_cap_*.lib"
 built     = "$layout/handoff/kadina_cap_*.lib"
 
 [[rebuilt]]
-committed = "views/kadina_cap_*.sdc"
+committed = "views/1.1.1/kadina_cap_*.sdc"
 built     = "$layout/handoff/kadina_cap_*.sdc"

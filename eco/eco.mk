@@ -1,0 +1,119 @@
+# ============================================================================
+# eco.mk  Release 1.2 echo freeze on release 1.1.1's routed block
+# ============================================================================
+
+ECO_BUILD          := build/$(TOP)_eco
+ECO_SRC            := $(ECO_BUILD)/src
+ECO_DESIGN         := eco/$(TOP)_eco.json
+ECO_CONFIG         := signoff/$(TOP)_eco.toml
+ECO_DENSITY_CONFIG := signoff/$(TOP)_eco_density.toml
+ECO_PATCHES        := eco/rtl.patch eco/model.patch eco/bench.patch
+ECO_COPIED         := $(RTL) model/cap_model.py model/gen_cases.py tb/kadina_cap_tb.sv
+ECO_RELEASE        := 4686f6a
+
+# The ECO's checks run as the same targets in a second make, on the patched
+# copy and the ECO's layout folder. The layout stages before the ECO are
+# never built there: the ECO database stands as made.
+ECO_VARS := ECO_VARIANT=1 DESIGN=$(ECO_DESIGN) BUILD=$(ECO_BUILD) LAYOUT_DIR=$(ECO_BUILD) \
+            CONFIG=$(ECO_CONFIG) DENSITY_CONFIG=$(ECO_DENSITY_CONFIG) SIM_FILES=$(ECO_SRC)/files.f \
+            DFT_DIR=$(ECO_BUILD)/dft POWER_DIR=$(ECO_BUILD)/power MBIST_DIR=$(ECO_BUILD)/mbist_power \
+            BENCH_DIR=$(ECO_BUILD)/bench SRAM_MODEL_DIR=$(ECO_BUILD)/sram_model VIEWS_DIR=views \
+            PIN_RELEASE=$(ECO_RELEASE) PLACED_DEF=$(ECO_BUILD)/layout_check.def NO_TREE_DEF=$(BUILD)/placed.def \
+            FLOORPLAN_DEF=$(BUILD)/1_floorplan.def CHECK_LAYOUT_OPTIONS=--eco
+ECO_MAKE := $(MAKE) --no-print-directory $(ECO_VARS) -o $(ECO_BUILD)/10_eco.odb -o $(ECO_BUILD)/layout_check.def
+
+# Own checks of the ECO's routed block. The fault cases of the check scripts
+# stay with release 1.1.1, whose layout they damage.
+ECO_ROUTED_CHECKS := check-layout scan-shift reset-x latency isolation power gating-share \
+                     clock-tree paths check-feed-points lef-check liberty-readback bist-pins lef-pins \
+                     mbist-power fill-timing fill-timing-signoff
+
+.PHONY: eco eco-src eco-synth eco-signoff eco-equiv eco-sim eco-bench eco-links eco-links-fault
+
+ifndef ECO_VARIANT
+
+# ----------------------------------------------------------------------------
+# Patched copy
+# ----------------------------------------------------------------------------
+# The frozen sources are copied and patched, and the vectors are written
+# again by the patched model and generator. The copy is made again only
+# when a patch or a copied file changes.
+ECO_STAMP := $(ECO_SRC)/inputs.sha256
+
+$(ECO_STAMP): FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_PATCHES) $(ECO_COPIED) tools/kadina_cap_tb.f > $@.new
+	@if cmp -s $@.new $@ && [ -f $(ECO_SRC)/done ]; then rm $@.new; else mv $@.new $@; rm -f $(ECO_SRC)/done; fi
+
+$(ECO_SRC)/done: $(ECO_STAMP)
+	find $(ECO_SRC) -mindepth 1 ! -name inputs.sha256 -delete
+	tar -cf - $(ECO_COPIED) | tar -xf - -C $(ECO_SRC)
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; done
+	cd $(ECO_SRC) && python3 model/gen_cases.py --out tests/cases > gen_cases.log 2>&1 || { tail -20 gen_cases.log; exit 1; }
+	sed -e 's|^rtl/|$(ECO_SRC)/rtl/|' -e 's|^tb/kadina_cap_tb.sv|$(ECO_SRC)/tb/kadina_cap_tb.sv|' tools/kadina_cap_tb.f > $(ECO_SRC)/files.f
+	@tail -3 $(ECO_SRC)/gen_cases.log
+	touch $@
+
+eco-src: $(ECO_SRC)/done
+
+# ----------------------------------------------------------------------------
+# Reference netlist
+# ----------------------------------------------------------------------------
+eco-synth: eco-src
+	$(ECO_MAKE) synth
+
+# ----------------------------------------------------------------------------
+# ECO database
+# ----------------------------------------------------------------------------
+# The script works on release 1.1.1's routed database and its extraction,
+# and writes the ECO's 10_eco.odb. The stages after it are the frozen flow's.
+ECO_DB_INPUTS := eco/echo_freeze.tcl $(LAYOUT_COMMON) $(BUILD)/final.odb $(BUILD)/final.spef $(BUILD)/final_fast.spef
+
+$(ECO_BUILD)/stamps/echo_freeze.sha256: $(ECO_DB_INPUTS) layout-force
+	$(call layout_stamp,$(ECO_DB_INPUTS))
+
+$(ECO_BUILD)/10_eco.odb: $(ECO_BUILD)/stamps/echo_freeze.sha256
+	@mkdir -p $(ECO_BUILD)/logs
+	ECO_BASE=$(BUILD) LAYOUT_DIR=$(ECO_BUILD) $(PNR) eco/echo_freeze.tcl > $(ECO_BUILD)/logs/echo_freeze.log 2>&1 \
+	  || { tail -40 $(ECO_BUILD)/logs/echo_freeze.log; exit 1; }
+	@tail -4 $(ECO_BUILD)/reports/echo_freeze.rpt
+
+# The layout check reads the ECO's final DEF in place of a placed one.
+eco: eco-synth $(ECO_BUILD)/10_eco.odb
+	$(ECO_MAKE) finish gds views handoff
+	cmp -s $(ECO_BUILD)/final.def $(ECO_BUILD)/layout_check.def || cp $(ECO_BUILD)/final.def $(ECO_BUILD)/layout_check.def
+
+# ----------------------------------------------------------------------------
+# Checks of the ECO
+# ----------------------------------------------------------------------------
+# The ECO's netlist is proved equal to the patched RTL, and the patched
+# bench runs on the patched RTL in the four-state simulator.
+eco-equiv: eco
+	$(ECO_MAKE) equiv EQ_NETLIST=$(ECO_BUILD)/final.v
+
+eco-sim: eco-src
+	$(ECO_MAKE) sim
+
+# Sign-off's checks of the patched sources alone, for CI
+eco-bench: eco-src
+	signoff run $(ECO_CONFIG) -j $(THREADS) --only design,bench --out $(ECO_BUILD)/signoff_bench
+
+# Shift hold of every rewired scan link, on the ECO's extraction. The
+# frozen layout has no such links, so the check must fail there.
+eco-links: eco
+	LAYOUT_DIR=$(ECO_BUILD) $(PNR) eco/scan_links.tcl > $(ECO_BUILD)/logs/scan_links.log 2>&1 \
+	  || { tail -5 $(ECO_BUILD)/logs/scan_links.log; exit 1; }
+	@cat $(ECO_BUILD)/reports/scan_links.rpt
+
+eco-links-fault: $(BUILD)/final.odb
+	@if LAYOUT_DIR=$(BUILD) $(PNR) eco/scan_links.tcl > $(ECO_BUILD)/logs/scan_links_fault.log 2>&1; then \
+	  echo "eco-links-fault: the check passed the layout without the ECO"; exit 1; \
+	fi
+	@grep -q "^Error: 0 links, not 14" $(ECO_BUILD)/logs/scan_links_fault.log \
+	  || { echo "eco-links-fault: the check failed for another reason"; tail -3 $(ECO_BUILD)/logs/scan_links_fault.log; exit 1; }
+	@echo "eco-links-fault: the layout without the ECO fails with $$(grep '^Error' $(ECO_BUILD)/logs/scan_links_fault.log)"
+
+eco-signoff: eco eco-equiv eco-sim eco-links eco-links-fault
+	$(ECO_MAKE) signoff ROUTED_CHECKS="$(ECO_ROUTED_CHECKS)"
+
+endif
