@@ -71,7 +71,14 @@ if {[llength $gates]} {
 # ----------------------------------------------------------------------------
 # Build
 # ----------------------------------------------------------------------------
-synthesize -effort high -stages $out/stages -removed $out/removed.txt
+# A later change of the RTL is built like an earlier run, so that its
+# netlist can be proved against that run's layout (SYNTH_LIKE names the
+# earlier run's choices).
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+    synthesize -effort high -stages $out/stages -removed $out/removed.txt -like $::env(SYNTH_LIKE)
+} else {
+    synthesize -effort high -stages $out/stages -removed $out/removed.txt
+}
 
 # ----------------------------------------------------------------------------
 # Results
@@ -88,3 +95,4 @@ report_checks -path_count 10 -format end > $out/endpoints.txt
 report_checks -path_count 10 > $out/paths.txt
 report_check_types        > $out/electrical.txt
 report_self_check         > $out/self_check.txt
+report_choices            > $out/choices.txt

@@ -44,7 +44,8 @@ SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 # Synthesis
 # ----------------------------------------------------------------------------
 SYNTH_DIR    := $(BUILD)/synth
-SYNTH_INPUTS := tools/synth.tcl $(RTL) $(SDC_FUNC) $(SDC_COMMON) /opt/signoff/sdc.tcl
+SYNTH_LIKE   ?=
+SYNTH_INPUTS := tools/synth.tcl $(RTL) $(SDC_FUNC) $(SDC_COMMON) /opt/signoff/sdc.tcl $(SYNTH_LIKE)
 
 # The stamp is rewritten only when the tool, the file list or a file's content
 # changes, so a fresh checkout or a touched file does not start synthesis again.
@@ -55,7 +56,7 @@ $(SYNTH_DIR)/inputs.sha256: FORCE
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_DIR)/stages $@
-	$(SYNTH) tools/synth.tcl $(TOP) $(SYNTH_DIR) $(SDC_FUNC) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
+	SYNTH_LIKE=$(SYNTH_LIKE) $(SYNTH) tools/synth.tcl $(TOP) $(SYNTH_DIR) $(SDC_FUNC) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	cp $(SYNTH_DIR)/$(TOP).v $@
 	grep -h "FLOW-040\|MAP-\|SEQ-\|OUT-" $(SYNTH_DIR)/synth.log || true
