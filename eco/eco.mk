@@ -19,7 +19,8 @@ ECO_VARS := ECO_VARIANT=1 DESIGN=$(ECO_DESIGN) BUILD=$(ECO_BUILD) LAYOUT_DIR=$(E
             DFT_DIR=$(ECO_BUILD)/dft POWER_DIR=$(ECO_BUILD)/power MBIST_DIR=$(ECO_BUILD)/mbist_power \
             BENCH_DIR=$(ECO_BUILD)/bench SRAM_MODEL_DIR=$(ECO_BUILD)/sram_model VIEWS_DIR=views \
             PIN_RELEASE=$(ECO_RELEASE) PLACED_DEF=$(ECO_BUILD)/layout_check.def NO_TREE_DEF=$(BUILD)/placed.def \
-            FLOORPLAN_DEF=$(BUILD)/1_floorplan.def CHECK_LAYOUT_OPTIONS=--eco
+            FLOORPLAN_DEF=$(BUILD)/1_floorplan.def CHECK_LAYOUT_OPTIONS=--eco \
+            SYNTH_LIKE=$(SYNTH_DIR)/choices.txt
 ECO_MAKE := $(MAKE) --no-print-directory $(ECO_VARS) -o $(ECO_BUILD)/10_eco.odb -o $(ECO_BUILD)/layout_check.def
 
 # Own checks of the ECO's routed block. The fault cases of the check scripts
@@ -59,7 +60,10 @@ eco-src: $(ECO_SRC)/done
 # ----------------------------------------------------------------------------
 # Reference netlist
 # ----------------------------------------------------------------------------
-eco-synth: eco-src
+# Synthesis builds the patched RTL like release 1.1.1's run, whose choices
+# it writes beside the base netlist, so the operators the ECO leaves alone
+# keep the structure of the layout they are proved against.
+eco-synth: eco-src $(SYNTH_NETLIST)
 	$(ECO_MAKE) synth
 
 # ----------------------------------------------------------------------------
