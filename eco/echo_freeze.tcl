@@ -436,10 +436,57 @@ for {set line 0} {$line < 6} {incr line} {
   lassign [location $gate] x y
   lappend terms [spare_gate nand2 $x $y eco_grant_term_$line [list A $enable B $q] "line $line granted and bit 3 set (low)"]
 }
+# Each pair of terms is joined in the group of its first term, by a free
+# nand2 or by an a21oi whose B1 stays on its group's tie-low net (then also
+# a NAND), so one net per pair leaves the group. A pair far from the pass
+# register drives that net through a spare buffer beside it, since a weak
+# spare gate on a long wire lost its setup margin with the fill extracted.
+proc free_spare_near {kinds x y} {
+  set best ""
+  set best_distance 1e12
+  foreach kind $kinds {
+    foreach inst [dict get $::spares $kind] {
+      if {[lsearch -exact $::used $inst] >= 0} {
+        continue
+      }
+      lassign [centre $inst] sx sy
+      set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+      if {$distance < $best_distance} {
+        set best $kind
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
+
+proc driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [centre [$iterm getInst]]
+    }
+  }
+  puts "Error: no driver on [$net getName]"
+  exit 1
+}
+
+set far_pair [expr {250 * [$block getDbUnitsPerMicron]}]
 set pairs {}
 foreach {first second} $terms pair {01 23 45} {
   set lines "lines [string index $pair 0] and [string index $pair 1]"
-  lappend pairs [spare_gate nand2 $px $py eco_grant_pair_$pair [list A $first B $second] $lines]
+  lassign [driver_location $first] tx ty
+  set kind [free_spare_near {nand2 aoi21} $tx $ty]
+  if {$kind eq "nand2"} {
+    set joined [spare_gate nand2 $tx $ty eco_grant_pair_$pair [list A $first B $second] $lines]
+  } else {
+    set joined [spare_gate aoi21 $tx $ty eco_grant_pair_$pair [list A1 $first A2 $second] "$lines (B1 tied low)"]
+  }
+  lassign [driver_location $joined] jx jy
+  if {abs($jx - $px) + abs($jy - $py) > $far_pair} {
+    set kind [free_spare_near {buf buf8} $jx $jy]
+    set joined [spare_gate $kind $jx $jy eco_grant_pair_${pair}_driven [list A $joined] "$lines to the pass register"]
+  }
+  lappend pairs $joined
 }
 set low_0123 [spare_gate nor2 $px $py eco_grant_none_0123 [list A [lindex $pairs 0] B [lindex $pairs 1]] "lines 0 to 3 (low)"]
 set low_45   [spare_gate inv  $px $py eco_grant_none_45 [list A [lindex $pairs 2]] "lines 4 and 5 (low)"]
