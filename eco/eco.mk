@@ -29,7 +29,7 @@ ECO_ROUTED_CHECKS := check-layout scan-shift reset-x latency isolation power gat
                      clock-tree paths check-feed-points lef-check liberty-readback bist-pins lef-pins \
                      mbist-power fill-timing fill-timing-signoff
 
-.PHONY: eco eco-src eco-synth eco-signoff eco-equiv eco-sim eco-bench eco-links eco-links-fault
+.PHONY: eco eco-src eco-synth eco-signoff eco-equiv eco-sim eco-bench eco-links eco-links-fault eco-cone eco-cone-fault
 
 ifndef ECO_VARIANT
 
@@ -117,7 +117,28 @@ eco-links-fault: $(BUILD)/final.odb
 	  || { echo "eco-links-fault: the check failed for another reason"; tail -3 $(ECO_BUILD)/logs/scan_links_fault.log; exit 1; }
 	@echo "eco-links-fault: the layout without the ECO fails with $$(grep '^Error' $(ECO_BUILD)/logs/scan_links_fault.log)"
 
-eco-signoff: eco eco-equiv eco-sim eco-links eco-links-fault
+# Lane 3's update products, which sign-off's equivalence check leaves
+# undecided (signoff/pending), are compared with the reference netlist for
+# every value of their cone's 31 inputs. The fault case swaps the outputs of
+# two of those inputs' registers in a copy of the routed netlist.
+ECO_CONE       := g_lane[3].u_lane.s3_product[*]
+ECO_CONE_CHECK := python3 eco/cone_check.py --liberty $(firstword $(SLOW_LIBS)) --registers '$(ECO_CONE)' --processes $(THREADS)
+
+eco-cone: eco
+	$(ECO_CONE_CHECK) $(ECO_BUILD)/synth.v $(ECO_BUILD)/final.v
+
+eco-cone-fault: eco
+	sed -e 's/\.Q(\\g_lane\[3\]\.u_lane\.s2_error\[0\] )/.Q(SWAPPED )/' \
+	    -e 's/\.Q(\\g_lane\[3\]\.u_lane\.s2_error\[1\] )/.Q(\\g_lane[3].u_lane.s2_error[0] )/' \
+	    -e 's/\.Q(SWAPPED )/.Q(\\g_lane[3].u_lane.s2_error[1] )/' $(ECO_BUILD)/final.v > $(ECO_BUILD)/cone_fault.v
+	@cmp -s $(ECO_BUILD)/final.v $(ECO_BUILD)/cone_fault.v && { echo "eco-cone-fault: the copy was not changed"; exit 1; } || true
+	@if $(ECO_CONE_CHECK) $(ECO_BUILD)/synth.v $(ECO_BUILD)/cone_fault.v > $(ECO_BUILD)/logs/cone_fault.log 2>&1; then \
+	  echo "eco-cone-fault: the check passed a netlist with two inputs swapped"; exit 1; fi
+	@grep -q "^cone_check: FAIL" $(ECO_BUILD)/logs/cone_fault.log \
+	  || { echo "eco-cone-fault: the check failed for another reason"; tail -3 $(ECO_BUILD)/logs/cone_fault.log; exit 1; }
+	@echo "eco-cone-fault: $$(grep '^cone_check: FAIL' $(ECO_BUILD)/logs/cone_fault.log)"
+
+eco-signoff: eco eco-equiv eco-sim eco-links eco-links-fault eco-cone eco-cone-fault
 	$(ECO_MAKE) signoff ROUTED_CHECKS="$(ECO_ROUTED_CHECKS)"
 
 endif
