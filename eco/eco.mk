@@ -29,7 +29,7 @@ ECO_ROUTED_CHECKS := check-layout scan-shift reset-x latency isolation power gat
                      clock-tree paths check-feed-points lef-check liberty-readback bist-pins lef-pins \
                      mbist-power fill-timing fill-timing-signoff
 
-.PHONY: eco eco-src eco-synth eco-signoff eco-equiv eco-sim eco-bench eco-links eco-links-fault eco-cone eco-cone-fault
+.PHONY: eco eco-src eco-synth eco-signoff eco-equiv eco-sim eco-bench eco-links eco-links-fault eco-cone eco-cone-fault eco-layers eco-layers-fault
 
 ifndef ECO_VARIANT
 
@@ -138,7 +138,21 @@ eco-cone-fault: eco
 	  || { echo "eco-cone-fault: the check failed for another reason"; tail -3 $(ECO_BUILD)/logs/cone_fault.log; exit 1; }
 	@echo "eco-cone-fault: $$(grep '^cone_check: FAIL' $(ECO_BUILD)/logs/cone_fault.log)"
 
-eco-signoff: eco eco-equiv eco-sim eco-links eco-links-fault eco-cone eco-cone-fault
+# Layers of the ECO's filled GDS against release 1.1.1's: only Metal1 to
+# Metal5, their vias and their fill may differ. The fault case holds the
+# ECO's GDS against 1.1.1's GDS before the fill, whose Activ and TopMetal1
+# fill differ.
+eco-layers: eco
+	$(KLAYOUT_PYTHON) eco/layer_changes.py $(BUILD)/final.gds $(ECO_BUILD)/final.gds --top $(TOP)
+
+eco-layers-fault: eco
+	@if $(KLAYOUT_PYTHON) eco/layer_changes.py $(BUILD)/merged.gds $(ECO_BUILD)/final.gds --top $(TOP) \
+	  > $(ECO_BUILD)/logs/layers_fault.log 2>&1; then echo "eco-layers-fault: the check passed a GDS without fill"; exit 1; fi
+	@grep -q "layers outside Metal1 to Metal5 changed" $(ECO_BUILD)/logs/layers_fault.log \
+	  || { echo "eco-layers-fault: the check failed for another reason"; tail -3 $(ECO_BUILD)/logs/layers_fault.log; exit 1; }
+	@echo "eco-layers-fault: $$(tail -1 $(ECO_BUILD)/logs/layers_fault.log)"
+
+eco-signoff: eco eco-equiv eco-sim eco-links eco-links-fault eco-cone eco-cone-fault eco-layers eco-layers-fault
 	$(ECO_MAKE) signoff ROUTED_CHECKS="$(ECO_ROUTED_CHECKS)"
 
 endif
