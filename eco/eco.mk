@@ -152,7 +152,11 @@ eco-layers-fault: eco
 	  || { echo "eco-layers-fault: the check failed for another reason"; tail -3 $(ECO_BUILD)/logs/layers_fault.log; exit 1; }
 	@echo "eco-layers-fault: $$(tail -1 $(ECO_BUILD)/logs/layers_fault.log)"
 
-eco-signoff: eco eco-equiv eco-sim eco-links eco-links-fault eco-cone eco-cone-fault eco-layers eco-layers-fault
+# The proof of the ECO's netlist against the patched RTL ends without an
+# answer within its budget (a listed miss, runs/eco.rst section 4). It runs
+# last, so every other check has run when it fails the target.
+eco-signoff: eco eco-sim eco-links eco-links-fault eco-cone eco-cone-fault eco-layers eco-layers-fault
 	$(ECO_MAKE) signoff ROUTED_CHECKS="$(ECO_ROUTED_CHECKS)"
+	$(MAKE) --no-print-directory eco-equiv
 
 endif
