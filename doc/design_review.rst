@@ -315,3 +315,19 @@ plan and covered in release 1.2. The next table gives the cases.
      - a new flop left out of the scan chains relaxes full scan, and three nearby flops put on one chain break the chains' balance
      - every new flop joins a clk chain, one on each of the seven chains, by rewiring scan data in metal, with shift hold checked on each rewired link
      - release 1.2: the scan shift simulation through every chain, the layout check's chain balance
+
+Release 1.2 was built to these rows, and the runs behind the rows of
+release 1.2 are those of ``runs/eco.rst``. R18: the seven new flops sit on
+the synchronizers' free-running leaves through spare buf_8 repeaters and
+hold their values through spare ``mux2`` cells; the patched bench passes
+on the routed netlist (sign-off's gatesim check) and sign-off's clock and
+electrical checks pass. Sign-off's equivalence check proves all but the 21
+update-product registers of lane 3, which the reference synthesis builds
+with another multiplier structure; ``make eco-cone`` proves those over
+every input value, and the item stands pending as a tool row. R19: the
+frozen table excepts the seven renamed flops, and its goals passed
+(``runs/eco.rst``, section 6). R20: the read-back terms enter the legs with
+the most slack, and no path misses in sign-off's timing or with the fill
+extracted. R22: each new flop joins one of the seven clk chains, ``make
+eco-links`` times the shift hold of all 14 rewired links, and the scan
+shift simulation passes through every chain of the routed netlist.

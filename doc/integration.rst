@@ -354,3 +354,33 @@ capacitance. With the fill so extracted the block keeps +0.146 ns of
 setup and +0.082 ns of hold in the flow's timing and +0.190 ns and
 +0.088 ns in sign-off's view, both on the kit's current Liberty
 (``runs/fill.rst``, section 6.7).
+
+10. Release 1.2
+===============
+
+Release 1.2 is a metal-only ECO of release 1.1.1 on its spare cells
+(``runs/eco.rst``). It adds CTRL bit 3, the echo freeze of each line, and
+the metal revision in INFO bits 7:4, which reads 1 (port description,
+section 5.2). The outline, the pins, the LEF, the cells below Metal1 and
+the layers from TopMetal1 up are those of release 1.1.1, and sections 1 to
+9 hold for it but for the figures below. Its views are built by ``make
+eco`` into ``build/kadina_cap_eco/handoff/``, and the committed ones stand
+in ``views/`` (those of release 1.1.1 in ``views/1.1.1/``).
+
+The seven new flops (six CTRL bit-3 flops and the sequencer's pass
+register) take spare flops on the free-running clk leaves of the
+synchronizers, each leaf through one spare buf_8 repeater. They raise the
+latest clk insertion, so the views' clock-tree paths at the slow corner now
+run from 1.878 to 2.353 ns without derates (1.784 to 2.471 ns with the
+block's 5% derates) and from 0.739 to 0.939 ns at the fast corner
+(0.702 to 0.986 ns). The port registers are not among the new sinks. The SDC
+views name the register clock pin nearest the new mean arrival as the
+reference of each port budget, so some reference pins changed.
+ring_clk gives 0.758 to 0.812 ns (slow) and 0.322 to 0.351 ns (fast).
+
+The new flops are outside the coarse clock gates, so the idle window
+draws 1.09 mW and the two-line window 9.18 mW, 5.2% and 44.0% of the
+full load's 20.88 mW (standard cells, typical corner, ``make power``). Of
+the 325 spare cells, 66 carry the ECO and 259 stay tied for a later fix,
+among them 18 spare flops.
+

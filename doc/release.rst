@@ -6,10 +6,189 @@ kadina_cap release notes
    :local:
    :depth: 1
 
-1. Release 1.1.1
-================
+1. Release 1.2
+==============
 
 1.1 Release
+-----------
+
+Release 1.2 of kadina_cap is release 1.1.1's routed, filled block with a
+metal-only ECO on its spare cells (``make eco``, ``runs/eco.rst``). It
+adds CTRL bit 3, the echo freeze: while it is set, no LMS update is
+written to the echo canceller's taps of the line, and the receive filters
+and feedback taps adapt as before. It also adds the metal revision, 1, in
+INFO bits 7:4. The RTL change is a patch (``eco/rtl.patch``) to a copy of
+the RTL held by the lock, so the RTL of release 1.1.1 stays as it is and
+release 1.1.1 stays buildable from the same commit. Every cell below
+Metal1, every cell placement and every layer from TopMetal1 up is that of
+release 1.1.1, and the LEF is the same file. It is handed to chip
+integration with the views of section 1.3 and the notes of
+``doc/integration.rst``, section 10.
+
+The whole run of the ECO's configuration recorded in
+``runs/signoff.csv`` (``signoff run signoff/kadina_cap_eco.toml -j 8
+--record``, 43 minutes) ended on the first line below, with equiv open on
+its pending tool row: the 21 update-product registers of lane 3 are
+undecided there, and ``make eco-cone`` proves them over every input value
+(``runs/eco.rst``, section 4). The density configuration of the ECO's GDS
+ended on TM2.c alone.
+
+.. code-block:: text
+
+   SIGNOFF OPEN kadina_cap_eco (not signed off): 30 passed; open: equiv; not applicable: levels, faults, record
+
+The release run (``signoff run signoff/kadina_cap_eco.toml -j 8
+--release``) ran on the same layout for 20 minutes, beside CI and a clean
+clone's build of release 1.2, and ended on the line below. Its record
+check found all 27 figures within their tolerance, its rebuilt check the
+six committed views equal to the built ones, and its mutants check caught
+28 of 30 and 20 of 20 on the patched RTL. It fails on equiv, because a
+release run allows no pending item.
+
+.. code-block:: text
+
+   SIGNOFF FAIL kadina_cap_eco (not signed off): 31 passed; failed: equiv; not applicable: levels, faults
+
+Release 1.2 is therefore not signed off. Every other check of the ECO, in
+sign-off and of the project's own, passes but the proof of the routed
+netlist against the patched RTL (``make eco-equiv``), which ends without
+an answer and is listed as a miss (section 1.5).
+
+1.2 Changes since 1.1.1
+-----------------------
+
+The changes are listed in the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - item
+     - change
+   * - CTRL bit 3
+     - echo freeze of line l: no tap write of sections 2 and 3 of its passes while set. It reads back, is 0 after a core reset, and is taken one edge after the grant like bits 1 and 2 and EXP; a start pass initializes every word whatever bits 2 and 3 hold (port description, section 5.2; specification, the echo freeze)
+   * - INFO bits 7:4
+     - the metal revision, 1 in release 1.2 and 0 in releases 1.1.x
+   * - RTL, model and bench
+     - patches of ``eco/`` to copies of the frozen files in ``build/kadina_cap_eco/src``: the RTL (``rtl.patch``), the bit-exact model (``model.patch``) and the bench, with runs of echo freeze in mid-traffic, bits 2 and 3 together, bit-3 writes at G-1, G and G+1, read-back, reset and INFO, and their vectors written again by the patched generator (``bench.patch``)
+   * - layout
+     - ``eco/echo_freeze.tcl`` on release 1.1.1's routed database: 66 of the 325 spare cells, 7 of them spare flops renamed as the new registers, 150 nets routed again or new on Metal1 to Metal5, and 14 scan links rewired so that each new flop joins a clk chain (``runs/eco.rst``, sections 2 and 3)
+   * - reference netlist
+     - synthesis of the patched RTL, built like release 1.1.1's run so that 66 of its 71 operators keep their structure (``tools/README.rst``, section 4)
+   * - sign-off
+     - ``signoff/kadina_cap_eco.toml`` judges the ECO's layout with a frozen table against release 1.1.1's final DEF, and ``signoff/kadina_cap_eco_density.toml`` the density deck on its filled GDS. ``make signoff`` builds and signs off both releases
+   * - own checks
+     - ``make eco-links`` (shift hold of each rewired scan link), ``make eco-cone`` (lane 3's update products over every input value), ``make eco-layers`` (only Metal1 to Metal5 changed), each with its fault case; the own checks of the routed block run on the ECO's layout too
+   * - design review
+     - rows R18 to R22 of ``doc/design_review.rst`` section 6 are built and covered as that section states
+
+1.3 Views
+---------
+
+``make eco`` builds the views of the next table into
+``build/kadina_cap_eco/handoff/`` with ``manifest.txt``. The LEF, the
+Liberty files and the SDCs are also committed in ``views/``, and the ECO
+configuration's ``rebuilt`` check holds them equal to the built ones.
+
+.. table::
+
+   ========================== ======================== ========== ================================================================
+   file                       view                          bytes SHA-256
+   ========================== ======================== ========== ================================================================
+   ``kadina_cap.gds``         filled layout            68,052,624 a3e57e8389c9267b6e5a698340f56afcbae0f694318df299874124cd5c6f356a
+   ``kadina_cap.lef``         abstract                    107,062 e917dc43628a76be34b48d8bd1c7f49965f6234d5900d5da5dd0541150d3e7f8
+   ``kadina_cap.v``           routed netlist            6,806,922 ab0658d4afdfd4603518a7fee8d164b33c5a47a63dc7e69a9518cdbad2a01734
+   ``kadina_cap_fast.lib``    timing, fast                805,380 4cb77487beb816dab7e0c1c111bdbfca847f34d2822ad5e9d7757a066f7d8215
+   ``kadina_cap_fast.spef``   parasitics, minimum RC   58,691,483 3266cdc59fb7117cf6c12e123ed65dc04d803c97c29e3eec0d4e18a5bae869ef
+   ``kadina_cap_full.saif``   activity, full load       9,608,786 ce64f401ddfc88e0e17b5b5a82a4fc9b3dfddc8e8862e4b72515101ffdf65434
+   ``kadina_cap_func.sdc``    constraints, func           108,522 ed3ff9d8813af203182d7f3e4628312803f6d9412560621ae2b96de39ed716b2
+   ``kadina_cap_idle.saif``   activity, idle            8,604,585 03cf98caac6cc514eabd04c5eb5afe7f0e748781f2192f45bd8307886d4c2f2f
+   ``kadina_cap_shift.sdc``   constraints, shift          108,523 a4cfd1a4a33de55b2acbfe348d712fd2cb7bd01a01a1cafc1c1023ecfc85e6b0
+   ``kadina_cap_slow.lib``    timing, slow                781,986 31cd72e95c8c0a278c90f23ace606c254ada7ef83ee7de7c77b11802f8f040ea
+   ``kadina_cap_slow.spef``   parasitics, maximum RC   58,691,483 f444456b82fe81c8229f2da069dd611dad624b0cdcb518a757d908ab24720d29
+   ``kadina_cap_two.saif``    activity, two lines       9,352,265 0f5b6d53ab6fa19e0ac8128a05d22cf37bce3bf5625ef4861308058911dd7a42
+   ``kadina_cap_typical.lib`` timing, typical             802,123 409c4b1f4ea98de994f4cc94afb540ffa04d55d0f0bc41bf7711985606a537b8
+   ========================== ======================== ========== ================================================================
+
+The LEF is release 1.1.1's. The views of release 1.1.1 stay in
+``views/1.1.1/``.
+
+1.4 Figures
+-----------
+
+The figures of the release are given in the README's table with the run
+behind each. The three power figures are standard cells at the typical
+corner, from the ECO's routed netlist with its typical SPEF and the patched
+bench's workload windows (``make power`` with the ECO's variables, as
+``make signoff`` runs it), as given in the next table.
+
+.. table::
+
+   ============ ================== ========= ============ ==============
+   window       lines in service   cycles    cells (mW)   share of full
+   ============ ================== ========= ============ ==============
+   full load    0 to 5             6155      20.88        100%
+   two lines    0 and 1            2937      9.18         44.0%
+   idle         none               3000      1.09         5.2%
+   ============ ================== ========= ============ ==============
+
+Against release 1.1.1 (20.76, 9.07 and 0.98 mW), each window draws about
+0.11 mW more: the seven new flops and their three clock repeaters run on
+free-running leaves, outside the coarse gates. A memory test window
+draws 26.3 mW with the SRAMs' power counted from their port states, with
+a static IR drop of 0.07% on each rail (``make mbist-power``).
+
+1.5 Open items
+--------------
+
+The items below are open at release 1.2, each with its reason. Those of
+release 1.1.1 (section 2.5) stand as well, but for the figures the table
+restates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - reason
+   * - equivalence of lane 3's update products
+     - sign-off's equivalence check leaves the 21 ``g_lane[3].u_lane.s3_product`` registers undecided at its conflict limit, because the reference synthesis gates that multiplier's first operand by a zero test of the second and builds it around the gated operand, where release 1.1.1's build does not (``runs/eco.rst``, section 4). It stands pending as a tool row, ``make eco-cone`` proves the 21 next states equal over all 2^31 input values, and the ECO's sign-off therefore ends SIGNOFF OPEN, not PASS. Release 1.2 is not signed off until the check decides them
+   * - proof against the patched RTL
+     - ``make eco-equiv`` (the routed netlist against the patched RTL) ends without an answer within its 1,200 s budget, on multiplier and read-back cones, and fails ``make signoff`` after every other check has run. A run of 2,400 s with both releases' synthesis stages as hints left 204 compare points open
+   * - clock insertion and skew
+     - the seven new flops hang on the synchronizers' free-running leaves behind three spare buf_8 repeaters, so the clk tree's latest arrival rises from 2.105 to 2.242 ns and its skew from 0.222 to 0.356 ns (``make clock-tree``), and the views' latest insertion from 2.019 to 2.353 ns at the slow corner. Timing passes with it in both releases' checks
+   * - power margins
+     - the new flops and repeaters run outside the coarse gates: the two-line window is 44.0% of full load against 45%, one point of margin (43.7% in release 1.1.1), and idle 5.2%
+   * - spare cells left
+     - 66 spares carry the ECO; 259 stay tied, among them 18 spare flops, for a later fix. Groups south4 to south7 and lane4a, near the sequencer, have few cells left
+   * - planned size in sign-off
+     - the size check compares 27,773 logic cells with a plan of 62,000 from the lock, which the specification's planned 32,491 placed cells at five lanes do not state; the check passes either way
+   * - antenna decks
+     - the kit's antenna deck and its stricter copy (``make antenna-decks``) were not run on the ECO's GDS; sign-off's antenna check passed on it
+   * - items of release 1.1.1
+     - TM2.c, the transmit timing outside the rated load, mutants 8 and 12, the memory test's late done, the fill extraction's upper bound, the SRAM power figures and model, the shaper's coarse gates, the Metal2 density and antenna margins, the routing, the Liberty clock latency, the ring_rst_n pulse and the grant edge of CTRL bit 1 stand as section 2.5 gives them
+
+1.6 Reproduction
+----------------
+
+A clean clone of 1029477 with an empty build folder and HOME built
+release 1.1.1's layout (``make
+THREADS=8 build/kadina_cap/final.gds build/kadina_cap/final.def``) and then
+ran ``make signoff THREADS=8``. Its synthesized netlist and final DEF equal
+those of the build behind this release byte for byte, its whole run of
+release 1.1.1 ended in ``SIGNOFF PASS kadina_cap: 31 passed; not
+applicable: frozen, levels, faults`` with the record check finding all 27
+figures of release 1.1.1 within their tolerance, the density configuration
+ended on TM2.c alone, and every own check of the routed block and each
+fault case passed. Its build of release 1.2 at that commit was stopped,
+because the ECO changed after it.
+
+@@CLONEECO@@
+
+2. Release 1.1.1
+================
+
+2.1 Release
 -----------
 
 Release 1.1.1 of kadina_cap is the routed, filled block of commit
@@ -27,7 +206,7 @@ functional model, and the testbench builds in under a minute, which
 brings CI to its aim: ``.ci/run`` on a clean clone of afea023, alone on
 the machine at eight threads, printed ``ci: 30 passed, 0 failed`` after
 451 s. It is handed to chip integration with the views of
-section 1.3 and the notes of ``doc/integration.rst``.
+section 2.3 and the notes of ``doc/integration.rst``.
 
 The whole run recorded in ``runs/signoff.csv`` (``signoff run
 signoff/kadina_cap.toml -j 8 --record``, 45 minutes) ended on the first
@@ -50,10 +229,14 @@ with mutants 8 and 12 surviving as in release 1.1.
 
    SIGNOFF PASS kadina_cap: 31 passed; not applicable: frozen, levels, faults
 
-Release 1.1.1 is signed off. The commits after 4686f6a change documents
-and nothing that sign-off or the layout reads.
+Release 1.1.1 is signed off. The commits after 4686f6a up to release
+1.2's change documents and nothing that sign-off or the layout reads.
+Release 1.2's commits move its views to ``views/1.1.1/`` and let the
+synthesis script record its choices of structure, which leaves the
+netlist unchanged byte for byte; a clean clone of 1029477 rebuilt release
+1.1.1 from nothing and its whole run ended in SIGNOFF PASS (section 1.6).
 
-1.2 Changes since 1.1
+2.2 Changes since 1.1
 ---------------------
 
 The changes are listed in the next table.
@@ -81,7 +264,7 @@ The changes are listed in the next table.
    * - layout
      - the same outline, pins, modes and flow but for the slew bound, which added about 630 buffers. 33,549 cells placed before the trees (32,782 in 1.1), 37,481 at sign-off (36,668)
 
-1.3 Views
+2.3 Views
 ---------
 
 ``make handoff`` builds the views of the next table into
@@ -112,7 +295,7 @@ files and the SDCs are also committed in ``views/``, and sign-off's
 The SPEF files now hold the fill as grounded shapes, so they are larger
 than those of release 1.1, and the LEF's pins equal those of release 1.1.
 
-1.4 Figures
+2.4 Figures
 -----------
 
 The figures of the release are given in the README's table with the run
@@ -136,7 +319,7 @@ A memory test window draws 26.17 mW with the SRAMs' power counted from
 their port states, 21.26 mW of it in the SRAMs, with a static IR drop of
 0.07% on each rail.
 
-1.5 Open items
+2.5 Open items
 --------------
 
 The items below are open at release 1.1.1, each with its reason.
@@ -178,7 +361,7 @@ The items below are open at release 1.1.1, each with its reason.
    * - ring_rst_n pulse
      - pulses shorter than one ring_clk period are not tested, so 40 ns is the stated minimum
 
-1.6 Reproduction
+2.6 Reproduction
 ----------------
 
 A clean clone of 7a56ee0 (the sources and views of 4686f6a, without its
@@ -202,10 +385,10 @@ SHA-256 but the GDS. Its 988 differing bytes all lie in the library and
 structure headers (one BGNLIB and 246 BGNSTR records), whose date fields
 record the time the GDS was written.
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.1 of kadina_cap is the routed, filled block of commit ad8f029.
@@ -216,7 +399,7 @@ is the open item of release 1.0.1 that no test reached the memories. The
 RTL is frozen again at caea1eb. The
 outline (1890 x 945 um), the pins, the modes and every flow setting are
 those of release 1.0.1, and the layout was built again from the new RTL.
-It is handed to chip integration with the views of section 2.3 and the
+It is handed to chip integration with the views of section 3.3 and the
 notes of ``doc/integration.rst``.
 
 The whole run recorded in ``runs/signoff.csv`` (``signoff run
@@ -245,7 +428,7 @@ Release 1.1 is signed off. The commits after ad8f029 change CI's unit and
 history benches (c35b7c7), the make include's default paths (5c9b07d) and
 documents, and nothing that sign-off or the layout reads.
 
-2.2 Changes since 1.0.1
+3.2 Changes since 1.0.1
 -----------------------
 
 The changes are listed in the next table.
@@ -269,7 +452,7 @@ The changes are listed in the next table.
    * - views
      - the LEF's pins are those of release 1.0.1 (``make lef-pins`` compares names, directions, uses, layers and rectangles with the view committed at c52ab36). Every view changed with the new layout
 
-2.3 Views
+3.3 Views
 ---------
 
 ``make handoff`` builds the views of the next table into
@@ -297,7 +480,7 @@ files and the SDCs are also committed in ``views/``, and sign-off's
    ``kadina_cap_typical.lib`` timing, typical             768,611 ce09df821da7f5162310478deac51c3daaddbfa16b900b0b6629c8ac0d2ce7ee
    ========================== ======================== ========== ================================================================
 
-2.4 Figures
+3.4 Figures
 -----------
 
 The figures of the release are given in the README's table with the run
@@ -319,7 +502,7 @@ A memory test window draws 25.88 mW with the SRAMs' power counted from
 their port states, 21.26 mW of it in the SRAMs, with a static IR drop of
 0.08% on each rail (integration notes, section 6).
 
-2.5 Open items
+3.5 Open items
 --------------
 
 The items below are open at release 1.1, each with its reason.
@@ -355,7 +538,7 @@ The items below are open at release 1.1, each with its reason.
    * - CI time
      - ``.ci/run`` on a clean clone of c35b7c7 with an empty HOME printed ``ci: 28 passed, 0 failed`` after 3,202 s, with the release run and a clean clone's ``make signoff`` beside it on the same 15 cores. Sign-off's checks of the sources set the time (bench 1,711 s, mutants 2,048 s, coverage 3,198 s), while the other steps ended after about 15 minutes. The testbench's main process compiles into one C++ function of about 200,000 lines, whose single-threaded compile dominates each of those checks. Splitting the runs into separate processes is the remedy, and CI stays over its 20-minute aim until then
 
-2.6 Reproduction
+3.6 Reproduction
 ----------------
 
 A clean clone of 5c9b07d (the sources of ad8f029 with CI's bench fixes
@@ -380,17 +563,17 @@ SHA-256 but the GDS. Its 1,976 differing bytes all lie in the library
 and structure headers (one BGNLIB and 246 BGNSTR records), whose date
 fields record the time the GDS was written, as in release 1.0.1.
 
-3. Release 1.0.1
+4. Release 1.0.1
 ================
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.0.1 of kadina_cap is the routed, filled block of commit
 c52ab36. Its RTL is that of release 1.0 (ae532a8) in the outline
 frozen at 961bc0b, 1890 x 945 um. The layout differs from 1.0 only by the
 timing ECO's allowance for the fill, which resized 30 cells. It is handed
-to chip integration with the views of section 3.3 and the notes of
+to chip integration with the views of section 4.3 and the notes of
 ``doc/integration.rst``.
 
 Release 1.0.1 is signed off. The whole run recorded in
@@ -417,7 +600,7 @@ row. ``make signoff`` runs it after the whole run with ``--only drc``, and
 any other marker fails the target. On this layout it passed every rule
 but TM2.c (``runs/fill.rst``, section 4.1).
 
-3.2 Changes since 1.0
+4.2 Changes since 1.0
 ---------------------
 
 The changes are listed in the next table.
@@ -443,7 +626,7 @@ The changes are listed in the next table.
    * - views
      - the Liberty views take the resized cells, and the LEF's antenna figures change on two pins whose nets were routed again. Pins and obstructions are unchanged
 
-3.3 Views
+4.3 Views
 ---------
 
 ``make handoff`` builds the views of the next table into
@@ -472,7 +655,7 @@ two SDCs changed since 1.0.
    ``kadina_cap_typical.lib`` timing, typical             767,894 6485c25df4f8fb7b00cb33c064c6a285d5bc0b577f121fb636ab62efecd97239
    ========================== ======================== ========== ================================================================
 
-3.4 Figures
+4.4 Figures
 -----------
 
 The figures of the release are given in the README's table with the run
@@ -493,7 +676,7 @@ run's windows (``make power``), as given in the next table.
 The SRAMs add an estimated 16.70 mW at full load, from their typical
 Liberty.
 
-3.5 Open items
+4.5 Open items
 --------------
 
 The items below are open at release 1.0.1, each with its reason.
@@ -527,7 +710,7 @@ The items below are open at release 1.0.1, each with its reason.
    * - CI time
      - ``make ci`` took 1,774 s on a clean clone on eight threads with nothing else running, about 10 minutes over the 20-minute aim. Sign-off's checks of the sources set it (1,769 s, the testbench's build and runs 792 s and the mutants the rest), while every other step ended within about 16 minutes beside them
 
-3.6 Reproduction
+4.6 Reproduction
 ----------------
 
 A clean clone of c52ab36 with an empty build folder and an empty HOME ran
@@ -549,10 +732,10 @@ SHA-256 but the GDS. Its sum differs, and the 1,488 differing bytes all
 lie in the date fields of the library and structure headers, which record
 the time the GDS was written.
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.0 of kadina_cap is the routed, filled block of commit
@@ -560,7 +743,7 @@ b94593f: the RTL of ae532a8 (the frozen RTL of 961bc0b with the
 transmit timing fixed against the receive samples), placed and routed in
 the outline frozen at 961bc0b, 1890 x 945 um, with 25 groups of spare
 cells, a diode on every input and fill on Activ and Metal1 to TopMetal1.
-It is handed to chip integration with the views of section 4.2 and the
+It is handed to chip integration with the views of section 5.2 and the
 notes of ``doc/integration.rst``.
 
 The whole run recorded in ``runs/signoff.csv`` gave SIGNOFF OPEN on this
@@ -577,9 +760,9 @@ within 2% of the recorded ones.
    SIGNOFF FAIL kadina_cap (not signed off): 30 passed; failed: drc; not applicable: frozen, levels, faults
 
 Release 1.0 is therefore not signed off by the command's verdict. It is
-handed off with TM2.c open, for the reason given in section 4.4.
+handed off with TM2.c open, for the reason given in section 5.4.
 
-4.2 Views
+5.2 Views
 ---------
 
 ``make handoff`` builds the views of the next table into
@@ -613,7 +796,7 @@ Two builds of this commit on eight threads gave the same sums for every
 file but the GDS, whose sum changed while its layout, the DEF it is
 streamed from, did not.
 
-4.3 Figures
+5.3 Figures
 -----------
 
 The figures of the release are given in the README's table with the run
@@ -635,7 +818,7 @@ Liberty. They are given in the next table.
 The SRAMs add 16.70 mW at full load. Every line runs at 500 kbaud with
 adaptation on, lines 0, 2 and 5 in CAP-16 and lines 1, 3 and 4 in CAP-64.
 
-4.4 Open items
+5.4 Open items
 --------------
 
 The items below are open at release, each with its reason.
@@ -669,7 +852,7 @@ The items below are open at release, each with its reason.
    * - ring_rst_n pulse
      - pulses shorter than one ring_clk period are not tested, so 40 ns is the stated minimum
 
-4.5 Reproduction
+5.5 Reproduction
 ----------------
 
 A clean clone of 1076c00 (the design and scripts of this release, with

@@ -243,6 +243,24 @@ in parentheses where its slack check ran.
      - 0 (deck 0; density deck: TM2.c)
      - 33,549 and 325 spares, 100 spare ties, 124 diodes
      - 56.00 %, 63.29 %
+   * - release 1.2 ECO, trial 6: grant tree across south6 and south7 (eco.rst)
+     - ECO, GDS filled
+     - +0.37 (+0.40)
+     - 0
+     - +0.09 (+0.09)
+     - not read
+     - 0 (router)
+     - as release 1.1.1, 64 spares wired
+     - as release 1.1.1
+   * - release 1.2 ECO, trial 7: grant pairs joined in their groups and buffered (eco.rst)
+     - ECO, GDS filled
+     - +0.37 (+0.40)
+     - 0
+     - +0.09 (+0.09)
+     - not read
+     - 0 (router; deck 0, density deck: TM2.c)
+     - 37,481 as release 1.1.1, 66 spares wired
+     - as release 1.1.1
 
 In the release candidate the global route reports that two gcell edges
 exceed the capacity left after the layer derating by two tracks, all with
@@ -269,6 +287,13 @@ placement's repair, and the final global route has 44 gcell edges over
 the derated capacity by one track, all with free tracks, against 5 in
 1.1. Its figures in brackets are sign-off's on the kit's current Liberty,
 which release 1.1's were not.
+
+The release 1.2 rows are metal-only ECOs of the release 1.1.1 layout on
+its spare cells, routed incrementally; their figures are the flow's
+``final.rpt`` and, in brackets, sign-off's whole run of the ECO's
+configuration (trial 7) or its quick slack run (trial 6). Trial 6 missed
+by 0.104 ns with the fill extracted, and trial 7 keeps +0.204 ns
+(eco.rst, section 3).
 
 The mutation check of the testbench, with its survivors and the reasons
 they are left, is recorded in mutants.rst. The worst path of each timing

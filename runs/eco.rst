@@ -1,0 +1,457 @@
+==========================================
+kadina_cap release 1.2 metal-only ECO
+==========================================
+
+1. Design
+=========
+
+Release 1.2 adds the echo freeze bit (CTRL bit 3) and the metal revision
+(INFO bits 7:4) to the routed block of release 1.1.1 by a metal-only ECO
+on its spare cells, as ``doc/design_review.rst`` section 6 plans it. The
+RTL, model and testbench changes are the patches of ``eco/``, which ``make``
+applies to a copy of the frozen sources in ``build/kadina_cap_eco/src``.
+``make eco`` synthesizes the patched RTL for the reference netlist, runs
+``eco/echo_freeze.tcl`` on release 1.1.1's routed database
+(``build/kadina_cap/final.odb`` and its extraction) and then the frozen
+flow's finish, GDS, fill, views and hand-off stages in
+``build/kadina_cap_eco``. Every figure below comes from that folder, built
+at eight threads on the sources of this record's commit, unless a trial is
+named.
+
+The script finds spares, clock leaves, scan chains, copies of nets and
+the gates it rewires by query. The address decodes that the read-back
+takes (copies of the line index bits, the decodes of lines 2 and 3, of
+CTRL and of INFO) are nets of release 1.1.1's database named in the
+script, as read off its netlist, since that database is rebuilt the same
+from the committed files at eight threads; sign-off's equivalence check
+proves ``ack_rdata`` equal to the reference's, so a wrong name cannot pass
+unseen. Spares are taken by kind, the
+free one nearest to where the logic goes. A value that the new logic reads
+is taken from the copy of its net, through buffers and inverter pairs,
+whose driver keeps the most setup slack in release 1.1.1's timing and
+whose fanout stays under the Liberty limit of 8. Reset and scan enable are
+taken from the nearest such copy. Each used spare loses its ties and its
+``dont_touch``, each new flop is renamed as the register of the patched
+RTL, and only the nets whose pins changed are routed again, by the
+router's incremental global route and detailed route on Metal1 to Metal5.
+
+2. Logic on the spares
+======================
+
+The patched RTL's new logic and the spares that carry it are given in the
+next table (``reports/echo_freeze.rpt``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - function
+     - mapping
+     - spares
+   * - CTRL(l) bit 3, l = 0 to 5
+     - spare flop renamed ``u_config.g_line[l].ctrl_bits[3]``, its value held by a ``mux2`` whose select is the enable of ``g_line[l].u_ctrl_gate`` and whose data is a copy of ``req_wdata[3]``; reset from the core reset tree
+     - 6 flops, 6 mux2
+   * - pass register ``pass_echo_freeze``
+     - spare flop held by a ``mux2`` on ``load_pass`` (the enable of ``u_pass_gate``). Its data is the OR over the lines of (cap64 gate enable AND bit 3), since each cap64 gate's enable is ``load_pass`` and the grant decode. Each line's term is a nand2 beside its cap64 gate, each pair of terms is joined in the terms' group (an a21oi with B1 on the group's tie-low net is a NAND), and a pair over 250 um from the pass register drives its net through a spare buffer. Its reset pin is held high by a spare inverter on its group's tie-low net, since the RTL register has none
+     - 1 flop, 1 mux2, 7 nand2, 3 a21oi, 1 nor2, 2 inverters, 1 buf, 1 buf_8
+   * - ``issued_freeze``
+     - ``pass_freeze | (pass_echo_freeze & section[1] & ~section[2])``, as an o21ai of ``~(pass_echo_freeze & section[1])``, ``section[2]`` and ``~pass_freeze``
+     - 1 nand2, 1 inverter, 1 o21ai
+   * - ``ack_rdata[3]`` read-back
+     - CTRL bit 3 of the addressed line by three levels of mux2 on copies of the line index (``~a0``, "line is not 2 or 3", ``~a2``), ANDed with the CTRL decode, into the leg of the last NAND4 with the most slack (4.608 ns before the ECO)
+     - 5 mux2, 1 nor2, 1 inverter, 1 a21oi
+   * - ``ack_rdata[4]`` read-back
+     - the INFO decode into the leg of the last NAND4 with the most slack (4.822 ns before the ECO)
+     - 1 inverter, 1 nor2
+   * - clocks
+     - each new flop on a free-running clk leaf whose sinks are all flops (the synchronizers' leaves, at the registers' insertion delay), through one spare buf_8 per leaf placed nearest the leaf's buffer
+     - 3 buf_8
+   * - scan
+     - each new flop ahead of the nearest flop of its own clk chain, one on each of chains 0 to 6, its link in passing a buffer and an inverter pair for shift hold
+     - 7 buffers, 14 inverters
+
+The spares used are counted by group and kind in the next table.
+
+.. table::
+
+   ======== ==== ==== ===== ==== ==== ===== ===== === ===== =====
+   group    flop mux2 nand2 nor2 inv  aoi21 oai21 buf buf_8 total
+   ======== ==== ==== ===== ==== ==== ===== ===== === ===== =====
+   lane0c   1    1    0     0    2    0     0     1   1     6
+   lane1b   0    1    0     0    0    0     0     0   0     1
+   lane1c   1    1    1     2    2    1     1     1   1     11
+   lane2b   0    1    0     0    0    0     0     0   0     1
+   lane2c   0    1    0     0    2    0     0     0   0     3
+   lane3a   0    1    0     0    0    0     0     0   0     1
+   lane4a   1    1    2     0    2    1     0     1   1     9
+   lane4b   0    1    0     0    1    0     0     0   0     2
+   south3   1    1    0     0    2    0     0     1   1     6
+   south4   1    1    2     0    2    1     0     1   0     8
+   south5   1    1    2     0    2    1     0     1   0     8
+   south6   1    1    1     1    2    0     0     1   0     7
+   south7   0    0    0     0    2    0     0     1   0     3
+   all      7    12   8     3    19   4     1     8   4     66
+   ======== ==== ==== ===== ==== ==== ===== ===== === ===== =====
+
+Of the 325 spares, 66 are used and 259 stay tied, with 18 spare flops
+left. ``make check-layout`` on the ECO's DEF (``--eco``) finds the unused
+spares still tied with open outputs and every group but the seven that
+gave their flop complete.
+
+3. Trials
+=========
+
+The script reached its form in seven trials, each a route of the whole
+change and an extraction of the result. The figures are the flow's worst
+slacks by group (``reports/final.rpt``) and, where sign-off's quick run
+was made, its failing items. They are given in the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 12 12 12 12
+
+   * - trial
+     - change and finding
+     - bridge setup (ns)
+     - clk setup (ns)
+     - hold, slow / fast (ns)
+     - spares
+   * - 1
+     - the line index taken from the address flops' own nets, the grant terms in the flops' groups. ``u_ring_node.frame[1][0]``'s net grew to fanout 8 and 0.197 pF with a 1.24 ns slew, and a cap64 gate enable drove 0.068 pF to a group 500 um away. A new flop on lane 4's SRAM leaf delayed that SRAM's clock, and its BIST pins kept 0.007 ns of hold
+     - -0.589
+     - +0.155
+     - 0.037 / 0.007
+     - 39
+   * - 2
+     - the line index from quieter copies and decodes (``~a0`` behind an inverter pair keeps 37.7 ns), the grant terms at the cap64 gates, and flop-only leaves. A scan link into a new flop kept 0.045 ns of hold
+     - +0.490
+     - +0.366
+     - 0.129 / 0.045
+     - 39
+   * - 3
+     - a buffer on each scan link in. The scan shift check then found chains 0 and 4 on two clocks, because the leaf query matched ``clknet_leaf_*_clk``, which ring_clk's leaves also match
+     - +0.490
+     - +0.366
+     - 0.171 / 0.082
+     - 47
+   * - 4
+     - leaves traced through buffers to the clk port. Sign-off found 26 nets with partial parasitics, all at the renamed flops, whose names were written without the escapes of the database's other names, fanout 13 and 12 on a reset net and a write data net, and a clock slew of 162.5 ps (limit 150 ps) at a flop 430 um from its leaf
+     - +0.490
+     - +0.366
+     - 0.162 / 0.080
+     - 47
+   * - 5
+     - escaped names, copies chosen within fanout 8, a buf_8 before each far flop and an inverter pair on its scan link. Parasitics passed. The reset net still had fanout 13, and the leaves' own buf_2 drove the long wires, so seven clock pins reached 183 ps
+     - +0.490
+     - +0.366
+     - 0.145 / 0.066
+     - 56
+   * - 6
+     - one buf_8 per leaf next to the leaf's buffer, reset and scan enable from their nearest copies within fanout 8, an inverter pair on every scan link in. Sign-off's parasitics, electrical, clocks, slack and frozen checks passed
+     - +0.477
+     - +0.366
+     - 0.280 / 0.091
+     - 64
+   * - 7
+     - with the fill extracted (``make fill-timing``), trial 6 missed by 0.104 ns at the pass register: line 5's term, a nand2_1 in group lane4a, drove 0.096 pF to its pair in south7, 570 um away, in 1.17 ns, and the tree went back and forth between south6 and south7. Each pair of terms is now joined in its terms' group and driven by a spare buffer when over 250 um from the pass register, and the granted gate sits beside the pass register
+     - +0.477
+     - +0.366
+     - 0.280 / 0.091
+     - 66
+
+Trial 7 is the release. Its slacks by group equal release 1.1.1's but for
+the bridge paths (+0.477 against +0.444 ns, whose worst path no longer
+shares its address net with a detour) and the asynchronous group
+(+1.685 against +1.788 ns, the reset tree's new loads). With the fill
+extracted, no path misses, and the pass register's path is no longer among
+the 20 worst.
+
+4. Equivalence
+==============
+
+The reference netlist is the synthesis of the patched RTL
+(``build/kadina_cap_eco/synth.v``). Synthesis builds it like release
+1.1.1's run, from the record of how that run built each operator
+(``tools/README.rst``, section 4): 66 of the 71 operators are built as
+release 1.1.1's were, and the other five, whose surroundings the change
+touches or whose records no longer fit, are built anew. Without that
+record, sign-off's equivalence check left 59 registers of the lanes'
+filter products undecided.
+
+Sign-off's equivalence check (whole run of section 5) proves every output,
+clock, reset and macro input of the ECO's routed netlist equal to the
+reference, and the next state of 5,397 of the 5,418 registers. The 21
+``g_lane[3].u_lane.s3_product`` registers stay undecided: their solver
+stops at its conflict limit, and the same solver steps on the miter of
+an earlier build of the same logic, run for 28 minutes without a time
+limit, left them undecided too. The reference gates the first
+operand of lane 3's update multiplier (``s2_error``) by a test that the
+second operand is zero, and builds the multiplier around the gated operand,
+where release 1.1.1's build multiplies the register directly. Both compute
+the same product, but two 14 x 14 multiplier structures meet in the miter.
+
+The gate came with every synthesis of the patched RTL that was tried, in
+scratch builds outside ``make``: the record of release 1.1.1 with or
+without the rebuilt multiplier's own record line, the sequencer's change
+alone and the configuration's change alone, a second seed, a late derate
+of 1.05 and 1.15 in place of 1.10, and two settings of how unknown values
+are kept. A build that leaves out rewrites that are hard to prove dropped
+the gate but built lane 3's multiplier with 1,086 gates in place of about
+800, and its proof left the same 21 registers undecided. A build with the
+configuration and sequencer kept apart moved the gate to another lane.
+
+``make eco-cone`` (``eco/cone_check.py``) therefore compares the 21 next
+states of the reference and of the routed netlist for every value of
+their cone's inputs. Both cones end at the same 31 register outputs
+(``s2_error``, ``s2_entry`` and ``s2_form`` of lane 3), and all 2^31 input
+values give equal next states (130 s on eight processes). ``make
+eco-cone-fault`` swaps the outputs of ``s2_error[0]`` and ``s2_error[1]``
+in a copy of the routed netlist, and the check fails on 19 of the 21
+registers. The undecided item stands pending in ``signoff/pending`` as a
+tool row, with this check in its place.
+
+The proof of the routed netlist against the patched RTL itself (``make
+eco-equiv``, the equivalence tool with the reference synthesis's stages as
+hints) ended without an answer after its 1,200 s budget, and a run of
+2,400 s with release 1.1.1's stages added as hints ended without an answer
+on 204 compare points. Sign-off's rtl check compares the routed netlist with
+the patched RTL register by register and settles what it cannot prove on
+random runs, and its gatesim check runs the patched bench on the routed
+netlist.
+
+5. Sign-off
+===========
+
+The whole run of the ECO's configuration (``signoff run
+signoff/kadina_cap_eco.toml -j 8 --record``) took 43 minutes 28 seconds
+beside the density run of section 6 and ended on the verdict below. It
+wrote 25 figures of release 1.2 into ``runs/signoff.csv`` beside release
+1.1.1's. Its summary lines are given in the next excerpt (lines longer than
+100 characters cut).
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 1 s
+   PASS  rebuilt      6 of 6 items passed, 3 s
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  size         2 of 2 items passed, 11 s
+   PASS  placement    3 of 3 items passed, 54 s
+   PASS  structure    6 of 6 items passed, 60 s
+   PASS  crossings    7 of 7 items passed, 148 s
+   PASS  bench        16 of 16 items passed, 159 s
+   PASS  parasitics   3 of 3 items passed, 160 s
+   PASS  electrical   19 of 19 items passed, 162 s
+   PASS  slack        39 of 39 items passed, 167 s
+   PASS  corners      12 of 12 items passed, 168 s
+   PASS  grid         7 of 7 items passed, 176 s
+   PASS  antenna      1 of 1 items passed, 190 s
+   PASS  macros       7 of 7 items passed, 236 s
+   PASS  coverage     3 of 3 items passed, 279 s
+   PASS  exceptions   3 of 3 items passed, 340 s
+   PASS  constrained  19 of 19 items passed, 340 s
+   PASS  clocks       16 of 16 items passed, 341 s
+   PASS  sdc          21 of 21 items passed, 342 s
+   PASS  frozen       7 of 7 items passed, 344 s
+   PASS  routing      6 of 6 items passed, 614 s
+   PASS  power        4 of 4 items passed, 659 s
+   PASS  lvs          10 of 10 items passed, 820 s
+   OPEN  equiv        5 of 6 items passed, 855 s
+   PASS  gatesim      24 of 24 items passed, 905 s
+   PASS  ir           2 of 2 items passed, 920 s
+   PASS  rtl          7 of 7 items passed, 986 s
+   PASS  mutants      2 of 2 items passed, 1169 s
+   PASS  drc          3 of 3 items passed, 2598 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        9 of 9 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       25 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN kadina_cap_eco (not signed off): 30 passed; open: equiv; not applicable: levels, fau...
+
+Every check passed but equiv, which stands open on its pending tool row
+(section 4). The patched bench passed on the RTL (bench, 16 items, 32
+cycles a line symbol, every transmit sample judged on time) and on the
+routed netlist from four start states each (gatesim, 24 items). Coverage
+is 99.6% of lines and 99.2% of branches on the patched RTL, and the mutants
+check caught 28 of 30 and 20 of 20 control mutants, with mutants 8 and 12
+surviving as in release 1.1.1. Setup keeps +0.402 ns in func and +0.462 ns
+in shift at the slow corner, hold +0.085 ns at the fast corner, and the
+IR drop is 0.117% on VDD and 0.101% on VSS. The clock check finds a skew
+of 0.366 ns and port registers within 0.140 ns of their mean arrival.
+
+The release run on the same layout (``signoff run
+signoff/kadina_cap_eco.toml -j 8 --release``) took 20 minutes 20 seconds
+and ended on the line below. Its record check found all 27 figures within
+their tolerance and its rebuilt check the six committed views equal to the
+built ones; equiv fails there, because a release run allows no pending
+item.
+
+.. code-block:: text
+
+   SIGNOFF FAIL kadina_cap_eco (not signed off): 31 passed; failed: equiv; not applicable: levels, faults
+
+6. Frozen layout
+================
+
+The frozen check compares the ECO's final DEF with release 1.1.1's
+(``build/kadina_cap/final.def``). Ports, pins, their order, the outline,
+every placement and the base layers show no change, and the seven renamed
+spare flops are the only cells that count as removed and added. The goals
+hold these figures, as given in the next table.
+
+.. table::
+
+   ================ ====== ======
+   figure           value  bound
+   ================ ====== ======
+   cells_added      7      7
+   cells_removed    7      7
+   cells_moved      0      0
+   cells_resized    0      0
+   nets_rerouted    167
+   ================ ====== ======
+
+The density deck on the ECO's filled GDS
+(``signoff/kadina_cap_eco_density.toml``, 39 minutes 50 seconds at four
+threads) passed every rule but TM2.c, which stands pending as for release
+1.1.1.
+
+The layers of the ECO's filled GDS were compared with release 1.1.1's by
+``make eco-layers`` (``eco/layer_changes.py``, 10.6 minutes), and only
+Metal1 to Metal5, their vias and their fill changed, as the next excerpt
+shows (changed area in um2, and the box around the changes in um;
+datatype 22 is fill). ``make
+eco-layers-fault`` holds the ECO's GDS against release 1.1.1's GDS before
+its fill, and the check fails on the fill of Activ and TopMetal1.
+
+.. code-block:: text
+
+   layer        type  changed um2                    extent of the change (um)
+   Activ           0         0.00                                             
+   Activ          22         0.00                                             
+   GatPoly         0         0.00                                             
+   Cont            0         0.00                                             
+   Metal1          0       421.44                   418.7 20.9 to 1552.7 894.7
+   Metal1          2         0.00                                             
+   Metal1         22      2738.76                   468.0 19.5 to 1525.0 895.2
+   Metal1         25         0.00                                             
+   Metal1         29         0.00                                             
+   Metal2          0       718.68                   417.5 13.3 to 1548.6 897.7
+   Metal2          2         0.00                                             
+   Metal2         22      2615.93                   416.2 12.9 to 1549.4 898.1
+   Metal2         25         0.00                                             
+   Metal2         29         0.00                                             
+   pSD             0         0.00                                             
+   Via1            0        11.80                   470.8 20.9 to 1547.1 894.7
+   Via2            0        28.37                   418.0 15.9 to 1548.6 897.6
+   Metal3          0      1418.33                   417.9 15.9 to 1548.6 897.6
+   Metal3          2         0.00                                             
+   Metal3         22      3236.76                   417.5 15.6 to 1552.2 897.4
+   Metal3         25         0.00                                             
+   Metal3         29         0.00                                             
+   NWell           0         0.00                                             
+   Via3            0        11.44                   418.5 24.3 to 1547.6 892.2
+   Metal4          0      2343.20                   418.5 24.2 to 1547.6 892.2
+   Metal4          2         0.00                                             
+   Metal4         22     10472.69                   417.2 27.0 to 1546.5 895.0
+   Metal4         25         0.00                                             
+   Via4            0        11.80                   418.5 29.7 to 1546.7 889.2
+   Metal5          0      2967.11                   418.4 29.7 to 1546.7 889.2
+   Metal5         22     10542.02                   418.5 29.9 to 1547.1 890.1
+   TopVia1         0         0.00                                             
+   TopMetal1       0         0.00                                             
+   TopMetal1       2         0.00                                             
+   TopMetal1      22         0.00                                             
+   TopMetal1      25         0.00                                             
+   LAYER CHANGES: only Metal1 to Metal5 changed
+
+
+7. Scan links
+=============
+
+``make eco-links`` (``eco/scan_links.tcl``) times the shift hold and
+setup of every rewired scan link on the ECO's extraction in the shift
+mode, and fails unless there are exactly 14 such links, each meeting hold.
+Its report is given in the next excerpt. ``make eco-links-fault`` runs it
+on release 1.1.1's layout, which has no such links, and it fails with
+``Error: 0 links, not 14``.
+
+.. code-block:: text
+
+   from                                           to                                               hold ns  setup ns
+   u_sequencer.address\[0\]$_DFFE_PN0P_/CLK       u_config.g_line\[2\].ctrl_bits\[3\]$_DFF_PN0_/SCD     0.185    38.721
+   u_config.g_line\[2\].ctrl_bits\[3\]$_DFF_PN0_/CLK g_lane\[0\].u_lane.s3_product\[16\]$_DFF_P_/SCD     0.322    37.997
+   g_lane\[1\].u_lane.received_entry0\[11\]$_DFF_P_/CLK u_config.g_line\[3\].ctrl_bits\[3\]$_DFF_PN0_/SCD     0.309    38.045
+   u_config.g_line\[3\].ctrl_bits\[3\]$_DFF_PN0_/CLK g_lane\[1\].u_lane.received_entry0\[12\]$_DFF_P_/SCD     0.408    37.658
+   g_lane\[4\].u_lane.chain_out\[5\]$_DFF_P_/CLK  u_config.g_line\[4\].ctrl_bits\[3\]$_DFF_PN0_/SCD     0.306    38.134
+   u_config.g_line\[4\].ctrl_bits\[3\]$_DFF_PN0_/CLK g_lane\[4\].u_lane.chain_out\[10\]$_DFF_P_/SCD     0.307    37.933
+   u_tx_shaper.g_line\[4\].stage_bits\[6\]$_DFF_P_/CLK u_config.g_line\[5\].ctrl_bits\[3\]$_DFF_PN0_/SCD     0.347    37.903
+   u_config.g_line\[5\].ctrl_bits\[3\]$_DFF_PN0_/CLK u_tx_shaper.g_next\[3\].next_bits\[1\]$_DFF_P_/SCD     0.495    37.370
+   u_combiner.g_line\[5\].held_decision\[7\]$_DFF_P_/CLK u_config.g_line\[0\].ctrl_bits\[3\]$_DFF_PN0_/SCD     0.251    38.451
+   u_config.g_line\[0\].ctrl_bits\[3\]$_DFF_PN0_/CLK u_sequencer.g_buffer\[5\].g_entry\[1\].value\[3\]$_DFF_P_/SCD     0.335    37.944
+   u_tx_shaper.g_line\[1\].stage_bits\[13\]$_DFF_P_/CLK u_config.g_line\[1\].ctrl_bits\[3\]$_DFF_PN0_/SCD     0.231    38.359
+   u_config.g_line\[1\].ctrl_bits\[3\]$_DFF_PN0_/CLK u_tx_shaper.g_line\[0\].stage_bits\[7\]$_DFF_P_/SCD     0.304    38.092
+   u_tx_shaper.g_line\[5\].countdown_bits\[2\]$_DFF_PN0_/CLK u_sequencer.pass_echo_freeze$_DFF_P_/SCD           0.202    38.465
+   u_sequencer.pass_echo_freeze$_DFF_P_/CLK       u_tx_shaper.g_line\[5\].countdown_bits\[3\]$_DFF_PN0_/SCD     0.394    37.781
+   14 links, worst shift hold 0.185 ns at the fast corner
+
+The scan shift simulation of the routed netlist (``make scan-shift``)
+shifts through all eight chains (764 flops on six clk chains, 765 on one
+and 69 on the ring_clk chain), and the layout check finds the chains'
+lengths within the plan's balance.
+
+8. Timing and fill
+==================
+
+The flow's timing of the ECO's layout (``reports/final.rpt``) gives the
+slacks of the next table by group. With the fill extracted as grounded
+shapes (``make fill-timing``) the worst setup path keeps +0.204 ns, on the
+ring-to-core bridge of release 1.1.1 (``u_config.ack_rdata[7]``), and the
+worst hold +0.083 ns; no path misses in either mode. The read-back of
+``ack_rdata[4]`` keeps +0.417 ns with the fill, and that of
+``ack_rdata[3]`` and the pass register are not among the 20 worst paths.
+In sign-off's view (sign-off's own extraction with the fill added, on the
+kit's current Liberty, ``make fill-timing-signoff``) the worst setup path,
+the same bridge path, keeps +0.254 ns and the worst hold +0.088 ns, in
+func and shift alike.
+
+.. table::
+
+   ============ ============ ============ ============ ============
+   group        slow setup   slow hold    fast setup   fast hold
+   ============ ============ ============ ============ ============
+   asynchronous +1.685       +1.673       +5.146       +0.559
+   path delay   +0.477                    +4.884
+   clk          +0.366       +0.280       +2.449       +0.091
+   ring_clk     +16.474      +0.456       +19.233      +0.152
+   ============ ============ ============ ============ ============
+
+9. Other own checks
+===================
+
+The own checks of the routed block ran on the ECO's layout with the ECO's
+variables and passed: the layout check (``--eco``: 10 checks, the spare
+groups with the used spares and renamed flops allowed), scan shift, the
+four-state reset bench and the latency, isolation and power checks on the
+patched sources, gating share, clock tree, worst paths, feed points, LEF
+check and read-back of the Liberty views (72 figures), the SRAM BIST pins
+(213 buffers on the live pins, 149 of them hold cells), the LEF's pins
+against release 1.1.1's (4686f6a, 244 pins equal) and the memory test's
+power and IR drop. Their figures are given in the next table.
+
+.. table::
+
+   ===================== =====================================================
+   check                 figure
+   ===================== =====================================================
+   gating share          99.4% (5,388 of 5,418 flops; the seven new flops
+                         and their leaves are outside the coarse gates)
+   power, typical        full 20.88 mW, two lines 9.18 mW (44.0%), idle
+                         1.09 mW (5.2%)
+   clock tree, slow      clk 1.886 to 2.242 ns, skew 0.356 ns, against 1.884
+                         to 2.105 ns and 0.222 ns on release 1.1.1's layout
+                         in the same build; the only changes to the tree
+                         are the seven new sinks, the three spare repeaters
+                         and their load on three leaves
+   memory test window    26.3 mW counted, IR drop 0.071% on VDD, 0.070% on VSS
+   decision latency      4 cycles over 194 and 306 measured passes
+   ===================== =====================================================
