@@ -81,6 +81,8 @@ The changes are listed in the next table.
      - ``make eco-links`` (shift hold of each rewired scan link), ``make eco-cone`` (lane 3's update products over every input value), ``make eco-layers`` (only Metal1 to Metal5 changed), each with its fault case; the own checks of the routed block run on the ECO's layout too
    * - design review
      - rows R18 to R22 of ``doc/design_review.rst`` section 6 are built and covered as that section states
+   * - CI
+     - adds sign-off's design and bench checks of the ECO's configuration and the patched bench in four states. ``.ci/run`` on a clean clone of 6f15796 printed ``ci: 32 passed, 0 failed`` after 737 s, with the release run and a clean clone's build of release 1.2 beside it
 
 1.3 Views
 ---------
