@@ -29,7 +29,7 @@ ECO_ROUTED_CHECKS := check-layout scan-shift reset-x latency isolation power gat
                      clock-tree paths check-feed-points lef-check liberty-readback bist-pins lef-pins \
                      mbist-power fill-timing fill-timing-signoff
 
-.PHONY: eco eco-src eco-synth eco-signoff eco-equiv eco-sim eco-bench eco-links eco-links-fault eco-cone eco-cone-fault eco-layers eco-layers-fault
+.PHONY: eco eco-src eco-synth eco-signoff eco-equiv eco-sim eco-bench eco-links eco-links-fault eco-cone eco-cone-fault eco-layers eco-layers-fault eco-picture
 
 ifndef ECO_VARIANT
 
@@ -116,6 +116,10 @@ eco-links-fault: $(BUILD)/final.odb
 	@grep -q "^Error: 0 links, not 14" $(ECO_BUILD)/logs/scan_links_fault.log \
 	  || { echo "eco-links-fault: the check failed for another reason"; tail -3 $(ECO_BUILD)/logs/scan_links_fault.log; exit 1; }
 	@echo "eco-links-fault: the layout without the ECO fails with $$(grep '^Error' $(ECO_BUILD)/logs/scan_links_fault.log)"
+
+# The layout picture of release 1.2, drawn from the ECO's final DEF
+eco-picture: eco
+	$(ECO_MAKE) picture PICTURE=runs/kadina_cap_eco_layout.png
 
 # Lane 3's update products, which sign-off's equivalence check leaves
 # undecided (signoff/pending), are compared with the reference netlist for
