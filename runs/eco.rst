@@ -406,7 +406,9 @@ The flow's timing of the ECO's layout (``reports/final.rpt``) gives the
 slacks of the next table by group. With the fill extracted as grounded
 shapes (``make fill-timing``) the worst setup path keeps +0.204 ns, on the
 ring-to-core bridge of release 1.1.1 (``u_config.ack_rdata[7]``), and the
-worst hold +0.083 ns; no path misses in either mode. The read-back of
+worst hold +0.083 ns; no path misses in either mode. Release 1.1.1 kept
++0.146 and +0.082 ns there (``runs/fill.rst``, section 6.7); its worst
+path with the fill was not compared path by path with the ECO's. The read-back of
 ``ack_rdata[4]`` keeps +0.417 ns with the fill, and that of
 ``ack_rdata[3]`` and the pass register are not among the 20 worst paths.
 In sign-off's view (sign-off's own extraction with the fill added, on the
