@@ -310,6 +310,10 @@ hold these figures, as given in the next table.
    nets_rerouted    167
    ================ ====== ======
 
+The ECO script's report counts 150 nets routed again or new, where the
+frozen check counts 167 rerouted nets; the two counts were not traced to
+each other net by net.
+
 The density deck on the ECO's filled GDS
 (``signoff/kadina_cap_eco_density.toml``, 39 minutes 50 seconds at four
 threads) passed every rule but TM2.c, which stands pending as for release
