@@ -96,6 +96,11 @@ $(STAMPS)/picture.sha256: $(PICTURE_INPUTS) layout-force
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
+# Release 1.2's checks run as these targets in a second make on the ECO's
+# layout folder (ECO_VARIANT, eco/eco.mk), where the stages up to the
+# timing ECO are never built: its 10_eco.odb and layout check DEF come from
+# the metal-only ECO alone, also in makes that the checks start in turn.
+ifndef ECO_VARIANT
 $(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_DIR)/1_floorplan.def &: $(STAMPS)/floorplan.sha256
 	$(call layout_run,flow/floorplan.tcl,floorplan)
 
@@ -129,6 +134,7 @@ $(LAYOUT_DIR)/9_droute.odb: $(STAMPS)/droute.sha256
 
 $(LAYOUT_DIR)/10_eco.odb: $(STAMPS)/eco.sha256
 	$(call layout_run,flow/eco.tcl,eco)
+endif
 
 FINAL_VIEWS := $(LAYOUT_DIR)/final.odb $(FINAL_DEF) $(FINAL_NETLIST) $(LAYOUT_DIR)/final.sdc $(LAYOUT_DIR)/final.spef
 $(FINAL_VIEWS) &: $(STAMPS)/finish.sha256
