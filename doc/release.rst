@@ -82,7 +82,7 @@ The changes are listed in the next table.
    * - design review
      - rows R18 to R22 of ``doc/design_review.rst`` section 6 are built and covered as that section states
    * - CI
-     - adds sign-off's design and bench checks of the ECO's configuration and the patched bench in four states. ``.ci/run`` on a clean clone of 6f15796 printed ``ci: 32 passed, 0 failed`` after 737 s, with the release run and a clean clone's build of release 1.2 beside it
+     - adds sign-off's design and bench checks of the ECO's configuration and the patched bench in four states. ``.ci/run`` on a clean clone of 221fc3e printed ``ci: 32 passed, 0 failed`` after 1,043 s, with a clean clone's build of release 1.2 beside it (737 s on 6f15796 beside the release run)
 
 1.3 Views
 ---------
@@ -185,7 +185,20 @@ ended on TM2.c alone, and every own check of the routed block and each
 fault case passed. Its build of release 1.2 at that commit was stopped,
 because the ECO changed after it.
 
-@@CLONEECO@@
+The same clone, updated to 221fc3e with its release 1.2 folder removed,
+then ran ``make eco-signoff THREADS=8``, the part of ``make signoff`` that
+builds and checks release 1.2. Its reference netlist, ECO database, final
+DEF and routed netlist equal this build's byte for byte, and every
+hand-off view of release 1.2 equals this build's in size and SHA-256 but
+the GDS. The GDS has the same size; its 1,482 differing bytes lie within
+its first 1,015,168 bytes, where the library and cell headers with their
+write dates stand, and were not checked record by record. The patched
+bench in four states, ``make eco-links``, ``make eco-cone`` and their
+fault cases passed there. Its layer comparison, the ECO
+configuration's whole and density runs, the own checks of the routed block
+and the proof against the patched RTL were still running when release 1.2
+was handed over, so the clean clone's reproduction of release 1.2's
+sign-off is not complete.
 
 2. Release 1.1.1
 ================
