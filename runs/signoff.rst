@@ -16,7 +16,9 @@ Liberty that the layout is built and repaired with. The command was
 ``signoff run signoff/kadina_cap.toml -j 8 --record``. It took 45 minutes
 beside a clean clone's ``make signoff``. DRC took 2,684 s of it, the
 mutants 1,278 s and the testbench's own build and runs 360 s. Its figures
-are recorded in ``runs/signoff.csv``.
+are recorded in ``runs/signoff.csv`` as the rows of ``kadina_cap``. The
+rows of ``kadina_cap_eco`` are those of release 1.2's whole run, which
+``runs/eco.rst`` section 5 records.
 
 2. Verdict
 ==========
