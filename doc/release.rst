@@ -165,8 +165,6 @@ restates.
      - 66 spares carry the ECO; 259 stay tied, among them 18 spare flops, for a later fix. Groups south4 to south7 and lane4a, near the sequencer, have few cells left
    * - planned size in sign-off
      - the size check compares 27,773 logic cells with a plan of 62,000 from the lock, which the specification's planned 32,491 placed cells at five lanes do not state; the check passes either way
-   * - antenna decks
-     - the kit's antenna deck and its stricter copy (``make antenna-decks``) were not run on the ECO's GDS; sign-off's antenna check passed on it
    * - items of release 1.1.1
      - TM2.c, the transmit timing outside the rated load, mutants 8 and 12, the memory test's late done, the fill extraction's upper bound, the SRAM power figures and model, the shaper's coarse gates, the Metal2 density and antenna margins, the routing, the Liberty clock latency, the ring_rst_n pulse and the grant edge of CTRL bit 1 stand as section 2.5 gives them
 

@@ -460,4 +460,7 @@ power and IR drop. Their figures are given in the next table.
                          and their load on three leaves
    memory test window    26.3 mW counted, IR drop 0.071% on VDD, 0.070% on VSS
    decision latency      4 cycles over 194 and 306 measured passes
+   antenna decks         0 markers from the kit's deck and from its stricter
+                         copy on the ECO's filled GDS (``make antenna-decks``,
+                         18 min 52 s beside other runs)
    ===================== =====================================================
