@@ -192,11 +192,16 @@ the GDS. The GDS has the same size; its 1,482 differing bytes lie within
 its first 1,015,168 bytes, where the library and cell headers with their
 write dates stand, and were not checked record by record. The patched
 bench in four states, ``make eco-links``, ``make eco-cone`` and their
-fault cases passed there. Its layer comparison, the ECO
-configuration's whole and density runs, the own checks of the routed block
-and the proof against the patched RTL were still running when release 1.2
-was handed over, so the clean clone's reproduction of release 1.2's
-sign-off is not complete.
+fault cases passed there, and so did the layer comparison and its fault
+case. Its whole run of the ECO's configuration ended in ``SIGNOFF OPEN
+kadina_cap_eco (not signed off): 31 passed; open: equiv; not applicable:
+levels, faults``, with the record check finding all 27 figures of
+``runs/signoff.csv`` within their tolerance (setup +0.401968 ns and hold
++0.085457 ns, as in this build) and the rebuilt check the six committed
+views equal to the built ones. Its density run, the own checks of the
+routed block and the proof against the patched RTL were still running
+when release 1.2 was handed over, so the clean clone's reproduction of
+release 1.2's ``make signoff`` is not complete.
 
 2. Release 1.1.1
 ================
