@@ -21,6 +21,20 @@ read_spef -corner fast $base/final_fast.spef
 file mkdir $results/reports
 set report [open $results/reports/echo_freeze.rpt w]
 
+# ============================================================================
+# Address decodes
+# ============================================================================
+# The read-back terms take address decodes that the frozen logic already
+# computes. Every net that computes one from the request address alone is
+# found by its function, so no generated net name is taken on trust.
+write_verilog $results/frozen.v
+if {[catch {exec python3 eco/decodes.py --liberty [lindex $lib_files 0] --address {u_ring_node.frame[1]} \
+              $results/frozen.v > $results/reports/decodes.tcl} message]} {
+  puts "Error: the decode query failed: $message"
+  exit 1
+}
+source $results/reports/decodes.tcl
+
 # The router follows every edit from here on.
 global_route -start_incremental
 
@@ -557,11 +571,11 @@ puts $report ""
 # come from the frozen database's quieter copies and decodes of them: ~a0,
 # ~a2, and the decodes of lines 2 and 3. ctrl_hit is its decode of CTRL(0)
 # to CTRL(5), addresses 0x00 to 0x05.
-set index_0_low [quietest {net1044 net1045}]
-set index_2_low [quietest {_06317_ _06391_ net10136 net1048}]
-set line_2 [quietest {_07436_ net4283}]
-set line_3 [quietest {_07439_ net6657}]
-set ctrl_hit [quietest {_07496_}]
+set index_0_low [quietest $decode(index_0_low)]
+set index_2_low [quietest $decode(index_2_low)]
+set line_2 [quietest $decode(line_2)]
+set line_3 [quietest $decode(line_3)]
+set ctrl_hit [quietest $decode(ctrl_hit)]
 set gate_3 [latest_gate {u_config.ack_rdata[3]$_DFF_P_}]
 set leg_3 [quietest_leg $gate_3]
 lassign [centre $gate_3] x y
@@ -588,7 +602,11 @@ rewire $leg_3 $new_leg
 
 # ack_rdata[4]: INFO's metal revision 1
 # The frozen database's decode of INFO, address 0x18
-set info_hit [quietest {_18547_}]
+set info_hit [quietest $decode(info_hit)]
+foreach {name net} [list index_0_low $index_0_low index_2_low $index_2_low line_2 $line_2 line_3 $line_3 \
+                          ctrl_hit $ctrl_hit info_hit $info_hit] {
+  puts $report [format "decode %-12s %-10s of %s" $name [$net getName] $decode($name)]
+}
 set gate_4 [latest_gate {u_config.ack_rdata[4]$_DFF_P_}]
 set leg_4 [quietest_leg $gate_4]
 lassign [centre $gate_4] x y

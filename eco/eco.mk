@@ -71,7 +71,7 @@ eco-synth: eco-src $(SYNTH_NETLIST)
 # ----------------------------------------------------------------------------
 # The script works on release 1.1.1's routed database and its extraction,
 # and writes the ECO's 10_eco.odb. The stages after it are the frozen flow's.
-ECO_DB_INPUTS := eco/echo_freeze.tcl $(LAYOUT_COMMON) $(BUILD)/final.odb $(BUILD)/final.spef $(BUILD)/final_fast.spef
+ECO_DB_INPUTS := eco/echo_freeze.tcl eco/decodes.py eco/cone_check.py $(LAYOUT_COMMON) $(BUILD)/final.odb $(BUILD)/final.spef $(BUILD)/final_fast.spef
 
 $(ECO_BUILD)/stamps/echo_freeze.sha256: $(ECO_DB_INPUTS) layout-force
 	$(call layout_stamp,$(ECO_DB_INPUTS))
