@@ -268,9 +268,10 @@ boundary. A flag that is set and cleared at the same edge stays set. A
 write to STAT is answered done, and its read-only bits are ignored.
 
 While the freeze bit of a line is set, no LMS update is written to any
-filter of the line. While its echo freeze bit is set, no update is written
-to the echo canceller's taps (EC-I and EC-Q), and the receive filters and
-the feedback taps adapt as before. Either way every delay-line entry is
+filter of the line, whatever its echo freeze bit holds. While its echo
+freeze bit is set and its freeze bit clear, no update is written to the
+echo canceller's taps (EC-I and EC-Q), and the receive filters and the
+feedback taps adapt as before. Either way every delay-line entry is
 still written, and a start pass initializes every word whatever the two
 bits hold.
 

@@ -118,8 +118,10 @@ EC for ECI and ECQ, DFE for FBI and FBQ), 0 to 15. The error e' is the
 line's error of the previous pass on the section's rail (eI for RXI, ECI
 and FBI; eQ for RXQ, ECQ and FBQ), negated for the echo canceller
 sections, whose estimate is subtracted. The product e' x x_old has 28
-bits. With freeze set, c_new = c and the entries still shift. With echo
-freeze set (release 1.2), the same holds for ECI and ECQ alone.
+bits. With freeze (CTRL bit 2) set, c_new = c in every section, whatever
+echo freeze holds, and the entries still shift. With echo freeze (CTRL
+bit 3, release 1.2) set and freeze clear, c_new = c in ECI and ECQ alone,
+and the other four sections adapt.
 
 The combiner forms the rail outputs from the 36-bit section sums and
 rounds and saturates once per rail:
