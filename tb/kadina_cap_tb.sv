@@ -1430,7 +1430,7 @@ module kadina_cap_tb;
     job_bytes[3] = job_data[7:0];
     send_bytes(job_bytes, 5);
     @(posedge ring_clk);
-    job_performed = cycle + WRITE_EDGE;
+    job_performed = edge_after($realtime, WRITE_EDGE);
     job_exact     = clear_of_clk($realtime);
     ring_wait_answer(job_answered, 200, job_got);
     if (job_got) begin
@@ -1494,8 +1494,7 @@ module kadina_cap_tb;
   // Earliest edge that performs a frame sent from the ring edge `ahead`
   // periods after the present one
   function automatic longint perform_edge(input int ahead);
-    return cycle + WRITE_EDGE
-           + longint'($floor(($realtime + (FRAME_EDGES + ahead) * RING_PERIOD - clk_rise) / period_ns));
+    return edge_after($realtime + (FRAME_EDGES + ahead) * RING_PERIOD, WRITE_EDGE);
   endfunction
 
   // Waits for the ring edge from which a frame sent at once is performed
@@ -1690,7 +1689,7 @@ module kadina_cap_tb;
 
   // Reads MBIST once the cut test would have ended
   task automatic check_test_gone();
-    while (cycle < test_start + TEST_CYCLES + 10) @(posedge clk);
+    while (cycle <= test_start + TEST_CYCLES + 10) @(posedge clk);
     expect_register(MBIST, 16'h0000);
   endtask
 
@@ -1725,7 +1724,7 @@ module kadina_cap_tb;
     @(posedge ring_clk);
     ring_send(bytes, 5);
     @(posedge ring_clk);
-    performed = cycle + WRITE_EDGE;
+    performed = edge_after($realtime, WRITE_EDGE);
     exact     = clear_of_clk($realtime);
     ring_wait_answer(answered, 100, got);
     repeat (2) @(posedge ring_clk);
@@ -3228,11 +3227,7 @@ module kadina_cap_tb;
 
   // A line alone is granted at edge G, GRANT_AFTER_TAKE edges after the edge
   // that takes its sample 2n+1, and takes CTRL and EXP one edge after G.
-  // perform_edge and ring_timed count edges from the cycle count at a ring
-  // edge, which is one ahead of the edge numbers of rx_time and taken_at, so
-  // PERFORM_SKEW is taken off before a perform edge is set against a grant.
   localparam int GRANT_AFTER_TAKE = 2;
-  localparam int PERFORM_SKEW     = 1;
   localparam int SEARCH_EDGES     = 200;
 
   int grant_writes;
@@ -3271,7 +3266,7 @@ module kadina_cap_tb;
   task automatic find_clear_frame(input longint earliest, output int ahead, output longint landing);
     @(posedge ring_clk);
     for (ahead = 0; ahead < SEARCH_EDGES; ahead++) begin
-      landing = perform_edge(ahead) - PERFORM_SKEW;
+      landing = perform_edge(ahead);
       if (landing >= earliest && clear_of_clk($realtime + (FRAME_EDGES + ahead) * RING_PERIOD)) return;
     end
     fail($sformatf("no ring edge in %0d performs a write clear of the clk edges from edge %0d", SEARCH_EDGES,
@@ -3303,7 +3298,6 @@ module kadina_cap_tb;
 
     repeat (ahead) @(posedge ring_clk);
     ring_timed(OP_WRITE, address, data, value, status, performed, exact);
-    performed -= PERFORM_SKEW;
     if (status !== STATUS_DONE || value !== data)
       fail($sformatf("grant edge: write %02h=%04h answered %04h status %02h", address, data, value, status));
 
