@@ -67,16 +67,17 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 # Each run of the testbench in the simulator, by the plusargs of the design
 # description.
 # Unlike the sign-off bench, the simulator runs in four states, so an x that
-# reaches an assertion or a check fails the run.
+# reaches an assertion or a check fails the run. These runs also bind the
+# checks that reach inside the DUT (BENCH_PROBES, tb/checks.mk).
 SIM_DIR   := $(BUILD)/sim
 SIM_FILES := tools/kadina_cap_tb.f
 
-sim: $(RTL) $(BENCH_FILES) $(SIM_FILES)
+sim: $(RTL) $(BENCH_FILES) $(SIM_FILES) $(BENCH_PROBES)
 	@mkdir -p $(SIM_DIR)
 	@set -e; index=0; while read -r words; do \
 	  index=$$((index + 1)); \
 	  echo "sim run $$index: $$words"; \
-	  $(SIM) -f $(SIM_FILES) --top $(BENCH_TOP) --seed 1 $$words +period_ns=$(PERIOD_NS) \
+	  $(SIM) -f $(SIM_FILES) $(BENCH_PROBES) --top $(BENCH_TOP) --seed 1 $$words +period_ns=$(PERIOD_NS) \
 	    > $(SIM_DIR)/run$$index.log 2>&1 || { grep -m 6 -A 1 "ERROR\|BENCH FAIL" $(SIM_DIR)/run$$index.log; exit 1; }; \
 	  tail -1 $(SIM_DIR)/run$$index.log | grep -qx "BENCH PASS" || { tail -20 $(SIM_DIR)/run$$index.log; exit 1; }; \
 	done < $(SIM_DIR)/plusargs.txt
