@@ -253,7 +253,7 @@ index dfb59d3..f548374 100644
          ".. list-table::",
          "   :header-rows: 1",
 diff --git a/tb/kadina_cap_tb.sv b/tb/kadina_cap_tb.sv
-index 17f57f1..7e570ff 100644
+index 71ed911..3b067ad 100644
 --- a/tb/kadina_cap_tb.sv
 +++ b/tb/kadina_cap_tb.sv
 @@ -47,6 +47,9 @@ module kadina_cap_tb;
@@ -266,7 +266,7 @@ index 17f57f1..7e570ff 100644
    localparam logic [15:0] FLAG_DEC_OVERFLOW = 16'h0100;
    localparam logic [15:0] FLAG_TX_UNDERRUN  = 16'h0200;
    localparam logic [15:0] FLAG_SYM_DROP     = 16'h0400;
-@@ -419,7 +422,7 @@ module kadina_cap_tb;
+@@ -437,7 +440,7 @@ module kadina_cap_tb;
  
    task automatic load_vectors(input string name);
      string path;
@@ -275,7 +275,7 @@ index 17f57f1..7e570ff 100644
      for (int address = 0; address < MEMORY_WORDS; address++) vec[address] = 16'h0000;
      $readmemh(path, vec);
      if (vec[0] !== 16'hCA90 || vec[1] !== 16'h0001) begin
-@@ -1075,13 +1078,17 @@ module kadina_cap_tb;
+@@ -1093,13 +1096,17 @@ module kadina_cap_tb;
      fail($sformatf("line %0d does not come into service", line));
    endtask
  
@@ -295,7 +295,7 @@ index 17f57f1..7e570ff 100644
      if (lanes < 4) lanes = 4;
      blocks = '{32, 32, 24, 24, 16, 16};
      slots = 0;
-@@ -1864,9 +1871,10 @@ module kadina_cap_tb;
+@@ -1884,9 +1891,10 @@ module kadina_cap_tb;
      wait_decisions(3, 8);
      check_test_gone();
  
@@ -308,7 +308,7 @@ index 17f57f1..7e570ff 100644
      poll_register(STAT + 5, 16'h0001, 16'h0003);
  
      // reset in the middle of a write frame that would enable line 4
-@@ -1943,7 +1951,7 @@ module kadina_cap_tb;
+@@ -1963,7 +1971,7 @@ module kadina_cap_tb;
      ring_wait_answer(answered, 100, got);
      {head, address, data, status} = {answer_bytes[0], answer_bytes[1], answer_bytes[2], answer_bytes[3], answer_bytes[4]};
      frames_checked++;
@@ -317,7 +317,7 @@ index 17f57f1..7e570ff 100644
        fail($sformatf("read of INFO right after the core reset answered %0d: %02h %02h %04h status %02h", got, head,
                       address, data, status));
      if (got) transfers++;
-@@ -1976,9 +1984,15 @@ module kadina_cap_tb;
+@@ -1996,9 +2004,15 @@ module kadina_cap_tb;
      session_finish(0);
      session_finish(1);
  
@@ -335,7 +335,7 @@ index 17f57f1..7e570ff 100644
      poll_register(STAT + 3, 16'h0001, 16'h0003);
      ring_acquire();
      bytes[0] = OP_WRITE;
-@@ -1999,7 +2013,7 @@ module kadina_cap_tb;
+@@ -2019,7 +2033,7 @@ module kadina_cap_tb;
      rst_n = 1'b1;
      wait_cycles(4);
      repeat (5) @(posedge ring_clk);
@@ -344,7 +344,7 @@ index 17f57f1..7e570ff 100644
      wait_cycles(600);
      for (int line = 0; line < LINES; line++) begin
        expect_register(CTRL + line, 16'h0000);
-@@ -2045,7 +2059,7 @@ module kadina_cap_tb;
+@@ -2066,7 +2080,7 @@ module kadina_cap_tb;
          rst_n = 1'b1;
          repeat (3 + round % 2) @(posedge ring_clk);
          ring_read(INFO, value);
@@ -353,7 +353,7 @@ index 17f57f1..7e570ff 100644
        end
  
        ring_acquire();
-@@ -2074,7 +2088,7 @@ module kadina_cap_tb;
+@@ -2095,7 +2109,7 @@ module kadina_cap_tb;
      check_outputs_low = 0;
      rst_n = 1'b1;
      repeat (6) @(posedge ring_clk);
@@ -362,7 +362,7 @@ index 17f57f1..7e570ff 100644
    endtask
  
    // A symbol taken at the edge before a core reset is lost with the FIFO and
-@@ -2277,7 +2291,10 @@ module kadina_cap_tb;
+@@ -2359,7 +2373,10 @@ module kadina_cap_tb;
  
      // The pause outlasts the six lines' queue for the lanes, so every line of
      // the second batch flushes the samples of every other symbol.
@@ -374,7 +374,7 @@ index 17f57f1..7e570ff 100644
    endtask
  
    task automatic report_feedback(input int index);
-@@ -2769,7 +2786,7 @@ module kadina_cap_tb;
+@@ -2851,7 +2868,7 @@ module kadina_cap_tb;
            break;
          end
          if ((expect_word & 16'h2000) != 0) begin
@@ -383,7 +383,7 @@ index 17f57f1..7e570ff 100644
          end else begin
            match = got && out_head == 8'(expect_word) && out_status == vec[base + 5][7:0]
                    && out_address == address && (out_data & mask) == (vec[base + 6] & mask);
-@@ -3252,7 +3269,13 @@ module kadina_cap_tb;
+@@ -3334,7 +3351,13 @@ module kadina_cap_tb;
  
    function automatic string write_name(input int address, input logic [15:0] previous, input logic [15:0] data);
      string text;

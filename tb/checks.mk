@@ -7,12 +7,16 @@ bench_run        = $(call sim_check,$(1)) +period_ns=$(PERIOD_NS)
 RESET_FAULT_DIR := $(BENCH_DIR)/reset_x_fault
 RESET_FAULT_SEDS := tests/cases/reset_x_fault.sed tests/cases/reset_x_bist_fault.sed
 
+# Checks bound into the testbench by the four-state runs. They reach inside
+# the DUT, which sign-off's bench may not do, as it also runs on netlists.
+BENCH_PROBES := tb/decision_latency_check.sv
+
 # A bench passes when its last line is BENCH PASS.
 bench_passed = tail -1 $(1) | grep -qx "BENCH PASS"
 bench_failed = tail -1 $(1) | grep -q "^BENCH FAIL"
 
-.PHONY: bridge bridge-fault reset-x reset-x-fault latency latency-fault bridge-unfixed review-unfixed \
-        tx-timing-unfixed
+.PHONY: bridge bridge-fault reset-x reset-x-fault latency latency-fault decision-latency-fault bridge-unfixed \
+        review-unfixed tx-timing-unfixed
 
 # ----------------------------------------------------------------------------
 # Ring bridge
@@ -88,6 +92,28 @@ latency-fault: $(RTL) tb/latency_tb.sv $(BENCH_FILES)
 	  tail -1 $(BENCH_DIR)/latency_bound3.log | grep -q "^BENCH FAIL: decision latency of" \
 	    || { echo "latency-fault: a bound of 3 cycles passed"; exit 1; }
 	@echo "latency-fault: a bound of 3 cycles fails, as it must"
+
+# The bench's decision-latency assertion on a copy of the RTL whose pass_done
+# comes one cycle late. The run must fail, and first on that assertion.
+LATENCY_FAULT_SED := tests/cases/decision_latency_fault.sed
+LATENCY_FAULT_DIR := $(BENCH_DIR)/decision_latency_fault
+LATENCY_FAULT_LOG := $(LATENCY_FAULT_DIR)/workload.log
+
+decision-latency-fault: $(RTL) $(BENCH_FILES) $(BENCH_PROBES) $(LATENCY_FAULT_SED)
+	@rm -rf $(LATENCY_FAULT_DIR)
+	@mkdir -p $(LATENCY_FAULT_DIR)/rtl
+	@for file in $(RTL); do sed -f $(LATENCY_FAULT_SED) $$file > $(LATENCY_FAULT_DIR)/$$file; done
+	@changed=$$(for file in $(RTL); do diff $$file $(LATENCY_FAULT_DIR)/$$file; done | grep -c "^>" || true); \
+	  test "$$changed" -eq 1 || { echo "decision-latency-fault: the fault script changed $$changed lines, not one"; exit 1; }
+	@sed "s|^rtl/|$(LATENCY_FAULT_DIR)/rtl/|" $(SIM_FILES) > $(LATENCY_FAULT_DIR)/files.f
+	@test $$(grep -c "^$(LATENCY_FAULT_DIR)/rtl/" $(LATENCY_FAULT_DIR)/files.f) -eq $(words $(RTL)) \
+	  || { echo "decision-latency-fault: the file list does not name every faulty copy"; exit 1; }
+	$(call bench_run,$(BENCH_TOP)) -f $(LATENCY_FAULT_DIR)/files.f $(BENCH_PROBES) +test=workload > $(LATENCY_FAULT_LOG) 2>&1; \
+	  grep -m 1 "^BENCH ERROR" $(LATENCY_FAULT_LOG); tail -1 $(LATENCY_FAULT_LOG); \
+	  $(call bench_failed,$(LATENCY_FAULT_LOG)) \
+	    && grep -m 1 "^BENCH ERROR" $(LATENCY_FAULT_LOG) | grep -q ": decision latency: a last accumulate has no pass_done within " \
+	    || { echo "decision-latency-fault: pass_done one cycle late passed, or failed first on another check"; exit 1; }
+	@echo "decision-latency-fault: pass_done one cycle late fails the bench's decision-latency assertion first, as it must"
 
 # ----------------------------------------------------------------------------
 # Fixes taken back

@@ -82,11 +82,12 @@ module kadina_cap_tb;
   // after the ring edge at which its request toggles. A pass of a line alone
   // is granted three cycles after the bench sends its second sample, and its
   // decision reaches the port 48 cycles after the grant, one cycle after the
-  // pass ends.
+  // pass ends. The pass ends DECISION_BOUND cycles after its last accumulate.
   localparam real RING_PERIOD     = 40.0;
   localparam int  WRITE_EDGE      = 5;
   localparam int  GRANT_DELAY     = 3;
   localparam int  DECISION_DELAY  = 48;
+  localparam int  DECISION_BOUND  = 4;
   localparam real PHASE_TOLERANCE = 0.15;
   localparam real CUT_RELEASE_NS  = 36.0;
 
@@ -368,6 +369,16 @@ module kadina_cap_tb;
   int          tester_probe;
   bit          tester_interfere;
 
+  // Decision latency. Sign-off's bench, which also runs on netlists, may not
+  // reach inside the DUT, so the four-state runs bind a checker of their own
+  // into this bench (tb/decision_latency_check.sv). It sets latency_checker,
+  // keeps the counts, and switches off the RTL's decision_latency assertion
+  // while latency_reset_case is set.
+  bit latency_checker;
+  bit latency_reset_case;
+  int latency_checked;
+  int latency_cut;
+
   // runs: every run process enters its name, main starts the one chosen
   localparam int RUN_WAITING = 0;
   localparam int RUN_GOING   = 1;
@@ -391,6 +402,13 @@ module kadina_cap_tb;
     $display("FIGURE tx_timing_judged %0d", timing_judged);
     $display("FIGURE tx_timing_unjudged %0d", timing_unjudged);
     if (rated_pacing != 0 && timing_judged == 0) fail("transmit timing: no symbol was judged on a run paced within the rated load");
+    if (latency_checker && decisions_checked > 0 && latency_checked == 0)
+      fail("decision latency: no pass_done was seen after a last accumulate");
+    if (latency_checker)
+      $display("decision latency: %0d passes within %0d edges of their last accumulate, %0d cut by a core reset",
+               latency_checked, DECISION_BOUND, latency_cut);
+    else
+      $display("decision latency: not checked, no checker is bound into this bench");
     $display("checked %0d decisions, %0d transmit samples, %0d symbols' transmit timing and %0d ring frames",
              decisions_checked, samples_checked, timing_judged, frames_checked);
     if (errors == 0 && decisions_checked + frames_checked > 0) begin
@@ -1285,6 +1303,8 @@ module kadina_cap_tb;
     timing_unjudged   = 0;
     rated_pacing      = 0;
     frames_checked    = 0;
+    latency_checked   = 0;
+    latency_cut       = 0;
     cycle             = 0;
     lanes             = 6;
     slots             = 26;
@@ -2010,6 +2030,7 @@ module kadina_cap_tb;
     reset_races(96);
     reset_after_transfer();
     reset_under_samples();
+    reset_before_decision(2);
   endtask
 
   // An access that rst_n cuts before the core can take its request is never
@@ -2148,6 +2169,67 @@ module kadina_cap_tb;
       manual_rx[line] = 0;
     end
     for (int line = 0; line < LINES; line++) expect_register(STAT + line, 16'h0000);
+  endtask
+
+  // A core reset falls one edge after the last accumulate of a pass, before
+  // its pass_done, so the pass never decides. The edge of the last
+  // accumulate follows from the constants of the cut restarts.
+  //
+  // The RTL's decision_latency assertion has no reset term and is off for
+  // this case alone. The bound checker switches off that one assertion.
+  // Without it the bench can name no more than the DUT, so it switches off
+  // the DUT's assertions; Verilator would switch off every assertion
+  // whatever scope it was given.
+  task automatic reset_before_decision(input int line);
+    longint sent;
+    longint accumulated;
+    int     cut;
+    int     decided;
+    @(negedge clk);
+    raw[line]       = 1;
+    manual_rx[line] = 1;
+    ring_write(CTRL + line, 16'h0001);
+    wait_in_service(line);
+    ring_acquire();
+
+    // two samples, sent after the next two edges
+    @(negedge clk);
+    rx_valid_next[line]  = 1'b1;
+    rx_sample_next[line] = 14'(300);
+    @(negedge clk);
+    rx_sample_next[line] = 14'(1800);
+    sent = cycle;
+    @(negedge clk);
+    rx_valid_next[line] = 1'b0;
+
+    // reset 1.3 ns after the edge that follows the last accumulate
+    accumulated = sent + GRANT_DELAY + DECISION_DELAY - 1 - DECISION_BOUND;
+    while (cycle < accumulated + 1) @(negedge clk);
+    latency_reset_case = 1'b1;
+    if (!latency_checker) $assertoff(0, dut);
+    cut     = latency_cut;
+    decided = raw_count[line];
+    @(posedge clk);
+    #1.3;
+    rst_n = 1'b0;
+    check_outputs_low = 1;
+    #(RESET_LEAST_NS);
+    check_outputs_low = 0;
+    rst_n = 1'b1;
+    repeat (6) @(posedge ring_clk);
+    if (!latency_checker) $asserton(0, dut);
+    latency_reset_case = 1'b0;
+    ring_release();
+
+    $display("decision latency: core reset 1.3 ns after edge %0d, one after the last accumulate of line %0d at %0d",
+             accumulated + 1, line, accumulated);
+    if (latency_checker && latency_cut != cut + 1)
+      fail("decision latency: the core reset did not cut a pass between its last accumulate and pass_done");
+    if (raw_count[line] != decided) fail($sformatf("line %0d decided the pass that the core reset cut", line));
+    @(negedge clk);
+    raw[line]       = 0;
+    manual_rx[line] = 0;
+    expect_register(STAT + line, 16'h0000);
   endtask
 
   // ==========================================================================
