@@ -1,5 +1,5 @@
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index dfb59d3..f548374 100644
+index 58573dd..523bef4 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -13,10 +13,10 @@ from pathlib import Path
@@ -210,7 +210,22 @@ index dfb59d3..f548374 100644
      variant = session
      if "exponents" in options or "freeze" in options or "constellation" in options or "events_late" in options:
          variant = replace(session, events=list(session.events))
-@@ -1126,6 +1232,14 @@ def write_readme(out, summary, variants, evidence, review, grant, neighbours):
+@@ -1111,10 +1217,10 @@ def write_readme(out, summary, variants, evidence, review, grant, neighbours):
+         "``python3 model/gen_cases.py`` from the repository root to write them again.",
+         "The seeds are fixed, so the output is the same on every run.",
+         "",
+-        "These are release 1.1.1's vectors. Release 1.2's are written by the",
+-        "patched model and generator (``eco/model.patch``, ``eco/bench.patch``)",
+-        "into ``build/kadina_cap_eco/src/tests/cases`` by ``make eco-src`` and are",
+-        "not committed; the patched generator adds the echo freeze sessions.",
++        "These are release 1.2's vectors, written by the patched model and",
++        "generator (``eco/model.patch``, ``eco/bench.patch``) into",
++        "``build/kadina_cap_eco/src/tests/cases`` by ``make eco-src``. They are not",
++        "committed; release 1.1.1's are, in ``tests/cases``.",
+         "",
+         "1. Format",
+         "=========",
+@@ -1131,6 +1237,14 @@ def write_readme(out, summary, variants, evidence, review, grant, neighbours):
          "``registers`` run ends with the sessions of ``txcoef.hex``, and its",
          "``one_line`` run ends with those of ``grant_edge.hex``.",
          "",
@@ -225,7 +240,7 @@ index dfb59d3..f548374 100644
          "The ring script of the ``registers`` run also covers the register MBIST.",
          "One memory test runs with no line enabled. While it runs, a second start",
          "and a CTRL write that sets the enable bit are refused and other writes are",
-@@ -1139,7 +1253,9 @@ def write_readme(out, summary, variants, evidence, review, grant, neighbours):
+@@ -1144,7 +1258,9 @@ def write_readme(out, summary, variants, evidence, review, grant, neighbours):
          "The generator runs every session again through faulty versions of the model",
          "and requires that the decisions or transmit samples change for the variants",
          "that each run is meant to catch. The next table gives the runs, their size",
@@ -236,7 +251,7 @@ index dfb59d3..f548374 100644
          "",
          ".. list-table::",
          "   :header-rows: 1",
-@@ -1232,10 +1348,11 @@ def write_readme(out, summary, variants, evidence, review, grant, neighbours):
+@@ -1237,10 +1353,11 @@ def write_readme(out, summary, variants, evidence, review, grant, neighbours):
          "write and fails the run if the write is not performed exactly there.",
          "",
          "The first three sessions set the freeze bit of CTRL(3) around the grant",
