@@ -1,5 +1,5 @@
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 58573dd..523bef4 100644
+index d3d9b69..03da61c 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -13,10 +13,10 @@ from pathlib import Path
@@ -87,46 +87,55 @@ index 58573dd..523bef4 100644
      # transmit coefficients refused while a line is enabled
      frame(OP_WRITE, CTRL_BASE + 4, CTRL_ENABLE)
      frame(OP_WRITE, TXI_BASE + 7, 0x2222)
-@@ -607,6 +653,7 @@ def build_review(rng):
+@@ -607,7 +653,9 @@ def build_review(rng):
  # the passes at whose grants they are performed
  GRANT_EDGES = ("G-1", "G", "G+1")
  GRANT_PASSES = (4, 12)
-+ECHO_GRANT_PASSES = (20, 28)
+-CONSTELLATION_GRANT_PASSES = (17, 21)
++CONSTELLATION_GRANT_PASSES = (16, 19)
++ECHO_GRANT_PASSES = (25, 31)
++GRANT_SESSION_PASSES = 40
  
  
  def build_grant_edge(rng):
-@@ -614,6 +661,7 @@ def build_grant_edge(rng):
-     line = 3
+@@ -616,19 +664,24 @@ def build_grant_edge(rng):
      exp = exp_word(5, 5, 5, 5)
      first, second = GRANT_PASSES
+     narrow, wide = CONSTELLATION_GRANT_PASSES
 +    third, fourth = ECHO_GRANT_PASSES
  
      # A write at G+1 applies from the pass after the one granted. Uniform
      # full-scale samples keep the adaptation chaotic, so a write taken one
-@@ -621,9 +669,11 @@ def build_grant_edge(rng):
+     # pass off changes later decisions. The constellation changes while the
+-    # line adapts, where a slip reaches the later passes.
++    # line adapts, where a slip reaches the later passes. The echo freeze is
++    # cleared eight passes or more before the session ends, so that the
++    # echo canceller is seen to adapt again.
      for edge in range(len(GRANT_EDGES)):
          later = 1 if edge == 2 else 0
          events = [(first + later, CTRL_BASE + line, CTRL_ENABLE | CTRL_CAP64 | CTRL_FREEZE),
--                  (second + later, CTRL_BASE + line, CTRL_ENABLE | CTRL_CAP64)]
-+                  (second + later, CTRL_BASE + line, CTRL_ENABLE | CTRL_CAP64),
+                   (second + later, CTRL_BASE + line, CTRL_ENABLE | CTRL_CAP64),
+                   (narrow + later, CTRL_BASE + line, CTRL_ENABLE),
+-                  (wide + later, CTRL_BASE + line, CTRL_ENABLE | CTRL_CAP64)]
++                  (wide + later, CTRL_BASE + line, CTRL_ENABLE | CTRL_CAP64),
 +                  (third + later, CTRL_BASE + line, CTRL_ENABLE | CTRL_CAP64 | CTRL_ECHO_FREEZE),
 +                  (fourth + later, CTRL_BASE + line, CTRL_ENABLE | CTRL_CAP64)]
          run.parameters[edge] = edge
 -        run.add(random_session(rng, line, 24, True, exp, events=events))
-+        run.add(random_session(rng, line, 36, True, exp, events=events))
++        run.add(random_session(rng, line, GRANT_SESSION_PASSES, True, exp, events=events))
      for edge in range(len(GRANT_EDGES)):
          later = 1 if edge == 2 else 0
          events = [(first + later, EXP_BASE + line, exp_word(5, 5, 3, 5)),
-@@ -631,7 +681,7 @@ def build_grant_edge(rng):
+@@ -636,7 +689,7 @@ def build_grant_edge(rng):
          run.parameters[3 + edge] = edge
          run.add(random_session(rng, line, 24, True, exp, events=events))
      run.parameters[7] = 133     # sample period in cycles
--    run.required = CORE_VARIANTS + ["freeze_ignored", "events_late"]
-+    run.required = CORE_VARIANTS + ["freeze_ignored", "events_late"] + ECHO_VARIANTS
+-    run.required = CORE_VARIANTS + ["freeze_ignored", "constellation_ignored", "events_late"]
++    run.required = CORE_VARIANTS + ["freeze_ignored", "constellation_ignored", "events_late"] + ECHO_VARIANTS
      return run
  
  
-@@ -807,6 +857,50 @@ class TxNoSaturation(Line):
+@@ -812,6 +865,50 @@ class TxNoSaturation(Line):
          return samples
  
  
@@ -177,7 +186,7 @@ index 58573dd..523bef4 100644
  class UpdateFromNew(Line):
      """The update multiplies the error by the entry the tap receives."""
      def update_entry(self, old_entry, new_entry):
-@@ -843,6 +937,14 @@ def build_variants():
+@@ -848,6 +945,14 @@ def build_variants():
          "constellation_ignored": (Line, {"constellation": True}),
          "events_late": (Line, {"events_late": True}),
          "tx_ignores_set": (Line, {"tx_set": 0}),
@@ -192,7 +201,7 @@ index 58573dd..523bef4 100644
      }
      for delay in range(8):
          variants["fb_pair_missing_%d" % delay] = (fb_pair_missing(delay), {})
-@@ -852,6 +954,8 @@ def build_variants():
+@@ -857,6 +962,8 @@ def build_variants():
  CORE_VARIANTS = ["serial_lms", "ec_error_not_negated", "rx_taps_swapped", "ec_previous_symbol", "tx_truncates",
                   "tx_phase_reversed", "tx_q_sign", "start_coefficient_swapped", "align_shift_7", "align_shift_9",
                   "update_from_new_entry"]
@@ -201,7 +210,7 @@ index 58573dd..523bef4 100644
  ARITHMETIC_VARIANTS = ["update_truncates", "output_truncates", "no_step_saturation", "coefficient_wraps",
                         "fb_previous_enters_d1"]
  
-@@ -860,6 +964,8 @@ def simulate(session, line_class=Line, options=None):
+@@ -865,6 +972,8 @@ def simulate(session, line_class=Line, options=None):
      options = options or {}
      tx_set = options.get("tx_set", session.tx_set)
      coefficients = COEFFICIENT_SETS[tx_set]
@@ -210,7 +219,7 @@ index 58573dd..523bef4 100644
      variant = session
      if "exponents" in options or "freeze" in options or "constellation" in options or "events_late" in options:
          variant = replace(session, events=list(session.events))
-@@ -1111,10 +1217,10 @@ def write_readme(out, summary, variants, evidence, review, grant, neighbours):
+@@ -1116,10 +1225,10 @@ def write_readme(out, summary, variants, evidence, review, grant, neighbours):
          "``python3 model/gen_cases.py`` from the repository root to write them again.",
          "The seeds are fixed, so the output is the same on every run.",
          "",
@@ -225,7 +234,7 @@ index 58573dd..523bef4 100644
          "",
          "1. Format",
          "=========",
-@@ -1131,6 +1237,14 @@ def write_readme(out, summary, variants, evidence, review, grant, neighbours):
+@@ -1136,6 +1245,14 @@ def write_readme(out, summary, variants, evidence, review, grant, neighbours):
          "``registers`` run ends with the sessions of ``txcoef.hex``, and its",
          "``one_line`` run ends with those of ``grant_edge.hex``.",
          "",
@@ -240,7 +249,7 @@ index 58573dd..523bef4 100644
          "The ring script of the ``registers`` run also covers the register MBIST.",
          "One memory test runs with no line enabled. While it runs, a second start",
          "and a CTRL write that sets the enable bit are refused and other writes are",
-@@ -1144,7 +1258,9 @@ def write_readme(out, summary, variants, evidence, review, grant, neighbours):
+@@ -1149,7 +1266,9 @@ def write_readme(out, summary, variants, evidence, review, grant, neighbours):
          "The generator runs every session again through faulty versions of the model",
          "and requires that the decisions or transmit samples change for the variants",
          "that each run is meant to catch. The next table gives the runs, their size",
@@ -251,24 +260,30 @@ index 58573dd..523bef4 100644
          "",
          ".. list-table::",
          "   :header-rows: 1",
-@@ -1237,10 +1353,11 @@ def write_readme(out, summary, variants, evidence, review, grant, neighbours):
+@@ -1241,13 +1360,14 @@ def write_readme(out, summary, variants, evidence, review, grant, neighbours):
+         "places receive sample 2n+1 of the pass from the edge that performs the",
          "write and fails the run if the write is not performed exactly there.",
          "",
-         "The first three sessions set the freeze bit of CTRL(3) around the grant",
--        "of pass %d and clear it around the grant of pass %d. The last three change" % GRANT_PASSES,
--        "the EC exponent of EXP(3) around the grant of pass %d and the RX-I" % GRANT_PASSES[0],
--        "exponent around the grant of pass %d. The run parameters are listed in the" % GRANT_PASSES[1],
--        "next table, by their word in the file.",
-+        "of pass %d and clear it around the grant of pass %d, then set the echo" % GRANT_PASSES,
-+        "freeze bit around the grant of pass %d and clear it around the grant of" % ECHO_GRANT_PASSES[0],
-+        "pass %d. The last three change the EC exponent of EXP(3) around the" % ECHO_GRANT_PASSES[1],
-+        "grant of pass %d and the RX-I exponent around the grant of pass %d. The" % GRANT_PASSES,
-+        "run parameters are listed in the next table, by their word in the file.",
+-        "The first three sessions set the freeze bit of CTRL(3) around the grant",
+-        "of pass %d and clear it around the grant of pass %d, then clear the" % GRANT_PASSES,
+-        "constellation bit (CAP-16) around the grant of pass %d and set it again" % CONSTELLATION_GRANT_PASSES[0],
+-        "around the grant of pass %d. The last three change the EC exponent of" % CONSTELLATION_GRANT_PASSES[1],
+-        "EXP(3) around the grant of pass %d and the RX-I exponent around the grant" % GRANT_PASSES[0],
+-        "of pass %d. The run parameters are listed in the next table, by their" % GRANT_PASSES[1],
+-        "word in the file.",
++        "The first three sessions, of %d passes, set the freeze bit of CTRL(3)" % GRANT_SESSION_PASSES,
++        "around the grant of pass %d and clear it around the grant of pass %d," % GRANT_PASSES,
++        "clear the constellation bit (CAP-16) around the grant of pass %d and set" % CONSTELLATION_GRANT_PASSES[0],
++        "it again around the grant of pass %d, then set the echo freeze bit around" % CONSTELLATION_GRANT_PASSES[1],
++        "the grant of pass %d and clear it around the grant of pass %d. The last" % ECHO_GRANT_PASSES,
++        "three change the EC exponent of EXP(3) around the grant of pass %d and" % GRANT_PASSES[0],
++        "the RX-I exponent around the grant of pass %d. The run parameters are" % GRANT_PASSES[1],
++        "listed in the next table, by their word in the file.",
          "",
          ".. list-table::",
          "   :header-rows: 1",
 diff --git a/tb/kadina_cap_tb.sv b/tb/kadina_cap_tb.sv
-index 71ed911..3b067ad 100644
+index c80a3f8..0e99427 100644
 --- a/tb/kadina_cap_tb.sv
 +++ b/tb/kadina_cap_tb.sv
 @@ -47,6 +47,9 @@ module kadina_cap_tb;
@@ -398,18 +413,12 @@ index 71ed911..3b067ad 100644
          end else begin
            match = got && out_head == 8'(expect_word) && out_status == vec[base + 5][7:0]
                    && out_address == address && (out_data & mask) == (vec[base + 6] & mask);
-@@ -3334,7 +3351,13 @@ module kadina_cap_tb;
- 
-   function automatic string write_name(input int address, input logic [15:0] previous, input logic [15:0] data);
+@@ -3336,7 +3353,7 @@ module kadina_cap_tb;
      string text;
--    if (address < EXP) return $sformatf("CTRL(%0d) bit 2 %0s", address - CTRL, data[2] ? "set" : "cleared");
-+    if (address < EXP) begin
-+      text = $sformatf("CTRL(%0d)", address - CTRL);
-+      for (int bit_index = 2; bit_index <= 3; bit_index++)
-+        if (previous[bit_index] != data[bit_index])
-+          text = {text, $sformatf(" bit %0d %0s", bit_index, data[bit_index] ? "set" : "cleared")};
-+      return text;
-+    end
-     text = $sformatf("EXP(%0d)", address - EXP);
-     for (int index = 0; index < 4; index++)
-       if (previous[4 * index +: 4] != data[4 * index +: 4])
+     if (address < EXP) begin
+       text = $sformatf("CTRL(%0d)", address - CTRL);
+-      for (int bit_index = 1; bit_index <= 2; bit_index++)
++      for (int bit_index = 1; bit_index <= 3; bit_index++)
+         if (previous[bit_index] != data[bit_index])
+           text = {text, $sformatf(" bit %0d %0s", bit_index, data[bit_index] ? "set" : "cleared")};
+       return text;

@@ -607,6 +607,7 @@ def build_review(rng):
 # the passes at whose grants they are performed
 GRANT_EDGES = ("G-1", "G", "G+1")
 GRANT_PASSES = (4, 12)
+CONSTELLATION_GRANT_PASSES = (17, 21)
 
 
 def build_grant_edge(rng):
@@ -614,14 +615,18 @@ def build_grant_edge(rng):
     line = 3
     exp = exp_word(5, 5, 5, 5)
     first, second = GRANT_PASSES
+    narrow, wide = CONSTELLATION_GRANT_PASSES
 
     # A write at G+1 applies from the pass after the one granted. Uniform
     # full-scale samples keep the adaptation chaotic, so a write taken one
-    # pass off changes later decisions.
+    # pass off changes later decisions. The constellation changes while the
+    # line adapts, where a slip reaches the later passes.
     for edge in range(len(GRANT_EDGES)):
         later = 1 if edge == 2 else 0
         events = [(first + later, CTRL_BASE + line, CTRL_ENABLE | CTRL_CAP64 | CTRL_FREEZE),
-                  (second + later, CTRL_BASE + line, CTRL_ENABLE | CTRL_CAP64)]
+                  (second + later, CTRL_BASE + line, CTRL_ENABLE | CTRL_CAP64),
+                  (narrow + later, CTRL_BASE + line, CTRL_ENABLE),
+                  (wide + later, CTRL_BASE + line, CTRL_ENABLE | CTRL_CAP64)]
         run.parameters[edge] = edge
         run.add(random_session(rng, line, 24, True, exp, events=events))
     for edge in range(len(GRANT_EDGES)):
@@ -631,7 +636,7 @@ def build_grant_edge(rng):
         run.parameters[3 + edge] = edge
         run.add(random_session(rng, line, 24, True, exp, events=events))
     run.parameters[7] = 133     # sample period in cycles
-    run.required = CORE_VARIANTS + ["freeze_ignored", "events_late"]
+    run.required = CORE_VARIANTS + ["freeze_ignored", "constellation_ignored", "events_late"]
     return run
 
 
@@ -1229,18 +1234,20 @@ def write_readme(out, summary, variants, evidence, review, grant, neighbours):
         "The sessions of ``grant_edge.hex`` end the ``one_line`` run, because the",
         "bench may hold no more than twelve runs. They are six sessions of line 3",
         "alone, paced at the",
-        "sample period below. Each session makes two ring writes, both performed at",
-        "the same edge around the grant G of their pass. The vectors apply a write",
+        "sample period below. The writes of a session are all performed at the",
+        "same edge around the grant G of their pass. The vectors apply a write",
         "at G-1 or G from that pass and a write at G+1 from the next, as the port",
         "and register description (interface.rst, section 5.2) states. The bench",
         "places receive sample 2n+1 of the pass from the edge that performs the",
         "write and fails the run if the write is not performed exactly there.",
         "",
         "The first three sessions set the freeze bit of CTRL(3) around the grant",
-        "of pass %d and clear it around the grant of pass %d. The last three change" % GRANT_PASSES,
-        "the EC exponent of EXP(3) around the grant of pass %d and the RX-I" % GRANT_PASSES[0],
-        "exponent around the grant of pass %d. The run parameters are listed in the" % GRANT_PASSES[1],
-        "next table, by their word in the file.",
+        "of pass %d and clear it around the grant of pass %d, then clear the" % GRANT_PASSES,
+        "constellation bit (CAP-16) around the grant of pass %d and set it again" % CONSTELLATION_GRANT_PASSES[0],
+        "around the grant of pass %d. The last three change the EC exponent of" % CONSTELLATION_GRANT_PASSES[1],
+        "EXP(3) around the grant of pass %d and the RX-I exponent around the grant" % GRANT_PASSES[0],
+        "of pass %d. The run parameters are listed in the next table, by their" % GRANT_PASSES[1],
+        "word in the file.",
         "",
         ".. list-table::",
         "   :header-rows: 1",

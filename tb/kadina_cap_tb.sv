@@ -3334,7 +3334,13 @@ module kadina_cap_tb;
 
   function automatic string write_name(input int address, input logic [15:0] previous, input logic [15:0] data);
     string text;
-    if (address < EXP) return $sformatf("CTRL(%0d) bit 2 %0s", address - CTRL, data[2] ? "set" : "cleared");
+    if (address < EXP) begin
+      text = $sformatf("CTRL(%0d)", address - CTRL);
+      for (int bit_index = 1; bit_index <= 2; bit_index++)
+        if (previous[bit_index] != data[bit_index])
+          text = {text, $sformatf(" bit %0d %0s", bit_index, data[bit_index] ? "set" : "cleared")};
+      return text;
+    end
     text = $sformatf("EXP(%0d)", address - EXP);
     for (int index = 0; index < 4; index++)
       if (previous[4 * index +: 4] != data[4 * index +: 4])
