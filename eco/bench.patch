@@ -1,5 +1,5 @@
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index d3d9b69..03da61c 100644
+index d3d9b69..b07d169 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -13,10 +13,10 @@ from pathlib import Path
@@ -17,14 +17,15 @@ index d3d9b69..03da61c 100644
      symbol_from_codes,
  )
  
-@@ -280,7 +280,35 @@ def build_adapt(rng):
+@@ -280,7 +280,36 @@ def build_adapt(rng):
      for line in range(LINES):
          exp = exp_word(*((line + field_index) % 4 for field_index in range(4)))
          run.add(random_session(rng, line, 32, True, exp, scale=2500))
 +
 +    # third batch: echo freeze set and cleared in mid-traffic on five lines
 +    # at once, alone and together with the freeze bit. Line 4 starts with
-+    # both bits set, after its EC has adapted in the batch above.
++    # both bits set, after its EC has adapted in the batch above. Every
++    # clear leaves ECHO_CLEAR_PASSES adapting passes or more.
 +    echo = CTRL_ENABLE | CTRL_CAP64 | CTRL_ECHO_FREEZE
 +    both = echo | CTRL_FREEZE
 +    plain = CTRL_ENABLE | CTRL_CAP64
@@ -37,7 +38,7 @@ index d3d9b69..03da61c 100644
 +    run.add(session)
 +    session = random_session(rng, 2, 36, True, exp_word(2, 3, 1, 2), scale=2500,
 +                             events=[(8, CTRL_BASE + 2, echo), (16, CTRL_BASE + 2, both), (24, CTRL_BASE + 2, echo),
-+                                     (30, CTRL_BASE + 2, plain)])
++                                     (28, CTRL_BASE + 2, plain)])
 +    run.add(session)
 +    session = random_session(rng, 3, 36, True, exp_word(1, 2, 2, 3), scale=2500,
 +                             events=[(8, CTRL_BASE + 3, both), (16, CTRL_BASE + 3, plain | CTRL_FREEZE),
@@ -53,7 +54,7 @@ index d3d9b69..03da61c 100644
      run.each = list(range(6, 12))
      run.each_required = CORE_VARIANTS + ["update_truncates", "output_truncates", "fb_previous_enters_d1",
                                           "ec_error_rail_swapped"]
-@@ -289,7 +317,7 @@ def build_adapt(rng):
+@@ -289,7 +318,7 @@ def build_adapt(rng):
          "exponents_rx_swapped", "exponents_ec_dfe_swapped",
          "freeze_ignored", "update_from_new_entry", "events_late", "slicer_threshold_down",
          "constellation_ignored", "ec_error_rail_swapped",
@@ -62,7 +63,7 @@ index d3d9b69..03da61c 100644
      return run
  
  
-@@ -471,6 +499,24 @@ def build_registers(rng, lanes=6):
+@@ -471,6 +500,24 @@ def build_registers(rng, lanes=6):
          frame(OP_WRITE, CTRL_BASE + line, 0)
          frame(OP_WRITE, EXP_BASE + line, 0)
  
@@ -87,7 +88,7 @@ index d3d9b69..03da61c 100644
      # transmit coefficients refused while a line is enabled
      frame(OP_WRITE, CTRL_BASE + 4, CTRL_ENABLE)
      frame(OP_WRITE, TXI_BASE + 7, 0x2222)
-@@ -607,7 +653,9 @@ def build_review(rng):
+@@ -607,7 +654,9 @@ def build_review(rng):
  # the passes at whose grants they are performed
  GRANT_EDGES = ("G-1", "G", "G+1")
  GRANT_PASSES = (4, 12)
@@ -98,7 +99,7 @@ index d3d9b69..03da61c 100644
  
  
  def build_grant_edge(rng):
-@@ -616,19 +664,24 @@ def build_grant_edge(rng):
+@@ -616,19 +665,24 @@ def build_grant_edge(rng):
      exp = exp_word(5, 5, 5, 5)
      first, second = GRANT_PASSES
      narrow, wide = CONSTELLATION_GRANT_PASSES
@@ -126,7 +127,7 @@ index d3d9b69..03da61c 100644
      for edge in range(len(GRANT_EDGES)):
          later = 1 if edge == 2 else 0
          events = [(first + later, EXP_BASE + line, exp_word(5, 5, 3, 5)),
-@@ -636,7 +689,7 @@ def build_grant_edge(rng):
+@@ -636,7 +690,7 @@ def build_grant_edge(rng):
          run.parameters[3 + edge] = edge
          run.add(random_session(rng, line, 24, True, exp, events=events))
      run.parameters[7] = 133     # sample period in cycles
@@ -135,7 +136,7 @@ index d3d9b69..03da61c 100644
      return run
  
  
-@@ -812,6 +865,50 @@ class TxNoSaturation(Line):
+@@ -812,6 +866,50 @@ class TxNoSaturation(Line):
          return samples
  
  
@@ -186,7 +187,7 @@ index d3d9b69..03da61c 100644
  class UpdateFromNew(Line):
      """The update multiplies the error by the entry the tap receives."""
      def update_entry(self, old_entry, new_entry):
-@@ -848,6 +945,14 @@ def build_variants():
+@@ -848,6 +946,14 @@ def build_variants():
          "constellation_ignored": (Line, {"constellation": True}),
          "events_late": (Line, {"events_late": True}),
          "tx_ignores_set": (Line, {"tx_set": 0}),
@@ -201,7 +202,7 @@ index d3d9b69..03da61c 100644
      }
      for delay in range(8):
          variants["fb_pair_missing_%d" % delay] = (fb_pair_missing(delay), {})
-@@ -857,6 +962,8 @@ def build_variants():
+@@ -857,6 +963,8 @@ def build_variants():
  CORE_VARIANTS = ["serial_lms", "ec_error_not_negated", "rx_taps_swapped", "ec_previous_symbol", "tx_truncates",
                   "tx_phase_reversed", "tx_q_sign", "start_coefficient_swapped", "align_shift_7", "align_shift_9",
                   "update_from_new_entry"]
@@ -210,7 +211,7 @@ index d3d9b69..03da61c 100644
  ARITHMETIC_VARIANTS = ["update_truncates", "output_truncates", "no_step_saturation", "coefficient_wraps",
                         "fb_previous_enters_d1"]
  
-@@ -865,6 +972,8 @@ def simulate(session, line_class=Line, options=None):
+@@ -865,6 +973,8 @@ def simulate(session, line_class=Line, options=None):
      options = options or {}
      tx_set = options.get("tx_set", session.tx_set)
      coefficients = COEFFICIENT_SETS[tx_set]
@@ -219,7 +220,56 @@ index d3d9b69..03da61c 100644
      variant = session
      if "exponents" in options or "freeze" in options or "constellation" in options or "events_late" in options:
          variant = replace(session, events=list(session.events))
-@@ -1116,10 +1225,10 @@ def write_readme(out, summary, variants, evidence, review, grant, neighbours):
+@@ -1011,6 +1121,35 @@ def register_name(address):
+     return "EXP(%d)" % (address - EXP_BASE)
+ 
+ 
++# An echo freeze clear is followed by this many passes that adapt, at the
++# least, so that the echo canceller is seen to adapt again.
++ECHO_CLEAR_PASSES = 8
++
++
++def echo_clears(run):
++    """(session, pass of the clear, adapting passes from it to the end) for
++    each CTRL write that clears the echo freeze bit."""
++    rows = []
++    for index, session in enumerate(run.sessions):
++        config = LineConfig.from_registers(session.ctrl, session.exp)
++        events = sorted(session.events)
++        clear_from = None
++        adapting = 0
++        for number in range(len(session.symbols)):
++            while events and events[0][0] <= number:
++                _, address, data = events.pop(0)
++                if address < EXP_BASE and config.echo_freeze and not data & CTRL_ECHO_FREEZE:
++                    if clear_from is not None:
++                        rows.append((index, clear_from, adapting))
++                    clear_from, adapting = number, 0
++                config.apply_write(address, data)
++            if clear_from is not None and not config.freeze:
++                adapting += 1
++        if clear_from is not None:
++            rows.append((index, clear_from, adapting))
++    return rows
++
++
+ def grant_neighbours(run, results):
+     """For each timed write of the grant_edge run, the first decision that
+     changes when the write applies one pass earlier and one pass later, and
+@@ -1059,6 +1198,12 @@ def main():
+             review = run
+         words, results = encode(run, arguments.lanes)
+         write_hex(out / ("%s.hex" % name), words, name)
++        for index, number, adapting in echo_clears(run):
++            print("  session %d clears the echo freeze from pass %d, %d adapting passes to its end"
++                  % (index, number, adapting))
++            if adapting < ECHO_CLEAR_PASSES:
++                raise SystemExit("%s: session %d clears the echo freeze from pass %d with %d adapting passes after it, "
++                                 "fewer than %d" % (name, index, number, adapting, ECHO_CLEAR_PASSES))
+         detected, gaps = ([], []) if arguments.quick else strength(run, results, variants)
+         missing = [variant for variant in run.required if variant not in detected] + gaps
+         summary.append((name, len(words), sum(len(session.symbols) for session in run.sessions), detected))
+@@ -1116,10 +1261,10 @@ def write_readme(out, summary, variants, evidence, review, grant, neighbours):
          "``python3 model/gen_cases.py`` from the repository root to write them again.",
          "The seeds are fixed, so the output is the same on every run.",
          "",
@@ -234,7 +284,7 @@ index d3d9b69..03da61c 100644
          "",
          "1. Format",
          "=========",
-@@ -1136,6 +1245,14 @@ def write_readme(out, summary, variants, evidence, review, grant, neighbours):
+@@ -1136,6 +1281,14 @@ def write_readme(out, summary, variants, evidence, review, grant, neighbours):
          "``registers`` run ends with the sessions of ``txcoef.hex``, and its",
          "``one_line`` run ends with those of ``grant_edge.hex``.",
          "",
@@ -249,7 +299,7 @@ index d3d9b69..03da61c 100644
          "The ring script of the ``registers`` run also covers the register MBIST.",
          "One memory test runs with no line enabled. While it runs, a second start",
          "and a CTRL write that sets the enable bit are refused and other writes are",
-@@ -1149,7 +1266,9 @@ def write_readme(out, summary, variants, evidence, review, grant, neighbours):
+@@ -1149,7 +1302,9 @@ def write_readme(out, summary, variants, evidence, review, grant, neighbours):
          "The generator runs every session again through faulty versions of the model",
          "and requires that the decisions or transmit samples change for the variants",
          "that each run is meant to catch. The next table gives the runs, their size",
@@ -260,7 +310,7 @@ index d3d9b69..03da61c 100644
          "",
          ".. list-table::",
          "   :header-rows: 1",
-@@ -1241,13 +1360,14 @@ def write_readme(out, summary, variants, evidence, review, grant, neighbours):
+@@ -1241,13 +1396,14 @@ def write_readme(out, summary, variants, evidence, review, grant, neighbours):
          "places receive sample 2n+1 of the pass from the edge that performs the",
          "write and fails the run if the write is not performed exactly there.",
          "",
