@@ -28,6 +28,11 @@ SIM_CHECK   := $(SIM) --threads $(THREADS) --top {top} --seed {seed}
 SIM_NETLIST := $(SIM_CHECK) -nospecify
 sim_check    = $(subst {seed},1,$(subst {top},$(1),$(SIM_CHECK)))
 
+# The kit's SRAM model keeps its functional branch behind FUNCTIONAL. The
+# other branch feeds the memory from the delayed nets of its timing checks,
+# which a run without timing blocks leaves to the simulator.
+SIM_SRAM_FUNCTIONAL := -DFUNCTIONAL
+
 # Single-threaded runs, for checks that run several jobs side by side
 SIM_SINGLE         := $(SIM) --threads 1 --top {top} --seed 1
 SIM_SINGLE_NETLIST := $(SIM_SINGLE) -nospecify
