@@ -21,8 +21,10 @@ DFT_RC_SCRIPT   ?= $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 DFT_PYTHON       = $(or $(PYTHON),$(error PYTHON is not set, flow/stages.mk sets it))
 DFT_TIMER        = $(or $(CLOCK_TREE_TOOL),$(OPENROAD),$(error CLOCK_TREE_TOOL is not set, tools/tools.mk sets it))
 
+# The kit's SRAM model is read in its functional branch, the one that the
+# SRAM model check compares with.
 SCAN_SHIFT = $(DFT_PYTHON) scripts/scan_shift.py --liberty $(SLOW_LIBS) \
-  --cell-models $(DFT_CELL_MODELS) --models $(DFT_SIM_MODELS) --simulator "$(SIM_NETLIST)"
+  --cell-models $(DFT_CELL_MODELS) --models $(DFT_SIM_MODELS) --simulator "$(SIM_NETLIST) $(SIM_SRAM_FUNCTIONAL)"
 GATING_SHARE = $(DFT_PYTHON) scripts/gating_share.py --liberty $(SLOW_LIBS)
 CLOCK_TREE = scripts/clock_tree.sh --tool "$(DFT_TIMER)" --sdc $(SDC_FUNC) --rc $(DFT_RC_SCRIPT) \
   --threads $(THREADS) --lef $(DFT_LEFS) --lib $(SLOW_LIBS)

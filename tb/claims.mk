@@ -21,7 +21,7 @@ LOCKSTEP_EXCEPT  := rx_sample|sym_line_held|sym_data_held
 LOCKSTEP_FAULT   := tests/cases/lockstep_fault.sed
 LOCKSTEP_SOURCES := tb/lockstep_harness.sv tb/lockstep_registers.py formal/cell_models.sv $(SIM_FILES)
 # The copies are of commits before the memory test, so they simulate on the
-# kit's SRAM model.
+# kit's SRAM model, in its functional branch.
 LOCKSTEP_SRAM    := $(KIT)/sg13g2_sram/verilog/$(SRAM).v \
                     $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
@@ -55,6 +55,7 @@ define lockstep_copy
 	  sed -i "s/\b$$module\b/before_$$module/g" $(1)/before/rtl/*.sv; \
 	done
 	@{ echo -nospecify; \
+	  echo $(SIM_SRAM_FUNCTIONAL); \
 	  for file in $(LOCKSTEP_FILES); do echo $(abspath $(1))/after/$$file; done; \
 	  echo $(LOCKSTEP_SRAM) | tr ' ' '\n'; \
 	  echo "-v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v"; \
