@@ -120,7 +120,7 @@ check-feed-points: $$(FINAL_DEF)
 CI_DIR   := build/ci
 CI_STEPS := tools synth $(CI_LAYOUT) equiv early $(CI_LAYOUT_CHECK) \
             bridge bridge-fault bridge-unfixed review-unfixed tx-timing-unfixed reset-x reset-x-fault \
-            latency latency-fault isolation isolation-fault power-fault \
+            latency latency-fault decision-latency-fault isolation isolation-fault power-fault \
             scan-shift scan-shift-fault gating-share gating-share-fault \
             write-index-proof coarse-gates-lockstep-fault priority-lockstep priority-lockstep-fault \
             sram-model sram-model-fault eco-bench eco-sim
