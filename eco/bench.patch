@@ -1,5 +1,5 @@
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index dfb59d3..f548374 100644
+index d3d9b69..b07d169 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -13,10 +13,10 @@ from pathlib import Path
@@ -17,14 +17,15 @@ index dfb59d3..f548374 100644
      symbol_from_codes,
  )
  
-@@ -280,7 +280,35 @@ def build_adapt(rng):
+@@ -280,7 +280,36 @@ def build_adapt(rng):
      for line in range(LINES):
          exp = exp_word(*((line + field_index) % 4 for field_index in range(4)))
          run.add(random_session(rng, line, 32, True, exp, scale=2500))
 +
 +    # third batch: echo freeze set and cleared in mid-traffic on five lines
 +    # at once, alone and together with the freeze bit. Line 4 starts with
-+    # both bits set, after its EC has adapted in the batch above.
++    # both bits set, after its EC has adapted in the batch above. Every
++    # clear leaves ECHO_CLEAR_PASSES adapting passes or more.
 +    echo = CTRL_ENABLE | CTRL_CAP64 | CTRL_ECHO_FREEZE
 +    both = echo | CTRL_FREEZE
 +    plain = CTRL_ENABLE | CTRL_CAP64
@@ -37,7 +38,7 @@ index dfb59d3..f548374 100644
 +    run.add(session)
 +    session = random_session(rng, 2, 36, True, exp_word(2, 3, 1, 2), scale=2500,
 +                             events=[(8, CTRL_BASE + 2, echo), (16, CTRL_BASE + 2, both), (24, CTRL_BASE + 2, echo),
-+                                     (30, CTRL_BASE + 2, plain)])
++                                     (28, CTRL_BASE + 2, plain)])
 +    run.add(session)
 +    session = random_session(rng, 3, 36, True, exp_word(1, 2, 2, 3), scale=2500,
 +                             events=[(8, CTRL_BASE + 3, both), (16, CTRL_BASE + 3, plain | CTRL_FREEZE),
@@ -53,7 +54,7 @@ index dfb59d3..f548374 100644
      run.each = list(range(6, 12))
      run.each_required = CORE_VARIANTS + ["update_truncates", "output_truncates", "fb_previous_enters_d1",
                                           "ec_error_rail_swapped"]
-@@ -289,7 +317,7 @@ def build_adapt(rng):
+@@ -289,7 +318,7 @@ def build_adapt(rng):
          "exponents_rx_swapped", "exponents_ec_dfe_swapped",
          "freeze_ignored", "update_from_new_entry", "events_late", "slicer_threshold_down",
          "constellation_ignored", "ec_error_rail_swapped",
@@ -62,7 +63,7 @@ index dfb59d3..f548374 100644
      return run
  
  
-@@ -471,6 +499,24 @@ def build_registers(rng, lanes=6):
+@@ -471,6 +500,24 @@ def build_registers(rng, lanes=6):
          frame(OP_WRITE, CTRL_BASE + line, 0)
          frame(OP_WRITE, EXP_BASE + line, 0)
  
@@ -87,46 +88,55 @@ index dfb59d3..f548374 100644
      # transmit coefficients refused while a line is enabled
      frame(OP_WRITE, CTRL_BASE + 4, CTRL_ENABLE)
      frame(OP_WRITE, TXI_BASE + 7, 0x2222)
-@@ -607,6 +653,7 @@ def build_review(rng):
+@@ -607,7 +654,9 @@ def build_review(rng):
  # the passes at whose grants they are performed
  GRANT_EDGES = ("G-1", "G", "G+1")
  GRANT_PASSES = (4, 12)
-+ECHO_GRANT_PASSES = (20, 28)
+-CONSTELLATION_GRANT_PASSES = (17, 21)
++CONSTELLATION_GRANT_PASSES = (16, 19)
++ECHO_GRANT_PASSES = (25, 31)
++GRANT_SESSION_PASSES = 40
  
  
  def build_grant_edge(rng):
-@@ -614,6 +661,7 @@ def build_grant_edge(rng):
-     line = 3
+@@ -616,19 +665,24 @@ def build_grant_edge(rng):
      exp = exp_word(5, 5, 5, 5)
      first, second = GRANT_PASSES
+     narrow, wide = CONSTELLATION_GRANT_PASSES
 +    third, fourth = ECHO_GRANT_PASSES
  
      # A write at G+1 applies from the pass after the one granted. Uniform
      # full-scale samples keep the adaptation chaotic, so a write taken one
-@@ -621,9 +669,11 @@ def build_grant_edge(rng):
+     # pass off changes later decisions. The constellation changes while the
+-    # line adapts, where a slip reaches the later passes.
++    # line adapts, where a slip reaches the later passes. The echo freeze is
++    # cleared eight passes or more before the session ends, so that the
++    # echo canceller is seen to adapt again.
      for edge in range(len(GRANT_EDGES)):
          later = 1 if edge == 2 else 0
          events = [(first + later, CTRL_BASE + line, CTRL_ENABLE | CTRL_CAP64 | CTRL_FREEZE),
--                  (second + later, CTRL_BASE + line, CTRL_ENABLE | CTRL_CAP64)]
-+                  (second + later, CTRL_BASE + line, CTRL_ENABLE | CTRL_CAP64),
+                   (second + later, CTRL_BASE + line, CTRL_ENABLE | CTRL_CAP64),
+                   (narrow + later, CTRL_BASE + line, CTRL_ENABLE),
+-                  (wide + later, CTRL_BASE + line, CTRL_ENABLE | CTRL_CAP64)]
++                  (wide + later, CTRL_BASE + line, CTRL_ENABLE | CTRL_CAP64),
 +                  (third + later, CTRL_BASE + line, CTRL_ENABLE | CTRL_CAP64 | CTRL_ECHO_FREEZE),
 +                  (fourth + later, CTRL_BASE + line, CTRL_ENABLE | CTRL_CAP64)]
          run.parameters[edge] = edge
 -        run.add(random_session(rng, line, 24, True, exp, events=events))
-+        run.add(random_session(rng, line, 36, True, exp, events=events))
++        run.add(random_session(rng, line, GRANT_SESSION_PASSES, True, exp, events=events))
      for edge in range(len(GRANT_EDGES)):
          later = 1 if edge == 2 else 0
          events = [(first + later, EXP_BASE + line, exp_word(5, 5, 3, 5)),
-@@ -631,7 +681,7 @@ def build_grant_edge(rng):
+@@ -636,7 +690,7 @@ def build_grant_edge(rng):
          run.parameters[3 + edge] = edge
          run.add(random_session(rng, line, 24, True, exp, events=events))
      run.parameters[7] = 133     # sample period in cycles
--    run.required = CORE_VARIANTS + ["freeze_ignored", "events_late"]
-+    run.required = CORE_VARIANTS + ["freeze_ignored", "events_late"] + ECHO_VARIANTS
+-    run.required = CORE_VARIANTS + ["freeze_ignored", "constellation_ignored", "events_late"]
++    run.required = CORE_VARIANTS + ["freeze_ignored", "constellation_ignored", "events_late"] + ECHO_VARIANTS
      return run
  
  
-@@ -807,6 +857,50 @@ class TxNoSaturation(Line):
+@@ -812,6 +866,50 @@ class TxNoSaturation(Line):
          return samples
  
  
@@ -177,7 +187,7 @@ index dfb59d3..f548374 100644
  class UpdateFromNew(Line):
      """The update multiplies the error by the entry the tap receives."""
      def update_entry(self, old_entry, new_entry):
-@@ -843,6 +937,14 @@ def build_variants():
+@@ -848,6 +946,14 @@ def build_variants():
          "constellation_ignored": (Line, {"constellation": True}),
          "events_late": (Line, {"events_late": True}),
          "tx_ignores_set": (Line, {"tx_set": 0}),
@@ -192,7 +202,7 @@ index dfb59d3..f548374 100644
      }
      for delay in range(8):
          variants["fb_pair_missing_%d" % delay] = (fb_pair_missing(delay), {})
-@@ -852,6 +954,8 @@ def build_variants():
+@@ -857,6 +963,8 @@ def build_variants():
  CORE_VARIANTS = ["serial_lms", "ec_error_not_negated", "rx_taps_swapped", "ec_previous_symbol", "tx_truncates",
                   "tx_phase_reversed", "tx_q_sign", "start_coefficient_swapped", "align_shift_7", "align_shift_9",
                   "update_from_new_entry"]
@@ -201,7 +211,7 @@ index dfb59d3..f548374 100644
  ARITHMETIC_VARIANTS = ["update_truncates", "output_truncates", "no_step_saturation", "coefficient_wraps",
                         "fb_previous_enters_d1"]
  
-@@ -860,6 +964,8 @@ def simulate(session, line_class=Line, options=None):
+@@ -865,6 +973,8 @@ def simulate(session, line_class=Line, options=None):
      options = options or {}
      tx_set = options.get("tx_set", session.tx_set)
      coefficients = COEFFICIENT_SETS[tx_set]
@@ -210,7 +220,71 @@ index dfb59d3..f548374 100644
      variant = session
      if "exponents" in options or "freeze" in options or "constellation" in options or "events_late" in options:
          variant = replace(session, events=list(session.events))
-@@ -1126,6 +1232,14 @@ def write_readme(out, summary, variants, evidence, review, grant, neighbours):
+@@ -1011,6 +1121,35 @@ def register_name(address):
+     return "EXP(%d)" % (address - EXP_BASE)
+ 
+ 
++# An echo freeze clear is followed by this many passes that adapt, at the
++# least, so that the echo canceller is seen to adapt again.
++ECHO_CLEAR_PASSES = 8
++
++
++def echo_clears(run):
++    """(session, pass of the clear, adapting passes from it to the end) for
++    each CTRL write that clears the echo freeze bit."""
++    rows = []
++    for index, session in enumerate(run.sessions):
++        config = LineConfig.from_registers(session.ctrl, session.exp)
++        events = sorted(session.events)
++        clear_from = None
++        adapting = 0
++        for number in range(len(session.symbols)):
++            while events and events[0][0] <= number:
++                _, address, data = events.pop(0)
++                if address < EXP_BASE and config.echo_freeze and not data & CTRL_ECHO_FREEZE:
++                    if clear_from is not None:
++                        rows.append((index, clear_from, adapting))
++                    clear_from, adapting = number, 0
++                config.apply_write(address, data)
++            if clear_from is not None and not config.freeze:
++                adapting += 1
++        if clear_from is not None:
++            rows.append((index, clear_from, adapting))
++    return rows
++
++
+ def grant_neighbours(run, results):
+     """For each timed write of the grant_edge run, the first decision that
+     changes when the write applies one pass earlier and one pass later, and
+@@ -1059,6 +1198,12 @@ def main():
+             review = run
+         words, results = encode(run, arguments.lanes)
+         write_hex(out / ("%s.hex" % name), words, name)
++        for index, number, adapting in echo_clears(run):
++            print("  session %d clears the echo freeze from pass %d, %d adapting passes to its end"
++                  % (index, number, adapting))
++            if adapting < ECHO_CLEAR_PASSES:
++                raise SystemExit("%s: session %d clears the echo freeze from pass %d with %d adapting passes after it, "
++                                 "fewer than %d" % (name, index, number, adapting, ECHO_CLEAR_PASSES))
+         detected, gaps = ([], []) if arguments.quick else strength(run, results, variants)
+         missing = [variant for variant in run.required if variant not in detected] + gaps
+         summary.append((name, len(words), sum(len(session.symbols) for session in run.sessions), detected))
+@@ -1116,10 +1261,10 @@ def write_readme(out, summary, variants, evidence, review, grant, neighbours):
+         "``python3 model/gen_cases.py`` from the repository root to write them again.",
+         "The seeds are fixed, so the output is the same on every run.",
+         "",
+-        "These are release 1.1.1's vectors. Release 1.2's are written by the",
+-        "patched model and generator (``eco/model.patch``, ``eco/bench.patch``)",
+-        "into ``build/kadina_cap_eco/src/tests/cases`` by ``make eco-src`` and are",
+-        "not committed; the patched generator adds the echo freeze sessions.",
++        "These are release 1.2's vectors, written by the patched model and",
++        "generator (``eco/model.patch``, ``eco/bench.patch``) into",
++        "``build/kadina_cap_eco/src/tests/cases`` by ``make eco-src``. They are not",
++        "committed; release 1.1.1's are, in ``tests/cases``.",
+         "",
+         "1. Format",
+         "=========",
+@@ -1136,6 +1281,14 @@ def write_readme(out, summary, variants, evidence, review, grant, neighbours):
          "``registers`` run ends with the sessions of ``txcoef.hex``, and its",
          "``one_line`` run ends with those of ``grant_edge.hex``.",
          "",
@@ -225,7 +299,7 @@ index dfb59d3..f548374 100644
          "The ring script of the ``registers`` run also covers the register MBIST.",
          "One memory test runs with no line enabled. While it runs, a second start",
          "and a CTRL write that sets the enable bit are refused and other writes are",
-@@ -1139,7 +1253,9 @@ def write_readme(out, summary, variants, evidence, review, grant, neighbours):
+@@ -1149,7 +1302,9 @@ def write_readme(out, summary, variants, evidence, review, grant, neighbours):
          "The generator runs every session again through faulty versions of the model",
          "and requires that the decisions or transmit samples change for the variants",
          "that each run is meant to catch. The next table gives the runs, their size",
@@ -236,24 +310,30 @@ index dfb59d3..f548374 100644
          "",
          ".. list-table::",
          "   :header-rows: 1",
-@@ -1232,10 +1348,11 @@ def write_readme(out, summary, variants, evidence, review, grant, neighbours):
+@@ -1241,13 +1396,14 @@ def write_readme(out, summary, variants, evidence, review, grant, neighbours):
+         "places receive sample 2n+1 of the pass from the edge that performs the",
          "write and fails the run if the write is not performed exactly there.",
          "",
-         "The first three sessions set the freeze bit of CTRL(3) around the grant",
--        "of pass %d and clear it around the grant of pass %d. The last three change" % GRANT_PASSES,
--        "the EC exponent of EXP(3) around the grant of pass %d and the RX-I" % GRANT_PASSES[0],
--        "exponent around the grant of pass %d. The run parameters are listed in the" % GRANT_PASSES[1],
--        "next table, by their word in the file.",
-+        "of pass %d and clear it around the grant of pass %d, then set the echo" % GRANT_PASSES,
-+        "freeze bit around the grant of pass %d and clear it around the grant of" % ECHO_GRANT_PASSES[0],
-+        "pass %d. The last three change the EC exponent of EXP(3) around the" % ECHO_GRANT_PASSES[1],
-+        "grant of pass %d and the RX-I exponent around the grant of pass %d. The" % GRANT_PASSES,
-+        "run parameters are listed in the next table, by their word in the file.",
+-        "The first three sessions set the freeze bit of CTRL(3) around the grant",
+-        "of pass %d and clear it around the grant of pass %d, then clear the" % GRANT_PASSES,
+-        "constellation bit (CAP-16) around the grant of pass %d and set it again" % CONSTELLATION_GRANT_PASSES[0],
+-        "around the grant of pass %d. The last three change the EC exponent of" % CONSTELLATION_GRANT_PASSES[1],
+-        "EXP(3) around the grant of pass %d and the RX-I exponent around the grant" % GRANT_PASSES[0],
+-        "of pass %d. The run parameters are listed in the next table, by their" % GRANT_PASSES[1],
+-        "word in the file.",
++        "The first three sessions, of %d passes, set the freeze bit of CTRL(3)" % GRANT_SESSION_PASSES,
++        "around the grant of pass %d and clear it around the grant of pass %d," % GRANT_PASSES,
++        "clear the constellation bit (CAP-16) around the grant of pass %d and set" % CONSTELLATION_GRANT_PASSES[0],
++        "it again around the grant of pass %d, then set the echo freeze bit around" % CONSTELLATION_GRANT_PASSES[1],
++        "the grant of pass %d and clear it around the grant of pass %d. The last" % ECHO_GRANT_PASSES,
++        "three change the EC exponent of EXP(3) around the grant of pass %d and" % GRANT_PASSES[0],
++        "the RX-I exponent around the grant of pass %d. The run parameters are" % GRANT_PASSES[1],
++        "listed in the next table, by their word in the file.",
          "",
          ".. list-table::",
          "   :header-rows: 1",
 diff --git a/tb/kadina_cap_tb.sv b/tb/kadina_cap_tb.sv
-index bb96b56..28b2891 100644
+index c80a3f8..0e99427 100644
 --- a/tb/kadina_cap_tb.sv
 +++ b/tb/kadina_cap_tb.sv
 @@ -47,6 +47,9 @@ module kadina_cap_tb;
@@ -266,7 +346,7 @@ index bb96b56..28b2891 100644
    localparam logic [15:0] FLAG_DEC_OVERFLOW = 16'h0100;
    localparam logic [15:0] FLAG_TX_UNDERRUN  = 16'h0200;
    localparam logic [15:0] FLAG_SYM_DROP     = 16'h0400;
-@@ -419,7 +422,7 @@ module kadina_cap_tb;
+@@ -437,7 +440,7 @@ module kadina_cap_tb;
  
    task automatic load_vectors(input string name);
      string path;
@@ -275,7 +355,7 @@ index bb96b56..28b2891 100644
      for (int address = 0; address < MEMORY_WORDS; address++) vec[address] = 16'h0000;
      $readmemh(path, vec);
      if (vec[0] !== 16'hCA90 || vec[1] !== 16'h0001) begin
-@@ -1075,13 +1078,17 @@ module kadina_cap_tb;
+@@ -1093,13 +1096,17 @@ module kadina_cap_tb;
      fail($sformatf("line %0d does not come into service", line));
    endtask
  
@@ -295,7 +375,7 @@ index bb96b56..28b2891 100644
      if (lanes < 4) lanes = 4;
      blocks = '{32, 32, 24, 24, 16, 16};
      slots = 0;
-@@ -1865,9 +1872,10 @@ module kadina_cap_tb;
+@@ -1884,9 +1891,10 @@ module kadina_cap_tb;
      wait_decisions(3, 8);
      check_test_gone();
  
@@ -308,7 +388,7 @@ index bb96b56..28b2891 100644
      poll_register(STAT + 5, 16'h0001, 16'h0003);
  
      // reset in the middle of a write frame that would enable line 4
-@@ -1944,7 +1952,7 @@ module kadina_cap_tb;
+@@ -1963,7 +1971,7 @@ module kadina_cap_tb;
      ring_wait_answer(answered, 100, got);
      {head, address, data, status} = {answer_bytes[0], answer_bytes[1], answer_bytes[2], answer_bytes[3], answer_bytes[4]};
      frames_checked++;
@@ -317,7 +397,7 @@ index bb96b56..28b2891 100644
        fail($sformatf("read of INFO right after the core reset answered %0d: %02h %02h %04h status %02h", got, head,
                       address, data, status));
      if (got) transfers++;
-@@ -1977,9 +1985,15 @@ module kadina_cap_tb;
+@@ -1996,9 +2004,15 @@ module kadina_cap_tb;
      session_finish(0);
      session_finish(1);
  
@@ -335,7 +415,7 @@ index bb96b56..28b2891 100644
      poll_register(STAT + 3, 16'h0001, 16'h0003);
      ring_acquire();
      bytes[0] = OP_WRITE;
-@@ -2000,7 +2014,7 @@ module kadina_cap_tb;
+@@ -2019,7 +2033,7 @@ module kadina_cap_tb;
      rst_n = 1'b1;
      wait_cycles(4);
      repeat (5) @(posedge ring_clk);
@@ -344,7 +424,7 @@ index bb96b56..28b2891 100644
      wait_cycles(600);
      for (int line = 0; line < LINES; line++) begin
        expect_register(CTRL + line, 16'h0000);
-@@ -2046,7 +2060,7 @@ module kadina_cap_tb;
+@@ -2066,7 +2080,7 @@ module kadina_cap_tb;
          rst_n = 1'b1;
          repeat (3 + round % 2) @(posedge ring_clk);
          ring_read(INFO, value);
@@ -353,7 +433,7 @@ index bb96b56..28b2891 100644
        end
  
        ring_acquire();
-@@ -2075,7 +2089,7 @@ module kadina_cap_tb;
+@@ -2095,7 +2109,7 @@ module kadina_cap_tb;
      check_outputs_low = 0;
      rst_n = 1'b1;
      repeat (6) @(posedge ring_clk);
@@ -362,7 +442,7 @@ index bb96b56..28b2891 100644
    endtask
  
    // A symbol taken at the edge before a core reset is lost with the FIFO and
-@@ -2278,7 +2292,10 @@ module kadina_cap_tb;
+@@ -2359,7 +2373,10 @@ module kadina_cap_tb;
  
      // The pause outlasts the six lines' queue for the lanes, so every line of
      // the second batch flushes the samples of every other symbol.
@@ -374,7 +454,7 @@ index bb96b56..28b2891 100644
    endtask
  
    task automatic report_feedback(input int index);
-@@ -2770,7 +2787,7 @@ module kadina_cap_tb;
+@@ -2851,7 +2868,7 @@ module kadina_cap_tb;
            break;
          end
          if ((expect_word & 16'h2000) != 0) begin
@@ -383,18 +463,12 @@ index bb96b56..28b2891 100644
          end else begin
            match = got && out_head == 8'(expect_word) && out_status == vec[base + 5][7:0]
                    && out_address == address && (out_data & mask) == (vec[base + 6] & mask);
-@@ -3257,7 +3274,13 @@ module kadina_cap_tb;
- 
-   function automatic string write_name(input int address, input logic [15:0] previous, input logic [15:0] data);
+@@ -3336,7 +3353,7 @@ module kadina_cap_tb;
      string text;
--    if (address < EXP) return $sformatf("CTRL(%0d) bit 2 %0s", address - CTRL, data[2] ? "set" : "cleared");
-+    if (address < EXP) begin
-+      text = $sformatf("CTRL(%0d)", address - CTRL);
-+      for (int bit_index = 2; bit_index <= 3; bit_index++)
-+        if (previous[bit_index] != data[bit_index])
-+          text = {text, $sformatf(" bit %0d %0s", bit_index, data[bit_index] ? "set" : "cleared")};
-+      return text;
-+    end
-     text = $sformatf("EXP(%0d)", address - EXP);
-     for (int index = 0; index < 4; index++)
-       if (previous[4 * index +: 4] != data[4 * index +: 4])
+     if (address < EXP) begin
+       text = $sformatf("CTRL(%0d)", address - CTRL);
+-      for (int bit_index = 1; bit_index <= 2; bit_index++)
++      for (int bit_index = 1; bit_index <= 3; bit_index++)
+         if (previous[bit_index] != data[bit_index])
+           text = {text, $sformatf(" bit %0d %0s", bit_index, data[bit_index] ? "set" : "cleared")};
+       return text;

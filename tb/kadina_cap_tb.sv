@@ -82,11 +82,12 @@ module kadina_cap_tb;
   // after the ring edge at which its request toggles. A pass of a line alone
   // is granted three cycles after the bench sends its second sample, and its
   // decision reaches the port 48 cycles after the grant, one cycle after the
-  // pass ends.
+  // pass ends. The pass ends DECISION_BOUND cycles after its last accumulate.
   localparam real RING_PERIOD     = 40.0;
   localparam int  WRITE_EDGE      = 5;
   localparam int  GRANT_DELAY     = 3;
   localparam int  DECISION_DELAY  = 48;
+  localparam int  DECISION_BOUND  = 4;
   localparam real PHASE_TOLERANCE = 0.15;
   localparam real CUT_RELEASE_NS  = 36.0;
 
@@ -368,6 +369,16 @@ module kadina_cap_tb;
   int          tester_probe;
   bit          tester_interfere;
 
+  // Decision latency. Sign-off's bench, which also runs on netlists, may not
+  // reach inside the DUT, so the four-state runs bind a checker of their own
+  // into this bench (tb/decision_latency_check.sv). It sets latency_checker,
+  // keeps the counts, and switches off the RTL's decision_latency assertion
+  // while latency_reset_case is set.
+  bit latency_checker;
+  bit latency_reset_case;
+  int latency_checked;
+  int latency_cut;
+
   // runs: every run process enters its name, main starts the one chosen
   localparam int RUN_WAITING = 0;
   localparam int RUN_GOING   = 1;
@@ -391,6 +402,13 @@ module kadina_cap_tb;
     $display("FIGURE tx_timing_judged %0d", timing_judged);
     $display("FIGURE tx_timing_unjudged %0d", timing_unjudged);
     if (rated_pacing != 0 && timing_judged == 0) fail("transmit timing: no symbol was judged on a run paced within the rated load");
+    if (latency_checker && decisions_checked > 0 && latency_checked == 0)
+      fail("decision latency: no pass_done was seen after a last accumulate");
+    if (latency_checker)
+      $display("decision latency: %0d passes within %0d edges of their last accumulate, %0d cut by a core reset",
+               latency_checked, DECISION_BOUND, latency_cut);
+    else
+      $display("decision latency: not checked, no checker is bound into this bench");
     $display("checked %0d decisions, %0d transmit samples, %0d symbols' transmit timing and %0d ring frames",
              decisions_checked, samples_checked, timing_judged, frames_checked);
     if (errors == 0 && decisions_checked + frames_checked > 0) begin
@@ -1285,6 +1303,8 @@ module kadina_cap_tb;
     timing_unjudged   = 0;
     rated_pacing      = 0;
     frames_checked    = 0;
+    latency_checked   = 0;
+    latency_cut       = 0;
     cycle             = 0;
     lanes             = 6;
     slots             = 26;
@@ -1430,7 +1450,7 @@ module kadina_cap_tb;
     job_bytes[3] = job_data[7:0];
     send_bytes(job_bytes, 5);
     @(posedge ring_clk);
-    job_performed = cycle + WRITE_EDGE;
+    job_performed = edge_after($realtime, WRITE_EDGE);
     job_exact     = clear_of_clk($realtime);
     ring_wait_answer(job_answered, 200, job_got);
     if (job_got) begin
@@ -1494,8 +1514,7 @@ module kadina_cap_tb;
   // Earliest edge that performs a frame sent from the ring edge `ahead`
   // periods after the present one
   function automatic longint perform_edge(input int ahead);
-    return cycle + WRITE_EDGE
-           + longint'($floor(($realtime + (FRAME_EDGES + ahead) * RING_PERIOD - clk_rise) / period_ns));
+    return edge_after($realtime + (FRAME_EDGES + ahead) * RING_PERIOD, WRITE_EDGE);
   endfunction
 
   // Waits for the ring edge from which a frame sent at once is performed
@@ -1690,7 +1709,7 @@ module kadina_cap_tb;
 
   // Reads MBIST once the cut test would have ended
   task automatic check_test_gone();
-    while (cycle < test_start + TEST_CYCLES + 10) @(posedge clk);
+    while (cycle <= test_start + TEST_CYCLES + 10) @(posedge clk);
     expect_register(MBIST, 16'h0000);
   endtask
 
@@ -1725,7 +1744,7 @@ module kadina_cap_tb;
     @(posedge ring_clk);
     ring_send(bytes, 5);
     @(posedge ring_clk);
-    performed = cycle + WRITE_EDGE;
+    performed = edge_after($realtime, WRITE_EDGE);
     exact     = clear_of_clk($realtime);
     ring_wait_answer(answered, 100, got);
     repeat (2) @(posedge ring_clk);
@@ -2011,6 +2030,7 @@ module kadina_cap_tb;
     reset_races(96);
     reset_after_transfer();
     reset_under_samples();
+    reset_before_decision(2);
   endtask
 
   // An access that rst_n cuts before the core can take its request is never
@@ -2149,6 +2169,67 @@ module kadina_cap_tb;
       manual_rx[line] = 0;
     end
     for (int line = 0; line < LINES; line++) expect_register(STAT + line, 16'h0000);
+  endtask
+
+  // A core reset falls one edge after the last accumulate of a pass, before
+  // its pass_done, so the pass never decides. The edge of the last
+  // accumulate follows from the constants of the cut restarts.
+  //
+  // The RTL's decision_latency assertion has no reset term and is off for
+  // this case alone. The bound checker switches off that one assertion.
+  // Without it the bench can name no more than the DUT, so it switches off
+  // the DUT's assertions; Verilator would switch off every assertion
+  // whatever scope it was given.
+  task automatic reset_before_decision(input int line);
+    longint sent;
+    longint accumulated;
+    int     cut;
+    int     decided;
+    @(negedge clk);
+    raw[line]       = 1;
+    manual_rx[line] = 1;
+    ring_write(CTRL + line, 16'h0001);
+    wait_in_service(line);
+    ring_acquire();
+
+    // two samples, sent after the next two edges
+    @(negedge clk);
+    rx_valid_next[line]  = 1'b1;
+    rx_sample_next[line] = 14'(300);
+    @(negedge clk);
+    rx_sample_next[line] = 14'(1800);
+    sent = cycle;
+    @(negedge clk);
+    rx_valid_next[line] = 1'b0;
+
+    // reset 1.3 ns after the edge that follows the last accumulate
+    accumulated = sent + GRANT_DELAY + DECISION_DELAY - 1 - DECISION_BOUND;
+    while (cycle < accumulated + 1) @(negedge clk);
+    latency_reset_case = 1'b1;
+    if (!latency_checker) $assertoff(0, dut);
+    cut     = latency_cut;
+    decided = raw_count[line];
+    @(posedge clk);
+    #1.3;
+    rst_n = 1'b0;
+    check_outputs_low = 1;
+    #(RESET_LEAST_NS);
+    check_outputs_low = 0;
+    rst_n = 1'b1;
+    repeat (6) @(posedge ring_clk);
+    if (!latency_checker) $asserton(0, dut);
+    latency_reset_case = 1'b0;
+    ring_release();
+
+    $display("decision latency: core reset 1.3 ns after edge %0d, one after the last accumulate of line %0d at %0d",
+             accumulated + 1, line, accumulated);
+    if (latency_checker && latency_cut != cut + 1)
+      fail("decision latency: the core reset did not cut a pass between its last accumulate and pass_done");
+    if (raw_count[line] != decided) fail($sformatf("line %0d decided the pass that the core reset cut", line));
+    @(negedge clk);
+    raw[line]       = 0;
+    manual_rx[line] = 0;
+    expect_register(STAT + line, 16'h0000);
   endtask
 
   // ==========================================================================
@@ -3228,11 +3309,7 @@ module kadina_cap_tb;
 
   // A line alone is granted at edge G, GRANT_AFTER_TAKE edges after the edge
   // that takes its sample 2n+1, and takes CTRL and EXP one edge after G.
-  // perform_edge and ring_timed count edges from the cycle count at a ring
-  // edge, which is one ahead of the edge numbers of rx_time and taken_at, so
-  // PERFORM_SKEW is taken off before a perform edge is set against a grant.
   localparam int GRANT_AFTER_TAKE = 2;
-  localparam int PERFORM_SKEW     = 1;
   localparam int SEARCH_EDGES     = 200;
 
   int grant_writes;
@@ -3257,7 +3334,13 @@ module kadina_cap_tb;
 
   function automatic string write_name(input int address, input logic [15:0] previous, input logic [15:0] data);
     string text;
-    if (address < EXP) return $sformatf("CTRL(%0d) bit 2 %0s", address - CTRL, data[2] ? "set" : "cleared");
+    if (address < EXP) begin
+      text = $sformatf("CTRL(%0d)", address - CTRL);
+      for (int bit_index = 1; bit_index <= 2; bit_index++)
+        if (previous[bit_index] != data[bit_index])
+          text = {text, $sformatf(" bit %0d %0s", bit_index, data[bit_index] ? "set" : "cleared")};
+      return text;
+    end
     text = $sformatf("EXP(%0d)", address - EXP);
     for (int index = 0; index < 4; index++)
       if (previous[4 * index +: 4] != data[4 * index +: 4])
@@ -3271,7 +3354,7 @@ module kadina_cap_tb;
   task automatic find_clear_frame(input longint earliest, output int ahead, output longint landing);
     @(posedge ring_clk);
     for (ahead = 0; ahead < SEARCH_EDGES; ahead++) begin
-      landing = perform_edge(ahead) - PERFORM_SKEW;
+      landing = perform_edge(ahead);
       if (landing >= earliest && clear_of_clk($realtime + (FRAME_EDGES + ahead) * RING_PERIOD)) return;
     end
     fail($sformatf("no ring edge in %0d performs a write clear of the clk edges from edge %0d", SEARCH_EDGES,
@@ -3303,7 +3386,6 @@ module kadina_cap_tb;
 
     repeat (ahead) @(posedge ring_clk);
     ring_timed(OP_WRITE, address, data, value, status, performed, exact);
-    performed -= PERFORM_SKEW;
     if (status !== STATUS_DONE || value !== data)
       fail($sformatf("grant edge: write %02h=%04h answered %04h status %02h", address, data, value, status));
 
