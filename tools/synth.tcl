@@ -74,11 +74,15 @@ if {[llength $gates]} {
 # A later change of the RTL is built like an earlier run, so that its
 # netlist can be proved against that run's layout (SYNTH_LIKE names the
 # earlier run's choices).
+#
+# The design as read is also written in word-level cells (words.v), a second
+# reference for the equivalence checker where a netlist's arithmetic comes
+# from another build. Neither file changes the netlist.
+set build_options [list -effort high -stages $out/stages -removed $out/removed.txt -words $out/words.v]
 if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
-    synthesize -effort high -stages $out/stages -removed $out/removed.txt -like $::env(SYNTH_LIKE)
-} else {
-    synthesize -effort high -stages $out/stages -removed $out/removed.txt
+    lappend build_options -like $::env(SYNTH_LIKE)
 }
+synthesize {*}$build_options
 
 # ----------------------------------------------------------------------------
 # Results

@@ -117,7 +117,27 @@ equiv: $$(EQ_NETLIST) $(SYNTH_NETLIST)
 	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
 	  status=$$?; grep "Verdict" eqcheck.out || tail -5 eqcheck.out; exit $$status
 
-.PHONY: FORCE sim equiv
+# The same proof against the word-level design that synthesis writes
+# beside the netlist (words.v), for a netlist whose arithmetic another
+# build made. EQ_HINTS names the folders of synthesis stages that guide
+# the search, and EQ_WALL its budget in seconds.
+EQW_DIR  := $(BUILD)/eqcheck_words
+EQ_HINTS ?= $(SYNTH_DIR)/stages
+EQ_WALL  ?= 1800
+
+equiv-words: $$(EQ_NETLIST) $(SYNTH_NETLIST)
+	rm -rf $(EQW_DIR)
+	mkdir -p $(EQW_DIR)/in
+	python3 tools/strip_ports.py $(TOP) $(SYNTH_DIR)/words.v $(EQW_DIR)/in/words.v scan_out
+	python3 tools/strip_ports.py $(TOP) $(EQ_NETLIST) $(EQW_DIR)/in/net.v scan_out
+	index=0; for folder in $(EQ_HINTS); do index=$$((index + 1)); cp -r $$folder $(EQW_DIR)/in/hints$$index; done
+	sed -e 's|@TOP@|$(TOP)|g' -e 's|@KIT@|$(KIT)|g' -e 's|@SRAM@|$(SRAM)|g' -e 's|@THREADS@|$(THREADS)|g' \
+	  -e 's|@WALL@|$(EQ_WALL)|g' -e "s|@HINTS@|$$(cd $(EQW_DIR) && ls -d in/hints* | sed "s/.*/'&'/" | paste -sd, -)|" \
+	  tools/eqcheck_words.yaml > $(EQW_DIR)/job.yaml
+	cd $$(realpath $(EQW_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
+	  status=$$?; grep "Verdict" eqcheck.out || tail -5 eqcheck.out; exit $$status
+
+.PHONY: FORCE sim equiv equiv-words
 FORCE:
 
 # ----------------------------------------------------------------------------
