@@ -90,10 +90,12 @@ eco: eco-synth $(ECO_BUILD)/10_eco.odb
 # ----------------------------------------------------------------------------
 # Checks of the ECO
 # ----------------------------------------------------------------------------
-# The ECO's netlist is proved equal to the patched RTL, and the patched
-# bench runs on the patched RTL in the four-state simulator.
+# The ECO's netlist is proved equal to the patched RTL in word-level cells,
+# whose products the checker builds itself, with both releases' synthesis
+# stages as hints. The patched bench runs on the patched RTL in the
+# four-state simulator.
 eco-equiv: eco
-	$(ECO_MAKE) equiv EQ_NETLIST=$(ECO_BUILD)/final.v
+	$(ECO_MAKE) equiv-words EQ_NETLIST=$(ECO_BUILD)/final.v EQ_HINTS="$(ECO_BUILD)/synth/stages $(SYNTH_DIR)/stages"
 
 eco-sim: eco-src
 	$(ECO_MAKE) sim
