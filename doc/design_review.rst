@@ -309,7 +309,7 @@ plan and covered in release 1.2. The next table gives the cases.
      - moderate
      - line 3 alone in service and a CTRL(3) write setting bit 2 performed at grant edge G. ``pass_freeze`` loads at G+1 through ``load_pass``, so the pass is frozen, while the register description said that a pass granted at the write's edge uses the old value. The specification's rule, sampled at the start of each pass, agrees with the RTL. A new bit 3 would copy the wrong rule
      - the register description and the table of requests that meet state that CTRL and EXP are taken when the pass registers load, one edge after the grant, and give the grant edge of a line that asks alone (doc/interface.rst section 5.2). The RTL is unchanged
-     - bench run ``grant_edge``: CTRL bit 2 and an EXP field written one edge before, at and one edge after a grant, bit-exact to the model
+     - bench run ``grant_edge``: CTRL bits 1 and 2 and an EXP field written one edge before, at and one edge after a grant, bit-exact to the model (bit 1 from release 1.2.1)
    * - R22
      - minor
      - a new flop left out of the scan chains relaxes full scan, and three nearby flops put on one chain break the chains' balance
@@ -331,3 +331,15 @@ the most slack, and no path misses in sign-off's timing or with the fill
 extracted. R22: each new flop joins one of the seven clk chains, ``make
 eco-links`` times the shift hold of all 14 rewired links, and the scan
 shift simulation passes through every chain of the routed netlist.
+
+Release 1.2.1 keeps release 1.2's layout byte for byte and changes how
+the rows are covered. R18: the cause of lane 3's undecided products is
+found in the reference synthesis (``runs/eco.rst`` section 4.2), and the
+routed netlist's proof against the patched RTL in word-level cells
+(``make eco-equiv``) stays open on the new flops' gated clocks and the
+lanes' products, so ``make eco-cone`` remains the proof of those
+registers. R20: the ECO script finds the address decodes that the
+read-back takes by their function in the frozen netlist, no longer by
+name, and picks the same nets. R21: the grant-edge sessions also write
+CTRL bit 1 at G-1, G and G+1 in both releases, and release 1.2's echo
+freeze clears each keep eight checked passes of adaptation.

@@ -1,6 +1,6 @@
-==========================================
-kadina_cap release 1.2 metal-only ECO
-==========================================
+==================================================
+kadina_cap releases 1.2 and 1.2.1, metal-only ECO
+==================================================
 
 1. Design
 =========
@@ -18,14 +18,26 @@ flow's finish, GDS, fill, views and hand-off stages in
 at eight threads on the sources of this record's commit, unless a trial is
 named.
 
-The script finds spares, clock leaves, scan chains, copies of nets and
-the gates it rewires by query. The address decodes that the read-back
-takes (copies of the line index bits, the decodes of lines 2 and 3, of
-CTRL and of INFO) are nets of release 1.1.1's database named in the
-script, as read off its netlist, since that database is rebuilt the same
-from the committed files at eight threads; sign-off's equivalence check
-proves ``ack_rdata`` equal to the reference's, so a wrong name cannot pass
-unseen. Spares are taken by kind, the
+The script finds spares, clock leaves, scan chains, copies of nets, the
+gates it rewires and the address decodes by query. The read-back takes the
+decodes of the request address (``u_ring_node.frame[1]``) that release
+1.1.1's logic already computes: ``~a0``, ``~a2``, lines 2 and 3, CTRL 0x00
+to 0x05 and INFO 0x18. ``eco/decodes.py`` reads the netlist that the script
+writes from the frozen database, evaluates the cones of all 5,436
+registers (24,255 gates) for each of the 256 addresses with eight random
+settings of the other 5,384 cone inputs, and keeps each net whose logic
+reaches the address bits alone and equals a decode at every address. It
+finds 15 nets in about 30 s (``reports/decodes.tcl``), and the script takes the
+quietest copy of each decode as before. The six picks (``net1045``,
+``_06317_``, ``_07436_``, ``_07439_``, ``net6689``, ``net6753``) are
+those of release 1.2, whose script chose them from lists of names read off
+the netlist by hand, so the ECO's final DEF and routed netlist are equal
+byte for byte to release 1.2's, and the filled GDS differs only in the
+1,482 bytes of its records' dates. The hand list for ``~a2`` also held
+``_06391_`` and its buffer, which compute ``~a3 & ~a2``; the slack rule
+never picked them, and the query does not find them. Run with the address
+taken from another frame byte, the query fails on the four decodes that no
+net then computes. Spares are taken by kind, the
 free one nearest to where the logic goes. A value that the new logic reads
 is taken from the copy of its net, through buffers and inverter pairs,
 whose driver keeps the most setup slack in release 1.1.1's timing and
@@ -169,6 +181,9 @@ the 20 worst.
 4. Equivalence
 ==============
 
+4.1 Reference netlist
+---------------------
+
 The reference netlist is the synthesis of the patched RTL
 (``build/kadina_cap_eco/synth.v``). Synthesis builds it like release
 1.1.1's run, from the record of how that run built each operator
@@ -178,89 +193,230 @@ touches or whose records no longer fit, are built anew. Without that
 record, sign-off's equivalence check left 59 registers of the lanes'
 filter products undecided.
 
+4.2 The gate on lane 3's update product
+---------------------------------------
+
+Lane 3's update product ``s2_error * operand(s2_entry, s2_form)``
+(``rtl/cap_lane.sv``, the 14 x 14 product into ``s3_product``) is built
+behind a gate in the reference: each bit of ``s2_error`` is ANDed with a
+test that the other operand is non-zero. The same product equals the
+plain one for every input, but the undecided registers of section 4.3 are
+exactly its 21 stored bits. The synthesis's own records of both builds
+locate the gate as follows.
+
+* The word-level design as read (``-dump wopt``) holds lane 3's product in
+  both builds as the same plain word product of the same registers
+  (``%877 mul 28 %874 %876``, with ``s2_error`` as ``q 14 131``).
+* The gate first appears in the stage ``picked`` of 1.2's build, between
+  the tidied word design and the sums: ``tidied.v`` multiplies
+  ``q$dcf3c1fae0`` (``s2_error``) directly, and ``picked.v`` multiplies
+  ``q$dcf3c1fae0[k]&~_6_[2454]``, where ``_6_[2454]`` is the AND of the
+  other operand's inverted bits. No other product of either build has it.
+* The operator estimate then lists the product built for speed with late
+  inputs, where 1.1.1's build lists all five update products alike as
+  ``6462.7  0.837  6.647  28 bits, sum of product 14 x 14 in digits of
+  radix 4, small``; 1.2's gives four of those and ``7045.5  1.797  5.666
+  28 bits, sum of product 14 x 14 in digits of radix 4, for speed``.
+* The record of operator choices changes in the same line: 1.1.1's five
+  update products share one form (``0 / 4001b49c ...``), and 1.2's lane 3
+  line reads ``10 / 416b88d8 ...`` under another key, so the operator is
+  one of the five that ``-like`` could not follow (``FLOW-063: 66 of 71
+  operators are built as the file of -like tells``).
+* The register record and the removed-register list differ only in the
+  seven new registers (six ``ctrl_bits[3]`` and ``pass_echo_freeze``),
+  with the same fates, polarities and clock gates for all others, so no
+  register's fate brings the gate.
+* The log of 1.2's build has one warning that 1.1.1's has not:
+  ``FLOW-064 ... in runs from power-up the cells give x at dec_valid and 55
+  more where the text has a value, as both arms of a choice agree; the x of
+  what chooses is from g_lane[4].u_lane.s0_section and 13 more``. No
+  ``FLOW-052`` (a rebuild under the rule on unknown values) appears in
+  either log.
+
+Scratch builds with the release's synthesis script, each changing one
+thing, separate the causes. Each was judged by its stages (gate present
+or not), its log and ``FLOW-063``. They are listed in the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 10 12 20
+
+   * - source and setting
+     - gate
+     - FLOW-064
+     - operators as recorded
+   * - 1.1.1's RTL with its own record (netlist equal to 1.1.1's byte for byte)
+     - no
+     - no
+     - 71 of 71
+   * - 1.1.1's RTL, INFO read written as ``{8'h00, 4'(0), 4'(LANES)}``, or an unused parameter added (both netlists equal to 1.1.1's)
+     - no
+     - no
+     - 71 of 71
+   * - 1.1.1's RTL with the metal revision in INFO alone
+     - no
+     - no
+     - 71 of 71
+   * - 1.1.1's RTL with the six ``ctrl_bits[3]`` registers and their read-back alone (no sequencer change)
+     - yes
+     - yes
+     - 66 of 71
+   * - 1.1.1's RTL with the sequencer's change alone
+     - yes
+     - yes
+     - 67 of 71
+   * - patched RTL without the record
+     - yes
+     - yes
+     - none given
+   * - patched RTL with ``pass_echo_freeze`` given a reset
+     - yes
+     - no
+     - 66 of 71
+   * - patched RTL, seeds 1 to 4; ``-unknowns keep`` or ``steps``; derates 1.05 and 1.15
+     - yes
+     - yes or no
+     - 63 to 66 of 71
+   * - patched RTL, ``-unknowns ignore`` (rebuilt under ``keep``, FLOW-052, because the text keeps out what comes from another clock)
+     - yes
+     - no
+     - 66 of 71
+   * - patched RTL, ``-provable``
+     - no
+     - yes
+     - 66 of 71, product rebuilt with 1,086 gates
+   * - patched RTL, configuration and sequencer kept apart (rebuilt under ``keep``, FLOW-052)
+     - on another lane
+     - no
+     - 62 of 71
+
+The candidate cause, the proof of unknown values failing on the new
+``pass_echo_freeze`` register, which has no reset, is ruled out: with a
+reset on that register ``FLOW-064`` goes, and the gate stays, and neither
+build rebuilds under the rule on unknown values. The gate comes with new
+registers of the patch, from either half alone, and with no setting
+tried but ``-provable``, whose description ("leaves out the rewrites that
+are hardest to prove without hints") puts the gate among those rewrites.
+Edits of the text that add no register leave the products as in 1.1.1.
+The records name no more than the stage: which of the tool's rewrites
+adds the gate, and why on lane 3, is not in its logs, records or manual.
+
+So the cause is no setting of the reference build and no form that the
+patch could drop: the patch stays as reviewed, and the only setting that
+removes the gate rebuilds the product without 1.1.1's record, against
+which sign-off's check left the same 21 registers undecided (trial of
+release 1.2). The reference stays as built for release 1.2.
+
+4.3 Sign-off's check
+--------------------
+
 Sign-off's equivalence check (whole run of section 5) proves every output,
 clock, reset and macro input of the ECO's routed netlist equal to the
 reference, and the next state of 5,397 of the 5,418 registers. The 21
 ``g_lane[3].u_lane.s3_product`` registers stay undecided: their solver
 stops at its conflict limit, and the same solver steps on the miter of
 an earlier build of the same logic, run for 28 minutes without a time
-limit, left them undecided too. The reference gates the first
-operand of lane 3's update multiplier (``s2_error``) by a test that the
-second operand is zero, and builds the multiplier around the gated operand,
-where release 1.1.1's build multiplies the register directly. Both compute
-the same product, but two 14 x 14 multiplier structures meet in the miter.
+limit, left them undecided too. Two 14 x 14 multiplier structures meet
+in the miter, release 1.1.1's plain product and the reference's gated one.
+The item stands pending in ``signoff/pending`` as a tool row, whose
+reason names this cause, with the own proofs of section 4.4 in its place.
 
-The gate came with every synthesis of the patched RTL that was tried, in
-scratch builds outside ``make``: the record of release 1.1.1 with or
-without the rebuilt multiplier's own record line, the sequencer's change
-alone and the configuration's change alone, a second seed, a late derate
-of 1.05 and 1.15 in place of 1.10, and two settings of how unknown values
-are kept. A build that leaves out rewrites that are hard to prove dropped
-the gate but built lane 3's multiplier with 1,086 gates in place of about
-800, and its proof left the same 21 registers undecided. A build with the
-configuration and sequencer kept apart moved the gate to another lane.
+4.4 Own proofs
+--------------
 
-``make eco-cone`` (``eco/cone_check.py``) therefore compares the 21 next
-states of the reference and of the routed netlist for every value of
-their cone's inputs. Both cones end at the same 31 register outputs
-(``s2_error``, ``s2_entry`` and ``s2_form`` of lane 3), and all 2^31 input
-values give equal next states (130 s on eight processes). ``make
-eco-cone-fault`` swaps the outputs of ``s2_error[0]`` and ``s2_error[1]``
-in a copy of the routed netlist, and the check fails on 19 of the 21
-registers. The undecided item stands pending in ``signoff/pending`` as a
-tool row, with this check in its place.
+``make eco-cone`` (``eco/cone_check.py``) compares the 21 next states of
+the reference and of the routed netlist for every value of their cone's
+inputs. Both cones end at the same 31 register outputs (``s2_error``,
+``s2_entry`` and ``s2_form`` of lane 3), and all 2^31 input values give
+equal next states (130 s on eight processes). ``make eco-cone-fault``
+swaps the outputs of ``s2_error[0]`` and ``s2_error[1]`` in a copy of the
+routed netlist, and the check fails on 19 of the 21 registers.
 
-The proof of the routed netlist against the patched RTL itself (``make
-eco-equiv``, the equivalence tool with the reference synthesis's stages as
-hints) ended without an answer after its 1,200 s budget, and a run of
-2,400 s with release 1.1.1's stages added as hints ended without an answer
-on 204 compare points. Sign-off's rtl check compares the routed netlist with
-the patched RTL register by register and settles what it cannot prove on
-random runs, and its gatesim check runs the patched bench on the routed
-netlist.
+``make eco-equiv`` proves the routed netlist against the patched RTL
+itself. Synthesis writes the design as read in word-level cells beside the
+reference netlist (``synth/words.v``, ``tools/README.rst`` section 5),
+and the equivalence tool reads it as the reference, with scan held off as
+in ``make equiv``, both releases' synthesis stages as hints and a budget
+of 1,800 s at eight threads. It does not prove. The run on this record's
+layout ended without an answer after 1,796 s (8.5 GB), with these lines
+of its report:
+
+.. code-block:: text
+
+   points that differ, with registers paired by name or behaviour (14):
+     u_config.g_line[0].ctrl_bits[3]$_DFF_PN0_:clock, ...:data, ...
+   not decided (budget-exhausted): g_lane[0].u_lane.s3_product[5]$_DFF_P_:data
+     (1646 gates over 30 inputs and registers), ... and 184 more
+   Verdict: INCONCLUSIVE (exit 2): budget-exhausted 194 compare points are not decided
+
+The 14 points are the clocks and data of the six new ``ctrl_bits[3]``
+flops and the pass register. The word-level design clocks them behind the
+configuration's and sequencer's clock gates, as the RTL does, and the ECO
+puts them on free-running leaves with a spare ``mux2`` that holds their
+value on the same enable (review row R18). The checker pairs registers by
+clock as well as data, so these stand as differences, with or without
+``clock_gates: as_enables``. The same registers are proved by sign-off's
+equivalence check against the reference netlist, whose clock gates are
+cells as well, and the patched bench passes on the routed netlist there
+(gatesim). The 194 undecided points are the update products'
+``s3_product`` bits of every lane and the logic behind them, where the
+checker's own build of the word product meets the netlist's radix-4
+products. The checker took the ECO's stages as its ladder and refused
+the second folder (``guide names middle netlists, each once``), and the
+ladder too stopped at the products (``s3_product[10]@1``). Scratch runs
+ended the same way, with 193 to 235 points open and the same 14
+differing: 1,200 s with both folders, and 1,800 s under ``clock_gates:
+as_enables`` with the ECO's stages alone or release 1.1.1's alone. A
+scratch run without hints was stopped early and decided nothing. ``make eco-equiv``
+therefore stays a listed miss, and ``make eco-cone`` is the own proof
+that stands in the pending row. Sign-off's rtl check compares the routed
+netlist with the patched RTL register by register and settles what it
+cannot prove on random runs, and its gatesim check runs the patched bench
+on the routed netlist; both pass (section 5).
 
 5. Sign-off
 ===========
 
-The whole run of the ECO's configuration (``signoff run
-signoff/kadina_cap_eco.toml -j 8 --record``) took 43 minutes 28 seconds
-beside the density run of section 6 and ended on the verdict below. It
-wrote 25 figures of release 1.2 into ``runs/signoff.csv`` beside release
-1.1.1's. Its summary lines are given in the next excerpt (lines longer than
-100 characters cut).
+The whole run of the ECO's configuration at release 1.2.1 (``signoff run
+signoff/kadina_cap_eco.toml -j 4 --record``) took 68 minutes beside release
+1.1.1's whole run and a clean clone's ``make signoff``, and ended on the
+verdict below. It wrote the same 25 figures into ``runs/signoff.csv`` as
+release 1.2's run, value for value, so the file is unchanged. Its summary
+lines are given in the next excerpt (lines longer than 100 characters
+cut).
 
 .. code-block:: text
 
    PASS  lock         1 of 1 items passed, 1 s
-   PASS  rebuilt      6 of 6 items passed, 3 s
-   PASS  design       14 of 14 items passed, 4 s
-   PASS  size         2 of 2 items passed, 11 s
-   PASS  placement    3 of 3 items passed, 54 s
-   PASS  structure    6 of 6 items passed, 60 s
-   PASS  crossings    7 of 7 items passed, 148 s
-   PASS  bench        16 of 16 items passed, 159 s
-   PASS  parasitics   3 of 3 items passed, 160 s
-   PASS  electrical   19 of 19 items passed, 162 s
-   PASS  slack        39 of 39 items passed, 167 s
-   PASS  corners      12 of 12 items passed, 168 s
-   PASS  grid         7 of 7 items passed, 176 s
-   PASS  antenna      1 of 1 items passed, 190 s
-   PASS  macros       7 of 7 items passed, 236 s
-   PASS  coverage     3 of 3 items passed, 279 s
-   PASS  exceptions   3 of 3 items passed, 340 s
-   PASS  constrained  19 of 19 items passed, 340 s
-   PASS  clocks       16 of 16 items passed, 341 s
-   PASS  sdc          21 of 21 items passed, 342 s
-   PASS  frozen       7 of 7 items passed, 344 s
-   PASS  routing      6 of 6 items passed, 614 s
-   PASS  power        4 of 4 items passed, 659 s
-   PASS  lvs          10 of 10 items passed, 820 s
-   OPEN  equiv        5 of 6 items passed, 855 s
-   PASS  gatesim      24 of 24 items passed, 905 s
-   PASS  ir           2 of 2 items passed, 920 s
-   PASS  rtl          7 of 7 items passed, 986 s
-   PASS  mutants      2 of 2 items passed, 1169 s
-   PASS  drc          3 of 3 items passed, 2598 s
+   PASS  rebuilt      6 of 6 items passed, 7 s
+   PASS  design       14 of 14 items passed, 8 s
+   PASS  size         2 of 2 items passed, 21 s
+   PASS  structure    6 of 6 items passed, 64 s
+   PASS  placement    3 of 3 items passed, 184 s
+   PASS  antenna      1 of 1 items passed, 260 s
+   PASS  frozen       7 of 7 items passed, 385 s
+   PASS  grid         7 of 7 items passed, 417 s
+   PASS  crossings    7 of 7 items passed, 525 s
+   PASS  bench        16 of 16 items passed, 659 s
+   PASS  macros       7 of 7 items passed, 673 s
+   PASS  electrical   19 of 19 items passed, 813 s
+   PASS  parasitics   3 of 3 items passed, 815 s
+   PASS  slack        39 of 39 items passed, 816 s
+   PASS  corners      12 of 12 items passed, 816 s
+   PASS  exceptions   3 of 3 items passed, 1116 s
+   PASS  constrained  19 of 19 items passed, 1117 s
+   PASS  clocks       16 of 16 items passed, 1117 s
+   PASS  sdc          21 of 21 items passed, 1118 s
+   OPEN  equiv        5 of 6 items passed, 1273 s
+   PASS  routing      6 of 6 items passed, 1312 s
+   PASS  coverage     3 of 3 items passed, 1326 s
+   PASS  power        4 of 4 items passed, 1380 s
+   PASS  rtl          7 of 7 items passed, 1711 s
+   PASS  lvs          10 of 10 items passed, 1987 s
+   PASS  ir           2 of 2 items passed, 2768 s
+   PASS  gatesim      24 of 24 items passed, 3596 s
+   PASS  drc          3 of 3 items passed, 3884 s
+   PASS  mutants      2 of 2 items passed, 4094 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        9 of 9 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
@@ -268,22 +424,23 @@ wrote 25 figures of release 1.2 into ``runs/signoff.csv`` beside release
    SIGNOFF OPEN kadina_cap_eco (not signed off): 30 passed; open: equiv; not applicable: levels, fau...
 
 Every check passed but equiv, which stands open on its pending tool row
-(section 4). The patched bench passed on the RTL (bench, 16 items, 32
-cycles a line symbol, every transmit sample judged on time) and on the
-routed netlist from four start states each (gatesim, 24 items). Coverage
-is 99.6% of lines and 99.2% of branches on the patched RTL, and the mutants
-check caught 28 of 30 and 20 of 20 control mutants, with mutants 8 and 12
-surviving as in release 1.1.1. Setup keeps +0.402 ns in func and +0.462 ns
-in shift at the slow corner, hold +0.085 ns at the fast corner, and the
-IR drop is 0.117% on VDD and 0.101% on VSS. The clock check finds a skew
-of 0.366 ns and port registers within 0.140 ns of their mean arrival.
+with the same 21 registers undecided as at release 1.2 (section 4). The
+patched bench passed on the RTL (bench, 16 items, 32 cycles a line
+symbol, every transmit sample judged on time) and on the routed netlist
+from four start states each (gatesim, 24 items). Coverage is 99.6% of
+lines (1,019 of 1,023) and 99.2% of branches (364 of 367) on the patched
+RTL, and the mutants check caught 28 of 30 and 20 of 20 control mutants,
+with mutants 8 and 12 surviving as in release 1.1.1. Setup keeps +0.402 ns
+in func and +0.462 ns in shift at the slow corner, hold +0.085 ns at the
+fast corner, and the IR drop is 0.117% on VDD and 0.101% on VSS. Port
+registers lie within 0.140 ns of their mean arrival.
 
 The release run on the same layout (``signoff run
-signoff/kadina_cap_eco.toml -j 8 --release``) took 20 minutes 20 seconds
-and ended on the line below. Its record check found all 27 figures within
-their tolerance and its rebuilt check the six committed views equal to the
-built ones; equiv fails there, because a release run allows no pending
-item.
+signoff/kadina_cap_eco.toml -j 6 --release``) took 31 minutes beside the
+other runs and ended on the line below. Its record check found all 27
+figures within their tolerance and its rebuilt check the six committed
+views equal to the built ones; equiv fails there, because a release run
+allows no pending item.
 
 .. code-block:: text
 

@@ -261,6 +261,15 @@ in parentheses where its slack check ran.
      - 0 (router; deck 0, density deck: TM2.c)
      - 37,481 as release 1.1.1, 66 spares wired
      - as release 1.1.1
+   * - release 1.2.1 ECO: address decodes found by function, final DEF equal to trial 7's (eco.rst)
+     - ECO, GDS filled
+     - +0.37 (+0.40)
+     - 0
+     - +0.09 (+0.09)
+     - not read
+     - 0 (router; deck 0)
+     - 37,481 as release 1.1.1, 66 spares wired
+     - as release 1.1.1
 
 In the release candidate the global route reports that two gcell edges
 exceed the capacity left after the layer derating by two tracks, all with
@@ -293,7 +302,11 @@ its spare cells, routed incrementally; their figures are the flow's
 ``final.rpt`` and, in brackets, sign-off's whole run of the ECO's
 configuration (trial 7) or its quick slack run (trial 6). Trial 6 missed
 by 0.104 ns with the fill extracted, and trial 7 keeps +0.204 ns
-(eco.rst, section 3).
+(eco.rst, section 3). Release 1.2.1 builds trial 7's final DEF and routed netlist
+byte for byte from a script that finds its address decodes by function,
+and its figures in brackets are those of its own whole run (eco.rst,
+sections 1 and 5). Its density deck was not run again, because no layer
+of the filled GDS changed against release 1.2's.
 
 The mutation check of the testbench, with its survivors and the reasons
 they are left, is recorded in mutants.rst. The worst path of each timing
