@@ -213,10 +213,11 @@ locate the gate as follows.
   ``q$dcf3c1fae0[k]&~_6_[2454]``, where ``_6_[2454]`` is the AND of the
   other operand's inverted bits. No other product of either build has it.
 * The operator estimate then lists the product built for speed with late
-  inputs, where 1.1.1's build lists all five update products alike as
-  ``6462.7  0.837  6.647  28 bits, sum of product 14 x 14 in digits of
-  radix 4, small``; 1.2's gives four of those and ``7045.5  1.797  5.666
-  28 bits, sum of product 14 x 14 in digits of radix 4, for speed``.
+  inputs. 1.1.1's build lists all five update products as ``6462.7  0.837
+  6.647  28 bits, sum of product 14 x 14 in digits of radix 4, small``
+  (area, time of inputs, time of outputs; one with inputs at 0.815 ns),
+  and 1.2's gives four of those and ``7045.5  1.797  5.666  28 bits, sum
+  of product 14 x 14 in digits of radix 4, for speed``.
 * The record of operator choices changes in the same line: 1.1.1's five
   update products share one form (``0 / 4001b49c ...``), and 1.2's lane 3
   line reads ``10 / 416b88d8 ...`` under another key, so the operator is
