@@ -201,42 +201,34 @@ Lane 3's update product ``s2_error * operand(s2_entry, s2_form)``
 behind a gate in the reference: each bit of ``s2_error`` is ANDed with a
 test that the other operand is non-zero. The same product equals the
 plain one for every input, but the undecided registers of section 4.3 are
-exactly its 21 stored bits. The synthesis's own records of both builds
-locate the gate as follows.
+exactly its 21 stored bits. Synthesis's own records of both builds, whose
+lines ``tools/README.rst`` section 7 quotes, locate the gate as follows.
 
-* The word-level design as read (``-dump wopt``) holds lane 3's product in
-  both builds as the same plain word product of the same registers
-  (``%877 mul 28 %874 %876``, with ``s2_error`` as ``q 14 131``).
-* The gate first appears in the stage ``picked`` of 1.2's build, between
-  the tidied word design and the sums: ``tidied.v`` multiplies
-  ``q$dcf3c1fae0`` (``s2_error``) directly, and ``picked.v`` multiplies
-  ``q$dcf3c1fae0[k]&~_6_[2454]``, where ``_6_[2454]`` is the AND of the
-  other operand's inverted bits. No other product of either build has it.
-* The operator estimate then lists the product built for speed with late
-  inputs. 1.1.1's build lists all five update products as ``6462.7  0.837
-  6.647  28 bits, sum of product 14 x 14 in digits of radix 4, small``
-  (area, time of inputs, time of outputs; one with inputs at 0.815 ns),
-  and 1.2's gives four of those and ``7045.5  1.797  5.666  28 bits, sum
-  of product 14 x 14 in digits of radix 4, for speed``.
-* The record of operator choices changes in the same line: 1.1.1's five
-  update products share one form (``0 / 4001b49c ...``), and 1.2's lane 3
-  line reads ``10 / 416b88d8 ...`` under another key, so the operator is
-  one of the five that ``-like`` could not follow (``FLOW-063: 66 of 71
-  operators are built as the file of -like tells``).
+* The design as read holds lane 3's product in both builds as the same
+  plain word product of the same registers.
+* The gate first appears in 1.2's build in the inner stage where operand
+  forms are chosen, after the word-level clean-up and before the sums are
+  planned. No other product of either build has it.
+* The operator estimate then lists lane 3's product built for speed, with
+  its inputs at 1.797 ns, where 1.1.1's build lists all five update
+  products built small, with inputs at 0.815 to 0.837 ns.
+* The record of operator choices changes in the same line, so the product
+  is one of the five operators that the record of release 1.1.1's run
+  could not shape (66 of 71 built as recorded).
 * The register record and the removed-register list differ only in the
   seven new registers (six ``ctrl_bits[3]`` and ``pass_echo_freeze``),
   with the same fates, polarities and clock gates for all others, so no
   register's fate brings the gate.
-* The log of 1.2's build has one warning that 1.1.1's has not:
-  ``FLOW-064 ... in runs from power-up the cells give x at dec_valid and 55
-  more where the text has a value, as both arms of a choice agree; the x of
-  what chooses is from g_lane[4].u_lane.s0_section and 13 more``. No
-  ``FLOW-052`` (a rebuild under the rule on unknown values) appears in
-  either log.
+* The log of 1.2's build has one warning that 1.1.1's has not: in runs
+  from power-up the cells give x at ``dec_valid`` and 55 more outputs
+  where the text has a value, with the x coming from
+  ``g_lane[4].u_lane.s0_section`` and 13 more. Neither log shows a
+  rebuild under the rule on unknown values.
 
 Scratch builds with the release's synthesis script, each changing one
-thing, separate the causes. Each was judged by its stages (gate present
-or not), its log and ``FLOW-063``. They are listed in the next table.
+thing, separate the causes. They are listed in the next table, with the
+gate, the power-up warning and the operators built as recorded; their
+settings by name are in ``tools/README.rst`` section 7.
 
 .. list-table::
    :header-rows: 1
@@ -244,7 +236,7 @@ or not), its log and ``FLOW-063``. They are listed in the next table.
 
    * - source and setting
      - gate
-     - FLOW-064
+     - power-up warning
      - operators as recorded
    * - 1.1.1's RTL with its own record (netlist equal to 1.1.1's byte for byte)
      - no
@@ -274,33 +266,33 @@ or not), its log and ``FLOW-063``. They are listed in the next table.
      - yes
      - no
      - 66 of 71
-   * - patched RTL, seeds 1 to 4; ``-unknowns keep`` or ``steps``; derates 1.05 and 1.15
+   * - patched RTL, seeds 1 to 4, both other ways of keeping unknown values, derates 1.05 and 1.15
      - yes
      - yes or no
      - 63 to 66 of 71
-   * - patched RTL, ``-unknowns ignore`` (rebuilt under ``keep``, FLOW-052, because the text keeps out what comes from another clock)
+   * - patched RTL, unknown values not kept (rebuilt with them kept, because the text holds out values of another clock)
      - yes
      - no
      - 66 of 71
-   * - patched RTL, ``-provable``
+   * - patched RTL, the rewrites that are hardest to prove left out
      - no
      - yes
      - 66 of 71, product rebuilt with 1,086 gates
-   * - patched RTL, configuration and sequencer kept apart (rebuilt under ``keep``, FLOW-052)
+   * - patched RTL, configuration and sequencer kept apart (rebuilt with unknown values kept)
      - on another lane
      - no
      - 62 of 71
 
 The candidate cause, the proof of unknown values failing on the new
 ``pass_echo_freeze`` register, which has no reset, is ruled out: with a
-reset on that register ``FLOW-064`` goes, and the gate stays, and neither
-build rebuilds under the rule on unknown values. The gate comes with new
-registers of the patch, from either half alone, and with no setting
-tried but ``-provable``, whose description ("leaves out the rewrites that
-are hardest to prove without hints") puts the gate among those rewrites.
-Edits of the text that add no register leave the products as in 1.1.1.
-The records name no more than the stage: which of the tool's rewrites
-adds the gate, and why on lane 3, is not in its logs, records or manual.
+reset on that register the power-up warning goes, and the gate stays, and
+neither build rebuilds under the rule on unknown values. The gate comes
+with new registers of the patch, from either half alone, and with no
+setting tried but the one that leaves out the rewrites hardest to prove
+without hints, which puts the gate among those rewrites. Edits of the
+text that add no register leave the products as in 1.1.1. The records
+name no more than the stage: which rewrite adds the gate, and why on lane
+3, is not in the tool's logs, records or manual.
 
 So the cause is no setting of the reference build and no form that the
 patch could drop: the patch stays as reviewed, and the only setting that
@@ -335,40 +327,32 @@ routed netlist, and the check fails on 19 of the 21 registers.
 
 ``make eco-equiv`` proves the routed netlist against the patched RTL
 itself. Synthesis writes the design as read in word-level cells beside the
-reference netlist (``synth/words.v``, ``tools/README.rst`` section 5),
-and the equivalence tool reads it as the reference, with scan held off as
-in ``make equiv``, both releases' synthesis stages as hints and a budget
-of 1,800 s at eight threads. It does not prove. The run on this record's
-layout ended without an answer after 1,796 s (8.5 GB), with these lines
-of its report:
-
-.. code-block:: text
-
-   points that differ, with registers paired by name or behaviour (14):
-     u_config.g_line[0].ctrl_bits[3]$_DFF_PN0_:clock, ...:data, ...
-   not decided (budget-exhausted): g_lane[0].u_lane.s3_product[5]$_DFF_P_:data
-     (1646 gates over 30 inputs and registers), ... and 184 more
-   Verdict: INCONCLUSIVE (exit 2): budget-exhausted 194 compare points are not decided
+reference netlist (``synth/words.v``), and the equivalence tool reads it
+as the reference, with scan held off as in ``make equiv``, both releases'
+synthesis stages as hints and a budget of 1,800 s at eight threads
+(``tools/README.rst`` sections 5 and 7). It does not prove. The run on
+this record's layout ended without an answer after 1,796 s (8.5 GB):
+194 compare points stay undecided, and 14 points differ in the checker's
+pairing of registers.
 
 The 14 points are the clocks and data of the six new ``ctrl_bits[3]``
 flops and the pass register. The word-level design clocks them behind the
 configuration's and sequencer's clock gates, as the RTL does, and the ECO
 puts them on free-running leaves with a spare ``mux2`` that holds their
 value on the same enable (review row R18). The checker pairs registers by
-clock as well as data, so these stand as differences, with or without
-``clock_gates: as_enables``. The same registers are proved by sign-off's
+clock as well as data, so these stand as differences, also when clock
+gates may stand for enables. The same registers are proved by sign-off's
 equivalence check against the reference netlist, whose clock gates are
 cells as well, and the patched bench passes on the routed netlist there
 (gatesim). The 194 undecided points are the update products'
 ``s3_product`` bits of every lane and the logic behind them, where the
 checker's own build of the word product meets the netlist's radix-4
-products. The checker took the ECO's stages as its ladder and refused
-the second folder (``guide names middle netlists, each once``), and the
-ladder too stopped at the products (``s3_product[10]@1``). Scratch runs
-ended the same way, with 193 to 235 points open and the same 14
-differing: 1,200 s with both folders, and 1,800 s under ``clock_gates:
-as_enables`` with the ECO's stages alone or release 1.1.1's alone. A
-scratch run without hints was stopped early and decided nothing. ``make eco-equiv``
+products. The checker followed the ECO's stages and refused the second
+folder, and along those stages too it stopped at the products. Scratch
+runs ended the same way, with 193 to 235 points open and the same 14
+differing: 1,200 s with both folders, and 1,800 s with clock gates as
+enables and the ECO's stages alone or release 1.1.1's alone. A scratch
+run without hints was stopped early and decided nothing. ``make eco-equiv``
 therefore stays a listed miss, and ``make eco-cone`` is the own proof
 that stands in the pending row. Sign-off's rtl check compares the routed
 netlist with the patched RTL register by register and settles what it
