@@ -6,10 +6,190 @@ kadina_cap release notes
    :local:
    :depth: 1
 
-1. Release 1.2
-==============
+1. Release 1.2.1
+================
 
 1.1 Release
+-----------
+
+Release 1.2.1 of kadina_cap is release 1.2's layout, rebuilt from a
+script that takes no generated name on trust, with the cause of its open
+equivalence item found and the testbench's open cases closed. It changes
+no RTL, no patch of the RTL and no layer: ``make eco`` gives release 1.2's
+final DEF and routed netlist byte for byte, and the filled GDS differs
+only in the dates of its records, so the views of section 2.3 stand and
+the density runs of release 1.2 were not repeated. It is handed to chip
+integration with those views and the notes of ``doc/integration.rst``,
+section 10.
+
+The whole run of the ECO's configuration (``signoff run
+signoff/kadina_cap_eco.toml -j 4 --record``, 68 minutes beside the other
+runs) ended on the first line below, with equiv open on its restated
+pending tool row: the same 21 update-product registers of lane 3 are
+undecided, and ``make eco-cone`` proves them over every input value
+(``runs/eco.rst``, sections 4 and 5). It wrote the same 25 figures as
+release 1.2's run, value for value.
+
+.. code-block:: text
+
+   SIGNOFF OPEN kadina_cap_eco (not signed off): 30 passed; open: equiv; not applicable: levels, faults, record
+
+The release run (``signoff run signoff/kadina_cap_eco.toml -j 6
+--release``, 31 minutes) ended on the line below. Its record check found
+all 27 figures within their tolerance, its rebuilt check the six
+committed views equal to the built ones, and its mutants check caught 28
+of 30 and 20 of 20 on the patched RTL. It fails on equiv, because a
+release run allows no pending item.
+
+.. code-block:: text
+
+   SIGNOFF FAIL kadina_cap_eco (not signed off): 31 passed; failed: equiv; not applicable: levels, faults
+
+Release 1.1.1's configuration was run again on its layout, which the
+bench's changes test anew. Its whole run (``signoff run
+signoff/kadina_cap.toml -j 6 --record``, 59 minutes) ended in
+``SIGNOFF PASS kadina_cap: 30 passed; not applicable: frozen, levels,
+faults, record`` and wrote its 25 figures, value for value, as before.
+Its release run (``-j 4 --release``, 41 minutes) ended in ``SIGNOFF PASS
+kadina_cap: 31 passed; not applicable: frozen, levels, faults``, with the
+record check finding all 27 figures within their tolerance and the
+rebuilt check the six views of ``views/1.1.1/`` equal to the built ones.
+A first whole run ended in SIGNOFF FAIL on rebuilt alone (29 passed),
+because the build folder held no views of release 1.1.1: ``make handoff``
+had not been run in it. Its views, built then, equal the committed ones
+byte for byte. Release 1.1.1 stays signed off.
+
+Release 1.2.1 is therefore not signed off: the ECO's sign-off stays open
+on its pending tool row, and the proof of the routed netlist against the
+patched RTL in word-level cells (``make eco-equiv``) ends without an
+answer (section 1.5).
+
+1.2 Changes since 1.2
+---------------------
+
+The changes are listed in the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - item
+     - change
+   * - address decodes of the ECO
+     - ``eco/decodes.py`` finds the nets of the frozen netlist that compute ``~a0``, ``~a2``, lines 2 and 3, CTRL and INFO from the request address alone, by evaluating every register's cone for all 256 addresses and tracing each candidate's logic back to the address bits. ``eco/echo_freeze.tcl`` takes the quietest copy of each as before and names no generated net; the picks are release 1.2's (``runs/eco.rst``, section 1)
+   * - cause of the gate on lane 3
+     - the reference synthesis gates lane 3's update product whenever the patch's new registers are present; the unreset pass register is ruled out, and no setting but the one that leaves out the rewrites hardest to prove removes the gate (``runs/eco.rst``, section 4.2). The pending tool row names the cause
+   * - word-level reference
+     - synthesis also writes the design as read in word-level cells (netlists unchanged byte for byte), and ``make eco-equiv`` proves the ECO's routed netlist against it with both releases' stages as hints and an 1,800 s budget (``tools/README.rst``, section 5)
+   * - decision latency
+     - a check bound into the four-state runs asserts ``pass_done`` within 4 edges of the last accumulate unless a core reset falls between, and ``core_reset`` now drops the core reset one edge after a last accumulate, with the RTL's assertion off for that case (``tb/decision_latency_check.sv``). ``make decision-latency-fault`` holds ``pass_done`` one cycle late, and the check fails first. Sign-off's bench, which may not reach inside the design, prints that the latency is not checked there
+   * - grant edge
+     - the grant-edge sessions also write CTRL bit 1 at G-1, G and G+1, bit-exact to the model, in both releases; ``one_line`` places 18 writes (12 before) in release 1.1.1's bench and 24 (18) in release 1.2's, whose sessions grow from 36 to 40 passes
+   * - echo freeze clears
+     - every clear of CTRL bit 3 in release 1.2's vectors is followed by at least eight checked passes of adaptation, and the patched generator stops below eight (``adapt``'s line 2 clears at pass 28, 30 before)
+   * - perform edges
+     - ``perform_edge`` and ``ring_timed`` count the clk edges as the bench numbers its samples, and the correction ``PERFORM_SKEW`` is gone; every log of both benches in four states is unchanged byte for byte
+   * - SRAM model branch
+     - the scan-shift and coarse-gates lockstep runs read the kit's SRAM model in its functional branch, the one the SRAM model check compares with; their results are unchanged
+   * - specification
+     - section 2.3 and the register description say that freeze holds every filter whatever echo freeze holds
+
+CI runs the new ``decision-latency-fault`` beside the other fault cases.
+``.ci/run`` on a clean clone of bd42604 with an empty HOME, at eight
+threads beside a clean clone's ``make signoff``, printed ``ci: 33 passed,
+0 failed`` after 809 s, within the 20-minute aim (``eco-bench`` 104 s,
+``eco-sim`` 131 s).
+
+1.3 Views
+---------
+
+The views are release 1.2's (section 2.3), built again byte for byte but
+for the GDS, whose 1,482 differing bytes are the dates of its records.
+
+1.4 Figures
+-----------
+
+Release 1.2.1's layout is release 1.2's, so its figures of layout,
+timing, power and views are those of section 2.4 and the README's table.
+The whole run of section 1.1 measured them again: the 25 recorded figures
+equal release 1.2's value for value, coverage is 99.6% of lines and 99.2%
+of branches, and the mutants check caught 28 of 30 and 20 of 20. The
+testbench's counts that the changes of section 1.2 move are given in the
+next table; every other count of every run is unchanged.
+
+.. table::
+
+   ========================================= ======= ============ ============
+   run and count                             release before       1.2.1
+   ========================================= ======= ============ ============
+   ``core_reset``, ring frames checked       1.1.1   379          382
+   ``core_reset``, ring frames checked       1.2     381          384
+   ``one_line``, grant-edge writes placed    1.1.1   12           18
+   ``one_line``, ring frames checked         1.1.1   232          238
+   ``one_line``, grant-edge writes placed    1.2     18           24
+   ``one_line``, decisions checked           1.2     274          286
+   ``one_line``, transmit samples checked    1.2     1,088        1,136
+   ``one_line``, symbols' timing judged      1.2     209          221
+   ``one_line``, ring frames checked         1.2     238          244
+   ``adapt``, passes after line 2's clear    1.2     6            8
+   ========================================= ======= ============ ============
+
+1.5 Open items
+--------------
+
+The items below are open at release 1.2.1, each with its reason. The
+other items of release 1.2 (section 2.5) and of release 1.1.1 (section
+3.5) stand as given there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - reason
+   * - equivalence of lane 3's update products
+     - sign-off's equivalence check leaves the 21 ``g_lane[3].u_lane.s3_product`` registers undecided at its conflict limit. The reference synthesis of the patched RTL gates that product's first operand whenever the patch's new registers are present, and the gate cannot be left out without rebuilding the product away from release 1.1.1's structure (``runs/eco.rst``, section 4.2). It stands pending as a tool row with that cause, ``make eco-cone`` proves the 21 next states equal over all 2^31 input values, and the ECO's sign-off ends SIGNOFF OPEN, not PASS
+   * - proof against the patched RTL
+     - ``make eco-equiv`` in word-level cells ends without an answer after 1,796 s: 194 compare points of the lanes' update products stay undecided, and 14 points of the seven new flops differ in the checker's pairing, because the RTL clocks them behind clock gates and the ECO holds them by a multiplexer on a free-running clock (``runs/eco.rst``, section 4.4). It is listed as a miss and fails ``make signoff`` after every other check
+   * - decision latency in Verilator
+     - sign-off's bench may not reach inside the design, so the check with the reset term runs in the four-state runs alone. Verilator switches every assertion off at ``$assertoff``, whatever the scope, so in sign-off's bench all RTL assertions are off for about 46 cycles around the reset case
+   * - clean clone's ``make signoff``
+     - a clean clone's ``make signoff`` of 075736d over both releases passed everything up to and including the ECO configuration's whole run (SIGNOFF OPEN on equiv, as here) and was in the ECO's density run when the release was handed over, so its last parts were not completed (section 1.6)
+
+1.6 Reproduction
+----------------
+
+A clean clone of 075736d, the last commit that the build or sign-off
+reads, with an empty build folder and HOME, ran ``make signoff THREADS=8``
+as one run over both releases. Its
+synthesized netlists, final DEFs, routed netlists and ECO database equal
+this build's byte for byte, and every hand-off view of both releases
+equals this build's but the GDS (1,482 date bytes) and the manifest that
+lists its hash. In the order of the target, it completed:
+
+* release 1.1.1's whole run, ``SIGNOFF PASS kadina_cap: 31 passed; not
+  applicable: frozen, levels, faults``, with the record check finding all
+  27 figures within their tolerance;
+* release 1.1.1's density run, on TM2.c alone, and every own check of its
+  routed block with each fault case;
+* release 1.2.1's patched sources and bench in four states, the ECO and
+  its views, ``make eco-links``, ``make eco-cone`` (2^31 values in 99 s),
+  ``make eco-layers`` and their fault cases;
+* the ECO configuration's whole run, ``SIGNOFF OPEN kadina_cap_eco (not
+  signed off): 31 passed; open: equiv; not applicable: levels, faults``,
+  with the record check finding all 27 figures within their tolerance and
+  the same 21 registers undecided.
+
+It was in the ECO's density run when release 1.2.1 was handed over, so
+that run, the own checks of the ECO's routed block and ``make
+eco-equiv`` were not completed in the clean clone. In this build those
+own checks were last run on release 1.2's identical layout, the density
+deck likewise, and ``make eco-equiv`` ended as section 1.5 gives.
+
+2. Release 1.2
+==============
+
+2.1 Release
 -----------
 
 Release 1.2 of kadina_cap is release 1.1.1's routed, filled block with a
@@ -22,7 +202,7 @@ the RTL held by the lock, so the RTL of release 1.1.1 stays as it is and
 release 1.1.1 stays buildable from the same commit. Every cell below
 Metal1, every cell placement and every layer from TopMetal1 up is that of
 release 1.1.1, and the LEF is the same file. It is handed to chip
-integration with the views of section 1.3 and the notes of
+integration with the views of section 2.3 and the notes of
 ``doc/integration.rst``, section 10.
 
 The whole run of the ECO's configuration recorded in
@@ -52,9 +232,9 @@ release run allows no pending item.
 Release 1.2 is therefore not signed off. Every other check of the ECO, in
 sign-off and of the project's own, passes but the proof of the routed
 netlist against the patched RTL (``make eco-equiv``), which ends without
-an answer and is listed as a miss (section 1.5).
+an answer and is listed as a miss (section 2.5).
 
-1.2 Changes since 1.1.1
+2.2 Changes since 1.1.1
 -----------------------
 
 The changes are listed in the next table.
@@ -84,7 +264,7 @@ The changes are listed in the next table.
    * - CI
      - adds sign-off's design and bench checks of the ECO's configuration and the patched bench in four states. ``.ci/run`` on a clean clone of 221fc3e printed ``ci: 32 passed, 0 failed`` after 1,043 s, with a clean clone's build of release 1.2 beside it (737 s on 6f15796 beside the release run)
 
-1.3 Views
+2.3 Views
 ---------
 
 ``make eco`` builds the views of the next table into
@@ -115,7 +295,7 @@ configuration's ``rebuilt`` check holds them equal to the built ones.
 The LEF is release 1.1.1's. The views of release 1.1.1 stay in
 ``views/1.1.1/``.
 
-1.4 Figures
+2.4 Figures
 -----------
 
 The figures of the release are given in the README's table with the run
@@ -140,11 +320,11 @@ free-running leaves, outside the coarse gates. A memory test window
 draws 26.3 mW with the SRAMs' power counted from their port states, with
 a static IR drop of 0.07% on each rail (``make mbist-power``).
 
-1.5 Open items
+2.5 Open items
 --------------
 
 The items below are open at release 1.2, each with its reason. Those of
-release 1.1.1 (section 2.5) stand as well, but for the figures the table
+release 1.1.1 (section 3.5) stand as well, but for the figures the table
 restates.
 
 .. list-table::
@@ -166,9 +346,9 @@ restates.
    * - planned size in sign-off
      - the size check compares 27,773 logic cells with a plan of 62,000 from the lock, which the specification's planned 32,491 placed cells at five lanes do not state; the check passes either way
    * - items of release 1.1.1
-     - TM2.c, the transmit timing outside the rated load, mutants 8 and 12, the memory test's late done, the fill extraction's upper bound, the SRAM power figures and model, the shaper's coarse gates, the Metal2 density and antenna margins, the routing, the Liberty clock latency, the ring_rst_n pulse and the grant edge of CTRL bit 1 stand as section 2.5 gives them
+     - TM2.c, the transmit timing outside the rated load, mutants 8 and 12, the memory test's late done, the fill extraction's upper bound, the SRAM power figures and model, the shaper's coarse gates, the Metal2 density and antenna margins, the routing, the Liberty clock latency, the ring_rst_n pulse and the grant edge of CTRL bit 1 stand as section 3.5 gives them
 
-1.6 Reproduction
+2.6 Reproduction
 ----------------
 
 A clean clone of 1029477 with an empty build folder and HOME built
@@ -203,10 +383,10 @@ routed block and the proof against the patched RTL were still running
 when release 1.2 was handed over, so the clean clone's reproduction of
 release 1.2's ``make signoff`` is not complete.
 
-2. Release 1.1.1
+3. Release 1.1.1
 ================
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.1.1 of kadina_cap is the routed, filled block of commit
@@ -224,7 +404,7 @@ functional model, and the testbench builds in under a minute, which
 brings CI to its aim: ``.ci/run`` on a clean clone of afea023, alone on
 the machine at eight threads, printed ``ci: 30 passed, 0 failed`` after
 451 s. It is handed to chip integration with the views of
-section 2.3 and the notes of ``doc/integration.rst``.
+section 3.3 and the notes of ``doc/integration.rst``.
 
 The whole run recorded in ``runs/signoff.csv`` (``signoff run
 signoff/kadina_cap.toml -j 8 --record``, 45 minutes) ended on the first
@@ -252,9 +432,9 @@ Release 1.1.1 is signed off. The commits after 4686f6a up to release
 Release 1.2's commits move its views to ``views/1.1.1/`` and let the
 synthesis script record its choices of structure, which leaves the
 netlist unchanged byte for byte; a clean clone of 1029477 rebuilt release
-1.1.1 from nothing and its whole run ended in SIGNOFF PASS (section 1.6).
+1.1.1 from nothing and its whole run ended in SIGNOFF PASS (section 2.6).
 
-2.2 Changes since 1.1
+3.2 Changes since 1.1
 ---------------------
 
 The changes are listed in the next table.
@@ -282,7 +462,7 @@ The changes are listed in the next table.
    * - layout
      - the same outline, pins, modes and flow but for the slew bound, which added about 630 buffers. 33,549 cells placed before the trees (32,782 in 1.1), 37,481 at sign-off (36,668)
 
-2.3 Views
+3.3 Views
 ---------
 
 ``make handoff`` builds the views of the next table into
@@ -313,7 +493,7 @@ files and the SDCs are also committed in ``views/``, and sign-off's
 The SPEF files now hold the fill as grounded shapes, so they are larger
 than those of release 1.1, and the LEF's pins equal those of release 1.1.
 
-2.4 Figures
+3.4 Figures
 -----------
 
 The figures of the release are given in the README's table with the run
@@ -337,7 +517,7 @@ A memory test window draws 26.17 mW with the SRAMs' power counted from
 their port states, 21.26 mW of it in the SRAMs, with a static IR drop of
 0.07% on each rail.
 
-2.5 Open items
+3.5 Open items
 --------------
 
 The items below are open at release 1.1.1, each with its reason.
@@ -379,7 +559,7 @@ The items below are open at release 1.1.1, each with its reason.
    * - ring_rst_n pulse
      - pulses shorter than one ring_clk period are not tested, so 40 ns is the stated minimum
 
-2.6 Reproduction
+3.6 Reproduction
 ----------------
 
 A clean clone of 7a56ee0 (the sources and views of 4686f6a, without its
@@ -403,10 +583,10 @@ SHA-256 but the GDS. Its 988 differing bytes all lie in the library and
 structure headers (one BGNLIB and 246 BGNSTR records), whose date fields
 record the time the GDS was written.
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.1 of kadina_cap is the routed, filled block of commit ad8f029.
@@ -417,7 +597,7 @@ is the open item of release 1.0.1 that no test reached the memories. The
 RTL is frozen again at caea1eb. The
 outline (1890 x 945 um), the pins, the modes and every flow setting are
 those of release 1.0.1, and the layout was built again from the new RTL.
-It is handed to chip integration with the views of section 3.3 and the
+It is handed to chip integration with the views of section 4.3 and the
 notes of ``doc/integration.rst``.
 
 The whole run recorded in ``runs/signoff.csv`` (``signoff run
@@ -446,7 +626,7 @@ Release 1.1 is signed off. The commits after ad8f029 change CI's unit and
 history benches (c35b7c7), the make include's default paths (5c9b07d) and
 documents, and nothing that sign-off or the layout reads.
 
-3.2 Changes since 1.0.1
+4.2 Changes since 1.0.1
 -----------------------
 
 The changes are listed in the next table.
@@ -470,7 +650,7 @@ The changes are listed in the next table.
    * - views
      - the LEF's pins are those of release 1.0.1 (``make lef-pins`` compares names, directions, uses, layers and rectangles with the view committed at c52ab36). Every view changed with the new layout
 
-3.3 Views
+4.3 Views
 ---------
 
 ``make handoff`` builds the views of the next table into
@@ -498,7 +678,7 @@ files and the SDCs are also committed in ``views/``, and sign-off's
    ``kadina_cap_typical.lib`` timing, typical             768,611 ce09df821da7f5162310478deac51c3daaddbfa16b900b0b6629c8ac0d2ce7ee
    ========================== ======================== ========== ================================================================
 
-3.4 Figures
+4.4 Figures
 -----------
 
 The figures of the release are given in the README's table with the run
@@ -520,7 +700,7 @@ A memory test window draws 25.88 mW with the SRAMs' power counted from
 their port states, 21.26 mW of it in the SRAMs, with a static IR drop of
 0.08% on each rail (integration notes, section 6).
 
-3.5 Open items
+4.5 Open items
 --------------
 
 The items below are open at release 1.1, each with its reason.
@@ -556,7 +736,7 @@ The items below are open at release 1.1, each with its reason.
    * - CI time
      - ``.ci/run`` on a clean clone of c35b7c7 with an empty HOME printed ``ci: 28 passed, 0 failed`` after 3,202 s, with the release run and a clean clone's ``make signoff`` beside it on the same 15 cores. Sign-off's checks of the sources set the time (bench 1,711 s, mutants 2,048 s, coverage 3,198 s), while the other steps ended after about 15 minutes. The testbench's main process compiles into one C++ function of about 200,000 lines, whose single-threaded compile dominates each of those checks. Splitting the runs into separate processes is the remedy, and CI stays over its 20-minute aim until then
 
-3.6 Reproduction
+4.6 Reproduction
 ----------------
 
 A clean clone of 5c9b07d (the sources of ad8f029 with CI's bench fixes
@@ -573,7 +753,7 @@ coverage 99.61% and 99.18%), and its mutants check caught 28 of 30 as the
 release run did. The density configuration then ended on TM2.c alone
 after 2,110 s, and every own check of the routed block and each of their
 fault cases passed, with the power windows at 20.950, 8.940 and
-0.693 mW and the memory test window as in section 2.4. The whole
+0.693 mW and the memory test window as in section 3.4. The whole
 ``make signoff`` took 148 minutes 38 seconds on eight threads.
 
 Every view of the clone equals the one of the release build in size and
@@ -581,17 +761,17 @@ SHA-256 but the GDS. Its 1,976 differing bytes all lie in the library
 and structure headers (one BGNLIB and 246 BGNSTR records), whose date
 fields record the time the GDS was written, as in release 1.0.1.
 
-4. Release 1.0.1
+5. Release 1.0.1
 ================
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.0.1 of kadina_cap is the routed, filled block of commit
 c52ab36. Its RTL is that of release 1.0 (ae532a8) in the outline
 frozen at 961bc0b, 1890 x 945 um. The layout differs from 1.0 only by the
 timing ECO's allowance for the fill, which resized 30 cells. It is handed
-to chip integration with the views of section 4.3 and the notes of
+to chip integration with the views of section 5.3 and the notes of
 ``doc/integration.rst``.
 
 Release 1.0.1 is signed off. The whole run recorded in
@@ -618,7 +798,7 @@ row. ``make signoff`` runs it after the whole run with ``--only drc``, and
 any other marker fails the target. On this layout it passed every rule
 but TM2.c (``runs/fill.rst``, section 4.1).
 
-4.2 Changes since 1.0
+5.2 Changes since 1.0
 ---------------------
 
 The changes are listed in the next table.
@@ -644,7 +824,7 @@ The changes are listed in the next table.
    * - views
      - the Liberty views take the resized cells, and the LEF's antenna figures change on two pins whose nets were routed again. Pins and obstructions are unchanged
 
-4.3 Views
+5.3 Views
 ---------
 
 ``make handoff`` builds the views of the next table into
@@ -673,7 +853,7 @@ two SDCs changed since 1.0.
    ``kadina_cap_typical.lib`` timing, typical             767,894 6485c25df4f8fb7b00cb33c064c6a285d5bc0b577f121fb636ab62efecd97239
    ========================== ======================== ========== ================================================================
 
-4.4 Figures
+5.4 Figures
 -----------
 
 The figures of the release are given in the README's table with the run
@@ -694,7 +874,7 @@ run's windows (``make power``), as given in the next table.
 The SRAMs add an estimated 16.70 mW at full load, from their typical
 Liberty.
 
-4.5 Open items
+5.5 Open items
 --------------
 
 The items below are open at release 1.0.1, each with its reason.
@@ -728,7 +908,7 @@ The items below are open at release 1.0.1, each with its reason.
    * - CI time
      - ``make ci`` took 1,774 s on a clean clone on eight threads with nothing else running, about 10 minutes over the 20-minute aim. Sign-off's checks of the sources set it (1,769 s, the testbench's build and runs 792 s and the mutants the rest), while every other step ended within about 16 minutes beside them
 
-4.6 Reproduction
+5.6 Reproduction
 ----------------
 
 A clean clone of c52ab36 with an empty build folder and an empty HOME ran
@@ -750,10 +930,10 @@ SHA-256 but the GDS. Its sum differs, and the 1,488 differing bytes all
 lie in the date fields of the library and structure headers, which record
 the time the GDS was written.
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.0 of kadina_cap is the routed, filled block of commit
@@ -761,7 +941,7 @@ b94593f: the RTL of ae532a8 (the frozen RTL of 961bc0b with the
 transmit timing fixed against the receive samples), placed and routed in
 the outline frozen at 961bc0b, 1890 x 945 um, with 25 groups of spare
 cells, a diode on every input and fill on Activ and Metal1 to TopMetal1.
-It is handed to chip integration with the views of section 5.2 and the
+It is handed to chip integration with the views of section 6.2 and the
 notes of ``doc/integration.rst``.
 
 The whole run recorded in ``runs/signoff.csv`` gave SIGNOFF OPEN on this
@@ -778,9 +958,9 @@ within 2% of the recorded ones.
    SIGNOFF FAIL kadina_cap (not signed off): 30 passed; failed: drc; not applicable: frozen, levels, faults
 
 Release 1.0 is therefore not signed off by the command's verdict. It is
-handed off with TM2.c open, for the reason given in section 5.4.
+handed off with TM2.c open, for the reason given in section 6.4.
 
-5.2 Views
+6.2 Views
 ---------
 
 ``make handoff`` builds the views of the next table into
@@ -814,7 +994,7 @@ Two builds of this commit on eight threads gave the same sums for every
 file but the GDS, whose sum changed while its layout, the DEF it is
 streamed from, did not.
 
-5.3 Figures
+6.3 Figures
 -----------
 
 The figures of the release are given in the README's table with the run
@@ -836,7 +1016,7 @@ Liberty. They are given in the next table.
 The SRAMs add 16.70 mW at full load. Every line runs at 500 kbaud with
 adaptation on, lines 0, 2 and 5 in CAP-16 and lines 1, 3 and 4 in CAP-64.
 
-5.4 Open items
+6.4 Open items
 --------------
 
 The items below are open at release, each with its reason.
@@ -870,7 +1050,7 @@ The items below are open at release, each with its reason.
    * - ring_rst_n pulse
      - pulses shorter than one ring_clk period are not tested, so 40 ns is the stated minimum
 
-5.5 Reproduction
+6.5 Reproduction
 ----------------
 
 A clean clone of 1076c00 (the design and scripts of this release, with
