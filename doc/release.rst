@@ -159,9 +159,9 @@ other items of release 1.2 (section 2.5) and of release 1.1.1 (section
 1.6 Reproduction
 ----------------
 
-A clean clone of 075736d, the last commit that the build or sign-off
-reads, with an empty build folder and HOME, ran ``make signoff THREADS=8``
-as one run over both releases. Its
+A clean clone of 075736d, whose later commits change documents and the
+wording of the pending row's reason alone, ran ``make signoff THREADS=8``
+with an empty build folder and HOME, as one run over both releases. Its
 synthesized netlists, final DEFs, routed netlists and ECO database equal
 this build's byte for byte, and every hand-off view of both releases
 equals this build's but the GDS (1,482 date bytes) and the manifest that
