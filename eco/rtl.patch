@@ -164,7 +164,7 @@ index 688d278..249e4ba 100644
    end
  
 diff --git a/rtl/kadina_cap.sv b/rtl/kadina_cap.sv
-index 3693e4b..81e31b8 100644
+index 3693e4b..78a3cea 100644
 --- a/rtl/kadina_cap.sv
 +++ b/rtl/kadina_cap.sv
 @@ -163,6 +163,7 @@ module kadina_cap #(
@@ -191,3 +191,15 @@ index 3693e4b..81e31b8 100644
      .line_exponents     (line_exponents),
      .rx_valid           (rx_valid),
      .rx_sample          (rx_sample),
+@@ -485,8 +488,10 @@ module kadina_cap #(
+   // count starts one lane earlier and the chain costs one more hop.
+   localparam int LAST_TAP_LANE = 15 / ((16 + LANES - 1) / LANES);
+ 
++  // A core reset drops the pass in flight, and its pass_done with it.
+   decision_latency : assert property (
+-    @(posedge clk) $past(last_accumulate[LAST_TAP_LANE], 4) |-> (pass_done || $past(pass_done, 1) || $past(pass_done, 2) || $past(pass_done, 3))
++    @(posedge clk) disable iff (core_rst_n !== 1'b1)
++    $past(last_accumulate[LAST_TAP_LANE], 4) |-> (pass_done || $past(pass_done, 1) || $past(pass_done, 2) || $past(pass_done, 3))
+   );
+ 
+ endmodule
