@@ -132,8 +132,9 @@ next table gives.
 The 100 ns of rst_n are derived in section 5.2 of the specification. The
 40 ns of ring_rst_n are one ring_clk period, the shortest pulse the
 testbench applies, and no shorter pulse is supported. After rst_n rises,
-the core's internal reset ends at the second rising edge of clk and
-sym_ready is high from the third. After ring_rst_n rises, a frame whose
+the core's internal reset ends at the second rising edge of clk, and
+sym_ready rises at the third, so a symbol is first transferred at the
+fourth. After ring_rst_n rises, a frame whose
 first byte is sampled at the third ring_clk edge or later is taken.
 
 5. Ports

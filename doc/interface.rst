@@ -97,7 +97,8 @@ high. Samples of a line that is not in service are ignored. Each line
 buffers up to four samples. A sample that arrives while its line's buffer
 holds four is dropped and sets the line's rx_overrun flag, even if a pass
 takes samples of that line at the same edge. A pass takes the two oldest
-samples, the older into tap 1 and the newer into tap 0.
+samples, the older into tap 1 and the newer into tap 0. A pass takes its
+two samples at its grant edge.
 
 Each transmit sample is presented for one cycle with txN_valid high. The
 four samples of symbol n leave in phase order at fixed cycles. With receive
@@ -115,9 +116,10 @@ same for every line, symbol and load, so the echo at a line's receive
 samples keeps its place against the echo canceller's taps.
 
 These cycles hold for symbol n while the line runs within its rated load,
-which the next table gives. The conditions apply to the line's receive
-samples 2n-1 to 2n+3 that are taken before phase 3 of symbol n leaves. k
-is the largest number of lines in service or starting over that span, W
+which the next table gives. The conditions apply to every receive sample of
+the line from sample 2n-3 to the last one taken before phase 3 of symbol n
+leaves. k is the largest number of lines in service or starting over that
+span, W
 the pass length (32 at five lanes) and LANES the lane count. The second
 condition does not apply to a line's first symbol after its start pass.
 
@@ -147,9 +149,12 @@ cycles.
 
 A symbol is transferred at each rising edge of clk at which sym_valid and
 sym_ready are both high. sym_ready comes from a register and depends on no
-input in the same cycle. The symbol FIFO holds eight symbols and passes
-one per cycle to the next-symbol register of the symbol's line, with the
-outcome given in the next table.
+input in the same cycle. Out of reset, it is low only while the FIFO holds
+seven or eight symbols. The symbol FIFO holds eight symbols and passes one per cycle
+to the next-symbol register of the symbol's line, with the outcome given in
+the next table. A symbol transferred at edge t into an empty FIFO is stored
+in its line's register at edge t + 2, and the pass granted at edge G takes
+the register at edge G + 2.
 
 .. table::
 
@@ -178,7 +183,9 @@ A decision is transferred at each rising edge of clk at which dec_valid
 and dec_ready are both high. dec_valid, dec_line and dec_data come from
 registers and hold while dec_valid is high and dec_ready low. Decisions
 leave in the order in which their passes ended. The decision FIFO holds
-eight decisions, and passes never wait for it. A decision that finds
+eight decisions, the one offered on dec_* included, and passes never wait
+for it. With the FIFO empty, dec_valid rises at the edge that ends the
+pass, W + LANES + 10 after its grant. A decision that finds
 eight decisions held at the edge at which it is written is dropped and
 sets its line's dec_overflow flag, even if one leaves at that edge.
 
@@ -210,7 +217,10 @@ addressed to this node, which answers it. A frame with status 0 and a
 non-zero hop count leaves with the hop count less one. A frame with a
 non-zero status leaves unchanged. A frame of other than five bytes is
 discarded. The master keeps one frame on the ring at a time, and a frame
-that arrives while the node still holds one is discarded.
+that arrives while the node still holds one is discarded. At the rated
+clocks, the first byte of an answered or passed-on frame leaves within six
+ring_clk cycles of the edge that samples ring_in_frame low after the
+frame.
 
 The node answers by setting the status byte, and for a successful read,
 the data bytes, as listed in the next table. The answered frame leaves
@@ -223,9 +233,9 @@ gets back has taken effect.
    status  meaning                         data bytes
    ======= =============================== ================================
    0x01    done                            read: register value; write: as sent
-   0x03    refused: unknown address,       read: 0; write: as sent, no effect
-           read-only register, operation
-           00 or 11, a transmit
+   0x03    refused: unknown address,       read: 0; write: as sent, no
+           read-only register, operation   effect; operation 00 or 11: as
+           00 or 11, a transmit            sent, answered without an access
            coefficient or a memory test
            start while a line is enabled,
            a memory test start while a
@@ -264,8 +274,29 @@ listed in the next table, with l = 0 to 5 the line.
 Unused bits read 0. All registers are 0 after a core reset. A write to a
 transmit coefficient is refused while any line is enabled, starting or in
 service, because the six lines are paced apart and have no common
-boundary. A flag that is set and cleared at the same edge stays set. A
-write to STAT is answered done, and its read-only bits are ignored.
+boundary. A write to STAT is answered done, and its read-only bits are
+ignored.
+
+Each sticky flag is set at the edge given in the next table, counted from
+its event at the ports. A flag that is set and cleared at the same edge
+stays set.
+
+.. table::
+
+   ============ ============================================ ==================
+   flag         event                                        set at edge
+   ============ ============================================ ==================
+   rx_overrun   sample taken at edge t, buffer holding four  t + 1
+   sym_drop     symbol transferred at edge t into an empty   t + 2
+                FIFO and dropped
+   tx_underrun  pass granted at edge G finds the register    G + 2, its take of
+                empty                                        the register
+   dec_overflow decision written with eight held, at the     that edge
+                edge that ends its pass
+   ============ ============================================ ==================
+
+A symbol that finds others in the FIFO leaves it, and is stored or
+dropped, one edge after the symbol ahead of it and never before t + 2.
 
 While the freeze bit of a line is set, no LMS update is written to any
 filter of the line, whatever its echo freeze bit holds. While its echo
@@ -283,8 +314,12 @@ pass, and STAT shows it starting and then in service. A write that clears
 the enable bit of a line that is starting or in service takes it out of
 service as soon as no pass of the line is in flight, whether or not more
 samples arrive, and a start pass that is running then completes without
-the line entering service. A later write that sets the enable bit runs a
-new start pass, however soon it follows. CTRL bits 1 to 3, and EXP, are
+the line entering service. A pass granted at the edge that performs a
+stop still runs, and the line leaves service at its end. A later write
+that sets the enable bit runs a new start pass, however soon it follows.
+A line is in service from the end of its start pass. A stopped line leaves
+service at the end of its last pass, or at the edge after the one that
+performs the stop when no pass is in flight. CTRL bits 1 to 3, and EXP, are
 taken when the pass registers load, at the rising edge of clk after the
 edge that grants the pass. A write performed at or before the grant edge
 therefore applies to that pass, and a write performed one edge after it
@@ -298,7 +333,9 @@ of ring_clk that samples ring_in_frame low after the frame's last byte, or
 at the sixth when the request toggle meets the setup window of its
 synchronizer. When no rising edge of clk comes within 3 ns of that
 ring_clk edge, the write is performed at the fifth. A read is performed at
-the same edge and returns the values held before it.
+the same edge and returns the values held before it. Whether a write is
+refused is decided at the edge before the one that performs it, on the
+values held before that edge.
 
 5.3 Memory test
 ---------------
@@ -306,18 +343,19 @@ the same edge and returns the values held before it.
 A write to MBIST with bit 0 set starts a memory test of every SRAM, when no
 line is enabled, starting or in service and no test runs. Otherwise the
 write is refused with status 0x03 and nothing changes. A write with bit 0
-clear is answered done and has no effect. At the edge that performs the
+clear is answered done and has no effect. At the edge S that performs the
 start, running is set and done is cleared, and the fail bits are cleared
 two edges later, before any later access can be performed. The test
 runs March C- on two data backgrounds in every SRAM at once, and running
-clears and done sets at the 5,124th rising edge of clk after that edge.
+clears and done sets at the 5,124th rising edge of clk after S.
 Fail bit j is set when a read of SRAM j during the test returns a word
 other than the one last written to that address. A read of MBIST while the
 test runs returns running and the fail bits found so far. Done and the
 fail bits hold until the next start or a core reset.
 
-While a test runs, a CTRL write that sets the enable bit is refused with
-status 0x03 and changes nothing. Every other write is performed as usual.
+While a test runs, a CTRL write that sets the enable bit, or a memory
+test start, is refused with status 0x03 up to S + 5,125 and changes
+nothing. Every other write is performed as usual.
 The test leaves the SRAM contents undefined. A line enabled afterwards
 starts with its start pass, which writes every word of the line, so it
 runs as it would after a reset.
@@ -356,8 +394,9 @@ reset, however short, and answers a transfer it is waiting on with status
 0x05. A pulse shorter than about 60 ns can let a request that the node sends
 as the reset begins be performed after the reset (specification, section
 5.2). After rst_n rises, the core's internal reset ends at the second rising
-edge of clk, and sym_ready is high from the third edge on. The first symbol
-offered while it is high is accepted. The ring node serves frames whose
+edge of clk. sym_ready rises at the third rising edge of clk, so a symbol
+is first transferred at the fourth. The first symbol offered while it is
+high is accepted. The ring node serves frames whose
 status byte arrives at least four rising edges of ring_clk after rst_n
 rises, and may answer earlier ones with status 0x05.
 
@@ -395,6 +434,8 @@ given in the next table.
    sample arriving with the buffer full       section 2
    ring write and a pass grant at one edge    the pass uses the new value,
                                               taken one edge after the grant
+   stop performed at a pass's grant edge      the pass runs, and the line
+                                              leaves service at its end
    flag set and cleared at one edge           set
    transmit coefficient write in service      refused, status 0x03
    memory test start with a line enabled,     refused, status 0x03

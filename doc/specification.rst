@@ -243,8 +243,9 @@ soon as no pass of the line is in flight, at the end of the running pass
 or at once, whether or not more receive samples arrive. A start pass that
 has not been granted is cancelled, and one that has completes without the
 line entering service. The line is granted no pass while the stop is
-pending. A later write with the enable bit 1 runs a new start pass, however
-soon it follows.
+pending. A pass granted at the edge that performs a stop still runs, and
+the line leaves service at its end. A later write with the enable bit 1
+runs a new start pass, however soon it follows.
 
 The echo freeze bit (CTRL bit 3, release 1.2) holds the echo canceller's
 taps of a line while the far end starts to transmit, and leaves its receive
@@ -361,7 +362,8 @@ the line granted last, and a granted pass issues its W slots on
 consecutive cycles. Passes of different lines run back to back with no
 gap. A start pass runs through the lanes like any other pass, clears the
 line's errors and decision where they would be registered and sends no
-decision.
+decision. A pass, a start pass included, ends at the edge W + LANES + 10
+after its grant (47 at five lanes), which registers its decision.
 
 With six lines in service and their input saturated, a line-symbol
 therefore takes W cycles, 32 at five lanes, against the limit of
