@@ -29,7 +29,8 @@ ECO_ROUTED_CHECKS := check-layout scan-shift reset-x latency isolation power gat
                      clock-tree paths check-feed-points lef-check liberty-readback bist-pins lef-pins \
                      mbist-power fill-timing fill-timing-signoff
 
-.PHONY: eco eco-src eco-synth eco-signoff eco-equiv eco-sim eco-bench eco-links eco-links-fault eco-cone eco-cone-fault eco-layers eco-layers-fault eco-picture
+.PHONY: eco eco-src eco-synth eco-signoff eco-equiv eco-sim eco-bench eco-links eco-links-fault eco-cone eco-cone-fault eco-layers eco-layers-fault eco-picture \
+        eco-points eco-points-fault
 
 ifndef ECO_VARIANT
 
@@ -158,11 +159,35 @@ eco-layers-fault: eco
 	  || { echo "eco-layers-fault: the check failed for another reason"; tail -3 $(ECO_BUILD)/logs/layers_fault.log; exit 1; }
 	@echo "eco-layers-fault: $$(tail -1 $(ECO_BUILD)/logs/layers_fault.log)"
 
+# Points that sign-off's equivalence check left unproved in the ECO's run.
+# Its registers item stays open on a pending row for lane 3's 21 product
+# bits, so every other point must be proved. ECO_POINTS names the file of
+# another run of the configuration.
+ECO_POINTS       := $(ECO_BUILD)/signoff/equiv/points.txt
+ECO_POINTS_CHECK := python3 eco/equiv_points.py --register 'g_lane[3].u_lane.s3_product' --bits 21
+ECO_POINTS_SEDS  := $(sort $(wildcard tests/cases/equiv/*.sed))
+
+eco-points:
+	$(ECO_POINTS_CHECK) $(ECO_POINTS)
+
+eco-points-fault:
+	@test -f $(ECO_POINTS) || { echo "eco-points-fault: no $(ECO_POINTS)"; exit 1; }
+	@mkdir -p $(ECO_BUILD)/points_faults
+	@set -e; for case in $(ECO_POINTS_SEDS); do \
+	  copy=$(ECO_BUILD)/points_faults/$$(basename $$case .sed).txt; \
+	  sed -f $$case $(ECO_POINTS) > $$copy; \
+	  if cmp -s $(ECO_POINTS) $$copy; then echo "eco-points-fault: $$case left the points unchanged"; exit 1; fi; \
+	  if $(ECO_POINTS_CHECK) $$copy > $$copy.log 2>&1; then echo "eco-points-fault: the check passed $$case"; exit 1; fi; \
+	  grep -q "^equiv_points: FAIL" $$copy.log || { echo "eco-points-fault: $$case failed for another reason"; tail -3 $$copy.log; exit 1; }; \
+	  echo "eco-points-fault: $$(basename $$case) fails, as it must"; \
+	done
+
 # The proof of the ECO's netlist against the patched RTL ends without an
 # answer within its budget (a listed miss, runs/eco.rst section 4). It runs
 # last, so every other check has run when it fails the target.
 eco-signoff: eco eco-sim eco-links eco-links-fault eco-cone eco-cone-fault eco-layers eco-layers-fault
 	$(ECO_MAKE) signoff ROUTED_CHECKS="$(ECO_ROUTED_CHECKS)"
+	$(MAKE) --no-print-directory eco-points eco-points-fault
 	$(MAKE) --no-print-directory eco-equiv
 
 endif

@@ -1,0 +1,2 @@
+$a\
+differs registers g_lane[3].u_lane.s3_valid
