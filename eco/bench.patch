@@ -332,8 +332,24 @@ index d3d9b69..b07d169 100644
          "",
          ".. list-table::",
          "   :header-rows: 1",
+diff --git a/tb/decision_latency_check.sv b/tb/decision_latency_check.sv
+index f6a0395..b1d99aa 100644
+--- a/tb/decision_latency_check.sv
++++ b/tb/decision_latency_check.sv
+@@ -31,11 +31,6 @@ module decision_latency_check;
+   ) else kadina_cap_tb.fail($sformatf("decision latency: a last accumulate has no pass_done within %0d edges",
+                                       BOUND));
+ 
+-  // RTL's assertion, off for the bench's reset case
+-  always @(kadina_cap_tb.latency_reset_case)
+-    if (kadina_cap_tb.latency_reset_case) $assertoff(0, kadina_cap_tb.dut.decision_latency);
+-    else $asserton(0, kadina_cap_tb.dut.decision_latency);
+-
+   // ==========================================================================
+   // Counts
+   // ==========================================================================
 diff --git a/tb/kadina_cap_tb.sv b/tb/kadina_cap_tb.sv
-index c80a3f8..0e99427 100644
+index c80a3f8..ff0558a 100644
 --- a/tb/kadina_cap_tb.sv
 +++ b/tb/kadina_cap_tb.sv
 @@ -47,6 +47,9 @@ module kadina_cap_tb;
@@ -346,7 +362,21 @@ index c80a3f8..0e99427 100644
    localparam logic [15:0] FLAG_DEC_OVERFLOW = 16'h0100;
    localparam logic [15:0] FLAG_TX_UNDERRUN  = 16'h0200;
    localparam logic [15:0] FLAG_SYM_DROP     = 16'h0400;
-@@ -437,7 +440,7 @@ module kadina_cap_tb;
+@@ -371,11 +374,9 @@ module kadina_cap_tb;
+ 
+   // Decision latency. Sign-off's bench, which also runs on netlists, may not
+   // reach inside the DUT, so the four-state runs bind a checker of their own
+-  // into this bench (tb/decision_latency_check.sv). It sets latency_checker,
+-  // keeps the counts, and switches off the RTL's decision_latency assertion
+-  // while latency_reset_case is set.
++  // into this bench (tb/decision_latency_check.sv). It sets latency_checker
++  // and keeps the counts.
+   bit latency_checker;
+-  bit latency_reset_case;
+   int latency_checked;
+   int latency_cut;
+ 
+@@ -437,7 +438,7 @@ module kadina_cap_tb;
  
    task automatic load_vectors(input string name);
      string path;
@@ -355,7 +385,7 @@ index c80a3f8..0e99427 100644
      for (int address = 0; address < MEMORY_WORDS; address++) vec[address] = 16'h0000;
      $readmemh(path, vec);
      if (vec[0] !== 16'hCA90 || vec[1] !== 16'h0001) begin
-@@ -1093,13 +1096,17 @@ module kadina_cap_tb;
+@@ -1093,13 +1094,17 @@ module kadina_cap_tb;
      fail($sformatf("line %0d does not come into service", line));
    endtask
  
@@ -375,7 +405,7 @@ index c80a3f8..0e99427 100644
      if (lanes < 4) lanes = 4;
      blocks = '{32, 32, 24, 24, 16, 16};
      slots = 0;
-@@ -1884,9 +1891,10 @@ module kadina_cap_tb;
+@@ -1884,9 +1889,10 @@ module kadina_cap_tb;
      wait_decisions(3, 8);
      check_test_gone();
  
@@ -388,7 +418,7 @@ index c80a3f8..0e99427 100644
      poll_register(STAT + 5, 16'h0001, 16'h0003);
  
      // reset in the middle of a write frame that would enable line 4
-@@ -1963,7 +1971,7 @@ module kadina_cap_tb;
+@@ -1963,7 +1969,7 @@ module kadina_cap_tb;
      ring_wait_answer(answered, 100, got);
      {head, address, data, status} = {answer_bytes[0], answer_bytes[1], answer_bytes[2], answer_bytes[3], answer_bytes[4]};
      frames_checked++;
@@ -397,13 +427,11 @@ index c80a3f8..0e99427 100644
        fail($sformatf("read of INFO right after the core reset answered %0d: %02h %02h %04h status %02h", got, head,
                       address, data, status));
      if (got) transfers++;
-@@ -1996,9 +2004,15 @@ module kadina_cap_tb;
+@@ -1996,9 +2002,13 @@ module kadina_cap_tb;
      session_finish(0);
      session_finish(1);
  
-+    // Line 4 holds CTRL bits 1 to 3 when the second reset falls. Frames added
-+    // ahead of the first reset would move it into the last cycles of a pass,
-+    // where the decision_latency assertion of the RTL has no reset term.
++    // Line 4 holds CTRL bits 1 to 3 when the second reset falls.
 +    ring_write(CTRL + 4, 16'h000E);
 +    expect_register(CTRL + 4, 16'h000E);
 +
@@ -415,7 +443,7 @@ index c80a3f8..0e99427 100644
      poll_register(STAT + 3, 16'h0001, 16'h0003);
      ring_acquire();
      bytes[0] = OP_WRITE;
-@@ -2019,7 +2033,7 @@ module kadina_cap_tb;
+@@ -2019,7 +2029,7 @@ module kadina_cap_tb;
      rst_n = 1'b1;
      wait_cycles(4);
      repeat (5) @(posedge ring_clk);
@@ -424,7 +452,7 @@ index c80a3f8..0e99427 100644
      wait_cycles(600);
      for (int line = 0; line < LINES; line++) begin
        expect_register(CTRL + line, 16'h0000);
-@@ -2066,7 +2080,7 @@ module kadina_cap_tb;
+@@ -2066,7 +2076,7 @@ module kadina_cap_tb;
          rst_n = 1'b1;
          repeat (3 + round % 2) @(posedge ring_clk);
          ring_read(INFO, value);
@@ -433,7 +461,7 @@ index c80a3f8..0e99427 100644
        end
  
        ring_acquire();
-@@ -2095,7 +2109,7 @@ module kadina_cap_tb;
+@@ -2095,7 +2105,7 @@ module kadina_cap_tb;
      check_outputs_low = 0;
      rst_n = 1'b1;
      repeat (6) @(posedge ring_clk);
@@ -442,7 +470,38 @@ index c80a3f8..0e99427 100644
    endtask
  
    // A symbol taken at the edge before a core reset is lost with the FIFO and
-@@ -2359,7 +2373,10 @@ module kadina_cap_tb;
+@@ -2174,12 +2184,6 @@ module kadina_cap_tb;
+   // A core reset falls one edge after the last accumulate of a pass, before
+   // its pass_done, so the pass never decides. The edge of the last
+   // accumulate follows from the constants of the cut restarts.
+-  //
+-  // The RTL's decision_latency assertion has no reset term and is off for
+-  // this case alone. The bound checker switches off that one assertion.
+-  // Without it the bench can name no more than the DUT, so it switches off
+-  // the DUT's assertions; Verilator would switch off every assertion
+-  // whatever scope it was given.
+   task automatic reset_before_decision(input int line);
+     longint sent;
+     longint accumulated;
+@@ -2205,8 +2209,6 @@ module kadina_cap_tb;
+     // reset 1.3 ns after the edge that follows the last accumulate
+     accumulated = sent + GRANT_DELAY + DECISION_DELAY - 1 - DECISION_BOUND;
+     while (cycle < accumulated + 1) @(negedge clk);
+-    latency_reset_case = 1'b1;
+-    if (!latency_checker) $assertoff(0, dut);
+     cut     = latency_cut;
+     decided = raw_count[line];
+     @(posedge clk);
+@@ -2217,8 +2219,6 @@ module kadina_cap_tb;
+     check_outputs_low = 0;
+     rst_n = 1'b1;
+     repeat (6) @(posedge ring_clk);
+-    if (!latency_checker) $asserton(0, dut);
+-    latency_reset_case = 1'b0;
+     ring_release();
+ 
+     $display("decision latency: core reset 1.3 ns after edge %0d, one after the last accumulate of line %0d at %0d",
+@@ -2359,7 +2359,10 @@ module kadina_cap_tb;
  
      // The pause outlasts the six lines' queue for the lanes, so every line of
      // the second batch flushes the samples of every other symbol.
@@ -454,7 +513,7 @@ index c80a3f8..0e99427 100644
    endtask
  
    task automatic report_feedback(input int index);
-@@ -2851,7 +2868,7 @@ module kadina_cap_tb;
+@@ -2851,7 +2854,7 @@ module kadina_cap_tb;
            break;
          end
          if ((expect_word & 16'h2000) != 0) begin
@@ -463,7 +522,7 @@ index c80a3f8..0e99427 100644
          end else begin
            match = got && out_head == 8'(expect_word) && out_status == vec[base + 5][7:0]
                    && out_address == address && (out_data & mask) == (vec[base + 6] & mask);
-@@ -3336,7 +3353,7 @@ module kadina_cap_tb;
+@@ -3336,7 +3339,7 @@ module kadina_cap_tb;
      string text;
      if (address < EXP) begin
        text = $sformatf("CTRL(%0d)", address - CTRL);

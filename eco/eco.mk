@@ -8,7 +8,7 @@ ECO_DESIGN         := eco/$(TOP)_eco.json
 ECO_CONFIG         := signoff/$(TOP)_eco.toml
 ECO_DENSITY_CONFIG := signoff/$(TOP)_eco_density.toml
 ECO_PATCHES        := eco/rtl.patch eco/model.patch eco/bench.patch
-ECO_COPIED         := $(RTL) model/cap_model.py model/gen_cases.py tb/kadina_cap_tb.sv
+ECO_COPIED         := $(RTL) model/cap_model.py model/gen_cases.py tb/kadina_cap_tb.sv tb/decision_latency_check.sv
 ECO_RELEASE        := 4686f6a
 
 # The ECO's checks run as the same targets in a second make, on the patched
@@ -17,7 +17,8 @@ ECO_RELEASE        := 4686f6a
 ECO_VARS := ECO_VARIANT=1 DESIGN=$(ECO_DESIGN) BUILD=$(ECO_BUILD) LAYOUT_DIR=$(ECO_BUILD) \
             CONFIG=$(ECO_CONFIG) DENSITY_CONFIG=$(ECO_DENSITY_CONFIG) SIM_FILES=$(ECO_SRC)/files.f \
             DFT_DIR=$(ECO_BUILD)/dft POWER_DIR=$(ECO_BUILD)/power MBIST_DIR=$(ECO_BUILD)/mbist_power \
-            BENCH_DIR=$(ECO_BUILD)/bench SRAM_MODEL_DIR=$(ECO_BUILD)/sram_model VIEWS_DIR=views \
+            BENCH_DIR=$(ECO_BUILD)/bench BENCH_PROBES=$(ECO_SRC)/tb/decision_latency_check.sv \
+            SRAM_MODEL_DIR=$(ECO_BUILD)/sram_model VIEWS_DIR=views \
             PIN_RELEASE=$(ECO_RELEASE) PLACED_DEF=$(ECO_BUILD)/layout_check.def NO_TREE_DEF=$(BUILD)/placed.def \
             FLOORPLAN_DEF=$(BUILD)/1_floorplan.def CHECK_LAYOUT_OPTIONS=--eco \
             SYNTH_LIKE=$(SYNTH_DIR)/choices.txt
