@@ -349,7 +349,7 @@ index f6a0395..b1d99aa 100644
    // Counts
    // ==========================================================================
 diff --git a/tb/kadina_cap_tb.sv b/tb/kadina_cap_tb.sv
-index c80a3f8..ff0558a 100644
+index c80a3f8..57cb81b 100644
 --- a/tb/kadina_cap_tb.sv
 +++ b/tb/kadina_cap_tb.sv
 @@ -47,6 +47,9 @@ module kadina_cap_tb;
@@ -452,6 +452,15 @@ index c80a3f8..ff0558a 100644
      wait_cycles(600);
      for (int line = 0; line < LINES; line++) begin
        expect_register(CTRL + line, 16'h0000);
+@@ -2030,7 +2040,7 @@ module kadina_cap_tb;
+     reset_races(96);
+     reset_after_transfer();
+     reset_under_samples();
+-    reset_before_decision(2);
++    reset_across_pass(2);
+   endtask
+ 
+   // An access that rst_n cuts before the core can take its request is never
 @@ -2066,7 +2076,7 @@ module kadina_cap_tb;
          rst_n = 1'b1;
          repeat (3 + round % 2) @(posedge ring_clk);
@@ -470,38 +479,186 @@ index c80a3f8..ff0558a 100644
    endtask
  
    // A symbol taken at the edge before a core reset is lost with the FIFO and
-@@ -2174,12 +2184,6 @@ module kadina_cap_tb;
-   // A core reset falls one edge after the last accumulate of a pass, before
-   // its pass_done, so the pass never decides. The edge of the last
-   // accumulate follows from the constants of the cut restarts.
+@@ -2171,65 +2181,137 @@ module kadina_cap_tb;
+     for (int line = 0; line < LINES; line++) expect_register(STAT + line, 16'h0000);
+   endtask
+ 
+-  // A core reset falls one edge after the last accumulate of a pass, before
+-  // its pass_done, so the pass never decides. The edge of the last
+-  // accumulate follows from the constants of the cut restarts.
 -  //
 -  // The RTL's decision_latency assertion has no reset term and is off for
 -  // this case alone. The bound checker switches off that one assertion.
 -  // Without it the bench can name no more than the DUT, so it switches off
 -  // the DUT's assertions; Verilator would switch off every assertion
 -  // whatever scope it was given.
-   task automatic reset_before_decision(input int line);
+-  task automatic reset_before_decision(input int line);
++  // Core reset sweep
++  localparam int SAMPLE_SPACING = 19;
++  localparam int SWEEP_LAST     = DECISION_DELAY + 3;
++
++  // One pass of a lone line with CTRL = 0x0003. Sample 2n is taken at edge
++  // r - 19 and sample 2n+1 at edge r, so the pass is granted at G = r + 2.
++  // rst_n falls midway between edges G + offset and G + offset + 1 and stays
++  // low for RESET_LEAST_NS, or never for a negative offset. Gives G and the
++  // edge at which the decision left the port, or -1.
++  task automatic lone_pass(input int line, input int offset, output longint granted, output longint decided);
      longint sent;
-     longint accumulated;
-@@ -2205,8 +2209,6 @@ module kadina_cap_tb;
-     // reset 1.3 ns after the edge that follows the last accumulate
-     accumulated = sent + GRANT_DELAY + DECISION_DELAY - 1 - DECISION_BOUND;
-     while (cycle < accumulated + 1) @(negedge clk);
+-    longint accumulated;
+-    int     cut;
+-    int     decided;
+-    @(negedge clk);
+-    raw[line]       = 1;
+-    manual_rx[line] = 1;
+-    ring_write(CTRL + line, 16'h0001);
++    longint stop_at;
++    int     seen;
++    ring_write(EXP + line, 16'h2468);
++    ring_write(CTRL + line, 16'h0003);
+     wait_in_service(line);
+     ring_acquire();
++    seen    = raw_count[line];
++    decided = -1;
+ 
+-    // two samples, sent after the next two edges
++    // samples 2n and 2n+1
+     @(negedge clk);
+     rx_valid_next[line]  = 1'b1;
+     rx_sample_next[line] = 14'(300);
++    sent = cycle;
+     @(negedge clk);
++    rx_valid_next[line] = 1'b0;
++    while (cycle < sent + SAMPLE_SPACING) @(negedge clk);
++    rx_valid_next[line]  = 1'b1;
+     rx_sample_next[line] = 14'(1800);
+     sent = cycle;
+     @(negedge clk);
+     rx_valid_next[line] = 1'b0;
++    granted = sent + GRANT_DELAY;
+ 
+-    // reset 1.3 ns after the edge that follows the last accumulate
+-    accumulated = sent + GRANT_DELAY + DECISION_DELAY - 1 - DECISION_BOUND;
+-    while (cycle < accumulated + 1) @(negedge clk);
 -    latency_reset_case = 1'b1;
 -    if (!latency_checker) $assertoff(0, dut);
-     cut     = latency_cut;
-     decided = raw_count[line];
-     @(posedge clk);
-@@ -2217,8 +2219,6 @@ module kadina_cap_tb;
-     check_outputs_low = 0;
-     rst_n = 1'b1;
-     repeat (6) @(posedge ring_clk);
+-    cut     = latency_cut;
+-    decided = raw_count[line];
+-    @(posedge clk);
+-    #1.3;
+-    rst_n = 1'b0;
+-    check_outputs_low = 1;
+-    #(RESET_LEAST_NS);
+-    check_outputs_low = 0;
+-    rst_n = 1'b1;
+-    repeat (6) @(posedge ring_clk);
 -    if (!latency_checker) $asserton(0, dut);
 -    latency_reset_case = 1'b0;
++    // to the falling clk edge after edge G + offset
++    stop_at = offset < 0 ? granted + SWEEP_LAST + 1 : granted + offset + 1;
++    while (cycle < stop_at) begin
++      @(negedge clk);
++      if (decided < 0 && raw_count[line] != seen) decided = cycle - 1;
++    end
++
++    if (offset >= 0) begin
++      rst_n = 1'b0;
++      check_outputs_low = 1;
++      #(RESET_LEAST_NS);
++      check_outputs_low = 0;
++      rst_n = 1'b1;
++      repeat (6) @(posedge ring_clk);
++    end
      ring_release();
++  endtask
++
++  // A core reset cuts a lone line's pass after each edge from its grant to
++  // past its decision, with every assertion on. The decision enters the
++  // FIFO's output register at G + 47 and leaves the port at G + 48
++  // (DECISION_DELAY), so it must leave exactly when rst_n falls after edge
++  // G + 48. At G + 47 it is lost with the FIFO. The sweep rests on these
++  // edges, so an uncut pass checks them first and stops the run if they do
++  // not hold.
++  task automatic reset_across_pass(input int line);
++    longint granted;
++    longint decided;
++    int     seen;
++    int     cut;
++    int     kept;
++    int     cuts;
++    int     accumulate;
++    @(negedge clk);
++    raw[line]       = 1;
++    manual_rx[line] = 1;
++
++    // edges of an uncut pass
++    lone_pass(line, -1, granted, decided);
++    $display("reset sweep: line %0d granted at edge %0d (G), decision at G + %0d", line, granted, decided - granted);
++    if (decided != granted + DECISION_DELAY) begin
++      fail($sformatf("reset sweep: the uncut pass of line %0d decided at edge %0d (-1 for none), not at G + %0d = %0d",
++                     line, decided, DECISION_DELAY, granted + DECISION_DELAY));
++      finish_bench();
++    end
++    ring_write(CTRL + line, 16'h0000);
++    poll_register(STAT + line, 16'h0000, 16'h0003);
++
++    // The bound checker sees the last accumulate at edge G + 43 and
++    // pass_done DECISION_BOUND edges later. It counts a cut pass for a
++    // reset that falls between the two.
++    accumulate = DECISION_DELAY - 1 - DECISION_BOUND;
++    kept = 0;
++    cuts = 0;
++    for (int offset = 0; offset <= SWEEP_LAST; offset++) begin
++      bit expected;
++      bit counted;
++      seen = raw_count[line];
++      cut  = latency_cut;
++      lone_pass(line, offset, granted, decided);
++      expect_register(CTRL + line, 16'h0000);
++      expect_register(EXP + line, 16'h0000);
++      expect_register(STAT + line, 16'h0000);
  
-     $display("decision latency: core reset 1.3 ns after edge %0d, one after the last accumulate of line %0d at %0d",
-@@ -2359,7 +2359,10 @@ module kadina_cap_tb;
+-    $display("decision latency: core reset 1.3 ns after edge %0d, one after the last accumulate of line %0d at %0d",
+-             accumulated + 1, line, accumulated);
+-    if (latency_checker && latency_cut != cut + 1)
+-      fail("decision latency: the core reset did not cut a pass between its last accumulate and pass_done");
+-    if (raw_count[line] != decided) fail($sformatf("line %0d decided the pass that the core reset cut", line));
++      expected = offset >= DECISION_DELAY;
++      if (raw_count[line] - seen != int'(expected))
++        fail($sformatf("reset sweep: rst_n fell after edge G + %0d, and %0d decisions of line %0d left, not %0d",
++                       offset, raw_count[line] - seen, line, expected));
++      else if (expected && decided != granted + DECISION_DELAY)
++        fail($sformatf("reset sweep: rst_n fell after edge G + %0d, and line %0d decided at G + %0d", offset, line,
++                       decided - granted));
++      kept += raw_count[line] - seen;
++
++      counted = offset >= accumulate && offset < accumulate + DECISION_BOUND;
++      if (latency_checker && latency_cut - cut != int'(counted))
++        fail($sformatf("decision latency: rst_n fell after edge G + %0d, and the checker counted %0d cut passes, not %0d",
++                       offset, latency_cut - cut, counted));
++      cuts += latency_cut - cut;
++    end
++    $display("reset sweep: %0d core resets after edges G + 0 to G + %0d, %0d decisions kept (from G + %0d)",
++             SWEEP_LAST + 1, SWEEP_LAST, kept, DECISION_DELAY);
++    if (latency_checker)
++      $display("decision latency: %0d passes cut by resets after edges G + %0d to G + %0d", cuts, accumulate,
++               accumulate + DECISION_BOUND - 1);
++
++    // usable again
++    lone_pass(line, -1, granted, decided);
++    if (decided != granted + DECISION_DELAY)
++      fail($sformatf("reset sweep: line %0d decided at edge %0d (-1 for none) after the sweep, not at G + %0d = %0d",
++                     line, decided, DECISION_DELAY, granted + DECISION_DELAY));
++    ring_write(CTRL + line, 16'h0000);
++    poll_register(STAT + line, 16'h0000, 16'h0003);
++    ring_write(EXP + line, 16'h0000);
+     @(negedge clk);
+     raw[line]       = 0;
+     manual_rx[line] = 0;
+-    expect_register(STAT + line, 16'h0000);
+   endtask
+ 
+   // ==========================================================================
+@@ -2359,7 +2441,10 @@ module kadina_cap_tb;
  
      // The pause outlasts the six lines' queue for the lanes, so every line of
      // the second batch flushes the samples of every other symbol.
@@ -513,7 +670,7 @@ index c80a3f8..ff0558a 100644
    endtask
  
    task automatic report_feedback(input int index);
-@@ -2851,7 +2854,7 @@ module kadina_cap_tb;
+@@ -2851,7 +2936,7 @@ module kadina_cap_tb;
            break;
          end
          if ((expect_word & 16'h2000) != 0) begin
@@ -522,7 +679,16 @@ index c80a3f8..ff0558a 100644
          end else begin
            match = got && out_head == 8'(expect_word) && out_status == vec[base + 5][7:0]
                    && out_address == address && (out_data & mask) == (vec[base + 6] & mask);
-@@ -3336,7 +3339,7 @@ module kadina_cap_tb;
+@@ -3222,7 +3307,7 @@ module kadina_cap_tb;
+     @(negedge clk);
+     mode[line] = MODE_HOLD;
+ 
+-    // both writes inside the pass
++    // both writes window the pass
+     if (rx_time[line][2 * cut - 1] != release_cycle)
+       fail($sformatf("the second sample of pass %0d left at cycle %0d, not %0d", cut - 1, rx_time[line][2 * cut - 1],
+                      release_cycle));
+@@ -3336,7 +3421,7 @@ module kadina_cap_tb;
      string text;
      if (address < EXP) begin
        text = $sformatf("CTRL(%0d)", address - CTRL);
