@@ -33,6 +33,12 @@ sim_check    = $(subst {seed},1,$(subst {top},$(1),$(SIM_CHECK)))
 # which a run without timing blocks leaves to the simulator.
 SIM_SRAM_FUNCTIONAL := -DFUNCTIONAL
 
+# Reports in a simulator log, as extended regular expressions: any error,
+# and a failed assertion, whose next line gives its time and scope.
+SIM_ERROR         := ^ERROR:
+SIM_ASSERT_FAILED := ^ERROR: .*: \[ProcAssertFail\] concurrent assertion failed
+SIM_ASSERT_SCOPE  := ^ +Time: [0-9]+ +Scope:
+
 # Single-threaded runs, for checks that run several jobs side by side
 SIM_SINGLE         := $(SIM) --threads 1 --top {top} --seed 1
 SIM_SINGLE_NETLIST := $(SIM_SINGLE) -nospecify
