@@ -116,14 +116,16 @@ check-feed-points: $$(FINAL_DEF)
 # Sign-off's checks of the sources run beside the flow to placement and the
 # checks that need no routed database. Scan shift and gating share read the
 # placed netlist, whose chains are stitched. Release 1.2's patched sources
-# get sign-off's design and bench checks and the four-state bench runs.
+# get sign-off's design and bench checks and the four-state bench runs, and
+# its bench must fail on the RTL patch from before the decision_latency
+# assertion took its reset term.
 CI_DIR   := build/ci
 CI_STEPS := tools synth $(CI_LAYOUT) equiv early $(CI_LAYOUT_CHECK) \
             bridge bridge-fault bridge-unfixed review-unfixed tx-timing-unfixed reset-x reset-x-fault \
             latency latency-fault decision-latency-fault isolation isolation-fault power-fault \
             scan-shift scan-shift-fault gating-share gating-share-fault \
             write-index-proof coarse-gates-lockstep-fault priority-lockstep priority-lockstep-fault \
-            sram-model sram-model-fault eco-bench eco-sim
+            sram-model sram-model-fault eco-bench eco-sim eco-latency-unmended
 CI_PLACED := NETLIST=$(LAYOUT_NETLIST)
 
 ci-signoff: validate

@@ -30,7 +30,7 @@ ECO_ROUTED_CHECKS := check-layout scan-shift reset-x latency isolation power gat
                      clock-tree paths check-feed-points lef-check liberty-readback bist-pins lef-pins \
                      mbist-power fill-timing fill-timing-signoff
 
-.PHONY: eco eco-src eco-synth eco-signoff eco-equiv eco-sim eco-bench eco-links eco-links-fault eco-cone eco-cone-fault eco-layers eco-layers-fault eco-picture
+.PHONY: eco eco-src eco-synth eco-signoff eco-equiv eco-sim eco-bench eco-latency-unmended eco-links eco-links-fault eco-cone eco-cone-fault eco-layers eco-layers-fault eco-picture
 
 ifndef ECO_VARIANT
 
@@ -104,6 +104,36 @@ eco-sim: eco-src
 # Sign-off's checks of the patched sources alone, for CI
 eco-bench: eco-src
 	signoff run $(ECO_CONFIG) -j $(THREADS) --only design,bench --out $(ECO_BUILD)/signoff_bench
+
+# The patched bench's core_reset run on the RTL patch as it stood before
+# the decision_latency assertion took its reset term, with today's model
+# and bench patches. The bench reads the vectors of eco-src, which the same
+# patches write. The target passes only when the run fails, and first on
+# that assertion of the RTL.
+ECO_LATENCY_UNMENDED := 34ffe0d
+ECO_UNMENDED_DIR     := $(ECO_BUILD)/latency_unmended
+ECO_UNMENDED_LOG     := $(ECO_UNMENDED_DIR)/core_reset.log
+
+eco-latency-unmended: eco-src
+	@rm -rf $(ECO_UNMENDED_DIR)
+	@mkdir -p $(ECO_UNMENDED_DIR)
+	@git show $(ECO_LATENCY_UNMENDED):eco/rtl.patch > $(ECO_UNMENDED_DIR)/rtl.patch
+	@tar -cf - $(ECO_COPIED) | tar -xf - -C $(ECO_UNMENDED_DIR)
+	@for patch in $(ECO_UNMENDED_DIR)/rtl.patch eco/model.patch eco/bench.patch; do \
+	  patch -d $(ECO_UNMENDED_DIR) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	@sed -e 's|^rtl/|$(ECO_UNMENDED_DIR)/rtl/|' -e 's|^tb/kadina_cap_tb.sv|$(ECO_UNMENDED_DIR)/tb/kadina_cap_tb.sv|' \
+	  tools/kadina_cap_tb.f > $(ECO_UNMENDED_DIR)/files.f
+	@status=0; $(call bench_run,$(BENCH_TOP)) -f $(ECO_UNMENDED_DIR)/files.f $(ECO_UNMENDED_DIR)/tb/decision_latency_check.sv \
+	  +test=core_reset > $(ECO_UNMENDED_LOG) 2>&1 || status=$$?; \
+	  grep "^reset sweep" $(ECO_UNMENDED_LOG); \
+	  grep -m 1 -A 1 -E '$(SIM_ERROR)|^BENCH (ERROR|FAIL)' $(ECO_UNMENDED_LOG) > $(ECO_UNMENDED_DIR)/first.txt; \
+	  cat $(ECO_UNMENDED_DIR)/first.txt; \
+	  test $$status -ne 0 \
+	    && head -1 $(ECO_UNMENDED_DIR)/first.txt | grep -Eq '$(SIM_ASSERT_FAILED)' \
+	    && sed -n 2p $(ECO_UNMENDED_DIR)/first.txt | grep -Eq '$(SIM_ASSERT_SCOPE) $(BENCH_TOP)\.dut\.decision_latency$$' \
+	    || { echo "eco-latency-unmended: the RTL of $(ECO_LATENCY_UNMENDED) passed core_reset, or failed first on another check"; exit 1; }
+	@echo "eco-latency-unmended: the RTL of $(ECO_LATENCY_UNMENDED) fails decision_latency first, $$(grep -Ec '$(SIM_ASSERT_FAILED)' $(ECO_UNMENDED_LOG)) times, as it must"
 
 # Shift hold of every rewired scan link, on the ECO's extraction. The
 # frozen layout has no such links, so the check must fail there.
