@@ -349,7 +349,7 @@ index f6a0395..b1d99aa 100644
    // Counts
    // ==========================================================================
 diff --git a/tb/kadina_cap_tb.sv b/tb/kadina_cap_tb.sv
-index c80a3f8..57cb81b 100644
+index c80a3f8..8c434e7 100644
 --- a/tb/kadina_cap_tb.sv
 +++ b/tb/kadina_cap_tb.sv
 @@ -47,6 +47,9 @@ module kadina_cap_tb;
@@ -679,15 +679,6 @@ index c80a3f8..57cb81b 100644
          end else begin
            match = got && out_head == 8'(expect_word) && out_status == vec[base + 5][7:0]
                    && out_address == address && (out_data & mask) == (vec[base + 6] & mask);
-@@ -3222,7 +3307,7 @@ module kadina_cap_tb;
-     @(negedge clk);
-     mode[line] = MODE_HOLD;
- 
--    // both writes inside the pass
-+    // both writes window the pass
-     if (rx_time[line][2 * cut - 1] != release_cycle)
-       fail($sformatf("the second sample of pass %0d left at cycle %0d, not %0d", cut - 1, rx_time[line][2 * cut - 1],
-                      release_cycle));
 @@ -3336,7 +3421,7 @@ module kadina_cap_tb;
      string text;
      if (address < EXP) begin
