@@ -6,10 +6,167 @@ kadina_cap release notes
    :local:
    :depth: 1
 
-1. Release 1.2.1
+1. Release 1.2.2
 ================
 
 1.1 Release
+-----------
+
+Release 1.2.2 of kadina_cap is release 1.2.1's layout with a reset term in
+the decision-latency assertion of the patched RTL, an own check that holds
+the ECO's open equivalence item to its 21 registers, and the planned size
+of the locked limits corrected to 31,000 cells. The assertion reaches no
+netlist: synthesis of the patched RTL gives the same reference netlist
+with and without it, byte for byte. The RTL is not among the ECO
+database's inputs, which are those of release 1.2.1, and the six views
+built here equal the committed ones, so the views of section 3.3 stand
+and the density runs were not repeated. It is handed to chip integration
+with those views and the notes of ``doc/integration.rst``, section 10.
+
+The whole run of the ECO's configuration (``signoff run
+signoff/kadina_cap_eco.toml -j 6 --record``, 39 minutes beside release
+1.1.1's release run) ended on the first line below, with equiv open on its
+pending tool row. ``make eco-points`` read the run's unproved points and
+passed: the check leaves exactly the 21 ``g_lane[3].u_lane.s3_product``
+bits undecided, and no point differs. The run wrote the same 25 figures as
+release 1.2.1's, value for value. The release run (``-j 6 --release``,
+22 minutes) ended on the second line. Its record check found all 27
+figures within their tolerance and its rebuilt check the six committed
+views equal to the built ones, and it failed on equiv alone, because a
+release run allows no pending item. ``make eco-points`` passed on its
+points as well.
+
+.. code-block:: text
+
+   SIGNOFF OPEN kadina_cap_eco (not signed off): 30 passed; open: equiv; not applicable: levels, faults, record
+   SIGNOFF FAIL kadina_cap_eco (not signed off): 31 passed; failed: equiv; not applicable: levels, faults
+
+Release 1.1.1's configuration was run again with the corrected lock. Its
+whole run (``-j 6 --record``, 40 minutes) ended in ``SIGNOFF PASS
+kadina_cap: 30 passed; not applicable: frozen, levels, faults, record``
+and wrote its 25 figures unchanged, and its release run (``-j 4
+--release``, 29 minutes) ended in ``SIGNOFF PASS kadina_cap: 31 passed;
+not applicable: frozen, levels, faults``, with the record check finding
+all 27 figures within their tolerance. Release 1.1.1 stays signed off.
+
+Release 1.2.2 is not signed off: the ECO's sign-off stays open on its
+pending tool row (section 1.5).
+
+1.2 Changes since 1.2.1
+-----------------------
+
+The changes are listed in the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - item
+     - change
+   * - decision-latency assertion
+     - the patched RTL (``eco/rtl.patch``) disables ``decision_latency`` while the core reset is asserted, because a core reset between a pass's last accumulate and its ``pass_done`` drops the pass. Of the other assertions, the SRAM port-collision check compares one cycle's enables, which the core reset clears with every stage's active bit, and the BIST, stop and shaper checks already have the term. Release 1.1.1's RTL keeps the assertion without it (section 4.5)
+   * - reset sweep
+     - release 1.2.2's ``core_reset`` cuts a lone line's pass (CTRL 0x0003) by a core reset midway after each edge from its grant G to G + 51, with every assertion of the design on, once an uncut pass has shown its decision at G + 48. After each reset it checks the decision (none before G + 48, one at G + 48 after), the line's registers and, in four states, the bound checker's count of cut passes. The bench and the bound checker no longer switch assertions off. ``make eco-latency-unmended`` runs it on the RTL patch of 34ffe0d, which fails ``decision_latency``, and CI runs that target
+   * - unproved points
+     - ``make eco-points`` reads ``points.txt`` of the ECO's sign-off run and fails unless the equivalence check leaves exactly the 21 bits of lane 3's ``s3_product`` undecided and no point differs. ``make eco-points-fault`` runs it on three damaged copies. ``make eco-signoff`` runs both after the ECO's whole run, and the pending row names the check
+   * - planned size
+     - the locked limits plan 31,000 cells (62,000 before), so the size check's bound is 46,500 cells. Release 1.1.1's synthesis holds 27,754 logic cells and release 1.2.2's 27,773
+   * - port description
+     - when a write's refusal is decided (a memory test start or enable refused up to S + 5,125), the rise of sym_ready after a core reset, the samples that decide the rated load, a stop performed at a grant edge, frames with operation 00 or 11, the decision FIFO's depth, the end of a pass and of service, the edges at the sample, symbol and decision ports, the answer time on the ring and the edge at which each sticky flag is set
+
+1.3 Views
+---------
+
+The views are release 1.2's (section 3.3). Every hand-off view built here,
+the routed netlist, SPEF and activity files included, has the hash listed
+there, but the GDS, whose differing records are the dates of the library
+and its structures, and the manifest that lists the GDS's hash.
+
+1.4 Figures
+-----------
+
+Release 1.2.2's layout is release 1.2's, so its figures of layout, timing,
+power and views are those of section 3.4 and the README's table. The whole
+run of section 1.1 measured them again: its 25 recorded figures equal
+release 1.2.1's, coverage is 99.6% of lines and 99.2% of branches, and the
+mutants check caught 28 of 30 and 20 of 20. The counts of release 1.2.2's
+``core_reset`` run that the sweep moves are given in the next table; every
+other run is unchanged.
+
+.. table::
+
+   ============================================== ============ ============
+   count of ``core_reset``                        1.2.1        1.2.2
+   ============================================== ============ ============
+   core resets across a lone line's pass          1            52
+   passes cut by a core reset (bound checker)     1            4
+   ring frames checked                            384          704
+   simulated time                                 423,696 ns   728,693 ns
+   ============================================== ============ ============
+
+1.5 Open items
+--------------
+
+The items below are open at release 1.2.2, each with its reason. The
+other items of release 1.2.1 (section 2.5), release 1.2 (section 3.5) and
+release 1.1.1 (section 4.5) stand as given there, but for the planned size
+of the lock, now corrected, and the decision-latency case in Verilator,
+which no longer switches assertions off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - reason
+   * - equivalence of lane 3's update products
+     - sign-off's equivalence check leaves the 21 ``g_lane[3].u_lane.s3_product`` registers undecided at its conflict limit, behind a gate that the reference synthesis adds (``runs/eco.rst``, section 4.2). The item stands pending as a tool row, ``make eco-cone`` proves the 21 next states equal over all 2^31 input values, and ``make eco-points`` proves that no other point is left open. The ECO's sign-off ends SIGNOFF OPEN, not PASS
+   * - proof against the patched RTL
+     - ``make eco-equiv`` in word-level cells again ended without an answer at its budget of 1,800 s (36 minutes of wall time beside a clean clone's ``make signoff``): 198 compare points stay undecided and the same 14 points of the seven new flops differ in the checker's pairing (section 2.5). It is listed as a miss and fails ``make signoff`` after every other check
+   * - the fault's edges
+     - on release 1.2.1's RTL the assertion failed for resets falling after G + 43 to G + 46, not G + 47, and the four-state simulator reported each failure at edge G + 47, not at the first edge after rst_n fell. The sweep was run at five lanes only, not at eight
+   * - release 1.1.1's assertion
+     - release 1.1.1's RTL and bench are frozen, so its assertion keeps no reset term (section 4.5)
+
+1.6 Reproduction
+----------------
+
+``.ci/run`` on a clean clone of 8bd911d, whose later commits change
+documents alone, with an empty HOME at eight threads beside a clean
+clone's ``make signoff``, printed ``ci: 34 passed, 0 failed`` after 606 s
+(``eco-bench`` 81 s, ``eco-sim`` 60 s, ``eco-latency-unmended`` 8 s).
+
+A clean clone of 8bd911d ran ``make signoff THREADS=8`` with an empty
+build folder and HOME, as one run over both releases. Its synthesized
+netlists, final DEFs, routed netlists, ECO database and every hand-off
+view of both releases equal this build's byte for byte, but the filled
+GDS, whose differing records are the library's and structures' dates
+(one BGNLIB and 246 BGNSTR records), and the manifest that lists its
+hash. In the order of the target, it completed:
+
+* release 1.1.1's whole run, ``SIGNOFF PASS kadina_cap: 30 passed; not
+  applicable: lock, frozen, levels, faults`` (the clone has no lock beside
+  it);
+* release 1.1.1's density run, open on TM2.c alone, and every own check of
+  its routed block with each fault case;
+* release 1.2.2's patched sources and bench in four states, the ECO and its
+  views, ``make eco-links``, ``make eco-cone``, ``make eco-layers`` and
+  their fault cases.
+
+* the ECO configuration's whole run, ``SIGNOFF OPEN kadina_cap_eco (not
+  signed off): 30 passed; open: equiv; not applicable: lock, levels,
+  faults``, with the same 21 registers undecided;
+* the ECO's density run, open on TM2.c alone, the own checks of the ECO's
+  routed block, and ``make eco-points`` with its three fault cases.
+
+Its last step, ``make eco-equiv``, was still running when release 1.2.2
+was handed over. The same target on this build's identical inputs ended
+as section 1.5 gives.
+
+2. Release 1.2.1
+================
+
+2.1 Release
 -----------
 
 Release 1.2.1 of kadina_cap is release 1.2's layout, rebuilt from a
@@ -17,7 +174,7 @@ script that takes no generated name on trust, with the cause of its open
 equivalence item found and the testbench's open cases closed. It changes
 no RTL, no patch of the RTL and no layer: ``make eco`` gives release 1.2's
 final DEF and routed netlist byte for byte, and the filled GDS differs
-only in the dates of its records, so the views of section 2.3 stand and
+only in the dates of its records, so the views of section 3.3 stand and
 the density runs of release 1.2 were not repeated. It is handed to chip
 integration with those views and the notes of ``doc/integration.rst``,
 section 10.
@@ -62,9 +219,9 @@ byte for byte. Release 1.1.1 stays signed off.
 Release 1.2.1 is therefore not signed off: the ECO's sign-off stays open
 on its pending tool row, and the proof of the routed netlist against the
 patched RTL in word-level cells (``make eco-equiv``) ends without an
-answer (section 1.5).
+answer (section 2.5).
 
-1.2 Changes since 1.2
+2.2 Changes since 1.2
 ---------------------
 
 The changes are listed in the next table.
@@ -100,21 +257,21 @@ threads beside a clean clone's ``make signoff``, printed ``ci: 33 passed,
 0 failed`` after 809 s, within the 20-minute aim (``eco-bench`` 104 s,
 ``eco-sim`` 131 s).
 
-1.3 Views
+2.3 Views
 ---------
 
-The views are release 1.2's (section 2.3), built again byte for byte but
+The views are release 1.2's (section 3.3), built again byte for byte but
 for the GDS, whose 1,482 differing bytes are the dates of its records.
 
-1.4 Figures
+2.4 Figures
 -----------
 
 Release 1.2.1's layout is release 1.2's, so its figures of layout,
-timing, power and views are those of section 2.4 and the README's table.
-The whole run of section 1.1 measured them again: the 25 recorded figures
+timing, power and views are those of section 3.4 and the README's table.
+The whole run of section 2.1 measured them again: the 25 recorded figures
 equal release 1.2's value for value, coverage is 99.6% of lines and 99.2%
 of branches, and the mutants check caught 28 of 30 and 20 of 20. The
-testbench's counts that the changes of section 1.2 move are given in the
+testbench's counts that the changes of section 2.2 move are given in the
 next table; every other count of every run is unchanged.
 
 .. table::
@@ -134,12 +291,12 @@ next table; every other count of every run is unchanged.
    ``adapt``, passes after line 2's clear    1.2     6            8
    ========================================= ======= ============ ============
 
-1.5 Open items
+2.5 Open items
 --------------
 
 The items below are open at release 1.2.1, each with its reason. The
-other items of release 1.2 (section 2.5) and of release 1.1.1 (section
-3.5) stand as given there.
+other items of release 1.2 (section 3.5) and of release 1.1.1 (section
+4.5) stand as given there.
 
 .. list-table::
    :header-rows: 1
@@ -154,9 +311,9 @@ other items of release 1.2 (section 2.5) and of release 1.1.1 (section
    * - decision latency in Verilator
      - sign-off's bench may not reach inside the design, so the check with the reset term runs in the four-state runs alone. Verilator switches every assertion off at ``$assertoff``, whatever the scope, so in sign-off's bench all RTL assertions are off for about 46 cycles around the reset case
    * - clean clone's ``make signoff``
-     - a clean clone's ``make signoff`` of 075736d over both releases passed everything up to and including the ECO configuration's whole run (SIGNOFF OPEN on equiv, as here) and was in the ECO's density run when the release was handed over, so its last parts were not completed (section 1.6)
+     - a clean clone's ``make signoff`` of 075736d over both releases passed everything up to and including the ECO configuration's whole run (SIGNOFF OPEN on equiv, as here) and was in the ECO's density run when the release was handed over, so its last parts were not completed (section 2.6)
 
-1.6 Reproduction
+2.6 Reproduction
 ----------------
 
 A clean clone of 075736d, whose later commits change documents and the
@@ -184,12 +341,12 @@ It was in the ECO's density run when release 1.2.1 was handed over, so
 that run, the own checks of the ECO's routed block and ``make
 eco-equiv`` were not completed in the clean clone. In this build those
 own checks were last run on release 1.2's identical layout, the density
-deck likewise, and ``make eco-equiv`` ended as section 1.5 gives.
+deck likewise, and ``make eco-equiv`` ended as section 2.5 gives.
 
-2. Release 1.2
+3. Release 1.2
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.2 of kadina_cap is release 1.1.1's routed, filled block with a
@@ -202,7 +359,7 @@ the RTL held by the lock, so the RTL of release 1.1.1 stays as it is and
 release 1.1.1 stays buildable from the same commit. Every cell below
 Metal1, every cell placement and every layer from TopMetal1 up is that of
 release 1.1.1, and the LEF is the same file. It is handed to chip
-integration with the views of section 2.3 and the notes of
+integration with the views of section 3.3 and the notes of
 ``doc/integration.rst``, section 10.
 
 The whole run of the ECO's configuration recorded in
@@ -232,9 +389,9 @@ release run allows no pending item.
 Release 1.2 is therefore not signed off. Every other check of the ECO, in
 sign-off and of the project's own, passes but the proof of the routed
 netlist against the patched RTL (``make eco-equiv``), which ends without
-an answer and is listed as a miss (section 2.5).
+an answer and is listed as a miss (section 3.5).
 
-2.2 Changes since 1.1.1
+3.2 Changes since 1.1.1
 -----------------------
 
 The changes are listed in the next table.
@@ -264,7 +421,7 @@ The changes are listed in the next table.
    * - CI
      - adds sign-off's design and bench checks of the ECO's configuration and the patched bench in four states. ``.ci/run`` on a clean clone of 221fc3e printed ``ci: 32 passed, 0 failed`` after 1,043 s, with a clean clone's build of release 1.2 beside it (737 s on 6f15796 beside the release run)
 
-2.3 Views
+3.3 Views
 ---------
 
 ``make eco`` builds the views of the next table into
@@ -295,7 +452,7 @@ configuration's ``rebuilt`` check holds them equal to the built ones.
 The LEF is release 1.1.1's. The views of release 1.1.1 stay in
 ``views/1.1.1/``.
 
-2.4 Figures
+3.4 Figures
 -----------
 
 The figures of the release are given in the README's table with the run
@@ -320,11 +477,11 @@ free-running leaves, outside the coarse gates. A memory test window
 draws 26.3 mW with the SRAMs' power counted from their port states, with
 a static IR drop of 0.07% on each rail (``make mbist-power``).
 
-2.5 Open items
+3.5 Open items
 --------------
 
 The items below are open at release 1.2, each with its reason. Those of
-release 1.1.1 (section 3.5) stand as well, but for the figures the table
+release 1.1.1 (section 4.5) stand as well, but for the figures the table
 restates.
 
 .. list-table::
@@ -346,9 +503,9 @@ restates.
    * - planned size in sign-off
      - the size check compares 27,773 logic cells with a plan of 62,000 from the lock, which the specification's planned 32,491 placed cells at five lanes do not state; the check passes either way
    * - items of release 1.1.1
-     - TM2.c, the transmit timing outside the rated load, mutants 8 and 12, the memory test's late done, the fill extraction's upper bound, the SRAM power figures and model, the shaper's coarse gates, the Metal2 density and antenna margins, the routing, the Liberty clock latency, the ring_rst_n pulse and the grant edge of CTRL bit 1 stand as section 3.5 gives them
+     - TM2.c, the transmit timing outside the rated load, mutants 8 and 12, the memory test's late done, the fill extraction's upper bound, the SRAM power figures and model, the shaper's coarse gates, the Metal2 density and antenna margins, the routing, the Liberty clock latency, the ring_rst_n pulse and the grant edge of CTRL bit 1 stand as section 4.5 gives them
 
-2.6 Reproduction
+3.6 Reproduction
 ----------------
 
 A clean clone of 1029477 with an empty build folder and HOME built
@@ -383,10 +540,10 @@ routed block and the proof against the patched RTL were still running
 when release 1.2 was handed over, so the clean clone's reproduction of
 release 1.2's ``make signoff`` is not complete.
 
-3. Release 1.1.1
+4. Release 1.1.1
 ================
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.1.1 of kadina_cap is the routed, filled block of commit
@@ -404,7 +561,7 @@ functional model, and the testbench builds in under a minute, which
 brings CI to its aim: ``.ci/run`` on a clean clone of afea023, alone on
 the machine at eight threads, printed ``ci: 30 passed, 0 failed`` after
 451 s. It is handed to chip integration with the views of
-section 3.3 and the notes of ``doc/integration.rst``.
+section 4.3 and the notes of ``doc/integration.rst``.
 
 The whole run recorded in ``runs/signoff.csv`` (``signoff run
 signoff/kadina_cap.toml -j 8 --record``, 45 minutes) ended on the first
@@ -432,9 +589,9 @@ Release 1.1.1 is signed off. The commits after 4686f6a up to release
 Release 1.2's commits move its views to ``views/1.1.1/`` and let the
 synthesis script record its choices of structure, which leaves the
 netlist unchanged byte for byte; a clean clone of 1029477 rebuilt release
-1.1.1 from nothing and its whole run ended in SIGNOFF PASS (section 2.6).
+1.1.1 from nothing and its whole run ended in SIGNOFF PASS (section 3.6).
 
-3.2 Changes since 1.1
+4.2 Changes since 1.1
 ---------------------
 
 The changes are listed in the next table.
@@ -462,7 +619,7 @@ The changes are listed in the next table.
    * - layout
      - the same outline, pins, modes and flow but for the slew bound, which added about 630 buffers. 33,549 cells placed before the trees (32,782 in 1.1), 37,481 at sign-off (36,668)
 
-3.3 Views
+4.3 Views
 ---------
 
 ``make handoff`` builds the views of the next table into
@@ -493,7 +650,7 @@ files and the SDCs are also committed in ``views/``, and sign-off's
 The SPEF files now hold the fill as grounded shapes, so they are larger
 than those of release 1.1, and the LEF's pins equal those of release 1.1.
 
-3.4 Figures
+4.4 Figures
 -----------
 
 The figures of the release are given in the README's table with the run
@@ -517,7 +674,7 @@ A memory test window draws 26.17 mW with the SRAMs' power counted from
 their port states, 21.26 mW of it in the SRAMs, with a static IR drop of
 0.07% on each rail.
 
-3.5 Open items
+4.5 Open items
 --------------
 
 The items below are open at release 1.1.1, each with its reason.
@@ -558,8 +715,10 @@ The items below are open at release 1.1.1, each with its reason.
      - the views give the underated clock insertion, and the top's derates do not act on it, so a budget built from the insertion is optimistic by the derate's share (``views/README.rst``)
    * - ring_rst_n pulse
      - pulses shorter than one ring_clk period are not tested, so 40 ns is the stated minimum
+   * - decision-latency assertion
+     - the RTL's ``decision_latency`` assertion has no reset term, so a legal core reset that falls between a pass's last accumulate and its ``pass_done`` trips it (G + 43 to G + 46 after a lone line's grant at five lanes). The frozen RTL keeps it, and release 1.1.1's bench switches the design's assertions off around its one reset case. Release 1.2.2's patched RTL carries the term (section 1.2)
 
-3.6 Reproduction
+4.6 Reproduction
 ----------------
 
 A clean clone of 7a56ee0 (the sources and views of 4686f6a, without its
@@ -583,10 +742,10 @@ SHA-256 but the GDS. Its 988 differing bytes all lie in the library and
 structure headers (one BGNLIB and 246 BGNSTR records), whose date fields
 record the time the GDS was written.
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.1 of kadina_cap is the routed, filled block of commit ad8f029.
@@ -597,7 +756,7 @@ is the open item of release 1.0.1 that no test reached the memories. The
 RTL is frozen again at caea1eb. The
 outline (1890 x 945 um), the pins, the modes and every flow setting are
 those of release 1.0.1, and the layout was built again from the new RTL.
-It is handed to chip integration with the views of section 4.3 and the
+It is handed to chip integration with the views of section 5.3 and the
 notes of ``doc/integration.rst``.
 
 The whole run recorded in ``runs/signoff.csv`` (``signoff run
@@ -626,7 +785,7 @@ Release 1.1 is signed off. The commits after ad8f029 change CI's unit and
 history benches (c35b7c7), the make include's default paths (5c9b07d) and
 documents, and nothing that sign-off or the layout reads.
 
-4.2 Changes since 1.0.1
+5.2 Changes since 1.0.1
 -----------------------
 
 The changes are listed in the next table.
@@ -650,7 +809,7 @@ The changes are listed in the next table.
    * - views
      - the LEF's pins are those of release 1.0.1 (``make lef-pins`` compares names, directions, uses, layers and rectangles with the view committed at c52ab36). Every view changed with the new layout
 
-4.3 Views
+5.3 Views
 ---------
 
 ``make handoff`` builds the views of the next table into
@@ -678,7 +837,7 @@ files and the SDCs are also committed in ``views/``, and sign-off's
    ``kadina_cap_typical.lib`` timing, typical             768,611 ce09df821da7f5162310478deac51c3daaddbfa16b900b0b6629c8ac0d2ce7ee
    ========================== ======================== ========== ================================================================
 
-4.4 Figures
+5.4 Figures
 -----------
 
 The figures of the release are given in the README's table with the run
@@ -700,7 +859,7 @@ A memory test window draws 25.88 mW with the SRAMs' power counted from
 their port states, 21.26 mW of it in the SRAMs, with a static IR drop of
 0.08% on each rail (integration notes, section 6).
 
-4.5 Open items
+5.5 Open items
 --------------
 
 The items below are open at release 1.1, each with its reason.
@@ -736,7 +895,7 @@ The items below are open at release 1.1, each with its reason.
    * - CI time
      - ``.ci/run`` on a clean clone of c35b7c7 with an empty HOME printed ``ci: 28 passed, 0 failed`` after 3,202 s, with the release run and a clean clone's ``make signoff`` beside it on the same 15 cores. Sign-off's checks of the sources set the time (bench 1,711 s, mutants 2,048 s, coverage 3,198 s), while the other steps ended after about 15 minutes. The testbench's main process compiles into one C++ function of about 200,000 lines, whose single-threaded compile dominates each of those checks. Splitting the runs into separate processes is the remedy, and CI stays over its 20-minute aim until then
 
-4.6 Reproduction
+5.6 Reproduction
 ----------------
 
 A clean clone of 5c9b07d (the sources of ad8f029 with CI's bench fixes
@@ -753,7 +912,7 @@ coverage 99.61% and 99.18%), and its mutants check caught 28 of 30 as the
 release run did. The density configuration then ended on TM2.c alone
 after 2,110 s, and every own check of the routed block and each of their
 fault cases passed, with the power windows at 20.950, 8.940 and
-0.693 mW and the memory test window as in section 3.4. The whole
+0.693 mW and the memory test window as in section 4.4. The whole
 ``make signoff`` took 148 minutes 38 seconds on eight threads.
 
 Every view of the clone equals the one of the release build in size and
@@ -761,17 +920,17 @@ SHA-256 but the GDS. Its 1,976 differing bytes all lie in the library
 and structure headers (one BGNLIB and 246 BGNSTR records), whose date
 fields record the time the GDS was written, as in release 1.0.1.
 
-5. Release 1.0.1
+6. Release 1.0.1
 ================
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.0.1 of kadina_cap is the routed, filled block of commit
 c52ab36. Its RTL is that of release 1.0 (ae532a8) in the outline
 frozen at 961bc0b, 1890 x 945 um. The layout differs from 1.0 only by the
 timing ECO's allowance for the fill, which resized 30 cells. It is handed
-to chip integration with the views of section 5.3 and the notes of
+to chip integration with the views of section 6.3 and the notes of
 ``doc/integration.rst``.
 
 Release 1.0.1 is signed off. The whole run recorded in
@@ -798,7 +957,7 @@ row. ``make signoff`` runs it after the whole run with ``--only drc``, and
 any other marker fails the target. On this layout it passed every rule
 but TM2.c (``runs/fill.rst``, section 4.1).
 
-5.2 Changes since 1.0
+6.2 Changes since 1.0
 ---------------------
 
 The changes are listed in the next table.
@@ -824,7 +983,7 @@ The changes are listed in the next table.
    * - views
      - the Liberty views take the resized cells, and the LEF's antenna figures change on two pins whose nets were routed again. Pins and obstructions are unchanged
 
-5.3 Views
+6.3 Views
 ---------
 
 ``make handoff`` builds the views of the next table into
@@ -853,7 +1012,7 @@ two SDCs changed since 1.0.
    ``kadina_cap_typical.lib`` timing, typical             767,894 6485c25df4f8fb7b00cb33c064c6a285d5bc0b577f121fb636ab62efecd97239
    ========================== ======================== ========== ================================================================
 
-5.4 Figures
+6.4 Figures
 -----------
 
 The figures of the release are given in the README's table with the run
@@ -874,7 +1033,7 @@ run's windows (``make power``), as given in the next table.
 The SRAMs add an estimated 16.70 mW at full load, from their typical
 Liberty.
 
-5.5 Open items
+6.5 Open items
 --------------
 
 The items below are open at release 1.0.1, each with its reason.
@@ -908,7 +1067,7 @@ The items below are open at release 1.0.1, each with its reason.
    * - CI time
      - ``make ci`` took 1,774 s on a clean clone on eight threads with nothing else running, about 10 minutes over the 20-minute aim. Sign-off's checks of the sources set it (1,769 s, the testbench's build and runs 792 s and the mutants the rest), while every other step ended within about 16 minutes beside them
 
-5.6 Reproduction
+6.6 Reproduction
 ----------------
 
 A clean clone of c52ab36 with an empty build folder and an empty HOME ran
@@ -930,10 +1089,10 @@ SHA-256 but the GDS. Its sum differs, and the 1,488 differing bytes all
 lie in the date fields of the library and structure headers, which record
 the time the GDS was written.
 
-6. Release 1.0
+7. Release 1.0
 ==============
 
-6.1 Release
+7.1 Release
 -----------
 
 Release 1.0 of kadina_cap is the routed, filled block of commit
@@ -941,7 +1100,7 @@ b94593f: the RTL of ae532a8 (the frozen RTL of 961bc0b with the
 transmit timing fixed against the receive samples), placed and routed in
 the outline frozen at 961bc0b, 1890 x 945 um, with 25 groups of spare
 cells, a diode on every input and fill on Activ and Metal1 to TopMetal1.
-It is handed to chip integration with the views of section 6.2 and the
+It is handed to chip integration with the views of section 7.2 and the
 notes of ``doc/integration.rst``.
 
 The whole run recorded in ``runs/signoff.csv`` gave SIGNOFF OPEN on this
@@ -958,9 +1117,9 @@ within 2% of the recorded ones.
    SIGNOFF FAIL kadina_cap (not signed off): 30 passed; failed: drc; not applicable: frozen, levels, faults
 
 Release 1.0 is therefore not signed off by the command's verdict. It is
-handed off with TM2.c open, for the reason given in section 6.4.
+handed off with TM2.c open, for the reason given in section 7.4.
 
-6.2 Views
+7.2 Views
 ---------
 
 ``make handoff`` builds the views of the next table into
@@ -994,7 +1153,7 @@ Two builds of this commit on eight threads gave the same sums for every
 file but the GDS, whose sum changed while its layout, the DEF it is
 streamed from, did not.
 
-6.3 Figures
+7.3 Figures
 -----------
 
 The figures of the release are given in the README's table with the run
@@ -1016,7 +1175,7 @@ Liberty. They are given in the next table.
 The SRAMs add 16.70 mW at full load. Every line runs at 500 kbaud with
 adaptation on, lines 0, 2 and 5 in CAP-16 and lines 1, 3 and 4 in CAP-64.
 
-6.4 Open items
+7.4 Open items
 --------------
 
 The items below are open at release, each with its reason.
@@ -1050,7 +1209,7 @@ The items below are open at release, each with its reason.
    * - ring_rst_n pulse
      - pulses shorter than one ring_clk period are not tested, so 40 ns is the stated minimum
 
-6.5 Reproduction
+7.5 Reproduction
 ----------------
 
 A clean clone of 1076c00 (the design and scripts of this release, with
