@@ -343,3 +343,11 @@ read-back takes by their function in the frozen netlist, no longer by
 name, and picks the same nets. R21: the grant-edge sessions also write
 CTRL bit 1 at G-1, G and G+1 in both releases, and release 1.2's echo
 freeze clears each keep eight checked passes of adaptation.
+
+Release 1.2.2 keeps the same layout. The patched RTL's decision-latency
+assertion is disabled while the core reset is asserted, and the patched
+bench cuts a lone line's pass by a core reset after every edge from its
+grant to past its decision with every assertion on (``runs/eco.rst``
+section 10.1). R18: ``make eco-points`` fails unless sign-off's
+equivalence check leaves exactly lane 3's 21 product bits unproved, so
+the pending row covers those registers alone.

@@ -366,9 +366,9 @@ section 5.2). The outline, the pins, the LEF, the cells below Metal1 and
 the layers from TopMetal1 up are those of release 1.1.1, and sections 1 to
 9 hold for it but for the figures below. Its views are built by ``make
 eco`` into ``build/kadina_cap_eco/handoff/``, and the committed ones stand
-in ``views/`` (those of release 1.1.1 in ``views/1.1.1/``). Release 1.2.1
-builds the same layout and views again, and the notes of this section
-hold for it unchanged.
+in ``views/`` (those of release 1.1.1 in ``views/1.1.1/``). Releases
+1.2.1 and 1.2.2 build the same layout and views again, and the notes of
+this section hold for them unchanged.
 
 The seven new flops (six CTRL bit-3 flops and the sequencer's pass
 register) take spare flops on the free-running clk leaves of the

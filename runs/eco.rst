@@ -1,5 +1,5 @@
 ==================================================
-kadina_cap releases 1.2 and 1.2.1, metal-only ECO
+kadina_cap releases 1.2 to 1.2.2, metal-only ECO
 ==================================================
 
 1. Design
@@ -312,7 +312,8 @@ an earlier build of the same logic, run for 28 minutes without a time
 limit, left them undecided too. Two 14 x 14 multiplier structures meet
 in the miter, release 1.1.1's plain product and the reference's gated one.
 The item stands pending in ``signoff/pending`` as a tool row, whose
-reason names this cause, with the own proofs of section 4.4 in its place.
+reason names this cause, with the own proofs of section 4.4 in its place
+and ``make eco-points`` (section 10.2) holding every other point.
 
 4.4 Own proofs
 --------------
@@ -606,3 +607,98 @@ power and IR drop. Their figures are given in the next table.
                          copy on the ECO's filled GDS (``make antenna-decks``,
                          18 min 52 s beside other runs)
    ===================== =====================================================
+
+10. Release 1.2.2
+=================
+
+10.1 Decision-latency assertion
+-------------------------------
+
+The RTL's ``decision_latency`` assertion requires ``pass_done`` within
+four edges of a pass's last accumulate and had no reset term. A legal
+core reset that falls in that window clears the chain and the combiner
+before ``pass_done``, so the assertion failed although the reset only
+discards the pass. Release 1.2.1's bench hid it by switching the design's
+assertions off around its one reset case, and under Verilator that
+switched off every assertion of the design. Release 1.2.2's
+``eco/rtl.patch`` disables the assertion while ``core_rst_n`` is not high.
+Synthesis of the patched RTL gives the same reference netlist with and
+without the term, byte for byte, so the layout stands.
+
+The patched bench's ``core_reset`` run now sweeps the reset across a lone
+line's pass, with every assertion of the design on: line 2 (CTRL 0x0003,
+EXP 0x2468) takes sample 2n at edge r - 19 and 2n+1 at r, is granted at
+G = r + 2, and rst_n falls midway after each edge from G to G + 51 and
+stays low for 100 ns. An uncut pass first shows its decision at G + 48,
+the edge at which it leaves the port. ``make eco-latency-unmended`` runs
+the same bench on the RTL patch of 34ffe0d. The results are given in the
+next table.
+
+.. table::
+
+   ================= ==========================================================
+   RTL patch         result of ``core_reset``
+   ================= ==========================================================
+   34ffe0d (before)  ``decision_latency`` fails 4 times, for resets after G + 43
+                     to G + 46, each reported at edge G + 47; the run fails
+   1.2.2             BENCH PASS: 52 resets, 4 decisions kept (G + 48 to
+                     G + 51), 4 passes cut between last accumulate and
+                     ``pass_done``, 704 ring frames checked
+   ================= ==========================================================
+
+The log lines of the mended run (``make eco-sim``) and of the unmended one
+follow.
+
+.. code-block:: text
+
+   reset sweep: line 2 granted at edge 56090 (G), decision at G + 48
+   reset sweep: 52 core resets after edges G + 0 to G + 51, 4 decisions kept (from G + 48)
+   decision latency: 4 passes cut by resets after edges G + 43 to G + 46
+   decision latency: 165 passes within 4 edges of their last accumulate, 4 cut by a core reset
+   eco-latency-unmended: the RTL of 34ffe0d fails decision_latency first, 4 times, as it must
+
+A reset after G + 47 comes when ``pass_done`` has already been sampled,
+so the unmended assertion holds there. The sweep ran at five lanes, not at
+eight. The other assertions of the RTL were read for the same fault: the
+SRAM port-collision assertion compares one cycle's enables, which the
+core reset clears with every stage's active bit, and the BIST, stop and
+shaper assertions already carry the term. ``core_reset`` simulates
+728,693 ns against 423,696 ns before.
+
+10.2 Unproved points
+--------------------
+
+Sign-off's equivalence check lists every point it did not prove in
+``points.txt`` of its folder. ``make eco-points`` (``eco/equiv_points.py``)
+reads that file of the ECO's sign-off run and fails unless it names
+exactly the 21 bits of ``g_lane[3].u_lane.s3_product`` as undecided
+registers and nothing else. ``make eco-signoff`` runs it after the ECO's
+whole run, and ``make eco-points-fault`` runs it on three damaged copies
+(another lane's bit, a bit left out, a register that differs), each of
+which fails. On the whole run of section 10.3 it printed these lines.
+
+.. code-block:: text
+
+   equiv_points: 21 of 21 bits of g_lane[3].u_lane.s3_product undecided, 0 other unproved points
+   equiv_points: PASS, every other point of the check is proved
+
+10.3 Sign-off
+-------------
+
+The whole run of the ECO's configuration (``signoff run
+signoff/kadina_cap_eco.toml -j 6 --record``) took 39 minutes and ended in
+``SIGNOFF OPEN kadina_cap_eco (not signed off): 30 passed; open: equiv;
+not applicable: levels, faults, record``. Every figure it wrote equals
+release 1.2.1's, so ``runs/signoff.csv`` is unchanged. The size check
+reads ``27773 cells (at most 46500), buffers and ties aside; 31000
+planned`` with the corrected lock. The equiv item lists the same 21
+registers as before: ``21 of 5418 registers' next states are undecided``,
+with every output, clock, reset and macro input proved. The patched bench
+passed on the RTL and on both netlists from four start states each
+(bench, gatesim), coverage is 99.6% of lines and 99.2% of branches, and
+the mutants check caught 28 of 30 and 20 of 20. The release run (``-j 6
+--release``, 22 minutes) ended in ``SIGNOFF FAIL kadina_cap_eco (not
+signed off): 31 passed; failed: equiv; not applicable: levels, faults``,
+with the record check finding all 27 figures within their tolerance and
+the rebuilt check the six views equal. ``make eco-points`` passed on the
+points of both runs.

@@ -270,6 +270,15 @@ in parentheses where its slack check ran.
      - 0 (router; deck 0)
      - 37,481 as release 1.1.1, 66 spares wired
      - as release 1.1.1
+   * - release 1.2.2 ECO: reset term in the patched RTL's latency assertion, same reference netlist and final DEF (eco.rst)
+     - ECO, GDS filled
+     - +0.37 (+0.40)
+     - 0
+     - +0.09 (+0.09)
+     - not read
+     - 0 (router; deck 0)
+     - 37,481 as release 1.1.1, 66 spares wired
+     - as release 1.1.1
 
 In the release candidate the global route reports that two gcell edges
 exceed the capacity left after the layer derating by two tracks, all with
@@ -306,7 +315,9 @@ by 0.104 ns with the fill extracted, and trial 7 keeps +0.204 ns
 byte for byte from a script that finds its address decodes by function,
 and its figures in brackets are those of its own whole run (eco.rst,
 sections 1 and 5). Its density deck was not run again, because no layer
-of the filled GDS changed against release 1.2's.
+of the filled GDS changed against release 1.2's. Release 1.2.2 changes an
+assertion alone, and its figures in brackets are those of its own whole
+run (eco.rst, section 10.3).
 
 The mutation check of the testbench, with its survivors and the reasons
 they are left, is recorded in mutants.rst. The worst path of each timing

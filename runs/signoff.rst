@@ -69,10 +69,13 @@ Some lines of the report follow.
    mutants    control                      100 % (at least 70), 20 of 20 caught (2 others proved equivalent, 2 set aside)
    rtl        registers                    5151 of 5413 registers' next states proved equal to the RTL
    rebuilt    views                        6 of 6 committed views equal to the built ones
-   size       cells                        27754 cells (at most 93000), buffers and ties aside; 62000 planned
+   size       cells                        27754 cells (at most 46500), buffers and ties aside; 31000 planned
 
-The power figure is the full-load window of the workload run with the
-SRAMs included. The IR drop assumes the TopMetal2 feed points of
+The size line is that of a later whole run of the same layout with the
+locked plan corrected from 62,000 to 31,000 cells (``-j 6 --record``, 40
+minutes, ``SIGNOFF PASS kadina_cap: 30 passed``), which wrote the 25
+recorded figures unchanged. The power figure is the full-load window of
+the workload run with the SRAMs included. The IR drop assumes the TopMetal2 feed points of
 ``doc/integration.rst``. The placed cells rose from 36,668 to 37,481 with
 the buffers of the slew bound, and the cells after synthesis stay at
 28,363. The draw of mutants is that of release 1.1, since the RTL is the
