@@ -97,8 +97,8 @@ high. Samples of a line that is not in service are ignored. Each line
 buffers up to four samples. A sample that arrives while its line's buffer
 holds four is dropped and sets the line's rx_overrun flag, even if a pass
 takes samples of that line at the same edge. A pass takes the two oldest
-samples, the older into tap 1 and the newer into tap 0. A pass takes its
-two samples at its grant edge.
+samples, the older into tap 1 and the newer into tap 0. The pass granted
+at edge G takes its two samples at edge G + 2.
 
 Each transmit sample is presented for one cycle with txN_valid high. The
 four samples of symbol n leave in phase order at fixed cycles. With receive
@@ -154,7 +154,7 @@ seven or eight symbols. The symbol FIFO holds eight symbols and passes one per c
 to the next-symbol register of the symbol's line, with the outcome given in
 the next table. A symbol transferred at edge t into an empty FIFO is stored
 in its line's register at edge t + 2, and the pass granted at edge G takes
-the register at edge G + 2.
+the register at edge G + 3.
 
 .. table::
 
@@ -289,7 +289,7 @@ stays set.
    rx_overrun   sample taken at edge t, buffer holding four  t + 1
    sym_drop     symbol transferred at edge t into an empty   t + 2
                 FIFO and dropped
-   tx_underrun  pass granted at edge G finds the register    G + 2, its take of
+   tx_underrun  pass granted at edge G finds the register    G + 3, its take of
                 empty                                        the register
    dec_overflow decision written with eight held, at the     that edge
                 edge that ends its pass

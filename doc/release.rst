@@ -123,8 +123,8 @@ which no longer switches assertions off.
      - sign-off's equivalence check leaves the 21 ``g_lane[3].u_lane.s3_product`` registers undecided at its conflict limit, behind a gate that the reference synthesis adds (``runs/eco.rst``, section 4.2). The item stands pending as a tool row, ``make eco-cone`` proves the 21 next states equal over all 2^31 input values, and ``make eco-points`` proves that no other point is left open. The ECO's sign-off ends SIGNOFF OPEN, not PASS
    * - proof against the patched RTL
      - ``make eco-equiv`` in word-level cells again ended without an answer at its budget of 1,800 s (36 minutes of wall time beside a clean clone's ``make signoff``): 198 compare points stay undecided and the same 14 points of the seven new flops differ in the checker's pairing (section 2.5). It is listed as a miss and fails ``make signoff`` after every other check
-   * - the fault's edges
-     - on release 1.2.1's RTL the assertion failed for resets falling after G + 43 to G + 46, not G + 47, and the four-state simulator reported each failure at edge G + 47, not at the first edge after rst_n fell. The sweep was run at five lanes only, not at eight
+   * - reset sweep at eight lanes
+     - the reset sweep runs at five lanes, not at eight
    * - release 1.1.1's assertion
      - release 1.1.1's RTL and bench are frozen, so its assertion keeps no reset term (section 4.5)
 
