@@ -702,3 +702,24 @@ signed off): 31 passed; failed: equiv; not applicable: levels, faults``,
 with the record check finding all 27 figures within their tolerance and
 the rebuilt check the six views equal. ``make eco-points`` passed on the
 points of both runs.
+
+10.4 Equivalence row tried again
+--------------------------------
+
+The pending tool row was tried again on a build from an empty build
+folder (``make THREADS=8 eco``, 8 min 11 s) at 3ed832b, whose code is
+8bd911d's. ``signoff run signoff/kadina_cap_eco.toml -j 8 --only equiv``
+took 653 s for the check and ended as before:
+
+.. code-block:: text
+
+   OPEN  equiv        5 of 6 items passed, 653 s
+           error registers: 21 of 5418 registers' next states are undecided: g_lane[3].u_lane.s3_product[0], ...
+   equiv_points: 21 of 21 bits of g_lane[3].u_lane.s3_product undecided, 0 other unproved points
+   equiv_points: PASS, every other point of the check is proved
+
+The check's solver runs with a fixed conflict limit of 50,000 (its command
+line in the check's folder). A scratch copy of the configuration with
+``patience = 4`` gave the same command line, so patience, which scales
+time-outs, does not reach that limit, and that run was stopped. The row
+stays.
